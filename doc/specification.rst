@@ -1,0 +1,484 @@
+Baradero-QDEC specification
+===========================
+
+Baradero-QDEC decodes one logical patch of a rotated surface code of distance
+up to 31. Every 1,000 cycles of a 1.0 GHz clock it takes one round of detection
+events, marks the edges of erased or leaked qubits as free, grows clusters by
+union-find and peels them into Pauli corrections, which it sends out as a Pauli
+frame. It is built in ASAP7 as a top level, ``qdec``, that holds eight copies of
+one hardened tile, ``qdec_tile``, with four SRAM macros each. Ports and
+registers are in *Baradero-QDEC interface*. This document defines the decoding
+result exactly, so that the reference model (``model/``) and the RTL give the
+same correction words for the same inputs.
+
+Lattice
+-------
+
+Data qubit ``(r, c)``, with ``r`` and ``c`` from 0 to ``d - 1``, touches the
+plaquettes ``(r, c)``, ``(r, c+1)``, ``(r+1, c)`` and ``(r+1, c+1)``. Plaquette
+``(i, j)`` is of type X when ``i + j`` is even and of type Z otherwise. For the
+distance ``d`` (odd, 3 to 31, register ``CTRL``) a plaquette is present when
+
+* ``1 <= i <= d-1`` and ``1 <= j <= d-1`` (weight four), or
+* ``i`` is 0 or ``d``, ``1 <= j <= d-1``, and it is of type X, or
+* ``j`` is 0 or ``d``, ``1 <= i <= d-1``, and it is of type Z.
+
+At ``d = 31`` this gives 960 plaquettes. The X edge of a qubit joins its two X
+plaquettes and its Z edge its two Z plaquettes. When ``r + c`` is even the X
+edge joins ``(r, c)`` and ``(r+1, c+1)`` and the Z edge ``(r, c+1)`` and
+``(r+1, c)``; when it is odd the two pairs swap. An end at an absent plaquette
+is the boundary node of that graph. Every qubit of the patch has at least one
+present end on each edge. A flipped X edge is a Z correction on its qubit and a
+flipped Z edge an X correction.
+
+Tiles, slots and nodes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Tile ``t`` owns qubit rows and plaquette rows ``4t`` to ``4t+3``. The slot of
+qubit ``(r, c)`` or plaquette ``(i, j)`` in its tile is ``32 (r mod 4) + c``
+(``32 (i mod 4) + j``), so a tile has 128 qubit slots and 128 plaquette slots.
+Qubit column 31 and qubit row 31 are never in the patch.
+
+A node is a plaquette in one round of a block, so a block of eight rounds has
+1,024 nodes per tile. Its 13-bit ID is ``{tile[2:0], layer[2:0], slot[6:0]}``,
+where the layer is the round's position in the block. The boundary nodes are ID
+0 (X graph) and ID 1 (Z graph). Both are plaquettes that are never present, and
+each is lower than every real node of its graph.
+
+Edges
+~~~~~
+
+Each layer ``l`` of a tile has 384 edges, numbered by the index ``e``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - edge
+   * - 0 to 127
+     - X edge of qubit slot ``e``, in round ``l``
+   * - 128 to 255
+     - Z edge of qubit slot ``e - 128``, in round ``l``
+   * - 256 to 383
+     - time-like edge of plaquette slot ``e - 256``, from layer ``l`` to ``l + 1``
+
+The tile that owns the qubit or plaquette owns the edge. Spatial edges of qubit
+row ``4t+3`` end in the first plaquette row of tile ``t+1``, so these are the
+only edges that cross tiles. The time-like edge of the last real layer of a
+block ends at the boundary node of the plaquette's type.
+
+An edge is masked, and never taken, when it belongs to a qubit outside the
+patch, when it is the time-like edge of an absent plaquette, or when its layer
+is not a real layer of the block.
+
+At a node the six incident edges have fixed directions, which index the tree
+bits of its record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - edge at node ``(i, j)`` in layer ``l``
+   * - 0
+     - of qubit ``(i-1, j-1)``
+   * - 1
+     - of qubit ``(i-1, j)``
+   * - 2
+     - of qubit ``(i, j-1)``
+   * - 3
+     - of qubit ``(i, j)``
+   * - 4
+     - time-like, from layer ``l - 1``
+   * - 5
+     - time-like, to layer ``l + 1``
+
+Edge IDs
+~~~~~~~~
+
+Every edge of a block has a 15-bit ID, which orders the edges for linking. The
+weight unit takes ``LANES`` edges a cycle, and all tiles run the same stream
+step in the same cycle. With ``LANES = 8`` step ``s = 48 l + e / 8`` takes word
+``e / 8`` of layer ``l``, and the ID is the concatenation
+``{l[2:0], e[8:3], t[2:0], e[2:0]}``. With ``LANES = 16`` a step takes the same
+word in two layers at once, and the ID is ``{l[2:1], e[8:3], t[2:0], l[0], e[2:0]}``.
+Either way the IDs rise in stream order across the whole decoder. The
+implementation uses ``LANES = 8`` (see *Sizing*).
+
+Rounds and blocks
+-----------------
+
+Rounds of a shot are numbered from 0. The first shot starts after reset, and a
+new shot starts after every flush. The rings hold 64 rounds: round ``r`` uses
+row ``r mod 64`` of the erasure map and words ``2 (r mod 64) + k`` of the
+detection history.
+
+Rounds are decoded in blocks of eight. A herald may describe a round up to
+eight rounds before the current one, so round ``r`` is final once the first
+beat of round ``r + 9`` has been accepted. Block ``b`` (rounds ``8b`` to
+``8b+7``) starts when the first beat of round ``8b+16`` has been accepted and
+block ``b - 1`` has finished. A block has finished when its last correction
+word has left ``cor_data``. Blocks are decoded one at a time, in order.
+
+At the start of round ``r`` each tile clears erasure row ``(r + 1) mod 64``,
+so that heralds for round ``r + 1`` land in a clean row. Row 0 is cleared when a
+shot starts. The first beat of round ``r`` is held until every block with a
+round up to ``r - 63`` has finished, because that row is then cleared.
+
+Flush
+~~~~~
+
+A write to ``FLUSH`` ends the shot. The round in progress takes its remaining
+beats, and further beats are held. The rounds not yet decoded become final at
+the flush horizon: 9,000 cycles after the first beat of the last round was
+accepted, or at the flush if that is later. Heralds are judged against the last
+round until the horizon and are dropped as late from then on. The remaining
+rounds are then decoded as blocks of eight, the last of which may be short and
+has only its real layers. The last block of a flush sends no carry, and the
+carry register is cleared. When its corrections are out the frame and carry are
+cleared, ``cur`` returns to 0xFFFF, row 0 is cleared and the next shot may
+start. A flush with no round in the shot ends at once. A write to ``FLUSH``
+during a flush has no effect.
+
+Decoding a block
+----------------
+
+The decode sequencer in the top runs every tile through the same steps. The
+result below is defined as a sequential procedure. The hardware reaches the
+same result in parallel, as *Linking* shows.
+
+Init
+~~~~
+
+Every node record is written. A node is a defect when its detection event is
+set and its plaquette is present. In layer 0 the carry from the previous block
+is XORed into the defects and the carry register is cleared. Every node is its
+own root, with parity equal to its defect bit and no tree edges.
+
+Weights and classes
+~~~~~~~~~~~~~~~~~~~
+
+The weight of edge ``e`` is byte ``e mod 8`` of word ``64p + e/8`` of the edge-weight
+table, where ``p`` is the page sampled at block start. Every layer of a block uses
+the same page. The effective weight is 0 for a spatial edge whose qubit is
+flagged erased or leaked in the erasure map row of that layer's round, and the
+table weight otherwise. The class of an edge is 0 for an effective weight of 0
+and ``1 + w / 32`` otherwise, so classes run from 0 to 8. The class mask of the
+block is the set of classes of its unmasked edges, over all tiles.
+
+Sweeps
+~~~~~~
+
+A cluster is a set of nodes joined by taken edges. Its parity is the XOR of the
+defect bits of its nodes. A cluster is active when it is odd and does not hold a
+boundary node. The sweeps of a block run with these classes, in order:
+
+1. class 0;
+2. each class from 1 to 7 that is in the class mask, in increasing order;
+3. class 8, repeated.
+
+Before each sweep after the first, the decoder counts the active clusters, and
+when there are none the block goes on to peeling. The class-0 sweep takes every
+unmasked edge of class 0. The sweep of class ``c`` takes every unmasked edge of
+class ``c`` or lower that has an end in a cluster that was active when the sweep
+began. Because the active set is fixed for the whole sweep, the set of edges
+that a sweep takes does not depend on the order of the stream.
+
+Linking
+~~~~~~~
+
+The edges that a sweep takes are linked in increasing edge ID. An edge whose
+ends are in different clusters joins them and becomes a tree edge, and an edge
+whose ends are already in one cluster is dropped. A joined cluster is rooted at
+its lowest node ID, so a cluster with a boundary node is rooted there.
+
+The hardware does not link in ID order. Each tile queues the edges it takes,
+and the queued edges are linked in rounds. In each round every cluster picks its
+lowest-ID queued edge to another cluster, and every picked edge is then linked.
+Edges inside one cluster are dropped, and the rounds repeat until the queues
+are empty. The picked edges of a round are those of the minimum spanning forest
+of the clusters, taking the edge ID as the weight, so they never form a cycle,
+every one of them joins two clusters when it is linked, and the tree edges are
+those of linking in ID order. When a queue fills, every tile stops its stream
+after the same step, the queued edges are linked, and the stream goes on. The
+queued edges then have lower IDs than every edge still to come, so the result
+is again that of linking in ID order.
+
+Peeling
+~~~~~~~
+
+After the last sweep every cluster is even or holds a boundary node. In each
+tree, the edge from node ``x`` towards the root is flipped when the subtree
+below ``x`` (``x`` and every node whose path to the root passes through ``x``)
+holds an odd number of defects. The hardware reaches this by peeling leaves,
+which are nodes of tree degree 1 other than a root, so no boundary node and no
+root is ever a leaf.
+
+A flipped spatial edge toggles the correction of its qubit in the round of its
+layer. A flipped time-like edge from the last real layer toggles the carry of
+its plaquette, which becomes a defect toggle in layer 0 of the next block. Other
+flipped time-like edges are measurement errors and change nothing at the
+ports.
+
+Output
+~~~~~~
+
+For each real layer of the block in order, each tile XORs the layer's
+corrections into its frame and sends the four words of the frame after that
+round. The correction merge sends the 32 words of a round in tile order.
+
+Union protocol
+--------------
+
+Node records
+~~~~~~~~~~~~
+
+The node table holds four 32-bit records per 128-bit word. Node ``(l, slot)`` is
+record ``slot mod 4`` of word ``32 l + slot / 4``. The table has one port and no
+write mask, so every operation that writes reads the word in one cycle and
+writes it in the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 30
+     - root
+   * - 29
+     - odd (parity of the cluster, at a root)
+   * - 28
+     - defect
+   * - 27:22
+     - tree bits, one per direction
+   * - 21
+     - X correction of qubit slot ``slot`` in this layer's round
+   * - 20
+     - Z correction of qubit slot ``slot`` in this layer's round
+   * - 15:0
+     - at a root, the candidate: valid (bit 15) and edge ID; otherwise the parent ID in bits 12:0
+
+Bits 31 and 19:16 are 0. The correction bits belong to the qubit with the same
+slot as the plaquette, so corrections are stored where the frame tracker reads
+them layer by layer.
+
+Operations
+~~~~~~~~~~
+
+Every access to another tile's node is one of these operations, carried by the
+crossbar. A tile reaches its own nodes through its node port with the same
+operations. The response is the record as it was before the operation, with bit
+31 set when the operation succeeded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 12 70
+
+   * - op
+     - name
+     - argument
+     - action at the owner
+   * - 0
+     - read
+     -
+     - none; always succeeds
+   * - 1
+     - compress
+     - parent
+     - at a non-root, set the parent; fails at a root
+   * - 2
+     - link
+     - parent
+     - at a root, clear root and set the parent; fails at a non-root
+   * - 3
+     - add
+     - parity
+     - at a root, XOR the parity into odd and clear the candidate; fails at a non-root
+   * - 4
+     - offer
+     - edge ID
+     - at a root, keep the lower of the candidate and the argument; fails at a non-root
+   * - 5
+     - mark
+     - direction
+     - set the tree bit of that direction
+   * - 6
+     - peel
+     - direction, flip (bit 3)
+     - clear the tree bit of that direction and XOR flip into defect; a node left with one tree bit that is not a root becomes a leaf of its owner
+   * - 7
+     - correct
+     - graph (bit 0)
+     - toggle the Z correction (X graph) or the X correction (Z graph) of the addressed record
+
+Operation 0 reads, and operations 1 to 7 read and write the addressed word. The
+boundary nodes take no mark and no peel.
+
+A link round runs in three passes, each ended by a barrier at which every tile
+is idle and no request is in flight.
+
+* Offer: for each queued edge, find both roots; drop the edge when they are
+  equal, else offer its ID to both roots.
+* Pick: for each queued edge, find both roots and read their candidates; the
+  edge is picked when it is the candidate of either root.
+* Join: for each picked edge, find both roots, link the higher root under the
+  lower, and add the parity returned by the link into the lower root; mark the
+  edge at both ends and dequeue it. A failed link or add means that the root has
+  been linked meanwhile, and the requester finds again from the parent it
+  returned.
+
+A join's add clears the candidate of the surviving root, and a link removes it
+with the root bit, so every candidate is gone when the round ends. Finds may
+compress paths at any time, because compression only writes parents of
+non-roots with an ancestor.
+
+After the last sweep each tile pushes its leaves and peels them. For a leaf
+``x`` with its one tree edge towards ``y``, the tile clears the tree bit at
+``x``, sends ``peel`` to ``y`` with flip equal to ``x``'s defect, and for a
+flipped spatial edge sends ``correct`` to the record of the edge's qubit. The
+owner of ``y`` pushes ``y`` when it becomes a leaf.
+
+Remote access
+~~~~~~~~~~~~~
+
+A remote operation is one node-table operation, so its latency does not depend
+on the data. It takes exactly seven cycles from the crossbar issue register to
+the crossbar response register for every tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - crossbar issue register, at the spine centre
+   * - 1
+     - spine station, request side
+   * - 2
+     - tile port input register
+   * - 3
+     - node-table read (the macro registers the address)
+   * - 4
+     - read data registered, operation computed, write issued
+   * - 5
+     - tile port output register
+   * - 6
+     - spine station, response side
+   * - 7
+     - crossbar response register
+
+The served request takes the node-table port in cycle 3 ahead of local work,
+and an operation that writes also takes it in cycle 4. The crossbar therefore
+issues nothing to a tile in the cycle after it has issued a writing operation
+to that tile. Each source tile has at most one request outstanding. The crossbar
+picks among the requests for one tile round-robin, and the order in which two
+requests for one node are served is free, because the result above does not
+depend on it. The latency monitor records the minimum and maximum of the
+seven-cycle figure for each serving tile.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - modes
+   * - ``core_clk``
+     - ``clk``
+     - 1.0 ns
+     - ``func``
+   * - ``apb_clk``
+     - ``pclk``
+     - 10 ns, asynchronous to ``core_clk``
+     - ``func``, ``shift``
+   * - ``shift_clk``
+     - ``clk``
+     - 10 ns
+     - ``shift``
+
+The modes are ``func`` and ``shift`` (``scan_en`` high, both clocks at 10 ns).
+
+Resets
+~~~~~~
+
+``rst_n`` and ``presetn`` are sampled by a two-stage synchronizer in their own
+domain, for assertion as well as release, so that no output changes between
+clock edges. Inside, resets are synchronous. In the core domain the
+synchronizer output first drives ``det_ready`` and ``her_ready`` low through
+their own flip-flops. One cycle later it reaches the reset registers of the
+top's logic and of the eight tiles. While the core is in reset, and for eight
+cycles after, the activity control holds every tile's wake and the top's own
+clock gate open, so that every gated flip-flop sees the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``rst_n``
+     - 16 cycles of ``clk``
+     - every core-domain register: rings, round count, blocks, frame, carry, configuration, counters, latency monitor
+     - SRAM contents (weights)
+   * - ``presetn``
+     - 4 cycles of ``pclk``
+     - the APB slave and its side of the handshake
+     - all decoder state and configuration
+
+The 16 cycles count two synchronizer stages, the ready stage, three stages of
+reset registers down to the tiles' flip-flops and two cycles of wake lead, with
+margin. During ``rst_n`` and for two cycles after, ``det_ready`` and
+``her_ready`` are low, ``cor_valid`` is low, and APB transfers complete with
+``apb_pslverr``. During ``presetn``, ``apb_pready`` is low. A reset of the APB
+domain alone ends the APB transfer in progress. A write whose request had
+already crossed to the core domain may or may not take effect. After ``rst_n``
+the decoder starts a new shot at round 0, and the erasure rows 0 are cleared
+before ``her_ready`` rises.
+
+APB handshake
+~~~~~~~~~~~~~
+
+The APB slave holds the address and write data in ``pclk`` registers and raises
+a request level. The core domain synchronizes it, performs the access, holds
+the read data in a register and raises an acknowledge level, which the APB side
+synchronizes before it completes the transfer and drops the request. A new
+request is raised only after the acknowledge has fallen. A synchronized flag of
+the core reset makes the APB side end a transfer with ``apb_pslverr``.
+
+Activity control
+~~~~~~~~~~~~~~~~
+
+Each tile gates its whole clock tree at one root clock gate behind its ``clk``
+pin, enabled by ``wake``. The top raises a tile's wake two cycles before any
+transfer to it (ring words, crossbar requests, sequencer commands, weight and
+frame accesses) and holds it while a block is in progress, so the port
+registers and the core share one balanced tree. The top gates its own core
+logic in the same way and leaves only the input registers, the activity
+control and the APB domain free. Leaf gates come from synthesis. With clocks
+running and no traffic every tile and the top's own logic are gated.
+
+Scan
+~~~~
+
+Every functional flip-flop is an ASAP7 scan flip-flop (SDFH) in scan shift.
+The tile has two chains (``scan_in[1:0]``). At the top, chain ``k`` of 0 to 7
+runs from ``scan_in[k]`` through the top's own core flip-flops of that chain,
+then tile ``k``'s chains 0 and 1, to ``scan_out[k]``. Chain 8 holds the ``pclk``
+domain. Reset synchronizers are on no chain, and no chain ends on a
+synchronizer's first stage. Clock gates take ``scan_en`` as test enable. In the
+RTL the scan outputs are tied low and the chains are stitched in the layout.
+
+Sizing
+------
+
+``LANES`` is the number of edges that the weight unit evaluates per cycle. It
+is 8, so a layer streams in 48 cycles and a sweep in 384. The first synthesis
+counts are in ``runs/``.
+
+At the bench workload (2% erasure rate, 0.1% Pauli and measurement errors,
+heralds up to 8 rounds late, weights 96 to 200, so classes 0 and 4 to 7) a tile
+holds about 120 touched nodes and about 6 odd clusters after class 0. A block
+must finish within 8,000 cycles to sustain one round per 1,000 cycles.
