@@ -96,9 +96,11 @@ A round is 16 beats. Beat ``2t+k`` carries the events of tile ``t`` and type
 offset ``a = b / 16`` of the tile, that is global plaquette row ``i = 4t + a``,
 and column ``j = 2 (b mod 16) + ((i + k) mod 2)``. Bits of absent plaquettes are
 ignored. ``det_last`` must be high on beat 15 and low on the others. A beat
-whose ``det_last`` disagrees with its position increments ``FRAMING``, and the
-beat count is then realigned so that the beat after one with ``det_last`` high
-is beat 0. The misframed beats are still written.
+whose ``det_last`` disagrees with its position increments ``FRAMING``. The beat
+count wraps from 15 to 0, and the beat after one with ``det_last`` high is beat
+0 in any case. Misframed beats are still written where their count places
+them. For example, a round whose beat 7 carries ``det_last`` counts one framing
+error, and its next beat is taken as beat 0 of the next round.
 
 The first beat of a round is held (``det_ready`` low) while any of these holds:
 
@@ -135,10 +137,20 @@ the difference ``diff = round - cur`` is taken modulo 2^16 as a signed number.
      - dropped, ``HER_LATE`` counts
 
 A herald for a qubit outside the patch (row or column at least the distance,
-or column 31) is accepted and counted, and has no effect. From the flush
-horizon until the flush has finished, every herald is dropped and counted late.
-The front end sends heralds of a new shot only after its first beat has been
-accepted.
+or column 31), or with neither flag set, is accepted and counted, and has no
+effect. The qubit field is ``32 r + c``. A herald and a first beat presented in
+the same cycle are ordered herald first, so the herald is judged against the
+old ``cur``. The port is in order, so a held herald also holds those behind
+it, and each is judged when it reaches the head. The front end should
+therefore send heralds in round order. A head herald still held at the flush
+horizon is dropped as late, and from the horizon until the flush has finished
+every herald is dropped and counted late. The front end sends heralds of a new
+shot only after its first beat has been accepted.
+
+Two orderings hold inside. The clear of row ``r + 1`` at the start of round
+``r`` comes before a held herald for round ``r + 1`` that this first beat makes
+acceptable. Every herald accepted before the first beat of round ``8b + 16`` is
+in the erasure map before block ``b`` reads it.
 
 Correction words
 ~~~~~~~~~~~~~~~~
@@ -259,13 +271,18 @@ domain.
      - RO
      - ``[63:32]`` of the word fetched by the last ``FDATA_LO`` read
 
-``CTRL.distance`` accepts the odd values 3 to 31. A write of another value, or
-of a new distance while a shot is in progress, completes with ``apb_pslverr``
-and changes no field. The page field is sampled at each block start. A weight
-write (``WCMD[0]``) to words 64p to 64p+63 while page ``p`` is in use by a block
-completes with ``apb_pslverr`` and changes nothing. Other weight accesses wait
-until the tile's weight port is free, which is at most one sweep. The counters
-are 32 bits and wrap.
+A shot is in progress from its first accepted beat until its flush has
+finished. ``CTRL.distance`` accepts the odd values 3 to 31. A write of another
+value, or of a new distance while a shot is in progress, completes with
+``apb_pslverr`` and changes no field. A write that keeps the distance and
+changes only the page is accepted at any time. The page field is sampled at
+each block start, and a page is in use while a block is in progress
+(``STATUS[3]``). A weight write (``WCMD[0]``) to words 64p to 64p+63 while page
+``p`` is in use completes with ``apb_pslverr`` and changes nothing. Other weight
+accesses wait until the tile's weight port is free, which is at most one sweep,
+and then succeed. ``ROUND`` reads 0xFFFF after reset and after a flush.
+``BLOCKS`` counts a block when it finishes and ``SWEEPS`` every sweep that runs,
+the class-0 sweep included. The counters are 32 bits and wrap.
 
 Tile ports
 ----------

@@ -130,7 +130,8 @@ Flush
 A write to ``FLUSH`` ends the shot. The round in progress takes its remaining
 beats, and further beats are held. The rounds not yet decoded become final at
 the flush horizon: 9,000 cycles after the first beat of the last round was
-accepted, or at the flush if that is later. Heralds are judged against the last
+accepted, or at the flush if that is later. The 9,000 cycles count from the
+edge at which that beat was accepted. Heralds are judged against the last
 round until the horizon and are dropped as late from then on. The remaining
 rounds are then decoded as blocks of eight, the last of which may be short and
 has only its real layers. The last block of a flush sends no carry, and the
@@ -174,7 +175,10 @@ boundary node. The sweeps of a block run with these classes, in order:
 
 1. class 0;
 2. each class from 1 to 7 that is in the class mask, in increasing order;
-3. class 8, repeated.
+3. class 8, repeated, whether or not class 8 is in the mask.
+
+The class-0 sweep always runs, so a block without defects has one sweep.
+Masked edges never enter the class mask.
 
 Before each sweep after the first, the decoder counts the active clusters, and
 when there are none the block goes on to peeling. The class-0 sweep takes every
@@ -335,7 +339,15 @@ After the last sweep each tile pushes its leaves and peels them. For a leaf
 ``x`` with its one tree edge towards ``y``, the tile clears the tree bit at
 ``x``, sends ``peel`` to ``y`` with flip equal to ``x``'s defect, and for a
 flipped spatial edge sends ``correct`` to the record of the edge's qubit. The
-owner of ``y`` pushes ``y`` when it becomes a leaf.
+owner of ``y`` pushes ``y`` when it becomes a leaf. A tile's own leaf scan can
+overlap the peeling of other tiles, so a node can be pushed twice. A popped
+node is therefore read again and dropped unless it is still a non-root with
+exactly one tree bit, and the leaf stack has room for the duplicates.
+
+The node port gives a served request the port in cycle 3, and in cycle 4 when
+it writes. A local read-modify-write starts only in a cycle in which the port is
+free and the tile's served-request input register is empty, so that it never
+meets a served read in its write cycle. No bypass is needed.
 
 Remote access
 ~~~~~~~~~~~~~
