@@ -166,7 +166,8 @@ order. ``cor_valid`` stays high with stable data while ``cor_ready`` is low.
 APB
 ~~~
 
-Transfers follow AMBA APB with wait states. Every transfer to the core domain
+Transfers follow AMBA APB with wait states. A register write that completes in
+the cycle in which a block starts applies to that block. Every transfer to the core domain
 waits for a handshake across the clocks, so ``apb_pready`` is low for at least
 four ``pclk`` cycles. A transfer to an address that is not in the table
 completes with ``apb_pslverr`` and reads 0. A transfer while the core is in
@@ -320,13 +321,13 @@ The tile's ports are registered at both ends and grouped by prefix. All are on
      - request served by this tile
    * - ``xss_valid``, ``xss_data[31:0]``
      - out
-     - response of the served request, five cycles after ``xsq_valid`` at the tile's pins
+     - response of the served request, four cycles after ``xsq_valid`` at the tile's pins (cycle 1 to cycle 5 of *Remote access*)
    * - ``seq_cmd_valid``, ``seq_cmd[3:0]``, ``seq_arg[15:0]``
      - in
      - decode sequencer command
    * - ``seq_idle``, ``seq_full``, ``seq_ended``, ``seq_queued``, ``seq_odd[9:0]``, ``seq_classes[8:0]``
      - out
-     - tile state for the sequencer: idle, edge queue nearly full, stream at its last step, edges queued, odd roots owned, classes held
+     - tile state for the sequencer: idle, edge queue nearly full, stream at its last step, edges queued, odd roots owned other than the boundary nodes, classes held
    * - ``seq_seam_valid``, ``seq_seam_layer[2:0]``, ``seq_seam_data[31:0]``
      - out
      - active bits of this tile's first plaquette row, for the tile above
@@ -335,7 +336,7 @@ The tile's ports are registered at both ends and grouped by prefix. All are on
      - active bits of the first plaquette row of the tile below
    * - ``cor_valid``, ``cor_data[63:0]``, ``cor_ready``
      - out, out, in
-     - frame words of this tile
+     - frame words of this tile; ``cor_ready`` comes from a top register and drives the load enable of the tile's output register directly, the one input that is not registered at the tile
    * - ``cfg_distance[4:0]``, ``cfg_req_valid``, ``cfg_req_op[1:0]``, ``cfg_req_addr[6:0]``, ``cfg_req_wdata[63:0]``
      - in
      - distance; weight write, weight read and frame read requests

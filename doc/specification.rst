@@ -122,7 +122,9 @@ word has left ``cor_data``. Blocks are decoded one at a time, in order.
 At the start of round ``r`` each tile clears erasure row ``(r + 1) mod 64``,
 so that heralds for round ``r + 1`` land in a clean row. Row 0 is cleared when a
 shot starts. The first beat of round ``r`` is held until every block with a
-round up to ``r - 63`` has finished, because that row is then cleared.
+round up to ``r - 63`` has finished, because that row is then cleared. The
+comparison is made between the new round and the oldest round not yet decoded,
+modulo 2^16, so it holds across the wrap of the round count.
 
 Flush
 ~~~~~
@@ -458,7 +460,10 @@ a request level. The core domain synchronizes it, performs the access, holds
 the read data in a register and raises an acknowledge level, which the APB side
 synchronizes before it completes the transfer and drops the request. A new
 request is raised only after the acknowledge has fallen. A synchronized flag of
-the core reset makes the APB side end a transfer with ``apb_pslverr``.
+the core reset makes the APB side end a transfer with ``apb_pslverr``. A core
+that leaves reset while the request level is high ignores it until it has seen
+it low, so that a transfer already reported as failed never takes effect and
+no stale acknowledge completes the next one.
 
 Activity control
 ~~~~~~~~~~~~~~~~
