@@ -1,0 +1,50 @@
+// First-beat hold and flush horizon, beside the front on the free-running clock. The ring
+// check compares the front's own round count, so it is exact in the cycle after a round
+// has started. The horizon counts from each round start and passes during a flush once the
+// last round is old enough.
+module qdec_round_guard #(
+  parameter int HORIZON_CYCLES = 9000
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic round_start,
+  input  logic [15:0] cur_round,
+  input  logic flushing,
+  input  logic [16:0] ring_limit,
+
+  output logic hold_first_beat,
+  output logic horizon_passed
+);
+
+  // The age is 0 in the cycle after round_start, and horizon_passed follows it by one
+  // register, so it rises HORIZON_CYCLES - 1 cycles after the round_start cycle.
+  localparam int AGE_LIMIT = HORIZON_CYCLES - 3;
+  localparam int AGE_WIDTH = $clog2(AGE_LIMIT + 1);
+
+  // Ring check
+  // Round r = cur + 1 may start only when the block holding round r - 63 has finished,
+  // that is while cur < 8b + 62 for the next block b to finish.
+  logic ring_full;
+
+  assign ring_full = (cur_round != 16'hFFFF) && ({1'b0, cur_round} >= ring_limit);
+  assign hold_first_beat = flushing || ring_full;
+
+  // Flush horizon
+  logic [AGE_WIDTH-1:0] age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age <= AGE_WIDTH'(AGE_LIMIT);
+      horizon_passed <= 1'b0;
+    end else begin
+      if (round_start) begin
+        age <= '0;
+      end else if (age != AGE_WIDTH'(AGE_LIMIT)) begin
+        age <= age + 1'b1;
+      end
+      horizon_passed <= flushing && (age == AGE_WIDTH'(AGE_LIMIT));
+    end
+  end
+
+endmodule
