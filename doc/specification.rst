@@ -444,13 +444,19 @@ clock gate open, so that every gated flip-flop sees the reset.
 
 The 16 cycles count two synchronizer stages, the ready stage, three stages of
 reset registers down to the tiles' flip-flops and two cycles of wake lead, with
-margin. During ``rst_n`` and for two cycles after, ``det_ready`` and
-``her_ready`` are low, ``cor_valid`` is low, and APB transfers complete with
-``apb_pslverr``. During ``presetn``, ``apb_pready`` is low. A reset of the APB
-domain alone ends the APB transfer in progress. A write whose request had
-already crossed to the core domain may or may not take effect. After ``rst_n``
-the decoder starts a new shot at round 0, and the erasure rows 0 are cleared
-before ``her_ready`` rises.
+margin. During ``rst_n`` and for ten cycles after it rises, ``det_ready`` and
+``her_ready`` are low, because erasure row 0 is cleared in every tile once the
+tiles' reset stages have released. During ``rst_n`` ``cor_valid`` is low and
+APB transfers to the core complete with ``apb_pslverr``, and during
+``presetn`` ``apb_pready`` is low. A reset of the APB domain alone ends the APB
+transfer in progress. A write whose request had already crossed to the core
+domain may or may not take effect. After ``rst_n`` the decoder starts a new
+shot at round 0.
+
+A herald is judged on its registered copy before ``her_ready`` rises, so at
+most one herald moves every four cycles. A first beat that moves at an edge has
+waited for every herald presented two edges earlier or before that is not
+held.
 
 APB handshake
 ~~~~~~~~~~~~~
