@@ -147,3 +147,115 @@ Second reading of the plan
      - The first beat of a round waits while the head herald would be taken
        or dropped (*Heralds*).
      - ``horizon`` and ``backpressure`` runs
+
+Review of the revised plan
+--------------------------
+
+The change of linking to minimum-edge rounds (DR11) was reviewed in the same
+way, from the requirements and the specification alone, and the protocol
+models added two cases of their own (M1, M2). The rounds themselves were shown
+to give Kruskal's tree in every case worked, including clusters across tiles,
+the boundary root, failed links and adds, and the queue-full stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Counted in node-port cycles with one remote request outstanding, the
+       three passes per round and their barriers, the rebuild and the peel, a
+       workload block takes about 11,300 cycles against 8,000.
+     - high
+     - Open. Several operations in flight per tile in the rebuild, peel and
+       link passes. The first RTL measures about 4,070 cycles per round.
+     - workload ``FIGURE cycles_per_round``; listed as a miss
+   * - V2
+     - A served request that arrives while a local read-modify-write of the
+       same word is between its read and its write loses one of the two
+       updates.
+     - high
+     - A local read-modify-write starts only when the port is free and the
+       served-request input register is empty (*Union protocol*).
+     - node-port pipeline model
+   * - V3
+     - Every find of a boundary cluster ends at node 0 or 1 in tile 0, which
+       serves several times the requests of any other tile in one pass.
+     - medium
+     - Open. A boundary flag in the root record would keep such finds local.
+     - workload figures; not yet measured per tile
+   * - V4
+     - Counting an odd boundary node as an odd root keeps the class-8 sweep
+       repeating forever.
+     - medium
+     - Boundary nodes are not counted (*Tile ports*, ``seq_odd``).
+     - every model-driven run ends its blocks
+   * - V5
+     - The tile's served response was stated as five cycles after the request
+       at its pins, which makes an eight-cycle remote access.
+     - medium
+     - Four cycles at the pins, cycles 1 to 5 of *Remote access*.
+     - workload ``LAT[t]`` reads 7 for every tile
+   * - V6
+     - A core reset in mid-transfer leaves the APB request high, so the core
+       performs a write already reported as failed, and a stale acknowledge
+       completes the next transfer.
+     - medium
+     - The core ignores a request level that is high when it leaves reset
+       until it has seen it low (*APB handshake*).
+     - ``reset_sweep`` run
+   * - V7
+     - With a shot in progress from reset onwards, the distance could never
+       be changed.
+     - medium
+     - A shot runs from its first accepted beat until its flush has finished.
+     - ``distance`` run
+   * - V8
+     - The ready outputs were to rise two cycles after reset, before the
+       tiles' reset stages had released, so the row-0 clear could not come
+       first.
+     - low
+     - The readies rise ten cycles after ``rst_n`` (*Resets*).
+     - ``resets`` run
+   * - V9
+     - Queue depth and threshold were not given, and a sweep can take up to
+       179 edges in one tile.
+     - low
+     - Depth 192 and threshold 48, sized for a stop that arrives at most 12
+       cycles after ``seq_full`` leaves the tile.
+     - stops in every model-driven run
+   * - V10
+     - The order of a herald and a first beat at one edge, and of a register
+       write at a block start, was not given.
+     - low
+     - Herald first; a write that completes in the cycle of a block start
+       applies to that block.
+     - ``horizon`` run
+   * - V11
+     - The herald's qubit field was not defined.
+     - low
+     - ``32 r + c``.
+     - every model-driven run
+   * - V12
+     - After round 65,535 the rule "r at least 63" no longer holds the first
+       beat, so rows still in use can be overwritten.
+     - low
+     - The ring rule compares with the oldest round not decoded, modulo 2^16.
+     - not tested; a test needs 65,536 rounds
+   * - M1
+     - A tile's own leaf scan overlaps other tiles' peeling, so a node is
+       pushed twice, and its second pop finds no tree edge.
+     - medium
+     - A popped node is read again and dropped unless it is still a leaf
+       (*Peeling*).
+     - crossbar protocol model; seam and boundary clusters in the ``clusters`` run
+   * - M2
+     - Without the write spacing, a served read meets the previous served
+       write, and either a write is lost or the latency becomes eight.
+     - high
+     - As DR3.
+     - node-port pipeline model, run with the spacing switched off

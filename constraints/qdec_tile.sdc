@@ -1,0 +1,66 @@
+# Decoder tile constraints, in ps and fF
+
+# Mode
+# Sign-off names the mode. The flow times func with scan_en left free, so that the shift paths
+# also get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+
+# core_clk and shift_clk
+if {$mode eq "shift"} {
+  set core_clock shift_clk
+  set core_period 10000
+} else {
+  set core_clock core_clk
+  set core_period 1000
+}
+create_clock -name $core_clock -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks $core_clock]
+set_clock_uncertainty -hold 8 [get_clocks $core_clock]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view only, so they take 10% each way.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# Scan enable
+if {$mode eq "func"} {
+  # Functional mode never shifts, so scan_en stays low.
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # Shift mode holds scan_en high through the whole chain load.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Tile ports
+# Both ends of every port path are registered, so each side of the boundary gets 35% of the
+# period and the top keeps the rest for its wire to the spine station.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $core_clock]
+set port_budget [expr {0.35 * $core_period}]
+set tile_id [get_ports {tile_id[*]}]
+set tile_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match {tile_id*} [get_full_name $port]]} {
+    lappend tile_inputs $port
+  }
+}
+set tile_outputs [all_outputs]
+set_input_delay {*}$outside -max $port_budget $tile_inputs
+set_input_delay {*}$outside -min 0 $tile_inputs
+set_output_delay {*}$outside -max $port_budget $tile_outputs
+set_output_delay {*}$outside -min 0 $tile_outputs
+
+# tile_id is tied to a constant at the top and never switches, so it settles at the clock edge.
+set_input_delay {*}$outside 0 $tile_id

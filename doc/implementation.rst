@@ -1,0 +1,451 @@
+Baradero-QDEC implementation
+============================
+
+The decoder is built in two levels on OpenROAD-flow-scripts. The tile,
+``qdec_tile``, is hardened once and placed eight times. The top, ``qdec``,
+holds the eight tiles as macros around the crossbar spine. The flow's own files
+are under ``flow/`` and the constraints under ``constraints/``.
+
+Tile floorplan
+--------------
+
+The tile is drawn as the north-row copy (R0), with the spine to the south. The
+south-row copies are mirrored about the x axis (MX), so everything said about
+the south edge below holds for their north edge.
+
+Size
+~~~~
+
+The die follows from the cell area of the first synthesis and the 52% target
+utilization, counted as cells, taps and macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells after placement (first synthesis, LANES = 8)
+     - 5,825
+   * - well taps and end caps
+     - 81
+   * - SRAM macros (one 256x128, two 128x64, one 64x256)
+     - 3,683
+   * - content at placement
+     - 9,589
+   * - scan flops in place of plain flops (7,605 at 0.073 um2 more each)
+     - 554
+   * - content with scan
+     - 10,143
+   * - core, 142.992 um x 134.46 um
+     - 19,227
+
+The placed tile is at 49.9% before the scan flops are swapped in and about
+52.8% after, so the CI check (52% within 3 points) holds at both stages. The
+die is 145.152 um x 136.62 um, which is 2,688 sites by 506 rows. A margin of
+1.08 um (20 sites, 4 rows) on every side keeps the pins at the die edge clear of
+the power grid, which ends at the core.
+
+The plan's estimate was 125 um x 118 um for about 3,950 um2 of cells. The first
+synthesis has about 48,900 cells, twice the estimate, and most of the excess is
+in the edge queue and the node maps, which are flip-flop arrays (about 17,000
+and 14,000 cells).
+
+Macros
+~~~~~~
+
+Every macro has its pins on one side edge, on M4, and blocks M1 to M4 over its
+whole area. The placement script finds each macro by its master and, for the
+two 128x64 macros, by the unit that owns it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - lower-left corner (um)
+     - orientation
+     - pins face
+   * - node table
+     - fakeram_256x128
+     - (1.08, 10.80), west edge
+     - MY
+     - east, to the growth engine
+   * - detection history
+     - fakeram7_128x64
+     - (1.08, 113.94), north-west corner
+     - MY
+     - east, to the init logic
+   * - edge-weight table
+     - fakeram7_128x64
+     - (29.80, 113.94), north edge
+     - MY
+     - east, to the weight unit
+   * - erasure/leakage map
+     - fakeram7_64x256
+     - (58.52, 88.74), north edge
+     - R0
+     - west, to the weight unit
+
+The node table stands on the west edge with its foot 9.72 um (36 rows) above
+the core's spine edge. That band runs under the whole tile and holds the port
+registers, the window manager and the frame tracker, so that every pin has its
+register within a few microns. The history sits above the node table in the
+corner, because its words are read into the node table at init.
+
+The weight table and the erasure map face each other across a 12 um channel,
+and the weight unit sits in and below it, since it reads a weight word and an
+erasure row in the same cycle. The channel between the history and the weight
+table is also 12 um. This width gives room for about five hold buffers on
+every macro input (the SRAM models need about 50 ps of hold at every corner)
+and leaves M4 free for the pin escapes. The growth engine, edge queue and node
+maps fill the middle and the east, where nothing blocks the lower layers.
+
+Rows are cut 2 um clear of every macro (``MACRO_ROWS_HALO_X`` and ``_Y``).
+
+Pins
+~~~~
+
+All 541 signal pins are on the spine edge, on M5, in seven groups that follow
+the data flow from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - reason for its place
+   * - ``syn_``
+     - 73
+     - ring words arrive from the west column
+   * - ``xsq_``, ``xss_``
+     - 64
+     - served requests go straight to the node table on the west edge
+   * - ``xrq_``, ``xrs_``
+     - 67
+     - own requests leave from the growth engine
+   * - ``clk``, ``rst_n``, ``wake``, ``tile_id``, ``scan_``
+     - 11
+     - the clock enters near the middle of the edge
+   * - ``seq_``
+     - 116
+     - sequencer commands, status, seam and mirror words
+   * - ``cfg_``
+     - 144
+     - weight and frame access
+   * - ``cor_``
+     - 66
+     - correction words leave towards the merge in the east
+
+Within a group the buses keep their bit order. The pins keep 2 um from the
+corners and sit on every fourth M5 track (0.192 um), which is the widest pitch
+that fits. The rest of the edge widens the gaps between groups to about 6.4 um,
+so the groups spread over the whole edge. Mirroring keeps the x order, so both
+rows present the same order to the spine.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses M1 to M6 only, and the supply leaves the tile as pins on its M6
+straps, which the top joins from above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps over the whole core, SRAMs included
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps, the tile's supply pins
+     - 0.288
+     - 5.4
+
+The SRAMs bring VDD and VSS out as M4 stripes under their whole area, and a
+macro grid puts M4 to M5 vias wherever the core's M5 straps cross them. Where an
+M5 strap falls on the last 40 nm of a macro's edge there is no room for a via,
+and pdngen leaves that crossing out with a warning (PDN-0110). The drop has not
+been analysed yet.
+
+Well taps
+~~~~~~~~~
+
+Taps stand 20 um apart in a checkerboard, with end caps on every row end, so
+every cell is within 10 um of a tap along both wells, against the kit's 30 um.
+
+Top-level floorplan
+-------------------
+
+The top follows the plan's layout with the tile above. Every width is a whole
+number of 0.432 um, where the site grid (0.054 um) meets the M5 tracks
+(0.048 um), so each tile's pins land on the top's tracks in both orientations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+   * - input column (input registers, syndrome distribution, herald ingest)
+     - 30.24
+   * - tile
+     - 145.152 x 136.62
+   * - channel between tiles
+     - 11.664
+   * - merge column (correction merge)
+     - 30.24
+   * - spine, between the rows
+     - 60.48
+   * - margin around the core
+     - 2.16
+   * - die
+     - 680.4 x 338.04
+
+The width is 2.16 + 30.24 + 4 x 145.152 + 3 x 11.664 + 30.24 + 2.16 um, and the
+height is 2.16 + 2 x 136.62 + 60.48 + 2.16 um, against the plan's 600 um x
+306 um, which assumed 125 um x 118 um tiles. Tiles 0 to 3 stand in the north
+row (R0) and tiles 4 to 7 in the south row (MX), west to east, so all pins face
+the spine. The placement script finds the tiles by their master and takes the
+index from the instance name.
+
+The west pins (detection events, heralds, clock, reset and scan) and the east
+pins (corrections) are on M4 and span the spine's height, with the detection
+events at the north end of the west group. The APB pins, ``pclk`` and
+``presetn`` are on M5 on the north edge, above the channel between tiles 1 and
+2, at every second track, so that their wires run down the channel to the
+register block in the spine.
+
+The top's grid puts rails on M1 and M2 and straps on M5 and M6 in the spine,
+the columns and the channels only, since the tiles own M1 to M6. M7 straps
+(0.544 um at 10.8 um) cross the whole die and pick up the tiles' M6 supply pins
+through vias spread to 78 nm. M8 and M9 (1.6 um at 21.6 um) carry nothing but
+power and bring it in from the bumps, with vias between them spread to 114 nm.
+
+The first floorplan of the top used a tile abstract written from the placed
+tile, whose clock has no tree yet, so its timing means nothing. The check
+passes on it: pins on their sides, tiles on their edges in R0 and MX, channels
+of 11.664 um.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - mode
+   * - ``core_clk``
+     - ``clk``
+     - 1,000 ps
+     - ``func``
+   * - ``shift_clk``
+     - ``clk``
+     - 10,000 ps
+     - ``shift``
+   * - ``apb_clk``
+     - ``pclk`` (top only)
+     - 10,000 ps
+     - ``func``, ``shift``
+
+In the tile, ``clk`` drives only the root clock gate (``u_root_gate``), whose
+output clocks every flip-flop and all four SRAMs, so the tree is built below
+that one cell. The clock tree and its settings come with the next stage and
+are not run yet.
+
+Constraints
+-----------
+
+Each level has one SDC file, ``constraints/qdec_tile.sdc`` and
+``constraints/qdec.sdc``, in ps and fF. Sign-off reads it once for each mode
+and names the mode in ``SIGNOFF_MODE``. The flow reads it without a mode, and
+then it times the functional clocks with ``scan_en`` left free, so that hold
+repair also covers the shift paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - ``func``
+     - ``shift``
+     - flow
+   * - clock on ``clk``
+     - ``core_clk``, 1,000 ps
+     - ``shift_clk``, 10,000 ps
+     - ``core_clk``, 1,000 ps
+   * - ``scan_en``
+     - case analysis 0
+     - case analysis 1
+     - input with a port budget
+   * - uncertainty
+     - 30 ps setup, 8 ps hold
+     - 30 ps setup, 8 ps hold
+     - 30 ps setup, 8 ps hold
+
+Both levels derate every cell and net by 5% early and late. The SRAMs have a
+typical view only, so their lib cells take 10% each way. Every input, the
+clocks included, is driven by a BUFx2_ASAP7_75t_L, and every output carries
+10 fF. Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), which before the tree is the ideal clock edge.
+
+Tile ports
+~~~~~~~~~~
+
+Every tile port is registered at both ends, so its path runs from a flip-flop
+in the top, along the top's wire to the tile's pin, and on to a flip-flop in the
+tile's spine-edge band. We give the outside 35% of the period (350 ps in
+``func``) for both inputs and outputs, with a minimum of 0. The top's side is
+the longer one, since its spine station stands beside the middle of the tile's
+pins and a pin can be 70 um away from it, which costs about 150 ps with the
+clock-to-output time. The tile keeps 620 ps after uncertainty for its own few
+microns, and what it does not use covers the offset between the two levels'
+mean clock arrivals. ``tile_id`` is tied at the top and never switches, so its
+input delay is 0.
+
+Top ports
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock
+     - budget in and out
+   * - ``det_``
+     - core clock
+     - 500 ps
+   * - ``her_``
+     - core clock
+     - 450 ps
+   * - ``cor_``
+     - core clock
+     - 400 ps
+   * - ``apb_``
+     - ``apb_clk``
+     - 4,000 ps
+   * - ``scan_in``, ``scan_out`` chains 0 to 7, ``scan_en``
+     - core clock
+     - 35% of the period
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``apb_clk``
+     - 3,500 ps
+
+The minimum delay is 0 everywhere. The same budgets apply in ``shift``, against
+``shift_clk``.
+
+Exceptions at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``presetn`` are asserted at any time and pass a two-stage
+synchronizer, so their paths to the first stage are bounded to 1,000 ps with
+``set_max_delay -ignore_clock_latency`` and their hold checks are dropped. The
+APB handshake crosses between ``apb_clk`` and the core clock through
+synchronized request and acknowledge levels, with the address and data held
+stable around them. Every path between the two clocks is bounded to one core
+period in both directions, and hold is dropped there. No clock groups are used,
+so every crossing keeps a bound. When the tiles are timed flat, the same 10%
+derate is put on their SRAMs.
+
+Flow settings by stage
+----------------------
+
+Synthesis
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - reason
+   * - ``SYNTH_HDL_FRONTEND``
+     - slang
+     - the RTL is SystemVerilog with a package
+   * - ``SYNTH_HIERARCHICAL``, ``SYNTH_MINIMUM_KEEP_SIZE``
+     - 1, 0
+     - every cell keeps its unit's name, so reports can name the unit of a path
+   * - ``ADDER_MAP_FILE``, ``SYNTH_ARGS``, ``ABC_AREA``
+     - empty, ``-noabc``, 0
+     - adders and comparators are mapped by ABC's delay script alone, which is
+       faster at this clock than the stock full-adder map
+   * - ``CORNER``
+     - WC
+     - synthesis maps against the slow corner
+   * - ``ASAP7_USE_VT``
+     - LVT SLVT
+     - LVT gives the flops and the clock buffers, and SLVT is used where a
+       path needs it
+   * - ``DONT_USE_CELLS``
+     - the platform's list and ``DFFHQx4*``
+     - DFFHQx4 has no scan twin; the list goes on make's command line, because
+       the platform sets it after the design's settings
+
+The first synthesis at ``LANES = 8`` has 19% SLVT cells and placement brings
+that to 13%, both under the 35% limit.
+
+Floorplan
+~~~~~~~~~
+
+``DIE_AREA`` and ``CORE_AREA`` are set as above. ``FOOTPRINT_TCL``
+(``flow/tile/pins.tcl``) places the pins while the floorplan is made, so the
+flow's own pin placer is skipped. ``MACRO_PLACEMENT_TCL``
+(``flow/tile/macros.tcl``) places the SRAMs and fixes them, ``TAPCELL_TCL``
+(``flow/common/tapcell.tcl``, shared by both levels) inserts the taps and ``PDN_TCL``
+(``flow/tile/pdn.tcl``) builds the grid. ``QDEC_PIN_SIDES`` names the pins'
+side for both the pin script and the floorplan check.
+
+Placement
+~~~~~~~~~
+
+``PLACE_DENSITY`` is 0.60, with timing-driven and routability-driven global
+placement. Routing is limited to M2 through M6 (``MAX_ROUTING_LAYER``), and the
+flow runs on two corners (``CORNERS = slow fast``), with the SRAM views in both
+lists.
+
+Targets
+-------
+
+``flow/tile.mk`` and ``flow/top.mk`` hold the targets. They run the flow into
+``build/tile`` and ``build/top``, with ``FLOW_THREADS`` threads (8 unless
+given). The top reads the tile's abstract from ``build/tile``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - does
+   * - ``tile-synth``
+     - synthesis, ``1_synth.odb``
+   * - ``tile-floorplan``
+     - floorplan, macros, taps and grid, ``2_floorplan.odb``
+   * - ``tile-place``
+     - global and detailed placement, ``3_place.odb``
+   * - ``tile-check-floorplan``
+     - ``scripts/check_floorplan.py`` on the placed tile
+   * - ``tile-abstract``
+     - the tile's LEF and slow and fast Liberty views, from ``6_final`` unless
+       ``TILE_ABSTRACT_SOURCE`` names another stage
+   * - ``tile-synth-lanes16``
+     - synthesis at ``LANES = 16``, for sizing only
+   * - ``tile-clean``
+     - removes the tile's results
+   * - ``top-synth``, ``top-floorplan``, ``top-place``
+     - the same stages for the top
+   * - ``top-check-floorplan``
+     - the floorplan check on the top's floorplan
+   * - ``top-clean``
+     - removes the top's results
+
+The floorplan check reads the placed database and the level's
+``config.mk``. It fails when utilization is outside 52% plus or minus 3
+points, when a pin is off its side, when a macro is off its planned edge or in
+another orientation, when the settings route above M6 (M7 at the top) or place
+pins elsewhere than planned, and at the top when a channel between tiles is
+wider than 12 um.

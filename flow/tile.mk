@@ -1,0 +1,47 @@
+# Tile flow targets, run through OpenROAD-flow-scripts into build/tile
+
+QDEC_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+
+# The platform sets DONT_USE_CELLS after the design's config, so the list goes on the command
+# line. DFFHQx4 is barred because it has no scan twin.
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TILE_WORK = $(QDEC_ROOT)/build/tile
+TILE_MAKE = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+  DESIGN_CONFIG=$(QDEC_ROOT)/flow/tile/config.mk \
+  WORK_HOME=$(TILE_WORK) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(TILE_DONT_USE)'
+TILE_RESULTS = $(TILE_WORK)/results/asap7/qdec_tile/base
+
+.PHONY: tile-synth tile-floorplan tile-place tile-check-floorplan tile-abstract tile-synth-lanes16 tile-clean
+
+tile-synth:
+	$(TILE_MAKE) synth
+
+tile-floorplan: tile-synth
+	$(TILE_MAKE) floorplan
+
+tile-place: tile-floorplan
+	$(TILE_MAKE) place
+
+tile-check-floorplan:
+	python3 $(QDEC_ROOT)/scripts/check_floorplan.py --level tile \
+	  --config $(QDEC_ROOT)/flow/tile/config.mk --odb $(TILE_RESULTS)/3_place.odb
+
+# LEF and one Liberty view a corner, for the top. The top's first floorplan may take them from
+# the placed tile (TILE_ABSTRACT_SOURCE=3_place); sign-off takes them from the routed one.
+TILE_ABSTRACT_SOURCE ?= 6_final
+
+tile-abstract:
+	$(TILE_MAKE) ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) do-generate_abstract
+
+# Sizing run at the other width, synthesis only. Its edge queue holds 6,144 bits of flops,
+# above the flow's default bar for inferred memories.
+tile-synth-lanes16:
+	$(TILE_MAKE) FLOW_VARIANT=lanes16 VERILOG_TOP_PARAMS='LANES 16' SYNTH_MEMORY_MAX_BITS=8192 synth
+
+tile-clean:
+	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects

@@ -1,0 +1,60 @@
+# Decoder tile, hardened once and placed eight times
+
+QDEC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TILE_FLOW := $(QDEC_ROOT)/flow/tile
+
+export PLATFORM = asap7
+export DESIGN_NAME = qdec_tile
+export DESIGN_NICKNAME = qdec_tile
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(QDEC_ROOT)/rtl/qdec_pkg.sv \
+                       $(sort $(wildcard $(QDEC_ROOT)/rtl/lib/*.sv)) \
+                       $(sort $(wildcard $(QDEC_ROOT)/rtl/tile/*.sv))
+export SDC_FILE = $(QDEC_ROOT)/constraints/qdec_tile.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Hierarchy is kept down to the smallest module, so that reports name the unit of every cell.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Adders and comparators are mapped by ABC's delay script alone, without the stock full-adder
+# map or yosys's own ABC pass, both of which are slower at this clock in ASAP7.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Libraries and corners
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export CORNERS = slow fast
+
+SRAM_MACROS = fakeram_256x128 fakeram7_128x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# First synthesis gave about 6,100 um2 of cells and taps beside 3,683 um2 of SRAM. At 52% with
+# a little room for placement buffers, the core needs about 19,200 um2. The die is 2,688 sites
+# by 506 rows, and a margin of 1.08 um (20 sites, 4 rows) keeps the pins off the grid's edge.
+export DIE_AREA = 0 0 145.152 136.62
+export CORE_AREA = 1.08 1.08 144.072 135.54
+export QDEC_PIN_SIDES = *:south
+export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TILE_FLOW)/macros.tcl
+export TAPCELL_TCL = $(QDEC_ROOT)/flow/common/tapcell.tcl
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,33 @@
+# Top-level flow targets, run through OpenROAD-flow-scripts into build/top
+
+QDEC_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_WORK = $(QDEC_ROOT)/build/top
+TOP_MAKE = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+  DESIGN_CONFIG=$(QDEC_ROOT)/flow/top/config.mk \
+  WORK_HOME=$(TOP_WORK) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_RESULTS = $(TOP_WORK)/results/asap7/qdec/base
+
+.PHONY: top-synth top-floorplan top-place top-check-floorplan top-clean
+
+top-synth:
+	$(TOP_MAKE) synth
+
+top-floorplan: top-synth
+	$(TOP_MAKE) floorplan
+
+top-place: top-floorplan
+	$(TOP_MAKE) place
+
+top-check-floorplan:
+	python3 $(QDEC_ROOT)/scripts/check_floorplan.py --level top \
+	  --config $(QDEC_ROOT)/flow/top/config.mk --odb $(TOP_RESULTS)/2_floorplan.odb
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects

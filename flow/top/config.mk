@@ -1,0 +1,59 @@
+# Decoder top level, with the eight tiles as hardened macros
+
+QDEC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_FLOW := $(QDEC_ROOT)/flow/top
+TILE_RESULTS ?= $(QDEC_ROOT)/build/tile/results/asap7/qdec_tile/base
+
+export PLATFORM = asap7
+export DESIGN_NAME = qdec
+export DESIGN_NICKNAME = qdec
+
+# Synthesis
+# The tile's RTL is left out, so that slang takes qdec_tile from its Liberty view as a black
+# box. Read with the RTL, the instances keep the LANES parameter that the view lacks.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(QDEC_ROOT)/rtl/qdec_pkg.sv \
+                       $(sort $(wildcard $(QDEC_ROOT)/rtl/lib/*.sv)) \
+                       $(sort $(wildcard $(QDEC_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(QDEC_ROOT)/constraints/qdec.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Libraries and corners
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(TILE_RESULTS)/qdec_tile.lef
+export ADDITIONAL_LIBS = $(TILE_RESULTS)/qdec_tile_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_RESULTS)/qdec_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_RESULTS)/qdec_tile_fast.lib
+
+# Floorplan
+# West to east: a 30.24 um input column, four tiles of 145.152 um with three channels of
+# 11.664 um, and a 30.24 um merge column. South to north: a tile row, a 60.48 um spine and a
+# tile row. Every width is a whole number of 0.432 um, where sites and M5 tracks meet, and a
+# margin of 2.16 um surrounds the core.
+export QDEC_INPUT_COLUMN = 30.24
+export QDEC_CHANNEL = 11.664
+export QDEC_SPINE = 60.48
+export DIE_AREA = 0 0 680.4 338.04
+export CORE_AREA = 2.16 2.16 678.24 335.88
+export QDEC_PIN_SIDES = apb_*:north pclk:north presetn:north cor_*:east *:west
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export TAPCELL_TCL = $(QDEC_ROOT)/flow/common/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Routing layers
+# M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60

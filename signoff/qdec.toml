@@ -1,0 +1,34 @@
+include = "signoff/qdec.limits.toml"
+design = "designs/qdec.json"
+patience = 4
+
+[files]
+synth = "build/top/results/asap7/qdec/base/1_2_yosys.v"
+odb = "build/top/results/asap7/qdec/base/6_final.odb"
+gds = "build/top/results/asap7/qdec/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qdec.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qdec.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after placement"
