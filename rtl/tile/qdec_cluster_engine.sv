@@ -1,8 +1,8 @@
 // Union-find cluster engine of one tile. It holds the node table behind its port, the edge
 // queue, the touched, active and mirror maps, the growth engine with its passes and rebuild,
-// the peeling pass and the crossbar client. Growth and peeling never run together, and each
-// has one node operation in flight, which goes to the node port when the node is ours and to
-// the crossbar otherwise.
+// the peeling pass and the crossbar client. Growth and peeling never run together. Each keeps
+// several node operations in flight, each tagged with its slot: local ones through the node
+// port's issue register and at most one remote one through the crossbar client.
 module qdec_cluster_engine
   import qdec_pkg::*;
 #(
@@ -67,9 +67,14 @@ module qdec_cluster_engine
   output logic [31:0] xss_data
 );
 
-  localparam int DEPTH = 24 * LANES;
-  localparam int THRESHOLD = 6 * LANES;
+  // Queue sizing: the stream adds at most one record a cycle, and it stops at most 12 cycles
+  // after queue_high has left the tile, so 16 records above the threshold leave a margin of 4.
+  localparam int DEPTH = 64;
+  localparam int THRESHOLD = 48;
   localparam int INDEX_WIDTH = $clog2(DEPTH);
+  localparam int GROWTH_SLOTS = 4;
+  localparam int PEEL_SLOTS = 4;
+  localparam int TAG_WIDTH = 3;
 
   logic init_command;
   logic growth_command;
@@ -84,11 +89,14 @@ module qdec_cluster_engine
   logic [INDEX_WIDTH-1:0] queue_head;
   logic [INDEX_WIDTH-1:0] queue_tail;
   logic [INDEX_WIDTH-1:0] read_index;
-  logic entry_live;
-  logic entry_picked;
-  logic [11:0] entry_edge;
-  logic kill_valid;
-  logic pick_valid;
+  logic [8:0] entry_step;
+  logic [LANES-1:0] entry_live;
+  logic [LANES-1:0] entry_picked;
+  logic retire_valid;
+  logic [INDEX_WIDTH-1:0] retire_index;
+  logic [2:0] retire_lane;
+  logic retire_kill;
+  logic retire_pick;
 
   logic growth_scan_start;
   logic growth_scan_next;
@@ -103,29 +111,51 @@ module qdec_cluster_engine
   logic seam_start;
   logic seam_busy;
 
-  logic growth_op_valid;
-  logic [3:0] growth_op_code;
-  logic [12:0] growth_op_node;
-  logic [15:0] growth_op_arg;
-  logic peel_op_valid;
-  logic [3:0] peel_op_code;
-  logic [12:0] peel_op_node;
-  logic [15:0] peel_op_arg;
+  logic growth_local_valid;
+  logic [3:0] growth_local_op;
+  logic [9:0] growth_local_node;
+  logic [15:0] growth_local_arg;
+  logic [TAG_WIDTH-1:0] growth_local_tag;
+  logic growth_local_want;
+  logic growth_remote_valid;
+  logic [3:0] growth_remote_op;
+  logic [12:0] growth_remote_node;
+  logic [15:0] growth_remote_arg;
+  logic [TAG_WIDTH-1:0] growth_remote_tag;
+  logic growth_remote_want;
 
-  logic op_valid;
-  logic [3:0] op_code;
-  logic [12:0] op_node;
-  logic [15:0] op_arg;
-  logic op_local;
-  logic op_ready;
-  logic op_response_valid;
-  logic [31:0] op_response_data;
+  logic peel_local_valid;
+  logic [3:0] peel_local_op;
+  logic [9:0] peel_local_node;
+  logic [15:0] peel_local_arg;
+  logic [TAG_WIDTH-1:0] peel_local_tag;
+  logic peel_local_want;
+  logic peel_remote_valid;
+  logic [3:0] peel_remote_op;
+  logic [12:0] peel_remote_node;
+  logic [15:0] peel_remote_arg;
 
+  logic local_valid;
+  logic [3:0] local_op;
+  logic [9:0] local_node;
+  logic [15:0] local_arg;
+  logic [TAG_WIDTH-1:0] local_tag;
+  logic local_want;
   logic local_ready;
   logic local_response_valid;
+  logic [TAG_WIDTH-1:0] local_response_tag;
   logic [31:0] local_response_data;
+  logic local_pending;
+
+  logic remote_valid;
+  logic [3:0] remote_op;
+  logic [12:0] remote_node;
+  logic [15:0] remote_arg;
+  logic [TAG_WIDTH-1:0] remote_tag;
+  logic remote_want;
   logic remote_ready;
   logic remote_response_valid;
+  logic [TAG_WIDTH-1:0] remote_response_tag;
   logic [31:0] remote_response_data;
   logic remote_outstanding;
 
@@ -150,12 +180,15 @@ module qdec_cluster_engine
     end
   end
 
-  assign busy = init_pending || growth_busy || peel_busy || remote_outstanding || (peel_mode && serve_peel_pending);
+  assign busy = init_pending || growth_busy || peel_busy || remote_outstanding || local_pending
+              || (peel_mode && serve_peel_pending);
 
   // Node port
   assign bulk_taken = bulk_valid && bulk_ready && bulk_write;
 
-  qdec_node_port u_node_port (
+  qdec_node_port #(
+    .TAG_WIDTH(TAG_WIDTH)
+  ) u_node_port (
     .clk(clk),
     .rst_n(rst_n),
     .tile_id(tile_id),
@@ -165,13 +198,17 @@ module qdec_cluster_engine
     .serve_arg(xsq_arg[14:0]),
     .serve_response_valid(xss_valid),
     .serve_response_data(xss_data),
-    .local_valid(op_valid && op_local),
-    .local_op(op_code),
-    .local_node(op_node[9:0]),
-    .local_arg(op_arg[14:0]),
+    .local_valid(local_valid),
+    .local_op(local_op),
+    .local_node(local_node),
+    .local_arg(local_arg[14:0]),
+    .local_tag(local_tag),
+    .local_want(local_want),
     .local_ready(local_ready),
     .local_response_valid(local_response_valid),
+    .local_response_tag(local_response_tag),
     .local_response_data(local_response_data),
+    .local_pending(local_pending),
     .bulk_valid(bulk_valid),
     .bulk_write(bulk_write),
     .bulk_address(bulk_address),
@@ -202,13 +239,14 @@ module qdec_cluster_engine
     .head(queue_head),
     .tail(queue_tail),
     .read_index(read_index),
+    .entry_step(entry_step),
     .entry_live(entry_live),
     .entry_picked(entry_picked),
-    .entry_edge(entry_edge),
-    .kill_valid(kill_valid),
-    .kill_index(read_index),
-    .pick_valid(pick_valid),
-    .pick_index(read_index),
+    .retire_valid(retire_valid),
+    .retire_index(retire_index),
+    .retire_lane(retire_lane),
+    .retire_kill(retire_kill),
+    .retire_pick(retire_pick),
     .hold_valid(pass_running),
     .hold_index(read_index)
   );
@@ -247,6 +285,8 @@ module qdec_cluster_engine
 
   // Growth
   qdec_growth #(
+    .SLOTS(GROWTH_SLOTS),
+    .TAG_WIDTH(TAG_WIDTH),
     .DEPTH(DEPTH)
   ) u_growth (
     .clk(clk),
@@ -262,12 +302,15 @@ module qdec_cluster_engine
     .queue_head(queue_head),
     .queue_tail(queue_tail),
     .read_index(read_index),
+    .entry_step(entry_step),
     .entry_live(entry_live),
     .entry_picked(entry_picked),
-    .entry_edge(entry_edge),
     .pass_running(pass_running),
-    .kill_valid(kill_valid),
-    .pick_valid(pick_valid),
+    .retire_valid(retire_valid),
+    .retire_index(retire_index),
+    .retire_lane(retire_lane),
+    .retire_kill(retire_kill),
+    .retire_pick(retire_pick),
     .scan_start(growth_scan_start),
     .scan_next(growth_scan_next),
     .scan_valid(scan_valid),
@@ -278,17 +321,33 @@ module qdec_cluster_engine
     .active_value(active_value),
     .seam_start(seam_start),
     .seam_busy(seam_busy),
-    .op_valid(growth_op_valid),
-    .op_code(growth_op_code),
-    .op_node(growth_op_node),
-    .op_arg(growth_op_arg),
-    .op_ready(op_ready),
-    .response_valid(op_response_valid),
-    .response_data(op_response_data)
+    .local_valid(growth_local_valid),
+    .local_op(growth_local_op),
+    .local_node(growth_local_node),
+    .local_arg(growth_local_arg),
+    .local_tag(growth_local_tag),
+    .local_want(growth_local_want),
+    .local_ready(local_ready && !peel_mode),
+    .local_response_valid(local_response_valid && !peel_mode),
+    .local_response_tag(local_response_tag),
+    .local_response_data(local_response_data),
+    .remote_valid(growth_remote_valid),
+    .remote_op(growth_remote_op),
+    .remote_node(growth_remote_node),
+    .remote_arg(growth_remote_arg),
+    .remote_tag(growth_remote_tag),
+    .remote_want(growth_remote_want),
+    .remote_ready(remote_ready && !peel_mode),
+    .remote_response_valid(remote_response_valid && !peel_mode),
+    .remote_response_tag(remote_response_tag),
+    .remote_response_data(remote_response_data)
   );
 
   // Peeling
-  qdec_peel u_peel (
+  qdec_peel #(
+    .SLOTS(PEEL_SLOTS),
+    .TAG_WIDTH(TAG_WIDTH)
+  ) u_peel (
     .clk(clk),
     .rst_n(rst_n),
     .tile_id(tile_id),
@@ -304,13 +363,21 @@ module qdec_cluster_engine
     .scan_valid(scan_valid),
     .scan_node(scan_node),
     .scan_done(scan_done),
-    .op_valid(peel_op_valid),
-    .op_code(peel_op_code),
-    .op_node(peel_op_node),
-    .op_arg(peel_op_arg),
-    .op_ready(op_ready),
-    .response_valid(op_response_valid),
-    .response_data(op_response_data),
+    .local_valid(peel_local_valid),
+    .local_op(peel_local_op),
+    .local_node(peel_local_node),
+    .local_arg(peel_local_arg),
+    .local_tag(peel_local_tag),
+    .local_want(peel_local_want),
+    .local_ready(local_ready && peel_mode),
+    .local_response_valid(local_response_valid && peel_mode),
+    .local_response_tag(local_response_tag),
+    .local_response_data(local_response_data),
+    .remote_valid(peel_remote_valid),
+    .remote_op(peel_remote_op),
+    .remote_node(peel_remote_node),
+    .remote_arg(peel_remote_arg),
+    .remote_ready(remote_ready && peel_mode),
     .carry_valid(carry_valid),
     .carry_slot(carry_slot)
   );
@@ -318,33 +385,49 @@ module qdec_cluster_engine
   // Operation routing
   always_comb begin
     if (peel_mode) begin
-      op_valid = peel_op_valid;
-      op_code = peel_op_code;
-      op_node = peel_op_node;
-      op_arg = peel_op_arg;
+      local_valid = peel_local_valid;
+      local_op = peel_local_op;
+      local_node = peel_local_node;
+      local_arg = peel_local_arg;
+      local_tag = peel_local_tag;
+      local_want = peel_local_want;
+      remote_valid = peel_remote_valid;
+      remote_op = peel_remote_op;
+      remote_node = peel_remote_node;
+      remote_arg = peel_remote_arg;
+      remote_tag = '0;
+      remote_want = 1'b0;
     end else begin
-      op_valid = growth_op_valid;
-      op_code = growth_op_code;
-      op_node = growth_op_node;
-      op_arg = growth_op_arg;
+      local_valid = growth_local_valid;
+      local_op = growth_local_op;
+      local_node = growth_local_node;
+      local_arg = growth_local_arg;
+      local_tag = growth_local_tag;
+      local_want = growth_local_want;
+      remote_valid = growth_remote_valid;
+      remote_op = growth_remote_op;
+      remote_node = growth_remote_node;
+      remote_arg = growth_remote_arg;
+      remote_tag = growth_remote_tag;
+      remote_want = growth_remote_want;
     end
   end
 
-  assign op_local = op_node[12:10] == tile_id;
-  assign op_ready = op_local ? local_ready : remote_ready;
-  assign op_response_valid = local_response_valid || remote_response_valid;
-  assign op_response_data = local_response_valid ? local_response_data : remote_response_data;
-
   // Crossbar client
-  qdec_remote_client u_remote_client (
+  qdec_remote_client #(
+    .TAG_WIDTH(TAG_WIDTH)
+  ) u_remote_client (
     .clk(clk),
     .rst_n(rst_n),
-    .request_valid(op_valid && !op_local),
-    .request_op(op_code),
-    .request_node(op_node),
-    .request_arg(op_arg),
+    .request_valid(remote_valid),
+    .request_op(remote_op),
+    .request_node(remote_node),
+    .request_arg(remote_arg),
+    .request_tag(remote_tag),
+    .request_want(remote_want),
     .request_ready(remote_ready),
     .response_valid(remote_response_valid),
+    .response_tag(remote_response_tag),
     .response_data(remote_response_data),
     .outstanding(remote_outstanding),
     .xrq_valid(xrq_valid),

@@ -1,14 +1,17 @@
 // Growth engine: the offer, pick and join passes over the edge queue and the rebuild of the
-// active map. Each pass walks the queue entries present when it starts, and for each edge finds
-// the roots of both ends one node operation at a time, locally or through the crossbar. A find
-// that went more than one hop compresses its start node onto the root. A failed offer, link or
-// add means that the target was linked meanwhile, so we find again from the parent it returned
-// and retry.
+// active map. A pass walks the queue records present when it starts and hands each edge, or in
+// the rebuild each touched node, to one of several slots. A slot finds the roots of both ends
+// and does the pass's work on them, one node operation at a time, so the slots together keep
+// the node port and the crossbar client busy. A failed link or add means that the target was
+// linked meanwhile, so the slot finds again from the parent it returned and retries.
 module qdec_growth
   import qdec_pkg::*;
 #(
-  parameter int DEPTH = 192,
-  parameter int INDEX_WIDTH = $clog2(DEPTH)
+  parameter int SLOTS = 4,
+  parameter int TAG_WIDTH = 3,
+  parameter int DEPTH = 64,
+  parameter int INDEX_WIDTH = $clog2(DEPTH),
+  parameter int CACHE = 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -27,12 +30,15 @@ module qdec_growth
   input  logic [INDEX_WIDTH-1:0] queue_head,
   input  logic [INDEX_WIDTH-1:0] queue_tail,
   output logic [INDEX_WIDTH-1:0] read_index,
-  input  logic entry_live,
-  input  logic entry_picked,
-  input  logic [11:0] entry_edge,
+  input  logic [8:0] entry_step,
+  input  logic [7:0] entry_live,
+  input  logic [7:0] entry_picked,
   output logic pass_running,
-  output logic kill_valid,
-  output logic pick_valid,
+  output logic retire_valid,
+  output logic [INDEX_WIDTH-1:0] retire_index,
+  output logic [2:0] retire_lane,
+  output logic retire_kill,
+  output logic retire_pick,
 
   // maps
   output logic scan_start,
@@ -46,36 +52,64 @@ module qdec_growth
   output logic seam_start,
   input  logic seam_busy,
 
-  // node operations
-  output logic op_valid,
-  output logic [3:0] op_code,
-  output logic [12:0] op_node,
-  output logic [15:0] op_arg,
-  input  logic op_ready,
-  input  logic response_valid,
-  input  logic [31:0] response_data
+  // local operations
+  output logic local_valid,
+  output logic [3:0] local_op,
+  output logic [9:0] local_node,
+  output logic [15:0] local_arg,
+  output logic [TAG_WIDTH-1:0] local_tag,
+  output logic local_want,
+  input  logic local_ready,
+  input  logic local_response_valid,
+  input  logic [TAG_WIDTH-1:0] local_response_tag,
+  input  logic [31:0] local_response_data,
+
+  // remote operations
+  output logic remote_valid,
+  output logic [3:0] remote_op,
+  output logic [12:0] remote_node,
+  output logic [15:0] remote_arg,
+  output logic [TAG_WIDTH-1:0] remote_tag,
+  output logic remote_want,
+  input  logic remote_ready,
+  input  logic remote_response_valid,
+  input  logic [TAG_WIDTH-1:0] remote_response_tag,
+  input  logic [31:0] remote_response_data
 );
 
-  typedef enum logic [3:0] {
-    IDLE,
-    ENTRY_READ,
-    ENTRY_CHECK,
-    ENDS,
-    FIND_ISSUE,
-    FIND_WAIT,
-    COMPRESS_ISSUE,
-    COMPRESS_WAIT,
-    FOUND,
-    DECIDE,
-    OP_ISSUE,
-    OP_WAIT,
-    SCAN_WAIT,
-    SEAM_WAIT
-  } state_t;
+  typedef enum logic [2:0] {
+    CONTROL_IDLE,
+    CONTROL_LOAD,
+    CONTROL_FETCH,
+    CONTROL_LANES,
+    CONTROL_DRAIN,
+    CONTROL_SCAN,
+    CONTROL_SEAM
+  } control_t;
+
+  typedef enum logic [1:0] {
+    PASS_OFFER,
+    PASS_PICK,
+    PASS_JOIN,
+    PASS_REBUILD
+  } pass_t;
+
+  typedef enum logic [2:0] {
+    SLOT_FREE,
+    SLOT_FIND,
+    SLOT_FIND_WAIT,
+    SLOT_COMPRESS,
+    SLOT_FOUND,
+    SLOT_OP,
+    SLOT_OP_WAIT,
+    SLOT_RETIRE
+  } slot_state_t;
 
   typedef enum logic [3:0] {
     STEP_FIND_A,
     STEP_FIND_B,
+    STEP_REFIND,
+    STEP_ADD_REFIND,
     STEP_OFFER_A,
     STEP_OFFER_B,
     STEP_LINK,
@@ -85,351 +119,605 @@ module qdec_growth
     STEP_REBUILD
   } step_t;
 
-  typedef enum logic [1:0] {
-    PASS_OFFER,
-    PASS_PICK,
-    PASS_JOIN,
-    PASS_REBUILD
-  } pass_t;
-
-  state_t state;
-  step_t step;
+  control_t control;
   pass_t pass;
 
+  // Queue walk
   logic [INDEX_WIDTH-1:0] cursor;
   logic [INDEX_WIDTH-1:0] pass_end;
-  logic [11:0] edge_short;
-  logic [14:0] edge_full;
+  logic [8:0] record_step;
+  logic [7:0] record_mask;
+  logic [2:0] record_lane;
+
+  logic dispatch_valid;
+  logic [11:0] dispatch_edge;
+  logic [INDEX_WIDTH-1:0] dispatch_index;
+  logic dispatch_ready;
+
   edge_ends_t ends;
-  logic [12:0] end_a;
-  logic [12:0] end_b;
-  logic [2:0] dir_a;
-  logic [2:0] dir_b;
+  logic ends_valid;
+  logic [11:0] ends_edge;
+  logic [INDEX_WIDTH-1:0] ends_index;
+  logic [12:0] ends_a;
+  logic [12:0] ends_b;
+  logic [2:0] ends_dir_a;
+  logic [2:0] ends_dir_b;
+  logic ends_ready;
 
-  logic [12:0] find_start;
-  logic [12:0] find_node;
-  logic [1:0] find_hops;
-  logic [12:0] found_root;
-  logic [31:0] found_record;
+  // Slots
+  slot_state_t [SLOTS-1:0] state;
+  step_t [SLOTS-1:0] step;
+  logic [SLOTS-1:0][11:0] slot_edge;
+  logic [SLOTS-1:0][INDEX_WIDTH-1:0] slot_index;
+  logic [SLOTS-1:0][12:0] end_a;
+  logic [SLOTS-1:0][12:0] end_b;
+  logic [SLOTS-1:0][2:0] dir_a;
+  logic [SLOTS-1:0][2:0] dir_b;
+  logic [SLOTS-1:0][12:0] find_start;
+  logic [SLOTS-1:0][12:0] find_node;
+  logic [SLOTS-1:0][1:0] find_hops;
+  logic [SLOTS-1:0][12:0] root_a;
+  logic [SLOTS-1:0][12:0] root_b;
+  logic [SLOTS-1:0] matched;
+  logic [SLOTS-1:0] high_is_a;
+  logic [SLOTS-1:0] parity;
+  logic [SLOTS-1:0] root_odd;
 
-  logic [12:0] root_a;
-  logic [12:0] root_b;
-  logic [15:0] candidate_a;
-  logic [15:0] candidate_b;
-  logic link_high_is_a;
-  logic [12:0] target;
-  logic [15:0] argument;
-  logic [3:0] operation;
+  logic [SLOTS-1:0][3:0] slot_op;
+  logic [SLOTS-1:0][12:0] slot_node;
+  logic [SLOTS-1:0][15:0] slot_arg;
+  logic [SLOTS-1:0] slot_want;
+  logic [SLOTS-1:0] slot_request;
+  logic [SLOTS-1:0] wants_local;
+  logic [SLOTS-1:0] wants_remote;
+  logic [SLOTS-1:0] local_grant;
+  logic [SLOTS-1:0] remote_grant;
+  logic [SLOTS-1:0] retire_grant;
+  logic [SLOTS-1:0] take_slot;
+  logic [SLOTS-1:0] free_slot;
+  logic [SLOTS-1:0][12:0] destination;
+  logic [SLOTS-1:0] cache_hit;
+  logic [SLOTS-1:0] cache_hit_odd;
+  logic [SLOTS-1:0] response_valid;
+  logic [SLOTS-1:0][31:0] response_data;
+  logic any_free;
+  logic take_edge;
+  logic take_node;
 
-  logic [9:0] rebuild_node;
-  logic found_odd;
-  logic boundary_found;
+  // Remote root cache of the rebuild
+  logic [CACHE-1:0] cache_valid;
+  logic [CACHE-1:0][12:0] cache_node;
+  logic [CACHE-1:0] cache_odd;
+  logic [$clog2(CACHE)-1:0] cache_next;
+  logic cache_insert;
 
-  function automatic logic is_boundary(input logic [11:0] node_upper);
-    is_boundary = node_upper == 12'd0;
+  function automatic logic is_boundary(input logic [12:0] id);
+    is_boundary = id[12:1] == 12'd0;
   endfunction
 
   function automatic logic [INDEX_WIDTH-1:0] next_index(input logic [INDEX_WIDTH-1:0] index);
     next_index = (index == INDEX_WIDTH'(DEPTH - 1)) ? '0 : index + 1'b1;
   endfunction
 
-  assign edge_full = {edge_short[11:9], edge_short[8:3], tile_id, edge_short[2:0]};
-  assign ends = edge_ends(tile_id, edge_short[11:9], edge_short[8:0], distance, layers);
-  assign found_odd = found_record[REC_ODD] && !is_boundary(found_root[12:1]);
-
-  // A boundary node has the lowest ID of its graph and so stays a root, and only the pick
-  // pass needs its record.
-  assign boundary_found = is_boundary(find_node[12:1]) && (pass != PASS_PICK);
+  function automatic logic [2:0] lowest_lane(input logic [7:0] mask);
+    lowest_lane = 3'd7;
+    for (int k = 6; k >= 0; k--) begin
+      if (mask[k]) begin
+        lowest_lane = 3'(k);
+      end
+    end
+  endfunction
 
   assign read_index = cursor;
-  assign busy = state != IDLE;
-  assign pass_running = (state != IDLE) && (pass != PASS_REBUILD);
+  assign busy = control != CONTROL_IDLE;
+  assign pass_running = (control != CONTROL_IDLE) && (pass != PASS_REBUILD);
+  assign record_lane = lowest_lane(record_mask);
 
-  // Node operation request
-  assign op_valid = ((state == FIND_ISSUE) && !boundary_found) || (state == COMPRESS_ISSUE) || (state == OP_ISSUE);
-
-  always_comb begin
-    op_code = OP_READ;
-    op_node = find_node;
-    op_arg = 16'd0;
-    if (state == COMPRESS_ISSUE) begin
-      op_code = OP_COMPRESS;
-      op_node = find_start;
-      op_arg = {3'b000, found_root};
-    end else if (state == OP_ISSUE) begin
-      op_code = operation;
-      op_node = target;
-      op_arg = argument;
-    end
-  end
-
-  // Sequencing
+  // Pass control and queue walk
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
-      odd_count <= 10'd0;
+      control <= CONTROL_IDLE;
+      pass <= PASS_OFFER;
+      dispatch_valid <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (start) begin
-            if (command == SEQ_REBUILD) begin
-              pass <= PASS_REBUILD;
-              odd_count <= 10'd0;
-              state <= SCAN_WAIT;
-            end else if ((command == SEQ_OFFER) || (command == SEQ_PICK) || (command == SEQ_JOIN)) begin
-              pass <= (command == SEQ_OFFER) ? PASS_OFFER : (command == SEQ_PICK) ? PASS_PICK : PASS_JOIN;
-              cursor <= queue_head;
-              pass_end <= queue_tail;
-              state <= ENTRY_READ;
-            end
+      if (dispatch_ready) begin
+        dispatch_valid <= 1'b0;
+      end
+      case (control)
+        CONTROL_IDLE: begin
+          if (start && (command == SEQ_REBUILD)) begin
+            pass <= PASS_REBUILD;
+            control <= CONTROL_SCAN;
+          end else if (start && ((command == SEQ_OFFER) || (command == SEQ_PICK) || (command == SEQ_JOIN))) begin
+            pass <= (command == SEQ_OFFER) ? PASS_OFFER : (command == SEQ_PICK) ? PASS_PICK : PASS_JOIN;
+            cursor <= queue_head;
+            pass_end <= queue_tail;
+            control <= CONTROL_LOAD;
           end
         end
 
-        // Queue walk
-        ENTRY_READ: begin
+        CONTROL_LOAD: begin
           if ((cursor == pass_end) || !queue_nonempty) begin
-            state <= IDLE;
+            control <= CONTROL_DRAIN;
           end else begin
-            state <= ENTRY_CHECK;
+            control <= CONTROL_FETCH;
           end
         end
 
-        ENTRY_CHECK: begin
-          if (entry_live && ((pass != PASS_JOIN) || entry_picked)) begin
-            edge_short <= entry_edge;
-            state <= ENDS;
-          end else begin
+        CONTROL_FETCH: begin
+          record_step <= entry_step;
+          record_mask <= entry_live & ((pass == PASS_JOIN) ? entry_picked : 8'hFF);
+          control <= CONTROL_LANES;
+        end
+
+        CONTROL_LANES: begin
+          if (record_mask == 8'd0) begin
             cursor <= next_index(cursor);
-            state <= ENTRY_READ;
+            control <= CONTROL_LOAD;
+          end else if (dispatch_ready) begin
+            dispatch_valid <= 1'b1;
+            dispatch_edge <= {record_step, record_lane};
+            dispatch_index <= cursor;
+            record_mask[record_lane] <= 1'b0;
           end
         end
 
-        ENDS: begin
-          end_a <= ends.end_a;
-          end_b <= ends.end_b;
-          dir_a <= ends.dir_a;
-          dir_b <= ends.dir_b;
-          find_start <= ends.end_a;
-          find_node <= ends.end_a;
-          find_hops <= 2'd0;
-          step <= STEP_FIND_A;
-          state <= FIND_ISSUE;
-        end
-
-        // Find
-        FIND_ISSUE: begin
-          if (boundary_found) begin
-            found_root <= find_node;
-            found_record <= 32'd0;
-            state <= (find_hops == 2'd2) ? COMPRESS_ISSUE : FOUND;
-          end else if (op_ready) begin
-            state <= FIND_WAIT;
+        CONTROL_DRAIN: begin
+          if (!dispatch_valid && !ends_valid && (free_slot == '1)) begin
+            control <= CONTROL_IDLE;
           end
         end
 
-        FIND_WAIT: begin
-          if (response_valid) begin
-            if (response_data[REC_ROOT]) begin
-              found_root <= find_node;
-              found_record <= response_data;
-              state <= (find_hops == 2'd2) ? COMPRESS_ISSUE : FOUND;
-            end else begin
-              find_node <= response_data[12:0];
-              if (find_hops != 2'd2) begin
-                find_hops <= find_hops + 2'd1;
-              end
-              state <= FIND_ISSUE;
-            end
+        CONTROL_SCAN: begin
+          if (scan_done && !scan_valid && (free_slot == '1)) begin
+            control <= CONTROL_SEAM;
           end
         end
 
-        COMPRESS_ISSUE: begin
-          if (op_ready) begin
-            state <= COMPRESS_WAIT;
-          end
-        end
-
-        COMPRESS_WAIT: begin
-          if (response_valid) begin
-            state <= FOUND;
-          end
-        end
-
-        FOUND: begin
-          case (step)
-            STEP_FIND_A: begin
-              root_a <= found_root;
-              candidate_a <= found_record[15:0];
-              find_start <= end_b;
-              find_node <= end_b;
-              find_hops <= 2'd0;
-              step <= STEP_FIND_B;
-              state <= FIND_ISSUE;
-            end
-            STEP_FIND_B: begin
-              root_b <= found_root;
-              candidate_b <= found_record[15:0];
-              state <= DECIDE;
-            end
-            STEP_LINK: begin
-              if (link_high_is_a) begin
-                root_a <= found_root;
-              end else begin
-                root_b <= found_root;
-              end
-              state <= DECIDE;
-            end
-            STEP_REBUILD: begin
-              if (found_odd && (found_root == {tile_id, rebuild_node})) begin
-                odd_count <= odd_count + 10'd1;
-              end
-              state <= SCAN_WAIT;
-            end
-            default: begin
-              target <= found_root;
-              state <= OP_ISSUE;
-            end
-          endcase
-        end
-
-        // Pass decisions
-        DECIDE: begin
-          case (pass)
-            PASS_OFFER: begin
-              if (root_a == root_b) begin
-                cursor <= next_index(cursor);
-                state <= ENTRY_READ;
-              end else begin
-                step <= STEP_OFFER_A;
-                operation <= OP_OFFER;
-                target <= root_a;
-                argument <= {1'b0, edge_full};
-                state <= OP_ISSUE;
-              end
-            end
-            PASS_PICK: begin
-              cursor <= next_index(cursor);
-              state <= ENTRY_READ;
-            end
-            default: begin
-              if (root_a == root_b) begin
-                cursor <= next_index(cursor);
-                state <= ENTRY_READ;
-              end else begin
-                step <= STEP_LINK;
-                operation <= OP_LINK;
-                link_high_is_a <= root_a > root_b;
-                target <= (root_a > root_b) ? root_a : root_b;
-                argument <= {3'b000, (root_a > root_b) ? root_b : root_a};
-                state <= OP_ISSUE;
-              end
-            end
-          endcase
-        end
-
-        // Operation at a root or an end
-        OP_ISSUE: begin
-          if (op_ready) begin
-            state <= OP_WAIT;
-          end
-        end
-
-        OP_WAIT: begin
-          if (response_valid) begin
-            if (!response_data[RSP_OK]) begin
-              find_start <= response_data[12:0];
-              find_node <= response_data[12:0];
-              find_hops <= 2'd0;
-              state <= FIND_ISSUE;
-            end else begin
-              case (step)
-                STEP_OFFER_A: begin
-                  step <= STEP_OFFER_B;
-                  target <= root_b;
-                  state <= OP_ISSUE;
-                end
-                STEP_LINK: begin
-                  step <= STEP_ADD;
-                  operation <= OP_ADD;
-                  target <= argument[12:0];
-                  argument <= {15'd0, response_data[REC_ODD]};
-                  state <= OP_ISSUE;
-                end
-                STEP_ADD: begin
-                  if (!is_boundary(end_a[12:1])) begin
-                    step <= STEP_MARK_A;
-                    operation <= OP_MARK;
-                    target <= end_a;
-                    argument <= {13'd0, dir_a};
-                    state <= OP_ISSUE;
-                  end else begin
-                    step <= STEP_MARK_B;
-                    operation <= OP_MARK;
-                    target <= end_b;
-                    argument <= {13'd0, dir_b};
-                    state <= OP_ISSUE;
-                  end
-                end
-                STEP_MARK_A: begin
-                  if (!is_boundary(end_b[12:1])) begin
-                    step <= STEP_MARK_B;
-                    target <= end_b;
-                    argument <= {13'd0, dir_b};
-                    state <= OP_ISSUE;
-                  end else begin
-                    cursor <= next_index(cursor);
-                    state <= ENTRY_READ;
-                  end
-                end
-                default: begin
-                  cursor <= next_index(cursor);
-                  state <= ENTRY_READ;
-                end
-              endcase
-            end
-          end
-        end
-
-        // Rebuild
-        SCAN_WAIT: begin
-          if (scan_valid) begin
-            rebuild_node <= scan_node;
-            find_start <= {tile_id, scan_node};
-            find_node <= {tile_id, scan_node};
-            find_hops <= 2'd0;
-            step <= STEP_REBUILD;
-            state <= FIND_ISSUE;
-          end else if (scan_done) begin
-            state <= SEAM_WAIT;
-          end
-        end
-
-        SEAM_WAIT: begin
+        CONTROL_SEAM: begin
           if (!seam_busy) begin
-            state <= IDLE;
+            control <= CONTROL_IDLE;
           end
         end
 
         default: begin
-          state <= IDLE;
+          control <= CONTROL_IDLE;
         end
       endcase
     end
   end
 
-  // Queue status updates
-  assign kill_valid = ((state == DECIDE) && (pass != PASS_PICK) && (root_a == root_b))
-                    || ((state == OP_WAIT) && response_valid && response_data[RSP_OK]
-                        && (((step == STEP_MARK_A) && is_boundary(end_b[12:1])) || (step == STEP_MARK_B)));
-  assign pick_valid = (state == DECIDE) && (pass == PASS_PICK)
-                    && ((candidate_a == {1'b1, edge_full}) || (candidate_b == {1'b1, edge_full}));
+  // Edge ends, one stage behind the dispatch
+  assign ends = edge_ends(tile_id, dispatch_edge[11:9], dispatch_edge[8:0], distance, layers);
+  assign ends_ready = !ends_valid || take_edge;
+  assign dispatch_ready = !dispatch_valid || ends_ready;
 
-  // Map updates
-  assign scan_start = (state == IDLE) && start && (command == SEQ_REBUILD);
-  assign scan_next = (state == SCAN_WAIT) && scan_valid;
-  assign active_write = (state == FOUND) && (step == STEP_REBUILD);
-  assign active_node = rebuild_node;
-  assign active_value = found_odd;
-  assign seam_start = (state == SCAN_WAIT) && !scan_valid && scan_done;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ends_valid <= 1'b0;
+    end else if (ends_ready) begin
+      ends_valid <= dispatch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ends_ready && dispatch_valid) begin
+      ends_edge <= dispatch_edge;
+      ends_index <= dispatch_index;
+      ends_a <= ends.end_a;
+      ends_b <= ends.end_b;
+      ends_dir_a <= ends.dir_a;
+      ends_dir_b <= ends.dir_b;
+    end
+  end
+
+  // Slot operations
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      case (step[i])
+        STEP_FIND_A: destination[i] = root_a[i];
+        STEP_FIND_B: destination[i] = root_b[i];
+        STEP_REFIND: destination[i] = high_is_a[i] ? root_a[i] : root_b[i];
+        STEP_ADD_REFIND: destination[i] = high_is_a[i] ? root_b[i] : root_a[i];
+        default: destination[i] = root_a[i];
+      endcase
+
+      cache_hit[i] = 1'b0;
+      cache_hit_odd[i] = 1'b0;
+      for (int c = 0; c < CACHE; c++) begin
+        if (cache_valid[c] && (cache_node[c] == find_node[i])) begin
+          cache_hit[i] = 1'b1;
+          cache_hit_odd[i] = cache_odd[c];
+        end
+      end
+
+      slot_op[i] = OP_READ;
+      slot_node[i] = find_node[i];
+      slot_arg[i] = 16'd0;
+      slot_want[i] = 1'b1;
+      slot_request[i] = 1'b0;
+      case (state[i])
+        SLOT_FIND: begin
+          slot_request[i] = !is_boundary(find_node[i]);
+        end
+        SLOT_COMPRESS: begin
+          slot_op[i] = OP_COMPRESS;
+          slot_node[i] = find_start[i];
+          slot_arg[i] = {3'b000, destination[i]};
+          slot_want[i] = 1'b0;
+          slot_request[i] = 1'b1;
+        end
+        SLOT_OP: begin
+          slot_request[i] = 1'b1;
+          slot_want[i] = 1'b0;
+          case (step[i])
+            STEP_OFFER_A: begin
+              slot_op[i] = OP_OFFER;
+              slot_node[i] = root_a[i];
+              slot_arg[i] = {1'b0, slot_edge[i][11:3], tile_id, slot_edge[i][2:0]};
+            end
+            STEP_OFFER_B: begin
+              slot_op[i] = OP_OFFER;
+              slot_node[i] = root_b[i];
+              slot_arg[i] = {1'b0, slot_edge[i][11:3], tile_id, slot_edge[i][2:0]};
+            end
+            STEP_LINK: begin
+              slot_op[i] = OP_LINK;
+              slot_node[i] = high_is_a[i] ? root_a[i] : root_b[i];
+              slot_arg[i] = {3'b000, high_is_a[i] ? root_b[i] : root_a[i]};
+              slot_want[i] = 1'b1;
+            end
+            STEP_ADD: begin
+              slot_op[i] = OP_ADD;
+              slot_node[i] = high_is_a[i] ? root_b[i] : root_a[i];
+              slot_arg[i] = {15'd0, parity[i]};
+              slot_want[i] = 1'b1;
+            end
+            STEP_MARK_A: begin
+              slot_op[i] = OP_MARK;
+              slot_node[i] = end_a[i];
+              slot_arg[i] = {13'd0, dir_a[i]};
+            end
+            default: begin
+              slot_op[i] = OP_MARK;
+              slot_node[i] = end_b[i];
+              slot_arg[i] = {13'd0, dir_b[i]};
+            end
+          endcase
+        end
+        default: begin
+        end
+      endcase
+      wants_local[i] = slot_request[i] && (slot_node[i][12:10] == tile_id);
+      wants_remote[i] = slot_request[i] && (slot_node[i][12:10] != tile_id)
+                      && !((state[i] == SLOT_FIND) && (pass == PASS_REBUILD) && cache_hit[i]);
+      free_slot[i] = state[i] == SLOT_FREE;
+      response_valid[i] = (local_response_valid && (local_response_tag == TAG_WIDTH'(i)))
+                        || (remote_response_valid && (remote_response_tag == TAG_WIDTH'(i)));
+      response_data[i] = (local_response_valid && (local_response_tag == TAG_WIDTH'(i))) ? local_response_data
+                       : remote_response_data;
+    end
+  end
+
+  // Arbitration, lowest slot first
+  always_comb begin
+    logic local_found;
+    logic remote_found;
+    logic retire_found;
+    logic free_found;
+    local_found = 1'b0;
+    remote_found = 1'b0;
+    retire_found = 1'b0;
+    free_found = 1'b0;
+    local_grant = '0;
+    remote_grant = '0;
+    retire_grant = '0;
+    take_slot = '0;
+    local_valid = 1'b0;
+    local_op = OP_READ;
+    local_node = '0;
+    local_arg = '0;
+    local_tag = '0;
+    local_want = 1'b0;
+    remote_valid = 1'b0;
+    remote_op = OP_READ;
+    remote_node = '0;
+    remote_arg = '0;
+    remote_tag = '0;
+    remote_want = 1'b0;
+    retire_index = '0;
+    retire_lane = '0;
+    active_node = '0;
+    active_value = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (wants_local[i] && !local_found) begin
+        local_found = 1'b1;
+        local_valid = 1'b1;
+        local_op = slot_op[i];
+        local_node = slot_node[i][9:0];
+        local_arg = slot_arg[i];
+        local_tag = TAG_WIDTH'(i);
+        local_want = slot_want[i];
+        local_grant[i] = local_ready;
+      end
+      if (wants_remote[i] && !remote_found) begin
+        remote_found = 1'b1;
+        remote_valid = 1'b1;
+        remote_op = slot_op[i];
+        remote_node = slot_node[i];
+        remote_arg = slot_arg[i];
+        remote_tag = TAG_WIDTH'(i);
+        remote_want = slot_want[i];
+        remote_grant[i] = remote_ready;
+      end
+      if ((state[i] == SLOT_RETIRE) && !retire_found) begin
+        retire_found = 1'b1;
+        retire_grant[i] = 1'b1;
+        retire_index = slot_index[i];
+        retire_lane = slot_edge[i][2:0];
+        active_node = find_start[i][9:0];
+        active_value = root_odd[i];
+      end
+      if (free_slot[i] && !free_found) begin
+        free_found = 1'b1;
+        take_slot[i] = 1'b1;
+      end
+    end
+    any_free = free_found;
+  end
+
+  assign take_edge = ends_valid && any_free;
+  assign take_node = (control == CONTROL_SCAN) && scan_valid && any_free;
+  assign scan_next = take_node;
+  assign scan_start = (control == CONTROL_IDLE) && start && (command == SEQ_REBUILD);
+  assign seam_start = (control == CONTROL_SCAN) && scan_done && !scan_valid && (free_slot == '1);
+
+  // Queue and map updates
+  assign retire_valid = (retire_grant != '0) && (pass != PASS_REBUILD);
+  assign retire_kill = (pass == PASS_OFFER) || (pass == PASS_JOIN);
+  assign retire_pick = pass == PASS_PICK;
+  assign active_write = (retire_grant != '0) && (pass == PASS_REBUILD);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      odd_count <= 10'd0;
+    end else if (scan_start) begin
+      odd_count <= 10'd0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (retire_grant[i] && (pass == PASS_REBUILD) && root_odd[i] && (root_a[i] == find_start[i])) begin
+          odd_count <= odd_count + 10'd1;
+        end
+      end
+    end
+  end
+
+  // Remote root cache
+  // Roots and their parity do not change during the rebuild, so a remote root read once
+  // answers every later find that reaches it.
+  always_comb begin
+    cache_insert = 1'b0;
+    if ((pass == PASS_REBUILD) && remote_response_valid && remote_response_data[REC_ROOT]) begin
+      cache_insert = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || scan_start) begin
+      cache_valid <= '0;
+      cache_next <= '0;
+    end else if (cache_insert) begin
+      cache_valid[cache_next] <= 1'b1;
+      cache_node[cache_next] <= find_node[remote_response_tag];
+      cache_odd[cache_next] <= remote_response_data[REC_ODD];
+      cache_next <= cache_next + 1'b1;
+    end
+  end
+
+  // Slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        state[i] <= SLOT_FREE;
+      end
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        logic found;
+        logic [31:0] found_record;
+        found = 1'b0;
+        found_record = 32'd0;
+
+        case (state[i])
+          SLOT_FREE: begin
+            if (take_slot[i] && take_edge) begin
+              slot_edge[i] <= ends_edge;
+              slot_index[i] <= ends_index;
+              end_a[i] <= ends_a;
+              end_b[i] <= ends_b;
+              dir_a[i] <= ends_dir_a;
+              dir_b[i] <= ends_dir_b;
+              find_start[i] <= ends_a;
+              find_node[i] <= ends_a;
+              find_hops[i] <= 2'd0;
+              matched[i] <= 1'b0;
+              step[i] <= STEP_FIND_A;
+              state[i] <= SLOT_FIND;
+            end else if (take_slot[i] && take_node) begin
+              find_start[i] <= {tile_id, scan_node};
+              find_node[i] <= {tile_id, scan_node};
+              find_hops[i] <= 2'd0;
+              step[i] <= STEP_REBUILD;
+              state[i] <= SLOT_FIND;
+            end
+          end
+
+          // Find
+          SLOT_FIND: begin
+            if (is_boundary(find_node[i])) begin
+              found = 1'b1;
+            end else if ((pass == PASS_REBUILD) && cache_hit[i]) begin
+              found = 1'b1;
+              found_record[REC_ODD] = cache_hit_odd[i];
+            end else if (local_grant[i] || remote_grant[i]) begin
+              state[i] <= SLOT_FIND_WAIT;
+            end
+          end
+
+          SLOT_FIND_WAIT: begin
+            if (response_valid[i]) begin
+              if (response_data[i][REC_ROOT]) begin
+                found = 1'b1;
+                found_record = response_data[i];
+              end else begin
+                find_node[i] <= response_data[i][12:0];
+                if (find_hops[i] != 2'd2) begin
+                  find_hops[i] <= find_hops[i] + 2'd1;
+                end
+                state[i] <= SLOT_FIND;
+              end
+            end
+          end
+
+          SLOT_COMPRESS: begin
+            if (local_grant[i]) begin
+              state[i] <= SLOT_FOUND;
+            end
+          end
+
+          // Pass work on the roots
+          SLOT_FOUND: begin
+            case (step[i])
+              STEP_FIND_A: begin
+                find_start[i] <= end_b[i];
+                find_node[i] <= end_b[i];
+                find_hops[i] <= 2'd0;
+                step[i] <= STEP_FIND_B;
+                state[i] <= SLOT_FIND;
+              end
+              STEP_ADD_REFIND: begin
+                step[i] <= STEP_ADD;
+                state[i] <= SLOT_OP;
+              end
+              STEP_REBUILD: begin
+                state[i] <= SLOT_RETIRE;
+              end
+              default: begin
+                if (pass == PASS_PICK) begin
+                  state[i] <= matched[i] ? SLOT_RETIRE : SLOT_FREE;
+                end else if (root_a[i] == root_b[i]) begin
+                  state[i] <= SLOT_RETIRE;
+                end else if (pass == PASS_OFFER) begin
+                  step[i] <= is_boundary(root_a[i]) ? STEP_OFFER_B : STEP_OFFER_A;
+                  state[i] <= SLOT_OP;
+                end else begin
+                  high_is_a[i] <= root_a[i] > root_b[i];
+                  step[i] <= STEP_LINK;
+                  state[i] <= SLOT_OP;
+                end
+              end
+            endcase
+          end
+
+          SLOT_OP: begin
+            if (local_grant[i] || remote_grant[i]) begin
+              case (step[i])
+                STEP_OFFER_A: begin
+                  if (is_boundary(root_b[i])) begin
+                    state[i] <= SLOT_FREE;
+                  end else begin
+                    step[i] <= STEP_OFFER_B;
+                  end
+                end
+                STEP_OFFER_B: begin
+                  state[i] <= SLOT_FREE;
+                end
+                STEP_LINK, STEP_ADD: begin
+                  state[i] <= SLOT_OP_WAIT;
+                end
+                STEP_MARK_A: begin
+                  if (is_boundary(end_b[i])) begin
+                    state[i] <= SLOT_RETIRE;
+                  end else begin
+                    step[i] <= STEP_MARK_B;
+                  end
+                end
+                default: begin
+                  state[i] <= SLOT_RETIRE;
+                end
+              endcase
+            end
+          end
+
+          SLOT_OP_WAIT: begin
+            if (response_valid[i]) begin
+              if (!response_data[i][RSP_OK]) begin
+                find_start[i] <= response_data[i][12:0];
+                find_node[i] <= response_data[i][12:0];
+                find_hops[i] <= 2'd0;
+                step[i] <= (step[i] == STEP_LINK) ? STEP_REFIND : STEP_ADD_REFIND;
+                state[i] <= SLOT_FIND;
+              end else if (step[i] == STEP_LINK) begin
+                parity[i] <= response_data[i][REC_ODD];
+                step[i] <= STEP_ADD;
+                state[i] <= SLOT_OP;
+              end else if (!is_boundary(end_a[i])) begin
+                step[i] <= STEP_MARK_A;
+                state[i] <= SLOT_OP;
+              end else if (!is_boundary(end_b[i])) begin
+                step[i] <= STEP_MARK_B;
+                state[i] <= SLOT_OP;
+              end else begin
+                state[i] <= SLOT_RETIRE;
+              end
+            end
+          end
+
+          SLOT_RETIRE: begin
+            if (retire_grant[i]) begin
+              state[i] <= SLOT_FREE;
+            end
+          end
+
+          default: begin
+            state[i] <= SLOT_FREE;
+          end
+        endcase
+
+        // Root found
+        // Only a local start node is compressed, and not during the rebuild, so that a
+        // compression never holds the crossbar client.
+        if (found) begin
+          case (step[i])
+            STEP_FIND_A: root_a[i] <= find_node[i];
+            STEP_FIND_B: root_b[i] <= find_node[i];
+            STEP_REFIND: begin
+              if (high_is_a[i]) begin
+                root_a[i] <= find_node[i];
+              end else begin
+                root_b[i] <= find_node[i];
+              end
+            end
+            STEP_ADD_REFIND: begin
+              if (high_is_a[i]) begin
+                root_b[i] <= find_node[i];
+              end else begin
+                root_a[i] <= find_node[i];
+              end
+            end
+            default: root_a[i] <= find_node[i];
+          endcase
+          if ((pass == PASS_PICK) && (found_record[15:0] == {1'b1, slot_edge[i][11:3], tile_id, slot_edge[i][2:0]})) begin
+            matched[i] <= 1'b1;
+          end
+          root_odd[i] <= found_record[REC_ODD] && !is_boundary(find_node[i]);
+          if ((find_hops[i] == 2'd2) && (find_start[i][12:10] == tile_id) && (pass != PASS_REBUILD)) begin
+            state[i] <= SLOT_COMPRESS;
+          end else begin
+            state[i] <= SLOT_FOUND;
+          end
+        end
+      end
+    end
+  end
 
 endmodule

@@ -1,9 +1,9 @@
 // Touched, active and mirror maps of the tile's nodes, with a scanner over the touched map.
-// The scanner copies one 32-node group a cycle into a word register and hands out its set bits
-// from the lowest, one every second cycle. For the rebuild it makes one lap without changing the
-// map. During peeling the touched map holds the nodes still to visit, so the scanner takes each
-// group out of the map as it loads it, and laps until a whole lap finds nothing and no node event
-// has come in since.
+// A summary register holds one bit per 32-node group that has a touched node, so the scanner
+// goes straight to the lowest such group, copies it into a word register and hands out its set
+// bits from the lowest, one a cycle. For the rebuild it visits every group once without changing
+// the map. During peeling the touched map holds the nodes still to visit, so the scanner takes
+// each group out of the map as it loads it and runs until map and summary are empty.
 module qdec_node_maps (
   input  logic clk,
   input  logic rst_n,
@@ -41,35 +41,38 @@ module qdec_node_maps (
 );
 
   logic [1023:0] touched_map;
-  logic [1023:0] touch_set;
-  logic [1023:0] bulk_set;
-  logic [1023:0] take_clear;
-  logic [1023:0] active_select;
+  logic [31:0] summary;
+  logic [31:0] visited;
+
+  logic set_valid;
+  logic [4:0] set_group;
+  logic [31:0] set_member;
+  logic [31:0] set_select;
+  logic [31:0] keep_group;
+  logic [31:0] active_group;
+  logic [31:0] active_member;
 
   logic scan_running;
   logic take_mode;
-  logic [4:0] scan_group;
-  logic [5:0] groups_loaded;
-  logic [5:0] quiet_groups;
+  logic [31:0] pending;
+  logic pick_valid;
+  logic [4:0] pick_group;
+  logic load_word;
   logic [31:0] scan_word;
   logic [4:0] word_group;
-  logic [4:0] candidate_bit;
-  logic [4:0] candidate_group;
+  logic [4:0] word_bit;
+  logic hand_out;
   logic candidate_valid;
-  logic word_empty;
-  logic lap_finished;
-  logic load_word;
-  logic [31:0] group_word;
 
   logic [3:0] seam_count;
   logic [2:0] seam_next_layer;
 
   function automatic logic [4:0] lowest_bit(input logic [31:0] bits);
-    logic [2:0] byte_any;
+    logic [3:0] byte_any;
     logic [1:0] byte_index;
     logic [7:0] byte_bits;
     logic [2:0] bit_index;
-    for (int b = 0; b < 3; b++) begin
+    for (int b = 0; b < 4; b++) begin
       byte_any[b] = |bits[8 * b +: 8];
     end
     byte_index = byte_any[0] ? 2'd0 : byte_any[1] ? 2'd1 : byte_any[2] ? 2'd2 : 2'd3;
@@ -83,54 +86,54 @@ module qdec_node_maps (
     lowest_bit = {byte_index, bit_index};
   endfunction
 
-  // Set decoders
-  // Each decoder is split into one-hot upper and lower fields so that a bit costs one gate.
+  // Set port
+  // Bulk writes come only during init, when no node operation runs, so they share the port
+  // with the node events. Each set names one group and the members set in it.
   always_comb begin
-    logic [31:0] touch_group;
-    logic [31:0] touch_member;
-    logic [31:0] active_group;
-    logic [31:0] active_member;
-    logic [7:0] bulk_upper;
-    logic [31:0] bulk_lower;
-    logic [31:0] take_group;
-    for (int g = 0; g < 32; g++) begin
-      touch_group[g] = touch_valid && (touch_node[9:5] == 5'(g));
-      touch_member[g] = touch_node[4:0] == 5'(g);
-      active_group[g] = active_write && (active_node[9:5] == 5'(g));
-      active_member[g] = active_node[4:0] == 5'(g);
-      bulk_lower[g] = bulk_address[4:0] == 5'(g);
-      take_group[g] = load_word && take_mode && (scan_group == 5'(g));
-    end
-    for (int u = 0; u < 8; u++) begin
-      bulk_upper[u] = bulk_valid && (bulk_address[7:5] == 3'(u));
-    end
-    for (int i = 0; i < 1024; i++) begin
-      touch_set[i] = touch_group[i / 32] && touch_member[i % 32];
-      active_select[i] = active_group[i / 32] && active_member[i % 32];
-      bulk_set[i] = bulk_upper[i / 128] && bulk_lower[(i / 4) % 32] && bulk_defects[i % 4];
-      take_clear[i] = take_group[i / 32];
+    set_valid = bulk_valid || touch_valid;
+    if (bulk_valid) begin
+      set_group = bulk_address[7:3];
+      set_member = 32'(bulk_defects) << {bulk_address[2:0], 2'b00};
+    end else begin
+      set_group = touch_node[9:5];
+      set_member = 32'd1 << touch_node[4:0];
     end
   end
 
-  // Touched map
+  always_comb begin
+    for (int g = 0; g < 32; g++) begin
+      set_select[g] = rst_n && set_valid && (set_group == 5'(g));
+      keep_group[g] = rst_n && !clear && !(load_word && take_mode && (pick_group == 5'(g)));
+      active_group[g] = active_write && (active_node[9:5] == 5'(g));
+      active_member[g] = active_node[4:0] == 5'(g);
+    end
+  end
+
+  // Touched map and its summary
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      touched_map <= '0;
-    end else if (clear) begin
-      touched_map <= bulk_set;
-    end else begin
-      touched_map <= (touched_map & ~take_clear) | touch_set | bulk_set;
+    for (int i = 0; i < 1024; i++) begin
+      touched_map[i] <= (touched_map[i] && keep_group[i / 32]) || (set_select[i / 32] && set_member[i % 32]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 32; g++) begin
+      summary[g] <= (summary[g] && keep_group[g]) || (set_select[g] && (set_member != 32'd0));
     end
   end
 
   // Active map
+  // It is written only by the rebuild. Init clears it, because the class-0 sweep, the only one
+  // before the first rebuild, ignores it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       active_map <= '0;
-    end else if (clear) begin
-      active_map <= bulk_set;
     end else begin
-      active_map <= (active_select & {1024{active_value}}) | (~active_select & active_map) | bulk_set;
+      for (int i = 0; i < 1024; i++) begin
+        if (active_group[i / 32] && active_member[i % 32]) begin
+          active_map[i] <= active_value;
+        end
+      end
     end
   end
 
@@ -143,61 +146,57 @@ module qdec_node_maps (
     end
   end
 
-  // Scanner
-  assign word_empty = scan_word == 32'd0;
-  assign lap_finished = take_mode ? (quiet_groups == 6'd32) : (groups_loaded == 6'd32);
-  assign load_word = scan_running && word_empty && !lap_finished;
-  assign group_word = touched_map[32 * scan_group +: 32];
+  // Group pick
+  // A new group is picked only in a cycle after a load, so the summary and visited bits
+  // already show the group just loaded.
+  assign pending = take_mode ? summary : (summary & ~visited);
+  assign load_word = scan_running && pick_valid && (scan_word == 32'd0);
+  assign hand_out = (scan_word != 32'd0) && (!candidate_valid || scan_next);
+  assign word_bit = lowest_bit(scan_word);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       scan_running <= 1'b0;
       take_mode <= 1'b0;
-      scan_group <= 5'd0;
-      groups_loaded <= 6'd0;
-      quiet_groups <= 6'd0;
-      scan_word <= 32'd0;
-      word_group <= 5'd0;
-      candidate_valid <= 1'b0;
-    end else if (clear) begin
-      scan_running <= 1'b0;
-      take_mode <= 1'b0;
-      scan_word <= 32'd0;
+      pick_valid <= 1'b0;
+      visited <= '0;
+      scan_word <= '0;
       candidate_valid <= 1'b0;
     end else if (scan_start) begin
       scan_running <= 1'b1;
       take_mode <= scan_take_mode;
-      scan_group <= 5'd0;
-      groups_loaded <= 6'd0;
-      quiet_groups <= 6'd0;
-      scan_word <= 32'd0;
+      pick_valid <= 1'b0;
+      visited <= '0;
+      scan_word <= '0;
       candidate_valid <= 1'b0;
     end else begin
-      if (scan_next) begin
-        scan_word[candidate_bit] <= 1'b0;
+      if (scan_running && !pick_valid && (pending != 32'd0)) begin
+        pick_valid <= 1'b1;
+        pick_group <= lowest_bit(pending);
       end else if (load_word) begin
-        scan_word <= group_word;
-        word_group <= scan_group;
-        scan_group <= scan_group + 5'd1;
-        groups_loaded <= groups_loaded + 6'd1;
+        pick_valid <= 1'b0;
       end
-      if (touch_valid || (load_word && (group_word != 32'd0))) begin
-        quiet_groups <= 6'd0;
-      end else if (load_word) begin
-        quiet_groups <= quiet_groups + 6'd1;
+
+      if (load_word) begin
+        scan_word <= touched_map[32 * pick_group +: 32];
+        word_group <= pick_group;
+        visited[pick_group] <= 1'b1;
+      end else if (hand_out) begin
+        scan_word[word_bit] <= 1'b0;
       end
-      candidate_valid <= scan_running && !word_empty && !scan_next;
+
+      if (hand_out) begin
+        candidate_valid <= 1'b1;
+        scan_node <= {word_group, word_bit};
+      end else if (scan_next) begin
+        candidate_valid <= 1'b0;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    candidate_bit <= lowest_bit(scan_word);
-    candidate_group <= word_group;
-  end
-
   assign scan_valid = candidate_valid;
-  assign scan_node = {candidate_group, candidate_bit};
-  assign scan_done = scan_running && lap_finished && word_empty && !candidate_valid && !touch_valid;
+  assign scan_done = scan_running && (pending == 32'd0) && !pick_valid && (scan_word == 32'd0) && !candidate_valid
+                   && !touch_valid;
 
   // Seam rows
   always_ff @(posedge clk) begin

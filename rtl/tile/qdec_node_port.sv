@@ -1,12 +1,15 @@
 // Port of the union-find node table. A served request drives the macro address in the cycle
 // after it is seen, and a writing operation writes the modified word back in the next cycle,
-// while its response goes to the tile's output register. Local operations and bulk accesses
-// take the port in the other cycles, and a local writing operation starts only when the next
-// cycle is free as well, so every read-modify-write holds the port for both of its cycles and
-// needs no bypass.
+// while its response goes to the tile's output register. Local operations wait in an issue
+// register and take the port in the other cycles, a writing one only when the next cycle is
+// free as well, so every read-modify-write holds the port for both of its cycles. The port
+// executes one operation at a time in issue order, which makes each operation atomic and lets
+// the engine keep several of them in flight, each named by a tag.
 module qdec_node_port
   import qdec_pkg::*;
-(
+#(
+  parameter int TAG_WIDTH = 3
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic [2:0] tile_id,
@@ -24,9 +27,13 @@ module qdec_node_port
   input  logic [3:0] local_op,
   input  logic [9:0] local_node,
   input  logic [14:0] local_arg,
+  input  logic [TAG_WIDTH-1:0] local_tag,
+  input  logic local_want,
   output logic local_ready,
   output logic local_response_valid,
+  output logic [TAG_WIDTH-1:0] local_response_tag,
   output logic [31:0] local_response_data,
+  output logic local_pending,
 
   // bulk access
   input  logic bulk_valid,
@@ -50,8 +57,17 @@ module qdec_node_port
   logic [9:0] serve_stage_node;
   logic [14:0] serve_stage_arg;
 
+  logic issue_valid;
+  logic [3:0] issue_op;
+  logic [9:0] issue_node;
+  logic [14:0] issue_arg;
+  logic [TAG_WIDTH-1:0] issue_tag;
+  logic issue_want;
+
   logic execute_served;
   logic execute_local;
+  logic execute_want;
+  logic [TAG_WIDTH-1:0] execute_tag;
   logic execute_bulk;
   logic execute_write;
   logic [3:0] execute_op;
@@ -106,13 +122,32 @@ module qdec_node_port
     serve_stage_arg <= serve_arg;
   end
 
+  // Issue register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else if (local_ready) begin
+      issue_valid <= local_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_ready && local_valid) begin
+      issue_op <= local_op;
+      issue_node <= local_node;
+      issue_arg <= local_arg;
+      issue_tag <= local_tag;
+      issue_want <= local_want;
+    end
+  end
+
   // Port arbitration
   assign write_now = execute_write;
   assign port_free = !write_now && !serve_stage_valid;
-  assign local_writes = is_writing(local_op);
-  assign local_take = local_valid && port_free && !(local_writes && serve_valid);
-  assign bulk_take = bulk_valid && port_free && !local_valid;
-  assign local_ready = local_take;
+  assign local_writes = is_writing(issue_op);
+  assign local_take = issue_valid && port_free && !(local_writes && serve_valid);
+  assign bulk_take = bulk_valid && port_free && !issue_valid;
+  assign local_ready = !issue_valid || local_take;
   assign bulk_ready = bulk_take;
 
   always_comb begin
@@ -125,7 +160,7 @@ module qdec_node_port
     end else if (serve_stage_valid) begin
       macro_address = serve_stage_node[9:2];
     end else if (local_take) begin
-      macro_address = local_node[9:2];
+      macro_address = issue_node[9:2];
     end else begin
       macro_address = bulk_address;
     end
@@ -145,11 +180,13 @@ module qdec_node_port
     if (!rst_n) begin
       execute_served <= 1'b0;
       execute_local <= 1'b0;
+      execute_want <= 1'b0;
       execute_bulk <= 1'b0;
       execute_write <= 1'b0;
     end else begin
       execute_served <= serve_stage_valid;
       execute_local <= !serve_stage_valid && local_take;
+      execute_want <= !serve_stage_valid && local_take && issue_want;
       execute_bulk <= bulk_take && !bulk_write;
       execute_write <= serve_stage_valid ? is_writing(serve_stage_op) : (local_take && local_writes);
     end
@@ -161,9 +198,9 @@ module qdec_node_port
       execute_node <= serve_stage_node;
       execute_arg <= serve_stage_arg;
     end else if (local_take) begin
-      execute_op <= local_op;
-      execute_node <= local_node;
-      execute_arg <= local_arg;
+      execute_op <= issue_op;
+      execute_node <= issue_node;
+      execute_arg <= issue_arg;
     end else begin
       execute_op <= OP_READ;
     end
@@ -246,15 +283,25 @@ module qdec_node_port
     if (!rst_n) begin
       local_response_valid <= 1'b0;
     end else begin
-      local_response_valid <= execute_local;
+      local_response_valid <= execute_want;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (execute_local) begin
-      local_response_data <= {success, old_record[30:0]};
+    if (local_take) begin
+      execute_tag <= issue_tag;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (execute_want) begin
+      local_response_data <= {success, old_record[30:0]};
+      local_response_tag <= execute_tag;
+    end
+  end
+
+  // Local work still in the port, including operations whose response is not wanted
+  assign local_pending = issue_valid || execute_local || local_response_valid || mark_event_valid || leaf_event_valid;
 
   // Bulk read data comes straight from the macro
   assign bulk_read_valid = execute_bulk;

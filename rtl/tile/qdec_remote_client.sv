@@ -1,5 +1,7 @@
-// Crossbar client with one request outstanding
-module qdec_remote_client (
+// Crossbar client with one request outstanding and the tag of its requester
+module qdec_remote_client #(
+  parameter int TAG_WIDTH = 3
+) (
   input  logic clk,
   input  logic rst_n,
 
@@ -8,8 +10,11 @@ module qdec_remote_client (
   input  logic [3:0] request_op,
   input  logic [12:0] request_node,
   input  logic [15:0] request_arg,
+  input  logic [TAG_WIDTH-1:0] request_tag,
+  input  logic request_want,
   output logic request_ready,
   output logic response_valid,
+  output logic [TAG_WIDTH-1:0] response_tag,
   output logic [31:0] response_data,
   output logic outstanding,
 
@@ -22,8 +27,10 @@ module qdec_remote_client (
   input  logic [31:0] xrs_data
 );
 
+  logic want;
+
   assign request_ready = !outstanding;
-  assign response_valid = outstanding && xrs_valid;
+  assign response_valid = outstanding && xrs_valid && want;
   assign response_data = xrs_data;
 
   always_ff @(posedge clk) begin
@@ -45,10 +52,14 @@ module qdec_remote_client (
       xrq_op <= 4'd0;
       xrq_node <= 13'd0;
       xrq_arg <= 16'd0;
+      response_tag <= '0;
+      want <= 1'b0;
     end else if (request_valid && !outstanding) begin
       xrq_op <= request_op;
       xrq_node <= request_node;
       xrq_arg <= request_arg;
+      response_tag <= request_tag;
+      want <= request_want;
     end
   end
 

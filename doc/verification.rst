@@ -1,0 +1,321 @@
+Baradero-QDEC verification
+==========================
+
+The top-level testbench, ``qdec_tb`` in ``tb/qdec_tb.sv``, drives ``qdec`` at
+its ports only and checks it against *Baradero-QDEC specification*,
+*Baradero-QDEC interface* and the expected files of the reference model
+(*Reference model and case files*). It was written from those documents
+without reading the RTL. It runs under Verilator (``--binary --timing``) from
+the project's root, once for each ``+test=`` run below, and ends every run with
+``BENCH PASS`` or ``BENCH FAIL`` and the number of errors. Every failure is
+printed with the simulation time and what was expected and seen.
+
+Clocks and resets
+-----------------
+
+``clk`` toggles with the period given by ``+period_ns`` (1.0 ns by default).
+``pclk`` has a period of 10.034 ns and starts 2.3 ns in, so its edges drift by
+34 ps a cycle against ``clk`` and pass through every phase of it in about 30
+cycles. No crossing is therefore tested at one phase only.
+
+Both resets are driven low from time zero and released after their minimum
+lengths, 16 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for
+``presetn``. Every later reset is asserted at a random point between two edges
+of its own clock and lasts exactly its minimum length, except one long core
+reset in the ``resets`` run. "Both together" means that the two fall at one
+instant and each rises after its own minimum length.
+
+Drivers
+-------
+
+The detection and herald drivers follow the driving discipline of the model
+document. An item waits until ``det_wait`` beats and ``her_wait`` heralds of
+the run have completed their handshakes, and for 16 cycles after the last of
+those. A herald with the together bit rises in the same cycle as the beat that
+carries it. Valid stays high until the handshake. Up to four idle cycles are
+added before an item in the reset runs, and none in the model-driven runs.
+
+The control driver carries out ``WRITE``, ``READ``, ``POLL``, ``WAIT``,
+``HOLD`` and ``WEIGHT`` items in file order and reads on only when an item has
+finished. Weight words are written through ``WADDR``, ``WDATA_LO``,
+``WDATA_HI`` and ``WCMD``, because the bench does not reach inside the design.
+The bench keeps a copy of what it has written and skips registers that already
+hold the value.
+
+The APB master runs setup and access phases with any number of wait states. It
+starts the next transfer in the cycle after the last one completes, and it ends
+a transfer without completion when it sees ``presetn`` low, as a master reset
+with the slave would. APB inputs change 1 ns after the ``pclk`` edge. Verilator
+treats a non-blocking assignment in an initial block as blocking, so inputs
+driven from tasks are delayed to keep them off the sampling edge.
+
+``cor_ready`` is high except during a ``HOLD`` item. The reset runs use random
+back-pressure instead, with ``cor_ready`` high in 70% of the cycles.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - check
+     - rule
+   * - ready outputs in core reset
+     - ``det_ready`` and ``her_ready`` are low from the fourth ``clk`` edge after ``rst_n`` falls (two synchronizer stages and the ready flip-flop) until two edges after it rises
+   * - corrections in core reset
+     - ``cor_valid`` is low from the seventh ``clk`` edge after ``rst_n`` falls (the synchronizer and the three stages down to the tiles) until two edges after it rises
+   * - APB in APB reset
+     - ``apb_pready`` is low from the fourth ``pclk`` edge after ``presetn`` falls while it stays low
+   * - APB in core reset
+     - a transfer whose setup phase comes three ``pclk`` and three ``clk`` cycles after ``rst_n`` fell, and which completes while ``rst_n`` is still low, completes with ``apb_pslverr``
+   * - APB errors
+     - every read that completes with ``apb_pslverr`` returns 0, and every transfer completes within 400 ``pclk`` cycles
+   * - correction stream
+     - ``cor_valid`` holds with stable data and ``cor_last`` while ``cor_ready`` is low, ``cor_last`` is high on word 31 of each round and only there, and no bit of a qubit outside the patch is set
+   * - latency monitor
+     - every ``LAT[t]`` that has seen an access reads 7 as minimum and maximum, and its bits 31:17 are 0
+
+Model-driven runs
+-----------------
+
+A model-driven run reads ``tests/cases/NAME.stim.hex`` and
+``tests/cases/NAME.expect.hex``. Every received correction word must equal the
+next ``COR`` word, data and ``cor_last``, and after the stimulus the bench
+waits for the remaining words and checks for 2,000 cycles that no further word
+follows. ``WRITE`` and ``READ`` items check ``apb_pslverr`` and the masked read
+data, ``POLL`` items wait at most 100,000 cycles, and at the end every ``REG``
+word is read and compared.
+
+The bench then checks, without the model's correction words, that the
+corrections clear every detection event. For each shot, round ``r`` and present
+plaquette ``p`` it requires ``D(r, p) = S(F(r) xor F(r-1), p) xor T(r, p) xor
+T(r-1, p)``, with the events ``D`` as sent, the frames ``F`` as received and
+the time-like flips ``T`` from the ``TIMEFLIP`` words (*Clearing check* in the
+model document). It also checks the stimulus against the injected errors,
+``D(r, p) = S(E(r), p) xor M(r, p) xor M(r-1, p)``. Shots are counted from the
+first beats of round 0, as the model counts them.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - run
+     - content
+     - what it covers
+   * - ``workload``
+     - model case: distance 31, both pages, 2% erasure, 32 rounds back to back, flush
+     - sustained decoding and its figures, seam and boundary traffic on every tile (every ``LAT[t]`` must have seen an access); DR3, DR5
+   * - ``idle``
+     - model case: register reads around 5,000 quiet cycles
+     - reset values of the counters, an unmapped address, the idle power window
+   * - ``horizon``
+     - model case: heralds at ``diff`` -9, -8, 1, 2, 63 and 64, one with a first beat in one cycle
+     - herald outcomes and their effect on the corrections; R4
+   * - ``flush``
+     - model case: heralds 20 cycles either side of the flush horizon, short blocks, a carry, a second shot, an empty flush
+     - DR9, R1
+   * - ``backpressure``
+     - model case: ``cor_ready`` held low until the rings fill
+     - DR10, R3
+   * - ``pages``
+     - model case: page 1, a page switch, a refused weight write, a weight read
+     - page sampling at block start, ``STATUS[3]``, weight access
+   * - ``distance``
+     - model case: distance 7, errors on its right and bottom edges, refused ``CTRL`` writes
+     - DR7, slot masks
+   * - ``clusters``
+     - model case: seam pairs, a cluster over all eight tiles, boundary from two sides, concurrent links on one root, all classes, cheap time-like edges
+     - DR1, DR2, DR7, DR8, DR11
+   * - ``resets``
+     - each reset alone in mid-traffic, both together, a reset with the tiles gated, a long core reset, first accesses after each reset
+     - the reset rules of *Resets* and *APB*; DR4, R1, R2
+   * - ``reset_sweep``
+     - each reset kind (core, APB, both) at every ``clk`` cycle of an APB write and read
+     - the APB handshake across either reset
+
+The ``resets`` run
+~~~~~~~~~~~~~~~~~~
+
+The run starts with the power-up reset, checks the reset value of every
+readable register and loads page 0 with a weight of 100. Its traffic is a
+stream of rounds with two random single-qubit errors each, or with none, and
+with on-time heralds. The steps are the following.
+
+1. ``rst_n`` alone in mid-traffic, while block 0 decodes and an APB read is in
+   flight. The read must complete. The next shot offers its first beat and a
+   herald throughout the reset, so both are taken in the first cycle that the
+   ready outputs allow.
+2. ``rst_n`` alone while that shot's corrections leave, with an APB access in
+   the first ``pclk`` cycle after the reset. The access may end with
+   ``apb_pslverr``, and otherwise reads the reset value of ``CTRL``. All
+   registers then read their reset values.
+3. ``presetn`` alone while a shot at distance 29 decodes, with an APB read in
+   flight. The first access after it must read ``CTRL`` as written. The shot
+   must go on undisturbed: 256 zero words, ``ROUND`` 19, one block, one sweep,
+   and ``HER_ACCEPTED`` equal to the heralds that the bench saw taken.
+4. Both resets together in mid-traffic. ``CTRL`` is read in the first cycle
+   after them, and three rounds later ``ROUND``, ``HER_ACCEPTED`` and
+   ``BLOCKS`` must be those of a fresh shot.
+5. A shot with errors, decoded and idle so that the tiles are gated. Its frame
+   is read back over ``FADDR`` and ``FDATA`` and compared with the last words
+   received. Then ``rst_n`` at minimum length and a shot without events, whose
+   256 words must all be 0. A tile that missed the reset would send its old
+   frame.
+6. A long ``rst_n`` (about 1 us) with the first beat and a herald offered
+   throughout. Reads of ``ID`` and ``CTRL`` and writes of ``WADDR``,
+   ``WDATA_LO``, ``WCMD``, ``FLUSH`` and ``CTRL`` must each end with
+   ``apb_pslverr``. Afterwards ``CTRL`` holds its reset value, the weight word
+   addressed by those writes is unchanged, and the herald and the beat are
+   taken.
+7. ``presetn`` alone while idle. The first access after it and the following
+   ones must read every counter, ``ROUND`` and ``CTRL`` unchanged, and a
+   weight word must read back.
+
+The ``reset_sweep`` run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each reset kind and each offset from 0 to 63 ``clk`` cycles after the
+edge that raises ``apb_psel``, the run writes ``CTRL`` to distance 29 and
+``WADDR`` to a known value, starts either a write of a new ``WADDR`` or a read
+of ``CTRL``, and asserts the reset at that offset. The transfer takes about 60
+``clk`` cycles, so the sweep covers its setup, the request crossing, the core
+access, the acknowledge crossing and the completion. An access follows in the
+first ``pclk`` cycle after the reset ends. The outcomes allowed are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - reset
+     - transfer under test
+     - afterwards
+   * - core
+     - completes; a read returns the old or the reset value of ``CTRL``, or 0 with ``apb_pslverr``
+     - ``WADDR`` reads its reset value, or the new value after a write that completed without error; ``CTRL`` reads its reset value
+   * - APB
+     - ends at the reset or completes without error; a completed read returns the old ``CTRL``
+     - ``WADDR`` reads the old value, or the new one after a write; a write that completed must have taken effect; ``CTRL`` kept; the first access completes without error
+   * - both
+     - ends or completes as above
+     - as for the core reset
+
+In every case the first access after the reset must read what the later read
+of ``WADDR`` shows, so a stale acknowledge cannot complete it with old data.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - figure
+     - run
+     - meaning
+   * - ``cycles_per_round``
+     - ``workload``
+     - ``BUSY_CYCLES`` read over APB after the workload, divided by the rounds whose corrections were received
+   * - ``remote_latency_min``
+     - ``workload``
+     - lowest minimum over the ``LAT[t]`` registers that saw an access
+   * - ``remote_latency_max``
+     - ``workload``
+     - highest maximum over the same registers
+   * - ``load_start_ns``, ``load_end_ns``
+     - ``workload``
+     - first detection handshake and last correction word, the window for the power at load
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - ``idle``
+     - the quiet stretch of the idle case, the window for the idle power
+
+The workload feeds its 32 rounds back to back, so the decoder is busy through
+the load window. Its power is that of continuous decoding, which is at least
+the power at one round per 1,000 cycles.
+
+Options
+-------
+
+``+seed=N`` changes the random choices of the reset runs, ``+cases=DIR`` reads
+the case files from another folder, ``+watchdog_ns=T`` changes the watchdog
+(2 ms by default), ``+error_limit=N`` prints up to N errors (40 by default)
+and ``+trace`` prints every detection and herald handshake
+with its cycle.
+
+Checking the checks
+-------------------
+
+Each check was seen to fail once on a bad input. The reset and APB checks were
+run against a behavioural model of the ports with one fault at a time: ready
+outputs one cycle late, ``cor_valid`` left out of the reset, ``apb_pready``
+left out of the APB reset, no ``apb_pslverr`` in core reset, a ``CTRL`` that
+keeps its value over ``rst_n``, a nonzero or unstable correction word, a
+misplaced ``cor_last``, a wrong frame read, a latency of 8, a request that takes
+effect after a failed transfer and read data cleared by the core reset. The
+comparison and the clearing check failed on a model that sends zero
+corrections, and the check of the stimulus on an expected file with one
+injected error changed. The same model, given the expected words, passes the
+comparison and the clearing check on every case.
+
+Results
+-------
+
+The RTL as it stood when the bench was finished was run with every run above.
+The times are Verilator CPU seconds on one thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 64
+
+   * - run
+     - result
+     - seconds
+     - failures
+   * - ``workload``
+     - pass
+     - 20
+     - ``cycles_per_round`` is 2,112 against the budget of 1,000; both latency figures are 7
+   * - ``idle``
+     - pass
+     - 0.1
+     -
+   * - ``horizon``
+     - fail
+     - 5
+     - the herald presented with the first beat of round 10 is judged after that beat and dropped as late, so ``HER_LATE`` is 3 instead of 2 and 26 of 448 words differ
+   * - ``flush``
+     - pass
+     - 13
+     -
+   * - ``backpressure``
+     - pass
+     - 18
+     -
+   * - ``pages``
+     - pass
+     - 17
+     -
+   * - ``distance``
+     - pass
+     - 10
+     -
+   * - ``clusters``
+     - pass
+     - 10
+     -
+   * - ``resets``
+     - fail
+     - 5
+     - ``apb_pready`` is still high on the fourth ``pclk`` edge of ``presetn``
+   * - ``reset_sweep``
+     - fail
+     - 4
+     - a write hit by ``rst_n`` 0 to 3 cycles in ends with ``apb_pslverr`` but takes effect; a read hit 27 to 46 cycles in completes without error and returns 0; ``apb_pready`` is high on the fourth ``pclk`` edge of an APB reset in 70 points
+
+The runs take about 102 s together against the 40 s allowed. Most of it is
+decoding, which Verilator simulates at 10,000 to 15,000 cycles a second, at
+about twice the cycle budget. Loading a weight page over APB takes about 110 us
+of simulated time, about 1.1 s of CPU time, in every case that uses it.
