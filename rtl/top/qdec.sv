@@ -63,8 +63,8 @@ module qdec
   logic core_rst_n;
   logic core_hold;
   logic apb_rst_n;
-  // verilator lint_off UNUSEDSIGNAL
   logic apb_ready;
+  // verilator lint_off UNUSEDSIGNAL
   logic apb_hold;
   // verilator lint_on UNUSEDSIGNAL
 
@@ -207,6 +207,7 @@ module qdec
   qdec_regs u_regs (
     .pclk(pclk),
     .apb_rst_n(apb_rst_n),
+    .apb_ready_enable(apb_ready),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),

@@ -5,6 +5,7 @@
 module qdec_apb_slave (
   input  logic pclk,
   input  logic apb_rst_n,
+  input  logic ready_enable,
   input  logic apb_psel,
   input  logic apb_penable,
   input  logic apb_pwrite,
@@ -83,8 +84,10 @@ module qdec_apb_slave (
   end
 
   // Completion
+  // The synchronizer output closes apb_pready a cycle before the logic reset, as it closes
+  // the ready outputs of the core domain.
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n) begin
+    if (!apb_rst_n || !ready_enable) begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;

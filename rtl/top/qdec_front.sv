@@ -120,6 +120,7 @@ module qdec_front
     .horizon_passed(horizon_passed),
     .cur_round(cur_round),
     .round_changing(round_changing),
+    .round_moved(round_clear),
     .shot_clearing(shot_clearing),
     .herald_waiting(herald_waiting),
     .count_accepted(count_accepted),

@@ -16,6 +16,7 @@ module qdec_herald_ingest (
   input  logic horizon_passed,
   input  logic [15:0] cur_round,
   input  logic round_changing,
+  input  logic round_moved,
   input  logic shot_clearing,
 
   output logic herald_waiting,
@@ -70,6 +71,9 @@ module qdec_herald_ingest (
   logic taken;
   logic judged;
   logic fresh;
+  logic prior;
+  logic [15:0] round_before;
+  logic [15:0] judge_round;
 
   logic [15:0] diff;
   logic window_ahead;
@@ -114,7 +118,29 @@ module qdec_herald_ingest (
   // The window flags describe the port register and the round of the cycle
   // before. They hold for the present herald because it was already in the
   // register then, and her_ready stays low around every change of the round.
-  assign diff = round_difference(port_data[15:0], cur_round);
+  assign diff = round_difference(port_data[15:0], judge_round);
+
+  // Herald before the first beat
+  // A herald that reached the port register by the edge at which a first beat moved is
+  // ordered before that beat, so it is judged against the round before it. Once it is held
+  // against that round it waits on the new one, as a held herald does.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prior <= 1'b0;
+    end else if (round_moved) begin
+      prior <= port_valid && !taken && !(judged && held);
+    end else if (!port_valid || taken || (prior && judged && held)) begin
+      prior <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (round_moved) begin
+      round_before <= cur_round;
+    end
+  end
+
+  assign judge_round = prior ? round_before : cur_round;
 
   always_ff @(posedge clk) begin
     window_ahead <= !diff[15];

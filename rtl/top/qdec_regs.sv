@@ -7,6 +7,7 @@ module qdec_regs
 (
   input  logic pclk,
   input  logic apb_rst_n,
+  input  logic apb_ready_enable,
   input  logic apb_psel,
   input  logic apb_penable,
   input  logic apb_pwrite,
@@ -137,6 +138,7 @@ module qdec_regs
   qdec_apb_slave u_apb_slave (
     .pclk(pclk),
     .apb_rst_n(apb_rst_n),
+    .ready_enable(apb_ready_enable),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
@@ -164,9 +166,27 @@ module qdec_regs
   // Core-reset flag
   // It rises with the reset and falls only once no request is pending, so a
   // request raised before or during the reset is never served and the APB
-  // side sees the flag however short the reset was.
+  // side sees the flag however short the reset was. That side sees it two
+  // pclk cycles late, so a request raised just after the fall may still end
+  // with apb_pslverr. We therefore serve no request for RESET_QUIET cycles
+  // after the fall and raise the flag again for one that arrives then.
+  localparam int RESET_QUIET = 32;
+
+  logic [5:0] quiet_count;
+  logic quiet;
+
+  assign quiet = (quiet_count != '0);
+
   always_ff @(posedge clk) begin
-    core_reset_flag <= core_in_reset || (core_reset_flag && request_sync);
+    core_reset_flag <= core_in_reset || ((core_reset_flag || quiet) && request_sync);
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset_flag) begin
+      quiet_count <= 6'(RESET_QUIET);
+    end else if (quiet) begin
+      quiet_count <= quiet_count - 6'd1;
+    end
   end
 
   // Decode
@@ -220,14 +240,14 @@ module qdec_regs
 
   // Access sequence
   // A request that falls before its access is done was ended by an APB
-  // reset, so it gets no acknowledge.
+  // reset, so it gets no acknowledge. The response registers keep their
+  // value through a core reset, because the APB side may still take an
+  // acknowledge that it synchronized just before the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       abort <= 1'b0;
       acknowledge <= 1'b0;
-      response_rdata <= '0;
-      response_error <= 1'b0;
       wake_lead <= 1'b0;
       deliver <= DELIVER_NONE;
     end else begin
@@ -237,7 +257,7 @@ module qdec_regs
       case (state)
         IDLE: begin
           abort <= 1'b0;
-          if (request_sync && !core_reset_flag) begin
+          if (request_sync && !core_reset_flag && !quiet) begin
             state <= EXECUTE;
           end
         end
@@ -292,7 +312,7 @@ module qdec_regs
   end
 
   always_ff @(posedge clk) begin
-    if ((state == IDLE) && request_sync && !core_reset_flag) begin
+    if ((state == IDLE) && request_sync && !core_reset_flag && !quiet) begin
       access_write <= request_write;
       access_address <= request_address;
       access_wdata <= request_wdata;
