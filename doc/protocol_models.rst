@@ -194,8 +194,11 @@ stop gives the second batch of edges clusters with trees and compressed paths,
 as a later sweep would. It has two tiles, so three requesters never compete
 for one tile, and one graph, so the X and Z correction bits are one bit. Tree
 bits are indexed by edge rather than by direction, and there is no stack
-limit. The engine works on one edge at a time. A growth engine that overlaps
-several queued edges would need the model extended. A third tile with one more
+limit. The engine of the model works on one edge at a time, while the RTL
+keeps four edges or nodes in flight per tile and offers nothing to a boundary
+node. The model has not been extended to that, so those two points rest on the
+argument in the specification (*Union protocol*) and on the bench, and not on a
+proof. A third tile with one more
 node and two more edges would multiply the start states by eight and add the
 interleavings of a third engine, so we kept two tiles. Two tiles already give
 two requests pending at one tile, a local one and a remote one.

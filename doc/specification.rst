@@ -335,7 +335,21 @@ is idle and no request is in flight.
 A join's add clears the candidate of the surviving root, and a link removes it
 with the root bit, so every candidate is gone when the round ends. Finds may
 compress paths at any time, because compression only writes parents of
-non-roots with an ancestor.
+non-roots with an ancestor. The implementation compresses only the start node
+of a local find, and never during a rebuild.
+
+Nothing is offered to a boundary node, so a boundary cluster never picks.
+Every other cluster still picks its lowest edge, and an edge into a boundary
+cluster is picked by the cluster at its other end, so every picked edge is
+still an edge of the minimum spanning forest.
+
+Each tile keeps four edges (or, in the rebuild and the peel, four nodes) in
+flight. The node port executes one operation at a time in issue order, and
+each read-modify-write takes two consecutive port cycles, so every operation is
+atomic on its word. The edge queue holds 64 records of one stream step each
+(the step and a live and a picked bit for each lane). ``seq_full`` rises when
+more than 48 records are held, which leaves 16 records for the stop, which
+arrives within 12 cycles.
 
 After the last sweep each tile pushes its leaves and peels them. For a leaf
 ``x`` with its one tree edge towards ``y``, the tile clears the tree bit at
@@ -454,9 +468,15 @@ domain may or may not take effect. After ``rst_n`` the decoder starts a new
 shot at round 0.
 
 A herald is judged on its registered copy before ``her_ready`` rises, so at
-most one herald moves every four cycles. A first beat that moves at an edge has
-waited for every herald presented two edges earlier or before that is not
-held.
+most one herald moves every four cycles. A herald presented in the same cycle
+as a first beat, or earlier, is ordered before that beat and judged against the
+round before it. If it is held against that round, it is judged again against
+the new one.
+
+An APB transfer that reaches the core within 32 core cycles after a core reset
+has ended completes with ``apb_pslverr`` and has no effect, because the APB
+side learns of the reset two ``pclk`` cycles late. ``apb_pready`` is low from
+the third ``pclk`` edge after ``presetn`` falls.
 
 APB handshake
 ~~~~~~~~~~~~~
