@@ -7,9 +7,9 @@ PYTHON ?= python3
 TILE_PLACED = build/tile/results/asap7/qdec_tile/base/3_place.odb
 TOP_NETLIST = build/top/results/asap7/qdec/base/1_2_yosys.v
 
-.PHONY: check lock function cases cases-check early floorplan-check model clean
+.PHONY: check lock function function-tile function-top cases cases-check early floorplan-check model clean
 
-# CI test command
+# CI test command; make -j3 runs the benches beside the tile flow
 check: lock cases-check function tile-place floorplan-check early
 
 lock:
@@ -22,11 +22,16 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
 # Bench on RTL at both levels
-function:
+function: function-tile function-top
+
+function-tile:
 	$(SIGNOFF) run signoff/qdec_tile.toml --only lock,design,bench
+
+function-top:
 	$(SIGNOFF) run signoff/qdec.toml --only lock,design,bench
 
-floorplan-check: tile-check-floorplan
+floorplan-check: tile-place
+	$(MAKE) tile-check-floorplan
 
 # Constraints and taps of every level before routing
 early: tile-place

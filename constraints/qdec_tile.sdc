@@ -49,18 +49,10 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $core_clock]
 set port_budget [expr {0.35 * $core_period}]
-set tile_id [get_ports {tile_id[*]}]
-set tile_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![string match {tile_id*} [get_full_name $port]]} {
-    lappend tile_inputs $port
-  }
-}
+set tile_inputs [all_inputs -no_clocks]
 set tile_outputs [all_outputs]
 set_input_delay {*}$outside -max $port_budget $tile_inputs
 set_input_delay {*}$outside -min 0 $tile_inputs
 set_output_delay {*}$outside -max $port_budget $tile_outputs
 set_output_delay {*}$outside -min 0 $tile_outputs
 
-# tile_id is tied to a constant at the top and never switches, so it settles at the clock edge.
-set_input_delay {*}$outside 0 $tile_id

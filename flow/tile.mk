@@ -35,8 +35,12 @@ tile-check-floorplan:
 # the placed tile (TILE_ABSTRACT_SOURCE=3_place); sign-off takes them from the routed one.
 TILE_ABSTRACT_SOURCE ?= 6_final
 
+# Each view is written in a session with its corner alone, because with several corners
+# loaded every view gets the slow corner's clock-to-output.
 tile-abstract:
-	$(TILE_MAKE) ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) do-generate_abstract
+	for corner in fast typ slow; do \
+	  $(TILE_MAKE) ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
 
 # Sizing run at the other width, synthesis only. Its edge queue holds 6,144 bits of flops,
 # above the flow's default bar for inferred memories.

@@ -35,13 +35,15 @@ export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(ma
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# First synthesis gave about 6,100 um2 of cells and taps beside 3,683 um2 of SRAM. At 52% with
-# a little room for placement buffers, the core needs about 19,200 um2. The die is 2,688 sites
-# by 506 rows, and a margin of 1.08 um (20 sites, 4 rows) keeps the pins off the grid's edge.
-export DIE_AREA = 0 0 145.152 136.62
-export CORE_AREA = 1.08 1.08 144.072 135.54
+# Synthesis with the four-slot cluster engine gives about 5,900 um2 of cells and taps beside
+# 3,683 um2 of SRAM, so a core of about 18,300 um2 puts placement near 51% and the scan flops
+# near 54%. The die is 2,608 sites by 494 rows, its width on the 0.432 um grid that sites and
+# M5 tracks share, and a margin of 1.08 um (20 sites, 4 rows) keeps the pins off the grid's edge.
+export DIE_AREA = 0 0 140.832 133.38
+export CORE_AREA = 1.08 1.08 139.752 132.30
 export QDEC_PIN_SIDES = *:south
 export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TILE_FLOW)/macros.tcl

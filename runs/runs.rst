@@ -1,0 +1,78 @@
+Runs
+====
+
+Every flow and bench run that decided something, newest last. Slack figures
+are at the SS corner with ideal clocks and placement-estimated wires, before
+scan flops, and rest on the SRAMs' typical-only views, so they are estimates.
+Hold is the worst hold slack the flow reports at placement, before hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - ``tile-synth-1``
+     - 761e28a
+     - synthesis, LANES 8 and 16
+     -
+     -
+     -
+     -
+     -
+     - 48,865 cells (LANES 8), 66,961 (LANES 16)
+   * - ``tile-place-1``
+     - 761e28a
+     - global and detailed placement
+     - +86.9
+     - 0
+     - +4.3 ps
+     - 0 (scratch global route)
+     - not run
+     - 145.152 x 136.62 um die, 49.9% utilization
+   * - ``top-synth-1``
+     - 761e28a
+     - synthesis, tiles as macros
+     -
+     -
+     -
+     -
+     -
+     - 38,809 cells of the top's own logic
+   * - ``bench-workload-1``
+     - 7f3cfb4
+     - RTL bench, workload run
+     -
+     -
+     -
+     -
+     -
+     - 4,070 cycles per round; flush did not finish
+   * - ``bench-2``
+     - 221cac5
+     - RTL bench, all ten runs pass
+     -
+     -
+     -
+     -
+     -
+     - 2,112.4 cycles per round
+   * - ``tile-place-2``
+     - this landing
+     - global and detailed placement
+     - +53.2
+     - 0
+     - 134 endpoints before repair
+     - not run
+     - not run
+     - 140.832 x 133.38 um die, 50.9% utilization, 46,455 cells at synthesis
+
+Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1`` and
+``tile-place-2``), ``throughput.rst`` (``bench-workload-1`` and ``bench-2``).
+The picture ``tile_placed.png`` is from ``tile-place-1``.

@@ -1,0 +1,74 @@
+# Baradero-QDEC
+
+Baradero-QDEC is an erasure-aware union-find decoder for one logical patch of a
+rotated surface code of distance up to 31. It takes a round of detection
+events every 1,000 cycles of a 1.0 GHz clock, zeroes the edge weights of
+erased or leaked qubits, grows clusters by union-find, peels them into Pauli
+corrections and sends the Pauli frame. It is built in ASAP7 as a top level,
+`qdec`, holding eight copies of one hardened tile, `qdec_tile`, with four SRAM
+macros each.
+
+![Placed tile](runs/tile_placed.png)
+
+The placed tile (run `tile-place-1`): node table on the west edge, detection
+history, weight table and erasure map along the north edge, and every pin on
+the spine edge (south).
+
+**Status: not signed off.** The RTL is complete and the tile is placed. Clock
+tree, routing, scan and the top's placement are not done, and the block
+throughput misses its target (see below and `signoff/pending`).
+
+## Targets and results
+
+Figures at the slow corner rest on the SRAMs' typical-only views and are
+estimates. Runs are described in `runs/`.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| clock | 1.0 GHz | tile placed WNS +86.9 ps, TNS 0 (ideal clocks, no scan) | `tile-place-1`, 761e28a |
+| cells per tile (planned) | about 24,000 | 48,865 at first synthesis, LANES = 8 | `tile-synth-1`, 761e28a |
+| cells of the top's own logic | about 16,000 | 38,809 at synthesis | `top-synth-1`, 761e28a |
+| tile utilization | 52% | 49.9% placed, about 52.8% with scan flops | `tile-place-1` |
+| SLVT share | at most 35% | 13.1% placed | `tile-place-1` |
+| cycles per round at 2% erasure | at most 1,000 | 4,070 (bench workload) | `bench-workload-1`, 7f3cfb4 |
+| remote access latency | 7 cycles, equal for all tiles | 7 minimum, 7 maximum over all eight tiles | `bench-workload-1`, 7f3cfb4 |
+| idle to load power | at most 15% | not measured | |
+| static IR drop | 0.6% tile, 1.4% top | not measured | |
+| DRC, LVS, routing, antennas | clean | not run | |
+
+## Using it
+
+Tools: the machine's `signoff` command (the project's sign-off), Verilator,
+Yosys with `read_slang`, OpenROAD-flow-scripts in `$FLOW_HOME`, and `rumur` for
+`make model`.
+
+| command | does |
+|---|---|
+| `make check` | the test command: locked limits, model cases, the bench on RTL at both levels, the tile through placement with its floorplan check, and `signoff --early` on both levels |
+| `make function` | `signoff run --only lock,design,bench` on both levels |
+| `make tile-place`, `make top-synth` | the flow into `build/` |
+| `make cases`, `make cases-check` | regenerate the model's cases, or compare them with the committed ones |
+| `make model` | the two Murphi models (outside CI) |
+
+`build/` is a plain folder in a clean checkout. `make check` takes about 45
+minutes on eight threads, against the 20 minutes aimed at, mostly in the
+tile's synthesis and placement.
+
+## Documents
+
+- `doc/specification.rst`: the decoding scheme, union protocol, clocks, resets and modes
+- `doc/interface.rst`: ports, registers and the outcome where requests meet
+- `doc/implementation.rst`: floorplans, clocking, constraints and flow settings
+- `doc/design_review.rst`: faults found in the plan and their fixes
+- `doc/model.rst`, `doc/verification.rst`, `doc/protocol_models.rst`: reference model, bench and protocol models
+
+## Open
+
+- Block throughput is about four times too slow. The cluster engine runs one
+  node operation at a time; its rebuild and peel passes are being reworked to
+  keep several operations in flight.
+- The tile is about twice its planned size, mostly in the edge queue and the
+  node maps, and the top's die grows with it.
+- Clock tree, scan insertion and stitching, routing, GDS, the top's
+  placement, power and IR analysis, and the project's own scripts (scan shift,
+  four-state run, flat timing, idle-to-load power) are not done yet.
