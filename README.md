@@ -10,7 +10,7 @@ macros each.
 
 ![Placed tile](runs/tile_placed.png)
 
-The placed tile (run `tile-place-1`): node table on the west edge, detection
+The placed tile (run `tile-place-1`, on the first die of 145 x 137 um): node table on the west edge, detection
 history, weight table and erasure map along the north edge, and every pin on
 the spine edge (south).
 
@@ -25,13 +25,14 @@ estimates. Runs are described in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 1.0 GHz | tile placed WNS +86.9 ps, TNS 0 (ideal clocks, no scan) | `tile-place-1`, 761e28a |
-| cells per tile (planned) | about 24,000 | 48,865 at first synthesis, LANES = 8 | `tile-synth-1`, 761e28a |
+| clock | 1.0 GHz | tile placed WNS +53.2 ps, TNS 0 (ideal clocks, no scan) | `tile-place-2`, a769860 |
+| cells per tile (planned) | about 24,000 | 46,455 at synthesis, LANES = 8 (first synthesis 48,865; LANES = 16 gave 66,961) | `tile-place-2`, `tile-synth-1` |
 | cells of the top's own logic | about 16,000 | 38,809 at synthesis | `top-synth-1`, 761e28a |
-| tile utilization | 52% | 49.9% placed, about 52.8% with scan flops | `tile-place-1` |
-| SLVT share | at most 35% | 13.1% placed | `tile-place-1` |
-| cycles per round at 2% erasure | at most 1,000 | 4,070 (bench workload) | `bench-workload-1`, 7f3cfb4 |
-| remote access latency | 7 cycles, equal for all tiles | 7 minimum, 7 maximum over all eight tiles | `bench-workload-1`, 7f3cfb4 |
+| tile utilization | 52% | 50.9% placed, about 54% expected with scan flops | `tile-place-2` |
+| SLVT share | at most 35% | 13.1% placed | `tile-place-1`, 761e28a |
+| cycles per round at 2% erasure | at most 1,000 | 2,112.4 (bench workload), a miss | `bench-2`, 221cac5 |
+| remote access latency | 7 cycles, equal for all tiles | 7 minimum, 7 maximum over all eight tiles | `bench-2`, 221cac5 |
+| bench on RTL | every run passes | all ten runs pass at both levels, every correction word equal to the model's | `bench-2` |
 | idle to load power | at most 15% | not measured | |
 | static IR drop | 0.6% tile, 1.4% top | not measured | |
 | DRC, LVS, routing, antennas | clean | not run | |
@@ -50,9 +51,11 @@ Yosys with `read_slang`, OpenROAD-flow-scripts in `$FLOW_HOME`, and `rumur` for
 | `make cases`, `make cases-check` | regenerate the model's cases, or compare them with the committed ones |
 | `make model` | the two Murphi models (outside CI) |
 
-`build/` is a plain folder in a clean checkout. `make check` takes about 45
-minutes on eight threads, against the 20 minutes aimed at, mostly in the
-tile's synthesis and placement.
+`build/` is a plain folder in a clean checkout. CI runs `make -j3 check`,
+which takes about 40 minutes, against the 20 minutes aimed at, mostly in the
+tile's synthesis and placement and the two bench builds. Mutants are not in CI
+yet, because the ten bench runs take 92 s together; they are listed in
+`signoff/pending`, with the other misses.
 
 ## Documents
 
@@ -64,9 +67,11 @@ tile's synthesis and placement.
 
 ## Open
 
-- Block throughput is about four times too slow. The cluster engine runs one
-  node operation at a time; its rebuild and peel passes are being reworked to
-  keep several operations in flight.
+- Block throughput is about twice too slow (2,112 cycles per round). The link
+  passes wait on one remote request at a time per tile, and every find of a
+  boundary cluster ends in tile 0 (`runs/throughput.rst`).
+- The bench runs take 92 s together against the 40 s that mutants and gate
+  simulation need, so mutants and coverage are not in CI yet.
 - The tile is about twice its planned size, mostly in the edge queue and the
   node maps, and the top's die grows with it.
 - Clock tree, scan insertion and stitching, routing, GDS, the top's
