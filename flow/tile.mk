@@ -9,7 +9,9 @@ FLOW_THREADS ?= 8
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TILE_WORK = $(QDEC_ROOT)/build/tile
-TILE_MAKE = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+# The flow's own makefile is not safe under -j, so it always runs serially, with its
+# threads set by NUM_CORES.
+TILE_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(QDEC_ROOT)/flow/tile/config.mk \
   WORK_HOME=$(TILE_WORK) \
   NUM_CORES=$(FLOW_THREADS) \

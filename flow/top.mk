@@ -7,7 +7,7 @@ FLOW_THREADS ?= 8
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_WORK = $(QDEC_ROOT)/build/top
-TOP_MAKE = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+TOP_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(QDEC_ROOT)/flow/top/config.mk \
   WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(FLOW_THREADS) \
