@@ -52,7 +52,7 @@ Yosys with `read_slang`, OpenROAD-flow-scripts in `$FLOW_HOME`, and `rumur` for
 | `make model` | the two Murphi models (outside CI) |
 
 `build/` is a plain folder in a clean checkout. CI runs `make -j3 check`,
-which takes about 40 minutes, against the 20 minutes aimed at, mostly in the
+which took 27 minutes in a clean clone with an empty HOME, against the 20 minutes aimed at, mostly in the
 tile's synthesis and placement and the two bench builds. Mutants are not in CI
 yet, because the ten bench runs take 92 s together; they are listed in
 `signoff/pending`, with the other misses.
