@@ -68,9 +68,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree
-# Global route
-export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/route_layers.tcl
-
 # Timing repair waits for the SDC to be read again over the built tree, in POST_CTS_TCL.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TILE_FLOW)/cts_pre.tcl
@@ -86,3 +83,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/route_layers.tcl
 # hold is repaired with a margin.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+# Slew is repaired to 80% of each pin's limit, because the flow judges it on its own
+# estimate at the slow corner, and a few high-fanout node-map nets came out up to 7% over the
+# fast corner's 0.32 ns once extracted (so-tile-full).
+export SLEW_MARGIN = 20
