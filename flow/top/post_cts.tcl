@@ -12,7 +12,10 @@ source $::env(TOP_FLOW_DIR)/port_skew.tcl
 
 # The trees spread over about 130 ps at SS, and hold repair between them needs more buffers than
 # the flow's default share of a fifth of the instances.
-repair_timing_helper -max_buffer_percent 50
+# Hold from the tiles' outputs into the spine stations read 20 to 35 ps worse at FF on global-route
+# parasitics than on placement's (the stations' deep gated tree grows more than the tiles' short
+# branch), so this repair takes a 30 ps margin and leaves the repair after global route little.
+repair_timing_helper -max_buffer_percent 50 -hold_margin 30
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
