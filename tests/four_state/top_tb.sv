@@ -3,7 +3,6 @@
 
 module four_state_top_tb;
 
-  localparam int CORE_RESET_CYCLES = 16;
   localparam int APB_RESET_CYCLES = 4;
   localparam int CHECK_CYCLES = 2000;
 
@@ -73,6 +72,7 @@ module four_state_top_tb;
 
   // Control outputs
   int errors = 0;
+  int core_reset_cycles = 16;
 
   task automatic check(input string name, input logic [8:0] value);
     if ($isunknown(value)) begin
@@ -99,11 +99,12 @@ module four_state_top_tb;
   // Resets from an unknown start
   // Both resets fall at time zero, so every register starts unknown. Each is released after
   // its minimum length on a falling edge of its own clock, and the outputs of its domain are
-  // checked on every falling edge from then on.
+  // checked on every falling edge from then on. +core_reset_cycles=N holds the core reset longer.
   initial begin
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     fork
       begin
-        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        repeat (core_reset_cycles) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
         repeat (CHECK_CYCLES) begin
@@ -123,9 +124,10 @@ module four_state_top_tb;
     join
 
     if (errors == 0) begin
-      $display("FOUR-STATE PASS qdec, %0d clk and %0d pclk cycles checked", CHECK_CYCLES, CHECK_CYCLES / 10);
+      $display("FOUR-STATE PASS qdec, core reset %0d cycles, %0d clk and %0d pclk cycles checked",
+               core_reset_cycles, CHECK_CYCLES, CHECK_CYCLES / 10);
     end else begin
-      $display("FOUR-STATE FAIL qdec, %0d unknown samples", errors);
+      $display("FOUR-STATE FAIL qdec, core reset %0d cycles, %0d unknown samples", core_reset_cycles, errors);
     end
     $finish;
   end
