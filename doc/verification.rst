@@ -390,14 +390,34 @@ Four-state reset run
 --------------------
 
 ``scripts/four_state.sh`` (``make four-state``) checks in Icarus Verilog 13
-(``iverilog -g2012``) that no control output is unknown after reset. Each
-level has its own small bench in ``tests/four_state/``, compiled with the RTL
-and the SRAM models of ``tb/macros``. Every register starts unknown, the
-resets are asserted from time zero for their minimum lengths, the control
-inputs sit at their idle levels (no valid, no APB select, ``cor_ready`` high,
-``scan_en`` low) and every data input stays unknown. From the first falling
-edge after a reset is released, the outputs of its domain are sampled on every
-falling edge of its clock and each must be 0 or 1.
+(``iverilog -g2012``) that no control output is unknown after reset. Icarus 13
+cannot compile the RTL itself. It rejects a variable index into a packed array
+of vectors followed by a further select inside a procedural loop
+(``slot_edge[i][11:3]`` in ``qdec_growth``, ``live_store[retire_index][retire_lane]``
+in ``qdec_edge_queue``, ``far_node[i][12:1]`` in ``qdec_peel``,
+``stamp[s][stamp_read[s]]`` in ``qdec_crossbar``), and an enum assigned from a
+conditional expression without a cast. We therefore simulate the design as
+Yosys elaborates it for synthesis, and the RTL is not rewritten.
+
+The script reads each level with ``read_slang`` (as the flow does, with
+``-D SYNTHESIS``), then runs ``hierarchy``, ``proc``, ``memory_collect``,
+``memory_map``, ``pmuxtree`` and ``bwmuxmap`` and writes the result with
+``write_verilog``. Apart from the constant folding that ``read_slang`` does
+itself, no optimisation pass is run. The SRAM macros and the clock
+gate cell are black boxes in Yosys, and Icarus takes them from the models of
+``tb/macros`` and from ``tests/four_state/clock_gate_cell.v``, which is written
+from the cell's Liberty function, so an unknown enable gives an unknown gated
+clock. The top is read with ``qdec_tile`` as a black box, and its netlist
+instantiates the tile's netlist eight times.
+
+Each level has its own small bench in ``tests/four_state/``. Every register
+starts unknown, the resets are asserted from time zero for their minimum
+lengths, the control inputs sit at their idle levels (no valid, no APB select,
+``cor_ready`` high, ``scan_en`` low) and every data input stays unknown. From
+the first falling edge after a reset is released, the outputs of its domain
+are sampled on every falling edge of its clock and each must be 0 or 1. The top
+is run a second time with ``rst_n`` held for 48 cycles, past the fourth
+``pclk`` edge at which the APB slave's registers are cleared.
 
 .. list-table::
    :header-rows: 1
@@ -408,49 +428,112 @@ falling edge of its clock and each must be 0 or 1.
      - sampled
    * - ``qdec``
      - ``det_ready``, ``her_ready``, ``cor_valid``, ``cor_last``, ``scan_out``; ``apb_pready``, ``apb_pslverr``
-     - 2,000 ``clk`` cycles; 200 ``pclk`` cycles
+     - 2,000 ``clk`` cycles and 200 ``pclk`` cycles, with ``rst_n`` of 16 and of 48 cycles
    * - ``qdec_tile``
      - ``xrq_valid``, ``xss_valid``, ``seq_idle``, ``seq_full``, ``seq_ended``, ``seq_queued``, ``seq_odd``, ``seq_classes``, ``seq_seam_valid``, ``cor_valid``, ``cfg_rsp_valid``, ``scan_out``
      - 8 cycles with ``wake`` held after the reset, 500 gated, 500 woken again
 
 ``seq_odd`` and ``seq_classes`` have no valid and steer the sequencer, so they
-are checked as control outputs. The clock gate cell is simulated by a model
-written from its Liberty function (``tests/four_state/clock_gate_cell.v``), so
-an unknown enable gives an unknown gated clock. Note
-that an ``if`` on an unknown condition takes its ``else`` branch in RTL
-simulation, so the run can miss an unknown that only the netlist would show.
-The script fails when a level does not compile, when a run ends without its
-pass line, or when any sample is unknown.
+are checked as control outputs. The script fails when Yosys cannot read a
+level or Icarus cannot compile it, when a run ends without its pass line, or
+when any sample is unknown.
 
-Icarus 13 cannot compile three tile files as they stand: a variable index into
-a packed array of vectors followed by a further select
-(``slot_edge[i][11:3]`` in ``qdec_growth``, ``live_store[retire_index][retire_lane]``
-in ``qdec_edge_queue``, ``far_node[i][12:1]`` in ``qdec_peel``), and an enum
-assigned from a conditional expression without a cast. With those lines
-rewritten (the edge queue's live and picked bits as flat vectors, the slot
-arrays of ``qdec_growth`` and ``qdec_peel`` as unpacked arrays, and a cast to
-``pass_t``), both levels pass. The rewrite is not in the RTL yet, so the script
-fails at compilation and the four-state row stays in ``signoff/pending``.
+Unknowns in the Yosys reading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reading carries unknowns further than RTL simulation does. In RTL
+simulation an ``if`` on an unknown condition takes its ``else`` branch and a
+``case`` on an unknown selector takes its default, so an unknown can vanish.
+In the reading both are multiplexers (``s ? a : b``), and for an unknown select
+Icarus gives the bits on which the two inputs agree and X on the others. A
+``case`` becomes a chain of such multiplexers.
+
+This also holds for registers. An enable or a synchronous reset becomes a
+multiplexer in front of a plain flip-flop, so a register whose enable is
+unknown turns unknown wherever its old and new values differ, rather than
+keeping its old value. Arrays that Yosys takes as memories become registers
+behind multiplexers, so an unknown write enable or address spoils every word it
+might write. A slice written at a variable offset becomes an AND-OR of old and
+new bits under a mask, which gives X under an unknown mask bit even where old
+and new agree.
+
+This is close to how a gate netlist behaves. The reading can show unknowns
+that RTL simulation hides, but also some that silicon never has: when two
+unknown signals always carry the same value, a four-state simulation does not
+know it, and logic that is correct for either value can still come out
+unknown.
+
+Result
+~~~~~~
+
+The tile passes. The top fails when both resets are released at their minimum
+lengths, and passes with ``rst_n`` held for 48 cycles (``four-state-3``).
+
+When both resets fall together, ``presetn`` reaches the APB slave through its
+own synchronizer on ``pclk``, and the slave's request level is cleared only at
+the fourth ``pclk`` edge (35.1 ns). The register block leaves reset at
+18.5 ns, and its synchronized copy of the request stays unknown until
+36.5 ns. The core-reset flag follows the request once the reset has ended, so it turns unknown too, and so
+does the enable of the register block's clock gate. In silicon either value of
+the request keeps the access sequence in ``IDLE``: a high request keeps the
+flag high, and a low one fails the request term. Each multiplexer of the
+reading sees two independent unknowns instead, so ``state`` and ``quiet_count``
+(loaded with 32 or decremented) turn unknown. Nothing clears either one after
+the reset has ended, because ``state`` is cleared only by ``rst_n`` and
+``quiet_count`` is loaded only while the flag is high. The unknown state
+reaches the configuration and flush outputs of the register block, then the
+activity control and the front, and ``det_ready`` is unknown from 29 ns and
+``cor_valid`` and ``cor_last`` from 35 ns, to the end of the run.
+
+We read this as an artefact of four-state simulation on a truly unknown input,
+not as a reset gap of the core. On a copy of the RTL rewritten for Icarus (the
+edge queue, growth engine, peel and crossbar arrays declared so that Icarus
+accepts them, and a cast), where ``if`` keeps its RTL meaning, both levels pass
+with the same minimum lengths (``four-state-rtl-3``). That copy is not kept.
+No four-state run of the gate netlist was made. The top passes once the APB
+slave's request level is known before the core leaves reset, as with the
+48-cycle core reset. Keeping the register block known under an unknown request
+would need an RTL change, and the RTL is frozen, so the top's miss stays in
+``signoff/pending``.
+
+The run of both levels took 70 s (``four-state-3``) on a shared machine. The
+Yosys reading takes about 5 s, and most of the rest goes to compiling the top's
+netlist and to the top's two runs (29 s and 9 s, the first slower because of
+its unknowns).
+
+To see the check fail, ``make four-state-bad`` runs the tile on a copy of the
+RTL without the reset assignment of ``cfg_rsp_valid`` in ``qdec_tile``, and
+passes only when the run ends with unknown samples. It is one of the own
+scripts' cases in ``make check`` (``four-state-bad-2``)::
+
+    17.0 ns: cfg_rsp_valid is x after reset
+    FOUR-STATE FAIL qdec_tile, 1 unknown samples
 
 .. list-table::
    :header-rows: 1
    :widths: 18 40 42
 
    * - run
-     - RTL
+     - design
      - result
    * - ``four-state-1``
-     - as committed
-     - fail: the three tile files do not compile
+     - RTL as committed
+     - fail: three tile files do not compile
    * - ``four-state-2``
-     - with the rewrite
+     - RTL rewritten for Icarus
      - pass at both levels, no unknown sample
    * - ``four-state-bad``
-     - with the rewrite, and without the reset of ``cor_valid`` in ``qdec_correction_merge`` and of ``cfg_rsp_valid`` in ``qdec_tile``
+     - the same, without the reset of ``cor_valid`` in ``qdec_correction_merge`` and of ``cfg_rsp_valid`` in ``qdec_tile``
      - fail: ``cor_valid`` is unknown at 17, 18 and 19 ns, ``cfg_rsp_valid`` at 17 ns
-
-With the rewrite, the bench passes all ten runs at both levels and the
-``qdec_edge_queue`` change was shown equivalent by Yosys's ``equiv_induct``.
+   * - ``four-state-3``
+     - Yosys reading of the RTL as committed
+     - tile pass. Top fail with ``rst_n`` of 16 cycles (5,952 unknown samples), pass with 48 cycles
+   * - ``four-state-rtl-3``
+     - RTL as committed, rewritten for Icarus
+     - pass at both levels with ``rst_n`` of 16 cycles
+   * - ``four-state-bad-2``
+     - Yosys reading of the tile without the reset of ``cfg_rsp_valid``
+     - fail: ``cfg_rsp_valid`` is unknown at 17 ns
 
 Scan shift
 ----------

@@ -137,6 +137,33 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - 1,259.1 cycles per round; every tile's latency 7 and 7
+   * - ``four-state-3``
+     - 8351732
+     - four-state reset run on the Yosys reading, tile passes, top fails
+     -
+     -
+     -
+     -
+     -
+     - with a 16-cycle core reset the top's ``det_ready`` is unknown from 29 ns and ``cor_valid`` and ``cor_last`` from 35 ns to the end, and with 48 cycles nothing is. 70 s (``runs/four_state.rst``)
+   * - ``four-state-bad-2``
+     - 8351732
+     - four-state run of the tile without the reset of ``cfg_rsp_valid``, fails as it must
+     -
+     -
+     -
+     -
+     -
+     - ``cfg_rsp_valid`` unknown at 17 ns
+   * - ``four-state-rtl-3``
+     - not kept
+     - four-state run of the RTL rewritten for Icarus, both levels pass
+     -
+     -
+     -
+     -
+     -
+     - 16-cycle core reset
    * - ``tile-synth-1``
      - 761e28a
      - synthesis, LANES 8 and 16

@@ -91,8 +91,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   first tree put the spine stations up to 201 ps from the mean of the tile
   port registers, against 50 ps; the balanced tree of `top-cts-4` has not been
   timed flat.
-- The four-state run fails on RTL that Icarus 13 cannot compile (three tile
-  files and the crossbar); a rewrite with constant-offset slices is needed.
+- The four-state run, on the RTL as Yosys reads it, passes for the tile and
+  fails for the top when both resets are released at their minimum lengths.
+  The core leaves reset while the APB request level is still unknown, and the
+  register block's state turns unknown through the reading's multiplexers
+  (`runs/four_state.rst`). With the core reset held for 48 cycles it passes.
 - Tile mutants miss the all-modules bar (23 of 30); the survivors are listed
   in `runs/yosys_reading.rst`.
 - The tile and the top's own logic are about twice and three times their
