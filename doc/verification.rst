@@ -455,7 +455,9 @@ keeping its old value. Arrays that Yosys takes as memories become registers
 behind multiplexers, so an unknown write enable or address spoils every word it
 might write. A slice written at a variable offset becomes an AND-OR of old and
 new bits under a mask, which gives X under an unknown mask bit even where old
-and new agree.
+and new agree. The SRAM models are not read by Yosys and keep their RTL
+meaning, so an unknown chip enable leaves the read data and the stored words as
+they were.
 
 This is close to how a gate netlist behaves. The reading can show unknowns
 that RTL simulation hides, but also some that silicon never has: when two
