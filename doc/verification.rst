@@ -498,10 +498,10 @@ slave's request level is known before the core leaves reset, as with the
 would need an RTL change, and the RTL is frozen, so the top's miss stays in
 ``signoff/pending``.
 
-The run of both levels took 70 s (``four-state-3``) on a shared machine. The
-Yosys reading takes about 5 s, and most of the rest goes to compiling the top's
-netlist and to the top's two runs (29 s and 9 s, the first slower because of
-its unknowns).
+The run of both levels took 70 s (``four-state-3``), and 128 s when repeated
+with every core of the machine busy. The Yosys reading takes about 5 s, and
+most of the rest goes to compiling the top's netlist and to the top's two runs
+(29 s and 9 s in ``four-state-3``, the first slower because of its unknowns).
 
 To see the check fail, ``make four-state-bad`` runs the tile on a copy of the
 RTL without the reset assignment of ``cfg_rsp_valid`` in ``qdec_tile``, and

@@ -101,7 +101,7 @@ RTL without ``cfg_rsp_valid <= 1'b0`` in the reset branch of ``qdec_tile``::
      - pass
      - fail, 5,952 unknown samples
      - pass
-     - 70 s
+     - 70 s (128 s with every core busy)
    * - ``four-state-rtl-3`` (RTL rewritten, not kept)
      - pass
      - pass

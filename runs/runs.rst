@@ -145,7 +145,7 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      -
-     - with a 16-cycle core reset the top's ``det_ready`` is unknown from 29 ns and ``cor_valid`` and ``cor_last`` from 35 ns to the end, and with 48 cycles nothing is. 70 s (``runs/four_state.rst``)
+     - with a 16-cycle core reset the top's ``det_ready`` is unknown from 29 ns and ``cor_valid`` and ``cor_last`` from 35 ns to the end, and with 48 cycles nothing is. 70 s, 128 s on a busy machine (``runs/four_state.rst``)
    * - ``four-state-bad-2``
      - 8351732
      - four-state run of the tile without the reset of ``cfg_rsp_valid``, fails as it must
