@@ -68,10 +68,10 @@ if ! yosys -q -l "$out/tile.yosys.log" -p "$slang --top qdec_tile ${library[*]} 
 fi
 
 # The top instantiates the tile's own netlist. The LANES parameter is dropped from the tile
-# instances, because the written tile has it fixed at its default.
+# instances, because the written tile has it fixed at its default of 8, which is checked first.
 if [[ " $levels " == *" top "* ]]; then
   if ! yosys -q -l "$out/top.yosys.log" -p "$slang --blackboxed-module qdec_tile --top qdec ${library[*]} ${tile[*]} ${top[*]} ${macros[*]} $clock_gate_model;
-      hierarchy -top qdec; $lowering; setparam -unset LANES t:qdec_tile; write_verilog -noattr $out/qdec.v" > /dev/null 2>&1; then
+      hierarchy -top qdec; $lowering; select -assert-none t:qdec_tile r:LANES=8 %d; setparam -unset LANES t:qdec_tile; write_verilog -noattr $out/qdec.v" > /dev/null 2>&1; then
     tail -5 "$out/top.yosys.log"
     echo "FOUR-STATE FAIL: Yosys could not read qdec, see $out/top.yosys.log"
     exit 1
