@@ -78,6 +78,13 @@ export TOP_FLOW_DIR = $(TOP_FLOW)
 export QDEC_TILE_SLOW_LIB = $(TILE_RESULTS)/qdec_tile_slow.lib
 export HOLD_SLACK_MARGIN = 10
 
+# Global route
+# The repair after global route is skipped. In top-route-5 it found 2,182 hold misses, most of them
+# between the register block's and the core's gated trees (up to 130 ps apart at FF while
+# balanced at SS), and after 410 rounds it still stood at -81 ps with -28 ns in all. Such skew
+# is for the tree, not for hold buffers, so the route goes on and the misses are listed.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Final
 # The tiles' GDS is merged into the top's. Without a routed tile the top's GDS leaves the
 # tiles empty, which only a placement run may do.
