@@ -269,6 +269,6 @@ to load.
      - distance 7, errors on its right and bottom edges, heralds for qubits outside the patch, events on absent plaquettes, masked edges of class 0 and 1, refused ``CTRL`` writes
    * - ``clusters``
      - 32
-     - 1,087
-     - 1,068
-     - seam pairs at all seven seams, one cluster across all eight tiles, a cluster reaching the boundary from two sides, four concurrent joins on one root, errors whose time-like edges have a lower class than their own edge (one of them carried into the next block), a block with all nine classes, errors on the right and bottom edges
+     - 991
+     - 1,089
+     - seam pairs at all seven seams, one cluster across all eight tiles, a cluster reaching the boundary from two sides, four concurrent joins on one root, errors whose time-like edges have a lower class than their own edge (one of them carried into the next block), a block with all nine classes, errors on the right and bottom edges, lone defects that grow only from their own active bit, pairs joined at class 0 in tile 7, a defect that reaches the boundary over the last time-like edge of a pair in tile 1

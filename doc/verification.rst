@@ -130,8 +130,8 @@ Runs
      - model case: distance 7, errors on its right and bottom edges, refused ``CTRL`` writes
      - DR7, slot masks
    * - ``clusters``
-     - model case: seam pairs, a cluster over all eight tiles, boundary from two sides, concurrent links on one root, all classes, cheap time-like edges
-     - DR1, DR2, DR7, DR8, DR11
+     - model case: seam pairs, a cluster over all eight tiles, boundary from two sides, concurrent links on one root, all classes, cheap time-like edges, lone defects that need their active bit
+     - DR1, DR2, DR7, DR8, DR11; writes of the active map, the root cache's parity, the end of the time-like edges, a frame bit of tile 2
    * - ``resets``
      - each reset alone in mid-traffic, both together, a reset with the tiles gated, a long core reset, first accesses after each reset
      - the reset rules of *Resets* and *APB*; DR4, R1, R2

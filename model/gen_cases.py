@@ -551,15 +551,57 @@ def case_clusters():
         weights.set("T", (row + 1, column + 1), 20)
         shot.pauli(rnd, (row, column), PAULI_Z)
 
+    # Block 2 also has a correction on qubit (10, 1), the first column of tile 2's third row
+    weights.set("X", (10, 1), 20)
+    shot.pauli(20, (10, 1), PAULI_Z)
+
+    # Block 2, tile 1: a pair in layer 0 at plaquette (5, 13), whose time-like edges are class 1,
+    # and a defect in layer 7 at (4, 12) that reaches the boundary only through (5, 13) in layer 7.
+    # The block needs one sweep more than it would if the last time-like edge of (5, 13) were
+    # taken while the pair is active in layer 0.
+    weights.set("X", (5, 13), 20)
+    weights.set("T", (5, 13), 20)
+    weights.set("X", (4, 12), 40)
+    weights.set("T", (4, 12), 240)
+    shot.pauli(16, (5, 13), PAULI_Z)
+    shot.measure[23].add((4, 12))
+
+    # Block 2, tile 7: three pairs joined at class 0 in layer 0, whose roots in row 29 are found
+    # before their members in row 30. Only the first pair is odd, and its member (30, 23) must be
+    # active to reach the boundary at class 1.
+    for column in (22, 24, 26):
+        weights.set("Z", (29, column), 0)
+    weights.set("Z", (30, 22), 20)
+    shot.pauli(16, (29, 22), PAULI_X)
+    shot.pauli(16, (30, 22), PAULI_X)
+
     # Block 3: a lone defect that needs every class, and classes 4 and 7 elsewhere
     lone = (26, 14)
     for position in ((25, 13), (25, 14), (26, 13), (26, 14)):
         weights.set("X", position, 240)
     weights.set("T", lone, 240)
     shot.measure[31].add(lone)
+
     weights.set("Z", (29, 2), 100)
     weights.set("Z", (29, 4), 140)
     weights.set("Z", (29, 6), 200)
+
+    # Block 3: lone defects that stay odd until the first rebuild has marked them active, each
+    # alone in its 32-node group of the active map: (2, 7) in layer 0 two edges from the
+    # boundary, and (4, 13) in layer 5 and (11, 23) in layer 3, whose measurement errors run to
+    # the end of the shot. Beside (4, 13), the pair (3, 8) and (4, 9) across the seam of tiles
+    # 0 and 1 is joined at class 0, so that the rebuild writes (4, 9) after (4, 13).
+    for position in ((0, 5), (1, 6)):
+        weights.set("Z", position, 20)
+        shot.pauli(24, position, PAULI_X)
+    weights.set("T", (4, 13), 20)
+    for rnd in range(29, 32):
+        shot.measure[rnd].add((4, 13))
+    weights.set("Z", (3, 8), 0)
+    shot.pauli(29, (3, 8), PAULI_X)
+    weights.set("T", (11, 23), 20)
+    for rnd in range(27, 32):
+        shot.measure[rnd].add((11, 23))
 
     case.weights(0, weights)
     shot.emit()
