@@ -265,15 +265,38 @@ checking that every ``LAT[t]`` then reads its reset value (run ``so-top-4``,
 which passed all ten runs in 34 s together). That check has not yet been seen
 to fail on a design that keeps the monitor.
 
-With no mutant on, every run passes on the tile as Yosys reads it (run
-``mut-tile-y1``), after two slices written at a variable offset were
-rewritten (design review Y1). The tile's draw then caught 23 of 30 mutants
-over all modules (76.7%, against the 85% bar) and 16 of 20 in control logic
-(80%, against 70%). Four of the seven survivors over all modules change how
-active writes reach ``active_map`` in the node maps. The survivors are listed
-in the run record *The tile as Yosys reads it*. With no mutant on, every run
-also passes on the whole design as Yosys reads it (run ``mut-top-y1``), but
-the draw at the top has not been judged yet.
+With no mutant on, every run passes on the tile and on the whole design as
+Yosys reads them (runs ``mut-tile-y1`` and ``mut-top-y1``), after two slices
+written at a variable offset were rewritten (design review Y1). In the first
+draws the mutants that survived were mostly ones that change a single node's
+bit in the active map, a single frame bit or a single root cache entry, which
+the random errors of the model cases seldom reach. The ``clusters`` case now
+has directed items for them, described with each mutant in the run record
+*Surviving mutants and the directed clusters*.
+
+* Lone defects at (2, 7) in layer 0, (4, 13) in layer 5 and (11, 23) in layer
+  3 of block 3 grow only from their own active bit, so a rebuild that leaves
+  that bit clear keeps the block in class-8 sweeps, and the run fails on its
+  ``POLL`` limit with the corrections of block 3 missing.
+* Beside (4, 13), a pair joined at class 0 across the seam of tiles 0 and 1
+  is written after it in the rebuild, because its root is remote. A write to
+  its column that also lands on column 13 clears the defect's bit.
+* In tile 7, three pairs joined at class 0 put three roots in the root cache
+  before their members are found. Only the first pair is odd, and it reaches
+  the boundary at class 1 only from its member, so a parity read from the
+  wrong cache entry changes the corrections.
+* In tile 1, a pair in layer 0 of block 2 and a defect in layer 7 meet at
+  plaquette (5, 13), whose last time-like edge must not be taken until the
+  defect has reached it. Taken earlier, the block ends one sweep early and
+  ``SWEEPS`` differs.
+* A Z error on qubit (10, 1) gives a correction in the first column of tile
+  2's third frame row.
+
+With these the tile's draw catches 27 of 30 over all modules and 16 of 20 in
+control logic (run ``mut-tile-2``), and the top's 25 of 30, one short of the bar, and 17 of 20 (run
+``mut-top-2``). The survivors that are left change no port in any run that we
+can afford. They are listed with their reasons in the run record. The same
+runs measured the tile's coverage at 99.2% of lines and 98.1% of branches.
 
 Checking the checks
 -------------------

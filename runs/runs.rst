@@ -380,13 +380,41 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - draw not finished at the time of writing
+   * - ``so-top-5``
+     - 8601a8b
+     - RTL bench at the top, all ten runs pass with the directed clusters
+     -
+     -
+     -
+     -
+     -
+     - 1,259.1 cycles per round; runs 33.5 s together
+   * - ``mut-tile-2``
+     - 8601a8b
+     - tile bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30 caught over all modules, 16 of 20 in control logic; ten runs 31.9 s together; 35 min
+   * - ``mut-top-2``
+     - 8601a8b
+     - top bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30 caught over all modules, a miss, and 17 of 20 in control logic; ten runs 27.7 s together; 53 min
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
 ``bench-11``), ``tile_scan.rst`` (``tile-place-3``), ``tile_clock_route.rst``
 (``tile-cts-1`` to ``tile-final-3``), ``top_place.rst`` (``top-place-1`` to
-``top-place-4``) ``top_clock.rst`` (``top-cts-1`` to ``top-cts-4``) and
-``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``).
+``top-place-4``), ``top_clock.rst`` (``top-cts-1`` to ``top-cts-4``),
+``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``) and ``mutants.rst``
+(``so-top-5`` to ``mut-top-2``).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) and
 ``top_placed.png`` (``top-place-4``).

@@ -1,0 +1,167 @@
+Surviving mutants and the directed clusters
+===========================================
+
+The CI trial on 47281f4 left seven survivors over all modules in the tile's
+draw (23 of 30 caught) and eight in the top's (22 of 30, one more proved
+equivalent), against a bar of 26. We read each one in the mutated netlist of
+that trial to find the node, bit or qubit that it touches, and then worked out
+which port shows it and in which case. Every answer is a directed item of the
+``clusters`` case, so the bench itself is unchanged. Each item was first run
+against its mutant alone, with the trial's mutant benches and the new case
+files (``+cases=``, ``+signoff_mutant=N``), and every one of them failed its
+mutant while the same bench with no mutant on passed.
+
+Active map
+----------
+
+Four tile survivors change the writes of the node maps' ``active_map``. The
+rebuild writes each touched node's bit from its root's parity, and in the
+earlier cases every odd cluster had more than one active node by the time a
+class sweep read the map, so one wrong bit changed nothing that reached a
+port. A lone defect grows only from its own bit. If that bit is not set, the
+cluster never grows, the odd count never reaches zero and the block runs
+class-8 sweeps until the watchdog. The new lone defects sit where the four
+mutants act, each alone in its 32-node group of the map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 30 32
+
+   * - mutant
+     - change
+     - what it does
+     - answered by (block 3)
+   * - tile 0
+     - ``qdec_node_maps.sv:133``, the write term of node 71 inverted
+     - node 71 (layer 0, plaquette row 2, column 7) takes every write but its own
+     - lone defect at (2, 7) in layer 0, from X errors on qubits (0, 5) and (1, 6) at class 1
+   * - tile 23
+     - the same term of node 653 stuck at 1
+     - node 653 (layer 5, first row, column 13) is written in every cycle, so it reads 0 once the rebuild ends
+     - lone defect at (4, 13) in layer 5, measurement errors from round 29 to the end of the shot
+   * - tile 26
+     - ``qdec_node_maps.sv:108``, ``active_node[2]`` stuck at 1 for member 13
+     - a write to column 9 of a row also writes column 13
+     - the same defect, with a pair (3, 8) and (4, 9) joined at class 0 across the seam, so that (4, 9) waits for its remote root and is written after (4, 13)
+   * - tile 27
+     - ``active_member[23]`` inverted for node 503
+     - node 503 (layer 3, fourth row, column 23) takes the writes of its group and never its own
+     - lone defect at (11, 23) in layer 3, measurement errors from round 27 to the end
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 30 32
+
+   * - mutant
+     - change
+     - what it does
+     - answered by
+   * - top 0
+     - ``qdec_frame.sv:142`` in tile 2, the fold of ``applied`` 16 stuck at 0
+     - frame bits of qubit (10, 1) never change
+     - a Z error on qubit (10, 1) in round 20, corrected over its class-1 edge
+   * - top 1
+     - ``qdec_growth.sv:529`` in tile 7, ``cache_next[1]`` stuck at 0 for ``cache_odd``
+     - the parity of the third and fourth roots in the root cache goes to the first and second entries
+     - three pairs joined at class 0 in tile 7, layer 0 of block 2, with roots (29, 22), (29, 24), (29, 26) found before their members in row 30; only the first is odd, and its member (30, 23) reaches the boundary at class 1 only if it reads its parity right
+   * - top 3
+     - ``qdec_weight.sv:184`` in tile 1, the boundary test of end b stuck false in lane 5
+     - the time-like edge of the last layer at a slot of lane 5 is taken when the same slot in layer 0 is active
+     - a pair at (5, 13) and (6, 14) in layer 0 of block 2 with class-1 time-like edges, and a defect at (4, 12) in layer 7 that reaches the boundary through (5, 13); with the mutant the block ends one sweep early, which ``SWEEPS`` shows
+
+The block summaries of ``model/gen_cases.py`` show block 2 of ``clusters``
+with sweeps 0 to 3 (0 to 2 before) and block 3 still with all nine classes, so
+the case grew by one sweep and 25 expected words.
+
+Survivors left
+--------------
+
+From our reading, no bench can catch these, because no port ever shows them
+within a shot that a run can afford.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 54
+
+   * - mutant
+     - change
+     - reason
+   * - top 16
+     - ``qdec_cluster_engine.sv:172``, ``command == SEQ_PICK`` stuck at 1
+     - the growth engine then starts on every command, but while idle it acts only on its own four and a start only empties the root cache, which every pass empties anyway
+   * - top 20
+     - ``qdec_pipe.sv:26``, bit 11 (round bit 3) inverted in the gate term of the west-to-centre pipeline
+     - the gate would close only when the round count changes in bit 3 alone, which needs a new shot at round 0xFFF7; otherwise the gate is only held open
+   * - top 21
+     - ``qdec_reset_sync.sv:33``, ``hold_count[2]`` inverted in the decrement
+     - the count runs 8, 11, 14, 9, 12, 7, 2, 5, 0, so the wake hold still lasts eight cycles
+   * - top 23
+     - ``u_core_clock_gate`` enable stuck at 1
+     - the top's core logic on a free clock; its registers hold their values while the gate would be closed, and the events wait for the enable register, which is not changed
+   * - top 29
+     - ``qdec_sram_64x256.sv:11`` in tile 0, erasure map write stuck at 1
+     - every read also writes zeros to its row, and a herald's read is followed by its write; a class-0 sweep reads each row before any other sweep, takes every erased edge, and later sweeps drop those edges as joined
+   * - tile 4
+     - ``qdec_weight.sv:183``, boundary test of end a stuck false in lane 0
+     - the only lane-0 edges with a boundary end a are X edges of column 0 and Z edges of row 0, and the map bit they then read is that of an absent plaquette, which is never set
+   * - tile 19
+     - bit 8 of ``step_classes``
+     - the sequencer never reads bit 8 of the class mask, since class 8 comes last in any case
+   * - tile 20
+     - ``qdec_weight.sv:77``, ``sweep_open`` stuck at 1
+     - a ``RESUME`` restarts only a tile whose stream has ended while another is stopped, and every tile stops after the same step
+
+Results
+-------
+
+Both runs were ``signoff run CONFIG -j 3 --only
+lock,design,bench,coverage,mutants`` on 8601a8b, on a machine shared with two
+flow runs. The draw is the one of the CI trial, as the RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile, CI trial
+     - tile, ``mut-tile-2``
+     - top, CI trial
+     - top, ``mut-top-2``
+   * - caught over all modules (bar 26 of 30)
+     - 23
+     - 27
+     - 22
+     - 25
+   * - caught in control logic (bar 14 of 20)
+     - 16
+     - 16
+     - 17
+     - 17
+   * - lines, branches
+     - 99.4%, 98.5%
+     - 99.2%, 98.1%
+     - 99.3%, 98.5%
+     - 99.3%, 98.5%
+   * - bench, ten runs (Verilator CPU seconds)
+     - 41
+     - 31.9
+     - 34
+     - 27.7
+   * - whole run (wall clock)
+     -
+     - 35 min
+     -
+     - 53 min
+
+The columns of the CI trial take their mutant counts from the trial on
+47281f4, their coverage from runs ``cov-tile`` and ``cov-top`` and their bench
+times from ``so-tile-3`` and ``so-top-3``. Every run passed with no mutant on
+at both levels. At the tile the four
+active-map survivors are now caught, each as a hang in ``clusters``, and the
+tile passes its bars. The tile's control survivors are the four of the trial.
+At the top three more are caught (top 0, 1 and 3), and the five that are left
+are those of *Survivors left*, so the top stays one short of its bar over all
+modules while it passes in control logic. Its control survivors are the three
+of the trial.
