@@ -117,7 +117,9 @@ within a shot that a run can afford.
 Results
 -------
 
-Both runs were ``signoff run CONFIG -j 3 --only
+The top's bench alone passed all ten runs on the new case first (run
+``so-top-5``, ``--only lock,design,bench``, 33.5 s together). Both mutant runs
+were ``signoff run CONFIG -j 3 --only
 lock,design,bench,coverage,mutants`` on 8601a8b, on a machine shared with two
 flow runs. The draw is the one of the CI trial, as the RTL is unchanged.
 
