@@ -18,6 +18,24 @@ create_clock -name core_clk -period 1000 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports pclk]
 set_clock_groups -asynchronous -group core_clk -group apb_clk
 
+# Slews
+# OpenSTA holds a pin's toggle rate to at most one per slew time. Before clock tree synthesis
+# a clock gate drives thousands of clock pins at a slew of about 25 ns, which cut the gated
+# clocks to 2% of the rate in the activity file. Pins above the kit's max_transition of 320 ps
+# are given that slew, because the flow buffers such nets before sign-off. It has to be set
+# before the activity is read, or the held rates stay.
+set slew_limit 320.0
+set slow_pins {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin slew_max] > $slew_limit} {
+    lappend slow_pins $pin
+  }
+}
+if {[llength $slow_pins] > 0} {
+  set_assigned_transition $slew_limit $slow_pins
+}
+puts "slews: [llength $slow_pins] pins above $slew_limit ps set to it"
+
 # Standard-cell power is the total without the SRAM macros.
 set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 
@@ -35,15 +53,87 @@ proc cell_power {window} {
   return [expr {$total - $sram}]
 }
 
+# Clock toggles against the activity file
+# The register and clock gate clock pins must carry the toggles that the simulation counted.
+# A rate that OpenSTA has held down, or a pin that the file missed, shows up here.
+proc check_clocks {window expected} {
+  lassign $expected pins toggles window_ps
+  set clock_pins [get_pins -hierarchical */CLK]
+  set counted 0.0
+  foreach pin $clock_pins {
+    set counted [expr {$counted + [lindex [get_property $pin activity] 0]}]
+  }
+  set counted [expr {$counted * $window_ps * 1e-12}]
+  puts [format "%s clock pins: %d in the netlists, %d in the activity file, %.4g toggles counted, %.4g in the file" \
+    $window [llength $clock_pins] $pins $counted $toggles]
+  if {[llength $clock_pins] != $pins || abs($counted - $toggles) > 0.01 * $toggles + 100} {
+    puts "POWER FAIL $window clock toggles do not match the activity file"
+    exit 1
+  }
+}
+
+# Power by group
+# Every leaf cell but the SRAMs falls in one group for its dynamic power, and its leakage is
+# counted by threshold voltage.
+proc group_power {window} {
+  set scene [sta::cmd_scene]
+  array set power {
+    gates 0.0 tree 0.0 running 0.0 stopped 0.0 logic 0.0 L 0.0 SL 0.0
+  }
+  foreach inst [get_cells -hierarchical *] {
+    set cell [get_property $inst ref_name]
+    if {[string match fakeram* $cell]} {
+      continue
+    }
+    lassign [sta::instance_power $inst $scene] internal switching leak
+    set vt ""
+    regexp {_([A-Z]+)$} $cell - vt
+    if {[info exists power($vt)]} {
+      set power($vt) [expr {$power($vt) + $leak}]
+    }
+    set name [get_full_name $inst]
+    if {[string match ICG* $cell]} {
+      set group gates
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
+      if {[lindex [get_property [get_pins $name/CLK] activity] 0] > 0.0} {
+        set group running
+      } else {
+        set group stopped
+      }
+    } elseif {[regexp {^(BUF|INV|HB)} $cell]
+              && [get_property [lindex [get_pins -of_objects $inst -filter "direction == output"] 0] clocks] ne ""} {
+      set group tree
+    } else {
+      set group logic
+    }
+    set power($group) [expr {$power($group) + $internal + $switching}]
+  }
+  foreach {group label} {
+    L "leakage of LVT cells"
+    SL "leakage of SLVT cells"
+    tree "clock tree buffers, dynamic"
+    gates "clock gates, dynamic"
+    running "flip-flops with a running clock, dynamic"
+    stopped "flip-flops with a stopped clock, dynamic"
+    logic "other logic, dynamic"
+  } {
+    puts [format "%s group: %-42s %9.3f uW" $window $label [expr {$power($group) * 1e6}]]
+  }
+}
+
 # Load window
 read_saif -scope power_window/bench/dut $::env(POWER_LOAD_SAIF)
+check_clocks load $::env(POWER_LOAD_CLOCKS)
 report_power > $::env(POWER_REPORT).load
 set load [cell_power load]
+group_power load
 
 # Idle window
 read_saif -scope power_window/bench/dut $::env(POWER_IDLE_SAIF)
+check_clocks idle $::env(POWER_IDLE_CLOCKS)
 report_power > $::env(POWER_REPORT).idle
 set idle [cell_power idle]
+group_power idle
 
 # Idle power by unit
 # Each leaf cell is counted under its first two levels of hierarchy, with clock gates and
@@ -51,7 +141,6 @@ set idle [cell_power idle]
 set scene [sta::cmd_scene]
 array set dynamic {}
 array set leakage {}
-array set vt_leakage {L 0.0 SL 0.0}
 foreach inst [get_cells -hierarchical *] {
   set cell [get_property $inst ref_name]
   if {[string match fakeram* $cell]} {
@@ -74,11 +163,6 @@ foreach inst [get_cells -hierarchical *] {
   }
   set dynamic($key) [expr {$dynamic($key) + $internal + $switching}]
   set leakage($key) [expr {$leakage($key) + $leak}]
-  set vt ""
-  regexp {_([A-Z]+)$} $cell - vt
-  if {[info exists vt_leakage($vt)]} {
-    set vt_leakage($vt) [expr {$vt_leakage($vt) + $leak}]
-  }
 }
 set report [open $::env(POWER_REPORT) w]
 puts $report [format "%-36s %-10s %14s %14s %8s" unit cells "dynamic (uW)" "leakage (uW)" share]
@@ -88,8 +172,6 @@ foreach key [lsort [array names dynamic]] {
     [expr {$dynamic($key) * 1e6}] [expr {$leakage($key) * 1e6}] \
     [expr {100.0 * ($dynamic($key) + $leakage($key)) / $idle}]]
 }
-puts $report [format "leakage of LVT cells %.3f uW, of SLVT cells %.3f uW" \
-  [expr {$vt_leakage(L) * 1e6}] [expr {$vt_leakage(SL) * 1e6}]]
 close $report
 
 # Ratio

@@ -113,24 +113,38 @@ idle_to=$(figure "$out/idle.log" idle_end_ns)
 echo "load window $load_from to $load_to ns, idle window $idle_from to $idle_to ns"
 
 # Activity
-# Verilator counts toggles from the dump's start but times T0, T1 and DURATION from zero, so
-# the duration is set to the window and the state times are scaled to it.
+# Verilator writes DURATION as the time from zero but counts T1 and TC from the start of the
+# dump, so the duration is set to the window and T0 becomes the rest of it. A net that is high
+# from the start gains one toggle at the start, which is taken off when it stays high. The
+# clock pins' toggles are summed on the way for the check in power.tcl.
 activity() {
   local test=$1 from=$2 to=$3
   timeout 7200 "$out/obj/bench" +test=$test +period_ns=1 +power_saif="$out/$test.raw.saif" \
     +power_from_ns=$from +power_to_ns=$to > "$out/$test.saif.log" 2>&1
   grep -q "^POWER WINDOW" "$out/$test.saif.log" || fail "the $test run ended before its window closed"
-  awk -v window="$(awk -v a=$from -v b=$to 'BEGIN { printf "%d", (b - a) * 1000 }')" '
-    /^\(DURATION/ { total = $2 + 0; print "(DURATION " window ")"; next }
-    {
-      while (match($0, /\(T[01] [0-9]+\)/)) {
-        field = substr($0, RSTART, RLENGTH)
-        split(substr(field, 2, length(field) - 2), part, " ")
-        printf "%s(%s %d)", substr($0, 1, RSTART - 1), part[1], part[2] * window / total
-        $0 = substr($0, RSTART + RLENGTH)
+  awk -v window="$(awk -v a=$from -v b=$to 'BEGIN { printf "%d", (b - a) * 1000 }')" \
+    -v clocks="$out/$test.clocks" '
+    /^\(DURATION/ { print "(DURATION " window ")"; next }
+    /^ *\(INSTANCE / { scope[++depth] = $2 }
+    /^ *\(NET$/ { scope[++depth] = "" }
+    /^ *\)$/ { depth-- }
+    match($0, /\(T1 [0-9]+\)/) {
+      high = substr($0, RSTART + 4, RLENGTH - 5) + 0
+      match($0, /\(TC [0-9]+\)/)
+      count = substr($0, RSTART + 4, RLENGTH - 5) + 0
+      if (high == window && count == 1) {
+        count = 0
       }
-      print
-    }' "$out/$test.raw.saif" > "$out/$test.saif" || fail "could not rewrite $out/$test.raw.saif"
+      if ($1 == "(CLK" && depth > 3 && scope[3] == "dut") {
+        pins++
+        toggles += count
+      }
+      sub(/\(T0 [0-9]+\) \(T1 [0-9]+\)/, "(T0 " (window - high) ") (T1 " high ")")
+      sub(/\(TC [0-9]+\)/, "(TC " count ")")
+    }
+    { print }
+    END { printf "%d %.0f %d\n", pins, toggles, window > clocks }
+  ' "$out/$test.raw.saif" > "$out/$test.saif" || fail "could not rewrite $out/$test.raw.saif"
   rm -f "$out/$test.raw.saif"
 }
 activity workload "$load_from" "$load_to"
@@ -142,8 +156,10 @@ POWER_LEFS="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_
 POWER_NETLISTS="$tile_netlist $top_netlist" \
 POWER_LOAD_SAIF="$out/workload.saif" \
 POWER_IDLE_SAIF="$out/idle.saif" \
+POWER_LOAD_CLOCKS="$(cat "$out/workload.clocks")" \
+POWER_IDLE_CLOCKS="$(cat "$out/idle.clocks")" \
 POWER_REPORT="$out/power.rpt" \
   openroad -no_init -no_splash -exit -threads "$threads" scripts/power.tcl > "$out/power.log" 2>&1
 grep -q "^POWER \(PASS\|FAIL\)" "$out/power.log" || fail "openroad did not finish, see $out/power.log"
-grep "^\(load\|idle\|POWER\)" "$out/power.log"
+grep "^\(slews\|load\|idle\|POWER\)" "$out/power.log"
 grep -q "^POWER PASS" "$out/power.log"
