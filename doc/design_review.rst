@@ -270,14 +270,14 @@ the boundary root, failed links and adds, and the queue-full stop.
        the top are clocked in idle, and the idle run draws 0.530 of the load
        (``power-1``) against 0.15.
      - high
-     - Open. The units at the ends gate their own clocks from their own
+     - The units at the ends gate their own clocks from their own
        registers, with no added cycle at any port, and 59 flip-flops stay on
-       the free clock (*Activity control*). The top's netlist then gives
-       0.287 with the tiles of ``power-1`` (``power-top-1``, an estimate),
-       and leakage (1.58 mW) is nearly all the rest, which needs a choice of
-       threshold voltage by slack in the flow.
-     - every bench run on RTL; ``power-top-1``; ``make power-ratio``, not run
-       again; listed as a miss
+       the free clock (*Activity control*). The synthesized netlists of both
+       levels then give 0.016 (``power-2``, an estimate), once the power
+       script counts the gated flip-flops at their full clock rate. Leakage
+       is nearly all of the idle power.
+     - every bench run on RTL; ``make power-ratio`` (``power-2``) on
+       synthesized netlists; routed netlists not run
    * - M1
      - A tile's own leaf scan overlaps other tiles' peeling, so a node is
        pushed twice, and its second pop finds no tree edge.

@@ -562,148 +562,41 @@ synthesized ones (``1_2_yosys.v``) until then. ``POWER_TOP_NETLIST`` and
    its window (``load_start_ns`` to ``load_end_ns`` of ``workload``,
    ``idle_start_ns`` to ``idle_end_ns`` of ``idle``). It is then run again
    to write the activity of exactly that window.
-4. OpenROAD reads the Liberty files at the typical corner and both netlists,
-   defines ``core_clk`` at 1.0 ns and ``apb_clk`` at 10 ns, reads each SAIF
-   file in turn and reports power. Standard-cell power is the total without
-   the 32 SRAM macros. The script prints both powers and the ratio and fails
+4. Each SAIF file is rewritten to its window, and the toggles of every clock
+   pin (``CLK``) of the design are summed on the way.
+5. OpenROAD reads the Liberty files at the typical corner and both netlists,
+   defines ``core_clk`` at 1.0 ns and ``apb_clk`` at 10 ns and gives every
+   pin whose slew is above 320 ps a slew of 320 ps. It then reads each SAIF
+   file in turn, compares the toggles on the clock pins with the sum of step
+   4 and reports power. Standard-cell power is the total without the 32 SRAM
+   macros. The script prints both powers, the ratio and the power of each
+   window by group, writes the idle power by unit to ``power.rpt``, and fails
    above 0.15.
 
 The script fails when an input or a tool is missing, when a run does not pass
-or prints no window, and when OpenROAD does not finish.
+or prints no window, when the netlists and a SAIF file hold different numbers
+of clock pins or their toggles differ by more than 1%, and when OpenROAD does
+not finish.
 
 We simulate the netlist rather than map the RTL run's activity onto it by
 name. Only registers and ports keep their RTL names through synthesis, and
 every other net would take an activity that the power tool propagates from
 its defaults, which in the idle window are not those of a gated decoder. On
 the netlist every net has its own toggle count, the gated clocks included.
-Verilator counts toggles from the start of the dump but times the state
-durations from time zero, so the script sets the SAIF duration to the window
-and scales the state times to it. Only the duty cycles, which weigh leakage
-by state, are approximate for that reason.
 
-The first measurement was made on the synthesized netlists (``1_2_yosys.v``
-of both levels, LANES = 8), before clock tree synthesis, without parasitics and
-at the typical corner, so it is an estimate. Both runs passed on the netlists
-and gave the same windows as on RTL.
+Two details of the tools need handling. Verilator gives the SAIF duration
+from time zero but counts high time and toggles from the start of the dump, so
+the duration is set to the window and T0 becomes the rest of it. A net that
+is high when the dump starts gets one toggle too many, which is taken off
+where the net stays high all through the window. OpenSTA holds the toggle
+rate of every pin to at most one per slew time. Before clock tree synthesis
+a clock gate drives every flip-flop behind it directly, at a slew of about
+25 ns, so without the slew bound these flip-flops were counted at about 2% of
+their clock rate. The kit's max_transition is 320 ps and the flow buffers
+every net above it before sign-off, so the bound leaves routed netlists as
+they are. Internal power on clock pins is taken at the ideal clock slew in
+both cases.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 34 14 14 10 14
-
-   * - run
-     - netlists
-     - load (mW)
-     - idle (mW)
-     - ratio
-     - result
-   * - ``power-1``
-     - synthesized, RTL of 0d67415
-     - 7.263
-     - 3.848
-     - 0.530
-     - fail
-
-The idle power of ``power-1`` goes to these parts.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - part
-     - idle (mW)
-     - share
-   * - flip-flops of the correction merge (``u_merge``), on ``clk``
-     - 0.78
-     - 20%
-   * - flip-flops of the register block's core side (``u_regs``), on ``clk``
-     - 0.64
-     - 17%
-   * - flip-flops of the front: input registers, syndrome distribution, herald ingest
-     - 0.66
-     - 17%
-   * - flip-flops of the activity control, the west pipelines and the round guard
-     - 0.13
-     - 3%
-   * - leakage of the eight tiles
-     - 1.43
-     - 37%
-   * - dynamic power of the eight gated tiles
-     - 0.03
-     - 1%
-   * - the rest of the top
-     - 0.18
-     - 5%
-
-The tiles gate as intended: their flip-flops see no clock in the idle window.
-Most of the idle power is the clock pins of the top's flip-flops that run on
-the free clock, about 2.26 mW or 59%, because the correction merge, the
-register block and the front all sat on ``clk``. The specification then left
-only the input registers, the activity control and the APB domain ungated, so
-moving the merge, the core side of the register block, the syndrome
-distribution and the herald ingest behind the top's gate would remove most of
-it. Leakage is the floor. All standard cells leak 1.55 mW at the typical
-corner (1.13 mW in SLVT cells, 0.42 mW in LVT cells), which alone is 21% of
-the load power, so the limit also needs fewer SLVT cells or a higher load
-power. After clock tree synthesis each tile's tree sits behind its root gate
-and adds to the load only, while the top's tree to its free flip-flops adds to
-both windows. The ratio has to be measured again on the routed netlists.
-
-The top's units at the ends, its activity control and its status pipelines
-now gate their own clocks (*Activity control* in the specification). The full
-script has not been run on this RTL. Instead the top's synthesized netlist of
-the change was simulated with the tiles in RTL, by the script's steps with the
-tile netlist left out, and OpenROAD reported the power of the top's own cells
-in both windows of the current bench (``power-top-1``). Both runs passed on
-that netlist with the same windows as on RTL. The tiles' part is taken from
-``power-1`` by unit, whose tile RTL is that of 0d67415, so the sum is an
-estimate that mixes two benches and two tile versions.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 16 16
-
-   * - part
-     - idle (mW)
-     - load (mW)
-   * - top's own cells, dynamic (``power-top-1``)
-     - 0.095
-     - 1.050
-   * - top's own cells, leakage (``power-top-1``)
-     - 0.155
-     - 0.126
-   * - eight tiles, dynamic (``power-1``)
-     - 0.029
-     - 3.685
-   * - eight tiles, leakage (``power-1``)
-     - 1.424
-     - 1.081
-   * - total, estimate
-     - 1.703
-     - 5.942
-   * - ratio, estimate
-     - 0.287
-     -
-
-In the idle window the top's own dynamic power fell from about 2.26 mW to
-0.095 mW. The 59 flip-flops left on the free clock draw 1.22 uW each, and
-the APB domain 11 uW.
-
-The load figures of both runs may be low. In ``power-top-1`` a station
-flip-flop's clock pin carries an activity of 4.5e7 per second in the load
-window, although ``core_clk`` toggles 32,025 times in those 16.0 us (2.0e9 per
-second) and the station's own ``clk`` net in the SAIF file has the same count.
-A flip-flop of the activity control, whose gate sits in its own module, reads
-2.0e9. The 8,977 flip-flops behind the core clock gate, and perhaps those
-behind each tile's root gate, are therefore counted at a small part of their
-clock power in the load window. This has not been resolved yet.
-
-The idle power is now almost all leakage, which at 1.58 mW is 27% of the
-estimated load by itself. At this load figure the limit of 0.15 needs about
-58% less leakage in both windows. In the kit's typical Liberty each step of threshold voltage
-leaks about ten times less (INVx1: 5.1 nW in SLVT, 0.50 nW in LVT, 0.05 nW in
-RVT), so the saving has to come from the choice of threshold voltage in the
-flow and not from the RTL.
-
-Checking the check: with a top netlist that does not exist the script stops
-with ``POWER FAIL`` before any simulation, and on the netlists of ``power-1``
-it fails on the ratio. It has not yet been seen to pass.
+The runs and their figures are in ``runs/power_ratio.rst``. On the
+synthesized netlists of the current RTL the ratio is 0.016 (``power-2``, an
+estimate at the typical corner), within the specification's 0.15.

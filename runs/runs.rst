@@ -380,13 +380,41 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - draw not finished at the time of writing
+   * - ``power-1r``
+     - 0e5ff28
+     - power script with the slew bound on the netlists and activity of ``power-1`` (RTL of 0d67415)
+     -
+     -
+     -
+     -
+     -
+     - load 89.352 mW, idle 3.848 mW, ratio 0.043 (``power-1``: 7.263 mW, 0.530); without the bound the clock check fails (``power-1-nobound``)
+   * - ``power-2``
+     - 0e5ff28
+     - synthesized netlists of both levels (RTL of 516f1d5), workload and idle runs pass at gate level, TT
+     -
+     -
+     -
+     -
+     -
+     - load 100.997 mW, idle 1.581 mW, ratio 0.0157, an estimate; idle leakage 1.02 mW SLVT and 0.47 mW LVT
+   * - ``power-2-lvt``
+     - 0e5ff28
+     - ``power-2`` with every SLVT master swapped to LVT, timing not checked
+     -
+     -
+     -
+     -
+     -
+     - load 100.100 mW, idle 0.659 mW, ratio 0.0066, an estimate
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
 ``bench-11``), ``tile_scan.rst`` (``tile-place-3``), ``tile_clock_route.rst``
 (``tile-cts-1`` to ``tile-final-3``), ``top_place.rst`` (``top-place-1`` to
-``top-place-4``) ``top_clock.rst`` (``top-cts-1`` to ``top-cts-4``) and
-``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``).
+``top-place-4``), ``top_clock.rst`` (``top-cts-1`` to ``top-cts-4``),
+``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``) and
+``power_ratio.rst`` (``power-1`` to ``power-2-lvt``).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) and
 ``top_placed.png`` (``top-place-4``).

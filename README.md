@@ -18,7 +18,7 @@ routed tile is drawn in `runs/tile_routed.png`.
 **Status: not signed off.** The tile is routed, streamed to GDS and has been
 through most of the sign-off command, with hold, fast-corner slew and unread
 inputs still open. The top is placed with its clock tree but not routed. Block
-throughput and idle power miss their limits (see below and `signoff/pending`).
+throughput misses its limit (see below and `signoff/pending`).
 The routed tile and the placed top are from commit 6a6245b (tile RTL as in
 322bfdb). Later RTL changes (the Yosys-reading fix and the top's clock gates)
 have run through the bench but not through the flow.
@@ -41,7 +41,7 @@ estimates. Runs are described in `runs/`.
 | static IR drop | 0.6% tile, 1.4% top | tile 0.182% at sign-off, fed over its M6 supply pins; top not routed | `so-tile-full2` |
 | cycles per round at 2% erasure | at most 1,000 | 1,259.1 (workload paced at one round every 1,000 cycles), a miss | `so-top-main`, aa8bcec |
 | remote access latency | 7 cycles, equal for all tiles | 7 minimum and 7 maximum on each of the eight tiles | `so-top-main`, aa8bcec |
-| idle to load power | at most 15% | 0.287 estimated with the top's clock gates (0.530 before); leakage is most of the idle power, and the load figure may be under-counted | `power-top-1`, `power-1` |
+| idle to load power | at most 15% | 0.016 estimated on the synthesized netlists at the typical corner (load 101.0 mW, idle 1.58 mW, nearly all leakage); 0.0066 with every SLVT cell as LVT | `power-2`, `power-2-lvt`, 516f1d5 |
 | bench on RTL | every run passes, under 40 s | all ten runs pass at both levels, 34 s at the top | `so-top-3`, 0a6228b |
 | coverage | 90% of lines and branches | top 99.3% and 98.5%, tile 99.4% and 98.5% | `cov-top`, `cov-tile` |
 | mutants | 26 of 30, 14 of 20 in control | tile 23 of 30, a miss, and 16 of 20; top 22 of 30, a miss, control bar met | `mut-tile-y1`, ad21527; CI trial on 47281f4 |
@@ -78,10 +78,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 - Throughput is 1,259 cycles per round against 1,000. The four growth slots
   per tile limit the link passes, and the tile has about 300 cells left under
   its cap, so the next step must save cells first (`runs/throughput.rst`).
-- Idle power: with the top's end units gated, leakage is most of what is
-  left. A Vt swap by slack on the routed databases is the planned fix. The
-  power script's load figure counts too few clock toggles behind the core's
-  clock gate and must be checked first.
+- Idle power meets its limit only as an estimate on synthesized netlists
+  (`runs/power_ratio.rst`). The earlier load figures counted the flip-flops
+  behind each clock gate at 2% of their clock rate, which the script now
+  checks. The routed netlists still have to be measured.
 - The routed tile misses hold by 2.1 ps at FF on 3 endpoints, and 20 pins
   exceed the fast corner's slew limit by up to 22 ps; an ECO round on the
   routed database is next. 18 tile inputs are never read and need listing
