@@ -22,7 +22,7 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
 # Bench, coverage and mutants on RTL at both levels
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 function: function-tile function-top
