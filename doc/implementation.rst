@@ -712,6 +712,24 @@ routing. The flow then repairs timing on global-route parasitics, routes in
 detail, inserts fill cells and writes ``6_final.odb`` and ``6_final.gds``.
 ASAP7 has no antenna rules, so antenna repair has nothing to do.
 
+ECO
+~~~
+
+``make tile-eco`` runs ``flow/tile/eco.tcl`` on the base variant's
+``6_final.odb`` and writes a variant of its own (``eco``), whose
+``6_1_fill.odb`` then goes through the flow's final report and GDS steps. The
+script reads the base run's extracted parasitics for each corner (slow, fast
+and typical) and reads the SDC again with the tree built, so that its slack
+matches sign-off's within a few picoseconds.
+
+It first swaps every SLVT logic cell off the clock tree for its LVT twin where
+the cell's worst setup slack is above 20 ps (``QDEC_ECO_VT_MARGIN``). The twins
+differ only in the implant layer, so the wires stay. Paths that fall below the
+margin afterwards get their cells back. Slew is then repaired to 90% of each
+pin's limit and hold to 5 ps, with hold buffers taken from LVT. Only new and
+resized cells are legalized (every other cell is locked meanwhile), the wires
+of their nets are removed, and those nets are routed again incrementally.
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
@@ -749,6 +767,9 @@ given). The top reads the tile's abstract from ``build/tile``.
      - global and detailed routing and fill cells, ``5_route.odb``
    * - ``tile-final``
      - final report, ``6_final.odb`` and ``6_final.gds``
+   * - ``tile-eco``
+     - Vt swap, slew and hold repair and incremental route on ``6_final``, into
+       the ``eco`` variant's ``6_final.odb``, ``.gds``, ``.v``, ``.sdc`` and ``.spef``
    * - ``tile-views``
      - the routed tile's LEF, Liberty per corner, netlist, SPEF, SDC and GDS
    * - ``tile-check-floorplan``

@@ -18,7 +18,7 @@ TILE_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   DONT_USE_CELLS='$(TILE_DONT_USE)'
 TILE_RESULTS = $(TILE_WORK)/results/asap7/qdec_tile/base
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-check-floorplan tile-abstract tile-synth-lanes16 tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-views tile-check-floorplan tile-abstract tile-synth-lanes16 tile-clean
 
 tile-synth:
 	$(TILE_MAKE) synth
@@ -38,6 +38,22 @@ tile-route: tile-cts
 # Fill, final report, 6_final.odb and 6_final.gds
 tile-final: tile-route
 	$(TILE_MAKE) finish
+
+# ECO on the routed tile, in a variant of its own (eco): Vt swap for leakage, then hold and
+# slew repair on extracted parasitics, an incremental route, fill and the final report. It
+# starts from the base variant's 6_final, so it runs after tile-final without redoing it.
+TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/qdec_tile/eco
+TILE_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco CORNERS='slow fast typ' QDEC_ECO_BASE=$(TILE_RESULTS)
+
+tile-eco:
+	for view in 6_final.odb 6_final.sdc 6_final.spef; do test -s $(TILE_RESULTS)/$$view || exit 1; done
+	mkdir -p $(TILE_ECO_RESULTS)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_0_base.odb
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_0_base.sdc
+	$(TILE_ECO_MAKE) RUN_SCRIPT=$(QDEC_ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(TILE_ECO_MAKE) do-6_report do-gds
+	cp $(TILE_ECO_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_final.sdc
+	for view in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do test -s $(TILE_ECO_RESULTS)/$$view || exit 1; done
 
 tile-check-floorplan:
 	python3 $(QDEC_ROOT)/scripts/check_floorplan.py --level tile \

@@ -87,3 +87,11 @@ export HOLD_SLACK_MARGIN = 15
 # estimate at the slow corner, and a few high-fanout node-map nets came out up to 7% over the
 # fast corner's 0.32 ns once extracted (so-tile-full).
 export SLEW_MARGIN = 20
+
+# ECO on the routed tile (flow/tile/eco.tcl, make tile-eco)
+# A cell goes from SLVT to LVT only where setup keeps 20 ps at the slow corner. On the
+# extracted wires, hold is repaired to 5 ps and slew to 90% of each pin's limit, which
+# sign-off's own extraction matches within a few ps.
+export QDEC_ECO_VT_MARGIN = 20
+export QDEC_ECO_HOLD_MARGIN = 5
+export QDEC_ECO_SLEW_MARGIN = 10
