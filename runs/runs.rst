@@ -281,6 +281,15 @@ tree on, clocks are propagated and hold is the worst after repair.
      - 0
      - 0 router markers; deck not run
      - 10,316 um2, 57% of the core, 48,408 cells, 11.5% SLVT
+   * - ``tile-eco-1``, ``so-eco``
+     - d573cbe
+     - ECO on ``tile-final-3``: Vt swap, slew and hold repair, incremental route, fill, final report and GDS (``tile_eco.rst``)
+     - +24.2
+     - 0
+     - +5.6 ps at the fast corner (+5.5 in sign-off)
+     - 0
+     - 0 router markers; deck not run
+     - 10,318 um2, 57% of the core, 48,569 cells, 0.6% SLVT; 0 slew misses
    * - ``top-synth-1``
      - 761e28a
      - synthesis, tiles as macros
