@@ -96,6 +96,16 @@ leakage figures include the SRAMs' stated leakage, so both are estimates.
      - 56.3 uW (SLVT 3.1)
      -
      -
+   * - leakage at TT, SRAMs included
+     - 613 uW
+     - 572 uW
+     - 657 uW
+     - 592 uW
+   * - power on the workload at TT
+     -
+     -
+     - 12.56 mW
+     - 12.14 mW
    * - SLVT share of logic cells
      - 11.4% of 48,563
      - 0.6% of 48,569
@@ -104,8 +114,10 @@ leakage figures include the SRAMs' stated leakage, so both are estimates.
 
 The stage's figures are within 0.5 ps of sign-off's at every corner.
 ``make slvt-share-tile`` gives the same shares on both databases. The SRAMs
-leak 515.6 uW at TT, so the tile's total leakage falls by 7% only, from 613 to
-572 uW in the final report of the ``eco`` variant.
+leak 515.6 uW at TT, so the tile's total leakage falls by 7% in the stage's
+reading and by 10% in sign-off's, whose figure comes with the workload's
+activity. The lock, design, slack, electrical and power checks of ``so-eco``
+all passed.
 
 The whole stage took 58 minutes on four threads: 48 in the ECO script, of which
 41 were detailed routing, then 4 for the final report and 7 for the GDS. The
