@@ -18,7 +18,7 @@ TILE_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   DONT_USE_CELLS='$(TILE_DONT_USE)'
 TILE_RESULTS = $(TILE_WORK)/results/asap7/qdec_tile/base
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-views tile-check-floorplan tile-abstract tile-synth-lanes16 tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-eco-views tile-views tile-check-floorplan tile-abstract tile-synth-lanes16 tile-clean
 
 tile-synth:
 	$(TILE_MAKE) synth
@@ -63,6 +63,7 @@ tile-check-floorplan:
 # the placed tile (TILE_ABSTRACT_SOURCE=3_place); sign-off takes them from the routed one.
 TILE_ABSTRACT_SOURCE ?= 6_final
 TILE_VIEW_STEM = $(TILE_ABSTRACT_SOURCE)_views
+TILE_VIEW_VARIANT ?= base
 
 # The views are timed from a copy of the stage's SDC without set_driving_cell, because
 # write_timing_model would count the clock port's driver into every arc. Each view is written
@@ -75,7 +76,7 @@ tile-abstract:
 	  cp $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).spef $(TILE_RESULTS)/$(TILE_VIEW_STEM).spef; \
 	fi
 	for corner in fast typ slow; do \
-	  $(TILE_MAKE) ABSTRACT_SOURCE=$(TILE_VIEW_STEM) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  $(TILE_MAKE) FLOW_VARIANT=$(TILE_VIEW_VARIANT) ABSTRACT_SOURCE=$(TILE_VIEW_STEM) CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
 	rm -f $(TILE_RESULTS)/$(TILE_VIEW_STEM).odb
 
@@ -86,6 +87,14 @@ tile-views: tile-final
 	test -s $(TILE_RESULTS)/qdec_tile.lef
 	for corner in fast typ slow; do test -s $(TILE_RESULTS)/qdec_tile_$$corner.lib || exit 1; done
 	for view in 6_final.v 6_final.spef 6_final.sdc 6_final.gds; do test -s $(TILE_RESULTS)/$$view || exit 1; done
+
+# The same views of the ECO'd tile, in the eco variant's results. The top takes them with
+# TILE_RESULTS set to that folder.
+tile-eco-views:
+	$(MAKE) tile-abstract TILE_ABSTRACT_SOURCE=6_final TILE_VIEW_VARIANT=eco TILE_RESULTS=$(TILE_ECO_RESULTS)
+	test -s $(TILE_ECO_RESULTS)/qdec_tile.lef
+	for corner in fast typ slow; do test -s $(TILE_ECO_RESULTS)/qdec_tile_$$corner.lib || exit 1; done
+	for view in 6_final.v 6_final.spef 6_final.sdc 6_final.gds; do test -s $(TILE_ECO_RESULTS)/$$view || exit 1; done
 
 # Sizing run at the other width, synthesis only. Its edge queue holds 6,144 bits of flops,
 # above the flow's default bar for inferred memories.
