@@ -770,6 +770,9 @@ given). The top reads the tile's abstract from ``build/tile``.
    * - ``tile-eco``
      - Vt swap, slew and hold repair and incremental route on ``6_final``, into
        the ``eco`` variant's ``6_final.odb``, ``.gds``, ``.v``, ``.sdc`` and ``.spef``
+   * - ``tile-eco-views``
+     - the same views as ``tile-views``, of the ``eco`` variant's ``6_final``; the
+       top reads them with ``TILE_RESULTS`` set to that variant's results
    * - ``tile-views``
      - the routed tile's LEF, Liberty per corner, netlist, SPEF, SDC and GDS
    * - ``tile-check-floorplan``
