@@ -290,6 +290,15 @@ tree on, clocks are propagated and hold is the worst after repair.
      - 0
      - 0 router markers; deck not run
      - 10,318 um2, 57% of the core, 48,569 cells, 0.6% SLVT; 0 slew misses
+   * - ``tile-eco-2``, ``so-eco-main``
+     - 473fd70
+     - ECO on the current RTL's routed tile: Vt swap only, final report and GDS (``tile_eco.rst``)
+     - +26.3 (sign-off)
+     - 0
+     - +5.0 ps at the fast corner (sign-off)
+     - 0
+     - deck not run
+     - 48,524 cells, 0.6% SLVT (9.0% before); 0 slew misses
    * - ``top-synth-1``
      - 761e28a
      - synthesis, tiles as macros

@@ -124,5 +124,52 @@ The whole stage took 58 minutes on four threads: 48 in the ECO script, of which
 router's first two passes swept the whole die (16 minutes each) although only
 12 nets had lost their wires.
 
-Not run: ``drc``, ``lvs`` and the remaining sign-off checks on the ECO'd
-database, and the stage on the routed tile of the current RTL.
+Routed tile of the current RTL
+------------------------------
+
+``tile-eco-2`` ran the stage with four threads on a copy of the base run's
+``6_final`` from the current RTL, which already met hold and slew (hold +5.25
+ps at FF, no slew misses). The stage swapped 4,274 SLVT cells, gave 201 back,
+added no buffer and touched no net::
+
+    [INFO FLW-0060] before: slow setup 29.97 ps, hold 24.02 ps, 0 slew misses
+    [INFO FLW-0061] before: leakage at typ 88.48 uW in cells (LVT 49.53, SLVT 38.95), 515.60 uW in SRAMs
+    [INFO FLW-0062] before: 4363 SLVT cells of 48524 (9.0%), 7.8% of cell area
+    [INFO FLW-0060] after Vt swap: slow setup 26.54 ps, hold 24.02 ps, 0 slew misses
+    [INFO FLW-0061] after Vt swap: leakage at typ 56.20 uW in cells (LVT 53.05, SLVT 3.15), 515.60 uW in SRAMs
+    [INFO FLW-0062] after Vt swap: 290 SLVT cells of 48524 (0.6%), 0.5% of cell area
+
+The detailed router still swept the die twice and took 27 minutes, so the
+script now skips it when no net has lost its wires. The run was stopped in its
+closing extraction, after ``6_1_fill.odb`` was written, and the final report
+and GDS were then made by hand with the stage's own make command. Sign-off on
+that database (``so-eco-main``, lock, slack and electrical only) passed.
+
+``tile-eco-3`` ran the changed script on another copy of the same base with two
+threads. It took 7 minutes to ``6_1_fill.odb`` and read the same slack and
+leakage on its own extraction as after the swap, and the antenna and routed
+checks passed without the router::
+
+    [INFO FLW-0060] after: slow setup 26.54 ps, hold 24.02 ps, 0 slew misses
+    [INFO FLW-0060] after: fast setup 232.90 ps, hold 5.25 ps, 0 slew misses
+    [INFO FLW-0068] ECO took 7 minutes
+
+Sign-off's figures on ``tile-eco-2``'s database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``so-eco-main``
+   * - setup at SS, TT, FF
+     - +26.3, +189.6, +268.1 ps
+   * - hold at SS, TT, FF
+     - +23.4, +13.8, +5.0 ps
+   * - worst slew at SS, TT, FF
+     - 0.283, 0.249, 0.261 ns, against 0.32
+
+The final report of the ``eco`` variant gives 572 uW of leakage at TT, 515.6 uW
+of it in the SRAMs. ``make slvt-share-tile`` gives 0.6% of 48,524 logic cells.
+
+Not run: ``drc``, ``lvs`` and the remaining sign-off checks on either ECO'd
+database, and ``power`` on the second.

@@ -229,6 +229,8 @@ utl::info FLW 66 "[dict size $touched] nets to route again"
 global_route -end_incremental
 
 # Detailed route, as in the flow's own stage
+# The router sweeps the whole die twice even for a few nets (27 minutes on four threads with
+# none), so it runs only when a net has lost its wires. A Vt swap alone leaves every wire valid.
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -238,7 +240,9 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$route_args
+if {[dict size $touched]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$route_args
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 67 "nets left unrouted after the ECO's detailed route"
