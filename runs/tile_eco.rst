@@ -154,6 +154,9 @@ checks passed without the router::
     [INFO FLW-0060] after: fast setup 232.90 ps, hold 5.25 ps, 0 slew misses
     [INFO FLW-0068] ECO took 7 minutes
 
+The whole ``make tile-eco`` of that run, final report and GDS included, ended
+without an error in 15 minutes.
+
 Sign-off's figures on ``tile-eco-2``'s database:
 
 .. list-table::
