@@ -479,6 +479,60 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - load 100.100 mW, idle 0.659 mW, ratio 0.0066, an estimate
+   * - ``tile-final-4``
+     - 516f1d5
+     - tile from synthesis to 6_final.gds on the frozen RTL, slew repaired to 80% of the limit
+     - +30.8 (flow report)
+     - 0
+     - met (flow report)
+     - 0
+     - 0 router markers
+     - 10,310 um2, 56.7% of the core, 48,524 logic cells, 9.0% SLVT
+   * - ``so-tile-5``
+     - 0f6dd92
+     - complete tile sign-off, both modes, every corner, recorded in ``signoff.csv``
+     - +29.6
+     - 0
+     - +5.5 ps over all corners
+     - 0
+     - drc passes
+     - 26 checks pass, ``rtl`` fails on its random runs; mutants 27 of 30 and 16 of 20; power 12.21 mW
+   * - ``scan-tile-5``
+     - 0f6dd92
+     - scan shift through both chains of the routed tile netlist (``so-tile-5``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2 chains pass
+   * - ``top-place-5``
+     - 516f1d5
+     - top placement on the frozen RTL with the placed tile's views
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 60,271 cells placed; the flow report reads the placed tile view's port setup times and is not a figure
+   * - ``top-route-5``
+     - 7dfa5d7
+     - tree with a 30 ps hold margin, stopped in the repair after global route
+     - -63.3 (global route)
+     - 
+     - -81.1 ps after 410 rounds, 16,068 hold buffers after the tree
+     - 0
+     - 
+     - 2,182 hold misses at global route
+   * - ``top-route-6``
+     - 7dfa5d7
+     - route of the tree of ``top-route-5`` without repair after global route, final report and GDS with the tiles' GDS
+     - -47.2 (flow report, extracted)
+     - -967
+     - -94.0 ps, TNS -29.5 ns
+     - 0
+     - 0 router markers; deck not run
+     - 79,690 instances with the eight tiles
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -486,8 +540,10 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 (``tile-cts-1`` to ``tile-final-3``), ``top_place.rst`` (``top-place-1`` to
 ``top-place-4``), ``top_clock.rst`` (``top-cts-1`` to ``top-cts-4``),
 ``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``), ``mutants.rst``
-(``so-top-5`` to ``mut-top-2``) and ``power_ratio.rst`` (``power-1`` to
-``power-2-lvt``).
+(``so-top-5`` to ``mut-top-2``), ``power_ratio.rst`` (``power-1`` to
+``power-2-lvt``), ``tile_eco.rst`` and ``top_route.rst`` (``top-route-1`` to
+``top-route-6``).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
-(the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) and
-``top_placed.png`` (``top-place-4``).
+(the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) 
+``top_placed.png`` (``top-place-4``) and ``top_routed.png`` (the GDS of
+``top-route-6``).

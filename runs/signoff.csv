@@ -1,0 +1,36 @@
+name,figure,value
+qdec_tile,bench_cycles_per_round,1259.1
+qdec_tile,bench_idle_end_ns,5420.5
+qdec_tile,bench_idle_start_ns,419.7
+qdec_tile,bench_load_end_ns,130424
+qdec_tile,bench_load_start_ns,114410
+qdec_tile,bench_remote_latency_max,7
+qdec_tile,bench_remote_latency_max_tile0,7
+qdec_tile,bench_remote_latency_max_tile1,7
+qdec_tile,bench_remote_latency_max_tile2,7
+qdec_tile,bench_remote_latency_max_tile3,7
+qdec_tile,bench_remote_latency_max_tile4,7
+qdec_tile,bench_remote_latency_max_tile5,7
+qdec_tile,bench_remote_latency_max_tile6,7
+qdec_tile,bench_remote_latency_max_tile7,7
+qdec_tile,bench_remote_latency_min,7
+qdec_tile,bench_remote_latency_min_tile0,7
+qdec_tile,bench_remote_latency_min_tile1,7
+qdec_tile,bench_remote_latency_min_tile2,7
+qdec_tile,bench_remote_latency_min_tile3,7
+qdec_tile,bench_remote_latency_min_tile4,7
+qdec_tile,bench_remote_latency_min_tile5,7
+qdec_tile,bench_remote_latency_min_tile6,7
+qdec_tile,bench_remote_latency_min_tile7,7
+qdec_tile,cell_area_um2,6552.82
+qdec_tile,core_area_um2,18196.5
+qdec_tile,die_area_um2,18784.2
+qdec_tile,excepted_endpoints,0
+qdec_tile,exceptions,2
+qdec_tile,hold_slack_ns,0.005465
+qdec_tile,period_ns,1
+qdec_tile,power_mw,12.2098
+qdec_tile,setup_slack_ns,0.029649
+qdec_tile,synth_cells,46958
+qdec_tile,timed_endpoints,29926
+qdec_tile,wire_length_um,278262

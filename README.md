@@ -15,13 +15,18 @@ north row R0 and the south row MX, about the east-west crossbar spine, where
 the top's own logic sits. The die is 663.12 x 331.56 um (0.220 mm2). The
 routed tile is drawn in `runs/tile_routed.png`.
 
-**Status: not signed off.** The tile is routed, streamed to GDS and has been
-through most of the sign-off command, with hold, fast-corner slew and unread
-inputs still open. The top is placed with its clock tree but not routed. Block
-throughput misses its limit (see below and `signoff/pending`).
-The routed tile and the placed top are from commit 6a6245b (tile RTL as in
-322bfdb). Later RTL changes (the Yosys-reading fix and the top's clock gates)
-have run through the bench but not through the flow.
+**Status: not signed off.** Both levels are routed from the frozen RTL. The
+tile has a complete sign-off run (`so-tile-5`) in which 26 checks pass and
+`rtl` fails on its random runs (see Open). The top is routed with 0 router
+markers (`top-route-6`), with setup and hold misses from the skew between its
+gated clock trees, and its sign-off run is not complete. Block throughput
+misses its limit (see below and `signoff/pending`).
+
+**RTL freeze** is declared at commit b0701b5, the last change under `rtl/`.
+Both levels of `tile-final-4` and `top-route-6` were built from it. The die
+is 663.12 x 331.56 um (0.220 mm2), from four 140.832 um tiles, three 11.664 um
+channels, 30.24 um input and merge columns, two 133.38 um tile rows, a
+60.48 um spine and a 2.16 um margin (`doc/implementation.rst`, Top floorplan).
 
 ## Targets and results
 
@@ -30,22 +35,22 @@ estimates. Runs are described in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile clock | 1.0 GHz at SS | sign-off on the routed tile: setup +24.0 ps, hold +6.0 ps at SS, hold -2.1 ps at FF on 3 endpoints (a miss); clock skew 28 ps, port-register skew 9.6 ps | `so-tile-full2`, 6a6245b |
-| top clock | 1.0 GHz at SS | placed WNS -19.9 ps (scan, ideal clocks); after the tree -14.5 ps, hold +9.7 ps on placement wires; not routed | `top-place-4`, `top-cts-4`, a695f21 |
-| cells per tile (planned) | about 24,000 | 47,169 at synthesis, 48,408 routed, LANES = 8 (first synthesis 48,865; LANES = 16 gave 66,961) | `tile-synth-2`, `tile-final-3`, `tile-synth-1` |
+| tile clock | 1.0 GHz at SS | sign-off on the routed tile: setup +29.6 ps, hold +5.5 ps over all corners, slew within limits | `so-tile-5`, 0f6dd92 (flow of `tile-final-4`, 516f1d5) |
+| top clock | 1.0 GHz at SS | routed, flow report on extracted parasitics: setup -47.2 ps (TNS -967 ps), hold -94.0 ps (TNS -29.5 ns), from the skew between gated trees | `top-route-6`, 7dfa5d7 |
+| cells per tile (planned) | about 24,000 | 46,958 at synthesis, 48,524 logic cells routed, LANES = 8 | `so-tile-5`, `tile-final-4` |
 | cells of the top's own logic | about 16,000 | 44,219 at synthesis | `top-synth-2`, f5bc708 |
-| tile utilization | 52% | 54.3% placed with scan flops, 56.7% routed | `tile-place-4`, `tile-final-3` |
+| tile utilization | 52% | 56.7% routed | `tile-final-4` |
 | channels between tiles | at most 12 um | 11.664 um | `top-place-4` |
-| SLVT share | at most 35% | tile 11.5% routed; top with eight tiles 12.3% | `tile-final-3`, slvt-share trial |
-| routing, DRC | clean | tile: 0 router markers after five passes; the DRC deck is still running | `tile-route-3` |
-| static IR drop | 0.6% tile, 1.4% top | tile 0.182% at sign-off, fed over its M6 supply pins; top not routed | `so-tile-full2` |
+| SLVT share | at most 35% | tile 9.0% routed (0.6% after the ECO stage, not in the signed-off database) | `tile-final-4`, `tile-eco-2` |
+| routing, DRC | clean | tile: 0 router markers, sign-off drc passes; top: 0 router markers, deck not run | `so-tile-5`, `top-route-6` |
+| static IR drop | 0.6% tile, 1.4% top | tile passes at sign-off; top not run | `so-tile-5` |
 | cycles per round at 2% erasure | at most 1,000 | 1,259.1 (workload paced at one round every 1,000 cycles), a miss | `so-top-main`, aa8bcec |
 | remote access latency | 7 cycles, equal for all tiles | 7 minimum and 7 maximum on each of the eight tiles | `so-top-main`, aa8bcec |
 | idle to load power | at most 15% | 0.016 estimated on the synthesized netlists at the typical corner (load 101.0 mW, idle 1.58 mW, nearly all leakage); 0.0066 with every SLVT cell as LVT | `power-2`, `power-2-lvt`, 516f1d5 |
-| bench on RTL | every run passes, under 40 s | all ten runs pass at both levels, 34 s at the top | `so-top-3`, 0a6228b |
-| coverage | 90% of lines and branches | top 99.3% and 98.5%, tile 99.4% and 98.5% | `cov-top`, `cov-tile` |
-| mutants | 26 of 30, 14 of 20 in control | tile 23 of 30, a miss, and 16 of 20; top 22 of 30, a miss, control bar met | `mut-tile-y1`, ad21527; CI trial on 47281f4 |
-| scan | every flop on a chain | tile 2 chains of 3,539; top 9 chains, 10,839 of the top's own; shift simulation passes on the placed top | `tile-place-4`, `top-place-4`, `scan-trial-2` |
+| bench on RTL | every run passes, under 40 s | all ten runs pass at both levels, 33.5 s at the top | `so-top-5`, 8601a8b |
+| coverage | 90% of lines and branches | top 99.3% and 98.5%, tile 99.2% and 98.1% | `mut-top-2`, `mut-tile-2` |
+| mutants | 26 of 30, 14 of 20 in control | tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 17 of 20 | `so-tile-5`, `mut-top-2` |
+| scan | every flop on a chain | tile 2 chains of 3,539, shift simulation passes on the routed netlist; top 9 chains, not run on the routed netlist | `scan-tile-5`, `top-place-4` |
 
 ## Using it
 
@@ -75,30 +80,26 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 
 ## Open
 
-- Throughput is 1,259 cycles per round against 1,000. The four growth slots
-  per tile limit the link passes, and the tile has about 300 cells left under
-  its cap, so the next step must save cells first (`runs/throughput.rst`).
+- The top misses setup by 47.2 ps and hold by 94.0 ps after routing (flow
+  report of `top-route-6`). Since the top's end units got their own clock
+  gates, the free register tree is balanced to the gated trees by strings of
+  delay buffers, which agree at SS and are up to 130 ps apart at FF, and hold
+  repair could not close it (`runs/top_route.rst`). The tree needs short last
+  nets and a balance of each gated subtree. The top's sign-off run, its GDS
+  check, flat timing and the scan shift on the routed top are not complete.
+- The tile's `rtl` check fails on its random runs: the peel's carry slot
+  differs from the RTL in cycle 0 of 7 of 64 runs, and the unproved points
+  are bit 2 of the 3-bit slot tags, which no reachable state sets. `equiv`
+  and `gatesim` pass. The cause is not found yet (pending row).
+- Throughput is 1,259 cycles per round against 1,000 (`runs/throughput.rst`).
 - Idle power meets its limit only as an estimate on synthesized netlists
-  (`runs/power_ratio.rst`). The earlier load figures counted the flip-flops
-  behind each clock gate at 2% of their clock rate, which the script now
-  checks. The routed netlists still have to be measured.
-- The routed tile misses hold by 2.1 ps at FF on 3 endpoints, and 20 pins
-  exceed the fast corner's slew limit by up to 22 ps; an ECO round on the
-  routed database is next. 18 tile inputs are never read and need listing
-  with their reasons.
-- The top is not routed, so there is no top GDS, no flat timing on routed
-  views and no sign-off run of the top. A trial of flat timing with the top's
-  first tree put the spine stations up to 201 ps from the mean of the tile
-  port registers, against 50 ps; the balanced tree of `top-cts-4` has not been
-  timed flat.
-- The four-state run, on the RTL as Yosys reads it, passes for the tile and
-  fails for the top when both resets are released at their minimum lengths.
-  The core leaves reset while the APB request level is still unknown, and the
-  register block's state turns unknown through the reading's multiplexers
-  (`runs/four_state.rst`). With the core reset held for 48 cycles it passes.
-- Tile mutants miss the all-modules bar (23 of 30); the survivors are listed
-  in `runs/yosys_reading.rst`.
+  (`runs/power_ratio.rst`).
+- The four-state run passes for the tile and fails for the top when both
+  resets are released at their minimum lengths (`runs/four_state.rst`).
+- Top mutants are one short of the all-modules bar (25 of 30); the five
+  survivors change no output in any run (`runs/mutants.rst`).
+- The ECO stage (`make tile-eco`, `runs/tile_eco.rst`) swaps SLVT cells to
+  LVT by slack; it is not in the signed-off tile.
 - The tile and the top's own logic are about twice and three times their
-  planned sizes. The locked size limits are looser than the specification's
-  estimates; both are listed in `signoff/pending`.
-- RTL freeze is not declared.
+  planned sizes; the locked size limits are looser than the specification's
+  estimates (`signoff/pending`).
