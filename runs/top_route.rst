@@ -103,6 +103,14 @@ the free tree.
 ``top-route-6`` took 154 minutes in global and detailed route on eight
 threads, nearly all of it detailed route, which ended with 0 markers. The
 final report and the GDS with the tiles' GDS merged followed. The GDS was not
-run through the deck, and the top's sign-off run had passed lock, size,
-design and placement when this record was written; its timing checks had not
-finished.
+run through the deck. A partial sign-off run (``so-top-6``, lock, placement,
+size, grid, design, slack, electrical, routing and clocks) passed lock, size,
+design, placement and grid and failed slack and electrical::
+
+    fail setup/func/SS: -0.047242 ns (at least 0), g_spine[2].u_station/xrs_valid$_SDFF_PN0_/QN to u_sequencer/block_index[11]$_SDFFE_PN0P_/D; 67 of 23713 endpoints miss, by 0.9795 ns in all
+    fail hold/func/FF: -0.10178 ns (at least 0), u_regs/quiet_count[4]$_SDFFE_PP0P_/QN to u_sequencer/tile_classes[21]$_SDFF_PN0_/SI; 1566 of 23708 endpoints miss, by 40.08 ns in all
+    fail slew/func/SS: 78 pins over; worst g_spine[0].u_station/seq_arg[14]$_DFF_P_/D 1.458 ns (at most 0.32)
+
+Hold misses -63.8 ps at SS and -89.1 ps at TT as well. Routing and clocks had
+not finished when this record was written, and drc, ir, power, the function
+checks and the rest were not in the run.

@@ -36,7 +36,7 @@ estimates. Runs are described in `runs/`.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | tile clock | 1.0 GHz at SS | sign-off on the routed tile: setup +29.6 ps, hold +5.5 ps over all corners, slew within limits | `so-tile-5`, 0f6dd92 (flow of `tile-final-4`, 516f1d5) |
-| top clock | 1.0 GHz at SS | routed, flow report on extracted parasitics: setup -47.2 ps (TNS -967 ps), hold -94.0 ps (TNS -29.5 ns), from the skew between gated trees | `top-route-6`, 7dfa5d7 |
+| top clock | 1.0 GHz at SS | routed; sign-off slack (partial run): setup -47.2 ps at SS on 67 endpoints, hold -101.8 ps at FF on 1,566 endpoints, 78 pins over the slew limit, from the skew between gated trees and no repair after global route | `so-top-6` on `top-route-6`, 7dfa5d7 |
 | cells per tile (planned) | about 24,000 | 46,958 at synthesis, 48,524 logic cells routed, LANES = 8 | `so-tile-5`, `tile-final-4` |
 | cells of the top's own logic | about 16,000 | 44,219 at synthesis | `top-synth-2`, f5bc708 |
 | tile utilization | 52% | 56.7% routed | `tile-final-4` |
@@ -85,8 +85,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   gates, the free register tree is balanced to the gated trees by strings of
   delay buffers, which agree at SS and are up to 130 ps apart at FF, and hold
   repair could not close it (`runs/top_route.rst`). The tree needs short last
-  nets and a balance of each gated subtree. The top's sign-off run, its GDS
-  check, flat timing and the scan shift on the routed top are not complete.
+  nets and a balance of each gated subtree. A partial sign-off run (`so-top-6`) fails
+  slack and electrical (78 slew misses, up to 1.46 ns); drc, ir and the rest,
+  flat timing and the scan shift on the routed top are not run.
 - The tile's `rtl` check fails on its random runs: the peel's carry slot
   differs from the RTL in cycle 0 of 7 of 64 runs, and the unproved points
   are bit 2 of the 3-bit slot tags, which no reachable state sets. `equiv`
