@@ -48,6 +48,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "her_data[28]", "her_data[29]", "her_data[30]", "her_data[31]"]
+reason = "the byte offset of a word-aligned APB address and the ignored top bits of a herald"
+
+# Clock-domain crossings of the register bridge and the two reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.sync_stage1"]
+reason = "the core reset is asserted and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.u_sync.sync_stage1"]
+reason = "the APB reset is asserted and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "u_regs.core_reset_flag", "u_regs.u_apb_slave.request"]
+reason = "the bridge's four-phase request and acknowledge levels and the core-reset flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb_slave.request_write", "u_regs.u_apb_slave.request_address", "u_regs.u_apb_slave.request_wdata"]
+reason = "held in pclk registers while the request is high, and taken by the core once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_rdata", "u_regs.response_error"]
+reason = "held in core registers while the acknowledge is high, and taken by the APB slave once the synchronized acknowledge is seen"
+
 # Port budgets in shift mode, the same as in func (constraints/qdec.sdc)
 [[timing.port]]
 name = "det_*"
