@@ -65,12 +65,12 @@ signoff-top: signoff-tile
 	$(MAKE) top-final
 	$(SIGNOFF) run signoff/qdec.toml
 
-own-checks: scan-shift flat-timing four-state power-ratio slvt-share latency
+own-checks: scan-shift flat-timing four-state power-ratio slvt-share latency rtl-random
 
 include flow/tile.mk
 include flow/top.mk
 include scripts/four_state.mk scripts/power.mk
-include scripts/flat_timing.mk scripts/scan_shift.mk scripts/slvt_share.mk scripts/latency.mk
+include scripts/flat_timing.mk scripts/scan_shift.mk scripts/slvt_share.mk scripts/latency.mk scripts/rtl_random.mk
 
 clean:
 	rm -rf build/*
