@@ -629,6 +629,43 @@ The tile took about 2 minutes and the top about 14, mostly in Verilator's
 translation. Sign-off has not written routed netlists yet, so ``make
 scan-shift`` has not run on them.
 
+RTL against the routed tile
+---------------------------
+
+``scripts/rtl_random.py`` (``make rtl-random``) stands in for the random runs
+of sign-off's ``rtl`` check, whose own reading of the RTL differs from the
+netlist on tag bits that have no reset (``runs/rtl_random.rst``). Verilator
+simulates the tile's RTL twice and its routed netlist (``6_final.v``) on the
+same inputs, with the cell models and ICG model of the scan shift and the SRAM
+models in ``tb/macros``. Each copy starts from its own random power-up state.
+``rst_n`` is low for 16 cycles and ``wake`` high for 8 more, then every input
+changes at random in every cycle, except ``scan_en`` at 0, ``cfg_distance`` at
+31 and ``tile_id``, which is drawn once per run. The three copies of every SRAM
+get the same random contents as reset ends, since reset keeps them.
+
+From the end of reset every output but ``scan_out`` is compared in every
+cycle. An output on which the two RTL copies disagree rests on a register that
+reset leaves unknown, and it is counted but not compared in that cycle. A run
+fails on any other difference, and also when more than 1% of its output cycles
+are unknown. ``make rtl-random`` runs 64 runs of 20,000 cycles in about 4.5
+minutes on three threads. ``make rtl-random-bad`` runs the netlist with the
+output buffer of ``xrq_valid`` turned into an inverter, written into the
+build folder, and passes only if that run fails on a difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - run
+     - netlist
+     - result
+   * - ``rtl-random-2``
+     - routed tile of ``tile-final-4``
+     - pass: 64 runs, no difference, 5 to 26 cycles of ``xss_data`` unknown per run
+   * - ``rtl-random-bad-1``
+     - the same with ``xrq_valid`` inverted
+     - fail, 1,984 differences in 2,000 cycles, as intended
+
 Remote access latency per tile
 ------------------------------
 

@@ -506,6 +506,24 @@ tree on, clocks are propagated and hold is the worst after repair.
      - 
      - 
      - 2 chains pass
+   * - ``rtl-random-2``
+     - 9db2e99
+     - RTL and routed tile of ``tile-final-4`` side by side from reset, 64 random runs of 20,000 cycles
+     -
+     -
+     -
+     -
+     -
+     - no difference on any output; stands in for the random runs of ``rtl`` (``runs/rtl_random.rst``)
+   * - ``rtl-random-bad-1``
+     - 9db2e99
+     - the same with the output buffer of ``xrq_valid`` turned into an inverter, fails as it must
+     -
+     -
+     -
+     -
+     -
+     - 1,984 differences in 2,000 cycles
    * - ``top-place-5``
      - 516f1d5
      - top placement on the frozen RTL with the placed tile's views
@@ -541,8 +559,8 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``top-place-4``), ``top_clock.rst`` (``top-cts-1`` to ``top-cts-4``),
 ``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``), ``mutants.rst``
 (``so-top-5`` to ``mut-top-2``), ``power_ratio.rst`` (``power-1`` to
-``power-2-lvt``), ``tile_eco.rst`` and ``top_route.rst`` (``top-route-1`` to
-``top-route-6``).
+``power-2-lvt``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
+``top-route-6``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) 
 ``top_placed.png`` (``top-place-4``) and ``top_routed.png`` (the GDS of

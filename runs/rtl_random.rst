@@ -1,0 +1,199 @@
+Random runs of the rtl check on the routed tile
+===============================================
+
+The ``rtl`` check of ``so-tile-5`` and ``so-tile-rtl`` (routed tile of
+``tile-final-4``, RTL of b0701b5) proves 7,097 of 7,106 registers and every
+output, and fails its random item::
+
+    7 differences from the RTL in 64 random runs of 20000 cycles: u_engine.u_peel.carry_slot[0] in cycle 0,
+    u_engine.u_peel.carry_slot[1] in cycle 0, ... u_engine.u_peel.carry_slot[4] in cycle 0 and 2 more
+    not a full proof: 9 of 22098 compare points rest on 20000 random cycles (u_engine.u_remote_client.tag_queue[11], ...)
+
+The nine points in ``points.txt`` are bit 2 of ``issue_tag``,
+``execute_tag`` and ``local_response_tag`` in the node port, of
+``decode_tag`` in the peel and of the four ``tag_queue`` entries in the remote
+client, and bit 3 of the node port's ``issue_op``. The differences that the
+report names are bits of ``carry_slot``, which is seven bits wide.
+
+Cause
+-----
+
+The netlist uses tag bit 2. In ``layout/final.v`` of ``so-tile-5`` the
+``QN`` of ``u_engine/u_peel/decode_tag[2]`` (net ``_0009_``) drives eight gates
+of the peel and a placement buffer that feeds eight more, besides the scan input
+of ``decode_tag[1]``. The synthesized peel module (``1_2_yosys.v``) was simulated
+in Verilator beside the RTL peel, with four slots loaded and
+``local_response_tag`` stepped through 0 to 7. Both give the same
+``carry_slot`` for every tag, and ``node[0]`` for tags 4 to 7::
+
+    tag 3 carry_slot rtl 43 gate 43      same
+    tag 4 carry_slot rtl 10 gate 10      same
+    tag 7 carry_slot rtl 10 gate 10      same
+
+So neither ``read_slang``, the Yosys passes of the flow nor ABC drop the bit.
+The tile is synthesized with its hierarchy kept (``SYNTH_HIERARCHICAL = 1``,
+minimum keep size 0), so the peel, the node port and the remote client see
+their tags as free input ports. ``equiv`` proves the routed netlist equal to
+that synthesis.
+
+The bit is dropped in the check's own reading of the RTL
+(``rtl/read_slang-optimised/read.ys`` in the run folder), which flattens the
+tile and runs ``synth -run coarse:fine``, ``opt -fast -full``,
+``memory_map`` and ``opt -full``. After flattening, every tag that reaches the
+node port or the remote client is a slot number below 4 (``TAG_WIDTH'(i)``
+with ``i`` below ``SLOTS`` in the peel and the growth engine, or 0), so bit 2
+is the constant 0, and so is bit 3 of every operation code. ``opt_dff`` then
+replaces each flip-flop of the chain, which has no reset and no initial value,
+by the constant, one stage per iteration. We ran the same passes on the tile
+RTL in our own folder and asked Yosys's SAT solver after each step whether
+``u_engine.u_peel.decode_tag[2]`` and ``u_engine.u_node_port.issue_tag[2]``
+can be 1 in the first cycle (``sat -seq 1 -ignore_unknown_cells -prove ...
+0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - result
+   * - ``proc``, ``flatten``, ``opt_expr``, ``opt_clean``
+     - model found, the flip-flops are free
+   * - ``synth -run coarse:fine``
+     - model found
+   * - ``opt -fast -full``
+     - model found
+   * - ``memory_map``, ``opt -full``
+     - proved 0
+
+In ``opt -full``, ``opt_reduce`` first narrows the tag multiplexers of the
+peel and the growth engine to two bits, and four rounds of ``opt_dff`` later
+the last flip-flop of the chain goes::
+
+    New connections: $flatten\u_engine.\u_peel.$local_tag$234 [2] = 1'0
+    Setting constant 0-bit at position 2 on $flatten\u_engine.\u_peel.$driver$decode_tag ($dff) from module qdec_tile.
+
+After these passes five of the nine points are constants: bit 2 of
+``issue_tag``, ``execute_tag``, ``local_response_tag`` and ``decode_tag``,
+and bit 3 of ``issue_op``. The four ``tag_queue`` bits stay registers in our
+reading, since each entry is written through the queue's write pointer, and
+why the check leaves them unproved is not known. They cause no difference. A
+flattened synthesis behaves like the reading: ``synth`` of the cluster engine
+without kept hierarchy logs the same ``Setting constant`` line for
+``u_peel.decode_tag``.
+
+Reachable states
+----------------
+
+None of the nine registers has a reset. After reset each holds its power-up
+value until its first load, and from then on bit 2 is 0, because only slot
+numbers below 4 are ever written. The valid bit that goes with each of them
+(``issue_valid``, ``execute_want``, ``local_response_valid``,
+``decode_valid`` and the remote client's count) is reset and is set only in
+the cycle in which its tag is loaded. A tag of 4 to 7 can therefore be seen in
+hardware only before the first load and never with its valid. In that state
+the RTL and the netlist both pick ``node[0]`` in the peel, which reaches only
+``carry_slot``, and the window reads ``carry_slot`` only with
+``carry_valid``. For these registers the netlist does what the RTL says on
+every state, reachable or not.
+
+The check's random runs start from random register values. ``carry_slot`` has
+no reset and loads ``setup_node`` in every cycle, from ``node[]`` and
+``decode_tag``, none of which is reset. It can differ in cycle 0 only if the
+netlist starts with ``decode_tag[2]`` at 1 while the slots hold different
+nodes, a start state that the reading cannot hold because its copy of the bit
+is the constant 0. The reading has resolved the RTL's unknown power-up value,
+where the check's rules say that an unknown of the RTL matches either value.
+The failure is a fault of the check, and ``signoff/pending`` lists it with a
+reason that starts with ``tool:``.
+
+No synthesis setting is needed to make the netlist equal to the RTL. A
+setting could only make the netlist follow the reading. We tried both
+candidates on the cluster engine alone, with the flow's order of ``synth``
+steps and a plain ``abc -D 1000`` onto the typical LVT cells (estimates, not
+the flow's script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis of ``qdec_cluster_engine``
+     - cells
+     - area (um2, SRAM aside)
+     - tag bit 2 flip-flops
+   * - hierarchy kept, as the flow does
+     - 27,981
+     - 3,603
+     - kept
+   * - hierarchy kept, ``-hieropt`` (``SYNTH_OPT_HIER = 1``)
+     - 27,993
+     - 3,604
+     - kept
+   * - flattened (``SYNTH_HIERARCHICAL = 0``)
+     - 25,401
+     - 3,483
+     - constants
+
+Only flattening removes the flip-flops. Its smaller area comes from
+optimization across every boundary, not from the nine flip-flops (about
+3 um2). It would give up the per-unit reports, change the frozen tile's
+netlist, and need the tile flow and its sign-off again, which take hours. We
+therefore keep the netlist and list the check's failure as a tool fault.
+
+Own check
+---------
+
+``scripts/rtl_random.py`` (``make rtl-random``) stands in for the random
+runs. Verilator simulates the RTL twice and the routed netlist on the same
+random inputs, on the cell models that Yosys writes from the typical Liberty
+files, the project's ICG model and the SRAM models in ``tb/macros``. Every
+design starts from its own random power-up state (``--x-initial unique``,
+``+verilator+rand+reset+2``), ``rst_n`` is low for the specification's 16
+cycles, ``wake`` is high for 8 more, and from then on every input but the
+straps changes at random in every cycle. ``tile_id`` is drawn once per run,
+``cfg_distance`` is 31 and ``scan_en`` is 0. Every output but ``scan_out`` is
+compared in every cycle from the end of reset.
+
+Reset keeps the SRAM contents, and in the first cycles of reset, before reset
+has reached the node port's registers, the port can write to an address that
+reset leaves unknown. The three copies of each macro are therefore given
+the same random words as reset ends. An output on which the two RTL copies
+disagree depends on a register that reset leaves unknown, and it is not
+compared in that cycle. These are counted, and in every run so far they were
+``xss_data`` alone, for the 5 to 26 cycles before the node table's first read
+after reset, since the macro's output holds its power-up value until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - run
+     - netlist
+     - result
+   * - ``rtl-random-1``
+     - ``6_final.v`` of ``tile-final-4``
+     - pass: 16 runs of 20,000 cycles with ``tile_id`` 3, no difference, 5 to 9 output cycles unknown in the RTL per run, 3 min 51 s
+   * - ``rtl-random-2``
+     - the same, ``make rtl-random``
+     - pass: 64 runs of 20,000 cycles, every ``tile_id`` drawn (4 to 14 runs each), no difference, 5 to 26 output cycles of ``xss_data`` unknown per run, 4 min 32 s
+   * - ``rtl-random-bad-1``
+     - the same with the output buffer of ``xrq_valid`` turned into an inverter, ``make rtl-random-bad``
+     - fail, as intended: 1,984 differences in 2,000 cycles, from cycle 16
+   * - ``rtl-random-peel-1``
+     - the same with the inverter ``u_engine/u_peel/_1575_`` on ``decode_tag[2]`` turned into a buffer
+     - fail, as intended: 4 of 16 runs of 20,000 cycles differ, all on ``xss_data``, the node records that served requests return
+   * - ``rtl-random-reading-1``
+     - the Yosys reading of the RTL (``proc``, ``flatten``, memories to registers) in place of the netlist
+     - pass: 6 runs of 20,000 cycles
+
+``rtl-random-2`` and ``rtl-random-bad-1`` ran the script of 9db2e99. The
+other runs ran earlier states of it, which held ``tile_id`` at 3
+(``rtl-random-1``, ``rtl-random-reading-1``) and had no limit on unknown
+cycles. Times are for three threads, of which about 3.3 minutes go into
+Verilator's translation and build. Before ``rtl-random-1``, trial runs compared from cycle
+0 and gave the macros equal contents at time zero. They failed during reset
+and on ``xss_data`` after the writes of the first reset cycles, and they
+failed in the same way with the Yosys reading in place of the netlist, which
+led to the rules above.
+
+Not covered: the inputs are random words, not the sequencer's and the
+crossbar's protocols, so deep decoding states are reached less often than by
+the bench, which ``gatesim`` runs on the netlist. The check does not judge
+timing, and ``scan_en`` stays 0.

@@ -64,7 +64,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own scripts (hours, outside CI) |
 | `make tile-place`, `tile-final`, `tile-views`, `top-place`, `top-final` | the flow into `build/` |
-| `make scan-shift`, `flat-timing`, `four-state`, `power-ratio`, `slvt-share`, `latency` | the own scripts |
+| `make scan-shift`, `flat-timing`, `four-state`, `power-ratio`, `slvt-share`, `latency`, `rtl-random` | the own scripts |
 | `make cases`, `make cases-check` | regenerate the model's cases, or compare them with the committed ones |
 | `make model` | the three Murphi models and their fault runs (outside CI) |
 
@@ -88,10 +88,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   nets and a balance of each gated subtree. A partial sign-off run (`so-top-6`) fails
   slack and electrical (78 slew misses, up to 1.46 ns); drc, ir and the rest,
   flat timing and the scan shift on the routed top are not run.
-- The tile's `rtl` check fails on its random runs: the peel's carry slot
-  differs from the RTL in cycle 0 of 7 of 64 runs, and the unproved points
-  are bit 2 of the 3-bit slot tags, which no reachable state sets. `equiv`
-  and `gatesim` pass. The cause is not found yet (pending row).
+- The tile's `rtl` check fails on its random runs, in the peel's carry slot
+  from cycle 0. The check's own flattened reading of the RTL turns the slot
+  tag bits that have no reset into constants, while the netlist keeps them as
+  flip-flops, which the random runs start at 1. The netlist does what the RTL
+  says, so the row is listed as a tool fault. The own side-by-side check of
+  the RTL and the routed netlist from reset passes 64 random runs of 20,000
+  cycles (`rtl-random-2`, `runs/rtl_random.rst`).
 - Throughput is 1,259 cycles per round against 1,000 (`runs/throughput.rst`).
 - Idle power meets its limit only as an estimate on synthesized netlists
   (`runs/power_ratio.rst`).
