@@ -103,7 +103,9 @@ nodes, a start state that the reading cannot hold because its copy of the bit
 is the constant 0. The reading has resolved the RTL's unknown power-up value,
 where the check's rules say that an unknown of the RTL matches either value.
 The failure is a fault of the check, and ``signoff/pending`` lists it with a
-reason that starts with ``tool:``.
+reason that starts with ``tool:``. With that row, ``so-tile-rtl-2``
+(``signoff run signoff/qdec_tile.toml --only rtl`` on the same database, 310 s)
+reports the same seven differences and the check as open.
 
 No synthesis setting is needed to make the netlist equal to the RTL. A
 setting could only make the netlist follow the reading. We tried both

@@ -515,6 +515,15 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - no difference on any output; stands in for the random runs of ``rtl`` (``runs/rtl_random.rst``)
+   * - ``so-tile-rtl-2``
+     - b088cf6
+     - sign-off's ``rtl`` check alone on the routed tile of ``tile-final-4``, with the row as a tool fault
+     -
+     -
+     -
+     -
+     -
+     - open: the same 7 differences in ``carry_slot``, 9 points on random cycles
    * - ``rtl-random-bad-1``
      - 9db2e99
      - the same with the output buffer of ``xrq_valid`` turned into an inverter, fails as it must
@@ -560,7 +569,7 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``), ``mutants.rst``
 (``so-top-5`` to ``mut-top-2``), ``power_ratio.rst`` (``power-1`` to
 ``power-2-lvt``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
-``top-route-6``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``).
+``top-route-6``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) 
 ``top_placed.png`` (``top-place-4``) and ``top_routed.png`` (the GDS of
