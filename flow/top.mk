@@ -14,7 +14,7 @@ TOP_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_RESULTS = $(TOP_WORK)/results/asap7/qdec/base
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check-floorplan top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-check-floorplan top-clean
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -34,6 +34,22 @@ top-route: top-cts
 # Final database, parasitics, reports and the GDS with the tiles' own GDS merged in
 top-final: top-route
 	$(TOP_MAKE) finish
+
+# ECO on the routed top, in a variant of its own (eco): clock slew, slew and hold repair on
+# extracted parasitics, an incremental route, fill, the final report and the GDS. It starts
+# from the base variant's 6_final, so it runs after top-final without redoing it.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/qdec/eco
+TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=eco QDEC_ECO_BASE=$(TOP_RESULTS) QDEC_ECO_HOLD_MARGIN=5 QDEC_ECO_SLEW_MARGIN=10
+
+top-eco:
+	for view in 6_final.odb 6_final.sdc 6_final.spef; do test -s $(TOP_RESULTS)/$$view || exit 1; done
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_base.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_base.sdc
+	$(TOP_ECO_MAKE) RUN_SCRIPT=$(QDEC_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(TOP_ECO_MAKE) do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	for view in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do test -s $(TOP_ECO_RESULTS)/$$view || exit 1; done
 
 # The placed top by default; TOP_CHECK_STAGE=2_floorplan checks the floorplan alone.
 TOP_CHECK_STAGE ?= 3_place

@@ -114,3 +114,84 @@ design, placement and grid and failed slack and electrical::
 Hold misses -63.8 ps at SS and -89.1 ps at TT as well. Routing and clocks had
 not finished when this record was written, and drc, ir, power, the function
 checks and the rest were not in the run.
+
+Tree buffers, hold at the loads and the routed tile's abstract
+--------------------------------------------------------------
+
+Experiments on the placement of ``top-place-5`` (``cts-exp``, tree, balance
+and port skew as in the flow, no repair, placement parasitics) compared the
+buffer lists and sink clusters by the tree's hold misses at FF before any
+repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - hold misses
+     - sum (ns)
+     - worst hold (ps)
+     - worst setup (ps)
+   * - ``x0``
+     - BUFx24 alone (``top-route-5``)
+     - 2,355
+     - -45.6
+     - -106.0
+     - -222.9
+   * - ``x1``
+     - BUFx12, BUFx8, BUFx4 (the tile's list)
+     - 840
+     - -21.9
+     - -119.3
+     - -208.2
+   * - ``x4``
+     - BUFx8, BUFx4
+     - 1,014
+     - -25.9
+     - -131.1
+     - -199.9
+   * - ``x5``
+     - the tile's list, clusters of 10 within 20 um
+     - 1,229
+     - -22.0
+     - -134.7
+     - -199.5
+   * - ``x6``
+     - the tile's list, clusters of 16 within 40 um
+     - 853
+     - -21.9
+     - -126.1
+     - -209.8
+
+With the tile's list, the mean latency of every gated group lies within 40 ps
+of the core clock's at FF (450 ps), against a spread of 60 ps with BUFx24, and
+the groups behind a second gate are 30 to 75 ps later at SS, where setup has
+the room. The flow now takes that list (``x1``). Smaller clusters changed
+little and gave more clock pins over the slew target.
+
+The worst endpoints of ``x1`` were scan inputs of the channel stages on the
+free tree (a leaf net of 129 um) launched from spine stations at the core
+clock's earliest leaves. The resizer's hold repair after the tree did not
+mend them: in ``top-route-7`` it inserted 10,620 buffers in 10,730 rounds
+and its total stayed at -10.2 ns. It places each buffer halfway between the
+driver and the load, and on these long nets such a buffer is a repeater that
+adds no delay. It was stopped. ``flow/top/hold_fix.tcl`` puts a chain of
+buffers at the load pin instead, as long as the pin's setup slack allows at
+the slow corner's buffer delay. On the same tree (``hold-fix-test``) one
+round gave 2,559 of the 2,560 endpoints under 10 ps their buffers (5,401 in
+all) and left three, all on registers whose setup slack had no room before
+setup repair. After the tree, setup is repaired first, and then hold at a
+10 ps margin; the rest of the drift to global-route parasitics is repaired
+after global route, where register clock pins over 70 ps of slew at SS also
+get a buffer beside them (``flow/top/clock_slew.tcl``; 43 pins on the tree of
+``top-route-7``).
+
+A partial sign-off run on ``top-route-6`` (``so-top-6full``) found three
+shorts between top wires and the tiles' own wires and a difference between the
+tile abstract that the layout was made with and the routed tile's. The top
+was placed with the abstract of the placed tile, whose obstructions end
+0.76 um inside the left edge and 0.13 um below the top edge of the routed
+tile's, so the router used strips that the routed tile fills. ``top-route-7``
+therefore took its tree database through DEF into a database read with the
+routed tile's abstract before global route. A clean build places the top with
+that abstract from the start.

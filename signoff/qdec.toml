@@ -2,14 +2,16 @@ include = "signoff/qdec.limits.toml"
 design = "designs/qdec.json"
 patience = 4
 
-# The tile's views and GDS, from the tile's own build unless given with -D tile=FOLDER
+# The tile's views and GDS, from the tile's own build unless given with -D tile=FOLDER, and the
+# top's routed database from the flow's base variant unless given with -D top=eco
 [vars]
 tile = "build/tile/results/asap7/qdec_tile/base"
+top = "base"
 
 [files]
 synth = "build/top/results/asap7/qdec/base/1_2_yosys.v"
-odb = "build/top/results/asap7/qdec/base/6_final.odb"
-gds = "build/top/results/asap7/qdec/base/6_final.gds"
+odb = "build/top/results/asap7/qdec/$top/6_final.odb"
+gds = "build/top/results/asap7/qdec/$top/6_final.gds"
 
 # Bump feed points on the M9 straps, written by scripts/bump_sources.py from the floorplan
 [power]
@@ -43,10 +45,10 @@ gds = "$tile/6_final.gds"
 lib = { slow = "$tile/qdec_tile_slow.lib", typical = "$tile/qdec_tile_typ.lib", fast = "$tile/qdec_tile_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "qdec_tile/scan_in[0]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and the chains stitched after placement"
+reason = "scan flip-flops are swapped in and the chains stitched after placement, which joins each tile's first chain to the top's; with scan_en low the tile ignores its scan input"
 
 [[allow]]
 what = "unread_input"

@@ -77,13 +77,21 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export TOP_FLOW_DIR = $(TOP_FLOW)
 export QDEC_TILE_SLOW_LIB = $(TILE_RESULTS)/qdec_tile_slow.lib
 export HOLD_SLACK_MARGIN = 10
+# The tile's buffer list. With BUFx24 alone the leaves were clustered by that buffer's load limit,
+# and their long last nets, whose delay hardly changes between corners, put the gated trees up
+# to 130 ps behind the delay-buffer strings at FF while balanced at SS. With these buffers the
+# tree's hold misses before repair fell from 2,355 to 840 and their sum from -45.6 to -21.9 ns
+# (cts-exp x0 and x1, on the placement of top-place-5).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # Global route
-# The repair after global route is skipped. In top-route-5 it found 2,182 hold misses, most of them
-# between the register block's and the core's gated trees (up to 130 ps apart at FF while
-# balanced at SS), and after 410 rounds it still stood at -81 ps with -28 ns in all. Such skew
-# is for the tree, not for hold buffers, so the route goes on and the misses are listed.
+# The stock repair after global route is replaced by grt_repair.tcl, whose rounds are bounded.
+# In top-route-5 the stock hold repair was still at -81 ps after 410 rounds on one endpoint.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_repair.tcl
+# Slew is repaired to 80% of each pin's limit, as in the tile, since the flow judges it on its
+# own estimate at the slow corner.
+export SLEW_MARGIN = 20
 
 # Final
 # The tiles' GDS is merged into the top's. Without a routed tile the top's GDS leaves the

@@ -10,12 +10,13 @@ estimate_parasitics -placement
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
 source $::env(TOP_FLOW_DIR)/port_skew.tcl
 
-# The trees spread over about 130 ps at SS, and hold repair between them needs more buffers than
-# the flow's default share of a fifth of the instances.
-# Hold from the tiles' outputs into the spine stations read 20 to 35 ps worse at FF on global-route
-# parasitics than on placement's (the stations' deep gated tree grows more than the tiles' short
-# branch), so this repair takes a 30 ps margin and leaves the repair after global route little.
-repair_timing_helper -max_buffer_percent 50 -hold_margin 30
+# Setup first, then hold by buffers at the loads (hold_fix.tcl). On the tree of top-route-7,
+# 2,560 endpoints were under a 10 ps margin at FF, and one round gave them 5,401 buffers and left
+# three (hold-fix-test). Hold from the tiles' outputs into the spine stations read 20 to 35 ps
+# worse on global-route parasitics than on placement's, and grt_repair.tcl takes that drift.
+repair_timing_helper -setup
+source $::env(TOP_FLOW_DIR)/hold_fix.tcl
+hold_fix cts_hold 10 3 -placement
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

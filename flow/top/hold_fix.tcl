@@ -1,0 +1,55 @@
+# Hold repair by delay buffers beside the loads
+
+# The resizer's hold repair puts its buffer halfway between driver and load. On the top's long
+# nets such a buffer acts as a repeater and adds no delay, so after the tree it went through
+# thousands of rounds with a buffer each and no gain (top-route-7). Here every endpoint under
+# the margin gets a chain of buffers at its own pin, as long as its setup slack allows at the
+# slow corner's buffer delay.
+proc hold_fix {prefix margin rounds parasitics} {
+  set block [ord::get_db_block]
+  set cell BUFx2_ASAP7_75t_L
+  set fast_step 10.0
+  set slow_step 24.0
+  set setup_keep 30.0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Endpoints first, since any later timing query frees the path objects
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200000 -endpoint_path_count 1] {
+      lappend ends [get_property $path endpoint] [get_property $path slack]
+    }
+    set fixed 0
+    set blocked 0
+    set inserted 0
+    foreach {pin slack} $ends {
+      if {[get_property $pin is_port]} {
+        incr blocked
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      set count [expr {int(ceil(($margin - $slack) / $fast_step))}]
+      set room [expr {floor(min(1000.0, ($setup - $setup_keep) / $slow_step))}]
+      set count [expr {min($count, int($room))}]
+      if {$count <= 0} {
+        incr blocked
+        continue
+      }
+      set name [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]
+      set location [[$block findInst $name] getLocation]
+      set location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+      for {set i 0} {$i < $count} {incr i} {
+        incr ::hold_fix_index
+        insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+          -buffer_name ${prefix}_$::hold_fix_index -net_name ${prefix}_net_$::hold_fix_index
+        incr inserted
+      }
+      incr fixed
+    }
+    estimate_parasitics $parasitics
+    utl::info FLW 70 [format "hold round %d: %d endpoints under %.0f ps, %d given %d buffers, %d without setup room or on a port; worst hold now %.1f ps" \
+      $round [expr {[llength $ends] / 2}] $margin $fixed $inserted $blocked [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    if {$fixed == 0} {
+      break
+    }
+  }
+}
+set ::hold_fix_index 0
