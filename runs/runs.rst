@@ -560,6 +560,51 @@ tree on, clocks are propagated and hold is the worst after repair.
      - 0
      - 0 router markers; deck not run
      - 79,690 instances with the eight tiles
+   * - ``so-top-6full``
+     - 30271a0
+     - complete sign-off run on ``top-route-6`` (drc at low priority, see ``top_route.rst``)
+     - -47.2
+     - -980
+     - -101.8 ps at FF
+     -
+     - lvs: 3 shorts between top wires and the tiles' own
+     - structure, crossings, equiv (fixed in the configuration), macros, clocks and rtl fail too
+   * - ``cts-exp x0`` to ``x6``
+     - be9af16
+     - tree on the placement of ``top-place-5``, balance, no repair
+     - -199.5 to -222.9
+     -
+     - -106.0 to -134.7 ps before repair
+     -
+     -
+     - 840 to 2,355 hold misses before repair; the tile's buffer list kept
+   * - ``top-route-7`` (tree, stopped)
+     - be9af16
+     - tree with the stock hold repair, stopped after 10,730 rounds
+     - 0
+     -
+     - -106.6 ps, TNS -10.2 ns
+     -
+     -
+     - 10,620 hold buffers with no gain; replaced by buffers at the loads
+   * - ``hold-fix-test``
+     - be9af16
+     - buffers at the loads on the tree of ``x1``
+     - -208.5 (before setup repair)
+     - -4,149
+     - -15.9 ps, 3 endpoints
+     -
+     -
+     - 5,401 buffers for 2,559 endpoints under 10 ps
+   * - ``top-route-7``
+     - be9af16
+     - tree, global route with the bounded repair
+     - -15.4 (global route)
+     -
+     - -27.0 ps, TNS -54 ps
+     - 0
+     -
+     - 5,516 hold buffers after the tree, 732 after global route; 40 clock pins buffered
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -569,7 +614,7 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``), ``mutants.rst``
 (``so-top-5`` to ``mut-top-2``), ``power_ratio.rst`` (``power-1`` to
 ``power-2-lvt``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
-``top-route-6``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``).
+``top-route-7``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) 
 ``top_placed.png`` (``top-place-4``) and ``top_routed.png`` (the GDS of
