@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Random runs of the RTL and a routed netlist of one design side by side from reset, every output compared each cycle."""
+"""Random runs of the RTL and a routed netlist side by side from reset, every output compared each cycle."""
 
 import argparse
 import glob
@@ -66,6 +66,36 @@ def cell_types(text):
     return set(re.findall(r"^\s*([A-Za-z_]\w*)\s+\\?\S+\s*\(\s*\.", text, re.M))
 
 
+def module_pattern(name):
+    return re.escape(name) + (r"(?=\s)" if name.startswith("\\") else r"\b")
+
+
+def rename_modules(text, names):
+    """Every module of the netlists gets the suffix _netlist, in its definition and in its instances."""
+    for name in names:
+        new = name + "_netlist"
+        text = re.sub(rf"^(\s*(?:module\s+)?){module_pattern(name)}", lambda found: found[1] + new, text, flags=re.M)
+    return text
+
+
+def macro_paths(text, module, prefix=""):
+    """Macros under a netlist module, as netlist paths with escaped names and as RTL paths."""
+    body = re.search(rf"^module {module_pattern(module)}\s*\(.*?^endmodule", text, re.M | re.S)
+    if not body:
+        stop(f"no module {module} in the netlists")
+    found = []
+    instances = re.findall(r"^\s*(\\?[A-Za-z_][^\s(]*)\s+(\\?[^\s(]+)\s*\(\s*\.", body[0], re.M)
+    for cell, instance in instances:
+        name = instance.lstrip("\\")
+        netlist_path = f"{prefix}{instance} ." if instance.startswith("\\") else f"{prefix}{instance}."
+        rtl_path = f"{prefix.replace(chr(92), '').replace(' .', '.')}{name.replace('/', '.')}"
+        if cell in MACROS:
+            found.append((netlist_path[:-1], rtl_path, cell))
+        elif cell.endswith("_netlist"):
+            found += [(path, f"{rtl}", model) for path, rtl, model in macro_paths(text, cell, netlist_path)]
+    return found
+
+
 def mutate(text, target):
     """Swap one buffer or inverter for its opposite: the one driving an output bit, or an instance by name."""
     driving = rf"^(\s*)((?:BUF|INV)x\w+)(\s+\S+\s*\(\.A\([^)]*\),\s*\.Y\({re.escape(target)}\)\);)"
@@ -80,16 +110,20 @@ def mutate(text, target):
     stop(f"no single buffer or inverter at {target}")
 
 
-def bench(top, ports, macros, statics, holds, reset_cycles, wake_cycles):
+def bench(top, ports, macros, statics, holds, resets, wake_cycles, slow_clocks, qualifiers):
     """The RTL twice and the netlist on the same inputs.
 
     The two RTL copies start from different random states. An output on which they disagree shows a register that
     reset leaves unknown, so it is not compared in that cycle, and the cycles left out are counted.
     """
     designs = (("rtl", top), ("twin", top), ("netlist", f"{top}_netlist"))
-    inputs = [name for name, (direction, _) in ports.items() if direction == "input" and name != "clk"]
+    inputs = [name for name, (direction, _) in ports.items() if direction == "input" and name != "clk" and name not in slow_clocks]
     outputs = [name for name, (direction, _) in ports.items() if direction == "output" and name not in holds]
     lines = ["`timescale 1ns / 1ps", "module rtl_random_bench;", "  logic clk = 1'b0;"]
+    reset_cycles = max(resets.values())
+    for name in slow_clocks:
+        lines.append(f"  logic {name} = 1'b0;")
+        lines.append(f"  int {name}_wait = 0;")
     for name in inputs:
         lines.append(f"  logic [{ports[name][1] - 1}:0] {name};")
     for name, (direction, width) in ports.items():
@@ -117,25 +151,26 @@ def bench(top, ports, macros, statics, holds, reset_cycles, wake_cycles):
     # SRAM contents
     # Reset keeps the SRAMs' contents, and a write in the first cycles of reset can go to an address that reset
     # leaves unknown, so the three copies of every macro get the same random words as reset ends.
-    lines.append(f"      if (n == {reset_cycles}) begin")
-    for instance, module in macros:
+    lines.append(f"      if (n == {resets['rst_n']}) begin")
+    for netlist_path, rtl_path, module in macros:
         words, bits = (int(size) for size in re.search(r"(\d+)x(\d+)$", module).groups())
         random_word = f"{bits}'({{{', '.join(['$urandom'] * ((bits + 31) // 32))}}})"
-        rtl_path = instance.replace("/", ".")
         lines.append(f"        for (int i = 0; i < {words}; i++) begin")
         lines.append(f"          logic [{bits - 1}:0] word;")
         lines.append(f"          word = {random_word};")
         lines.append(f"          rtl_design.{rtl_path}.memory[i] = word;")
         lines.append(f"          twin_design.{rtl_path}.memory[i] = word;")
-        lines.append(f"          netlist_design.\\{instance} .memory[i] = word;")
+        lines.append(f"          netlist_design.{netlist_path}.memory[i] = word;")
         lines.append("        end")
     lines.append("      end")
 
     # Inputs
-    lines.append(f"      rst_n = 1'(n >= {reset_cycles});")
-    lines.append(f"      wake = n < {reset_cycles + wake_cycles} ? 1'b1 : 1'($urandom);")
+    for name, cycles in resets.items():
+        lines.append(f"      {name} = 1'(n >= {cycles});")
+    if "wake" in ports:
+        lines.append(f"      wake = n < {reset_cycles + wake_cycles} ? 1'b1 : 1'($urandom);")
     for name in inputs:
-        if name in statics or name in ("rst_n", "wake"):
+        if name in statics or name in resets or name == "wake":
             continue
         if name in holds:
             lines.append(f"      {name} = '{holds[name]};")
@@ -144,11 +179,26 @@ def bench(top, ports, macros, statics, holds, reset_cycles, wake_cycles):
         words = ", ".join(["$urandom"] * ((width + 31) // 32))
         lines.append(f"      {name} = {width}'({{{words}}});")
 
+    # Slow clocks
+    # Each edge comes 2 ns after the inputs change and 3 ns before the rising edge of clk, after a random
+    # number of clk cycles around its half period, so that its phase to clk wanders as it would in hardware.
+    lines.append("      #2;")
+    for name, half in slow_clocks.items():
+        lines.append(f"      if ({name}_wait == 0) begin")
+        lines.append(f"        {name} = ~{name};")
+        lines.append(f"        {name}_wait = {max(half - 1, 1)} + $urandom_range(2, 0);")
+        lines.append("      end")
+        lines.append(f"      {name}_wait--;")
+    lines.append("      #2;")
+
     # Outputs, just before the next rising edge, from the end of reset
-    lines.append("      #4;")
     lines.append(f"      if (n >= {reset_cycles}) begin")
     for name in outputs:
-        lines.append(f"        if ({name}_rtl !== {name}_twin) begin")
+        if name in qualifiers:
+            lines.append(f"        if ({qualifiers[name]}_rtl !== 1'b1) begin")
+            lines.append(f"        end else if ({name}_rtl !== {name}_twin) begin")
+        else:
+            lines.append(f"        if ({name}_rtl !== {name}_twin) begin")
         lines.append("          unknown++;")
         lines.append(f"          unknown_{name}++;")
         lines.append(f"        end else if ({name}_rtl !== {name}_netlist) begin")
@@ -178,53 +228,64 @@ def bench(top, ports, macros, statics, holds, reset_cycles, wake_cycles):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", default="qdec_tile")
-    parser.add_argument("--netlist", required=True, help="routed netlist, one flat module")
+    parser.add_argument("--netlist", action="append", required=True,
+                        help="routed netlists: the top's, and those of the hardened blocks that it instantiates")
     parser.add_argument("--rtl", action="append", required=True, help="RTL sources in compile order")
     parser.add_argument("--macro-model", action="append", default=[], help="simulation models of the macros")
     parser.add_argument("--clock-gate-model", required=True)
     parser.add_argument("--static", action="append", default=[],
                         help="NAME=VALUE for a strap input held through a run, VALUE random for a new one in each run")
     parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE for a held input, or an output left out")
-    parser.add_argument("--reset-cycles", type=int, default=16)
+    parser.add_argument("--reset", action="append", default=[],
+                        help="NAME=CYCLES for an active-low reset held for that many cycles of clk (default rst_n=16)")
+    parser.add_argument("--slow-clock", action="append", default=[],
+                        help="NAME=HALF for a second clock whose edges come 1 to 2 half periods of HALF clk cycles apart")
     parser.add_argument("--wake-cycles", type=int, default=8)
     parser.add_argument("--runs", type=int, default=16)
     parser.add_argument("--cycles", type=int, default=20000)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--qualify", action="append", default=[],
+                        help="OUTPUT=VALID for an output compared only in cycles in which the RTL raises VALID")
     parser.add_argument("--mutate", help="output bit or instance whose buffer or inverter is swapped for its opposite")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
 
-    for path in [arguments.netlist, arguments.clock_gate_model] + arguments.rtl + arguments.macro_model:
+    for path in arguments.netlist + [arguments.clock_gate_model] + arguments.rtl + arguments.macro_model:
         if not os.path.isfile(path):
             stop(f"missing input {path}")
     os.makedirs(arguments.work, exist_ok=True)
     work = os.path.abspath(arguments.work)
 
-    # Netlist
-    text = open(arguments.netlist).read()
+    # Netlists
+    text = "\n".join(open(path).read() for path in arguments.netlist)
     ports = netlist_ports(text, arguments.top)
     if arguments.mutate:
         text = mutate(text, arguments.mutate)
-    text, renamed = re.subn(rf"^module {arguments.top}\b", f"module {arguments.top}_netlist", text, flags=re.M)
-    if renamed != 1:
-        stop(f"expected one module {arguments.top} in the netlist, found {renamed}")
+    modules = re.findall(r"^module\s+(\\\S+|\w+)", text, re.M)
+    if modules.count(arguments.top) != 1 or len(set(modules)) != len(modules):
+        stop(f"expected each module once and one module {arguments.top} in the netlists")
+    text = rename_modules(text, modules)
     open(f"{work}/netlist.v", "w").write(text)
     modelled = cell_models(work)
-    unknown = sorted(cell_types(text) - modelled - set(MACROS) - {CLOCK_GATE})
+    unknown = sorted(cell_types(text) - modelled - set(MACROS) - {CLOCK_GATE} - {f"{name}_netlist" for name in modules})
     if unknown:
         stop(f"no model for {len(unknown)} cell types: {' '.join(unknown[:8])}")
-    macros = [(instance, module) for module, instance
-              in re.findall(rf"^\s*({'|'.join(MACROS)})\s+\\(\S+)\s*\(\s*\.", text, re.M)]
-    print(f"netlist {arguments.netlist}: {len(ports)} ports, {len(macros)} macros")
+    macros = macro_paths(text, f"{arguments.top}_netlist")
+    print(f"netlists {' '.join(arguments.netlist)}: {len(ports)} ports, {len(modules)} modules, {len(macros)} macros")
 
     # Harness
     statics = dict(item.split("=", 1) for item in arguments.static)
     holds = dict(item.split("=", 1) for item in arguments.hold)
-    missing = [name for name in ["clk", "rst_n", "wake"] + list(statics) + list(holds) if name not in ports]
+    resets = dict((name, int(cycles)) for name, cycles in (item.split("=", 1) for item in arguments.reset or ["rst_n=16"]))
+    slow_clocks = dict((name, int(half)) for name, half in (item.split("=", 1) for item in arguments.slow_clock))
+    missing = [name for name in ["clk", "rst_n"] + list(resets) + list(slow_clocks) + list(statics) + list(holds)
+               if name not in ports]
     if missing:
         stop(f"no port {' '.join(missing)} on {arguments.top}")
     with open(f"{work}/bench.sv", "w") as handle:
-        handle.write(bench(arguments.top, ports, macros, statics, holds, arguments.reset_cycles, arguments.wake_cycles))
+        qualifiers = dict(item.split("=", 1) for item in arguments.qualify)
+        handle.write(bench(arguments.top, ports, macros, statics, holds, resets, arguments.wake_cycles, slow_clocks,
+                           qualifiers))
     sources = [os.path.abspath(path) for path in arguments.rtl + arguments.macro_model]
     sources += [os.path.abspath(arguments.clock_gate_model), f"{work}/cells.v", f"{work}/netlist.v", f"{work}/bench.sv"]
     run(["verilator", "--binary", "--timing", "-j", str(arguments.jobs), "--build-jobs", str(arguments.jobs),
