@@ -19,3 +19,20 @@ rtl-random-bad:
 	mkdir -p $(RTL_RANDOM_WORK)/bad
 	$(RTL_RANDOM) --runs 1 --cycles 2000 --mutate xrq_valid --work $(RTL_RANDOM_WORK)/bad | tee $(RTL_RANDOM_WORK)/bad/run.log; \
 	  grep -q "^FAIL run 1: [1-9][0-9]* mismatches" $(RTL_RANDOM_WORK)/bad/run.log
+
+# The synthesized herald ingest of the top beside its RTL, with the queue's read pointer and its copy
+RTL_RANDOM_TOP_SYNTH ?= build/top/results/asap7/qdec/base/1_2_yosys.v
+RTL_RANDOM_HERALD = $(PYTHON) scripts/rtl_random.py --top herald_ingest_case \
+  --netlist tests/cases/herald_ingest_case.sv --netlist $(RTL_RANDOM_WORK)/herald/synth.v \
+  --rtl rtl/qdec_pkg.sv --rtl rtl/lib/qdec_clock_gate.sv --rtl rtl/top/qdec_herald_ingest.sv \
+  --rtl tests/cases/herald_ingest_case.sv --clock-gate-model tests/four_state/clock_gate_cell.v --hold scan_en=0 \
+  $(foreach output,head_tile head_row head_word,--qualify $(output)=head_valid) --jobs 3
+
+.PHONY: rtl-random-herald
+
+rtl-random-herald:
+	mkdir -p $(RTL_RANDOM_WORK)/herald
+	awk '/^module .qdec_(herald_ingest|clock_gate).qdec.u_front.u_herald_ingest/,/^endmodule/' $(RTL_RANDOM_TOP_SYNTH) \
+	  | sed 's/^module .qdec_herald_ingest.qdec.u_front.u_herald_ingest /module qdec_herald_ingest /' \
+	  > $(RTL_RANDOM_WORK)/herald/synth.v
+	$(RTL_RANDOM_HERALD) --runs 16 --cycles 20000 --work $(RTL_RANDOM_WORK)/herald

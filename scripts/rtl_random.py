@@ -135,6 +135,8 @@ def bench(top, ports, macros, statics, holds, resets, wake_cycles, slow_clocks, 
         lines.append(f"  {module} {side}_design ({', '.join(connections)});")
     lines += ["  always #5 clk = ~clk;", "  int cycles;", "  int seed;", "  int mismatches = 0;", "  int unknown = 0;",
               "  int first = -1;"]
+    for name in sorted(set(qualifiers.values())):
+        lines.append(f"  int valid_{name} = 0;")
     for name in outputs:
         lines.append(f"  int last_{name} = -1;")
         lines.append(f"  int unknown_{name} = 0;")
@@ -193,6 +195,8 @@ def bench(top, ports, macros, statics, holds, resets, wake_cycles, slow_clocks, 
 
     # Outputs, just before the next rising edge, from the end of reset
     lines.append(f"      if (n >= {reset_cycles}) begin")
+    for name in sorted(set(qualifiers.values())):
+        lines.append(f"        if ({name}_rtl === 1'b1) valid_{name}++;")
     for name in outputs:
         if name in qualifiers:
             lines.append(f"        if ({qualifiers[name]}_rtl !== 1'b1) begin")
@@ -216,6 +220,8 @@ def bench(top, ports, macros, statics, holds, resets, wake_cycles, slow_clocks, 
     lines.append(f"    $display(\"seed %0d: %0d cycles, %0d outputs compared, %0d mismatches, first in cycle %0d, "
                  f"%0d output cycles unknown in the RTL{straps}\", seed, cycles, {len(outputs)}, mismatches, first, "
                  f"unknown{values});")
+    for name in sorted(set(qualifiers.values())):
+        lines.append(f"    $display(\"valid {name} in %0d cycles\", valid_{name});")
     for name in outputs:
         lines.append(f"    if (last_{name} >= 0) $display(\"last mismatch {name} cycle %0d\", last_{name});")
         lines.append(f"    if (unknown_{name} > 0) $display(\"unknown {name} in %0d cycles\", unknown_{name});")
@@ -304,7 +310,8 @@ def main():
     failures = []
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         for seed, log in pool.map(simulate, range(1, arguments.runs + 1)):
-            print("\n".join(line for line in log.splitlines() if line.startswith(("seed", "mismatch", "last", "unknown"))))
+            print("\n".join(line for line in log.splitlines()
+                            if line.startswith(("seed", "mismatch", "last", "unknown", "valid"))))
             found = re.search(r"^seed \d+: (\d+) cycles, (\d+) outputs compared, (\d+) mismatches, .*?, "
                               r"(\d+) output cycles unknown", log, re.M)
             if not found:
