@@ -65,7 +65,7 @@ signoff-top: signoff-tile
 	$(MAKE) top-final
 	$(SIGNOFF) run signoff/qdec.toml
 
-own-checks: scan-shift flat-timing four-state power-ratio slvt-share latency rtl-random
+own-checks: scan-shift flat-timing four-state power-ratio slvt-share latency rtl-random rtl-random-top
 
 include flow/tile.mk
 include flow/top.mk

@@ -666,6 +666,24 @@ build folder, and passes only if that run fails on a difference.
      - the same with ``xrq_valid`` inverted
      - fail, 1,984 differences in 2,000 cycles, as intended
 
+RTL against the routed top
+--------------------------
+
+The top's ``rtl`` check leaves the herald queue's read pointer without a
+partner, because synthesis and the check's reading both copy it into the
+queue's read address register, and the registers that read it fail
+(``runs/rtl_random.rst``). Two own runs stand in. ``make rtl-random-herald``
+simulates the herald ingest of the top's synthesized netlist beside its RTL in
+the case ``tests/cases/herald_ingest_case.sv``, which drives rounds, heralds
+and pops as the front does. ``make rtl-random-top`` runs the script above on
+the whole top: its RTL and the tile's RTL twice, against the routed top
+(``RTL_RANDOM_TOP_NETLIST``) with the routed tile (``RTL_RANDOM_TILE_NETLIST``)
+in its eight tile instances. ``presetn`` is low for 48 cycles of ``clk`` and
+``rst_n`` for 64, ``pclk`` toggles every 4 to 6 cycles of ``clk`` at random,
+and ``cor_data`` and ``cor_last`` are compared only with ``cor_valid``.
+``make rtl-random-top-bad`` runs it with the output buffer of ``her_ready``
+turned into an inverter and passes only if that run fails on a difference.
+
 Remote access latency per tile
 ------------------------------
 
