@@ -199,3 +199,175 @@ Not covered: the inputs are random words, not the sequencer's and the
 crossbar's protocols, so deep decoding states are reached less often than by
 the bench, which ``gatesim`` runs on the netlist. The check does not judge
 timing, and ``scan_en`` stays 0.
+
+Registers of the routed top
+===========================
+
+The complete sign-off run of the routed top, ``so-top-6full`` (database of
+``top-route-6``, RTL of b0701b5), fails the ``registers`` item of ``rtl``.
+``equiv`` proves the final netlist equal to the synthesized netlist, and
+``gatesim`` passes 20 of 20 runs::
+
+    fail registers: 153 of 10853 registers' next states differ from the RTL: u_front.shot_issued,
+      u_front.start_count[0], u_front.start_count[1], u_front.start_count[2], u_front.syn_data[0] and 148 more
+    note: 2 registers of the RTL have no partner: u_front.u_herald_ingest.read_pointer[0], u_front.u_herald_ingest.read_pointer[1]
+    note: 4 registers of the final netlist have no partner: u_front.u_herald_ingest._1416_,
+      u_front.u_herald_ingest._1417_, u_front.u_herald_ingest.read_pointer[0], u_front.u_herald_ingest.read_pointer[1]
+
+The 153 points in ``points.txt`` are ``read_pointer`` itself, the four
+``entry_valid`` bits of the herald queue, the front's tile port registers
+(``syn_valid``, ``syn_kind``, ``syn_row`` and 72 bits of ``syn_data``),
+``shot_issued`` and ``start_count``. ``u_sequencer.start_ready`` is listed as
+undecided and rests on the check's random runs.
+
+Cause
+-----
+
+In the RTL, ``read_pointer`` is a 2-bit counter with a synchronous reset on
+the queue's gated clock (``queue_clk``). It selects ``head_valid`` from
+``entry_valid``, clears the entry that is popped, and is the read address of
+the queue arrays ``queue_tile``, ``queue_row`` and ``queue_word``.
+
+Yosys's ``memory`` pass (``memory_dff``) takes the pointer as the address
+register of the arrays' read port, and ``memory_map`` later builds a new
+address register for that port. The pointer itself stays, because
+``head_valid`` and the entry clears still read it. The synthesized netlist
+(``1_2_yosys.v``) therefore holds the pointer twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flip-flop
+     - D
+     - clock
+     - drives
+   * - ``read_pointer[0]$_SDFFE_PN0P_``, ``read_pointer[1]$_SDFFE_PN0P_``
+     - ``_0157_``, ``_0222_``
+     - ``queue_clk``
+     - ``head_valid``, the ``entry_valid`` clears, its own next state and that of the copy
+   * - ``_1416_``, ``_1417_``
+     - ``_0157_``, ``_0222_``
+     - ``queue_clk``
+     - the read multiplexers of ``head_tile``, ``head_row`` and ``head_word``
+
+Nothing is recoded, inverted or merged. In the routed ``final.v`` the four
+are scan flip-flops, each bit and its copy on one leaf clock net, and with
+``scan_en`` at 0 they load the same D nets.
+
+The check's own reading of the RTL has the same copy. We replayed the script
+of ``rtl/read_slang-optimised/read.ys`` in our own folder (18 s), with the
+JSON and a Verilog view written to that folder. Its ``memory_dff`` step logs
+``merged address FF to cell`` for the read ports of ``queue_word``,
+``queue_row`` and ``queue_tile``, and the result holds
+``u_front.u_herald_ingest.read_pointer`` beside an unnamed 2-bit register with
+the same next state (``rst_n ? (head_pop ? read_pointer + 1 : read_pointer) :
+0``), which drives ``head_tile``, ``head_row`` and ``head_word``.
+So both sides hold the pointer and a copy with equal next-state functions,
+and still the check pairs neither the RTL's pointer nor any of the netlist's
+four registers. Left without a partner, the pointer is free on each side,
+and each register that reads it differs.
+
+All 153 points follow from the pointer. In our replay of the reading we
+collected, for each point, the registers that its next state reads, counting
+the enable of a clock gate as the check does. Starting from the pointer and
+adding every point that reads a point already reached, the closure takes in
+all 153. ``entry_valid`` and the tile port registers read the pointer, its
+copy or ``head_valid`` directly. ``shot_issued`` reads ``entry_valid``, and
+``start_count`` reads only itself and the reset, but it sits on the front's
+ring clock, whose gate opens on ``head_valid``. ``start_ready`` is not in the
+closure.
+
+Reachable states
+----------------
+
+The pointer and its copy load one D net on one clock, so after any edge of
+``queue_clk`` they are equal. The gate of ``queue_clk`` is open while
+``rst_n`` is low, and in reset both D nets are 0, so the first cycle of reset
+sets both to 0. In every state reachable from reset the copy equals the
+pointer, and the netlist reads the entry that the RTL reads. The two can
+differ only at power-up, before the first edge of the queue clock, and a
+start state with the copy unequal to the pointer has no counterpart in the RTL,
+which has one register. The netlist does what the RTL says, and the failure is
+a fault of the check. ``signoff/pending`` lists it under
+``qdec:rtl:registers`` with a reason that starts with ``tool:``.
+
+We simulated the synthesized herald ingest beside its RTL, as for the peel
+above (``make rtl-random-herald``). The module and its two clock gates are
+cut from ``1_2_yosys.v`` into the build folder, and the case in
+``tests/cases/herald_ingest_case.sv`` drives both copies as the front does:
+the round advances in one cycle of eight, heralds fall within 8 rounds of it,
+and a pop comes only with ``head_valid``. ``head_tile``, ``head_row`` and
+``head_word`` are compared only with ``head_valid``, as the front reads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - run
+     - netlist
+     - result
+   * - ``rtl-random-herald-1``
+     - ``qdec_herald_ingest`` of the top flow's ``1_2_yosys.v``, from which ``top-route-6`` was built, ``make rtl-random-herald``
+     - pass: 16 runs of 20,000 cycles, no difference and no unknown output, 3,553 pops and 28,643 cycles with ``head_valid`` in all, 14 s
+   * - ``rtl-random-herald-bad-1``
+     - the same with ``_0765_``, the buffer behind the copy's output, turned into an inverter (``--mutate _0765_``)
+     - fail, as intended: 4 of 4 runs differ, 4,383 to 5,082 differences from cycle 23 to 205
+
+No synthesis setting or RTL change is needed for the netlist. Either could
+only keep the copy out of both sides, by a flow that stops ``memory_dff`` from
+taking address registers or by reading the queue without the array, and it
+would change the frozen top and need its flow and sign-off again, which take
+hours. We keep the netlist.
+
+Own check on the routed top
+---------------------------
+
+``make rtl-random-top`` runs the script on the top. The RTL side is the top's
+and the tile's RTL, twice. The netlist side is the routed top
+(``RTL_RANDOM_TOP_NETLIST``) with the routed tile (``RTL_RANDOM_TILE_NETLIST``)
+in its eight tile instances. Both default to the sign-off run's
+``layout/final.v``, and our runs used ``final.v`` of ``so-top-6full`` and of
+``so-tile-5``. The 32 SRAMs get the same random words in the three copies as
+reset ends. ``presetn`` is low for 48 cycles of ``clk`` and ``rst_n`` for 64,
+so that the core leaves reset only after the APB side has cleared its request
+level. ``pclk`` toggles every 4 to 6 cycles of ``clk``, drawn at random, about
+2 ns after the inputs change. ``scan_en`` and ``scan_in`` are 0 and
+``scan_out`` is not compared. ``cor_data`` and ``cor_last`` are compared only
+with ``cor_valid``, since the merge's data register has no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - run
+     - netlists
+     - result
+   * - ``rtl-random-top-1``
+     - ``final.v`` of ``so-top-6full`` and of ``so-tile-5``, without the ``cor_valid`` rule
+     - fail: 3 runs of 20,000 cycles with no difference, but ``cor_data`` unknown in the RTL in each of the 19,936 cycles after reset, too many to judge a run
+   * - ``rtl-random-top-2``
+     - the same, ``make rtl-random-top``
+     - pass: 3 runs of 20,000 cycles, no difference and no unknown output, 27 min 36 s
+   * - ``rtl-random-top-bad-1``
+     - the same with the output buffer of ``her_ready`` turned into an inverter, ``make rtl-random-top-bad``
+     - fail, as intended: 1,936 differences in 2,000 cycles, from cycle 64, the first compared, 25 min 18 s
+
+A run of ``make rtl-random-top`` takes about 28 minutes on three threads,
+against 15 that we aimed for. Verilator's translation of the two netlists
+takes about 12 minutes and the C++ build about 11, so three runs of 20,000
+cycles in parallel (256 to 268 s each) are all that fit, against 64 runs for
+the tile.
+
+Not covered: ``cor_valid`` stayed low in all three runs, so with random inputs no
+block is decoded and ``cor_data`` is never compared. The outputs that were
+compared in each cycle are ``det_ready``, ``her_ready``, ``cor_valid`` and
+the APB outputs. ``her_ready`` waits for room in the herald queue, so the queue
+and its pointer reach an output, but the tile ports that the front's
+registers drive do not. The decoding path of the netlist is covered by
+``gatesim``, which runs the bench on it (20 of 20 in ``so-top-6full``). The
+sign-off ``rtl`` check was not run again with the new row, because on the top
+it takes over an hour.
+
+With the script of these runs, ``make rtl-random-bad`` on the routed tile of
+``so-tile-5`` again fails with 1,984 differences in 2,000 cycles (3 min 2 s),
+as ``rtl-random-bad-1`` did. ``make rtl-random`` was not run again on the tile.

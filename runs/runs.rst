@@ -533,6 +533,51 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - 1,984 differences in 2,000 cycles
+   * - ``rtl-random-herald-1``
+     - 9afdc2e
+     - herald ingest of the top's synthesized netlist beside its RTL, 16 random runs of 20,000 cycles
+     -
+     -
+     -
+     -
+     -
+     - no difference, 3,553 pops; the read pointer's copy follows the pointer (``runs/rtl_random.rst``)
+   * - ``rtl-random-herald-bad-1``
+     - 9afdc2e
+     - the same with the buffer behind the pointer's copy turned into an inverter, fails as it must
+     -
+     -
+     -
+     -
+     -
+     - 4 of 4 runs differ
+   * - ``rtl-random-top-1``
+     - 1e40c7d
+     - RTL and routed top of ``so-top-6full`` with the routed tile, 3 random runs of 20,000 cycles
+     -
+     -
+     -
+     -
+     -
+     - fail: no difference, but ``cor_data`` unknown in the RTL in every cycle
+   * - ``rtl-random-top-2``
+     - 026af3b
+     - the same with ``cor_data`` compared only with ``cor_valid``
+     -
+     -
+     -
+     -
+     -
+     - no difference; stands in for the top's ``rtl`` registers with the tool row; 27 min 36 s
+   * - ``rtl-random-top-bad-1``
+     - 026af3b
+     - the same with the output buffer of ``her_ready`` turned into an inverter, fails as it must
+     -
+     -
+     -
+     -
+     -
+     - 1,936 differences in 2,000 cycles
    * - ``top-place-5``
      - 516f1d5
      - top placement on the frozen RTL with the placed tile's views
@@ -569,7 +614,8 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``), ``mutants.rst``
 (``so-top-5`` to ``mut-top-2``), ``power_ratio.rst`` (``power-1`` to
 ``power-2-lvt``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
-``top-route-6``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``).
+``top-route-6``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
+``rtl-random-herald-1`` to ``rtl-random-top-bad-1``).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) 
 ``top_placed.png`` (``top-place-4``) and ``top_routed.png`` (the GDS of

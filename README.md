@@ -64,7 +64,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own scripts (hours, outside CI) |
 | `make tile-place`, `tile-final`, `tile-views`, `top-place`, `top-final` | the flow into `build/` |
-| `make scan-shift`, `flat-timing`, `four-state`, `power-ratio`, `slvt-share`, `latency`, `rtl-random` | the own scripts |
+| `make scan-shift`, `flat-timing`, `four-state`, `power-ratio`, `slvt-share`, `latency`, `rtl-random`, `rtl-random-top`, `rtl-random-herald` | the own scripts |
 | `make cases`, `make cases-check` | regenerate the model's cases, or compare them with the committed ones |
 | `make model` | the three Murphi models and their fault runs (outside CI) |
 
@@ -95,6 +95,14 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   says, so the row is listed as a tool fault. The own side-by-side check of
   the RTL and the routed netlist from reset passes 64 random runs of 20,000
   cycles (`rtl-random-2`, `runs/rtl_random.rst`).
+- The top's `rtl` check fails 153 registers (`so-top-6full`), all reading
+  the herald queue's read pointer, which the check leaves without a partner.
+  Synthesis and the check's own reading both copy the pointer into the
+  queue's read address register, and the copy equals the pointer from the
+  first cycle of reset, so the row is listed as a tool fault. The synthesized
+  herald ingest matches its RTL in 16 random runs (`rtl-random-herald-1`), and
+  the routed top with its routed tiles matches the RTL in 3 random runs of
+  20,000 cycles, in which no block was decoded (`rtl-random-top-2`).
 - Throughput is 1,259 cycles per round against 1,000 (`runs/throughput.rst`).
 - Idle power meets its limit only as an estimate on synthesized netlists
   (`runs/power_ratio.rst`).
