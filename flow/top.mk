@@ -37,7 +37,8 @@ top-final: top-route
 
 # ECO on the routed top, in a variant of its own (eco): clock slew, slew and hold repair on
 # extracted parasitics, an incremental route, fill, the final report and the GDS. It starts
-# from the base variant's 6_final, so it runs after top-final without redoing it.
+# from the base variant's 6_final, so it runs after top-final without redoing it. QDEC_ECO_SPEF_DIR
+# names a sign-off run's parasitics folder, whose extraction the ECO then judges by.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/qdec/eco
 TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=eco QDEC_ECO_BASE=$(TOP_RESULTS) QDEC_ECO_HOLD_MARGIN=5 QDEC_ECO_SLEW_MARGIN=10
 

@@ -650,6 +650,42 @@ tree on, clocks are propagated and hold is the worst after repair.
      - 0
      -
      - 5,516 hold buffers after the tree, 732 after global route; 40 clock pins buffered
+   * - ``top-route-7``, ``so-top-7``
+     - be9af16
+     - routed (7,457 s on ten threads), final report, GDS with the tiles' GDS; sign-off of every layout and timing check but the deck
+     - -25.8 (sign-off)
+     - -34.6
+     - -50.1 ps at FF, 944 endpoints, TNS -13.7 ns
+     - 0
+     - 0 router markers; lvs passes; deck not run
+     - 24 slew pins over the limit; 8 clock pins over 60 ps at TT
+   * - ``flat-7``
+     - be9af16
+     - flat timing on ``so-top-7`` and ``so-tile-5``
+     - -33.4
+     - -42.1
+     -
+     -
+     -
+     - five tiles' port registers 51.6 to 61.2 ps from the mean, a miss
+   * - ``scan-top-7``
+     - be9af16
+     - scan shift on the routed top with the routed tile
+     -
+     -
+     -
+     -
+     -
+     - 9 chains, 67,463 scan flops, passes
+   * - ``top-eco-1``
+     - be9af16
+     - ECO on ``top-route-7``, stopped before its route
+     -
+     -
+     - -100.9 ps on the flow's extraction before repair
+     -
+     -
+     - repairs re-estimated parasitics; fixed in the stage
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to

@@ -195,3 +195,95 @@ tile's, so the router used strips that the routed tile fills. ``top-route-7``
 therefore took its tree database through DEF into a database read with the
 routed tile's abstract before global route. A clean build places the top with
 that abstract from the start.
+
+Complete sign-off run on ``top-route-6``
+----------------------------------------
+
+``so-top-6full`` ran every check on ``top-route-6`` (16,015 s, the deck at low
+priority beside the next route). Beyond the slack and slew misses of
+``so-top-6``, it failed structure and crossings (six documented unread inputs
+and the register bridge's crossings, which the configuration had not listed),
+equiv (the tiles' scan inputs, which the stitch joins to the top's chains),
+lvs (three shorts between top wires and the tiles' own, from the placed
+tile's abstract), macros (that abstract against the routed tile's), clocks
+(one port register 7 ps over the port-skew limit, 45 clock pins over 60 ps of
+slew at TT, worst 174 ps), drc (two M4.S.1 markers at (337.99, 196.07) in the
+456 windows that the deck samples of the die's 2,278), rtl (a fault of the
+check, ``runs/rtl_random.rst``), levels (the tile's last complete run reads
+FAIL on its rtl check) and record (no row of the top in ``runs/signoff.csv``).
+Bench, coverage, gatesim, power, ir, grid, routing, placement and the timing
+configuration checks passed, and mutants stood at 25 of 30. The first five
+are fixed in the configuration or in ``top-route-7``.
+
+Route of ``top-route-7``
+------------------------
+
+Detailed route took 7,457 s on ten threads (five rounds, 25,588 markers after
+the first, 0 at the end), the final report 913 s and the GDS 45 s. The
+database that came through DEF had lost the supply connections of every cell
+(the grid check of the first sign-off attempt found 457,194 open supply pins),
+since DEF carries neither the global-connection rules nor the pins that they
+tie. ``global_connect`` with the flow's two rules was run on ``6_final.odb``,
+which left no supply pin open, and the sign-off run (``so-top-7``) was started
+again. The GDS does not change with it.
+
+Sign-off on ``top-route-7``
+---------------------------
+
+``so-top-7`` ran every layout and timing check (lock, size, structure, design,
+placement, crossings, grid, equiv, macros, lvs, routing, parasitics,
+electrical, slack, corners, clocks, power, ir, sdc, constrained, exceptions)
+on ``top-route-7``. The deck, rtl, gatesim and the function checks were left
+out for time. lvs, macros, grid, equiv, structure and crossings now pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``so-top-6`` (``top-route-6``)
+     - ``so-top-7`` (``top-route-7``)
+   * - setup at SS
+     - -47.2 ps, 67 endpoints
+     - -25.8 ps, 3 endpoints, -34.6 ps in all
+   * - hold at FF
+     - -101.8 ps, 1,566 endpoints, -40.1 ns
+     - -50.1 ps, 944 endpoints, -13.7 ns
+   * - hold at TT and SS
+     - -89.1 and -63.8 ps
+     - -46.7 ps (374 endpoints) and -39.2 ps (217)
+   * - data slew
+     - 78 pins over 0.32 ns at SS, worst 1.458 ns
+     - 24 pins, worst 1.32 ns at ``g_spine[0].u_station/seq_arg[12]``
+   * - clock slew at TT
+     - 45 pins over 60 ps, worst 174 ps
+     - 8 pins, worst 64.2 ps at ``u_activity/wake_count[19]``
+   * - port skew
+     - one register 6.8 ps over 50 ps
+     - ``u_front/syn_kind[1]`` 10.4 ps over at SS, 3.6 ps at TT
+   * - lvs
+     - three shorts
+     - passes
+
+The worst setup paths run from ``g_spine[2].u_station/xrs_valid`` to the
+activity monitor's clock-gate enable and two ``u_sequencer/block_index`` bits.
+The worst hold paths run from the front's shared data registers into the spine
+stations' syndrome registers. The flow's own final report on its extraction
+read hold at -101.6 ps and setup at +39.0 ps, so the two extractions are
+about 50 ps apart in hold on this design, and the ECO stage now judges by the
+sign-off run's parasitics when it is given them (``QDEC_ECO_SPEF_DIR``). A first
+ECO run (``top-eco-1``, on the flow's own extraction) read -100.9 ps before
+repair and was stopped: its buffer steps estimated the parasitics again from
+global routing, which replaced the extraction, so it then saw only 12 hold
+endpoints under 5 ps. The stage now keeps the extracted parasitics loaded
+while it repairs. It has not yet run to the end on the top.
+
+Flat timing (``flat-7``, ``make flat-timing`` on ``so-top-7`` and ``so-tile-5``)
+fails at SS: setup -33.4 ps (TNS -42.1 ps), and in five tiles a port register
+lies 51.6 to 61.2 ps from the mean of its tile's station and port registers,
+against 50 ps. The tiles' port registers arrive at 626.6 to 717.5 ps and the
+stations' at 720.0 to 735.2 ps, so the tiles' own trees read up to 99 ps
+earlier flat than the top's balance expected from the tiles' timing views
+(227 ps inside the tile, read from the view's first table entry). The five
+tiles that fail are the five whose clock pins had the slowest slews after the
+tree (110 to 186 ps at SS), which that entry does not reflect; this is a
+correlation, and the cause is not established.

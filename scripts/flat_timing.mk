@@ -18,7 +18,7 @@ define flat_session
 	mkdir -p $(FLAT_WORK)/$(1)
 	set -o pipefail; FLAT_CORNER=$(1) FLAT_CHECK=$(3) FLAT_LIBS="$(call flat_libs,$(2))" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-	  FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(1).spef FLAT_TILE_SPEF=$(FLAT_TILE_OUT)/parasitics/$(1).spef \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(2).spef FLAT_TILE_SPEF=$(FLAT_TILE_OUT)/parasitics/$(2).spef \
 	  FLAT_SDC=constraints/qdec.sdc FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORTS=$(FLAT_WORK)/$(1) \
 	  sta -no_splash -threads 2 -exit scripts/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/$(1).log
 	grep -q '^FLAT TIMING $(1) PASS' $(FLAT_WORK)/$(1).log
@@ -38,8 +38,8 @@ flat-timing-fast:
 # and FLAT_VIEW_OUT the folder. The placement estimate has one wire RC, so both corners share it.
 flat-views:
 	mkdir -p $(FLAT_VIEW_OUT)/layout $(FLAT_VIEW_OUT)/parasitics
-	FLAT_ODB=$(FLAT_VIEW_ODB) FLAT_SPEF=$(FLAT_VIEW_OUT)/parasitics/slow.spef \
+	FLAT_ODB=$(FLAT_VIEW_ODB) FLAT_SPEF=$(FLAT_VIEW_OUT)/parasitics/SS.spef \
 	  FLAT_NETLIST=$(FLAT_VIEW_OUT)/layout/final.v FLAT_LIBS="$(call flat_libs,SS)" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/flat_timing_views.tcl
-	cp $(FLAT_VIEW_OUT)/parasitics/slow.spef $(FLAT_VIEW_OUT)/parasitics/fast.spef
+	cp $(FLAT_VIEW_OUT)/parasitics/SS.spef $(FLAT_VIEW_OUT)/parasitics/FF.spef

@@ -21,7 +21,9 @@ proc clock_slew_fix {target parasitics} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
       -buffer_name clock_slew_$count -net_name clock_slew_net_$count
   }
-  estimate_parasitics $parasitics
+  if {$parasitics ne ""} {
+    estimate_parasitics $parasitics
+  }
   set worst 0.0
   foreach pin [sta::all_registers -clock_pins] {
     set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]

@@ -5,9 +5,15 @@ load_design 6_0_base.odb 6_0_base.sdc
 set block [ord::get_db_block]
 set eco_start [clock seconds]
 
-# Per-corner parasitics from the base run's final report
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(QDEC_ECO_BASE)/6_final.spef
+# Per-corner parasitics from sign-off's extraction
+# The flow's own extraction read hold at FF 51 ps worse than sign-off's on top-route-7 (-100.9
+# against -50.1 ps), so the ECO judges by the sign-off run's files when they are given.
+foreach {corner name} {slow SS fast FF} {
+  if {[info exists ::env(QDEC_ECO_SPEF_DIR)]} {
+    read_spef -corner $corner $::env(QDEC_ECO_SPEF_DIR)/$name.spef
+  } else {
+    read_spef -corner $corner $::env(QDEC_ECO_BASE)/6_final.spef
+  }
 }
 set ::clock_tree_built 1
 read_sdc $::env(QDEC_SDC)
@@ -21,6 +27,8 @@ proc report_eco {label} {
 report_eco before
 
 # Repairs
+# The extracted parasitics stay loaded, so the repairs estimate none: a new net at a load pin is
+# short, and the rest keep their extracted values.
 # Fillers come out for the new buffers, and global routing follows every net touched from here.
 remove_fillers
 global_route -start_incremental
@@ -32,13 +40,13 @@ foreach inst [$block getInsts] {
 }
 
 source $::env(TOP_FLOW_DIR)/clock_slew.tcl
-clock_slew_fix 70 -global_routing
+clock_slew_fix 70 ""
 repair_design -slew_margin $::env(QDEC_ECO_SLEW_MARGIN) -cap_margin $::env(QDEC_ECO_SLEW_MARGIN)
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   repair_timing -setup -skip_pin_swap -max_iterations 200
 }
 source $::env(TOP_FLOW_DIR)/hold_fix.tcl
-hold_fix eco_hold $::env(QDEC_ECO_HOLD_MARGIN) 3 -global_routing
+hold_fix eco_hold $::env(QDEC_ECO_HOLD_MARGIN) 3 ""
 report_eco "after repair, before routing"
 
 # Legalisation of new and resized cells only

@@ -4,7 +4,8 @@
 # nets such a buffer acts as a repeater and adds no delay, so after the tree it went through
 # thousands of rounds with a buffer each and no gain (top-route-7). Here every endpoint under
 # the margin gets a chain of buffers at its own pin, as long as its setup slack allows at the
-# slow corner's buffer delay.
+# slow corner's buffer delay. With parasitics empty, as on a routed database with extracted
+# parasitics loaded, nothing is estimated again.
 proc hold_fix {prefix margin rounds parasitics} {
   set block [ord::get_db_block]
   set cell BUFx2_ASAP7_75t_L
@@ -44,7 +45,9 @@ proc hold_fix {prefix margin rounds parasitics} {
       }
       incr fixed
     }
-    estimate_parasitics $parasitics
+    if {$parasitics ne ""} {
+      estimate_parasitics $parasitics
+    }
     utl::info FLW 70 [format "hold round %d: %d endpoints under %.0f ps, %d given %d buffers, %d without setup room or on a port; worst hold now %.1f ps" \
       $round [expr {[llength $ends] / 2}] $margin $fixed $inserted $blocked [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     if {$fixed == 0} {

@@ -17,13 +17,14 @@ routed tile is drawn in `runs/tile_routed.png`.
 
 **Status: not signed off.** Both levels are routed from the frozen RTL. The
 tile has a complete sign-off run (`so-tile-5`) in which 26 checks pass and
-`rtl` fails on its random runs (see Open). The top is routed with 0 router
-markers (`top-route-6`), with setup and hold misses from the skew between its
-gated clock trees, and its sign-off run is not complete. Block throughput
+`rtl` fails on a fault of the check (see Open). The top was rebuilt from its
+clock tree (`top-route-7`): 0 router markers, and a sign-off run of every
+layout and timing check but the deck (`so-top-7`) misses setup by 25.8 ps on
+3 endpoints, hold by 50.1 ps at FF and slew on 24 pins. Block throughput
 misses its limit (see below and `signoff/pending`).
 
 **RTL freeze** is declared at commit b0701b5, the last change under `rtl/`.
-Both levels of `tile-final-4` and `top-route-6` were built from it. The die
+Both levels of `tile-final-4` and `top-route-7` were built from it. The die
 is 663.12 x 331.56 um (0.220 mm2), from four 140.832 um tiles, three 11.664 um
 channels, 30.24 um input and merge columns, two 133.38 um tile rows, a
 60.48 um spine and a 2.16 um margin (`doc/implementation.rst`, Top floorplan).
@@ -36,21 +37,21 @@ estimates. Runs are described in `runs/`.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | tile clock | 1.0 GHz at SS | sign-off on the routed tile: setup +29.6 ps, hold +5.5 ps over all corners, slew within limits | `so-tile-5`, 0f6dd92 (flow of `tile-final-4`, 516f1d5) |
-| top clock | 1.0 GHz at SS | routed; sign-off slack (partial run): setup -47.2 ps at SS on 67 endpoints, hold -101.8 ps at FF on 1,566 endpoints, 78 pins over the slew limit, from the skew between gated trees and no repair after global route | `so-top-6` on `top-route-6`, 7dfa5d7 |
+| top clock | 1.0 GHz at SS | sign-off on the routed top (every layout and timing check but the deck): setup -25.8 ps at SS on 3 endpoints, hold -50.1 ps at FF on 944 endpoints, 24 pins over the slew limit | `so-top-7` on `top-route-7`, be9af16 |
 | cells per tile (planned) | about 24,000 | 46,958 at synthesis, 48,524 logic cells routed, LANES = 8 | `so-tile-5`, `tile-final-4` |
 | cells of the top's own logic | about 16,000 | 44,219 at synthesis | `top-synth-2`, f5bc708 |
 | tile utilization | 52% | 56.7% routed | `tile-final-4` |
 | channels between tiles | at most 12 um | 11.664 um | `top-place-4` |
-| SLVT share | at most 35% | tile 9.0% routed (0.6% after the ECO stage, not in the signed-off database) | `tile-final-4`, `tile-eco-2` |
-| routing, DRC | clean | tile: 0 router markers, sign-off drc passes; top: 0 router markers, deck not run | `so-tile-5`, `top-route-6` |
-| static IR drop | 0.6% tile, 1.4% top | tile passes at sign-off; top not run | `so-tile-5` |
+| SLVT share | at most 35% | tile 9.0% routed (0.6% after the ECO stage, not in the signed-off database); whole die 9.5% (top's own cells 13.5%) | `tile-final-4`, `tile-eco-2`, `top-route-7` |
+| routing, DRC | clean | tile: 0 router markers, sign-off drc passes; top: 0 router markers, routing and lvs checks (see `so-top-7`), deck not run on `top-route-7` (two M4.S.1 markers on `top-route-6`, `so-top-6full`) | `so-tile-5`, `top-route-7`, `so-top-6full` |
+| static IR drop | 0.6% tile, 1.4% top | tile passes at sign-off; top passes on `top-route-6` (see `so-top-7` for the current top) | `so-tile-5`, `so-top-6full` |
 | cycles per round at 2% erasure | at most 1,000 | 1,259.1 (workload paced at one round every 1,000 cycles), a miss | `so-top-main`, aa8bcec |
 | remote access latency | 7 cycles, equal for all tiles | 7 minimum and 7 maximum on each of the eight tiles | `so-top-main`, aa8bcec |
 | idle to load power | at most 15% | 0.016 estimated on the synthesized netlists at the typical corner (load 101.0 mW, idle 1.58 mW, nearly all leakage); 0.0066 with every SLVT cell as LVT | `power-2`, `power-2-lvt`, 516f1d5 |
 | bench on RTL | every run passes, under 40 s | all ten runs pass at both levels, 33.5 s at the top | `so-top-5`, 8601a8b |
 | coverage | 90% of lines and branches | top 99.3% and 98.5%, tile 99.2% and 98.1% | `mut-top-2`, `mut-tile-2` |
 | mutants | 26 of 30, 14 of 20 in control | tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 17 of 20 | `so-tile-5`, `mut-top-2` |
-| scan | every flop on a chain | tile 2 chains of 3,539, shift simulation passes on the routed netlist; top 9 chains, not run on the routed netlist | `scan-tile-5`, `top-place-4` |
+| scan | every flop on a chain | tile 2 chains of 3,539, top 9 chains with the tiles' (67,463 scan flops); shift simulation passes on the routed netlists of both levels | `scan-tile-5`, `scan-top-7` on `so-top-7` |
 
 ## Using it
 
@@ -64,6 +65,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own scripts (hours, outside CI) |
 | `make tile-place`, `tile-final`, `tile-views`, `top-place`, `top-final` | the flow into `build/` |
+| `make tile-eco`, `top-eco` | the scripted ECO stage on each routed level, in the flow's `eco` variant |
 | `make scan-shift`, `flat-timing`, `four-state`, `power-ratio`, `slvt-share`, `latency`, `rtl-random`, `rtl-random-top`, `rtl-random-herald` | the own scripts |
 | `make cases`, `make cases-check` | regenerate the model's cases, or compare them with the committed ones |
 | `make model` | the three Murphi models and their fault runs (outside CI) |
@@ -80,29 +82,26 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 
 ## Open
 
-- The top misses setup by 47.2 ps and hold by 94.0 ps after routing (flow
-  report of `top-route-6`). Since the top's end units got their own clock
-  gates, the free register tree is balanced to the gated trees by strings of
-  delay buffers, which agree at SS and are up to 130 ps apart at FF, and hold
-  repair could not close it (`runs/top_route.rst`). The tree needs short last
-  nets and a balance of each gated subtree. A partial sign-off run (`so-top-6`) fails
-  slack and electrical (78 slew misses, up to 1.46 ns); drc, ir and the rest,
-  flat timing and the scan shift on the routed top are not run.
-- The tile's `rtl` check fails on its random runs, in the peel's carry slot
-  from cycle 0. The check's own flattened reading of the RTL turns the slot
-  tag bits that have no reset into constants, while the netlist keeps them as
-  flip-flops, which the random runs start at 1. The netlist does what the RTL
-  says, so the row is listed as a tool fault. The own side-by-side check of
-  the RTL and the routed netlist from reset passes 64 random runs of 20,000
-  cycles (`rtl-random-2`, `runs/rtl_random.rst`).
-- The top's `rtl` check fails 153 registers (`so-top-6full`), all reading
-  the herald queue's read pointer, which the check leaves without a partner.
-  Synthesis and the check's own reading both copy the pointer into the
-  queue's read address register, and the copy equals the pointer from the
-  first cycle of reset, so the row is listed as a tool fault. The synthesized
-  herald ingest matches its RTL in 16 random runs (`rtl-random-herald-1`), and
-  the routed top with its routed tiles matches the RTL in 3 random runs of
-  20,000 cycles, in which no block was decoded (`rtl-random-top-2`).
+- The top misses setup by 25.8 ps on 3 endpoints and hold by 50.1 ps at FF
+  on 944 endpoints, and 24 pins are over the slew limit (`so-top-7` on
+  `top-route-7`). The tree now uses the tile's buffer list and hold is
+  repaired by buffers at the load pins after the tree and after global route
+  (`runs/top_route.rst`); what is left comes from the drift to extracted
+  parasitics and goes to the ECO on the routed top (`make top-eco`), which has
+  not completed a run yet. The deck, rtl, gatesim and the function checks were
+  not run on `top-route-7`; on `top-route-6` (`so-top-6full`) the deck found two
+  M4.S.1 markers, and bench, coverage, gatesim, power and ir passed.
+- `top-route-7` went through DEF after its tree, to take the routed tile's
+  abstract, and `global_connect` was run again on its final database. A clean
+  build places the top with that abstract from the start (`runs/top_route.rst`).
+- The `rtl` check fails at both levels on faults of the check itself: its
+  flattened reading turns the tile's slot tag bits without reset into
+  constants, and leaves the top's herald read pointer, which Yosys copies for
+  the queue's read port, without a partner. The own side-by-side checks of the
+  RTL and the routed netlists from reset stand in (`rtl-random-2`,
+  `rtl-random-top-2`, `rtl-random-herald-1`, `runs/rtl_random.rst`); the top's
+  run covers only 3 runs of 20,000 cycles, in which no block was decoded. The top's
+  `levels` check reads the tile's last complete run, which predates the row.
 - Throughput is 1,259 cycles per round against 1,000 (`runs/throughput.rst`).
 - Idle power meets its limit only as an estimate on synthesized netlists
   (`runs/power_ratio.rst`).
