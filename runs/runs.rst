@@ -667,7 +667,7 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      -
-     - five tiles' port registers 51.6 to 61.2 ps from the mean, a miss
+     - hold -96.8 ps at FF (TNS -74.8 ns); five tiles' port registers 51.6 to 61.2 ps from the mean, a miss
    * - ``scan-top-7``
      - be9af16
      - scan shift on the routed top with the routed tile

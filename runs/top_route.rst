@@ -278,7 +278,9 @@ endpoints under 5 ps. The stage now keeps the extracted parasitics loaded
 while it repairs. It has not yet run to the end on the top.
 
 Flat timing (``flat-7``, ``make flat-timing`` on ``so-top-7`` and ``so-tile-5``)
-fails at SS: setup -33.4 ps (TNS -42.1 ps), and in five tiles a port register
+fails: hold -96.8 ps at FF (TNS -74.8 ns, worst from ``u_tile_2``'s ``xss_data``
+port registers into ``g_spine[2].u_station``), setup -33.4 ps at SS (TNS
+-42.1 ps, +205.5 ps at FF), and in five tiles a port register
 lies 51.6 to 61.2 ps from the mean of its tile's station and port registers,
 against 50 ps. The tiles' port registers arrive at 626.6 to 717.5 ps and the
 stations' at 720.0 to 735.2 ps, so the tiles' own trees read up to 99 ps
