@@ -88,7 +88,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   repaired by buffers at the load pins after the tree and after global route
   (`runs/top_route.rst`); what is left comes from the drift to extracted
   parasitics and goes to the ECO on the routed top (`make top-eco`), which has
-  not completed a run yet. The deck, rtl, gatesim and the function checks were
+  not completed a run yet. Flat timing of both levels (`flat-7`) reads hold
+  at -96.8 ps at FF from the tiles' port registers into the stations, which
+  arrive up to 99 ps apart flat, so sign-off's figure on the tiles' views is
+  optimistic. The deck, rtl, gatesim and the function checks were
   not run on `top-route-7`; on `top-route-6` (`so-top-6full`) the deck found two
   M4.S.1 markers, and bench, coverage, gatesim, power and ir passed.
 - `top-route-7` went through DEF after its tree, to take the routed tile's
