@@ -38,7 +38,7 @@ latency-function: function-top
 	$(MAKE) latency LATENCY_LOG=build/function-top/bench/run.test=workload.log
 
 # The own scan and latency scripts on their small passing and failing cases
-own-cases: scan-shift-cases latency-cases four-state-bad
+own-cases: scan-shift-cases latency-cases four-state-bad flat-spef-cases
 
 floorplan-check: tile-place
 	$(MAKE) tile-check-floorplan

@@ -535,11 +535,25 @@ the scan pins aside) the script collects the registers at both ends of its
 register-to-register paths. Each register's clock arrival, midway between the
 early and the late one, must lie within 50 ps of the mean over that tile's set.
 This is the specification's port-skew bar for ASAP7, the larger of 5% of the
-period and 30 ps. The script fails on a missing input, on negative setup slack
+period and 30 ps. The script fails on a missing input, on a driver of a net with
+loads that has no parasitics or only some, on negative setup slack
 at the slow corner or hold slack at the fast corner, on a register outside the
 bar, and with ideal clocks, where skew cannot be measured. It writes the worst
-paths, the paths through the tiles' pins, the annotation summary and the skew
-of every tile to ``build/flat/CORNER/``.
+paths, the paths through the tiles' pins, the annotation summary, the drivers
+left without parasitics and the skew of every tile to ``build/flat/CORNER/``.
+
+Each level's SPEF holds only its own side of a net that crosses a tile's
+boundary, and read one after the other OpenSTA keeps the two sides apart: on
+the routed levels that left 2,105 drivers in the spine stations without
+parasitics and 3,120 with only some (runs/top_route.rst, "Flat timing and the
+tiles' boundary"). ``scripts/flat_spef.py`` therefore joins the top's file and
+the tile's into one flat SPEF for each corner (``build/flat/CORNER.spef``),
+with each boundary net as one net under the top's name and a copy of the
+tile's nets for every tile instance, and the script reads that file. The
+joiner takes sign-off's files, whose divider is ``|``, and fails on any other
+divider, on units that differ, on a line it cannot place and on a tile pin
+with no port behind it; so the placement estimates that ``make flat-views``
+writes, with ``/`` as divider, are no longer read.
 
 Until sign-off has run on routed levels, ``make flat-views`` writes a netlist
 and placement-estimated parasitics (the platform's wire RC) from a placed

@@ -14,17 +14,21 @@ flat_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach flavour,L SL R,\
   $(foreach sram,$(FLAT_SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib)
 
 # One corner a session: $(1) is the corner, $(2) its Liberty corner and $(3) the check that binds
+# The two levels' SPEF are joined into one flat file first (scripts/flat_spef.py), so that each
+# net across a tile's boundary is one net with its driver and all its loads.
 define flat_session
 	mkdir -p $(FLAT_WORK)/$(1)
+	$(PYTHON) scripts/flat_spef.py $(FLAT_TOP_OUT)/parasitics/$(2).spef $(FLAT_TILE_OUT)/parasitics/$(2).spef \
+	  qdec_tile $(FLAT_WORK)/$(1).spef
 	set -o pipefail; FLAT_CORNER=$(1) FLAT_CHECK=$(3) FLAT_LIBS="$(call flat_libs,$(2))" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-	  FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(2).spef FLAT_TILE_SPEF=$(FLAT_TILE_OUT)/parasitics/$(2).spef \
+	  FLAT_SPEF=$(FLAT_WORK)/$(1).spef \
 	  FLAT_SDC=constraints/qdec.sdc FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORTS=$(FLAT_WORK)/$(1) \
 	  sta -no_splash -threads 2 -exit scripts/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/$(1).log
 	grep -q '^FLAT TIMING $(1) PASS' $(FLAT_WORK)/$(1).log
 endef
 
-.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-views
+.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-views flat-spef-cases
 
 flat-timing: flat-timing-slow flat-timing-fast
 
@@ -43,3 +47,27 @@ flat-views:
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/flat_timing_views.tcl
 	cp $(FLAT_VIEW_OUT)/parasitics/SS.spef $(FLAT_VIEW_OUT)/parasitics/FF.spef
+
+# The SPEF joiner on hand-written cases (tests/cases/flat_spef): a top with one tile, a net from
+# the top into the tile and one from the tile out. Each joined net must name the leaf pins on
+# the far side and no longer the tile's pin; a tile file in other units, and a tile without the
+# port that the top connects, must fail.
+FLAT_SPEF_CASES = tests/cases/flat_spef
+
+flat-spef-cases:
+	mkdir -p build/flat-spef-cases
+	$(PYTHON) scripts/flat_spef.py $(FLAT_SPEF_CASES)/top.spef $(FLAT_SPEF_CASES)/tile.spef qdec_tile \
+	  build/flat-spef-cases/joined.spef
+	sed -n '/^\*D_NET \*2 /,/^\*END/p' build/flat-spef-cases/joined.spef > build/flat-spef-cases/into.txt
+	sed -n '/^\*D_NET \*5 /,/^\*END/p' build/flat-spef-cases/joined.spef > build/flat-spef-cases/out.txt
+	grep -q '^\*I \*10000002:A I ' build/flat-spef-cases/into.txt
+	grep -q '^\*I \*10000004:Y O ' build/flat-spef-cases/out.txt
+	! grep -q '\*4:' build/flat-spef-cases/into.txt build/flat-spef-cases/out.txt
+	grep -q '^\*10000002 u_tile_0/u_e\\/_1_$$' build/flat-spef-cases/joined.spef
+	! $(PYTHON) scripts/flat_spef.py $(FLAT_SPEF_CASES)/top.spef $(FLAT_SPEF_CASES)/tile_bad_unit.spef \
+	  qdec_tile build/flat-spef-cases/bad_unit.spef 2> build/flat-spef-cases/bad_unit.log
+	grep -q 'R_UNIT differs' build/flat-spef-cases/bad_unit.log
+	! $(PYTHON) scripts/flat_spef.py $(FLAT_SPEF_CASES)/top.spef $(FLAT_SPEF_CASES)/tile_bad_port.spef \
+	  qdec_tile build/flat-spef-cases/bad_port.spef 2> build/flat-spef-cases/bad_port.log
+	grep -q 'has no such port' build/flat-spef-cases/bad_port.log
+	@echo "flat-spef-cases: PASS"

@@ -6,7 +6,7 @@ file mkdir $report_dir
 set failures {}
 
 # Inputs
-set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_TILE_SPEF) \
+set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST) $::env(FLAT_SPEF) \
   $::env(FLAT_SDC) {*}$::env(FLAT_LIBS)]
 foreach path $inputs {
   if {![file isfile $path]} {
@@ -36,10 +36,11 @@ if {[llength $tiles] != 8} {
 }
 
 # Parasitics
-read_spef $::env(FLAT_TOP_SPEF)
-foreach tile $tiles {
-  read_spef -path $tile $::env(FLAT_TILE_SPEF)
-}
+# One flat file, joined from the two levels' files by scripts/flat_spef.py. Read one after the
+# other (the top's, then the tile's with -path for each tile), the two sides of a net across a
+# tile's boundary stay apart in OpenSTA, and on so-top-7 and so-tile-5 that left 2,105 drivers in
+# the spine stations unannotated and 3,120 partly annotated.
+read_spef $::env(FLAT_SPEF)
 
 # Constraints
 # The top's SDC alone is read, in func mode. The tile's SDC only budgets its ports, which are
@@ -53,9 +54,53 @@ if {$::env(FLAT_PROPAGATED) eq "1"} {
   set_propagated_clock [all_clocks]
 }
 
-# The SDC's set_load on the top's outputs is timed right only once the top's SPEF is read again.
-read_spef $::env(FLAT_TOP_SPEF)
+# The SDC's set_load on the top's outputs is timed right only once the parasitics are read again.
+read_spef $::env(FLAT_SPEF)
 report_parasitic_annotation > $report_dir/annotation.rpt
+
+# Every driver of a net with loads must have its parasitics. The report lists unannotated and
+# partially annotated drivers, in OpenSTA's escaped form; a driver whose net has no load (an
+# unread input port, a clock tree's dummy load) has no wire to annotate and is not counted.
+report_parasitic_annotation -report_unannotated > $report_dir/unannotated.rpt
+set missing {}
+set section ""
+set handle [open $report_dir/unannotated.rpt]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  if {$section eq ""} {
+    lappend failures "unparsed line in the annotation report: $line"
+    continue
+  }
+  set object [get_pins -quiet $name]
+  if {$object ne ""} {
+    set net [get_nets -quiet -of_objects $object]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    # A port's net has the port's name
+    set net [get_nets -quiet $name]
+  } else {
+    lappend failures "annotation report names $name, which is neither a pin nor a port"
+    continue
+  }
+  if {$net eq ""} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+    continue
+  }
+  lappend missing "$section $name"
+}
+close $handle
+puts "flat_timing $corner drivers without parasitics on a net with loads: [llength $missing]"
+if {[llength $missing]} {
+  lappend failures "[llength $missing] drivers of nets with loads without parasitics, first [lindex $missing 0]"
+}
 
 # Slack
 set setup_wns [worst_slack -max]
