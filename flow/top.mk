@@ -38,15 +38,19 @@ top-final: top-route
 # ECO on the routed top, in a variant of its own (eco): clock slew, slew and hold repair on
 # extracted parasitics, an incremental route, fill, the final report and the GDS. It starts
 # from the base variant's 6_final, so it runs after top-final without redoing it. QDEC_ECO_SPEF_DIR
-# names a sign-off run's parasitics folder, whose extraction the ECO then judges by.
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/qdec/eco
-TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=eco QDEC_ECO_BASE=$(TOP_RESULTS) QDEC_ECO_HOLD_MARGIN=5 QDEC_ECO_SLEW_MARGIN=10
+# names a sign-off run's parasitics folder, whose extraction the ECO then judges by. A further
+# round starts from an earlier round's variant: TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2.
+TOP_ECO_FROM ?= base
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_SOURCE = $(TOP_WORK)/results/asap7/qdec/$(TOP_ECO_FROM)
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/qdec/$(TOP_ECO_VARIANT)
+TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=$(TOP_ECO_VARIANT) QDEC_ECO_BASE=$(TOP_ECO_SOURCE) QDEC_ECO_HOLD_MARGIN=5 QDEC_ECO_SLEW_MARGIN=10
 
 top-eco:
-	for view in 6_final.odb 6_final.sdc 6_final.spef; do test -s $(TOP_RESULTS)/$$view || exit 1; done
+	for view in 6_final.odb 6_final.sdc 6_final.spef; do test -s $(TOP_ECO_SOURCE)/$$view || exit 1; done
 	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_base.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_base.sdc
+	cp $(TOP_ECO_SOURCE)/6_final.odb $(TOP_ECO_RESULTS)/6_0_base.odb
+	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_base.sdc
 	$(TOP_ECO_MAKE) RUN_SCRIPT=$(QDEC_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(TOP_ECO_MAKE) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc

@@ -4,7 +4,8 @@
 # wake flags, one beside each tile, 95 um apart), which the tree builder leaves as one cluster.
 # Their clock slew reached 174 ps at TT in so-top-6, where the limit is 60 ps. Each register
 # clock pin over the target at the slow corner gets a buffer of its own beside it.
-proc clock_slew_fix {target parasitics} {
+# prefix starts the new buffers' names (the ECO gives its own, since the earlier ones stay).
+proc clock_slew_fix {target parasitics {prefix clock_slew}} {
   set block [ord::get_db_block]
   set count 0
   foreach pin [sta::all_registers -clock_pins] {
@@ -19,7 +20,7 @@ proc clock_slew_fix {target parasitics} {
     set location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
     incr count
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
-      -buffer_name clock_slew_$count -net_name clock_slew_net_$count
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
   }
   if {$parasitics ne ""} {
     estimate_parasitics $parasitics

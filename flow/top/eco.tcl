@@ -4,13 +4,37 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_base.odb 6_0_base.sdc
 set block [ord::get_db_block]
 set eco_start [clock seconds]
+# New cells are named after the variant (eco, eco2, ...), so that a later round adds its own.
+set ::eco_tag $::env(FLOW_VARIANT)
+
+# Names and the parasitics' divider
+# Sign-off's extraction names instances and nets as its export reads the database: slashes that
+# the tree builder escaped under kept modules (414 names on top-route-7) are plain, and the
+# file's hierarchy divider is '|', so a slash inside a name is part of it. The ECO renames the
+# same way and reads those files with that divider, as sign-off's timing does. Read with '/',
+# 1,000-odd pins and nets of the file were not found (STA-1648, STA-1650), as in the flow's own
+# final report of top-route-7, whose parasitics have '/' as divider and names with plain slashes.
+if {[info exists ::env(QDEC_ECO_SPEF_DIR)]} {
+  set renamed 0
+  foreach one [concat [$block getInsts] [$block getNets]] {
+    if {[regsub -all {\\/} [$one getName] / plain]} {
+      $one rename $plain
+      incr renamed
+    }
+  }
+  utl::info FLW 84 "$renamed names with escaped slashes renamed"
+}
 
 # Per-corner parasitics from sign-off's extraction
-# The flow's own extraction read hold at FF 51 ps worse than sign-off's on top-route-7 (-100.9
-# against -50.1 ps), so the ECO judges by the sign-off run's files when they are given.
+# The flow's own final report read hold at FF 51 ps worse than sign-off's on top-route-7 (-100.9
+# against -50.1 ps), with part of its parasitics not found, so the ECO judges by the sign-off
+# run's files when they are given.
 foreach {corner name} {slow SS fast FF} {
   if {[info exists ::env(QDEC_ECO_SPEF_DIR)]} {
-    read_spef -corner $corner $::env(QDEC_ECO_SPEF_DIR)/$name.spef
+    set file $::env(QDEC_ECO_SPEF_DIR)/$name.spef
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
+    read_spef -corner $corner $file
+    sta::set_path_divider /
   } else {
     read_spef -corner $corner $::env(QDEC_ECO_BASE)/6_final.spef
   }
@@ -40,13 +64,55 @@ foreach inst [$block getInsts] {
 }
 
 source $::env(TOP_FLOW_DIR)/clock_slew.tcl
-clock_slew_fix 70 ""
+# 55 ps at SS: the limit is 60 ps at TT, and so-top-7 found 8 pins up to 64.2 ps there after the
+# route's own fix at 70 ps on global-route parasitics. These slews are set by the wire more than
+# by the driver, so they are nearly as slow at TT as at SS: on sign-off's extraction only 3 pins
+# were over 65 ps at SS (top-eco-2, first start).
+clock_slew_fix 55 "" ${::eco_tag}_clock_slew
+# Port registers more than 15 ps ahead of the core clock's mean get delay buffers at their clock
+# pins (so-top-7: u_front/syn_kind[1] 60.4 ps ahead at SS, against 50 ps).
+set ::port_skew_parasitics ""
+set ::port_skew_prefix ${::eco_tag}_port_skew
+source $::env(TOP_FLOW_DIR)/port_skew.tcl
 repair_design -slew_margin $::env(QDEC_ECO_SLEW_MARGIN) -cap_margin $::env(QDEC_ECO_SLEW_MARGIN)
+
+# Clock gates whose enable misses setup
+# A gate sits above its own registers in the tree, so its clock pin comes early: on top-route-7 the
+# activity monitor's gate is clocked 222 ps ahead of the spine stations whose valid flags its
+# enable ORs across the die, and missed setup by 25.8 ps (so-top-7), which repair_timing could not
+# mend (top-eco-3, first start: -23.7 ps left). Each such gate's clock pin gets delay buffers for
+# the miss and 5 ps more; its registers move with it, and the repairs below see the new skew.
+set gate_index 0
+set ends {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  lappend ends [get_property $path endpoint] [get_property $path slack]
+}
+foreach {pin slack} $ends {
+  if {[get_property $pin lib_pin_name] ne "ENA"} {
+    continue
+  }
+  set gate [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $gate ref_name]]} {
+    continue
+  }
+  set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $gate]]]
+  set location [$inst getLocation]
+  set location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+  set count [expr {int(ceil((5.0 - $slack) / 20.0))}]
+  for {set i 0} {$i < $count} {incr i} {
+    incr gate_index
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin -location $location \
+      -buffer_name ${::eco_tag}_gate_skew_$gate_index -net_name ${::eco_tag}_gate_skew_net_$gate_index
+  }
+  utl::info FLW 85 [format "%s: enable %.1f ps short, %d delay buffers at its clock pin" \
+    [get_full_name $gate] [expr {-$slack}] $count]
+}
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   repair_timing -setup -skip_pin_swap -max_iterations 200
 }
 source $::env(TOP_FLOW_DIR)/hold_fix.tcl
-hold_fix eco_hold $::env(QDEC_ECO_HOLD_MARGIN) 3 ""
+hold_fix ${::eco_tag}_hold $::env(QDEC_ECO_HOLD_MARGIN) 3 ""
 report_eco "after repair, before routing"
 
 # Legalisation of new and resized cells only
@@ -113,9 +179,12 @@ orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 # Slack on the ECO's own extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Written and read with '|' as divider, like sign-off's files, since names hold plain slashes
+sta::set_path_divider |
 write_spef $::env(OBJECTS_DIR)/6_0_eco.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_eco.spef
 }
+sta::set_path_divider /
 report_eco after
 utl::info FLW 83 "ECO took [expr {([clock seconds] - $eco_start) / 60}] minutes"

@@ -7,6 +7,8 @@
 set block [ord::get_db_block]
 set delay_cell BUFx4_ASAP7_75t_L
 set tolerance 15e-12
+# Buffer names start with ::port_skew_prefix (the ECO gives its own, since the tree's stay).
+set prefix [expr {[info exists ::port_skew_prefix] ? $::port_skew_prefix : "port_skew"}]
 
 proc slow_latency {pin} {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -123,9 +125,14 @@ for {set round 1} {$round <= 4} {incr round} {
     set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $delay_cell -load_pins $loads -location $location \
-        -buffer_name port_skew_${round}_${index} -net_name port_skew_net_${round}_${index}
+        -buffer_name ${prefix}_${round}_${index} -net_name ${prefix}_net_${round}_${index}
       incr index
     }
   }
-  estimate_parasitics -placement
+  # The ECO keeps the extracted parasitics loaded and sets ::port_skew_parasitics to "".
+  if {![info exists ::port_skew_parasitics]} {
+    estimate_parasitics -placement
+  } elseif {$::port_skew_parasitics ne ""} {
+    estimate_parasitics $::port_skew_parasitics
+  }
 }
