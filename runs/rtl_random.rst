@@ -371,3 +371,15 @@ it takes over an hour.
 With the script of these runs, ``make rtl-random-bad`` on the routed tile of
 ``so-tile-5`` again fails with 1,984 differences in 2,000 cycles (3 min 2 s),
 as ``rtl-random-bad-1`` did. ``make rtl-random`` was not run again on the tile.
+
+Sign-off's ``rtl`` check under signoff 1.6d
+-------------------------------------------
+
+Both levels' ``rtl`` check was run again alone under signoff 1.6d, on the same
+databases. At the top (``so-top-rtl6``, 234 s) it passes, 6 of 6 items, and
+notes that nothing fails under the ``tool:`` row of the herald's read pointer,
+so that row is removed from ``signoff/pending``. At the tile
+(``so-tile-rtl6``) it reads as before: 7 differences in 64 random runs, all in
+``u_engine.u_peel.carry_slot`` from cycle 0, and 9 of 22,098 compare points
+resting on random cycles; its ``tool:`` row stays, with ``rtl-random-2``
+standing in.

@@ -686,6 +686,51 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - repairs re-estimated parasitics; fixed in the stage
+   * - ``so-tile-rtl6``, ``so-top-rtl6``
+     - 38c97d0
+     - sign-off ``rtl`` check alone under signoff 1.6d
+     -
+     -
+     -
+     -
+     -
+     - top passes (the ``tool:`` row removed); tile: 7 differences in ``carry_slot`` as before
+   * - ``ann-A``, ``ann-B``, ``ann-M``
+     - 38c97d0
+     - flat readings of ``so-top-7`` and ``so-tile-5`` parasitics, annotation only
+     -
+     -
+     -
+     -
+     -
+     - two files with ``/``: 2,105 drivers unannotated, 3,120 partly; top's with ``|``: worse; joined file: none on a net with loads
+   * - ``flat-8``
+     - c57b06a
+     - flat timing on the joined SPEF of ``so-top-7`` and ``so-tile-5``
+     - -26.5
+     - -35.2
+     - -51.2 ps at FF, TNS -19.8 ns
+     -
+     -
+     - port skew passes, worst tile 42.6 ps at SS
+   * - ``top-eco-2``, ``top-eco-3``
+     - 4b13532
+     - ECO on ``top-route-7``, stopped after repair
+     - -23.7 (before routing)
+     -
+     - +3.6 ps before routing
+     -
+     -
+     - first readings of sign-off's SPEF: '/' lost 1,000-odd names; with its divider, equal to ``so-top-7``
+   * - ``top-eco-4``
+     - 4b13532
+     - ECO on ``top-route-7`` with clock-gate skew, killed in detailed route (memory)
+     - +6.5 (before routing)
+     -
+     - +3.6 ps before routing
+     -
+     -
+     - 2,878 hold buffers, 29 clock pins and 2 gate delays; 4,165 nets to route again; out of memory beside two sign-off runs
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to

@@ -289,3 +289,102 @@ earlier flat than the top's balance expected from the tiles' timing views
 tiles that fail are the five whose clock pins had the slowest slews after the
 tree (110 to 186 ps at SS), which that entry does not reflect; this is a
 correlation, and the cause is not established.
+
+Parasitics read back into the routed top
+----------------------------------------
+
+The 50 ps gap in hold between the flow's final report and sign-off was not a
+difference between extractions. The flow's final report of ``top-route-7``
+warns of instances and nets of its own SPEF that it cannot find (STA-1648 and
+STA-1650, capped at 1,000 messages), and so do the first starts of the ECO:
+
+* ``top-route-7``'s tree database went through DEF to take the routed tile's
+  abstract. Its instance and net names came back with the slashes of the
+  kept modules plain (``u_west_to_centre/_130_``), while 414 names that the
+  tree builder wrote keep an escaped slash (``clkbuf_0_u_activity\/control_clk``).
+* A SPEF with ``/`` as divider splits such a name at its slash, and the
+  instance is not found. Sign-off's export renames the escaped slashes plain,
+  writes its SPEF with ``|`` as divider and reads it with that divider, so it
+  finds every name.
+
+The ECO stage (``flow/top/eco.tcl``) now does the same: it renames the escaped
+slashes and reads sign-off's files with the divider their header names. Its
+first complete reading (``top-eco-3``, first start) gave setup -25.8 ps and
+hold -50.1 ps on 944 endpoints before repair, the figures of ``so-top-7``,
+where the earlier reading gave +37.3 ps and -94.6 ps on 1,200. The flow's own
+final report of the base variant still reads its SPEF with ``/``, so its
+slack figures for ``top-route-7`` (setup +39.0 ps, hold -101.6 ps) do not
+stand. Whether a clean build, which has no DEF trip, reads its own SPEF in
+full has not been checked.
+
+Flat timing and the tiles' boundary
+-----------------------------------
+
+The flat reading of ``flat-7`` left parasitics out in the same way. Its
+annotation summary (``build/flat/slow/annotation.rpt``) counted 5,308
+unannotated and 4,123 partly annotated drivers, which the script wrote and did
+not judge. Read again with the two files' names (``ann-A``: the top's SPEF and
+two tiles' SPEF, all with ``/``), 2,105 drivers in the spine stations are
+unannotated and 3,120 partly annotated. The ones looked at drive nets that
+cross a tile's boundary (the stations' inverters onto ``tile_syn_data``):
+each level's SPEF holds only its own side of such a net, and OpenSTA keeps
+the two sides apart. Reading the top's file with ``|`` instead (``ann-B``)
+lost 33,727 station drivers and 22,196 crossbar drivers, since the netlist
+read from Verilog resolves these names differently from the database.
+
+So ``flat-7``'s figures rest on boundary nets with no wire, which makes the
+tile-to-station hold paths read early; they are not a measurement of the
+layout, and the difference between the tiles' port registers and the stations
+recorded above is not established either. ``scripts/flat_timing.tcl`` now
+fails when a driver of a net with loads has no parasitics or only some, and
+lists them in ``unannotated.rpt``; drivers with no loads (unread input ports,
+the tree's dummy loads) are not counted.
+
+``scripts/flat_spef.py`` now joins the two files into one flat SPEF before
+the run: each boundary net becomes one net under the top's name, with the
+tile's pin and port made one inner node, and every tile instance gets its own
+copy of the tile's nets. Read alone in a trial session (``ann-M``), the joined
+file of ``so-top-7`` and ``so-tile-5`` left no driver partly annotated and
+5,360 unannotated, all of them on nets without loads (the tree's dummy loads,
+the six unread input ports and 58 tile outputs that the top leaves open). The
+first trial named each net driven from inside a tile after the tile's side,
+and 7,366 tile output buffers then read no parasitics, because OpenSTA keys a
+net's parasitics by its highest-level net. ``make flat-spef-cases`` runs the
+joiner on hand-written files (``tests/cases/flat_spef``): a net into a tile
+and a net out of one must come out joined, and a tile file in other units or
+without the port the top connects must fail.
+
+Flat timing on the joined SPEF (``flat-8``, ``make flat-timing`` on
+``so-top-7`` and ``so-tile-5``) leaves no driver of a net with loads without
+parasitics at either corner, and reads nearly what sign-off read on the tiles'
+views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``flat-7`` (boundary nets split)
+     - ``flat-8`` (joined)
+     - ``so-top-7`` (tiles' views)
+   * - setup at SS
+     - -33.4 ps, TNS -42.1 ps
+     - -26.5 ps, TNS -35.2 ps
+     - -25.8 ps, -34.6 ps in all
+   * - hold at FF
+     - -96.8 ps, TNS -74.8 ns
+     - -51.2 ps, TNS -19.8 ns
+     - -50.1 ps, -13.7 ns in all
+   * - setup at FF
+     - +205.5 ps
+     - +193.7 ps
+     -
+   * - port skew, worst tile
+     - 61.2 ps at SS (five tiles over 50 ps)
+     - 42.6 ps at SS (``u_tile_4``), 29.2 ps at FF
+     -
+
+The tiles' port registers arrive at 669.2 to 738.5 ps at SS and the stations'
+at 720.0 to 735.2 ps, so the gap of up to 99 ps read in ``flat-7`` came from
+the tiles' clock nets, which cross the boundary and had no wire there. Flat,
+hold is 1.1 ps worse than sign-off's and its total 6.1 ns larger; both runs
+fail on the same setup and hold misses of the top, which the ECO addresses.

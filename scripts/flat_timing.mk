@@ -28,7 +28,7 @@ define flat_session
 	grep -q '^FLAT TIMING $(1) PASS' $(FLAT_WORK)/$(1).log
 endef
 
-.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-views flat-spef-cases
+.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-bad flat-views flat-spef-cases
 
 flat-timing: flat-timing-slow flat-timing-fast
 
@@ -37,6 +37,17 @@ flat-timing-slow:
 
 flat-timing-fast:
 	$(call flat_session,fast,FF,hold)
+
+# The slow session on the top's SPEF alone, without the tiles' nets: it must fail on the drivers
+# left without parasitics.
+flat-timing-bad:
+	mkdir -p $(FLAT_WORK)/bad
+	! FLAT_CORNER=bad FLAT_CHECK=setup FLAT_LIBS="$(call flat_libs,SS)" \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	  FLAT_SPEF=$(FLAT_TOP_OUT)/parasitics/SS.spef \
+	  FLAT_SDC=constraints/qdec.sdc FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORTS=$(FLAT_WORK)/bad \
+	  sta -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(FLAT_WORK)/bad.log 2>&1
+	grep 'drivers of nets with loads without parasitics' $(FLAT_WORK)/bad.log
 
 # Views of a placed level for a trial before sign-off has run: FLAT_VIEW_ODB names the database
 # and FLAT_VIEW_OUT the folder. The placement estimate has one wire RC, so both corners share it.

@@ -95,11 +95,16 @@ while {[gets $handle line] >= 0} {
     continue
   }
   lappend missing "$section $name"
+  # Past 1,000 the count stops: each look-up takes time, and the run fails either way.
+  if {[llength $missing] >= 1000} {
+    break
+  }
 }
 close $handle
-puts "flat_timing $corner drivers without parasitics on a net with loads: [llength $missing]"
+set count [expr {[llength $missing] >= 1000 ? "1000 or more" : [llength $missing]}]
+puts "flat_timing $corner drivers without parasitics on a net with loads: $count"
 if {[llength $missing]} {
-  lappend failures "[llength $missing] drivers of nets with loads without parasitics, first [lindex $missing 0]"
+  lappend failures "$count drivers of nets with loads without parasitics, first [lindex $missing 0]"
 }
 
 # Slack
