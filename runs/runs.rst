@@ -713,6 +713,24 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - port skew passes, worst tile 42.6 ps at SS
+   * - ``so-tile-6``
+     - 38c97d0
+     - complete tile sign-off, both modes, every corner, ``--record``
+     - +29.6 (sign-off)
+     - 0
+     - +5.5 ps over all corners
+     -
+     - deck passes
+     - SIGNOFF OPEN: 26 pass, ``rtl`` open on its ``tool:`` row; mutants 27 of 30 and 16 of 20
+   * - ``so-top-8``
+     - 38c97d0
+     - complete top sign-off on ``top-route-7``, both modes, every corner, ``--record`` (8,019 s)
+     - -25.8 (sign-off)
+     - -34.6
+     - -50.1 ps at FF, 944 endpoints
+     - 0
+     - deck: no marker in 456 of 2,278 windows
+     - 22 pass; ir 1.17%, power 112.9 mW (estimate); fails only on the stale ``qdec:drc`` and ``qdec:record`` rows
    * - ``top-eco-2``, ``top-eco-3``
      - 4b13532
      - ECO on ``top-route-7``, stopped after repair

@@ -388,3 +388,30 @@ at 720.0 to 735.2 ps, so the gap of up to 99 ps read in ``flat-7`` came from
 the tiles' clock nets, which cross the boundary and had no wire there. Flat,
 hold is 1.1 ps worse than sign-off's and its total 6.1 ns larger; both runs
 fail on the same setup and hold misses of the top, which the ECO addresses.
+
+Complete sign-off on ``top-route-7`` (``so-top-8``)
+---------------------------------------------------
+
+``so-top-8`` ran every check in both modes and every corner on ``top-route-7``
+(``signoff run signoff/qdec.toml -j8 --record``, 8,019 s), and wrote the top's
+first row of figures to ``runs/signoff.csv``. Beside it, ``so-tile-6`` ran the
+tile's complete sign-off again (``-j4 --record``, 5,755 s): 26 checks pass and
+``rtl`` is open on its ``tool:`` row alone, so the tile reads SIGNOFF OPEN.
+
+22 of the top's checks pass, among them drc, lvs, equiv, rtl, gatesim (20 of
+20), bench, coverage, routing, macros, grid, power (112.9 mW at TT on the
+workload, each tile counted with its own run's 12.21 mW; the SRAMs' views are
+typical-only, so this is an estimate) and ir (1.05% on VDD and 1.17% on VSS
+against 1.4%, from the bump feed points). The deck ran on 456 of the die's
+2,278 windows and found no marker in a judged rule; the two M4.S.1 markers of
+``top-route-6`` are gone with the routed tile's abstract. Open, on their rows:
+slack, electrical and clocks with the figures of ``so-top-7``, mutants (25 of
+30) and goals (1,259.1 cycles per round). ``levels`` is open: it read the
+earlier ``so-tile-5`` (FAIL before the tile's ``tool:`` row), which has since
+been moved out of ``build/`` so that the next top run reads ``so-tile-6``.
+
+The verdict is SIGNOFF FAIL on two items only, both because the run itself
+cleared their misses: the pending rows ``qdec:drc`` and ``qdec:record``
+stood for the deck's markers and the missing figures, and the command fails a
+row under which nothing fails. Both rows are removed. The run was not
+repeated for its verdict.
