@@ -749,6 +749,15 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - 2,878 hold buffers, 29 clock pins and 2 gate delays; 4,165 nets to route again; out of memory beside two sign-off runs
+   * - ``top-eco-5``
+     - 4b13532
+     - the same ECO again, stopped in detailed route (DRT-1231) at the start of its third pass, after about two hours
+     - +6.5 (before routing)
+     -
+     - +3.6 ps before routing
+     -
+     - 694 router markers after the second pass
+     - SE pin of ``u_front/u_syndrome_dist/word_row[1]`` without access point; the stage now retries with that net's wires taken off
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -763,4 +772,4 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) 
 ``top_placed.png`` (``top-place-4``) and ``top_routed.png`` (the GDS of
-``top-route-6``).
+``top-route-7``).

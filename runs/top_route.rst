@@ -415,3 +415,51 @@ cleared their misses: the pending rows ``qdec:drc`` and ``qdec:record``
 stood for the deck's markers and the missing figures, and the command fails a
 row under which nothing fails. Both rows are removed. The run was not
 repeated for its verdict.
+
+ECO on ``top-route-7`` (``top-eco-5``)
+--------------------------------------
+
+``make top-eco FLOW_THREADS=4 QDEC_ECO_SPEF_DIR=build/so-top-7/parasitics``
+(``flow/top/eco.tcl`` of 4b13532) read sign-off's parasitics of
+``so-top-7`` and repaired in this order, with the extraction kept loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - change
+     - after it
+   * - before repair
+     -
+     - setup -25.8 ps, hold -50.1 ps, 944 hold and 3 setup endpoints missing
+   * - clock slew over 55 ps at SS
+     - 29 register clock pins given a BUFx4 beside them
+     - worst 54.1 ps at SS
+   * - port registers ahead of the mean
+     - 7 port registers on 3 leaves given delay buffers (one round)
+     - none more than 15 ps ahead of the mean (729 ps at SS)
+   * - slew (``repair_design``, 10% margin)
+     - 10 violations: 5 cells resized, 4 buffers
+     -
+   * - clock-gate enable
+     - ``u_activity/u_clock_gate``: 25.8 ps short, 2 delay buffers at its clock pin
+     -
+   * - setup (``repair_timing``)
+     - 1 cell resized, 1 cloned
+     - setup +6.5 ps
+   * - hold at the load pins (5 ps margin, 3 rounds)
+     - 2,591, 282 and 5 buffers; 1 endpoint without setup room
+     - hold +3.6 ps, 0 endpoints missing
+
+4,165 nets were then routed again. The same stage was killed once in
+detailed route (``top-eco-4``), out of memory beside two sign-off runs: the
+incremental route of the whole top took 17 GB at four threads.
+
+The incremental route of ``top-eco-5`` ran its first pass in about an hour
+(2,712 markers at 90%), brought the markers to 694 in its second, and stopped
+at the start of its third with DRT-1231: the SE pin of
+``u_front/u_syndrome_dist/word_row[1]`` had no access point. That net was not
+among the 4,165 routed again. The ECO stage now catches such a stop, takes
+the wires off the nets of the pins that the router named, and routes again, up
+to three times. ``top-eco-6`` runs the stage so on eight threads; at the time
+of writing it has not finished, and no ECO database has been signed off.

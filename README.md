@@ -15,13 +15,17 @@ north row R0 and the south row MX, about the east-west crossbar spine, where
 the top's own logic sits. The die is 663.12 x 331.56 um (0.220 mm2). The
 routed tile is drawn in `runs/tile_routed.png`.
 
-**Status: not signed off.** Both levels are routed from the frozen RTL. The
-tile has a complete sign-off run (`so-tile-5`) in which 26 checks pass and
-`rtl` fails on a fault of the check (see Open). The top was rebuilt from its
-clock tree (`top-route-7`): 0 router markers, and a sign-off run of every
-layout and timing check but the deck (`so-top-7`) misses setup by 25.8 ps on
-3 endpoints, hold by 50.1 ps at FF and slew on 24 pins. Block throughput
-misses its limit (see below and `signoff/pending`).
+**Status: not signed off.** Both levels are routed from the frozen RTL and
+both have a complete sign-off run in both modes at every corner. The tile
+(`so-tile-6`) reads SIGNOFF OPEN: 26 checks pass and `rtl` is open on a fault
+of the check (see Open). The top (`so-top-8` on `top-route-7`) passes 22
+checks, the deck among them, and misses setup by 25.8 ps on 3 endpoints, hold
+by 50.1 ps at FF, slew on 24 pins, clock slew on 8 pins and port skew on one
+register; these, the mutants and the throughput goal stand in
+`signoff/pending`. The scripted ECO on the routed top
+(`make top-eco`) now reads sign-off's parasitics in full and clears every
+timing miss before its route (setup +6.5 ps, hold +3.6 ps); its route has not
+yet finished, so no ECO database is signed off (`runs/top_route.rst`).
 
 **RTL freeze** is declared at commit b0701b5, the last change under `rtl/`.
 Both levels of `tile-final-4` and `top-route-7` were built from it. The die
@@ -36,21 +40,21 @@ estimates. Runs are described in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile clock | 1.0 GHz at SS | sign-off on the routed tile: setup +29.6 ps, hold +5.5 ps over all corners, slew within limits | `so-tile-5`, 0f6dd92 (flow of `tile-final-4`, 516f1d5) |
-| top clock | 1.0 GHz at SS | sign-off on the routed top (every layout and timing check but the deck): setup -25.8 ps at SS on 3 endpoints, hold -50.1 ps at FF on 944 endpoints, 24 pins over the slew limit | `so-top-7` on `top-route-7`, be9af16 |
-| cells per tile (planned) | about 24,000 | 46,958 at synthesis, 48,524 logic cells routed, LANES = 8 | `so-tile-5`, `tile-final-4` |
+| tile clock | 1.0 GHz at SS | sign-off on the routed tile: setup +29.6 ps, hold +5.5 ps over all corners, slew within limits | `so-tile-6`, 38c97d0 (flow of `tile-final-4`, 516f1d5) |
+| top clock | 1.0 GHz at SS | complete sign-off on the routed top: setup -25.8 ps at SS on 3 endpoints, hold -50.1 ps at FF on 944 endpoints, 24 pins over the slew limit, 8 clock pins over the clock-slew limit; flat on the joined SPEF: setup -26.5 ps, hold -51.2 ps | `so-top-8` on `top-route-7`, 38c97d0; `flat-8` |
+| cells per tile (planned) | about 24,000 | 46,958 at synthesis, 48,524 logic cells routed, LANES = 8 | `so-tile-6`, `tile-final-4` |
 | cells of the top's own logic | about 16,000 | 44,219 at synthesis | `top-synth-2`, f5bc708 |
 | tile utilization | 52% | 56.7% routed | `tile-final-4` |
 | channels between tiles | at most 12 um | 11.664 um | `top-place-4` |
 | SLVT share | at most 35% | tile 9.0% routed (0.6% after the ECO stage, not in the signed-off database); whole die 9.5% (top's own cells 13.5%) | `tile-final-4`, `tile-eco-2`, `top-route-7` |
-| routing, DRC | clean | tile: 0 router markers, sign-off drc passes; top: 0 router markers, routing and lvs checks (see `so-top-7`), deck not run on `top-route-7` (two M4.S.1 markers on `top-route-6`, `so-top-6full`) | `so-tile-5`, `top-route-7`, `so-top-6full` |
-| static IR drop | 0.6% tile, 1.4% top | tile passes at sign-off; top passes on `top-route-6` (see `so-top-7` for the current top) | `so-tile-5`, `so-top-6full` |
+| routing, DRC | clean | tile: 0 router markers, sign-off drc passes; top: 0 router markers, routing, lvs and the deck pass (no marker in the 456 windows the deck samples of 2,278) | `so-tile-6`, `so-top-8` on `top-route-7` |
+| static IR drop | 0.6% tile, 1.4% top | tile passes at sign-off; top 1.05% on VDD and 1.17% on VSS from the bump feed points | `so-tile-6`, `so-top-8` |
 | cycles per round at 2% erasure | at most 1,000 | 1,259.1 (workload paced at one round every 1,000 cycles), a miss | `so-top-main`, aa8bcec |
 | remote access latency | 7 cycles, equal for all tiles | 7 minimum and 7 maximum on each of the eight tiles | `so-top-main`, aa8bcec |
 | idle to load power | at most 15% | 0.016 estimated on the synthesized netlists at the typical corner (load 101.0 mW, idle 1.58 mW, nearly all leakage); 0.0066 with every SLVT cell as LVT | `power-2`, `power-2-lvt`, 516f1d5 |
 | bench on RTL | every run passes, under 40 s | all ten runs pass at both levels, 33.5 s at the top | `so-top-5`, 8601a8b |
-| coverage | 90% of lines and branches | top 99.3% and 98.5%, tile 99.2% and 98.1% | `mut-top-2`, `mut-tile-2` |
-| mutants | 26 of 30, 14 of 20 in control | tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 17 of 20 | `so-tile-5`, `mut-top-2` |
+| coverage | 90% of lines and branches | top 99.3% and 98.5%, tile 99.2% and 98.1% | `so-top-8`, `so-tile-6` |
+| mutants | 26 of 30, 14 of 20 in control | tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 17 of 20 | `so-tile-6`, `so-top-8` |
 | scan | every flop on a chain | tile 2 chains of 3,539, top 9 chains with the tiles' (67,463 scan flops); shift simulation passes on the routed netlists of both levels | `scan-tile-5`, `scan-top-7` on `so-top-7` |
 
 ## Using it
@@ -82,29 +86,35 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 
 ## Open
 
-- The top misses setup by 25.8 ps on 3 endpoints and hold by 50.1 ps at FF
-  on 944 endpoints, and 24 pins are over the slew limit (`so-top-7` on
-  `top-route-7`). The tree now uses the tile's buffer list and hold is
-  repaired by buffers at the load pins after the tree and after global route
-  (`runs/top_route.rst`); what is left comes from the drift to extracted
-  parasitics and goes to the ECO on the routed top (`make top-eco`), which has
-  not completed a run yet. Flat timing of both levels (`flat-7`) reads hold
-  at -96.8 ps at FF from the tiles' port registers into the stations, which
-  arrive up to 99 ps apart flat, so sign-off's figure on the tiles' views is
-  optimistic. The deck, rtl, gatesim and the function checks were
-  not run on `top-route-7`; on `top-route-6` (`so-top-6full`) the deck found two
-  M4.S.1 markers, and bench, coverage, gatesim, power and ir passed.
-- `top-route-7` went through DEF after its tree, to take the routed tile's
-  abstract, and `global_connect` was run again on its final database. A clean
-  build places the top with that abstract from the start (`runs/top_route.rst`).
-- The `rtl` check fails at both levels on faults of the check itself: its
-  flattened reading turns the tile's slot tag bits without reset into
-  constants, and leaves the top's herald read pointer, which Yosys copies for
-  the queue's read port, without a partner. The own side-by-side checks of the
-  RTL and the routed netlists from reset stand in (`rtl-random-2`,
-  `rtl-random-top-2`, `rtl-random-herald-1`, `runs/rtl_random.rst`); the top's
-  run covers only 3 runs of 20,000 cycles, in which no block was decoded. The top's
-  `levels` check reads the tile's last complete run, which predates the row.
+- Top timing on `top-route-7` (`so-top-8`): setup -25.8 ps at SS on 3
+  endpoints, hold -50.1 ps at FF on 944, 24 data pins over the slew limit,
+  8 clock pins over 60 ps at TT and one port register 10.4 ps over the
+  port-skew bar. The ECO on the routed top, on sign-off's extraction, buffers
+  29 clock pins, delays 7 port registers and the activity monitor's clock
+  gate, repairs slew and setup and adds 2,878 hold buffers at the load pins,
+  which leaves setup +6.5 ps and hold +3.6 ps before routing (`top-eco-5`).
+  Its incremental route stopped after two hours on a pin without access point
+  (DRT-1231) on a net it had not touched; the stage now routes such nets anew
+  and retries, and that run (`top-eco-6`) had not finished at this writing.
+- Flat timing of both levels on their joined SPEF (`flat-8`) reads the same
+  misses as sign-off (setup -26.5 ps at SS, hold -51.2 ps at FF) and passes
+  port skew, every tile within 42.6 ps of its mean. Read as two files, the nets
+  across a tile's boundary had lost their parasitics, and `flat-7`'s figures
+  (a 99 ps gap at the tiles' port registers) came from that
+  (`runs/top_route.rst`).
+- The flow's own final report of `top-route-7` reads its SPEF with `/` as
+  divider and misses the names that came back from the DEF trip with plain
+  slashes, so its slack figures do not stand; the ECO reads sign-off's files
+  as sign-off does. `top-route-7` went through DEF after its tree, to take the
+  routed tile's abstract, and `global_connect` was run again on its final
+  database. A clean build places the top with that abstract from the start; it
+  has not been run to the end since (`runs/top_route.rst`).
+- The tile's `rtl` check fails on a fault of the check: its flattened reading
+  turns the slot tag bits without reset into constants (row
+  `qdec_tile:rtl:random`, again under signoff 1.6d). The own side-by-side
+  check of the RTL and the routed tile from reset stands in (`rtl-random-2`,
+  `runs/rtl_random.rst`). The top's `rtl` check passes under signoff 1.6d.
+  Since the tile reads OPEN, the top's `levels` check is open.
 - Throughput is 1,259 cycles per round against 1,000 (`runs/throughput.rst`).
 - Idle power meets its limit only as an estimate on synthesized netlists
   (`runs/power_ratio.rst`).
