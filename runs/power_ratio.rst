@@ -161,3 +161,18 @@ delays, so glitch power is left out of the load. OpenSTA adds the internal
 power that the kit's Liberty gives for the VDD and the VSS pin. If only one of
 them were counted, the dynamic power would halve and ``power-2`` would read
 about 0.030, still within the limit.
+
+Routed netlists
+---------------
+
+``power-3`` ran ``scripts/power_ratio.sh`` (``POWER_THREADS=6``) on the routed
+netlists of ``tile-final-4`` and ``top-route-7``. Both bench runs passed on the
+netlists (``BENCH PASS``, the same windows as ``power-2``), and the script then
+failed, as it must when it cannot finish: OpenSTA stopped reading the
+workload's activity file (STA-0169 at its line 6,540). The routed top's names
+hold plain slashes (``clknet_0_clonenet_1_u_front/u_syndrome_dist/beat_clk``),
+which came back so from the DEF trip of ``top-route-7`` (runs/top_route.rst),
+and an activity file uses the slash as its divider. A trial with every such
+slash escaped in both files (``power-3-esc``, ``power.tcl`` alone) stopped on
+the same line. So the ratio on routed netlists is still not measured; the
+figure of ``power-2`` on the synthesized netlists stands as an estimate.

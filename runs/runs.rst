@@ -731,6 +731,15 @@ tree on, clocks are propagated and hold is the worst after repair.
      - 0
      - deck: no marker in 456 of 2,278 windows
      - 22 pass; ir 1.17%, power 112.9 mW (estimate); fails only on the stale ``qdec:drc`` and ``qdec:record`` rows
+   * - ``power-3``, ``power-3-esc``
+     - d7901e3
+     - idle-to-load power on the routed netlists
+     -
+     -
+     -
+     -
+     -
+     - bench passes on both netlists; fails reading the activity file (STA-0169), names with plain slashes, escaped too
    * - ``top-eco-2``, ``top-eco-3``
      - 4b13532
      - ECO on ``top-route-7``, stopped after repair
@@ -766,7 +775,7 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``top-place-4``), ``top_clock.rst`` (``top-cts-1`` to ``top-cts-4``),
 ``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``), ``mutants.rst``
 (``so-top-5`` to ``mut-top-2``), ``power_ratio.rst`` (``power-1`` to
-``power-2-lvt``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
+``power-3-esc``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
 ``top-route-7``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
 ``rtl-random-herald-1`` to ``rtl-random-top-bad-1``).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``

@@ -51,7 +51,7 @@ estimates. Runs are described in `runs/`.
 | static IR drop | 0.6% tile, 1.4% top | tile passes at sign-off; top 1.05% on VDD and 1.17% on VSS from the bump feed points | `so-tile-6`, `so-top-8` |
 | cycles per round at 2% erasure | at most 1,000 | 1,259.1 (workload paced at one round every 1,000 cycles), a miss | `so-top-main`, aa8bcec |
 | remote access latency | 7 cycles, equal for all tiles | 7 minimum and 7 maximum on each of the eight tiles | `so-top-main`, aa8bcec |
-| idle to load power | at most 15% | 0.016 estimated on the synthesized netlists at the typical corner (load 101.0 mW, idle 1.58 mW, nearly all leakage); 0.0066 with every SLVT cell as LVT | `power-2`, `power-2-lvt`, 516f1d5 |
+| idle to load power | at most 15% | 0.016 estimated on the synthesized netlists at the typical corner (load 101.0 mW, idle 1.58 mW, nearly all leakage); 0.0066 with every SLVT cell as LVT; not measured on the routed netlists (the script fails reading the activity) | `power-2`, `power-2-lvt`, 516f1d5; `power-3` |
 | bench on RTL | every run passes, under 40 s | all ten runs pass at both levels, 33.5 s at the top | `so-top-5`, 8601a8b |
 | coverage | 90% of lines and branches | top 99.3% and 98.5%, tile 99.2% and 98.1% | `so-top-8`, `so-tile-6` |
 | mutants | 26 of 30, 14 of 20 in control | tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 17 of 20 | `so-tile-6`, `so-top-8` |
@@ -116,8 +116,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   `runs/rtl_random.rst`). The top's `rtl` check passes under signoff 1.6d.
   Since the tile reads OPEN, the top's `levels` check is open.
 - Throughput is 1,259 cycles per round against 1,000 (`runs/throughput.rst`).
-- Idle power meets its limit only as an estimate on synthesized netlists
-  (`runs/power_ratio.rst`).
+- Idle power meets its limit only as an estimate on synthesized netlists; on
+  the routed netlists the power script fails, since OpenSTA stops on the
+  activity file whose names hold the routed top's plain slashes (`power-3`,
+  `runs/power_ratio.rst`).
 - The four-state run passes for the tile and fails for the top when both
   resets are released at their minimum lengths (`runs/four_state.rst`).
 - Top mutants are one short of the all-modules bar (25 of 30); the five
