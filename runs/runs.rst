@@ -767,6 +767,15 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      - 694 router markers after the second pass
      - SE pin of ``u_front/u_syndrome_dist/word_row[1]`` without access point; the stage now retries with that net's wires taken off
+   * - ``top-eco-6``
+     - e63f0a4
+     - the ECO with the route retry, eight threads; the same stop, then a second route from its first pass, stopped with the session
+     - +6.5 (before routing)
+     -
+     - +3.6 ps before routing
+     -
+     - 694 router markers after the second pass, as in ``top-eco-5``
+     - the retry took the wires off ``net13702`` and restarted the whole route
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to

@@ -461,5 +461,12 @@ at the start of its third with DRT-1231: the SE pin of
 ``u_front/u_syndrome_dist/word_row[1]`` had no access point. That net was not
 among the 4,165 routed again. The ECO stage now catches such a stop, takes
 the wires off the nets of the pins that the router named, and routes again, up
-to three times. ``top-eco-6`` runs the stage so on eight threads; at the time
-of writing it has not finished, and no ECO database has been signed off.
+to three times. ``top-eco-6`` ran the stage so on eight threads (e63f0a4):
+the same repairs to the same figures, two passes of the route in 70 minutes,
+and the same stop at the start of the third pass on the same pin. The retry
+then took the wires off that pin's net (``net13702``) and started the route
+again, from its first pass: the router had kept none of its work. That second
+route was stopped with the session, before its end. So the retry costs a whole
+route, and whether it clears the stop is not known; finding the pins without an
+access point before the route, and the cause on this scan flop, is the next
+step. No ECO database has been routed to the end or signed off.

@@ -24,8 +24,9 @@ by 50.1 ps at FF, slew on 24 pins, clock slew on 8 pins and port skew on one
 register; these, the mutants and the throughput goal stand in
 `signoff/pending`. The scripted ECO on the routed top
 (`make top-eco`) now reads sign-off's parasitics in full and clears every
-timing miss before its route (setup +6.5 ps, hold +3.6 ps); its route has not
-yet finished, so no ECO database is signed off (`runs/top_route.rst`).
+timing miss before its route (setup +6.5 ps, hold +3.6 ps); its route stops on
+a pin without access point, so no ECO database is routed or signed off
+(`runs/top_route.rst`).
 
 **RTL freeze** is declared at commit b0701b5, the last change under `rtl/`.
 Both levels of `tile-final-4` and `top-route-7` were built from it. The die
@@ -94,8 +95,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   gate, repairs slew and setup and adds 2,878 hold buffers at the load pins,
   which leaves setup +6.5 ps and hold +3.6 ps before routing (`top-eco-5`).
   Its incremental route stopped after two hours on a pin without access point
-  (DRT-1231) on a net it had not touched; the stage now routes such nets anew
-  and retries, and that run (`top-eco-6`) had not finished at this writing.
+  (DRT-1231) on a net it had not touched. The stage now routes such nets anew
+  and retries; in `top-eco-6` the same stop came again and the retry began the
+  whole route anew, which was stopped with the session, so no ECO database is
+  routed to the end.
 - Flat timing of both levels on their joined SPEF (`flat-8`) reads the same
   misses as sign-off (setup -26.5 ps at SS, hold -51.2 ps at FF) and passes
   port skew, every tile within 42.6 ps of its mean. Read as two files, the nets
