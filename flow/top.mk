@@ -14,7 +14,7 @@ TOP_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_RESULTS = $(TOP_WORK)/results/asap7/qdec/base
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-check-floorplan top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-route top-check-floorplan top-clean
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -46,12 +46,24 @@ TOP_ECO_SOURCE = $(TOP_WORK)/results/asap7/qdec/$(TOP_ECO_FROM)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/qdec/$(TOP_ECO_VARIANT)
 TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=$(TOP_ECO_VARIANT) QDEC_ECO_BASE=$(TOP_ECO_SOURCE) QDEC_ECO_HOLD_MARGIN=5 QDEC_ECO_SLEW_MARGIN=10
 
+# Pins that earlier runs of this ECO's route found without access point (DRT-1231), one a line,
+# whose nets are routed anew from the route's first pass: see flow/top/eco_route.tcl.
+QDEC_ECO_REROUTE_FILE ?= $(QDEC_ROOT)/flow/top/eco_reroute_pins.txt
+export QDEC_ECO_REROUTE_FILE
+
+# Repairs, legalisation and global route (6_0_eco_grt.odb), then the detailed route alone
+# (top-eco-route), which can run again from that database.
 top-eco:
 	for view in 6_final.odb 6_final.sdc 6_final.spef; do test -s $(TOP_ECO_SOURCE)/$$view || exit 1; done
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_ECO_SOURCE)/6_final.odb $(TOP_ECO_RESULTS)/6_0_base.odb
 	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_base.sdc
 	$(TOP_ECO_MAKE) RUN_SCRIPT=$(QDEC_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(MAKE) -C $(QDEC_ROOT) --no-print-directory top-eco-route
+
+top-eco-route:
+	for view in 6_0_eco_grt.odb 6_0_eco_grt.sdc; do test -s $(TOP_ECO_RESULTS)/$$view || exit 1; done
+	$(TOP_ECO_MAKE) RUN_SCRIPT=$(QDEC_ROOT)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 	$(TOP_ECO_MAKE) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	for view in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do test -s $(TOP_ECO_RESULTS)/$$view || exit 1; done

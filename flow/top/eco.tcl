@@ -43,11 +43,7 @@ set ::clock_tree_built 1
 read_sdc $::env(QDEC_SDC)
 set_propagated_clock [all_clocks]
 
-proc report_eco {label} {
-  utl::info FLW 80 [format "%s: setup %.1f ps, hold %.1f ps, %d hold and %d setup endpoints missing" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [sta::endpoint_violation_count min] [sta::endpoint_violation_count max]]
-}
+source $::env(TOP_FLOW_DIR)/eco_report.tcl
 report_eco before
 
 # Repairs
@@ -158,66 +154,8 @@ dict for {name net} $touched {
 utl::info FLW 81 "[dict size $touched] nets to route again"
 global_route -end_incremental
 
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-# The router can stop on a pin without an access point (DRT-1231) on a net the ECO did not touch:
-# top-eco-5 stopped so in its third pass, after two hours, on the SE pin of
-# u_front/u_syndrome_dist/word_row[1]. The remedy known for it is to route such a net anew, so
-# the pins named in the log lose their nets' wires and the route runs again, up to three times.
-# This retry has not yet run to the end on the top.
-set route_log $::env(LOG_DIR)/6_0_eco.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$route_args} message]} {
-    break
-  }
-  set pins {}
-  if {[file exists $route_log]} {
-    set handle [open $route_log]
-    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
-      dict set pins $pin 1
-    }
-    close $handle
-  }
-  if {$attempt >= 3 || [dict size $pins] == 0} {
-    utl::error FLW 86 "detailed route failed ($message) on attempt $attempt"
-  }
-  foreach pin [dict keys $pins] {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 87 "no instance for the pin $pin named by the router"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::info FLW 88 "attempt $attempt: [$net getName] routed anew for the pin $pin without access point"
-  }
-}
-if {![design_is_routed]} {
-  utl::error FLW 82 "nets left unrouted after the ECO's detailed route"
-}
-
-# Fill and write
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Slack on the ECO's own extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-# Written and read with '|' as divider, like sign-off's files, since names hold plain slashes
-sta::set_path_divider |
-write_spef $::env(OBJECTS_DIR)/6_0_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_eco.spef
-}
-sta::set_path_divider /
-report_eco after
-utl::info FLW 83 "ECO took [expr {([clock seconds] - $eco_start) / 60}] minutes"
+# The placed and globally routed ECO is saved, so that its detailed route can run again alone
+# (make top-eco-route).
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_grt.sdc
+utl::info FLW 89 "ECO repairs took [expr {([clock seconds] - $eco_start) / 60}] minutes"

@@ -1,0 +1,98 @@
+# Detailed route of the top ECO, fill and the ECO's own slack, from the repaired and globally
+# routed database that flow/top/eco.tcl writes
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_grt.odb 6_0_eco_grt.sdc
+set block [ord::get_db_block]
+set route_start [clock seconds]
+source $::env(TOP_FLOW_DIR)/eco_report.tcl
+
+# Wires of the net on a pin go, so that the router routes that net anew and takes its pins'
+# access points from the start.
+proc route_anew {pin label} {
+  set block [ord::get_db_block]
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 87 "no instance for the pin $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 90 "the pin $pin has no net"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 88 "$label: [$net getName] routed anew for the pin $pin"
+}
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not
+# touch. top-eco-5 (4 threads) and top-eco-6 (8 threads) both stopped so at the start of the
+# route's third pass, after about 50 minutes, on the SE pin of
+# u_front/u_syndrome_dist/word_row[1]: the router kept none of its work on the retry. Pins that
+# earlier runs named (QDEC_ECO_REROUTE_FILE, one a line, '#' starts a comment) have their nets
+# routed anew from the first pass.
+set handle [open $::env(QDEC_ECO_REROUTE_FILE)]
+foreach line [split [read $handle] \n] {
+  set pin [string trim [regsub {#.*} $line ""]]
+  if {$pin ne ""} {
+    route_anew $pin "named by an earlier run"
+  }
+}
+close $handle
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+# A pin that this route still finds without access point has its net's wires taken off, and the
+# route runs again, up to three times; the log names the pins.
+set route_log $::env(LOG_DIR)/6_0_eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$route_args} message]} {
+    break
+  }
+  set pins {}
+  if {[file exists $route_log]} {
+    set handle [open $route_log]
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
+      dict set pins $pin 1
+    }
+    close $handle
+  }
+  if {$attempt >= 3 || [dict size $pins] == 0} {
+    utl::error FLW 86 "detailed route failed ($message) on attempt $attempt"
+  }
+  foreach pin [dict keys $pins] {
+    route_anew $pin "attempt $attempt"
+  }
+}
+if {![design_is_routed]} {
+  utl::error FLW 82 "nets left unrouted after the ECO's detailed route"
+}
+
+# Fill and write
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Slack on the ECO's own extraction
+set ::clock_tree_built 1
+read_sdc $::env(QDEC_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Written and read with '|' as divider, like sign-off's files, since names hold plain slashes
+sta::set_path_divider |
+write_spef $::env(OBJECTS_DIR)/6_0_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_eco.spef
+}
+sta::set_path_divider /
+report_eco after
+utl::info FLW 83 "ECO route took [expr {([clock seconds] - $route_start) / 60}] minutes"
