@@ -61,9 +61,13 @@ signoff: signoff-tile signoff-top
 signoff-tile: tile-views
 	$(SIGNOFF) run signoff/qdec_tile.toml
 
+# The routed top is judged once for the parasitics that its ECO reads, and the ECO'd top is the
+# one signed off.
 signoff-top: signoff-tile
 	$(MAKE) top-final
-	$(SIGNOFF) run signoff/qdec.toml
+	$(SIGNOFF) run signoff/qdec.toml --only parasitics,slack --out build/signoff/qdec-base
+	$(MAKE) top-eco QDEC_ECO_SPEF_DIR=$(CURDIR)/build/signoff/qdec-base/parasitics
+	$(SIGNOFF) run signoff/qdec.toml -D top=eco
 
 own-checks: scan-shift flat-timing four-state power-ratio slvt-share latency rtl-random rtl-random-top
 

@@ -152,11 +152,12 @@ the idle window) are left out, as the specification asks.
 Open
 ----
 
-All figures are estimates at the typical corner, on synthesized netlists
-without clock tree, hold buffers or parasitics. After clock tree synthesis
-each tile's tree sits behind its root gate and adds to the load only, while
-the top's free tree and the hold buffers of both levels add leakage to both
-windows. The routed netlists have not been run. The simulation has no cell
+The figures of ``power-1`` and ``power-2`` are estimates at the typical
+corner, on synthesized netlists without clock tree, hold buffers or
+parasitics. After clock tree synthesis each tile's tree sits behind its root
+gate and adds to the load only, while the top's free tree and the hold buffers
+of both levels add leakage to both windows. The routed netlists are measured
+in ``power-4`` below, still without wire parasitics. The simulation has no cell
 delays, so glitch power is left out of the load. OpenSTA adds the internal
 power that the kit's Liberty gives for the VDD and the VSS pin. If only one of
 them were counted, the dynamic power would halve and ``power-2`` would read
@@ -165,14 +166,145 @@ about 0.030, still within the limit.
 Routed netlists
 ---------------
 
-``power-3`` ran ``scripts/power_ratio.sh`` (``POWER_THREADS=6``) on the routed
-netlists of ``tile-final-4`` and ``top-route-7``. Both bench runs passed on the
-netlists (``BENCH PASS``, the same windows as ``power-2``), and the script then
-failed, as it must when it cannot finish: OpenSTA stopped reading the
-workload's activity file (STA-0169 at its line 6,540). The routed top's names
-hold plain slashes (``clknet_0_clonenet_1_u_front/u_syndrome_dist/beat_clk``),
-which came back so from the DEF trip of ``top-route-7`` (runs/top_route.rst),
-and an activity file uses the slash as its divider. A trial with every such
-slash escaped in both files (``power-3-esc``, ``power.tcl`` alone) stopped on
-the same line. So the ratio on routed netlists is still not measured; the
-figure of ``power-2`` on the synthesized netlists stands as an estimate.
+``power-3`` ran ``scripts/power_ratio.sh`` on the routed netlists of
+``tile-final-4`` and ``top-route-7``. Both bench runs passed, and OpenSTA then
+stopped reading the workload's activity file with STA-0169 at line 6,540, the
+first name that holds a slash. A trial with every slash escaped in both files
+(``power-3-esc``) stopped on the same line.
+
+Cause
+~~~~~
+
+The fault is in OpenSTA's SAIF lexer. It takes a name as a letter or an
+underscore followed by letters, digits and the characters ``_ $ [ ] \ .``, and
+returns every slash as a divider token of its own. A name in an activity file
+therefore cannot hold a slash, escaped or not, and
+``clknet_0_u_front\/ring_clk`` is read as ``clknet_0_u_front\`` and a
+divider, which the grammar does not allow inside a net entry. The routed
+netlists are flat, and OpenROAD keeps their hierarchy as slashes inside escaped
+names (``\u_engine/_000_``). This holds for 85,782 of the tile's 88,589
+escaped names and 77,375 of the top's 86,139, and Verilator copies them into
+the activity file as they are. Brackets are not at fault. The netlists hold no
+``\[``, and Verilator writes the bracketed generate names
+(``g_spine[0].g_frame_staged.u_credit_pipe/_5_``) with plain brackets, which
+the lexer takes and OpenSTA finds.
+
+Fix
+~~~
+
+``scripts/power_ratio.sh`` now writes copies of both netlists for OpenSTA with
+every slash inside an escaped name turned into a dot, and does the same to the
+names of the activity files in the pass that rewrites T0 and TC. The bench
+still runs on the netlists as routed. The script stops when the renaming makes
+two names equal or leaves a name that the lexer cannot take. ``power.tcl``
+counts the pins that each activity file annotates against every signal pin of
+the netlists, as ``report_activity_annotation`` counts them, and fails below
+99.9%. It also fails when the idle file annotates a different number of pins
+than the load file, because a pin that the idle file missed would keep its
+load activity. A model kept with ``POWER_REUSE=1`` must now have been built
+from the same netlists and bench, which the script checks by checksum. The
+unit table reads the dotted ``u_`` and ``g_`` names as hierarchy.
+
+Each new check was seen to fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - a top netlist with ``\u_front/beat_clk`` and ``\u_front.beat_clk``
+     - ``renaming the slashes of ... makes two names equal``
+   * - a top netlist with ``\u_front/beat-clk``
+     - ``holds names that the SAIF reader cannot take: \u_front.beat-clk``
+   * - the routed netlists as they are, with the renamed workload file
+       (``power.tcl`` alone)
+     - ``load annotation: 118693 of 1616650 pins from the activity file
+       (7.342%)``
+   * - ``POWER_REUSE=1`` with the synthesized top netlist and the routed model
+     - ``the model in ... was built from other sources``
+
+Before the checksum was added, the last case ran on through both windows and
+was stopped by the annotation count instead, at 90.985% of the pins.
+
+Results
+~~~~~~~
+
+``power-4`` is the script of this change on the same routed netlists::
+
+    POWER_THREADS=3 POWER_REUSE=1 POWER_OUT=build/power/ratio-4 \
+      POWER_TOP_NETLIST=build/top/results/asap7/qdec/base/6_final.v \
+      POWER_TILE_NETLIST=build/tile/results/asap7/qdec_tile/base/6_final.v \
+      nice scripts/power_ratio.sh
+
+It reused the Verilator model of ``power-3``, which had been built from the
+same netlists, bench and cell models. We gave that model the checksums of
+those files, which are all older than its build. A new model build of the
+routed netlists had reached 14.8 GB after 19 minutes when we stopped it. The
+four bench runs and OpenSTA took 27 minutes with a peak of 3.5 GB. Both bench
+runs passed, with the load window from 114,409.5 to 130,424.5 ns as in
+``power-2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (TT)
+     - ``power-2``, synthesized
+     - ``power-4``, routed
+   * - load (mW)
+     - 100.997
+     - 160.557
+   * - idle (mW)
+     - 1.581
+     - 2.220
+   * - ratio
+     - 0.0157
+     - 0.0138
+   * - pins annotated from the activity files
+     - not counted
+     - 1,616,650 of 1,616,650 in both windows
+   * - clock pins, toggles in the load window as used
+     - 67,712, 98% of the full rate
+     - 67,497, 2.122e9, equal to the file
+
+The load is 83.3 mW of flip-flop internal power, 73.5 mW in the clock tree
+buffers, 2.8 mW in the rest of the logic and 1.1 mW of leakage. The idle power
+goes to these groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (``power-4``, idle window)
+     - power (uW)
+     - share
+   * - clock tree buffers, dynamic
+     - 866.5
+     - 39%
+   * - leakage of LVT cells
+     - 635.9
+     - 29%
+   * - leakage of SLVT cells
+     - 613.9
+     - 28%
+   * - flip-flops on the free clocks, dynamic
+     - 88.6
+     - 4%
+   * - other logic and clock gates, dynamic
+     - 18.8
+     - 1%
+
+The eight tiles account for 1,070 uW of the idle power, all but 3 uW of it
+leakage, and the top's own cells for 1,153 uW. Of the top's share, 836 uW is
+the dynamic power of the clock buffers that clock tree synthesis placed at the
+top level. These per-cell sums come to 2,224 uW, 0.2% above the total that
+OpenSTA reports for the design, a difference we have not traced.
+
+Not checked
+~~~~~~~~~~~
+
+No parasitics were read, so the switching power counts pin capacitance only,
+in both windows. The wires of the clock trees would raise the load, and those
+of the top's free tree the idle power as well. The figures are at the typical
+corner, the simulation has no cell delays, and the SRAMs are left out as
+before. The ECO'd top netlist was not run. It needs a new model build, with
+``POWER_TOP_NETLIST=build/top/results/asap7/qdec/eco/6_final.v`` and without
+``POWER_REUSE``.

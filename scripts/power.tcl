@@ -72,6 +72,46 @@ proc check_clocks {window expected} {
   }
 }
 
+# Annotation from the activity file
+# The SAIF reader passes over every name that it does not find in the netlists, so a name
+# changed on the way into the simulation leaves its pins at the propagated activity without a
+# word. The pins that this file annotated are counted against every signal pin of the netlists.
+# The idle file must annotate as many pins as the load file, because a pin that it missed would
+# keep its load activity.
+set annotation_limit 0.999
+proc read_activity {window file} {
+  global annotation_limit annotated_load
+  sta::redirect_string_begin
+  read_saif -scope power_window/bench/dut $file
+  set message [sta::redirect_string_end]
+  sta::redirect_string_begin
+  report_activity_annotation
+  set summary [sta::redirect_string_end]
+  if {![regexp {Annotated ([0-9]+) pin activities} $message - annotated]} {
+    puts "POWER FAIL $window activity file gave no count of annotated pins"
+    exit 1
+  }
+  set pins 0
+  foreach {origin count} $summary {
+    incr pins $count
+  }
+  set share [expr {double($annotated) / $pins}]
+  puts [format "%s annotation: %d of %d pins from the activity file (%.3f%%), %d without" \
+    $window $annotated $pins [expr {100.0 * $share}] [expr {$pins - $annotated}]]
+  if {$window eq "load"} {
+    set annotated_load $annotated
+    report_activity_annotation -report_unannotated > $::env(POWER_REPORT).unannotated
+  } elseif {$annotated != $annotated_load} {
+    puts "POWER FAIL $window activity file annotates $annotated pins, the load file $annotated_load"
+    exit 1
+  }
+  if {$share < $annotation_limit} {
+    puts [format "POWER FAIL %s activity file annotates %.3f%% of the pins, less than %.1f%%" \
+      $window [expr {100.0 * $share}] [expr {100.0 * $annotation_limit}]]
+    exit 1
+  }
+}
+
 # Power by group
 # Every leaf cell but the SRAMs falls in one group for its dynamic power, and its leakage is
 # counted by threshold voltage.
@@ -122,14 +162,14 @@ proc group_power {window} {
 }
 
 # Load window
-read_saif -scope power_window/bench/dut $::env(POWER_LOAD_SAIF)
+read_activity load $::env(POWER_LOAD_SAIF)
 check_clocks load $::env(POWER_LOAD_CLOCKS)
 report_power > $::env(POWER_REPORT).load
 set load [cell_power load]
 group_power load
 
 # Idle window
-read_saif -scope power_window/bench/dut $::env(POWER_IDLE_SAIF)
+read_activity idle $::env(POWER_IDLE_SAIF)
 check_clocks idle $::env(POWER_IDLE_CLOCKS)
 report_power > $::env(POWER_REPORT).idle
 set idle [cell_power idle]
@@ -146,7 +186,17 @@ foreach inst [get_cells -hierarchical *] {
   if {[string match fakeram* $cell]} {
     continue
   }
-  set path [lrange [split [get_full_name $inst] /] 0 end-1]
+  # The routed netlists are flat, and their copies for OpenSTA keep the RTL's instance and
+  # generate names (u_, g_) as dots in the leaf names. A cell that the flow named after a net,
+  # such as a clock buffer, stays with its parent.
+  set levels [split [get_full_name $inst] /]
+  set path [lrange $levels 0 end-1]
+  foreach level [lrange [split [lindex $levels end] .] 0 end-1] {
+    if {![regexp {^[ug]_} $level]} {
+      break
+    }
+    lappend path $level
+  }
   set unit [join [lrange $path 0 1] /]
   if {$unit eq ""} {
     set unit (top)

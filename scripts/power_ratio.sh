@@ -34,6 +34,30 @@ done
 echo "top netlist $top_netlist"
 echo "tile netlist $tile_netlist"
 
+# Netlist copies for OpenSTA
+# OpenSTA's SAIF reader takes no slash inside a name, escaped or not, so it stops on the flat
+# routed netlists, which keep their hierarchy as slashes inside escaped names. We turn those
+# slashes into dots in copies of the netlists for OpenSTA, and in the names of the activity
+# files below. The bench runs on the netlists as they are. Two names that become one, or a name
+# that the reader still cannot take, stop the script.
+escaped_names() {
+  grep -oE '\\[^[:space:]]+' "$1" | sort -u
+}
+rename_netlist() {
+  local from=$1 to=$2
+  sed -E ':next; s/(\\[^[:space:]/]*)\//\1./; t next' "$from" > "$to" || fail "could not copy $from"
+  local names renamed
+  names=$(escaped_names "$from" | wc -l)
+  renamed=$(escaped_names "$from" | grep -c /)
+  [ "$(escaped_names "$to" | wc -l)" -eq "$names" ] || fail "renaming the slashes of $from makes two names equal"
+  local unreadable
+  unreadable=$(escaped_names "$to" | grep -vE '^\\[A-Za-z_][][A-Za-z0-9_$.]*$' | head -3 | tr '\n' ' ')
+  [ -z "$unreadable" ] || fail "$from holds names that the SAIF reader cannot take: $unreadable"
+  echo "$from: $renamed of $names escaped names renamed"
+}
+rename_netlist "$tile_netlist" "$out/qdec_tile.v"
+rename_netlist "$top_netlist" "$out/qdec.v"
+
 # Liberty at the typical corner
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 libs=()
@@ -67,8 +91,12 @@ done
 
 # Gate-level bench
 # POWER_REUSE=1 keeps a model that Verilator has already written into $out/obj, because
-# reading the netlists takes it about 17 minutes.
-if [ -z "${POWER_REUSE:-}" ] || [ ! -f "$out/obj/Vpower_window.mk" ]; then
+# reading the netlists takes it about 17 minutes. The model is kept only for the same sources.
+sources=("$out/cells.v" tb/macros/*.sv "$tile_netlist" "$top_netlist" tb/qdec_tb.sv scripts/power_window.sv)
+if [ -n "${POWER_REUSE:-}" ] && [ -f "$out/obj/Vpower_window.mk" ]; then
+  sha256sum "${sources[@]}" | cut -d " " -f 1 | cmp -s - "$out/obj/sources.sum" \
+    || fail "the model in $out/obj was built from other sources"
+else
   rm -rf "$out/obj"
 
   # Yosys names most cells with a leading underscore, which Verilator leaves out of a trace
@@ -76,8 +104,8 @@ if [ -z "${POWER_REUSE:-}" ] || [ ! -f "$out/obj/Vpower_window.mk" ]; then
   verilator --cc --exe --main --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --top-module power_window \
     --Mdir "$out/obj" -o bench --output-split 20000 --output-split-cfuncs 2000 \
-    "$out/cells.v" tb/macros/*.sv "$tile_netlist" "$top_netlist" tb/qdec_tb.sv scripts/power_window.sv \
-    > "$out/build.log" 2>&1 || fail "Verilator could not read the netlists, see $out/build.log"
+    "${sources[@]}" > "$out/build.log" 2>&1 || fail "Verilator could not read the netlists, see $out/build.log"
+  sha256sum "${sources[@]}" | cut -d " " -f 1 > "$out/obj/sources.sum"
 fi
 
 # The bench's main process becomes one coroutine of about a million lines, which is compiled
@@ -116,7 +144,8 @@ echo "load window $load_from to $load_to ns, idle window $idle_from to $idle_to 
 # Verilator writes DURATION as the time from zero but counts T1 and TC from the start of the
 # dump, so the duration is set to the window and T0 becomes the rest of it. A net that is high
 # from the start gains one toggle at the start, which is taken off when it stays high. The
-# clock pins' toggles are summed on the way for the check in power.tcl.
+# clock pins' toggles are summed on the way for the check in power.tcl, and the slashes in
+# names become dots as in the netlist copies.
 activity() {
   local test=$1 from=$2 to=$3
   timeout 7200 "$out/obj/bench" +test=$test +period_ns=1 +power_saif="$out/$test.raw.saif" \
@@ -125,6 +154,8 @@ activity() {
   awk -v window="$(awk -v a=$from -v b=$to 'BEGIN { printf "%d", (b - a) * 1000 }')" \
     -v clocks="$out/$test.clocks" '
     /^\(DURATION/ { print "(DURATION " window ")"; next }
+    /^\(DIVIDER|^\/\// { print; next }
+    { gsub("/", ".") }
     /^ *\(INSTANCE / { scope[++depth] = $2 }
     /^ *\(NET$/ { scope[++depth] = "" }
     /^ *\)$/ { depth-- }
@@ -153,7 +184,7 @@ activity idle "$idle_from" "$idle_to"
 # Power
 POWER_LIBS="${libs[*]} ${macro_libs[*]}" \
 POWER_LEFS="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_128x64.lef $platform/lef/fakeram7_64x256.lef" \
-POWER_NETLISTS="$tile_netlist $top_netlist" \
+POWER_NETLISTS="$out/qdec_tile.v $out/qdec.v" \
 POWER_LOAD_SAIF="$out/workload.saif" \
 POWER_IDLE_SAIF="$out/idle.saif" \
 POWER_LOAD_CLOCKS="$(cat "$out/workload.clocks")" \

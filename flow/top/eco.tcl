@@ -70,6 +70,62 @@ clock_slew_fix 55 "" ${::eco_tag}_clock_slew
 set ::port_skew_parasitics ""
 set ::port_skew_prefix ${::eco_tag}_port_skew
 source $::env(TOP_FLOW_DIR)/port_skew.tcl
+
+# Tie cells beside their loads
+# Synthesis gives one tie cell to each constant, and on top-route-7 the sequencer's ties for
+# seq_arg[15:12] each drive the eight spine stations across the die: 120 fF of wire, 1.32 ns of
+# slew at SS (so-top-8). repair_design leaves constant nets alone, so every load more than 10 um
+# from its tie cell gets a tie cell of its own beside it.
+set tie_index 0
+set ::eco_split_nets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} {
+    continue
+  }
+  foreach output [$inst getITerms] {
+    set net [$output getNet]
+    if {![$output isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set box [$output getBBox]
+    set tie_x [$box xCenter]
+    set tie_y [$box yCenter]
+    foreach load [$net getITerms] {
+      if {$load eq $output || ![$load isInputSignal]} {
+        continue
+      }
+      set box [$load getBBox]
+      set load_x [$box xCenter]
+      set load_y [$box yCenter]
+      if {abs($load_x - $tie_x) + abs($load_y - $tie_y) <= [ord::microns_to_dbu 10]} {
+        continue
+      }
+      incr tie_index
+      set tie [odb::dbInst_create $block $master ${::eco_tag}_tie_$tie_index]
+      $tie setLocation [$box xMin] [$box yMin]
+      $tie setPlacementStatus PLACED
+      set tie_net [odb::dbNet_create $block ${::eco_tag}_tie_net_$tie_index]
+      $load disconnect
+      $load connect $tie_net
+      [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+      dict set ::eco_split_nets [$net getName] $net
+    }
+  }
+}
+# A tie cell left without loads goes, with its net.
+set ties_removed 0
+dict for {name net} $::eco_split_nets {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set tie [[lindex [$net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    dict unset ::eco_split_nets $name
+    incr ties_removed
+  }
+}
+utl::info FLW 91 "$tie_index tie cells placed beside their loads, $ties_removed left without loads removed"
+
 repair_design -slew_margin $::env(QDEC_ECO_SLEW_MARGIN) -cap_margin $::env(QDEC_ECO_SLEW_MARGIN)
 
 # Clock gates whose enable misses setup
@@ -145,6 +201,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The ties' old nets lost loads without a cell moving.
+set touched [dict merge $touched $::eco_split_nets]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

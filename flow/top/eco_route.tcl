@@ -42,6 +42,24 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
+# Scan enable nets
+# Both stops above fell on SE pins of scan flip-flops (top-eco-7 stopped again so, at the start of
+# the third pass, on g_spine[4].u_config_pipe/out_data[42]), whose nets the ECO does not touch. So
+# every net on an SE pin is routed anew from the first pass as well.
+set scan_enable_nets [dict create]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict set scan_enable_nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
+dict for {name net} $scan_enable_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 92 "[dict size $scan_enable_nets] scan enable nets routed anew"
+
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
