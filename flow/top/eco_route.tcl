@@ -42,23 +42,28 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-# Scan enable nets
-# Both stops above fell on SE pins of scan flip-flops (top-eco-7 stopped again so, at the start of
-# the third pass, on g_spine[4].u_config_pipe/out_data[42]), whose nets the ECO does not touch. So
-# every net on an SE pin is routed anew from the first pass as well.
-set scan_enable_nets [dict create]
+# Scan nets
+# Every stop above fell on an SE or SI pin of a scan flip-flop, on a net that the ECO did not
+# touch, once the router began to rip up such nets in its third pass (top-eco-7 on
+# g_spine[4].u_config_pipe/out_data[42]/SE, top-eco-8 on the SI pins of
+# g_spine[5].u_station/config_rsp_data[4] and u_sequencer/tile_odd[16]). A net routed anew from
+# the first pass has had none of its pins stop the route, so every net on an SE or SI pin is
+# routed anew.
+set scan_nets [dict create]
 foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    dict set scan_enable_nets [[$iterm getNet] getName] [$iterm getNet]
+  foreach pin_name {SE SI} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set scan_nets [[$iterm getNet] getName] [$iterm getNet]
+    }
   }
 }
-dict for {name net} $scan_enable_nets {
+dict for {name net} $scan_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 92 "[dict size $scan_enable_nets] scan enable nets routed anew"
+utl::info FLW 92 "[dict size $scan_nets] nets on scan enable and scan input pins routed anew"
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
