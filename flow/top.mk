@@ -50,6 +50,8 @@ TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=$(TOP_ECO_VARIANT) QDEC_ECO_BASE=$(TOP_E
 # whose nets are routed anew from the route's first pass: see flow/top/eco_route.tcl.
 QDEC_ECO_REROUTE_FILE ?= $(QDEC_ROOT)/flow/top/eco_reroute_pins.txt
 export QDEC_ECO_REROUTE_FILE
+QDEC_ECO_ROUTE_SCAN_NETS ?= 1
+export QDEC_ECO_ROUTE_SCAN_NETS
 
 # Repairs, legalisation and global route (6_0_eco_grt.odb), then the detailed route alone
 # (top-eco-route), which can run again from that database.

@@ -776,6 +776,33 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      - 694 router markers after the second pass, as in ``top-eco-5``
      - the retry took the wires off ``net13702`` and restarted the whole route
+   * - ``power-4``
+     - ab73287
+     - idle-to-load power on the routed netlists of ``tile-final-4`` and ``top-route-7``, names renamed for the activity reader
+     -
+     -
+     -
+     -
+     -
+     - ratio 0.0138 (load 160.6 mW, idle 2.22 mW at TT, an estimate without wire parasitics); every pin annotated
+   * - ``top-eco-7``
+     - 57cd2eb
+     - ECO on ``top-route-7`` with the tie cells split, 12 threads; route stopped (DRT-1231) in its third pass
+     - +6.5 (before routing)
+     -
+     - +3.6 ps before routing
+     -
+     - 679 router markers after the second pass
+     - 32 tie cells placed, 4 removed; SE pin of ``g_spine[4].u_config_pipe/out_data[42]``
+   * - ``top-eco-8``
+     - ab73287
+     - route alone from ``6_0_eco_grt``, the 363 nets on SE pins routed anew; stopped in its third pass
+     -
+     -
+     -
+     -
+     - 8,402 markers after the first pass
+     - SI pins of ``g_spine[5].u_station/config_rsp_data[4]`` and ``u_sequencer/tile_odd[16]``
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -784,8 +811,8 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``top-place-4``), ``top_clock.rst`` (``top-cts-1`` to ``top-cts-4``),
 ``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``), ``mutants.rst``
 (``so-top-5`` to ``mut-top-2``), ``power_ratio.rst`` (``power-1`` to
-``power-3-esc``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
-``top-route-7``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
+``power-4``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
+``top-route-7``, ``top-eco-2`` to ``top-eco-9``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
 ``rtl-random-herald-1`` to ``rtl-random-top-bad-1``).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) 

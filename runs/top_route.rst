@@ -470,3 +470,95 @@ route was stopped with the session, before its end. So the retry costs a whole
 route, and whether it clears the stop is not known; finding the pins without an
 access point before the route, and the cause on this scan flop, is the next
 step. No ECO database has been routed to the end or signed off.
+
+Tie nets and the route's stops on scan pins (``top-eco-7`` to ``top-eco-9``)
+---------------------------------------------------------------------------
+
+The 24 slew misses of ``so-top-8`` are not on driven nets. Four tie cells of
+the sequencer hold ``seq_arg[15:12]`` at 0 for all eight spine stations, and
+each drives 120 fF of wire across the die (1.32 ns of slew at SS).
+``repair_design`` leaves constant nets alone, and a timing read of the
+repaired database of ``top-eco-7`` on sign-off's parasitics still found 19
+of the pins over the limit. The ECO now gives every load more than 10 um from
+its tie cell a tie cell of its own and removes a tie cell left without loads:
+32 placed and 4 removed on ``top-route-7``. The repairs and global route are
+saved as ``6_0_eco_grt.odb``, and the detailed route is a stage of its own
+(``make top-eco-route``), so that a stopped route starts again from there in a
+few minutes.
+
+The route stopped twice more on DRT-1231, each time in its third pass, when
+the router began to rip up nets that the ECO had not touched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - nets routed anew from the first pass
+     - stop
+   * - ``top-eco-7`` (57cd2eb, 12 threads)
+     - the 4,165 touched nets and ``net13702``
+     - ``g_spine[4].u_config_pipe/out_data[42]``, SE, third pass at 10%
+   * - ``top-eco-8`` (ab73287)
+     - the above, ``net13598`` and the 363 nets on SE pins
+     - SI of ``g_spine[5].u_station/config_rsp_data[4]`` and of
+       ``u_sequencer/tile_odd[16]``, third pass at 80%
+   * - ``top-eco-9`` (0f52464)
+     - the above and every net on an SE or SI pin, 11,202 in all
+     - none
+
+All five pins that stopped a route are SE or SI pins of scan flip-flops on
+nets routed before the ECO, and no net routed anew from the first pass has
+stopped one. The pin access step reported no pin without access point in any
+of these runs (``#stdCellPinNoAp = 0``), so which pins the third pass will
+find without one is not known beforehand. Each stop cost the route's first two
+passes, about 45 minutes at 12 threads.
+
+``top-eco-9`` routed to the end: 15,518 markers after the first pass, 1,520,
+1,058, 24 and then 0 in the eighth, in 68 minutes at 12 threads (peak 18.7 GB),
+then fill, the final report and the GDS. The ECO's own slack on its own
+extraction (setup +53.2 ps, hold -95.9 ps) does not stand: the extraction
+written with ``|`` as divider turned the slashes of 2,002 flat names into
+dividers, and those nets were read back without parasitics, as in the flow's
+final report of ``top-route-7``.
+
+Sign-off on ``top-eco-9``
+-------------------------
+
+``so-top-9t`` ran the timing checks (``--only
+parasitics,slack,clocks,electrical,corners,sdc,constrained,exceptions``, 714 s)
+and ``so-top-9l`` the logic and layout checks but the deck, on the ECO's
+database (``-D top=eco``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``so-top-8`` (``top-route-7``)
+     - ``so-top-9t`` (``top-eco-9``)
+   * - setup at SS
+     - -25.8 ps, 3 endpoints
+     - -12.2 ps, 3 endpoints (``g_spine[2].u_station/xrs_valid`` to
+       ``u_sequencer/block_index[11]``)
+   * - hold at FF
+     - -50.1 ps, 944 endpoints
+     - -29.5 ps, 28 endpoints (``u_regs/cfg_req_valid[5]`` to the SI pin of
+       ``u_activity/wake_count[20]``)
+   * - hold at TT and SS
+     - -46.7 and -39.2 ps
+     - -25.4 ps on 8 and -12.6 ps on 4 endpoints
+   * - slew
+     - 24 pins, worst 1.32 ns
+     - 1 pin, 321.9 ps at ``g_spine[7].u_station/_1127_/Y`` against 320 ps
+   * - clock slew at TT
+     - 8 pins, worst 64.2 ps
+     - 5 pins, worst 86.5 ps at ``u_activity/wake_count[27]``
+   * - port skew at SS and TT
+     - 60.4 and 53.6 ps at ``u_front/syn_kind[1]``
+     - passes
+
+The three clock pins at 88 to 91 ps (SS) sit directly on
+``clkbuf_2_0__f_u_activity/control_clk``, a BUFx12 with nine loads, whose net
+the ECO routed again after moving four of its loads onto buffers of their
+own. The worst hold path ends at another register of the same counter,
+``wake_count[20]``, whose clock pin the ECO gave a buffer of its own, so its
+clock now comes later. We did not sort the other 27 hold misses by cause.

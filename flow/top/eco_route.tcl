@@ -48,9 +48,10 @@ close $handle
 # g_spine[4].u_config_pipe/out_data[42]/SE, top-eco-8 on the SI pins of
 # g_spine[5].u_station/config_rsp_data[4] and u_sequencer/tile_odd[16]). A net routed anew from
 # the first pass has had none of its pins stop the route, so every net on an SE or SI pin is
-# routed anew.
+# routed anew. A later round with few changes can leave them (QDEC_ECO_ROUTE_SCAN_NETS=0), since
+# its route rips up few nets.
 set scan_nets [dict create]
-foreach inst [$block getInsts] {
+foreach inst [expr {$::env(QDEC_ECO_ROUTE_SCAN_NETS) ? [$block getInsts] : {}}] {
   foreach pin_name {SE SI} {
     set iterm [$inst findITerm $pin_name]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
