@@ -744,6 +744,37 @@ pin's limit and hold to 5 ps, with hold buffers taken from LVT. Only new and
 resized cells are legalized (every other cell is locked meanwhile), the wires
 of their nets are removed, and those nets are routed again incrementally.
 
+Top ECO
+~~~~~~~
+
+``make top-eco`` runs ``flow/top/eco.tcl`` on the routed top's ``6_final.odb``
+in a variant of its own (``eco``; a later round takes ``TOP_ECO_FROM`` and
+``TOP_ECO_VARIANT``). It reads the parasitics of a sign-off run
+(``QDEC_ECO_SPEF_DIR``) with that file's ``|`` divider, after renaming the
+escaped slashes in instance and net names as sign-off's export does, so that
+its slack before repair equals sign-off's. The repairs come in this order:
+
+#. a BUFx4 beside every register clock pin over 55 ps of slew at SS
+#. delay buffers at the clock pins of port registers more than 15 ps ahead of
+   the core clock's mean
+#. a tie cell beside every load more than 10 um from its tie cell, because
+   ``repair_design`` leaves constant nets alone
+#. slew and capacitance to 90% of the limits
+#. delay buffers at the clock pin of a clock gate whose enable misses setup,
+   for the miss and 5 ps more
+#. setup, then hold to 5 ps at the load pins
+
+Only new and resized cells are legalized, the wires of every net on them go,
+and global routing follows those nets. The result is saved as
+``6_0_eco_grt.odb``, and ``flow/top/eco_route.tcl`` (``make top-eco-route``)
+routes it in detail. The router stopped three times on a pin without access
+point (DRT-1231), always an SE or SI pin of a scan flip-flop on a net that the
+ECO had not touched, once it began to rip up such nets in its third pass. So
+the route first takes the wires off every net on an SE or SI pin and off the
+nets of the pins listed in ``flow/top/eco_reroute_pins.txt``, which routes
+them anew from the first pass, and it retries up to three times on any pin that
+the router still names.
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
@@ -803,6 +834,9 @@ given). The top reads the tile's abstract from ``build/tile``.
    * - ``top-cts``, ``top-route``, ``top-final``
      - the top's clock tree with its balance and repair, routing, and the final
        database, parasitics and GDS with the tiles' GDS merged in
+   * - ``top-eco``, ``top-eco-route``
+     - the ECO's repairs and global route into ``6_0_eco_grt.odb``, then its
+       detailed route, fill, final report and GDS, in the ``eco`` variant
    * - ``top-check-floorplan``
      - the floorplan check on the placed top (``TOP_CHECK_STAGE`` names another
        stage, and the chains are left out before placement)

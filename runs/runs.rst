@@ -803,6 +803,33 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      - 8,402 markers after the first pass
      - SI pins of ``g_spine[5].u_station/config_rsp_data[4]`` and ``u_sequencer/tile_odd[16]``
+   * - ``top-eco-9``, ``so-top-9t``, ``so-top-9l``
+     - 0f52464
+     - ECO route from ``6_0_eco_grt`` with every net on an SE or SI pin routed anew (68 min, 12 threads), fill, GDS; sign-off of the timing checks and of the logic and layout checks but the deck
+     - -12.2 (sign-off)
+     - -29.3
+     - -29.5 ps at FF, 28 endpoints
+     - 0
+     - 0 router markers; routing and lvs pass; deck not run
+     - 1 slew pin (321.9 ps); 5 clock pins over 60 ps at TT, worst 86.5 ps; port skew passes; equiv, rtl, gatesim 20/20, ir 1.17% pass
+   * - ``flat-9``
+     - 60072c4
+     - flat timing on the joined SPEF of ``so-top-9t`` and ``so-tile-6``
+     - -12.2
+     - -29.3
+     - -29.5 ps at FF, TNS -835.3 ps
+     -
+     -
+     - port skew passes, worst tile 41.4 ps at SS
+   * - ``top-eco2-1``
+     - 60072c4
+     - second ECO round on ``top-eco-9``; route killed out of memory in its second pass
+     - -2.0 (before routing)
+     -
+     - -8.1 ps before routing, 2 endpoints
+     -
+     - 516 router markers after the first pass
+     - 5 clock pins buffered, 7 cells resized, 194 hold buffers
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -812,9 +839,9 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``), ``mutants.rst``
 (``so-top-5`` to ``mut-top-2``), ``power_ratio.rst`` (``power-1`` to
 ``power-4``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
-``top-route-7``, ``top-eco-2`` to ``top-eco-9``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
+``top-route-7``, ``top-eco-2`` to ``top-eco-9``, ``so-top-9t``, ``so-top-9l``, ``flat-9``, ``top-eco2-1``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
 ``rtl-random-herald-1`` to ``rtl-random-top-bad-1``).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) 
 ``top_placed.png`` (``top-place-4``) and ``top_routed.png`` (the GDS of
-``top-route-7``).
+``top-eco-9``).

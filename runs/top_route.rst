@@ -556,9 +556,76 @@ database (``-D top=eco``).
      - 60.4 and 53.6 ps at ``u_front/syn_kind[1]``
      - passes
 
+``so-top-9l`` (``--only
+size,equiv,rtl,structure,crossings,gatesim,placement,macros,grid,routing,antenna,power,ir,lvs``,
+3,130 s at three jobs) passed all 13 checks that apply (antenna has no rules
+in the kit): equiv and rtl on the ECO's netlist with its split tie cells,
+gatesim 20 of 20, routing, lvs, power 113.0 mW at TT (an estimate on the
+SRAMs' typical views) and ir 1.05% on VDD and 1.17% on VSS against 1.4%. The
+deck and the function checks were not run on the ECO's database.
+
 The three clock pins at 88 to 91 ps (SS) sit directly on
 ``clkbuf_2_0__f_u_activity/control_clk``, a BUFx12 with nine loads, whose net
 the ECO routed again after moving four of its loads onto buffers of their
 own. The worst hold path ends at another register of the same counter,
 ``wake_count[20]``, whose clock pin the ECO gave a buffer of its own, so its
 clock now comes later. We did not sort the other 27 hold misses by cause.
+
+Flat timing on ``top-eco-9`` (``flat-9``)
+-----------------------------------------
+
+``make -k flat-timing FLAT_TOP_OUT=build/so-top-9t FLAT_TILE_OUT=build/so-tile-6``
+joined the two levels' SPEF of each corner and left no driver of a loaded net
+without parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``flat-8`` (``top-route-7``)
+     - ``flat-9`` (``top-eco-9``)
+   * - setup at SS
+     - -26.5 ps, TNS -35.2 ps
+     - -12.2 ps, TNS -29.3 ps
+   * - hold at FF
+     - -51.2 ps, TNS -19.8 ns
+     - -29.5 ps, TNS -835.3 ps
+   * - setup at FF
+     - +193.7 ps
+     - +195.6 ps
+   * - port skew, worst tile
+     - 42.6 ps at SS, 29.2 ps at FF
+     - 41.4 ps at SS (``u_tile_4``), 30.9 ps at FF
+
+The worst slacks equal sign-off's on the tiles' views. The hold TNS is larger
+than sign-off's -0.22 ns because flat timing also counts the endpoints inside
+the tiles; we did not split it by level.
+
+Second round (``top-eco2-1``)
+-----------------------------
+
+``make top-eco TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 QDEC_ECO_ROUTE_SCAN_NETS=0
+FLOW_THREADS=12 QDEC_ECO_SPEF_DIR=build/so-top-9t/parasitics`` (60072c4) read
+``so-top-9t``'s parasitics and gave 5 clock pins a buffer (worst 53.4 ps at SS
+after), resized 7 cells for setup and added 194 hold buffers in three rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - setup at SS
+     - hold
+   * - before repair (equal to ``so-top-9t``)
+     - -12.2 ps, 3 endpoints
+     - -29.5 ps, 28 endpoints
+   * - after repair, before routing
+     - -2.0 ps, 2 endpoints (``u_sequencer/block_index[12]``)
+     - -8.1 ps, 2 endpoints, 3 without setup room
+
+So the round would not have cleared timing even before its route. The setup
+paths run from ``g_spine[2].u_station/xrs_valid`` to the sequencer's
+``block_index``, where ``repair_timing`` found no buffering move
+(RSZ-0075) and stopped at -2.0 ps. Its route of 369 nets ran its first pass
+(516 markers) and was killed out of memory in the second, beside a sign-off
+run, the flat timing and a CI trial's Verilator build. It has not been run
+again.

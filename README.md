@@ -15,18 +15,19 @@ north row R0 and the south row MX, about the east-west crossbar spine, where
 the top's own logic sits. The die is 663.12 x 331.56 um (0.220 mm2). The
 routed tile is drawn in `runs/tile_routed.png`.
 
-**Status: not signed off.** Both levels are routed from the frozen RTL and
-both have a complete sign-off run in both modes at every corner. The tile
-(`so-tile-6`) reads SIGNOFF OPEN: 26 checks pass and `rtl` is open on a fault
-of the check (see Open). The top (`so-top-8` on `top-route-7`) passes 22
-checks, the deck among them, and misses setup by 25.8 ps on 3 endpoints, hold
-by 50.1 ps at FF, slew on 24 pins, clock slew on 8 pins and port skew on one
-register; these, the mutants and the throughput goal stand in
-`signoff/pending`. The scripted ECO on the routed top
-(`make top-eco`) now reads sign-off's parasitics in full and clears every
-timing miss before its route (setup +6.5 ps, hold +3.6 ps); its route stops on
-a pin without access point, so no ECO database is routed or signed off
-(`runs/top_route.rst`).
+**Status: not signed off.** Both levels are routed from the frozen RTL. The
+tile's complete sign-off run (`so-tile-6`) reads SIGNOFF OPEN: 26 checks pass
+and `rtl` is open on a fault of the check (see Open). The top's scripted ECO
+(`make top-eco`) on sign-off's parasitics of `top-route-7` is routed to the
+end (`top-eco-9`, 0 router markers). On it the timing checks (`so-top-9t`)
+read setup -12.2 ps at SS on 3 endpoints, hold -29.5 ps at FF on 28, one pin
+1.9 ps over the slew limit and 5 clock pins over the clock-slew limit, and port
+skew passes; the 13 logic and layout checks run but the deck (`so-top-9l`)
+pass, among them equiv, rtl, gatesim, routing, lvs and ir (1.17%). The
+complete sign-off of the ECO'd top, with the deck, has not been run. The last
+complete top run is `so-top-8` on `top-route-7` (22 checks pass, the deck
+among them). A second ECO round on `top-eco-9` left setup -2.0 ps and hold
+-8.1 ps before its route, which was killed out of memory (`runs/top_route.rst`).
 
 **RTL freeze** is declared at commit b0701b5, the last change under `rtl/`.
 Both levels of `tile-final-4` and `top-route-7` were built from it. The die
@@ -42,17 +43,17 @@ estimates. Runs are described in `runs/`.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | tile clock | 1.0 GHz at SS | sign-off on the routed tile: setup +29.6 ps, hold +5.5 ps over all corners, slew within limits | `so-tile-6`, 38c97d0 (flow of `tile-final-4`, 516f1d5) |
-| top clock | 1.0 GHz at SS | complete sign-off on the routed top: setup -25.8 ps at SS on 3 endpoints, hold -50.1 ps at FF on 944 endpoints, 24 pins over the slew limit, 8 clock pins over the clock-slew limit; flat on the joined SPEF: setup -26.5 ps, hold -51.2 ps | `so-top-8` on `top-route-7`, 38c97d0; `flat-8` |
+| top clock | 1.0 GHz at SS | sign-off timing on the ECO'd top: setup -12.2 ps at SS on 3 endpoints, hold -29.5 ps at FF on 28 endpoints, 1 pin over the slew limit (321.9 ps against 320), 5 clock pins over the clock-slew limit (worst 86.5 ps), port skew passes; before the ECO (`so-top-8`): setup -25.8 ps, hold -50.1 ps on 944 endpoints ; flat on the joined SPEF the same (`flat-9`) | `so-top-9t` on `top-eco-9`, 0f52464; `flat-9` |
 | cells per tile (planned) | about 24,000 | 46,958 at synthesis, 48,524 logic cells routed, LANES = 8 | `so-tile-6`, `tile-final-4` |
 | cells of the top's own logic | about 16,000 | 44,219 at synthesis | `top-synth-2`, f5bc708 |
 | tile utilization | 52% | 56.7% routed | `tile-final-4` |
 | channels between tiles | at most 12 um | 11.664 um | `top-place-4` |
 | SLVT share | at most 35% | tile 9.0% routed (0.6% after the ECO stage, not in the signed-off database); whole die 9.5% (top's own cells 13.5%) | `tile-final-4`, `tile-eco-2`, `top-route-7` |
-| routing, DRC | clean | tile: 0 router markers, sign-off drc passes; top: 0 router markers, routing, lvs and the deck pass (no marker in the 456 windows the deck samples of 2,278) | `so-tile-6`, `so-top-8` on `top-route-7` |
-| static IR drop | 0.6% tile, 1.4% top | tile passes at sign-off; top 1.05% on VDD and 1.17% on VSS from the bump feed points | `so-tile-6`, `so-top-8` |
+| routing, DRC | clean | tile: 0 router markers, sign-off drc passes; top before the ECO: routing, lvs and the deck pass (no marker in the 456 windows the deck samples of 2,278); ECO'd top: 0 router markers, lvs passes, deck not run | `so-tile-6`, `so-top-8` on `top-route-7`, `so-top-9l` on `top-eco-9` |
+| static IR drop | 0.6% tile, 1.4% top | tile passes at sign-off; ECO'd top 1.05% on VDD and 1.17% on VSS from the bump feed points | `so-tile-6`, `so-top-9l` |
 | cycles per round at 2% erasure | at most 1,000 | 1,259.1 (workload paced at one round every 1,000 cycles), a miss | `so-top-main`, aa8bcec |
 | remote access latency | 7 cycles, equal for all tiles | 7 minimum and 7 maximum on each of the eight tiles | `so-top-main`, aa8bcec |
-| idle to load power | at most 15% | 0.016 estimated on the synthesized netlists at the typical corner (load 101.0 mW, idle 1.58 mW, nearly all leakage); 0.0066 with every SLVT cell as LVT; not measured on the routed netlists (the script fails reading the activity) | `power-2`, `power-2-lvt`, 516f1d5; `power-3` |
+| idle to load power | at most 15% | 0.0138 on the routed netlists of `tile-final-4` and `top-route-7` at the typical corner (load 160.6 mW, idle 2.22 mW), an estimate without wire parasitics; the ECO'd top's netlist not yet run | `power-4`, ab73287 |
 | bench on RTL | every run passes, under 40 s | all ten runs pass at both levels, 33.5 s at the top | `so-top-5`, 8601a8b |
 | coverage | 90% of lines and branches | top 99.3% and 98.5%, tile 99.2% and 98.1% | `so-top-8`, `so-tile-6` |
 | mutants | 26 of 30, 14 of 20 in control | tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 17 of 20 | `so-tile-6`, `so-top-8` |
@@ -87,23 +88,18 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 
 ## Open
 
-- Top timing on `top-route-7` (`so-top-8`): setup -25.8 ps at SS on 3
-  endpoints, hold -50.1 ps at FF on 944, 24 data pins over the slew limit,
-  8 clock pins over 60 ps at TT and one port register 10.4 ps over the
-  port-skew bar. The ECO on the routed top, on sign-off's extraction, buffers
-  29 clock pins, delays 7 port registers and the activity monitor's clock
-  gate, repairs slew and setup and adds 2,878 hold buffers at the load pins,
-  which leaves setup +6.5 ps and hold +3.6 ps before routing (`top-eco-5`).
-  Its incremental route stopped after two hours on a pin without access point
-  (DRT-1231) on a net it had not touched. The stage now routes such nets anew
-  and retries; in `top-eco-6` the same stop came again and the retry began the
-  whole route anew, which was stopped with the session, so no ECO database is
-  routed to the end.
-- Flat timing of both levels on their joined SPEF (`flat-8`) reads the same
-  misses as sign-off (setup -26.5 ps at SS, hold -51.2 ps at FF) and passes
-  port skew, every tile within 42.6 ps of its mean. Read as two files, the nets
-  across a tile's boundary had lost their parasitics, and `flat-7`'s figures
-  (a 99 ps gap at the tiles' port registers) came from that
+- Top timing on the ECO'd top (`so-top-9t` on `top-eco-9`): setup -12.2 ps at
+  SS on 3 endpoints into the sequencer's `block_index`, hold -29.5 ps at FF on
+  28 endpoints, `g_spine[7].u_station/_1127_/Y` at 321.9 ps against 320, and
+  5 clock pins of `u_activity/wake_count` over 60 ps at TT (worst 86.5 ps), on
+  a BUFx12 leaf whose net the ECO routed again. The ECO's route stopped three
+  times on DRT-1231 at SE and SI pins of scan flip-flops on untouched nets; it
+  now routes every net on those pins anew, which took the route to the end in
+  68 minutes. The complete sign-off run of the ECO'd top, with the deck, has
+  not been run.
+- Flat timing of both levels on their joined SPEF reads the ECO'd top's
+  misses as sign-off does (`flat-9`: setup -12.2 ps at SS, hold -29.5 ps at
+  FF) and passes port skew, every tile within 41.4 ps of its mean
   (`runs/top_route.rst`).
 - The flow's own final report of `top-route-7` reads its SPEF with `/` as
   divider and misses the names that came back from the DEF trip with plain
@@ -119,10 +115,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   `runs/rtl_random.rst`). The top's `rtl` check passes under signoff 1.6d.
   Since the tile reads OPEN, the top's `levels` check is open.
 - Throughput is 1,259 cycles per round against 1,000 (`runs/throughput.rst`).
-- Idle power meets its limit only as an estimate on synthesized netlists; on
-  the routed netlists the power script fails, since OpenSTA stops on the
-  activity file whose names hold the routed top's plain slashes (`power-3`,
-  `runs/power_ratio.rst`).
+- Idle power is measured on the routed netlists without wire parasitics
+  (`power-4`, 0.0138), on the top before its ECO. The power script renames the
+  slashes in the flat names for OpenSTA's activity reader, which takes no
+  slash inside a name (`runs/power_ratio.rst`).
 - The four-state run passes for the tile and fails for the top when both
   resets are released at their minimum lengths (`runs/four_state.rst`).
 - Top mutants are one short of the all-modules bar (25 of 30); the five
