@@ -108,6 +108,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   routed tile's abstract, and `global_connect` was run again on its final
   database. A clean build places the top with that abstract from the start; it
   has not been run to the end since (`runs/top_route.rst`).
+- The top ECO's own slack after its route reads its own extraction, written
+  with `|` as divider, and loses 2,002 flat names with slashes, so only
+  sign-off's figures stand for the ECO'd top.
+- `make signoff` (both levels from RTL, the top's ECO and every sign-off run)
+  has not been run end to end from a clean checkout.
 - The tile's `rtl` check fails on a fault of the check: its flattened reading
   turns the slot tag bits without reset into constants (row
   `qdec_tile:rtl:random`, again under signoff 1.6d). The own side-by-side
