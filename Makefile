@@ -61,13 +61,17 @@ signoff: signoff-tile signoff-top
 signoff-tile: tile-views
 	$(SIGNOFF) run signoff/qdec_tile.toml
 
-# The routed top is judged once for the parasitics that its ECO reads, and the ECO'd top is the
-# one signed off.
+# The routed top is judged for the parasitics that its first ECO round reads, that round's result
+# for those of the second, and the top after the second round is the one signed off. The second
+# round makes few changes, so it keeps the scan nets' wires.
 signoff-top: signoff-tile
 	$(MAKE) top-final
-	$(SIGNOFF) run signoff/qdec.toml --only parasitics,slack --out build/signoff/qdec-base
+	$(SIGNOFF) run signoff/qdec.toml -D top=base --only parasitics,slack --out build/signoff/qdec-base
 	$(MAKE) top-eco QDEC_ECO_SPEF_DIR=$(CURDIR)/build/signoff/qdec-base/parasitics
-	$(SIGNOFF) run signoff/qdec.toml -D top=eco
+	$(SIGNOFF) run signoff/qdec.toml -D top=eco --only parasitics,slack --out build/signoff/qdec-eco
+	$(MAKE) top-eco TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 QDEC_ECO_ROUTE_SCAN_NETS=0 \
+	  QDEC_ECO_SPEF_DIR=$(CURDIR)/build/signoff/qdec-eco/parasitics
+	$(SIGNOFF) run signoff/qdec.toml
 
 own-checks: scan-shift flat-timing four-state power-ratio slvt-share latency rtl-random rtl-random-top
 

@@ -762,7 +762,21 @@ its slack before repair equals sign-off's. The repairs come in this order:
 #. slew and capacitance to 90% of the limits
 #. delay buffers at the clock pin of a clock gate whose enable misses setup,
    for the miss and 5 ps more
-#. setup, then hold to 5 ps at the load pins
+#. setup by ``repair_timing``
+#. useful skew (``flow/top/useful_skew.tcl``): a register whose D input still
+   misses setup gets BUFx4 delay buffers at its clock pin, about 20 ps each,
+   for the miss and 5 ps more, when its outputs keep 30 ps of setup slack
+   beyond the delay, its D input has hold slack for it, and each other data
+   input has either hold slack for it or setup room for hold buffers; then
+   ``repair_timing`` again on what is left
+#. hold to 5 ps by delay buffers at the load pins, each endpoint keeping
+   10 ps of setup slack at SS
+
+The sign-off flow runs two rounds. The first starts from the flow's routed
+top with the parasitics of a sign-off run on it; the second (``eco2``) starts
+from the first round's routed result with the parasitics of a sign-off run on
+that, and keeps the scan nets' wires (``QDEC_ECO_ROUTE_SCAN_NETS=0``), since it
+changes only a few hundred nets. ``eco2`` is the top that is signed off.
 
 Only new and resized cells are legalized, the wires of every net on them go,
 and global routing follows those nets. The result is saved as
@@ -836,7 +850,8 @@ given). The top reads the tile's abstract from ``build/tile``.
        database, parasitics and GDS with the tiles' GDS merged in
    * - ``top-eco``, ``top-eco-route``
      - the ECO's repairs and global route into ``6_0_eco_grt.odb``, then its
-       detailed route, fill, final report and GDS, in the ``eco`` variant
+       detailed route, fill, final report and GDS, in the ``eco`` variant, or
+       with ``TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2`` the second round
    * - ``top-check-floorplan``
      - the floorplan check on the placed top (``TOP_CHECK_STAGE`` names another
        stage, and the chains are left out before placement)

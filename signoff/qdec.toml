@@ -3,10 +3,13 @@ design = "designs/qdec.json"
 patience = 4
 
 # The tile's views and GDS, from the tile's own build unless given with -D tile=FOLDER, and the
-# top's routed database from the flow's base variant unless given with -D top=eco
+# top's routed database after its second ECO round (eco2), which is the one signed off, unless
+# given with -D top=base (the flow's route) or -D top=eco (the first round)
 [vars]
 tile = "build/tile/results/asap7/qdec_tile/base"
-top = "base"
+# the tile's complete sign-off run, as make signoff writes it, unless given with -D tile_report=FILE
+tile_report = "build/signoff/qdec_tile/report.json"
+top = "eco2"
 
 [files]
 synth = "build/top/results/asap7/qdec/base/1_2_yosys.v"
@@ -43,6 +46,7 @@ name = "qdec_tile"
 lef = "$tile/qdec_tile.lef"
 gds = "$tile/6_final.gds"
 lib = { slow = "$tile/qdec_tile_slow.lib", typical = "$tile/qdec_tile_typ.lib", fast = "$tile/qdec_tile_fast.lib" }
+report = "$tile_report"
 
 [[inserted]]
 hold = { scan_en = 0, "qdec_tile/scan_in[0]" = 0 }

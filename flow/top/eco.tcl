@@ -163,8 +163,20 @@ foreach {pin slack} $ends {
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   repair_timing -setup -skip_pin_swap -max_iterations 200
 }
+# What repair_timing leaves at register inputs gets useful skew (useful_skew.tcl), and the
+# resizer tries again on what that leaves.
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+  source $::env(TOP_FLOW_DIR)/useful_skew.tcl
+  useful_skew ${::eco_tag}_useful_skew 30.0
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+    repair_timing -setup -skip_pin_swap -max_iterations 200
+  }
+}
+# Hold buffers keep 10 ps of setup slack at SS: here the readings before repair equal sign-off's
+# (top-eco-9: setup -12.2 ps, hold -29.5 ps in both), and with 30 ps the front end's syn_wake[5]
+# (hold -8.1 ps, setup 40.5 ps) and two more were left without a buffer (top-eco2-1).
 source $::env(TOP_FLOW_DIR)/hold_fix.tcl
-hold_fix ${::eco_tag}_hold $::env(QDEC_ECO_HOLD_MARGIN) 3 ""
+hold_fix ${::eco_tag}_hold $::env(QDEC_ECO_HOLD_MARGIN) 4 "" 10.0
 report_eco "after repair, before routing"
 
 # Legalisation of new and resized cells only

@@ -5,13 +5,14 @@
 # thousands of rounds with a buffer each and no gain (top-route-7). Here every endpoint under
 # the margin gets a chain of buffers at its own pin, as long as its setup slack allows at the
 # slow corner's buffer delay. With parasitics empty, as on a routed database with extracted
-# parasitics loaded, nothing is estimated again.
-proc hold_fix {prefix margin rounds parasitics} {
+# parasitics loaded, nothing is estimated again. setup_keep is the setup slack that an endpoint
+# keeps at the slow corner after its buffers: 30 ps where parasitics are estimated; the ECO on
+# sign-off's extraction gives less, since there its readings before repair equal sign-off's.
+proc hold_fix {prefix margin rounds parasitics {setup_keep 30.0}} {
   set block [ord::get_db_block]
   set cell BUFx2_ASAP7_75t_L
   set fast_step 10.0
   set slow_step 24.0
-  set setup_keep 30.0
   for {set round 1} {$round <= $rounds} {incr round} {
     # Endpoints first, since any later timing query frees the path objects
     set ends {}
