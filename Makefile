@@ -61,9 +61,9 @@ signoff: signoff-tile signoff-top
 signoff-tile: tile-views
 	$(SIGNOFF) run signoff/qdec_tile.toml
 
-# The routed top is judged for the parasitics that its first ECO round reads, that round's result
-# for those of the second, and the top after the second round is the one signed off. The second
-# round makes few changes, so it keeps the scan nets' wires.
+# The routed top is judged for the parasitics that its first ECO round reads, and each round's
+# result for those of the next; the top after the third round (eco3) is the one signed off.
+# Later rounds make few changes, so they keep the scan nets' wires.
 signoff-top: signoff-tile
 	$(MAKE) top-final
 	$(SIGNOFF) run signoff/qdec.toml -D top=base --only parasitics,slack --out build/signoff/qdec-base
@@ -71,6 +71,9 @@ signoff-top: signoff-tile
 	$(SIGNOFF) run signoff/qdec.toml -D top=eco --only parasitics,slack --out build/signoff/qdec-eco
 	$(MAKE) top-eco TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 QDEC_ECO_ROUTE_SCAN_NETS=0 \
 	  QDEC_ECO_SPEF_DIR=$(CURDIR)/build/signoff/qdec-eco/parasitics
+	$(SIGNOFF) run signoff/qdec.toml -D top=eco2 --only parasitics,slack --out build/signoff/qdec-eco2
+	$(MAKE) top-eco TOP_ECO_FROM=eco2 TOP_ECO_VARIANT=eco3 QDEC_ECO_ROUTE_SCAN_NETS=0 \
+	  QDEC_ECO_SPEF_DIR=$(CURDIR)/build/signoff/qdec-eco2/parasitics
 	$(SIGNOFF) run signoff/qdec.toml
 
 own-checks: scan-shift flat-timing four-state power-ratio slvt-share latency rtl-random rtl-random-top

@@ -759,7 +759,10 @@ its slack before repair equals sign-off's. The repairs come in this order:
    the core clock's mean
 #. a tie cell beside every load more than 10 um from its tie cell, because
    ``repair_design`` leaves constant nets alone
-#. slew and capacitance to 90% of the limits
+#. slew and capacitance to 90% of the limits, by ``repair_design`` and then,
+   since that sizes by its own wire estimate, by swapping each driver still
+   over 288 ps on the extracted parasitics for the next stronger cell of the
+   same function and threshold voltage (``flow/top/slew_upsize.tcl``)
 #. delay buffers at the clock pin of a clock gate whose enable misses setup,
    for the miss and 5 ps more
 #. setup by ``repair_timing``
@@ -770,13 +773,16 @@ its slack before repair equals sign-off's. The repairs come in this order:
    input has either hold slack for it or setup room for hold buffers; then
    ``repair_timing`` again on what is left
 #. hold to 5 ps by delay buffers at the load pins, each endpoint keeping
-   10 ps of setup slack at SS
+   10 ps of setup slack at SS; a register whose clock pin this round buffered
+   is held to 30 ps, because the leaf net that now drives its buffer has lost
+   its parasitics with its load pin, so that the ECO reads that clock too
+   early (by 15.7 ps at ``u_activity/wake_count[27]`` in the second round)
 
-The sign-off flow runs two rounds. The first starts from the flow's routed
-top with the parasitics of a sign-off run on it; the second (``eco2``) starts
-from the first round's routed result with the parasitics of a sign-off run on
-that, and keeps the scan nets' wires (``QDEC_ECO_ROUTE_SCAN_NETS=0``), since it
-changes only a few hundred nets. ``eco2`` is the top that is signed off.
+The sign-off flow runs three rounds. The first starts from the flow's routed
+top with the parasitics of a sign-off run on it; each later one (``eco2``,
+``eco3``) starts from the round before with the parasitics of a sign-off run
+on that, and keeps the scan nets' wires (``QDEC_ECO_ROUTE_SCAN_NETS=0``), since
+it changes only a few hundred nets. ``eco3`` is the top that is signed off.
 
 Only new and resized cells are legalized, the wires of every net on them go,
 and global routing follows those nets. The result is saved as
@@ -851,7 +857,8 @@ given). The top reads the tile's abstract from ``build/tile``.
    * - ``top-eco``, ``top-eco-route``
      - the ECO's repairs and global route into ``6_0_eco_grt.odb``, then its
        detailed route, fill, final report and GDS, in the ``eco`` variant, or
-       with ``TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2`` the second round
+       with ``TOP_ECO_FROM`` and ``TOP_ECO_VARIANT`` a later round (``eco2``,
+       ``eco3``)
    * - ``top-check-floorplan``
      - the floorplan check on the placed top (``TOP_CHECK_STAGE`` names another
        stage, and the chains are left out before placement)

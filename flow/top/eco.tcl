@@ -127,6 +127,10 @@ dict for {name net} $::eco_split_nets {
 utl::info FLW 91 "$tie_index tie cells placed beside their loads, $ties_removed left without loads removed"
 
 repair_design -slew_margin $::env(QDEC_ECO_SLEW_MARGIN) -cap_margin $::env(QDEC_ECO_SLEW_MARGIN)
+# What repair_design leaves, on the extracted parasitics (slew_upsize.tcl): 320 ps at SS, less the
+# slew margin.
+source $::env(TOP_FLOW_DIR)/slew_upsize.tcl
+slew_upsize [expr {320.0 * (100 - $::env(QDEC_ECO_SLEW_MARGIN)) / 100.0}]
 
 # Clock gates whose enable misses setup
 # A gate sits above its own registers in the tree, so its clock pin comes early: on top-route-7 the
@@ -175,8 +179,12 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
 # Hold buffers keep 10 ps of setup slack at SS: here the readings before repair equal sign-off's
 # (top-eco-9: setup -12.2 ps, hold -29.5 ps in both), and with 30 ps the front end's syn_wake[5]
 # (hold -8.1 ps, setup 40.5 ps) and two more were left without a buffer (top-eco2-1).
+# A register whose clock pin this round buffered is held to 25 ps more: the leaf net that now
+# drives the buffer keeps no parasitics once its load pin has changed, so the ECO reads its clock
+# too early. On the second round, u_activity/wake_count[27] read +0.9 ps of hold here and
+# -14.8 ps at sign-off, its buffer taking 53 ps at FF from the leaf driver (so-top-10).
 source $::env(TOP_FLOW_DIR)/hold_fix.tcl
-hold_fix ${::eco_tag}_hold $::env(QDEC_ECO_HOLD_MARGIN) 4 "" 10.0
+hold_fix ${::eco_tag}_hold $::env(QDEC_ECO_HOLD_MARGIN) 4 "" 10.0 ${::eco_tag}_* 25.0
 report_eco "after repair, before routing"
 
 # Legalisation of new and resized cells only

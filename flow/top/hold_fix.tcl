@@ -8,7 +8,8 @@
 # parasitics loaded, nothing is estimated again. setup_keep is the setup slack that an endpoint
 # keeps at the slow corner after its buffers: 30 ps where parasitics are estimated; the ECO on
 # sign-off's extraction gives less, since there its readings before repair equal sign-off's.
-proc hold_fix {prefix margin rounds parasitics {setup_keep 30.0}} {
+# A register whose clock pin sits on a net matching clock_nets is held to extra ps more.
+proc hold_fix {prefix margin rounds parasitics {setup_keep 30.0} {clock_nets ""} {extra 0.0}} {
   set block [ord::get_db_block]
   set cell BUFx2_ASAP7_75t_L
   set fast_step 10.0
@@ -16,19 +17,36 @@ proc hold_fix {prefix margin rounds parasitics {setup_keep 30.0}} {
   for {set round 1} {$round <= $rounds} {incr round} {
     # Endpoints first, since any later timing query frees the path objects
     set ends {}
-    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200000 -endpoint_path_count 1] {
+    set reach [expr {$clock_nets eq "" ? $margin : $margin + $extra}]
+    foreach path [find_timing_paths -path_delay min -slack_max $reach -group_path_count 200000 -endpoint_path_count 1] {
       lappend ends [get_property $path endpoint] [get_property $path slack]
     }
     set fixed 0
     set blocked 0
     set inserted 0
+    set under 0
     foreach {pin slack} $ends {
       if {[get_property $pin is_port]} {
-        incr blocked
+        if {$slack < $margin} {
+          incr under
+          incr blocked
+        }
         continue
       }
       set setup [get_property $pin slack_max]
-      set count [expr {int(ceil(($margin - $slack) / $fast_step))}]
+      set target $margin
+      if {$clock_nets ne ""} {
+        foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"] {
+          if {[string match $clock_nets [get_full_name [get_nets -of_objects $clock_pin]]]} {
+            set target [expr {$margin + $extra}]
+          }
+        }
+      }
+      if {$slack >= $target} {
+        continue
+      }
+      incr under
+      set count [expr {int(ceil(($target - $slack) / $fast_step))}]
       set room [expr {floor(min(1000.0, ($setup - $setup_keep) / $slow_step))}]
       set count [expr {min($count, int($room))}]
       if {$count <= 0} {
@@ -49,8 +67,8 @@ proc hold_fix {prefix margin rounds parasitics {setup_keep 30.0}} {
     if {$parasitics ne ""} {
       estimate_parasitics $parasitics
     }
-    utl::info FLW 70 [format "hold round %d: %d endpoints under %.0f ps, %d given %d buffers, %d without setup room or on a port; worst hold now %.1f ps" \
-      $round [expr {[llength $ends] / 2}] $margin $fixed $inserted $blocked [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    utl::info FLW 70 [format "hold round %d: %d endpoints under %.0f ps (%.0f where the clock is on %s), %d given %d buffers, %d without setup room or on a port; worst hold now %.1f ps" \
+      $round $under $margin $reach [expr {$clock_nets eq "" ? "no net" : $clock_nets}] $fixed $inserted $blocked [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     if {$fixed == 0} {
       break
     }
