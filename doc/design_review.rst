@@ -276,8 +276,9 @@ the boundary root, failed links and adds, and the queue-full stop.
        levels then give 0.016 (``power-2``, an estimate), once the power
        script counts the gated flip-flops at their full clock rate. Leakage
        is nearly all of the idle power.
-     - every bench run on RTL; ``make power-ratio`` (``power-2``) on
-       synthesized netlists; routed netlists not run
+     - every bench run on RTL; ``make power-ratio`` on synthesized netlists
+       (``power-2``) and on the routed netlists before the top's ECO
+       (``power-4``, 0.0138); the ECO'd top's netlist not run to a figure
    * - M1
      - A tile's own leaf scan overlaps other tiles' peeling, so a node is
        pushed twice, and its second pop finds no tree edge.

@@ -710,8 +710,10 @@ Idle-to-load power
 ``scripts/power_ratio.sh`` (``make power-ratio``) measures the ratio of
 standard-cell power with clocks running and no traffic to that at full load,
 from the bench's ``workload`` and ``idle`` runs on the netlists. It takes the
-routed netlists of both levels (``6_final.v``) when they exist and the
-synthesized ones (``1_2_yosys.v``) until then. ``POWER_TOP_NETLIST`` and
+routed netlists of both levels (``6_final.v``; at the top that of the third
+ECO round, ``eco3``, which is signed off, or else the flow's route) when they
+exist and the synthesized ones (``1_2_yosys.v``) until then.
+``POWER_TOP_NETLIST`` and
 ``POWER_TILE_NETLIST`` name other netlists. The steps are these.
 
 1. Yosys writes simulation models of the kit's cells from their Liberty files

@@ -308,3 +308,14 @@ corner, the simulation has no cell delays, and the SRAMs are left out as
 before. The ECO'd top netlist was not run. It needs a new model build, with
 ``POWER_TOP_NETLIST=build/top/results/asap7/qdec/eco/6_final.v`` and without
 ``POWER_REUSE``.
+
+On the ECO'd top
+----------------
+
+``scripts/power_ratio.sh`` now takes the top's netlist of the third ECO round
+(``eco3``) when it exists. Three starts on the ECO'd netlists gave no figure:
+``power-5`` (second round) was stopped by us when that round was replaced,
+``power-6`` (third round) had its Verilator build killed out of memory beside
+two sign-off runs, and its second start was stopped by us to keep memory for
+the sign-off run of record. The killed build ended the script with ``POWER
+FAIL``; none of the three gave a ratio. ``power-4`` (0.0138, on ``top-route-7``) stays the last figure.

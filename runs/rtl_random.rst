@@ -383,3 +383,7 @@ so that row is removed from ``signoff/pending``. At the tile
 ``u_engine.u_peel.carry_slot`` from cycle 0, and 9 of 22,098 compare points
 resting on random cycles; its ``tool:`` row stays, with ``rtl-random-2``
 standing in.
+
+The tile's check was tried once more (``so-tile-rtl7``, ``signoff run
+signoff/qdec_tile.toml --only rtl``, 330 s, still signoff 1.6d) and read the
+same 7 differences in ``carry_slot`` from cycle 0, so the row stays.
