@@ -830,6 +830,69 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      - 516 router markers after the first pass
      - 5 clock pins buffered, 7 cells resized, 194 hold buffers
+   * - ``so-tile-rtl7``
+     - 78da92d
+     - the tile's rtl check alone again, under signoff 1.6d
+     -
+     -
+     -
+     -
+     -
+     - the same 7 differences in ``u_engine.u_peel.carry_slot`` from cycle 0; the tool row stays
+   * - ``top-eco2-2``, ``so-top-10``
+     - 78da92d
+     - second ECO round on ``top-eco-9`` with useful skew at ``block_index`` and hold buffers keeping 10 ps of setup slack; route (49 min, 12 threads), fill, GDS; complete sign-off run
+     - +5.6 (sign-off)
+     - 0
+     - -14.8 ps at FF, 3 endpoints (``u_activity/wake_count[27]``)
+     - 0
+     - 0 router markers
+     - 1 slew pin (321.9 ps); clock slew and port skew pass
+   * - ``top-eco3-1``
+     - 315b80b
+     - third ECO round on ``top-eco2-2`` with slew by driver swap and more hold margin behind new clock buffers; route (50 min, 12 threads), fill, GDS
+     - +5.6 (before routing)
+     -
+     - +1.8 ps before routing
+     - 0
+     - 0 router markers
+     - 1 inverter swapped (INVx2 to INVx3), 11 hold buffers, 20 nets routed again
+   * - ``so-top-11``
+     - 315b80b
+     - complete sign-off run on ``top-eco3-1`` beside other runs; ended when the disk filled
+     - +5.6 (sign-off)
+     - 0
+     - +3.2 ps at FF
+     - 0
+     - deck stopped (no space left), no verdict
+     - every other check run passes; mutants' compile stopped on the full disk
+   * - ``flat-11``
+     - 315b80b
+     - flat timing on ``so-top-11`` and ``so-tile-6``
+     - +5.6
+     - 0
+     - -8.0 ps at FF, TNS -257.1 ps
+     -
+     -
+     - port skew passes, worst tile 41.2 ps at SS; hold misses on input-port and tile-to-station paths
+   * - ``power-5``, ``power-6``
+     - 78da92d, 315b80b
+     - idle-to-load power on the ECO'd netlists
+     -
+     -
+     -
+     -
+     -
+     - no figure: stopped, killed out of memory, stopped (``power_ratio.rst``)
+   * - ``so-top-12``
+     - 315b80b
+     - complete sign-off run on ``top-eco3-1``, alone but for ``power-6``; SIGNOFF OPEN qdec
+     - +5.6 (sign-off)
+     - 0
+     - +3.2 ps at FF
+     - 0
+     - deck passes; routing and lvs pass
+     - 26 checks pass; open: mutants 25 of 30, levels, throughput goal
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -838,10 +901,10 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``top-place-4``), ``top_clock.rst`` (``top-cts-1`` to ``top-cts-4``),
 ``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``), ``mutants.rst``
 (``so-top-5`` to ``mut-top-2``), ``power_ratio.rst`` (``power-1`` to
-``power-4``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
-``top-route-7``, ``top-eco-2`` to ``top-eco-9``, ``so-top-9t``, ``so-top-9l``, ``flat-9``, ``top-eco2-1``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
+``power-6``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
+``top-route-7``, ``top-eco-2`` to ``top-eco-9``, ``so-top-9t``, ``so-top-9l``, ``flat-9``, ``top-eco2-1``, ``top-eco2-2``, ``so-top-10``, ``top-eco3-1``, ``so-top-11``, ``so-top-12``, ``flat-11``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
 ``rtl-random-herald-1`` to ``rtl-random-top-bad-1``).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) 
 ``top_placed.png`` (``top-place-4``) and ``top_routed.png`` (the GDS of
-``top-eco-9``).
+``top-eco3-1``).

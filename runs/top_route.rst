@@ -629,3 +629,189 @@ paths run from ``g_spine[2].u_station/xrs_valid`` to the sequencer's
 (516 markers) and was killed out of memory in the second, beside a sign-off
 run, the flat timing and a CI trial's Verilator build. It has not been run
 again.
+
+Second round again (``top-eco2-2``) and its sign-off (``so-top-10``)
+--------------------------------------------------------------------
+
+Two changes went into the round (78da92d). The setup miss of ``top-eco2-1``
+sits at registers whose launch register, ``g_spine[2].u_station/xrs_valid``,
+is clocked 83 ps after them at SS, while their own outputs have over 400 ps of
+setup slack (probe on ``top-eco-9`` with ``so-top-9t``'s parasitics). So a
+register whose D input still misses setup after ``repair_timing`` now gets
+delay buffers at its clock pin (``flow/top/useful_skew.tcl``). And the three
+hold endpoints left without setup room (``u_front/syn_wake[5]``: hold -8.1 ps,
+setup 40.5 ps) were blocked by the 30 ps of setup slack that the hold buffers
+kept; on sign-off's extraction the ECO keeps 10 ps.
+
+``make top-eco TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2
+QDEC_ECO_ROUTE_SCAN_NETS=0 FLOW_THREADS=12
+QDEC_ECO_SPEF_DIR=build/so-top-9t/parasitics``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - setup at SS
+     - hold
+   * - before repair (equal to ``so-top-9t``)
+     - -12.2 ps, 3 endpoints
+     - -29.5 ps, 28 endpoints
+   * - after repair, before routing
+     - +5.5 ps
+     - +0.9 ps
+   * - sign-off, ``so-top-10``
+     - +5.6 ps at SS
+     - -14.3 ps at SS (2 endpoints), -14.7 ps at TT and -14.8 ps at FF
+       (3 endpoints each)
+
+The round buffered 5 clock pins for slew, resized 7 cells, gave
+``u_sequencer/block_index[11]`` and ``[12]`` one BUFx4 each at their clock
+pins, and added 198 hold buffers in three rounds; 378 nets were routed again.
+The route ended with 0 markers in 49 minutes at 12 threads (40 minutes of
+detailed route, 19.6 GB at its peak), with no DRT-1231 stop although the scan
+nets kept their wires.
+
+``so-top-10`` is the complete sign-off run on this database (``signoff run
+signoff/qdec.toml -D tile_report=build/so-tile-6/report.json --record -j 6``).
+Its timing checks, the first to end, read:
+
+* setup passes at every corner (+5.6 ps at SS), and the clock slew at TT
+  passes;
+* hold misses on three endpoints, all at ``u_activity/wake_count[27]`` and its
+  neighbours in the wake counter, worst from ``u_core_reset/hold`` to
+  ``wake_count[27]/D``. Its clock pin got a BUFx4 for slew in this round, and
+  that buffer takes 53 ps at FF from the leaf driver
+  ``clkbuf_2_0__f_u_activity/control_clk``. The ECO had read +0.9 ps there:
+  once the buffer is in, the leaf net's extracted parasitics no longer match
+  its pins, and the ECO reads that clock without its wire;
+* one pin is still over the slew limit, ``g_spine[7].u_station/_1127_/Y``
+  (an INVx2 into a tile's input) at 321.9 ps against 320. ``repair_design``
+  found it, reported it repaired and changed nothing, because it sizes by its
+  own wire estimate rather than by the extracted parasitics.
+
+Third round (``top-eco3-1``)
+----------------------------
+
+Two more changes went in (315b80b). Every driver still over 288 ps (320 ps
+less the 10% slew margin) on the extracted parasitics after ``repair_design``
+is swapped for the next stronger cell of the same function and threshold
+voltage (``flow/top/slew_upsize.tcl``). And a register whose clock pin the
+round buffers is held to 25 ps more hold margin, since the ECO reads its
+clock without the leaf wire.
+
+``make top-eco TOP_ECO_FROM=eco2 TOP_ECO_VARIANT=eco3
+QDEC_ECO_ROUTE_SCAN_NETS=0 FLOW_THREADS=12
+QDEC_ECO_SPEF_DIR=build/so-top-10/parasitics`` read ``so-top-10``'s
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - setup at SS
+     - hold
+   * - before repair (equal to ``so-top-10``)
+     - +5.6 ps
+     - -14.8 ps, 3 endpoints
+   * - after repair, before routing
+     - +5.6 ps
+     - +1.8 ps
+
+No clock pin was over 55 ps at SS (worst 53.5 ps), so no clock buffer was
+added. ``g_spine[7].u_station/_1127_`` went from INVx2 to INVx3 (212.6 ps on
+the extracted wire), and 8 endpoints got 11 hold buffers in two rounds; one
+endpoint under the 5 ps target had no setup room and stayed at +1.8 ps.
+20 nets were routed again. The route ended with 0 markers in 50 minutes at
+12 threads (43 minutes of detailed route, 19.5 GB at its peak), beside a
+sign-off run and a CI trial.
+
+Sign-off on the third round (``so-top-11``, ``so-top-12``)
+----------------------------------------------------------
+
+``signoff run signoff/qdec.toml -D tile_report=build/so-tile-6/report.json
+--record`` on ``top-eco3-1`` (315b80b, the top variant ``eco3``, the default
+since that commit). ``so-top-11`` (``-j 8``) ran beside ``so-top-10``, a CI
+trial and the power script's Verilator build, and the disk filled: its
+mutants' compile stopped on "No space left on device" (1,924 s into the run),
+its deck stopped in window 225 with no output (3,889 s), and the run ended
+before its verdict. Every other check that it ran passed. ``so-top-12``
+(``-j 12``, beside the power script only, on a disk with 53 GB free) is the
+complete run of record. The timing figures of both are equal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``so-top-10`` (``top-eco2-2``)
+     - ``so-top-11`` (``top-eco3-1``)
+   * - setup at SS
+     - +5.6 ps
+     - +5.6 ps
+   * - hold at FF, TT, SS
+     - -14.8, -14.7, -14.3 ps on 3, 3 and 2 endpoints
+     - +3.2, +9.0, +5.7 ps
+   * - slew
+     - 1 pin, 321.9 ps
+     - passes, worst 282.7 ps (``g_spine[7].u_station/_1121_/Y``)
+   * - clock slew, port skew
+     - pass
+     - pass
+   * - shift mode
+     - the same hold misses
+     - passes (setup +690.1 ps, hold +3.2 ps at FF)
+
+``so-top-12`` ended with SIGNOFF OPEN qdec: 26 checks pass, among them the
+deck (PASS 3 of 3 items passed, 5400 s), equiv and rtl on the ECO'd netlist, gatesim 20 of 20,
+structure, crossings, placement, grid, macros, routing, lvs, ir, power, clocks
+(port skew and clock slew), electrical and slack at every corner in both
+modes. Open are mutants (25 of 30 against 26), ``levels`` (the tile's run
+reads OPEN) and the throughput goal (1,259.1 cycles per round).
+
+``so-top-10`` ran every check on ``top-eco2-2`` and read SIGNOFF FAIL: 22
+checks passed (equiv, rtl, gatesim 20 of 20, lvs, ir among them); slack and
+clocks failed also on the pending rows of ``so-top-9t``'s setup and clock-slew
+misses, which nothing failed under any more; mutants, ``levels`` and the
+throughput goal read as in ``so-top-11``. Its deck stopped
+with an error in window 292 of 373 (no output from KLayout, an empty log) at
+about 14:15, when the disk had filled (the same minute ``so-top-11``'s
+mutants' compile stopped on "No space left on device"), so the deck has no
+result on that database.
+
+Flat timing on ``top-eco3-1`` (``flat-11``)
+-------------------------------------------
+
+``make -k flat-timing FLAT_TOP_OUT=build/so-top-11
+FLAT_TILE_OUT=build/so-tile-6`` joined the two levels' SPEF and left no driver
+of a loaded net without parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``flat-9`` (``top-eco-9``)
+     - ``flat-11`` (``top-eco3-1``)
+   * - setup at SS
+     - -12.2 ps, TNS -29.3 ps
+     - +5.6 ps
+   * - hold at FF
+     - -29.5 ps, TNS -835.3 ps
+     - -8.0 ps, TNS -257.1 ps
+   * - setup at FF
+     - +195.6 ps
+     - +195.9 ps
+   * - port skew, worst tile
+     - 41.4 ps at SS, 30.9 ps at FF
+     - 41.2 ps at SS (``u_tile_4``), 30.6 ps at FF
+
+The two worst hold paths start at input ports, ``her_valid`` (to
+``u_front/u_herald_ingest/port_valid``, -8.0 ps) and ``scan_in[4]`` (to
+``g_spine[4].u_station/syn_kind[0]``, -7.5 ps), timed against the input
+delays of the project's SDC; sign-off's slack check passes both. The rest of
+the 40 paths listed run from a tile's port register to a spine station
+(``u_tile_6/cor_data[25]`` to ``g_spine[6].u_station/frame_data[25]``,
+-4.4 ps; several of ``u_tile_5``'s at -3.1 to -3.6 ps). On the tiles' timing
+views sign-off reads these with slack; flat, with the tile's own wires and
+clock tree, they are 3 to 4.4 ps short, as the closing notes of ``signoff
+help closing`` lead one to expect (4 to 6 ps). A further round would need
+the flat reading to find them.
+

@@ -17,17 +17,16 @@ routed tile is drawn in `runs/tile_routed.png`.
 
 **Status: not signed off.** Both levels are routed from the frozen RTL. The
 tile's complete sign-off run (`so-tile-6`) reads SIGNOFF OPEN: 26 checks pass
-and `rtl` is open on a fault of the check (see Open). The top's scripted ECO
-(`make top-eco`) on sign-off's parasitics of `top-route-7` is routed to the
-end (`top-eco-9`, 0 router markers). On it the timing checks (`so-top-9t`)
-read setup -12.2 ps at SS on 3 endpoints, hold -29.5 ps at FF on 28, one pin
-1.9 ps over the slew limit and 5 clock pins over the clock-slew limit, and port
-skew passes; the 13 logic and layout checks run but the deck (`so-top-9l`)
-pass, among them equiv, rtl, gatesim, routing, lvs and ir (1.17%). The
-complete sign-off of the ECO'd top, with the deck, has not been run. The last
-complete top run is `so-top-8` on `top-route-7` (22 checks pass, the deck
-among them). A second ECO round on `top-eco-9` left setup -2.0 ps and hold
--8.1 ps before its route, which was killed out of memory (`runs/top_route.rst`).
+and `rtl` is open on a fault of the check (see Open). The top's database for
+sign-off is the result of three rounds of its scripted ECO on sign-off's
+parasitics (`make top-eco`, `runs/top_route.rst`); the third round
+(`top-eco3-1`) routed with 0 markers. Its complete sign-off run (`so-top-12`)
+reads SIGNOFF OPEN qdec: 26 checks pass, the deck among them, and mutants, `levels`
+and the throughput goal are open. Timing passes at every corner in both modes:
+setup +5.6 ps at SS, hold +3.2 ps at FF, slew, clock slew and port skew within
+their limits. Mutants are 25 of 30, the throughput is 1,259 cycles per round,
+`levels` follows the tile's open `rtl` check, and flat timing, an own script,
+reads hold 8.0 ps short at FF (`flat-11`).
 
 **RTL freeze** is declared at commit b0701b5, the last change under `rtl/`.
 Both levels of `tile-final-4` and `top-route-7` were built from it. The die
@@ -43,20 +42,20 @@ estimates. Runs are described in `runs/`.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | tile clock | 1.0 GHz at SS | sign-off on the routed tile: setup +29.6 ps, hold +5.5 ps over all corners, slew within limits | `so-tile-6`, 38c97d0 (flow of `tile-final-4`, 516f1d5) |
-| top clock | 1.0 GHz at SS | sign-off timing on the ECO'd top: setup -12.2 ps at SS on 3 endpoints, hold -29.5 ps at FF on 28 endpoints, 1 pin over the slew limit (321.9 ps against 320), 5 clock pins over the clock-slew limit (worst 86.5 ps), port skew passes; before the ECO (`so-top-8`): setup -25.8 ps, hold -50.1 ps on 944 endpoints ; flat on the joined SPEF the same (`flat-9`) | `so-top-9t` on `top-eco-9`, 0f52464; `flat-9` |
+| top clock | 1.0 GHz at SS | sign-off on the third ECO round: setup +5.6 ps at SS, hold +3.2 ps at FF, +5.7 ps at SS, +9.0 ps at TT, in both modes; slew (worst 282.7 ps), clock slew and port skew pass; flat on the joined SPEF: setup +5.6 ps, hold -8.0 ps at FF on input-port and tile-to-station paths, port skew passes (worst tile 41.2 ps) | `so-top-11` on `top-eco3-1`, 315b80b; `flat-11` |
 | cells per tile (planned) | about 24,000 | 46,958 at synthesis, 48,524 logic cells routed, LANES = 8 | `so-tile-6`, `tile-final-4` |
 | cells of the top's own logic | about 16,000 | 44,219 at synthesis | `top-synth-2`, f5bc708 |
 | tile utilization | 52% | 56.7% routed | `tile-final-4` |
 | channels between tiles | at most 12 um | 11.664 um | `top-place-4` |
 | SLVT share | at most 35% | tile 9.0% routed (0.6% after the ECO stage, not in the signed-off database); whole die 9.5% (top's own cells 13.5%) | `tile-final-4`, `tile-eco-2`, `top-route-7` |
-| routing, DRC | clean | tile: 0 router markers, sign-off drc passes; top before the ECO: routing, lvs and the deck pass (no marker in the 456 windows the deck samples of 2,278); ECO'd top: 0 router markers, lvs passes, deck not run | `so-tile-6`, `so-top-8` on `top-route-7`, `so-top-9l` on `top-eco-9` |
-| static IR drop | 0.6% tile, 1.4% top | tile passes at sign-off; ECO'd top 1.05% on VDD and 1.17% on VSS from the bump feed points | `so-tile-6`, `so-top-9l` |
+| routing, DRC | clean | tile: 0 router markers, sign-off drc passes; top: 0 router markers, routing, lvs and the deck pass (the deck ran on 456 of the die's 2,278 windows) | `so-tile-6`, `so-top-12` on `top-eco3-1` |
+| static IR drop | 0.6% tile, 1.4% top | tile passes at sign-off; top passes from the bump feed points (1.05% VDD, 1.17% VSS on the first round, `so-top-9l`) | `so-tile-6`, `so-top-12` |
 | cycles per round at 2% erasure | at most 1,000 | 1,259.1 (workload paced at one round every 1,000 cycles), a miss | `so-top-main`, aa8bcec |
 | remote access latency | 7 cycles, equal for all tiles | 7 minimum and 7 maximum on each of the eight tiles | `so-top-main`, aa8bcec |
 | idle to load power | at most 15% | 0.0138 on the routed netlists of `tile-final-4` and `top-route-7` at the typical corner (load 160.6 mW, idle 2.22 mW), an estimate without wire parasitics; the ECO'd top's netlist not yet run | `power-4`, ab73287 |
 | bench on RTL | every run passes, under 40 s | all ten runs pass at both levels, 33.5 s at the top | `so-top-5`, 8601a8b |
-| coverage | 90% of lines and branches | top 99.3% and 98.5%, tile 99.2% and 98.1% | `so-top-8`, `so-tile-6` |
-| mutants | 26 of 30, 14 of 20 in control | tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 17 of 20 | `so-tile-6`, `so-top-8` |
+| coverage | 90% of lines and branches | top 99.3% and 98.5%, tile 99.2% and 98.1% | `so-top-8`, `so-tile-6`; passes again in `so-top-12` |
+| mutants | 26 of 30, 14 of 20 in control | tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 17 of 20 | `so-tile-6`, `so-top-12` |
 | scan | every flop on a chain | tile 2 chains of 3,539, top 9 chains with the tiles' (67,463 scan flops); shift simulation passes on the routed netlists of both levels | `scan-tile-5`, `scan-top-7` on `so-top-7` |
 
 ## Using it
@@ -71,7 +70,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own scripts (hours, outside CI) |
 | `make tile-place`, `tile-final`, `tile-views`, `top-place`, `top-final` | the flow into `build/` |
-| `make tile-eco`, `top-eco` | the scripted ECO stage on each routed level, in the flow's `eco` variant |
+| `make tile-eco`, `top-eco` | the scripted ECO stage on each routed level, in the flow's `eco` variant; at the top `TOP_ECO_FROM` and `TOP_ECO_VARIANT` run a later round (`eco2`, `eco3`) |
 | `make scan-shift`, `flat-timing`, `four-state`, `power-ratio`, `slvt-share`, `latency`, `rtl-random`, `rtl-random-top`, `rtl-random-herald` | the own scripts |
 | `make cases`, `make cases-check` | regenerate the model's cases, or compare them with the committed ones |
 | `make model` | the three Murphi models and their fault runs (outside CI) |
@@ -88,46 +87,51 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 
 ## Open
 
-- Top timing on the ECO'd top (`so-top-9t` on `top-eco-9`): setup -12.2 ps at
-  SS on 3 endpoints into the sequencer's `block_index`, hold -29.5 ps at FF on
-  28 endpoints, `g_spine[7].u_station/_1127_/Y` at 321.9 ps against 320, and
-  5 clock pins of `u_activity/wake_count` over 60 ps at TT (worst 86.5 ps), on
-  a BUFx12 leaf whose net the ECO routed again. The ECO's route stopped three
-  times on DRT-1231 at SE and SI pins of scan flip-flops on untouched nets; it
-  now routes every net on those pins anew, which took the route to the end in
-  68 minutes. The complete sign-off run of the ECO'd top, with the deck, has
-  not been run.
-- Flat timing of both levels on their joined SPEF reads the ECO'd top's
-  misses as sign-off does (`flat-9`: setup -12.2 ps at SS, hold -29.5 ps at
-  FF) and passes port skew, every tile within 41.4 ps of its mean
+- The top's complete sign-off run on the third ECO round (`so-top-12`) reads
+  SIGNOFF OPEN qdec: open on mutants, the throughput goal and `levels` (below).
+- Flat timing of both levels on their joined SPEF (`flat-11`) passes setup
+  (+5.6 ps at SS) and port skew (every tile within 41.2 ps of its mean) and
+  fails hold at FF by 8.0 ps: two input-port paths timed against the SDC's
+  input delays, which sign-off's slack check passes, and tile-to-station paths
+  3.1 to 4.4 ps short that the tiles' timing views do not show
   (`runs/top_route.rst`).
+- The ECO reads the parasitics of the nets it changes only as far as they
+  still match their pins. A clock buffer added at a register hid its leaf wire
+  and so 15.7 ps of hold in the second round; the third round holds such
+  registers to 25 ps more, but the reading itself is not corrected. Its own
+  slack after the route reads its own extraction, which loses 2,002 flat names
+  with slashes, so only sign-off's figures stand for the ECO'd top.
 - The flow's own final report of `top-route-7` reads its SPEF with `/` as
   divider and misses the names that came back from the DEF trip with plain
-  slashes, so its slack figures do not stand; the ECO reads sign-off's files
-  as sign-off does. `top-route-7` went through DEF after its tree, to take the
-  routed tile's abstract, and `global_connect` was run again on its final
-  database. A clean build places the top with that abstract from the start; it
-  has not been run to the end since (`runs/top_route.rst`).
-- The top ECO's own slack after its route reads its own extraction, written
-  with `|` as divider, and loses 2,002 flat names with slashes, so only
-  sign-off's figures stand for the ECO'd top.
-- `make signoff` (both levels from RTL, the top's ECO and every sign-off run)
-  has not been run end to end from a clean checkout.
+  slashes, so its slack figures do not stand. `top-route-7` went through DEF
+  after its tree, to take the routed tile's abstract, and `global_connect` was
+  run again on its final database. A clean build places the top with that
+  abstract from the start; it has not been run to the end since
+  (`runs/top_route.rst`).
+- `make signoff` (both levels from RTL, three ECO rounds at the top and every
+  sign-off run) has not been run end to end from a clean checkout; the rounds
+  of record were run with the ECO script of their commit (`runs/runs.rst`).
 - The tile's `rtl` check fails on a fault of the check: its flattened reading
   turns the slot tag bits without reset into constants (row
-  `qdec_tile:rtl:random`, again under signoff 1.6d). The own side-by-side
-  check of the RTL and the routed tile from reset stands in (`rtl-random-2`,
-  `runs/rtl_random.rst`). The top's `rtl` check passes under signoff 1.6d.
-  Since the tile reads OPEN, the top's `levels` check is open.
+  `qdec_tile:rtl:random`, again under signoff 1.6d in `so-tile-rtl7`). The own
+  side-by-side check of the RTL and the routed tile from reset stands in
+  (`rtl-random-2`, `runs/rtl_random.rst`). Since the tile reads OPEN, the
+  top's `levels` check is open.
 - Throughput is 1,259 cycles per round against 1,000 (`runs/throughput.rst`).
 - Idle power is measured on the routed netlists without wire parasitics
-  (`power-4`, 0.0138), on the top before its ECO. The power script renames the
-  slashes in the flat names for OpenSTA's activity reader, which takes no
-  slash inside a name (`runs/power_ratio.rst`).
+  (`power-4`, 0.0138), on the top before its ECO. Its run on the third round's
+  netlist has no result: the Verilator build (about 14 GB) was killed out of
+  memory beside two sign-off runs, and its second start was stopped to keep
+  memory for the sign-off run of record. The power script renames the slashes
+  in the flat names for OpenSTA's activity reader, which takes no slash inside
+  a name (`runs/power_ratio.rst`).
 - The four-state run passes for the tile and fails for the top when both
   resets are released at their minimum lengths (`runs/four_state.rst`).
 - Top mutants are one short of the all-modules bar (25 of 30); the five
   survivors change no output in any run (`runs/mutants.rst`).
+- The scan shift simulation last ran on the routed top before its ECO
+  (`scan-top-7`); the ECO rounds' hold buffers on scan inputs have not been
+  shifted through.
 - The ECO stage (`make tile-eco`, `runs/tile_eco.rst`) swaps SLVT cells to
   LVT by slack; it is not in the signed-off tile.
 - The tile and the top's own logic are about twice and three times their
