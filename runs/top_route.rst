@@ -761,7 +761,7 @@ complete run of record. The timing figures of both are equal:
      - passes (setup +690.1 ps, hold +3.2 ps at FF)
 
 ``so-top-12`` ended with SIGNOFF OPEN qdec: 26 checks pass, among them the
-deck (PASS 3 of 3 items passed, 5400 s), equiv and rtl on the ECO'd netlist, gatesim 20 of 20,
+deck (3 of 3 items, 5,400 s, on 456 of the die's 2,278 windows), equiv and rtl on the ECO'd netlist, gatesim 20 of 20,
 structure, crossings, placement, grid, macros, routing, lvs, ir, power, clocks
 (port skew and clock slew), electrical and slack at every corner in both
 modes. Open are mutants (25 of 30 against 26), ``levels`` (the tile's run
