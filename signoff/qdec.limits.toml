@@ -1,7 +1,8 @@
 # Decoder top level, with eight tiles.
+# Planned size of the top's own logic about 44,000 cells, from its first synthesis; the setting is twice that.
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 88000
 
 [limits]
 ir_drop_pct = 1.4
@@ -72,3 +73,9 @@ max = 7
 figure = "remote_latency_spread"
 value = "bench_remote_latency_max - bench_remote_latency_min"
 max = 0
+
+# Outline at RTL freeze: four 140.832 um tiles and three 11.664 um channels per row, input and
+# merge columns, two 133.38 um tile rows and the spine, 663.12 x 331.56 um.
+[[goal]]
+figure = "die_area_um2"
+max = 220000

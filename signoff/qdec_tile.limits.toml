@@ -1,7 +1,8 @@
 # Decoder tile, one hardened partition placed eight times.
+# Planned size about 48,000 cells, from the first synthesis at LANES = 8; the setting is twice that.
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 96000
 
 [limits]
 ir_drop_pct = 0.6
