@@ -600,6 +600,18 @@ Sizing
 is 8, so a layer streams in 48 cycles and a sweep in 384. The first synthesis
 counts are in ``runs/``.
 
+The specification's size estimates were about 24,000 cells per tile and 16,000
+for the top's own logic. The first synthesis at ``LANES`` = 8 gave about 48,000
+per tile (46,958 in the synthesis of ``tile-final-4``, the frozen RTL) and about 44,000 for the
+top's own logic (44,219 in ``top-synth-2``), so those are now the planned sizes,
+and each level's locked ``cells`` setting is twice its planned size (96,000 for
+the tile, 88,000 for the top). Routed, the whole die holds 445,584 logic cells
+(``slvt-top-13``: eight tiles of about 48,500 and 57,392 of the top's own,
+the ECO rounds' buffers included) and 32 SRAM macros, against the
+specification's estimate of about 208,000. The outline does not grow with the
+counts. The die stays at 663.12 x 331.56 um, which is a sign-off goal, so a
+change that adds cells must still fit the tile at 52% utilization.
+
 At the bench workload (2% erasure rate, 0.1% Pauli and measurement errors,
 heralds up to 8 rounds late, weights 96 to 200, so classes 0 and 4 to 7) a tile
 holds about 120 touched nodes and about 6 odd clusters after class 0. A block
