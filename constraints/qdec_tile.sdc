@@ -44,15 +44,25 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Tile ports
-# Both ends of every port path are registered, so each side of the boundary gets 35% of the
-# period and the top keeps the rest for its wire to the spine station.
+# The top's spine station registers the far end of every port path, and the tile keeps its own
+# side to 35% of the period (port register clock offset, pin buffer, clock-to-output or setup).
+# The top gets the other 65% for the wire from the station to the farthest tile pin.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $core_clock]
-set port_budget [expr {0.35 * $core_period}]
+set top_side [expr {0.65 * $core_period}]
 set tile_inputs [all_inputs -no_clocks]
 set tile_outputs [all_outputs]
-set_input_delay {*}$outside -max $port_budget $tile_inputs
+set_input_delay {*}$outside -max $top_side $tile_inputs
 set_input_delay {*}$outside -min 0 $tile_inputs
-set_output_delay {*}$outside -max $port_budget $tile_outputs
+set_output_delay {*}$outside -max $top_side $tile_outputs
 set_output_delay {*}$outside -min 0 $tile_outputs
 
+# Enables with no port register
+# cor_ready and cfg_req_valid load the enables of whole words, and wake the root clock gate,
+# before any register, so the tile keeps 45% for these three.
+set enable_inputs [get_ports {cor_ready cfg_req_valid wake}]
+set_input_delay {*}$outside -max [expr {0.55 * $core_period}] $enable_inputs
+
+# Tile number
+# tile_id is tied at the top and never switches, so the top's side is a tie cell and gets 20%.
+set_input_delay {*}$outside -max [expr {0.20 * $core_period}] [get_ports tile_id*]

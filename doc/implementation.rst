@@ -455,16 +455,92 @@ clocks included, is driven by a BUFx2_ASAP7_75t_L, and every output carries
 Tile ports
 ~~~~~~~~~~
 
-Every tile port is registered at both ends, so its path runs from a flip-flop
-in the top, along the top's wire to the tile's pin, and on to a flip-flop in the
-tile's spine-edge band. We give the outside 35% of the period (350 ps in
-``func``) for both inputs and outputs, with a minimum of 0. The top's side is
-the longer one, since its spine station stands beside the middle of the tile's
-pins and a pin can be 70 um away from it, which costs about 150 ps with the
-clock-to-output time. The tile keeps 620 ps after uncertainty for its own few
-microns, and what it does not use covers the offset between the two levels'
-mean clock arrivals. ``tile_id`` is tied at the top and never switches, so its
-input delay is 0.
+Every tile port but four is registered at both ends. The path runs from a
+flip-flop in the tile's spine-edge band to the tile's pin, along the top's wire
+to a spine station register, or the other way. The period is split at the
+tile's pin. The tile keeps 35% of it for its side, and its SDC gives the
+outside 65% (650 ps in ``func``) as input and output delay, with a minimum of 0.
+The tile's side holds the offset of its port registers' clock from the mean of
+its registers, the pin buffer and the register's setup, or the clock-to-output
+time and the output buffer. The top's side holds the station register's
+clock-to-output time or setup, the wire from the farthest pin of the corner
+tile to the station (about 200 um), and the offset between the station's clock
+and the tile's. The 30 ps of setup uncertainty is taken from the period once.
+
+Three inputs reach many registers or the root clock gate before any register.
+``cor_ready`` drives the load enable of the tile's output word, ``cfg_req_valid``
+the enables of the request registers, and ``wake`` the enable of the root clock
+gate. The tile keeps 45% for these, so their input delay is 550 ps.
+``tile_id`` is tied at the top and never switches, so the top's side is a tie
+cell and gets 20% (200 ps).
+
+The split was checked against the routed databases at the slow corner, with
+the extraction of sign-off (run ``port-budgets-1``, ``make port-budgets
+FLAT_TILE_OUT=build/so-tile-6 FLAT_TOP_OUT=build/so-top-13``, on the tile of
+``tile-final-4`` and the top of ``top-eco4-2``). At the tile,
+``scripts/port_budgets.tcl`` sets the outside's delays to 0, so the tile's side
+is the period less the slack. At the top, with the tile's Liberty view,
+``scripts/port_budgets.py`` reads the worst path through each group's pins.
+The top's side of a tile input runs from the
+station register's clock pin to the tile's pin, and of a tile output from the
+tile's pin to the station register's data pin, setup included. Each figure is
+the worst over all bits and all eight tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - direction
+     - tile's share
+     - tile's side used
+     - top's side used
+   * - ``xsq_``, ``xrs_``, ``syn_``, ``seq_cmd``, ``seq_arg``, ``seq_mirror_``
+     - in
+     - 350 ps
+     - 265 ps (``syn_data``)
+     - 178 ps (``xsq_valid``, tile 7)
+   * - ``cfg_req_addr``, ``cfg_req_op``, ``cfg_req_wdata``, ``cfg_distance``, ``rst_n``
+     - in
+     - 350 ps
+     - 232 ps (``cfg_req_wdata``)
+     - 146 ps (``cfg_req_addr``, tile 7)
+   * - ``cor_ready``, ``cfg_req_valid``, ``wake``
+     - in
+     - 450 ps
+     - 414 ps (``cor_ready``)
+     - 205 ps (``wake``, tile 4)
+   * - ``tile_id``
+     - in
+     - 800 ps
+     - 620 ps
+     - tie cell
+   * - ``xrq_``, ``xss_``
+     - out
+     - 350 ps
+     - 192 ps (``xss_data``)
+     - 268 ps (``xss_valid``, tile 7)
+   * - ``seq_idle``, ``seq_full``, ``seq_ended``, ``seq_queued``, ``seq_odd``, ``seq_classes``
+     - out
+     - 350 ps
+     - 177 ps (``seq_classes``)
+     - 400 ps (``seq_odd``, tile 7, through the sum of odd counts)
+   * - ``seq_seam_``
+     - out
+     - 350 ps
+     - 243 ps
+     - 261 ps (tile 4)
+   * - ``cor_valid``, ``cor_data``, ``cfg_rsp_``
+     - out
+     - 350 ps
+     - 231 ps (``cfg_rsp_data``)
+     - 355 ps (``cor_valid``, tile 3)
+
+The tile's side figures include the 30 ps of uncertainty. They were taken
+while the tile's SDC still gave the outside 35%, so the flow had no reason to
+make them shorter than it did. Every one fits its share. The top's side
+leaves at least 220 ps of the 620 ps that remain to it after uncertainty, which
+covers the clock offset between the station and the tile, held to 50 ps by
+the port-skew check.
 
 Top ports
 ~~~~~~~~~
@@ -852,6 +928,9 @@ given). The top reads the tile's abstract from ``build/tile``.
      - synthesis, ``1_synth.odb``
    * - ``tile-floorplan``
      - floorplan, macros, taps and grid, ``2_floorplan.odb``
+   * - ``tile-gp``
+     - global placement with the scan chains stitched, ``3_3_place_gp.odb``, where
+       CI stops
    * - ``tile-place``
      - global and detailed placement, ``3_place.odb``
    * - ``tile-cts``
@@ -869,10 +948,12 @@ given). The top reads the tile's abstract from ``build/tile``.
    * - ``tile-views``
      - the routed tile's LEF, Liberty per corner, netlist, SPEF, SDC and GDS
    * - ``tile-check-floorplan``
-     - ``scripts/check_floorplan.py`` on the placed tile
+     - ``scripts/check_floorplan.py`` on the placed tile, or on the stage that
+       ``TILE_CHECK_STAGE`` names
    * - ``tile-abstract``
      - the tile's LEF and fast, typical and slow Liberty views, from ``6_final``
-       unless ``TILE_ABSTRACT_SOURCE`` names another stage
+       unless ``TILE_ABSTRACT_SOURCE`` names another stage (and
+       ``TILE_ABSTRACT_SDC`` its SDC, where the stage writes none)
    * - ``tile-synth-lanes16``
      - synthesis at ``LANES = 16``, for sizing only
    * - ``tile-clean``

@@ -28,7 +28,7 @@ define flat_session
 	grep -q '^FLAT TIMING $(1) PASS' $(FLAT_WORK)/$(1).log
 endef
 
-.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-bad flat-views flat-spef-cases flat-hold-list
+.PHONY: port-budgets flat-timing flat-timing-slow flat-timing-fast flat-timing-bad flat-views flat-spef-cases flat-hold-list
 
 flat-timing: flat-timing-slow flat-timing-fast
 
@@ -99,3 +99,16 @@ flat-spef-cases:
 	  qdec_tile build/flat-spef-cases/bad_port.spef 2> build/flat-spef-cases/bad_port.log
 	grep -q 'has no such port' build/flat-spef-cases/bad_port.log
 	@echo "flat-spef-cases: PASS"
+
+# Each tile port group's side of the period at SS, at the tile and at the top, on the sign-off
+# runs' layouts and extraction (doc/implementation.rst, Tile ports)
+PORT_BUDGET_WORK = build/port-budgets
+
+port-budgets:
+	mkdir -p $(PORT_BUDGET_WORK)
+	set -o pipefail; PORT_BUDGET_LEVEL=tile PORT_BUDGET_RUN=$(FLAT_TILE_OUT) PORT_BUDGET_SDC=constraints/qdec_tile.sdc \
+	  openroad -no_init -exit scripts/port_budgets.tcl 2>&1 | tee $(PORT_BUDGET_WORK)/tile.log | grep '^PORT_SIDE'
+	grep -q '^PORT_BUDGETS DONE' $(PORT_BUDGET_WORK)/tile.log
+	PORT_BUDGET_LEVEL=top PORT_BUDGET_RUN=$(FLAT_TOP_OUT) PORT_BUDGET_SDC=constraints/qdec.sdc \
+	  openroad -no_init -exit scripts/port_budgets.tcl > $(PORT_BUDGET_WORK)/top.log 2>&1
+	$(PYTHON) scripts/port_budgets.py $(PORT_BUDGET_WORK)/top.log

@@ -32,20 +32,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement"
 
-# Tile port budgets, derived in the implementation document (Tile ports)
+# Tile port budgets, derived in the implementation document (Tile ports). tile_id is tied at the
+# top, so the top's side is 20% of the period and its entry comes first. The three enables
+# without a port register keep 45% of the period at the tile, every other port 35%.
+[[timing.port]]
+name = "tile_id*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "tile_id*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.35]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.5]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 6.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
