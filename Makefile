@@ -4,13 +4,14 @@ export TMPDIR ?= /tmp
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-TILE_PLACED = build/tile/results/asap7/qdec_tile/base/3_place.odb
+TILE_PLACED = build/tile/results/asap7/qdec_tile/base/3_3_place_gp.odb
 TOP_NETLIST = build/top/results/asap7/qdec/base/1_2_yosys.v
 
 .PHONY: check lock function function-tile function-top cases cases-check early floorplan-check model latency-function own-cases signoff signoff-tile signoff-top own-checks clean
 
-# CI test command; make -j3 runs the benches beside the tile flow
-check: lock cases-check function latency-function own-cases tile-place floorplan-check early
+# CI test command; make -j3 runs both levels' benches and mutants beside the tile flow, which
+# stops at global placement
+check: lock cases-check function latency-function own-cases tile-gp floorplan-check early
 
 lock:
 	$(SIGNOFF) lock
@@ -21,17 +22,19 @@ cases:
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
-# Bench, coverage and mutants on RTL at both levels
-SIGNOFF_JOBS ?= 4
+# Bench, coverage and mutants on RTL at both levels. The top's mutants take longest, so the top
+# gets the larger share of the cores.
+SIGNOFF_TILE_JOBS ?= 5
+SIGNOFF_TOP_JOBS ?= 8
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 function: function-tile function-top
 
 function-tile:
-	$(SIGNOFF) run signoff/qdec_tile.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/function-tile
+	$(SIGNOFF) run signoff/qdec_tile.toml -j $(SIGNOFF_TILE_JOBS) --only $(FUNCTION_CHECKS) --out build/function-tile
 
 function-top:
-	$(SIGNOFF) run signoff/qdec.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/function-top
+	$(SIGNOFF) run signoff/qdec.toml -j $(SIGNOFF_TOP_JOBS) --only $(FUNCTION_CHECKS) --out build/function-top
 
 # Each tile's remote latency from the workload run of the top's bench
 latency-function: function-top
@@ -40,12 +43,12 @@ latency-function: function-top
 # The own scan and latency scripts on their small passing and failing cases
 own-cases: scan-shift-cases latency-cases four-state-bad flat-spef-cases
 
-floorplan-check: tile-place
-	$(MAKE) tile-check-floorplan
+floorplan-check: tile-gp
+	$(MAKE) tile-check-floorplan TILE_CHECK_STAGE=3_3_place_gp
 
 # Constraints and taps of every level before routing
-early: tile-place
-	$(MAKE) tile-abstract TILE_ABSTRACT_SOURCE=3_place
+early: tile-gp
+	$(MAKE) tile-abstract TILE_ABSTRACT_SOURCE=3_3_place_gp TILE_ABSTRACT_SDC=2_floorplan
 	$(MAKE) top-synth
 	$(SIGNOFF) run signoff/qdec_tile.toml --early $(TILE_PLACED)
 	$(SIGNOFF) run signoff/qdec.toml --early $(TOP_NETLIST)

@@ -18,13 +18,17 @@ TILE_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   DONT_USE_CELLS='$(TILE_DONT_USE)'
 TILE_RESULTS = $(TILE_WORK)/results/asap7/qdec_tile/base
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-eco-views tile-views tile-check-floorplan tile-abstract tile-synth-lanes16 tile-clean
+.PHONY: tile-synth tile-floorplan tile-gp tile-place tile-cts tile-route tile-final tile-eco tile-eco-views tile-views tile-check-floorplan tile-abstract tile-synth-lanes16 tile-clean
 
 tile-synth:
 	$(TILE_MAKE) synth
 
 tile-floorplan: tile-synth
 	$(TILE_MAKE) floorplan
+
+# Global placement alone, with the scan chains stitched: CI's stage
+tile-gp: tile-floorplan
+	$(TILE_MAKE) $(TILE_RESULTS)/3_3_place_gp.odb
 
 tile-place: tile-floorplan
 	$(TILE_MAKE) place
@@ -55,13 +59,17 @@ tile-eco:
 	cp $(TILE_ECO_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_final.sdc
 	for view in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do test -s $(TILE_ECO_RESULTS)/$$view || exit 1; done
 
+TILE_CHECK_STAGE ?= 3_place
+
 tile-check-floorplan:
 	python3 $(QDEC_ROOT)/scripts/check_floorplan.py --level tile \
-	  --config $(QDEC_ROOT)/flow/tile/config.mk --odb $(TILE_RESULTS)/3_place.odb
+	  --config $(QDEC_ROOT)/flow/tile/config.mk --odb $(TILE_RESULTS)/$(TILE_CHECK_STAGE).odb
 
-# LEF and one Liberty view a corner, for the top. The top's first floorplan may take them from
-# the placed tile (TILE_ABSTRACT_SOURCE=3_place); sign-off takes them from the routed one.
+# LEF and one Liberty view a corner, for the top. CI takes them from the globally placed tile
+# (TILE_ABSTRACT_SOURCE=3_3_place_gp, with the floorplan's SDC, as that stage writes none);
+# sign-off takes them from the routed one.
 TILE_ABSTRACT_SOURCE ?= 6_final
+TILE_ABSTRACT_SDC ?= $(TILE_ABSTRACT_SOURCE)
 TILE_VIEW_STEM = $(TILE_ABSTRACT_SOURCE)_views
 TILE_VIEW_VARIANT ?= base
 
@@ -70,7 +78,7 @@ TILE_VIEW_VARIANT ?= base
 # in a session with its corner alone, because with several corners loaded every view gets the
 # slow corner's clock-to-output.
 tile-abstract:
-	sed '/^set_driving_cell /d' $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).sdc > $(TILE_RESULTS)/$(TILE_VIEW_STEM).sdc
+	sed '/^set_driving_cell /d' $(TILE_RESULTS)/$(TILE_ABSTRACT_SDC).sdc > $(TILE_RESULTS)/$(TILE_VIEW_STEM).sdc
 	cp $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb $(TILE_RESULTS)/$(TILE_VIEW_STEM).odb
 	if [ -f $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).spef ]; then \
 	  cp $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).spef $(TILE_RESULTS)/$(TILE_VIEW_STEM).spef; \

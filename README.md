@@ -69,7 +69,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 
 | command | does |
 |---|---|
-| `make check` | the test command: locked limits, model cases, bench, coverage and mutants on RTL at both levels, the latency script on the workload, the own scripts' small cases, the tile through placement with its floorplan and scan check, and `signoff --early` on both levels |
+| `make check` | the test command: locked limits, model cases, bench, coverage and mutants on RTL at both levels, the latency script on the workload, the own scripts' small cases, the tile through global placement with its floorplan and scan check, and `signoff --early` on both levels |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own scripts (hours, outside CI) |
 | `make tile-place`, `tile-final`, `tile-views`, `top-place`, `top-final` | the flow into `build/` |
