@@ -863,9 +863,10 @@ its slack before repair equals sign-off's. The repairs come in this order:
    is held to 30 ps, because the leaf net that now drives its buffer has lost
    its parasitics with its load pin, so that the ECO reads that clock too
    early (by 15.7 ps at ``u_activity/wake_count[27]`` in the second round);
-   an endpoint of flat timing's hold list (``QDEC_ECO_FLAT_HOLD``) is held to
+   an endpoint across a tile's boundary is held to 15 ps more (below); an
+   endpoint of flat timing's hold list (``QDEC_ECO_FLAT_HOLD``) is held to
    5 ps plus its offset, the ECO's slack less the flat slack, read before any
-   repair
+   repair, where that is larger
 
 The sign-off flow runs four rounds. The first starts from the flow's routed
 top with the parasitics of a sign-off run on it; each later one (``eco2``,
@@ -880,6 +881,17 @@ on 1,248 of the 1,496 listed endpoints, by up to 17.8 ps (``top-eco4-1``):
 mostly the spine stations' registers (1,331 of the list), and input-port paths, whose
 SDC budgets are set from the mean clock arrival of every register loaded,
 which flat includes the tiles' own. ``eco4`` is the top that is signed off.
+
+Lists of single endpoints chase the flat offset one round late, and the
+fourth round's own route moved one of those wires again (``flat-13``). So
+every repair of hold at the top, after the tree, after global route and in
+each ECO round, holds the boundary endpoints to ``QDEC_BOUNDARY_HOLD``
+(15 ps) over its margin (``boundary_ends`` in ``flow/top/hold_fix.tcl``). They
+are the endpoints reached from a tile's output or from a top input port, and
+the tiles' input pins. Most of ``flat-12``'s list was of these (1,331 of its
+1,496 endpoints at the spine stations' registers, and the input-port paths). Their setup slack at SS is 374 ps or more on the tile paths
+(``port-budgets-1``), so the buffers cost no setup there. The flat list stays
+as the check of what the margin leaves.
 
 Only new and resized cells are legalized, each new cell with a site of padding
 on either side, the wires of every net on them go, and global routing follows

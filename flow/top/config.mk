@@ -77,6 +77,10 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export TOP_FLOW_DIR = $(TOP_FLOW)
 export QDEC_TILE_SLOW_LIB = $(TILE_RESULTS)/qdec_tile_slow.lib
 export HOLD_SLACK_MARGIN = 10
+# Hold target added at every endpoint across a tile's boundary or from a top input, in the
+# repairs after the tree and global route and in the ECO (hold_fix.tcl, boundary_ends). Flat
+# timing read such endpoints up to 17.8 ps below the top's own reading (flat-12).
+export QDEC_BOUNDARY_HOLD = 15
 # The tile's buffer list. With BUFx24 alone the leaves were clustered by that buffer's load limit,
 # and their long last nets, whose delay hardly changes between corners, put the gated trees up
 # to 130 ps behind the delay-buffer strings at FF while balanced at SS. With these buffers the

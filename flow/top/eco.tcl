@@ -234,7 +234,14 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
 # too early. On the second round, u_activity/wake_count[27] read +0.9 ps of hold here and
 # -14.8 ps at sign-off, its buffer taking 53 ps at FF from the leaf driver (so-top-10).
 # Endpoints of the flat hold list are held to the margin in flat timing (offsets above).
+# Boundary endpoints get QDEC_BOUNDARY_HOLD more (hold_fix.tcl), or their flat offset if larger.
 source $::env(TOP_FLOW_DIR)/hold_fix.tcl
+set boundary_reach [expr {$::env(QDEC_ECO_HOLD_MARGIN) + $::env(QDEC_BOUNDARY_HOLD)}]
+dict for {name extra} [boundary_ends $::env(QDEC_BOUNDARY_HOLD) $boundary_reach] {
+  if {![dict exists $flat_extra $name] || [dict get $flat_extra $name] < $extra} {
+    dict set flat_extra $name $extra
+  }
+}
 hold_fix ${::eco_tag}_hold $::env(QDEC_ECO_HOLD_MARGIN) 4 "" 10.0 ${::eco_tag}_* 25.0 $flat_extra
 report_eco "after repair, before routing"
 

@@ -16,7 +16,8 @@ clock_slew_fix 70 -global_routing
 repair_design_helper
 repair_timing_helper -setup -max_iterations 200
 source $::env(TOP_FLOW_DIR)/hold_fix.tcl
-hold_fix grt_hold 5 3 -global_routing
+set boundary [boundary_ends $::env(QDEC_BOUNDARY_HOLD) [expr {5.0 + $::env(QDEC_BOUNDARY_HOLD)}]]
+hold_fix grt_hold 5 3 -global_routing 30.0 "" 0.0 $boundary
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt

@@ -84,3 +84,29 @@ proc hold_fix {prefix margin rounds parasitics {setup_keep 30.0} {clock_nets ""}
   }
 }
 set ::hold_fix_index 0
+
+# Endpoints across a tile's boundary
+# Flat timing reads hold on these paths below what the top reads with the tiles' views: the
+# tiles' port registers launch earlier flat, and the top's input budgets count from a mean clock
+# arrival that then includes the tiles' registers (flat-12: up to 17.8 ps less, none of it inside
+# a tile). Every endpoint reached from a tile's output or a top input port, and every tile input
+# pin, gets extra ps of hold target, so that the flow holds the boundary everywhere rather than
+# endpoint by endpoint from a flat list. Returns a pin_extra dict for hold_fix.
+proc boundary_ends {extra reach} {
+  set ends [dict create]
+  if {$extra <= 0.0} {
+    return $ends
+  }
+  set tiles [get_cells u_tile_*]
+  set tile_outputs [get_pins -of_objects $tiles -filter "direction == output"]
+  set tile_inputs [get_pins -of_objects $tiles -filter "direction == input"]
+  # Names are taken after each query, since the next one frees the path objects.
+  foreach query [list [list -through $tile_outputs] [list -from [all_inputs -no_clocks]] [list -to $tile_inputs]] {
+    foreach path [find_timing_paths -path_delay min {*}$query -slack_max $reach -group_path_count 1000000 -endpoint_path_count 1] {
+      dict set ends [string map {\\ ""} [get_full_name [get_property $path endpoint]]] $extra
+    }
+  }
+  utl::info FLW 102 [format "boundary hold: %d endpoints under %.0f ps held to %.0f ps more" [dict size $ends] $reach $extra]
+  return $ends
+}
+

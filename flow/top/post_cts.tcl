@@ -16,7 +16,8 @@ source $::env(TOP_FLOW_DIR)/port_skew.tcl
 # worse on global-route parasitics than on placement's, and grt_repair.tcl takes that drift.
 repair_timing_helper -setup
 source $::env(TOP_FLOW_DIR)/hold_fix.tcl
-hold_fix cts_hold 10 3 -placement
+set boundary [boundary_ends $::env(QDEC_BOUNDARY_HOLD) [expr {10.0 + $::env(QDEC_BOUNDARY_HOLD)}]]
+hold_fix cts_hold 10 3 -placement 30.0 "" 0.0 $boundary
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
