@@ -38,7 +38,7 @@ latency-function: function-top
 	$(MAKE) latency LATENCY_LOG=build/function-top/bench/run.test=workload.log
 
 # The own scan and latency scripts on their small passing and failing cases
-own-cases: scan-shift-cases latency-cases four-state-bad flat-spef-cases
+own-cases: scan-shift-cases latency-cases four-state-bad flat-spef-cases views-cases
 
 floorplan-check: tile-place
 	$(MAKE) tile-check-floorplan
@@ -60,11 +60,13 @@ signoff: signoff-tile signoff-top
 
 signoff-tile: tile-views
 	$(SIGNOFF) run signoff/qdec_tile.toml
+	$(MAKE) views-tile
 
 # The routed top is judged for the parasitics that its first ECO round reads, and each round's
 # result for those of the next; the top after the fourth round (eco4) is the one signed off.
 # Later rounds make few changes, so they keep the scan nets' wires. The fourth round also reads
 # flat timing's hold list on the third round's extraction and the tile's (flat-hold-list).
+# The last round's variant is the top's database of record (TOP_RECORD_VARIANT).
 signoff-top: signoff-tile
 	$(MAKE) top-final
 	$(SIGNOFF) run signoff/qdec.toml -D top=base --only parasitics,slack --out build/signoff/qdec-base
@@ -77,15 +79,17 @@ signoff-top: signoff-tile
 	  QDEC_ECO_SPEF_DIR=$(CURDIR)/build/signoff/qdec-eco2/parasitics
 	$(SIGNOFF) run signoff/qdec.toml -D top=eco3 --only parasitics,slack --out build/signoff/qdec-eco3
 	$(MAKE) flat-hold-list FLAT_TOP_OUT=build/signoff/qdec-eco3 FLAT_TILE_OUT=build/signoff/qdec_tile
-	$(MAKE) top-eco TOP_ECO_FROM=eco3 TOP_ECO_VARIANT=eco4 QDEC_ECO_ROUTE_SCAN_NETS=0 \
+	$(MAKE) top-eco TOP_ECO_FROM=eco3 TOP_ECO_VARIANT=$(TOP_RECORD_VARIANT) QDEC_ECO_ROUTE_SCAN_NETS=0 \
 	  QDEC_ECO_SPEF_DIR=$(CURDIR)/build/signoff/qdec-eco3/parasitics \
 	  QDEC_ECO_FLAT_HOLD=$(CURDIR)/build/flat/fast/hold_ends.txt
-	$(SIGNOFF) run signoff/qdec.toml
+	$(SIGNOFF) run signoff/qdec.toml -D top=$(TOP_RECORD_VARIANT)
+	$(MAKE) views-top
 
 own-checks: scan-shift flat-timing four-state power-ratio slvt-share latency rtl-random rtl-random-top
 
 include flow/tile.mk
 include flow/top.mk
+include flow/views.mk
 include scripts/four_state.mk scripts/power.mk
 include scripts/flat_timing.mk scripts/scan_shift.mk scripts/slvt_share.mk scripts/latency.mk scripts/rtl_random.mk
 

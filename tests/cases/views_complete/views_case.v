@@ -1,0 +1,3 @@
+module views_case (clk);
+  input clk;
+endmodule

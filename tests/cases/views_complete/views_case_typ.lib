@@ -1,0 +1,5 @@
+library (views_case) {
+  time_unit : "1ps";
+  cell ("views_case") {
+  }
+}
