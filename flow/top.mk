@@ -43,11 +43,12 @@ top-final: top-route
 TOP_ECO_FROM ?= base
 TOP_ECO_VARIANT ?= eco
 
-# The top's database of record: the last ECO round, which sign-off judges and the views are of
-TOP_RECORD_VARIANT ?= eco4
 TOP_ECO_SOURCE = $(TOP_WORK)/results/asap7/qdec/$(TOP_ECO_FROM)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/qdec/$(TOP_ECO_VARIANT)
 TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=$(TOP_ECO_VARIANT) QDEC_ECO_BASE=$(TOP_ECO_SOURCE) QDEC_ECO_HOLD_MARGIN=5 QDEC_ECO_SLEW_MARGIN=10
+
+# The top's database of record: the last ECO round, which sign-off judges and the views are of
+TOP_RECORD_VARIANT ?= eco4
 
 # Pins that earlier runs of this ECO's route found without access point (DRT-1231), one a line,
 # whose nets are routed anew from the route's first pass: see flow/top/eco_route.tcl.
