@@ -836,6 +836,35 @@ view gets the slow corner's clock-to-output. The views are timed from a copy of
 the routed tile's SDC without ``set_driving_cell``, because
 ``write_timing_model`` would count the clock port's driver into every arc.
 
+``make views`` writes the views for chip integration of both levels into
+``build/views/tile`` and ``build/views/top``: GDS, LEF, the netlist, Liberty and
+SPEF at SS, TT and FF, and the SDC of each mode (*Baradero-QDEC integration
+notes*, *Views*). ``make signoff`` writes each level's views after its sign-off
+run. The top's views are of its database of record, the variant named by
+``TOP_RECORD_VARIANT`` (``eco4``). The scripts in ``flow/views`` read the routed
+database in OpenROAD, one corner or one mode a session. The SPEF is copied
+from the level's sign-off run, whose parasitics folder holds one file a
+corner. Without that folder the level is extracted once with the platform's
+rules, which hold a single process corner, and the result stands for every
+corner. The timing models are written as ``tile-abstract`` writes them, and the
+tile's came out byte for byte the same. Each mode's SDC is the level's
+constraints file read with ``SIGNOFF_MODE`` set, on the slow corner with the
+extracted parasitics, and written back by ``write_sdc``, so the register that
+the port budgets count from is named in the file.
+
+With ``scan_en`` held high, OpenSTA passes only the falling clock edge through
+an ASAP7 ICG while the ICG's first falling arc keeps its condition
+(``ENA`` or ``SE``). The first shift-mode SDC of the tile therefore had no
+reference register at all, since no register behind a gate had a clock
+arrival. The sessions now read copies of the sequential cells' views without
+that condition (``make views-cells``), and in both modes of both levels the
+reference register is the one that sign-off's own reading names.
+
+``scripts/check_views.py`` fails when a view of a level is missing, empty, or
+does not name the level's design in its header. ``make views-cases`` runs it
+on a complete folder of small files in ``tests/cases`` and sees it fail on a
+copy with an empty Liberty view and on one without its shift-mode SDC.
+
 Targets
 -------
 
@@ -868,6 +897,10 @@ given). The top reads the tile's abstract from ``build/tile``.
        top reads them with ``TILE_RESULTS`` set to that variant's results
    * - ``tile-views``
      - the routed tile's LEF, Liberty per corner, netlist, SPEF, SDC and GDS
+   * - ``views``, ``views-tile``, ``views-top``
+     - the hand-off views of both levels into ``build/views``, then the check of each folder
+   * - ``pin-order``
+     - the signal pins of both routed levels by edge, their macros and supply straps, into ``build/pins``
    * - ``tile-check-floorplan``
      - ``scripts/check_floorplan.py`` on the placed tile
    * - ``tile-abstract``

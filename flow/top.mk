@@ -42,7 +42,6 @@ top-final: top-route
 # round starts from an earlier round's variant: TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2.
 TOP_ECO_FROM ?= base
 TOP_ECO_VARIANT ?= eco
-
 TOP_ECO_SOURCE = $(TOP_WORK)/results/asap7/qdec/$(TOP_ECO_FROM)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/qdec/$(TOP_ECO_VARIANT)
 TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=$(TOP_ECO_VARIANT) QDEC_ECO_BASE=$(TOP_ECO_SOURCE) QDEC_ECO_HOLD_MARGIN=5 QDEC_ECO_SLEW_MARGIN=10
