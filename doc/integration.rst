@@ -429,91 +429,141 @@ the port data registers, so their budget ends at a gate enable as well.
 Tile budgets
 ------------
 
-.. warning::
-
-   These budgets are being changed. The values are those of
-   ``constraints/qdec_tile.sdc`` as it stands and must be read again from that
-   file after the change.
-
-Every tile port is registered at both ends. The top's side of each path is a
-register of the tile's spine station (``g_spine[t].u_station``), and the tile's
-side is a port register in the band along its spine edge. The tile's SDC gives
-the outside, that is the station's register and the top's wire to the pin, 35%
-of the period at every port (350 ps in ``func``, 3,500 ps in ``shift``) with a
-minimum of 0, counted from the mean clock arrival at the tile's registers. The
-tile keeps the rest, 620 ps after uncertainty in ``func``. The positions are
-along the tile's spine edge from its west corner, in both rows (``pins-1``).
+Every tile port but four is registered at both ends. The top's side of each
+path is a register of the tile's spine station (``g_spine[t].u_station``), and
+the tile's side is a port register in the band along its spine edge. The tile
+keeps 35% of the period for its side and its SDC gives the outside 65% (650 ps
+in ``func``, 6,500 ps in ``shift``) as input and output delay with a minimum of
+0, counted from the mean clock arrival at the tile's registers. ``cor_ready``,
+``cfg_req_valid`` and ``wake`` drive enables before any register, so the tile
+keeps 45% for them (input delay 550 ps), and ``tile_id``, tied at the top, gives
+the top 20%. The implementation document derives the split (*Tile ports*).
+The used figures are the worst path of each group at SS over all eight tiles
+(``port-budgets-1``, on ``tile-final-4`` with ``so-tile-6``'s extraction and
+``top-eco4-2`` with ``so-top-13``'s). The tile's figure includes the 30 ps of
+uncertainty. The positions are along the tile's spine edge from its west
+corner, in both rows (``pins-1``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 8 14 14 14 24
+   :widths: 22 8 14 14 14 14 14
 
    * - tile ports
      - dir
      - tile edge (um)
-     - tile's side (ps)
-     - top's side (ps)
-     - top's register
+     - tile's share (ps)
+     - tile's side used (ps)
+     - top's share (ps)
+     - top's side used (ps)
    * - ``syn_*`` (73)
      - in
      - 1.98 to 15.80
-     - 620
      - 350
-     - station, ring word
+     - 265
+     - 650
+     - 154
    * - ``xsq_*`` (31)
      - in
      - 21.56 to 27.32
-     - 620
      - 350
-     - station, served request
+     - 231
+     - 650
+     - 178
    * - ``xss_*`` (33)
      - out
      - 27.52 to 33.66
-     - 620
      - 350
-     - station, served response
+     - 192
+     - 650
+     - 268
    * - ``xrq_*`` (34)
      - out
      - 39.37 to 45.71
-     - 620
      - 350
-     - station, own request
+     - 178
+     - 650
+     - 193
    * - ``xrs_*`` (33)
      - in
      - 45.90 to 52.04
-     - 620
      - 350
-     - station, own response
-   * - ``clk``, ``rst_n``, ``wake``, ``tile_id[2:0]``, ``scan_*``
-     - in, out
+     - 226
+     - 650
+     - 141
+   * - ``rst_n``
+     - in
      - 57.76 to 59.68
-     - 620
      - 350
-     - station (reset), activity control (wake), tied (``tile_id``)
-   * - ``seq_*`` (116)
-     - in, out
+     - 202
+     - 650
+     - 88
+   * - ``wake``
+     - in
+     - 57.76 to 59.68
+     - 450
+     - 395
+     - 550
+     - 205
+   * - ``tile_id[2:0]``
+     - in
+     - 57.76 to 59.68
+     - 800
+     - 620
+     - 200
+     - tie cell
+   * - ``seq_*`` in (``seq_cmd``, ``seq_arg``, ``seq_mirror_``)
+     - in
      - 65.39 to 87.47
-     - 620
      - 350
-     - station, sequencer command and status
-   * - ``cfg_*`` (144)
-     - in, out
+     - 230
+     - 650
+     - 169
+   * - ``seq_*`` out (status, ``seq_seam_``)
+     - out
+     - 65.39 to 87.47
+     - 350
+     - 243
+     - 650
+     - 400
+   * - ``cfg_*`` in, but ``cfg_req_valid``
+     - in
      - 93.18 to 120.64
-     - 620
      - 350
-     - station, weight and frame access
-   * - ``cor_*`` (66)
-     - in, out
+     - 232
+     - 650
+     - 146
+   * - ``cfg_req_valid``
+     - in
+     - 93.18 to 120.64
+     - 450
+     - 407
+     - 550
+     - 71
+   * - ``cfg_rsp_*``
+     - out
+     - 93.18 to 120.64
+     - 350
+     - 231
+     - 650
+     - 182
+   * - ``cor_valid``, ``cor_data``
+     - out
      - 126.35 to 138.83
-     - 620
      - 350
-     - station, correction words
+     - 209
+     - 650
+     - 355
+   * - ``cor_ready``
+     - in
+     - 126.35 to 138.83
+     - 450
+     - 414
+     - 550
+     - 121
 
-``clk`` has no budget. ``wake`` and ``cor_ready`` drive logic at the tile
-without a register (the root clock gate's enable and the load enable of the
-output register), and ``tile_id`` is tied at the top, so its budget is not
-used. The budgets meet the tile's clock latency at its port registers, which
-the top's tree is balanced against:
+``clk`` and ``scan_*`` have no budget in ``func``. The budgets meet the
+tile's clock latency at its port registers, which the top's tree is balanced
+against:
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +601,6 @@ Open points
   one path from tile 0 to its spine station.
 - Every figure here is from the fourth ECO round and will be taken again from
   the rebuilt databases. ``make signoff`` has not yet run end to end.
-- The tile budgets are being changed (see *Tile budgets*).
 - The SRAMs have typical views only, so timing at SS and FF is an estimate,
   and they are empty in the GDS. Chip-level DRC and LVS must treat them as
   black boxes.

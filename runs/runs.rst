@@ -965,6 +965,78 @@ tree on, clocks are propagated and hold is the worst after repair.
      - 0
      - deck passes; routing and lvs pass
      - 26 checks pass; open: mutants 25 of 30, levels, throughput goal
+   * - ``views-trial-1``
+     - 5580113 (before)
+     - tile views on the platform's libraries
+     -
+     -
+     -
+     -
+     -
+     - every view written and the folder check passes, but the shift SDC's 1,080 port delays name no reference register (``runs/views.rst``)
+   * - ``views-trial-2``
+     - 5580113 (before)
+     - tile views with the clock gates' views copied without the scan-enable condition (``views-cells``)
+     -
+     -
+     -
+     -
+     -
+     - shift SDC names sign-off's register; Liberty identical to ``make tile-views``; 3 min 24 s
+   * - ``views-extract-1``
+     - 5580113
+     - tile views without a sign-off folder
+     -
+     -
+     -
+     -
+     -
+     - extracted SPEF equal to ``so-tile-6``'s but its date line
+   * - ``views-1``
+     - e8e49be
+     - ``make views`` on ``tile-final-4`` and ``top-eco4-2`` with ``so-tile-6`` and ``so-top-13`` parasitics
+     -
+     -
+     -
+     -
+     -
+     - 22 views, the folder check passes at both levels, 8 min 40 s on 4 threads
+   * - ``pins-1``
+     - 5580113
+     - ``make pin-order`` on the same databases
+     -
+     -
+     -
+     -
+     -
+     - pins by edge (west 122, north 83, east 67), tile placement, straps on M6 to M9
+   * - ``port-budgets-1``
+     - 341710a
+     - ``make port-budgets FLAT_TILE_OUT=build/so-tile-6 FLAT_TOP_OUT=build/so-top-13``
+     -
+     -
+     -
+     -
+     -
+     - each tile port group's side at SS: tile up to 265 ps on registered inputs, 243 ps on outputs, 414 ps on ``cor_ready``; top up to 400 ps (``seq_odd``); the tile's SDC then gives the outside 65% (``doc/implementation.rst``, Tile ports)
+   * - ``ci-gp-1``
+     - 230932f (working tree)
+     - CI's flow steps alone: the tile through global placement, its floorplan and scan check, the abstract from that stage, the top's synthesis and both early runs (``make floorplan-check early FLOW_THREADS=4``)
+     -
+     -
+     -
+     -
+     -
+     - all pass, 13 min on a machine shared with four other runs
+   * - ``boundary-1``
+     - 247cfa5
+     - ``boundary_ends`` of ``flow/top/hold_fix.tcl`` on ``top-eco4-2`` with ``so-top-13``'s FF extraction (a scratch session)
+     -
+     -
+     -
+     -
+     -
+     - 775 boundary endpoints under 20 ps of 10,038 endpoints under 20 ps at FF; 3 under 5 ps; 13 s
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -975,7 +1047,7 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 (``so-top-5`` to ``mut-top-2``), ``power_ratio.rst`` (``power-1`` to
 ``power-7``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
 ``top-route-7``, ``top-eco-2`` to ``top-eco-9``, ``so-top-9t``, ``so-top-9l``, ``flat-9``, ``top-eco2-1``, ``top-eco2-2``, ``so-top-10``, ``top-eco3-1``, ``so-top-11``, ``so-top-12``, ``flat-11``, ``flat-12``, ``top-eco4-1``, ``top-eco4-2``, ``so-top-13``, ``flat-13``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
-``rtl-random-herald-1`` to ``rtl-random-top-bad-1``).
+``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) 
 ``top_placed.png`` (``top-place-4``) and ``top_routed.png`` (the GDS of
