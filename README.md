@@ -74,6 +74,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own scripts (hours, outside CI) |
 | `make tile-place`, `tile-final`, `tile-views`, `top-place`, `top-final` | the flow into `build/` |
 | `make tile-eco`, `top-eco` | the scripted ECO stage on each routed level, in the flow's `eco` variant; at the top `TOP_ECO_FROM` and `TOP_ECO_VARIANT` run a later round (`eco2`, `eco3`, `eco4`), and `QDEC_ECO_FLAT_HOLD` names flat timing's hold list (`make flat-hold-list`) |
+| `make views`, `views-tile`, `views-top` | the hand-off views of both levels into `build/views` (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode), then their check |
+| `make pin-order`, `port-budgets` | the routed levels' pins by edge, and each tile port group's side of the period at SS |
 | `make scan-shift`, `flat-timing`, `four-state`, `power-ratio`, `slvt-share`, `latency`, `rtl-random`, `rtl-random-top`, `rtl-random-herald` | the own scripts |
 | `make cases`, `make cases-check` | regenerate the model's cases, or compare them with the committed ones |
 | `make model` | the three Murphi models and their fault runs (outside CI) |
@@ -85,6 +87,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 - `doc/specification.rst`: the decoding scheme, union protocol, clocks, resets and modes
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/implementation.rst`: floorplans, clocking, scan chains, constraints and flow settings
+- `doc/integration.rst`: outline, pins, supply feed points, clocks, resets, scan chains, port and tile budgets for chip integration
 - `doc/design_review.rst`: faults found in the plan and their fixes
 - `doc/model.rst`, `doc/verification.rst`, `doc/protocol_models.rst`: reference model, bench, own scripts and protocol models
 
