@@ -47,6 +47,9 @@ module qdec_apb_slave (
   // Port register
   // In the cycle of apb_pready and the one after, the port register still
   // shows the transfer that is ending, so it is not taken as a new one.
+  // The transfer must also still be on the bus, because a master reset by
+  // presetn drops it before the reset has reached this side, and the address
+  // and write data are taken from the bus in the same cycle.
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       select_q <= 1'b0;
@@ -59,7 +62,7 @@ module qdec_apb_slave (
     end
   end
 
-  assign access = select_q && enable_q && !apb_pready && !done_before && !request;
+  assign access = select_q && enable_q && apb_psel && apb_penable && !apb_pready && !done_before && !request;
 
   // Request to the core domain
   // A new request waits until the acknowledge of the previous one has fallen.

@@ -170,36 +170,39 @@ module qdec_regs
   );
 
   // Core-reset flag
-  // It rises with the reset and falls only once no request is pending, so a
-  // request raised before or during the reset is never served and the APB
-  // side sees the flag however short the reset was. That side sees it two
-  // pclk cycles late, so a request raised just after the fall may still end
-  // with apb_pslverr. We therefore serve no request for RESET_QUIET cycles
-  // after the fall and raise the flag again for one that arrives then.
-  localparam int RESET_QUIET = 32;
+  // The flag is high through the core reset, for RESET_QUIET cycles after it, and then until
+  // the synchronized request has been seen low. Until it falls the core takes no request and
+  // the APB side ends every transfer with apb_pslverr.
+  // The quiet cycles ignore the request level, because at power-up the APB side's request
+  // register holds an arbitrary value until presetn reaches it. A presetn that falls with rst_n
+  // has cleared it within 50 ns, and the core first samples it 65 cycles after rst_n falls.
+  localparam int RESET_QUIET = 48;
 
   logic [5:0] quiet_count;
   logic quiet;
+  logic request_live;
 
   assign quiet = (quiet_count != '0);
 
   always_ff @(posedge clk) begin
-    core_reset_flag <= core_in_reset || ((core_reset_flag || quiet) && request_sync);
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset_flag) begin
+    if (core_in_reset) begin
       quiet_count <= 6'(RESET_QUIET);
     end else if (quiet) begin
       quiet_count <= quiet_count - 6'd1;
     end
   end
 
+  always_ff @(posedge clk) begin
+    core_reset_flag <= core_in_reset || quiet || (core_reset_flag && request_sync);
+  end
+
+  assign request_live = request_sync && !core_reset_flag;
+
   // Clock gate
   // The synchronized request opens the gate in the cycle in which it rises, so the access
   // starts at the same edge as with a free clock. The flush and latency-clear pulses fall in
   // a state other than IDLE, and every counter input is a register.
-  assign regs_work = !rst_n || request_sync || (state != IDLE) || block_busy
+  assign regs_work = !rst_n || request_live || (state != IDLE) || block_busy
                   || count_accepted || count_late || count_early || count_framing || count_block || count_sweep;
 
   qdec_clock_gate u_clock_gate (
@@ -277,7 +280,7 @@ module qdec_regs
       case (state)
         IDLE: begin
           abort <= 1'b0;
-          if (request_sync && !core_reset_flag && !quiet) begin
+          if (request_live) begin
             state <= EXECUTE;
           end
         end
@@ -332,7 +335,7 @@ module qdec_regs
   end
 
   always_ff @(posedge regs_clk) begin
-    if ((state == IDLE) && request_sync && !core_reset_flag && !quiet) begin
+    if ((state == IDLE) && request_live) begin
       access_write <= request_write;
       access_address <= request_address;
       access_wdata <= request_wdata;
@@ -441,6 +444,6 @@ module qdec_regs
     end
   end
 
-  assign busy = (state != IDLE) || request_sync;
+  assign busy = (state != IDLE) || request_live;
 
 endmodule
