@@ -79,9 +79,10 @@ if [[ " $levels " == *" top "* ]]; then
 fi
 
 # Runs
-# The top runs twice: with both resets falling at time zero and released after their minimum
-# lengths, and with the core reset held for 48 cycles, until the APB slave's registers have
-# been cleared. The second run separates what the unknown APB request level does.
+# The top runs once for each order of the resets at their minimum lengths: released together
+# (the core first, because its reset is shorter), the core first with presetn held, the APB
+# side first with rst_n held, and each reset alone and both together on a running decoder,
+# with an APB transfer in flight.
 status=0
 for level in $levels; do
   case $level in
@@ -91,7 +92,8 @@ for level in $levels; do
       ;;
     top)
       netlists=("$out/qdec.v" "$out/qdec_tile.v")
-      runs=("top:" "top-held:+core_reset_cycles=48")
+      runs=("top-together:+case=together" "top-core-first:+case=core-first" "top-apb-first:+case=apb-first"
+            "top-alone:+case=alone")
       ;;
     *)
       echo "FOUR-STATE FAIL: unknown level $level"

@@ -144,33 +144,38 @@ module four_state_tile_tb;
     check("scan_out", scan_out);
   endtask
 
-  // Reset from an unknown start
-  // The wake is held for the reset and a few cycles after, as the activity control holds it,
-  // then the tile is gated, then woken again as for a transfer.
+  // Resets
+  // The first reset starts from an unknown state, and the second from a running tile. The wake
+  // is held for each reset and a few cycles after, as the activity control holds it, then the
+  // tile is gated, then woken again as for a transfer.
   initial begin
-    repeat (RESET_CYCLES) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-
-    repeat (WAKE_HOLD_CYCLES) begin
+    repeat (2) begin
+      rst_n = 1'b0;
+      wake = 1'b1;
+      repeat (RESET_CYCLES) @(posedge clk);
       @(negedge clk);
-      check_outputs();
-    end
-    wake = 1'b0;
+      rst_n = 1'b1;
 
-    repeat (GATED_CYCLES) begin
-      @(negedge clk);
-      check_outputs();
-    end
-    wake = 1'b1;
+      repeat (WAKE_HOLD_CYCLES) begin
+        @(negedge clk);
+        check_outputs();
+      end
+      wake = 1'b0;
 
-    repeat (AWAKE_CYCLES) begin
-      @(negedge clk);
-      check_outputs();
+      repeat (GATED_CYCLES) begin
+        @(negedge clk);
+        check_outputs();
+      end
+      wake = 1'b1;
+
+      repeat (AWAKE_CYCLES) begin
+        @(negedge clk);
+        check_outputs();
+      end
     end
 
     if (errors == 0) begin
-      $display("FOUR-STATE PASS qdec_tile, %0d cycles checked", WAKE_HOLD_CYCLES + GATED_CYCLES + AWAKE_CYCLES);
+      $display("FOUR-STATE PASS qdec_tile, 2 resets, %0d cycles checked", 2 * (WAKE_HOLD_CYCLES + GATED_CYCLES + AWAKE_CYCLES));
     end else begin
       $display("FOUR-STATE FAIL qdec_tile, %0d unknown samples", errors);
     end
