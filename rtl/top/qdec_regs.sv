@@ -170,12 +170,17 @@ module qdec_regs
   );
 
   // Core-reset flag
-  // The flag is high through the core reset, for RESET_QUIET cycles after it, and then until
-  // the synchronized request has been seen low. Until it falls the core takes no request and
-  // the APB side ends every transfer with apb_pslverr.
-  // The quiet cycles ignore the request level, because at power-up the APB side's request
-  // register holds an arbitrary value until presetn reaches it. A presetn that falls with rst_n
-  // has cleared it within 50 ns, and the core first samples it 65 cycles after rst_n falls.
+  // It rises with the reset and falls only once no request is pending, so a
+  // request raised before or during the reset is never served. The APB side
+  // sees the flag two pclk cycles late, so a request raised just after the
+  // fall may still end with apb_pslverr. We therefore serve no request for
+  // RESET_QUIET cycles after the reset and raise the flag again for one that
+  // arrives then.
+  // The quiet time counts from the reset, not from the fall of the flag,
+  // because at power-up the APB side's request register holds an arbitrary
+  // value until presetn reaches it. A presetn that falls with rst_n has
+  // cleared it within 50 ns, and the quiet time ends no earlier than 66
+  // cycles after rst_n falls.
   localparam int RESET_QUIET = 48;
 
   logic [5:0] quiet_count;
@@ -193,10 +198,10 @@ module qdec_regs
   end
 
   always_ff @(posedge clk) begin
-    core_reset_flag <= core_in_reset || quiet || (core_reset_flag && request_sync);
+    core_reset_flag <= core_in_reset || ((core_reset_flag || quiet) && request_sync);
   end
 
-  assign request_live = request_sync && !core_reset_flag;
+  assign request_live = request_sync && !core_reset_flag && !quiet;
 
   // Clock gate
   // The synchronized request opens the gate in the cycle in which it rises, so the access
