@@ -172,14 +172,22 @@ Transfers follow AMBA APB with wait states. A register write that completes in
 the cycle in which a block starts applies to that block. Every transfer to the core domain
 waits for a handshake across the clocks, so ``apb_pready`` is low for at least
 four ``pclk`` cycles. A transfer to an address that is not in the table
-completes with ``apb_pslverr`` and reads 0. A transfer while the core is in
-reset completes with ``apb_pslverr``, reads 0 and writes nothing.
+completes with ``apb_pslverr`` and reads 0. Counted from the first ``pclk`` edge
+at which the slave takes ``apb_psel`` and ``apb_penable`` high, which after an
+APB reset is the fourth edge after ``presetn`` rises or later, a transfer that
+starts while
+``rst_n`` is low, or up to 36 ``clk`` cycles after it rises, completes with
+``apb_pslverr``, reads 0 and writes nothing. One that starts 64 cycles or more
+after ``rst_n`` rises is served, and so is one that starts 44 cycles or more
+after it if no transfer was in progress while ``rst_n`` was low. A transfer in progress when
+``presetn`` falls is ended, and the first transfer after the APB reset is
+served as usual.
 
 Registers
 ---------
 
 Reset values are those after ``rst_n``, because the registers live in the core
-domain.
+domain. ``presetn`` changes no register.
 
 .. list-table::
    :header-rows: 1

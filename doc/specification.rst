@@ -482,15 +482,26 @@ clock gate open, so that every gated flip-flop sees the reset.
      - the APB slave and its side of the handshake
      - all decoder state and configuration
 
-The 16 cycles count two synchronizer stages, the ready stage, three stages of
-reset registers down to the tiles' flip-flops and two cycles of wake lead, with
-margin. During ``rst_n`` and for ten cycles after it rises, ``det_ready`` and
+The two resets are independent, and either can be asserted alone. At power-up
+they are asserted together, or ``presetn`` first, with both clocks running.
+
+The 16 cycles of ``rst_n`` count two synchronizer stages, the ready stage,
+three stages of reset registers down to the tiles' flip-flops and two cycles of
+wake lead, with margin. The 4 cycles of ``presetn`` allow one ``pclk`` edge to
+be lost to metastability in the synchronizer and still keep the slave's
+registers in reset for three edges. By then the core has seen the request level
+low and dropped any acknowledge of the transfer that the reset ended, and the
+slave's acknowledge synchronizer shows it low again before the slave can raise
+its next request.
+
+During ``rst_n`` and for ten cycles after it rises, ``det_ready`` and
 ``her_ready`` are low, because erasure row 0 is cleared in every tile once the
-tiles' reset stages have released. During ``rst_n`` ``cor_valid`` is low and
-APB transfers to the core complete with ``apb_pslverr``, and during
-``presetn`` ``apb_pready`` is low. A reset of the APB domain alone ends the APB
-transfer in progress. A write whose request had already crossed to the core
-domain may or may not take effect. After ``rst_n`` the decoder starts a new
+tiles' reset stages have released. During ``rst_n`` ``cor_valid`` is low.
+``apb_pready`` is low from the third ``pclk`` edge after ``presetn`` falls for
+as long as it stays low. A reset of the APB domain alone ends the APB transfer
+in progress. A write whose request had already crossed to the core domain may
+or may not take effect. The APB reset changes no register, and the first
+transfer after it is served as usual. After ``rst_n`` the decoder starts a new
 shot at round 0.
 
 A herald is judged on its registered copy before ``her_ready`` rises, so at
@@ -499,23 +510,91 @@ as a first beat, or earlier, is ordered before that beat and judged against the
 round before it. If it is held against that round, it is judged again against
 the new one.
 
-An APB transfer that reaches the core within 32 core cycles after a core reset
-has ended completes with ``apb_pslverr`` and has no effect, because the APB
-side learns of the reset two ``pclk`` cycles late. ``apb_pready`` is low from
-the third ``pclk`` edge after ``presetn`` falls.
-
 APB handshake
 ~~~~~~~~~~~~~
 
 The APB slave holds the address and write data in ``pclk`` registers and raises
-a request level. The core domain synchronizes it, performs the access, holds
-the read data in a register and raises an acknowledge level, which the APB side
-synchronizes before it completes the transfer and drops the request. A new
-request is raised only after the acknowledge has fallen. A synchronized flag of
-the core reset makes the APB side end a transfer with ``apb_pslverr``. A core
-that leaves reset while the request level is high ignores it until it has seen
-it low, so that a transfer already reported as failed never takes effect and
-no stale acknowledge completes the next one.
+a request level. It raises the request only while the transfer is still on the
+bus, because a master that is reset by ``presetn`` drops its transfer before
+the reset has reached the slave. The core domain synchronizes the request,
+performs the access, holds the read data in a register and raises an
+acknowledge level, which the APB side synchronizes before it completes the
+transfer and drops the request. A new
+request is raised only after the acknowledge has fallen. The core drops the
+acknowledge as soon as it sees the request low, and an access whose request
+falls before it is done gets none, so an acknowledge left over from a transfer
+that an APB reset ended never completes the next one.
+
+The core reports its reset with the core-reset flag, which the slave
+synchronizes like the acknowledge. While the slave sees the flag it ends every
+transfer with ``apb_pslverr`` and drops its request. The flag rises with the
+core reset and falls once the core has seen the request level low. For 48
+``clk`` cycles after the core leaves reset (the quiet time) the core serves no
+request, and a request that arrives then raises the flag again until it has
+been dropped. Counted from the first edge at which the slave takes
+``apb_psel`` and ``apb_penable`` high, transfers are handled as follows. After
+an APB reset the slave takes the bus from the fourth ``pclk`` edge after
+``presetn`` rises, or the fifth after a metastable first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - first access edge
+     - outcome
+   * - while ``rst_n`` is low, or up to 36 ``clk`` cycles after it rises
+     - ``apb_pslverr``, reads 0, no effect
+   * - 44 or more cycles after ``rst_n`` rises, no transfer in progress while it was low
+     - served
+   * - 64 or more cycles after ``rst_n`` rises
+     - served
+   * - any other time up to 64 cycles after ``rst_n`` rises
+     - either of the two
+   * - before ``rst_n`` falls, still pending when it falls
+     - served with the data read before the reset, or ``apb_pslverr``; a weight write may or may not take effect
+
+The slave raises the request one ``pclk`` cycle after that edge, the core's
+synchronizer adds up to three cycles, and the quiet time ends 50 cycles after
+``rst_n`` rises at the earliest, which gives the 36 cycles. It ends 52 cycles
+after at the latest, which gives the 44. Without a transfer in progress during
+the reset the flag falls four cycles after ``rst_n`` rises, long before that.
+A flag that stayed up for a transfer in progress falls 31 cycles after a reset
+of minimum length at the latest, and the slave sees the fall three ``pclk``
+edges later, which gives the 64.
+
+The quiet time is needed for two reasons, and each needs about 35 cycles.
+A short core reset can end before the slave has seen the flag, and the slave
+can still raise a request up to three ``pclk`` edges after the flag has fallen
+and only then see it and report the transfer as failed. Such a request reaches
+the core by the 37th cycle after ``rst_n`` rises, inside the quiet time, so it
+is not served. At power-up, until ``presetn`` has reached the slave, its request
+register holds an arbitrary value, and the core must not act on it. The quiet
+time therefore counts from the reset, not from the fall of the flag, which
+follows that arbitrary level. With both resets falling together, the steps run
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time after both resets fall
+   * - ``presetn`` taken by the first synchronizer stage, one edge lost to metastability
+     - second ``pclk`` edge, 20 ns
+   * - second stage, reset stage, request register cleared
+     - fifth ``pclk`` edge, 50 ns
+   * - ``rst_n`` released after its minimum length
+     - 16 ``clk`` cycles
+   * - core ready after two synchronizer stages, quiet time starts
+     - cycle 18
+   * - first request sample that the core can serve, taken by its first synchronizer stage
+     - cycle 65
+
+The request level is known 15 ns before the core can act on it. We use 48
+cycles, which cover a ``pclk`` period of up to 12.8 ns at power-up. A longer
+``rst_n`` only moves the core's steps later. For example, a slave whose
+request register came up high at power-up may hold the flag up until
+``presetn`` has cleared it, and one whose register came up low, or that raises
+a request from its unreset state, gets nothing served before ``presetn`` has
+cleared the request.
 
 Activity control
 ~~~~~~~~~~~~~~~~
@@ -560,7 +639,7 @@ gates open for a transfer at the port itself.
      - from ``output_start`` until the last word has left and ``block_done`` has ended
    * - ``u_regs``
      - core side of the register block except the request synchronizer and reset flag
-     - a synchronized request is high, an access is in progress, a block is in progress, or a counter input is high
+     - a synchronized request can be taken, an access is in progress, a block is in progress, or a counter input is high
    * - ``u_activity``
      - the activity control
      - a wake request, a busy tile, a wake, a trail count, a core request or the core enable is active
