@@ -110,3 +110,124 @@ RTL without ``cfg_rsp_valid <= 1'b0`` in the reset branch of ``qdec_tile``::
 
 Not run: a four-state simulation of the synthesized gate netlists, and the
 top with the APB reset released before the core reset.
+
+Reset orders and the register block's handshake
+-----------------------------------------------
+
+The top's miss in ``four-state-3`` is a fault of the handshake, not only of the
+reading. The core-reset flag followed the synchronized APB request level from
+the cycle after the core reset ended (``core_reset_flag <= core_in_reset ||
+((core_reset_flag || quiet) && request_sync)``), and the 32-cycle quiet time
+was loaded while the flag was high. With both resets at their minimum lengths
+the core leaves reset at 18.5 ns, but ``presetn`` clears the slave's request
+register only at the fourth ``pclk`` edge (35.1 ns). Until then the level is
+arbitrary in silicon. The access sequence stayed in ``IDLE`` for either value,
+but the quiet time was then counted from a fall that depended on that level.
+
+The quiet time now counts 48 cycles from the end of the core reset
+(``quiet_count`` is loaded while ``core_in_reset`` is high). The flag keeps its
+rule, and the access sequence, the register block's clock gate enable and
+``busy`` take a request only through ``request_live = request_sync &&
+!core_reset_flag && !quiet``. During the quiet time that term is 0 whatever the
+request level. The level is known 15 ns before the quiet time ends at power-up
+(*Baradero-QDEC specification*, *APB handshake*). The minimum lengths stay at
+16 ``clk`` and 4 ``pclk`` cycles.
+
+A first attempt (``5a8e387``) held the flag itself high through the quiet time.
+The four-state run passed (``four-state-6``), but the slave then saw the flag
+until 70 to 80 cycles after ``rst_n`` rose, and the bench's ``resets`` run
+failed at its fourth step (``bench-reset-1``)::
+
+    ERROR at 70256.351 ns in resets: read of 0x004 ended with apb_pslverr
+    ERROR at 70256.351 ns in resets: first access after both resets, CTRL reads 0x00000000, expected 0x0000001f
+
+``1bd8920`` restores the flag's rule and keeps only the quiet time's new start.
+
+The new cases of the run found a second fault. With ``presetn`` falling in the
+setup phase of a read, the master drops the transfer at the next edge, as a
+master reset with the slave does. The slave's port registers still held the
+access phase, so one edge later it raised a request with the address and
+direction taken from a bus that the master had already released. The core ran
+that access. In the run the master drives the bus unknown outside a transfer, so
+the request carried an unknown direction and address, as a monitor on
+``u_regs`` showed (``presetn`` fell at 4,701.2 ns)::
+
+    4712.0 mon rst_n=1 presetn=0 core_rst=1 flag=0 quiet=000000 st=000 req=0 reqs=0 ack=0 psel=0 pen=0 prdy=0 apbrst=1 det_ready=1
+    4721.0 mon rst_n=1 presetn=0 core_rst=1 flag=0 quiet=000000 st=000 req=1 reqs=0 ack=0 psel=0 pen=0 prdy=0 apbrst=1 det_ready=1
+    4723.5 mon rst_n=1 presetn=0 core_rst=1 flag=0 quiet=000000 st=001 req=1 reqs=1 ack=0 psel=0 pen=0 prdy=0 apbrst=1 det_ready=1
+    4724.5 mon rst_n=1 presetn=0 core_rst=1 flag=0 quiet=000000 st=xx0 req=1 reqs=1 ack=0 psel=0 pen=0 prdy=0 apbrst=1 det_ready=1
+    4728.5 mon rst_n=1 presetn=0 core_rst=1 flag=0 quiet=000000 st=xxx req=1 reqs=1 ack=x psel=0 pen=0 prdy=0 apbrst=1 det_ready=x
+
+``qdec_apb_slave`` now raises a request only while ``apb_psel`` and
+``apb_penable`` are still high at that edge, so a dropped transfer never
+reaches the core.
+
+``scripts/four_state.sh`` now runs the top in four cases. ``together`` drops
+both resets at time zero and releases each after its minimum length, so the
+core leaves reset first. ``core-first`` holds ``presetn`` for 12 ``pclk``
+cycles, and ``apb-first`` holds ``rst_n`` for 100 ``clk`` cycles. ``alone``
+starts as ``together`` and then asserts the core reset alone, the APB reset
+alone and both together, each at minimum length during an APB read, and then
+each kind at every ``clk`` cycle from 0 to 63 after the setup phase of a read
+or a write (192 transfers), each followed by a transfer in the first ``pclk``
+cycle after the reset. After each kind a read of ``ID`` must complete without
+error and return 0x0DEC0001. The tile is reset a second time after running
+awake, gated and awake again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - tile
+     - ``together``
+     - ``core-first``
+     - ``apb-first``
+     - ``alone``
+   * - ``four-state-4``
+     - 770aed1
+     - pass
+     - fail, 6,021
+     - fail, 6,261
+     - pass
+     - stopped
+   * - ``four-state-5``
+     - quiet time from the reset, flag held, old slave
+     - pass
+     - pass
+     - pass
+     - pass
+     - fail from 4,724 ns (two offsets, by hand)
+   * - ``four-state-6``
+     - 5a8e387
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ``four-state-7``
+     - 1bd8920
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+
+Figures under a failing case are the unknown samples. ``four-state-7`` took
+2 min 31 s for both levels::
+
+    FOUR-STATE PASS qdec_tile, 2 resets, 2016 cycles checked
+    FOUR-STATE PASS qdec together, rst_n 16 and presetn 4 cycles, 0 transfers with a reset, 2025 clk and 200 pclk cycles checked
+    FOUR-STATE PASS qdec core-first, rst_n 16 and presetn 12 cycles, 0 transfers with a reset, 2105 clk and 200 pclk cycles checked
+    FOUR-STATE PASS qdec apb-first, rst_n 100 and presetn 4 cycles, 0 transfers with a reset, 2001 clk and 206 pclk cycles checked
+    FOUR-STATE PASS qdec alone, rst_n 16 and presetn 4 cycles, 195 transfers with a reset, 66339 clk and 6609 pclk cycles checked
+
+``four-state-4`` ran the new script on a copy of the RTL of 770aed1
+(``FOUR_STATE_RTL``). Its ``alone`` run was stopped after 12 minutes.
+``four-state-5`` is the first design with the slave unchanged. Its ``alone``
+run was also stopped, and the same build failed by hand with two offsets
+(``vvp top.vvp +case=alone +sweep_cycles=2``).
+
+``make four-state`` ran every case above. ``bench-reset-2`` (``signoff run
+signoff/qdec.toml -j 3 --only lock,design,bench``) passed all 14 items on
+1bd8920, with 1,259.1 cycles per round and latency 7 on every tile as before.

@@ -17,7 +17,8 @@ module four_state_top_tb;
   always #5.017 pclk = ~pclk;
 
   // Inputs
-  // Control inputs sit at their idle levels, and every data input stays unknown.
+  // Control inputs sit at their idle levels, and every data input is unknown outside the APB
+  // master's transfers.
   logic det_valid = 1'b0;
   logic [63:0] det_data = 'x;
   logic det_last = 1'bx;
@@ -246,7 +247,7 @@ module four_state_top_tb;
   // together: both resets fall at time zero and rise after their minimum lengths, so the core
   // leaves reset first. core-first and apb-first hold the other reset longer. alone runs the
   // power-up reset of together, then each reset alone, both together, and each kind in every
-  // clk cycle of a read and a write across the clocks.
+  // clk cycle of a read and a write across the clocks. +sweep_cycles=N shortens the sweep.
   string test_case = "together";
   int core_reset_cycles = CORE_RESET_CYCLES;
   int apb_reset_cycles = APB_RESET_CYCLES;
