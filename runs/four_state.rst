@@ -123,6 +123,11 @@ the core leaves reset at 18.5 ns, but ``presetn`` clears the slave's request
 register only at the fourth ``pclk`` edge (35.1 ns). Until then the level is
 arbitrary in silicon. The access sequence stayed in ``IDLE`` for either value,
 but the quiet time was then counted from a fall that depended on that level.
+A low level let the flag fall at once, and the quiet time ended about 51
+cycles after both resets fell. A request that the slave raised from its
+unreset state is cleared only by the fifth ``pclk`` edge (50 ns) in the worst
+case, and the core sees that three cycles later, so nothing was left as
+margin.
 
 The quiet time now counts 48 cycles from the end of the core reset
 (``quiet_count`` is loaded while ``core_in_reset`` is high). The flag keeps its
@@ -162,6 +167,13 @@ the request carried an unknown direction and address, as a monitor on
 ``apb_penable`` are still high at that edge, so a dropped transfer never
 reaches the core.
 
+The acknowledge direction needed no change. The slave raises a request only
+once its synchronized acknowledge is low, the core reset clears the
+acknowledge, and the core drops it, or raises none, once it sees the request
+low. The minimum ``presetn`` keeps the slave in reset until a leftover
+acknowledge has fallen and been synchronized. The bench's ``reset_sweep`` run
+checks that the first access after each reset reads current data.
+
 ``scripts/four_state.sh`` now runs the top in four cases. ``together`` drops
 both resets at time zero and releases each after its minimum length, so the
 core leaves reset first. ``core-first`` holds ``presetn`` for 12 ``pclk``
@@ -184,13 +196,13 @@ awake, gated and awake again.
      - ``core-first``
      - ``apb-first``
      - ``alone``
-   * - ``four-state-4``
+   * - ``four-state-9``
      - 770aed1
      - pass
      - fail, 6,021
      - fail, 6,261
      - pass
-     - stopped
+     - fail, no transfer completes, ended at 900 s
    * - ``four-state-5``
      - quiet time from the reset, flag held, old slave
      - pass
@@ -205,7 +217,7 @@ awake, gated and awake again.
      - pass
      - pass
      - pass
-   * - ``four-state-7``
+   * - ``four-state-7``, ``four-state-8``
      - 1bd8920
      - pass
      - pass
@@ -213,8 +225,8 @@ awake, gated and awake again.
      - pass
      - pass
 
-Figures under a failing case are the unknown samples. ``four-state-7`` took
-2 min 31 s for both levels::
+Figures under a failing case are the unknown samples. ``four-state-8`` ran
+``make four-state`` on 038afbb (the RTL of 1bd8920) in 2 min 45 s::
 
     FOUR-STATE PASS qdec_tile, 2 resets, 2016 cycles checked
     FOUR-STATE PASS qdec together, rst_n 16 and presetn 4 cycles, 0 transfers with a reset, 2025 clk and 200 pclk cycles checked
@@ -222,12 +234,24 @@ Figures under a failing case are the unknown samples. ``four-state-7`` took
     FOUR-STATE PASS qdec apb-first, rst_n 100 and presetn 4 cycles, 0 transfers with a reset, 2001 clk and 206 pclk cycles checked
     FOUR-STATE PASS qdec alone, rst_n 16 and presetn 4 cycles, 195 transfers with a reset, 66339 clk and 6609 pclk cycles checked
 
-``four-state-4`` ran the new script on a copy of the RTL of 770aed1
-(``FOUR_STATE_RTL``). Its ``alone`` run was stopped after 12 minutes.
-``four-state-5`` is the first design with the slave unchanged. Its ``alone``
-run was also stopped, and the same build failed by hand with two offsets
-(``vvp top.vvp +case=alone +sweep_cycles=2``).
+``four-state-9`` ran the script on a copy of the RTL of 770aed1
+(``FOUR_STATE_RTL=copy scripts/four_state.sh``). There the register block is
+already unknown after the power-up reset of ``alone``, so none of its
+transfers completes, and the run was ended by the script's 900 s limit::
 
-``make four-state`` ran every case above. ``bench-reset-2`` (``signoff run
-signoff/qdec.toml -j 3 --only lock,design,bench``) passed all 14 items on
-1bd8920, with 1,259.1 cycles per round and latency 7 on every tile as before.
+    14485.1 ns: read of ID after the core reset gave done 0, error 0, data xxxxxxxx
+    FOUR-STATE FAIL top-alone, see .../fs-9/top-alone.log
+
+``four-state-5`` is the first design with the slave unchanged. Its ``alone``
+run was stopped, and the same build failed by hand with two offsets
+(``vvp top.vvp +case=alone +sweep_cycles=2``). ``four-state-bad-3`` (``make
+four-state-bad``) still fails on its bad input, ``cfg_rsp_valid is x after
+reset`` at 17.0 ns, 1 unknown sample, as in ``four-state-bad-2``.
+
+Both benches pass on 1bd8920 with ``signoff run NAME.toml -j 3 --only
+lock,design,bench``. At the top, ``bench-reset-2`` passed all 14 items with
+1,259.1 cycles per round and latency 7 on every tile, as before. For the tile,
+``bench-tile-reset-1`` passed all 13 items. Neither run repeats the complete
+sign-off. The routed and signed-off top was built from the RTL before this
+change, so its netlist no longer matches the RTL, and equivalence, gate
+simulation and the flow have not been run on the new RTL.
