@@ -439,8 +439,12 @@ lengths, the control inputs sit at their idle levels (no valid, no APB select,
 ``cor_ready`` high, ``scan_en`` low) and every data input stays unknown. From
 the first falling edge after a reset is released, the outputs of its domain
 are sampled on every falling edge of its clock and each must be 0 or 1. The top
-is run a second time with ``rst_n`` held for 48 cycles, past the fourth
-``pclk`` edge at which the APB slave's registers are cleared.
+is run in four cases: both resets together, the core reset released first
+(``presetn`` held 12 ``pclk`` cycles), the APB reset released first (``rst_n``
+held 100 cycles), and each reset alone and both together in mid-transfer, swept
+over every ``clk`` cycle 0 to 63 of an APB read or write, each followed by an
+access in the first ``pclk`` cycle after the reset ends. ``runs/four_state.rst``
+gives the cases in full.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +455,7 @@ is run a second time with ``rst_n`` held for 48 cycles, past the fourth
      - sampled
    * - ``qdec``
      - ``det_ready``, ``her_ready``, ``cor_valid``, ``cor_last``, ``scan_out``; ``apb_pready``, ``apb_pslverr``
-     - 2,000 ``clk`` cycles and 200 ``pclk`` cycles, with ``rst_n`` of 16 and of 48 cycles
+     - 2,000 ``clk`` cycles and 200 ``pclk`` cycles in each order, and 195 transfers with a reset in the sweep
    * - ``qdec_tile``
      - ``xrq_valid``, ``xss_valid``, ``seq_idle``, ``seq_full``, ``seq_ended``, ``seq_queued``, ``seq_odd``, ``seq_classes``, ``seq_seam_valid``, ``cor_valid``, ``cfg_rsp_valid``, ``scan_out``
      - 8 cycles with ``wake`` held after the reset, 500 gated, 500 woken again
@@ -491,35 +495,20 @@ unknown.
 Result
 ~~~~~~
 
-The tile passes. The top fails when both resets are released at their minimum
-lengths, and passes with ``rst_n`` held for 48 cycles (``four-state-3``).
-
-When both resets fall together, ``presetn`` reaches the APB slave through its
-own synchronizer on ``pclk``, and the slave's request level is cleared only at
-the fourth ``pclk`` edge (35.1 ns). The register block leaves reset at
-18.5 ns, and its synchronized copy of the request stays unknown until
-36.5 ns. The core-reset flag follows the request once the reset has ended, so it turns unknown too, and so
-does the enable of the register block's clock gate. In silicon either value of
-the request keeps the access sequence in ``IDLE``: a high request keeps the
-flag high, and a low one fails the request term. Each multiplexer of the
-reading sees two independent unknowns instead, so ``state`` and ``quiet_count``
-(loaded with 32 or decremented) turn unknown. Nothing clears either one after
-the reset has ended, because ``state`` is cleared only by ``rst_n`` and
-``quiet_count`` is loaded only while the flag is high. The unknown state
-reaches the configuration and flush outputs of the register block, then the
-activity control and the front, and ``det_ready`` is unknown from 29 ns and
-``cor_valid`` and ``cor_last`` from 35 ns, to the end of the run.
-
-We read this as an artefact of four-state simulation on a truly unknown input,
-not as a reset gap of the core. On a copy of the RTL rewritten for Icarus (the
-edge queue, growth engine, peel and crossbar arrays declared so that Icarus
-accepts them, and a cast), where ``if`` keeps its RTL meaning, both levels pass
-with the same minimum lengths (``four-state-rtl-3``). That copy is not kept.
-No four-state run of the gate netlist was made. The top passes once the APB
-slave's request level is known before the core leaves reset, as with the
-48-cycle core reset. Keeping the register block known under an unknown request
-would need an RTL change, and the RTL is frozen, so the top's miss stays in
-``signoff/pending``.
+Both levels pass in every reset order and in the sweep (``four-state-8``,
+``make four-state``, 2 min 45 s). Before the fix the tile passed and the top
+failed when both resets were released together at their minimum lengths
+(``four-state-3``, 5,952 unknown samples, and ``four-state-9`` with the new
+cases). The register block's quiet time started when its core-reset flag fell,
+and the flag followed the APB slave's request level, which ``presetn`` had not
+yet cleared. In silicon that level is an arbitrary value at that moment, so the
+quiet time could end before a request raised by the slave before its reset was
+gone. The quiet time now counts 48 cycles from the end of the core reset, and
+no request is taken during it whatever the level. The sweep also found that a
+transfer dropped by the master when ``presetn`` fell in its setup phase still
+raised a request, with an address taken from the released bus. The slave now
+raises a request only while the transfer is on the bus. The specification
+derives the quiet time and both minimum lengths (Resets).
 
 The run of both levels took 70 s (``four-state-3``), and 128 s when repeated
 with every core of the machine busy. The Yosys reading takes about 5 s, and
@@ -557,6 +546,15 @@ scripts' cases in ``make check`` (``four-state-bad-2``)::
      - RTL as committed, rewritten for Icarus
      - pass at both levels with ``rst_n`` of 16 cycles
    * - ``four-state-bad-2``
+     - Yosys reading of the tile without the reset of ``cfg_rsp_valid``
+     - fail: ``cfg_rsp_valid`` is unknown at 17 ns
+   * - ``four-state-9``
+     - Yosys reading of the RTL before the fix, with the new cases
+     - tile pass. Top fail: 6,021 unknown samples with both resets together, 6,261 with the core reset first, and no transfer completes in the sweep
+   * - ``four-state-8``
+     - Yosys reading of the fixed RTL, every case
+     - pass at both levels
+   * - ``four-state-bad-3``
      - Yosys reading of the tile without the reset of ``cfg_rsp_valid``
      - fail: ``cfg_rsp_valid`` is unknown at 17 ns
 

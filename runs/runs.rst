@@ -1037,6 +1037,78 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - 775 boundary endpoints under 20 ps of 10,038 endpoints under 20 ps at FF; 3 under 5 ps; 13 s
+   * - ``four-state-9``
+     - 770aed1
+     - four-state run with the new reset cases on the RTL before the fix
+     -
+     -
+     -
+     -
+     -
+     - tile passes; top fails: 6,021 unknown samples with both resets together, 6,261 with the core reset first, no transfer completes in the sweep
+   * - ``four-state-5``
+     - not kept
+     - first fix, with the old APB slave
+     -
+     -
+     -
+     -
+     -
+     - the sweep fails from 4,724 ns: a transfer dropped by the master runs with an unknown address
+   * - ``four-state-6``
+     - 5a8e387
+     - first fix (flag held through the quiet time), both levels
+     -
+     -
+     -
+     -
+     -
+     - pass
+   * - ``bench-reset-1``
+     - 5a8e387
+     - RTL bench at the top on the first fix
+     -
+     -
+     -
+     -
+     -
+     - ``resets`` fails: the first access after both resets ends with ``apb_pslverr``
+   * - ``bench-reset-2``
+     - 1bd8920
+     - RTL bench at the top on the final fix
+     -
+     -
+     -
+     -
+     -
+     - all 14 items pass; 1,259.1 cycles per round, latency 7 on every tile
+   * - ``bench-tile-reset-1``
+     - 1bd8920
+     - RTL bench of the tile
+     -
+     -
+     -
+     -
+     -
+     - all 13 items pass
+   * - ``four-state-8``
+     - 038afbb
+     - ``make four-state``, every reset order and the sweep
+     -
+     -
+     -
+     -
+     -
+     - pass at both levels; 195 transfers with a reset; 2 min 45 s
+   * - ``four-state-bad-3``
+     - 038afbb
+     - ``make four-state-bad``
+     -
+     -
+     -
+     -
+     -
+     - fails as it must: ``cfg_rsp_valid`` unknown at 17 ns
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
