@@ -297,8 +297,10 @@ pin to its first stage to 1,000 ps and checks no hold there.
      - The APB slave is cleared and ``apb_pready`` is low. The decoder's state and configuration are kept.
 
 The clock must run during a reset. After ``rst_n`` the decoder starts a new shot
-at round 0. An APB transfer that reaches the core within 32 core cycles after
-the end of a core reset ends with ``apb_pslverr`` and has no effect. The
+at round 0. For 48 core cycles after the core leaves reset it serves no APB
+request. A transfer whose access phase the slave takes up to 36 cycles after
+``rst_n`` rises ends with ``apb_pslverr`` and has no effect, and one taken 64
+cycles or more after is served. The
 specification (*Baradero-QDEC specification*, *Resets*) gives the full rules.
 
 Scan
