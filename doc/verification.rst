@@ -709,12 +709,13 @@ Idle-to-load power
 
 ``scripts/power_ratio.sh`` (``make power-ratio``) measures the ratio of
 standard-cell power with clocks running and no traffic to that at full load,
-from the bench's ``workload`` and ``idle`` runs on the netlists. It takes the
-routed netlists of both levels (``6_final.v``; at the top that of the fourth
-ECO round, ``eco4``, which is signed off, or else the flow's route) when they
-exist and the synthesized ones (``1_2_yosys.v``) until then.
-``POWER_TOP_NETLIST`` and
-``POWER_TILE_NETLIST`` name other netlists. The steps are these.
+from the bench's ``workload`` and ``idle`` runs on the netlists. It takes each
+level's netlist and its extracted parasitics at the typical corner from that
+level's sign-off run (``layout/final.v`` and ``parasitics/TT.spef`` under
+``build/signoff/qdec`` and ``build/signoff/qdec_tile``). A netlist and a SPEF
+file must come from the same run. ``POWER_TOP_NETLIST``,
+``POWER_TILE_NETLIST``, ``POWER_TOP_SPEF`` and ``POWER_TILE_SPEF`` name other
+files. The steps are these.
 
 1. Yosys writes simulation models of the kit's cells from their Liberty files
    at the typical corner. The clock gate cell is described there by a state
@@ -729,19 +730,32 @@ exist and the synthesized ones (``1_2_yosys.v``) until then.
    to write the activity of exactly that window.
 4. Each SAIF file is rewritten to its window, and the toggles of every clock
    pin (``CLK``) of the design are summed on the way.
-5. OpenROAD reads the Liberty files at the typical corner and both netlists,
-   defines ``core_clk`` at 1.0 ns and ``apb_clk`` at 10 ns and gives every
-   pin whose slew is above 320 ps a slew of 320 ps. It then reads each SAIF
-   file in turn, compares the toggles on the clock pins with the sum of step
-   4 and reports power. Standard-cell power is the total without the 32 SRAM
-   macros. The script prints both powers, the ratio and the power of each
-   window by group, writes the idle power by unit to ``power.rpt``, and fails
-   above 0.15.
+5. The two SPEF files are joined into one flat file by
+   ``scripts/flat_spef.py``, as for flat timing, so that a net across a tile's
+   boundary is one net with its driver and all its loads. The slashes inside
+   its names become dots, as in the netlist copies for OpenSTA.
+6. OpenROAD reads the Liberty files at the typical corner, both netlists and
+   the joined parasitics, defines ``core_clk`` at 1.0 ns and ``apb_clk`` at
+   10 ns and gives every pin whose slew is above 320 ps a slew of 320 ps. It
+   then reads each SAIF file in turn, compares the toggles on the clock pins
+   with the sum of step 4 and reports power. Standard-cell power is the total
+   without the 32 SRAM macros. The script prints both powers, the ratio and
+   the power of each window by group, with the clock tree buffers of the
+   tiles apart from those of the top, writes the idle power by unit to
+   ``power.rpt``, and fails above 0.15.
 
-The script fails when an input or a tool is missing, when a run does not pass
-or prints no window, when the netlists and a SAIF file hold different numbers
-of clock pins or their toggles differ by more than 1%, and when OpenROAD does
-not finish.
+``POWER_SAIF_DIR`` names the folder of an earlier run, and steps 1 to 4 are
+then skipped. Its activity files are read again with the parasitics given,
+and its netlist copies must equal those made from the netlists given.
+
+The script fails when an input or a tool is missing, when a SPEF file is not
+that of its level, when a run does not pass or prints no window, when the
+netlists and a SAIF file hold different numbers of clock pins or their toggles
+differ by more than 1%, and when OpenROAD does not finish. It also fails on
+any message of the SPEF reader, which passes over a name that it does not
+find with a warning only, and when a driver of a net with loads is left
+without parasitics. A driver whose net has no load (an unread input port or a
+clock tree's dummy load) has no wire in the extraction and is not counted.
 
 We simulate the netlist rather than map the RTL run's activity onto it by
 name. Only registers and ports keep their RTL names through synthesis, and
@@ -762,6 +776,8 @@ every net above it before sign-off, so the bound leaves routed netlists as
 they are. Internal power on clock pins is taken at the ideal clock slew in
 both cases.
 
-The runs and their figures are in ``runs/power_ratio.rst``. On the
-synthesized netlists of the current RTL the ratio is 0.016 (``power-2``, an
-estimate at the typical corner), within the specification's 0.15.
+The runs and their figures are in ``runs/power_ratio.rst``. On the third ECO
+round's top and the routed tile, with both levels' extracted parasitics, the
+ratio is 0.0152 (``power-8``: load 170.4 mW, idle 2.59 mW, an estimate at the
+typical corner), within the specification's 0.15. The tiles' clock trees
+draw 70.9 mW of that load and nothing at idle.

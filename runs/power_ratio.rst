@@ -353,3 +353,146 @@ The ECO rounds' buffers add 6,299 pins; the idle power rises by 58 uW, most of
 it leakage (1,254 uW against 1,250 uW) and the clock tree buffers (920.6 uW
 against 866.5 uW), where the rounds added clock-slew and useful-skew buffers.
 The estimate still has no wire parasitics.
+
+Wire parasitics
+---------------
+
+The ratio is to be measured on the signed-off netlists with the extracted
+parasitics of both levels, and the load must count every clock tree that runs
+under load, the tiles' own included. ``power-4`` and ``power-7`` read no
+parasitics, so their switching power counted pin capacitance only.
+
+Change
+~~~~~~
+
+``scripts/power_ratio.sh`` now takes each level's netlist and its SPEF at the
+typical corner from that level's sign-off run (``layout/final.v`` and
+``parasitics/TT.spef`` under ``build/signoff/qdec`` and
+``build/signoff/qdec_tile``), or from ``POWER_TOP_SPEF`` and
+``POWER_TILE_SPEF``, and stops when one is missing or holds another design.
+The two files are joined into one flat file by ``scripts/flat_spef.py`` as for
+flat timing, because read one after the other the two sides of a net across a
+tile's boundary stay apart. The slashes inside the joined names
+(``u_tile_3/u_engine\/u_node_port\/net8429``) become dots as in the netlist
+copies. ``POWER_SAIF_DIR`` names an earlier run whose activity files are read
+again without simulating. Its netlist copies must equal the ones made from the
+netlists given.
+
+``scripts/power.tcl`` reads the joined file right after linking. It fails on
+any message of the SPEF reader, which passes over a name it does not find
+with a warning only. It then counts the drivers that
+``report_parasitic_annotation`` lists as unannotated or partly annotated and
+fails on any whose net has a load. The clock tree buffers are now reported in
+two groups, those in the tiles and those at the top.
+
+The first trial of the joined file stopped on 52 warnings such as::
+
+    [WARNING STA-1650] renamed.spef line 5261555, net u_tile_0/seq_seam_data[27] not found.
+
+These are the seam outputs of ``u_tile_0`` and 16 bits of
+``tile_classes_out``, whose top nets nothing at the top reads. Sign-off's
+extraction writes no D_NET for a top net without wire, so the joiner left
+the tile's side of each under the tile's name. OpenROAD flattens the netlists
+when it links them and names each net after its top-level net
+(``tile_seam_data[27]``), so the tile's name is not found. Flat timing, which
+runs in OpenSTA alone, finds the name but keys parasitics by the top-level
+net, so it leaves the same 52 output buffers unannotated and, having no
+loads, uncounted. ``flat_spef.py`` now takes the top's netlist as an optional
+fifth argument and names such a net after the top net on the tile's pin. The
+power script passes it, flat timing does not yet. ``make flat-spef-cases``
+covers it with a two-bit tile bus on top nets without wire, and fails when the
+bus's bits are connected in the reverse order.
+
+Results
+~~~~~~~
+
+``power-8`` is ``power-7``'s activity with parasitics, on the same netlists
+(``top-eco3-1``, whose sign-off run ``so-top-12`` wrote the same
+``final.v``, and ``tile-final-4``, the same as ``so-tile-6``'s)::
+
+    POWER_THREADS=3 POWER_OUT=build/power/ratio-8 POWER_SAIF_DIR=build/power/ratio-7 \
+      POWER_TOP_NETLIST=build/so-top-12/layout/final.v POWER_TOP_SPEF=build/so-top-12/parasitics/TT.spef \
+      POWER_TILE_NETLIST=build/so-tile-6/layout/final.v POWER_TILE_SPEF=build/so-tile-6/parasitics/TT.spef \
+      nice scripts/power_ratio.sh
+
+It took 15 minutes with a peak of 4.8 GB, and passed::
+
+    parasitics: 443840 nets from the SPEF file, 449148 drivers in the netlists, 443840 with parasitics, 5308 without, 0 of them on a net with loads
+    load 170.393 mW, idle 2.592 mW, ratio 0.0152
+    POWER PASS ratio 0.0152, limit 0.15
+
+The 5,308 drivers without parasitics are 5,302 dummy loads of the clock trees
+(``clkload``, 578 in each tile and 678 at the top) with open outputs, and six
+unread input ports (``apb_paddr[1:0]``, ``her_data[31:28]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (TT, ``top-eco3-1`` and ``tile-final-4``)
+     - ``power-7``, pin capacitance
+     - ``power-8``, extracted parasitics
+   * - load (mW)
+     - 160.666
+     - 170.393
+   * - idle (mW)
+     - 2.278
+     - 2.592
+   * - ratio
+     - 0.0142
+     - 0.0152
+   * - load: clock tree buffers, dynamic (mW)
+     - 73.566
+     - 82.321 (70.884 in the tiles, 11.437 at the top)
+   * - load: flip-flops with a running clock, dynamic (mW)
+     - 83.263
+     - 83.332
+   * - load: other logic, dynamic (mW)
+     - 2.841
+     - 3.750
+   * - idle: clock tree buffers, dynamic (uW)
+     - 920.6
+     - 1,234.3 (none in the tiles)
+   * - idle: leakage (uW)
+     - 1,254.1
+     - 1,254.1
+   * - idle: flip-flops, clock gates and other logic, dynamic (uW)
+     - 107.3
+     - 107.3
+
+The wires add 9.7 mW to the load, 8.8 mW of it in the clock trees, and
+0.31 mW to the idle power, all of it in the top's free tree. The ratio rises
+from 0.0142 to 0.0152. The load window counts the tiles' own trees: their
+buffers are cells of the routed tile netlist under ``u_tile_0`` to
+``u_tile_7``, their pins carry the simulated toggles (every pin of the design
+is annotated from the activity file), and their group draws 70.9 mW under load
+and nothing in the idle window, where each tile's root gate is closed. By unit,
+the eight tiles take 1,070 uW of the idle power as before, all but 3 uW
+leakage, and the top's own cells 1,526 uW.
+
+A bad input was seen to fail in each of the new checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input (with ``power-8``'s other settings)
+     - result
+   * - the tile's SPEF as ``POWER_TOP_SPEF``
+     - ``POWER FAIL: ... holds the parasitics of 'qdec_tile', not of qdec``,
+       before the join
+   * - the fourth round's top SPEF (``so-top-13``) with the third round's
+       netlist
+     - ``POWER FAIL parasitics not read in full`` after 2,002 reader
+       messages, the first ``instance eco4_hold_194032:A not found``
+   * - the joined file without the top's netlist (the first trial, read in a
+       scratch session)
+     - 52 names not found, as above
+
+Not checked
+~~~~~~~~~~~
+
+The clocks are still ideal, so the internal power of every pin in the clock
+network is taken at the ideal slew and the wires enter the clock power through
+their capacitance alone. The fourth round's netlist, which is signed off, was
+not run; it needs the hour-long model build and both bench runs. The figures
+remain estimates at the typical corner, without glitch power and without the
+SRAMs.

@@ -15,9 +15,14 @@ which is how OpenSTA names them in a netlist read from Verilog. Coupling capacit
 to ground on their own net's node, as OpenSTA treats them when it reads a file without keeping
 coupling.
 
+A top net that has no wire of its own (a tile output that nothing at the top reads) has no D_NET
+in the top's file, so the tile's side of it is left under the tile's name. When the top's netlist
+is given, such a net takes the name of the top net on the tile's pin instead, because OpenROAD
+names a flattened net after its highest-level net and finds no net under the tile's name.
+
 The script fails on a header it does not expect, a unit that differs between the files, a line
 it cannot place, a tile pin of the top with no port in the tile, and a joined net with two
-drivers. Usage: flat_spef.py TOP.spef TILE.spef TILE_MASTER OUT.spef
+drivers. Usage: flat_spef.py TOP.spef TILE.spef TILE_MASTER OUT.spef [TOP_NETLIST]
 """
 
 import re
@@ -134,10 +139,60 @@ def port_key(name):
     return name.replace("\\", "")
 
 
+def tile_connections(path, master, tile_ports):
+    """The top net on each tile pin, {(instance, pin): net}, from the top's Verilog netlist.
+
+    A bus port is connected by a concatenation, most significant bit first, over the bits that
+    the tile's SPEF lists for it.
+    """
+    token = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d*'[bodhBODH][0-9a-fA-FxzXZ_]+|[.(){},;]|\S")
+    with open(path) as handle:
+        tokens = token.findall(re.sub(r"//[^\n]*|/\*.*?\*/", " ", handle.read(), flags=re.S))
+    widths = {}
+    for key in tile_ports:
+        match = re.fullmatch(r"(.+)\[(\d+)\]", key)
+        if match:
+            widths.setdefault(match.group(1), []).append(int(match.group(2)))
+    connections = {}
+    position = 0
+    while True:
+        try:
+            position = tokens.index(master, position) + 1
+        except ValueError:
+            break
+        instance = tokens[position].lstrip("\\")
+        if tokens[position + 1] != "(":
+            continue
+        position += 2
+        while tokens[position] != ")":
+            if tokens[position] == ",":
+                position += 1
+                continue
+            if tokens[position] != "." or tokens[position + 2] != "(":
+                fail(f"{path}: unparsed connection of {instance} at '{' '.join(tokens[position:position + 4])}'")
+            port = tokens[position + 1].lstrip("\\")
+            position += 3
+            nets = []
+            while tokens[position] != ")":
+                if tokens[position] not in "{},":
+                    nets.append(tokens[position].lstrip("\\"))
+                position += 1
+            position += 1
+            if len(nets) == 1 and port not in widths:
+                connections[(instance, port)] = nets[0]
+            elif nets:
+                bits = sorted(widths.get(port, []), reverse=True)
+                if len(bits) != len(nets):
+                    fail(f"{path}: {instance}.{port} connects {len(nets)} nets to {len(bits)} bits")
+                for bit, net in zip(bits, nets):
+                    connections[(instance, f"{port}[{bit}]")] = net
+    return connections
+
+
 def main(argv):
-    if len(argv) != 5:
-        fail("usage: flat_spef.py TOP.spef TILE.spef TILE_MASTER OUT.spef")
-    top_path, tile_path, master, out_path = argv[1:]
+    if len(argv) not in (5, 6):
+        fail("usage: flat_spef.py TOP.spef TILE.spef TILE_MASTER OUT.spef [TOP_NETLIST]")
+    top_path, tile_path, master, out_path = argv[1:5]
     top_header, top_names, _, top_nets = read_spef(top_path)
     tile_header, tile_names, tile_ports, tile_nets = read_spef(tile_path)
     for unit in UNITS:
@@ -307,6 +362,17 @@ def main(argv):
             joined.add((tile, tile_net["index"]))
         write_net(merged_index, total, conn, caps, ress)
 
+    # The top's net on each tile pin, for the port nets that no top net joined
+    top_on_pin = {}
+    if len(argv) == 6:
+        top_index = {port_key(name): index for index, name in top_names.items()}
+        written = {net["index"] for net in top_nets}
+        for (instance, pin), name in tile_connections(argv[5], master, tile_ports).items():
+            index = top_index.get(port_key(name))
+            if index is not None and index not in written:
+                top_on_pin[(port_key(instance), port_key(pin))] = index
+    renamed = set()
+
     # Tile nets, once for each tile; a port net not joined keeps its port as an inner node
     for tile in tile_order:
         offset = offsets[tile]
@@ -314,15 +380,22 @@ def main(argv):
             if (tile, net["index"]) in joined:
                 continue
             ports = [port_key(f[1]) for f in net["conn"] if f[0] == "*P"]
-            inner = {("port", key): f"*{net['index'] + offset}:{PART_STRIDE + number}"
+            name_index = net["index"] + offset
+            if len(ports) == 1 and (port_key(tiles[tile]), ports[0]) in top_on_pin:
+                name_index = top_on_pin[(port_key(tiles[tile]), ports[0])]
+                if name_index in renamed:
+                    fail(f"top net *{name_index} takes two tile port nets")
+                renamed.add(name_index)
+            inner = {("port", key): f"*{name_index}:{PART_STRIDE + number}"
                      for number, key in enumerate(ports)}
             own = {split_node(f[1]) for f in net["conn"] if f[0] == "*I"}
             conn, caps, ress = part_of(net, offset, own,
-                                       node_renamer(net, offset, inner, net["index"] + offset, 0))
-            write_net(net["index"] + offset, net["total"], conn, caps, ress)
+                                       node_renamer(net, offset, inner, name_index, 0))
+            write_net(name_index, net["total"], conn, caps, ress)
     out.close()
     print(f"flat_spef: {len(top_nets)} top nets, {len(tile_nets)} tile nets in {len(tiles)} tiles, "
-          f"{len(joined)} tile port nets joined to top nets; wrote {out_path}")
+          f"{len(joined)} tile port nets joined to top nets, {len(renamed)} named after a top net without "
+          f"wire; wrote {out_path}")
 
 
 if __name__ == "__main__":

@@ -79,7 +79,8 @@ flat-views:
 # The SPEF joiner on hand-written cases (tests/cases/flat_spef): a top with one tile, a net from
 # the top into the tile and one from the tile out. Each joined net must name the leaf pins on
 # the far side and no longer the tile's pin; a tile file in other units, and a tile without the
-# port that the top connects, must fail.
+# port that the top connects, must fail. With the top's netlist, the tile's two-bit bus z, whose
+# top nets have no wire, must go under those nets' names, bit for bit.
 FLAT_SPEF_CASES = tests/cases/flat_spef
 
 flat-spef-cases:
@@ -92,6 +93,12 @@ flat-spef-cases:
 	grep -q '^\*I \*10000004:Y O ' build/flat-spef-cases/out.txt
 	! grep -q '\*4:' build/flat-spef-cases/into.txt build/flat-spef-cases/out.txt
 	grep -q '^\*10000002 u_tile_0/u_e\\/_1_$$' build/flat-spef-cases/joined.spef
+	grep -q '^\*D_NET \*10000006 ' build/flat-spef-cases/joined.spef
+	$(PYTHON) scripts/flat_spef.py $(FLAT_SPEF_CASES)/top.spef $(FLAT_SPEF_CASES)/tile.spef qdec_tile \
+	  build/flat-spef-cases/open.spef $(FLAT_SPEF_CASES)/top.v
+	sed -n '/^\*D_NET \*7 /,/^\*END/p' build/flat-spef-cases/open.spef | grep -q '^\*I \*10000007:Y O '
+	sed -n '/^\*D_NET \*8 /,/^\*END/p' build/flat-spef-cases/open.spef | grep -q '^\*I \*10000009:Y O '
+	! grep -q '^\*D_NET \*1000000[68] ' build/flat-spef-cases/open.spef
 	! $(PYTHON) scripts/flat_spef.py $(FLAT_SPEF_CASES)/top.spef $(FLAT_SPEF_CASES)/tile_bad_unit.spef \
 	  qdec_tile build/flat-spef-cases/bad_unit.spef 2> build/flat-spef-cases/bad_unit.log
 	grep -q 'R_UNIT differs' build/flat-spef-cases/bad_unit.log

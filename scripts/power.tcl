@@ -12,6 +12,71 @@ foreach netlist $::env(POWER_NETLISTS) {
 }
 link_design qdec
 
+# Parasitics
+# Both levels' extraction at the typical corner, joined into one flat file. The reader passes
+# over a name that it does not find with a warning only, so any message from it fails the session.
+sta::redirect_string_begin
+set status [catch {read_spef $::env(POWER_SPEF)} error]
+set message [string trim [sta::redirect_string_end]]
+if {$status || $message ne ""} {
+  set lines [split $message \n]
+  puts "parasitics: [llength $lines] messages from the SPEF reader, first: [lindex $lines 0] $error"
+  puts "POWER FAIL parasitics not read in full"
+  exit 1
+}
+
+# Every driver of a net with loads must have its wire. A driver whose net has no load (an unread
+# input port, a clock tree's dummy load) has no wire in the extraction and is not counted.
+set report_file $::env(POWER_REPORT).parasitics
+report_parasitic_annotation -report_unannotated > $report_file
+set unannotated 0
+set missing {}
+set section ""
+set handle [open $report_file]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line - count section]} {
+    incr unannotated $count
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  if {$section eq ""} {
+    puts "POWER FAIL unparsed line in the annotation report: $line"
+    exit 1
+  }
+  # Exact look-ups, because a pattern look-up of one pin in the flat netlists takes about a second
+  if {[get_ports -quiet $name] ne ""} {
+    set net [sta::find_net $name]
+  } else {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      puts "POWER FAIL annotation report names $name, which is neither a pin nor a port"
+      exit 1
+    }
+    set net [get_nets -quiet -of_objects $pin]
+  }
+  # A pin left open (a dummy load's output) reads as the net NULL
+  if {$net in {"" NULL} || [llength [sta::net_load_pins $net]] == 0} {
+    continue
+  }
+  lappend missing "$section $name"
+  # Past 1,000 the count stops, as the session fails either way.
+  if {[llength $missing] >= 1000} {
+    break
+  }
+}
+close $handle
+set drivers [expr {[llength [get_pins -hierarchical -filter "direction == output"]] + [llength [all_inputs]]}]
+puts [format "parasitics: %d nets from the SPEF file, %d drivers in the netlists, %d with parasitics, %d without, %s of them on a net with loads" \
+  $::env(POWER_SPEF_NETS) $drivers [expr {$drivers - $unannotated}] $unannotated \
+  [expr {[llength $missing] >= 1000 ? "1000 or more" : [llength $missing]}]]
+if {[llength $missing] > 0} {
+  puts "POWER FAIL drivers of nets with loads without parasitics, first [lindex $missing 0]"
+  exit 1
+}
+
 # Clocks
 # The kit's Liberty counts time in picoseconds.
 create_clock -name core_clk -period 1000 [get_ports clk]
@@ -118,7 +183,7 @@ proc read_activity {window file} {
 proc group_power {window} {
   set scene [sta::cmd_scene]
   array set power {
-    gates 0.0 tree 0.0 running 0.0 stopped 0.0 logic 0.0 L 0.0 SL 0.0
+    gates 0.0 tree 0.0 tile_tree 0.0 running 0.0 stopped 0.0 logic 0.0 L 0.0 SL 0.0
   }
   foreach inst [get_cells -hierarchical *] {
     set cell [get_property $inst ref_name]
@@ -142,7 +207,11 @@ proc group_power {window} {
       }
     } elseif {[regexp {^(BUF|INV|HB)} $cell]
               && [get_property [lindex [get_pins -of_objects $inst -filter "direction == output"] 0] clocks] ne ""} {
-      set group tree
+      if {[regexp {^u_tile_[0-9]+/} $name]} {
+        set group tile_tree
+      } else {
+        set group tree
+      }
     } else {
       set group logic
     }
@@ -151,13 +220,14 @@ proc group_power {window} {
   foreach {group label} {
     L "leakage of LVT cells"
     SL "leakage of SLVT cells"
-    tree "clock tree buffers, dynamic"
+    tree "clock tree buffers at the top, dynamic"
+    tile_tree "clock tree buffers in the tiles, dynamic"
     gates "clock gates, dynamic"
     running "flip-flops with a running clock, dynamic"
     stopped "flip-flops with a stopped clock, dynamic"
     logic "other logic, dynamic"
   } {
-    puts [format "%s group: %-42s %9.3f uW" $window $label [expr {$power($group) * 1e6}]]
+    puts [format "%s group: %-44s %9.3f uW" $window $label [expr {$power($group) * 1e6}]]
   }
 }
 
