@@ -736,13 +736,13 @@ files. The steps are these.
    its names become dots, as in the netlist copies for OpenSTA.
 6. OpenROAD reads the Liberty files at the typical corner, both netlists and
    the joined parasitics, defines ``core_clk`` at 1.0 ns and ``apb_clk`` at
-   10 ns and gives every pin whose slew is above 320 ps a slew of 320 ps. It
-   then reads each SAIF file in turn, compares the toggles on the clock pins
-   with the sum of step 4 and reports power. Standard-cell power is the total
-   without the 32 SRAM macros. The script prints both powers, the ratio and
-   the power of each window by group, with the clock tree buffers of the
-   tiles apart from those of the top, writes the idle power by unit to
-   ``power.rpt``, and fails above 0.15.
+   10 ns as propagated clocks and gives every pin whose slew is above 320 ps a
+   slew of 320 ps. It then reads each SAIF file in turn, compares the toggles
+   on the clock pins with the sum of step 4 and reports power. Standard-cell
+   power is the total without the 32 SRAM macros. The script prints both
+   powers, the ratio and the power of each window by group, with the clock
+   tree buffers of the tiles apart from those of the top, writes the idle
+   power by unit to ``power.rpt``, and fails above 0.15.
 
 ``POWER_SAIF_DIR`` names the folder of an earlier run, and steps 1 to 4 are
 then skipped. Its activity files are read again with the parasitics given,
@@ -773,11 +773,11 @@ a clock gate drives every flip-flop behind it directly, at a slew of about
 25 ns, so without the slew bound these flip-flops were counted at about 2% of
 their clock rate. The kit's max_transition is 320 ps and the flow buffers
 every net above it before sign-off, so the bound leaves routed netlists as
-they are. Internal power on clock pins is taken at the ideal clock slew in
-both cases.
+they are. The clocks are propagated, so every pin of the clock trees has its
+internal power at the slew that its wires give it, and not at the ideal slew.
 
 The runs and their figures are in ``runs/power_ratio.rst``. On the third ECO
 round's top and the routed tile, with both levels' extracted parasitics, the
-ratio is 0.0152 (``power-8``: load 170.4 mW, idle 2.59 mW, an estimate at the
+ratio is 0.0156 (``power-9``: load 170.6 mW, idle 2.66 mW, an estimate at the
 typical corner), within the specification's 0.15. The tiles' clock trees
-draw 70.9 mW of that load and nothing at idle.
+draw 72.1 mW of that load and nothing at idle.

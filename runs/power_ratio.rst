@@ -408,7 +408,7 @@ Results
 
 ``power-8`` is ``power-7``'s activity with parasitics, on the same netlists
 (``top-eco3-1``, whose sign-off run ``so-top-12`` wrote the same
-``final.v``, and ``tile-final-4``, the same as ``so-tile-6``'s)::
+``final.v``, and ``tile-final-4``, the same as ``so-tile-6``'s), at ed03f61::
 
     POWER_THREADS=3 POWER_OUT=build/power/ratio-8 POWER_SAIF_DIR=build/power/ratio-7 \
       POWER_TOP_NETLIST=build/so-top-12/layout/final.v POWER_TOP_SPEF=build/so-top-12/parasitics/TT.spef \
@@ -425,56 +425,80 @@ The 5,308 drivers without parasitics are 5,302 dummy loads of the clock trees
 (``clkload``, 578 in each tile and 678 at the top) with open outputs, and six
 unread input ports (``apb_paddr[1:0]``, ``her_data[31:28]``).
 
+``power-8`` still took the clocks as ideal, so every pin of the clock network
+had the ideal slew and its internal power at that slew. ``power.tcl`` now
+propagates the clocks, and ``power-9`` is the same command with
+``POWER_OUT=build/power/ratio-9`` (17 minutes, 5.1 GB).
+
 .. list-table::
    :header-rows: 1
 
    * - figure (TT, ``top-eco3-1`` and ``tile-final-4``)
      - ``power-7``, pin capacitance
-     - ``power-8``, extracted parasitics
+     - ``power-8``, parasitics
+     - ``power-9``, parasitics, propagated clocks
    * - load (mW)
      - 160.666
      - 170.393
+     - 170.613
    * - idle (mW)
      - 2.278
      - 2.592
+     - 2.655
    * - ratio
      - 0.0142
      - 0.0152
-   * - load: clock tree buffers, dynamic (mW)
-     - 73.566
-     - 82.321 (70.884 in the tiles, 11.437 at the top)
+     - 0.0156
+   * - load: clock tree buffers in the tiles, dynamic (mW)
+     - 73.566 with the top's
+     - 70.884
+     - 72.145
+   * - load: clock tree buffers at the top, dynamic (mW)
+     -
+     - 11.437
+     - 11.726
    * - load: flip-flops with a running clock, dynamic (mW)
      - 83.263
      - 83.332
-   * - load: other logic, dynamic (mW)
-     - 2.841
-     - 3.750
+     - 81.874
+   * - load: other logic and clock gates, dynamic (mW)
+     - 2.866
+     - 3.776
+     - 3.981
    * - idle: clock tree buffers, dynamic (uW)
      - 920.6
-     - 1,234.3 (none in the tiles)
+     - 1,234.3, none in the tiles
+     - 1,265.9, none in the tiles
    * - idle: leakage (uW)
+     - 1,254.1
      - 1,254.1
      - 1,254.1
    * - idle: flip-flops, clock gates and other logic, dynamic (uW)
      - 107.3
      - 107.3
+     - 138.7
 
 The wires add 9.7 mW to the load, 8.8 mW of it in the clock trees, and
-0.31 mW to the idle power, all of it in the top's free tree. The ratio rises
-from 0.0142 to 0.0152. The load window counts the tiles' own trees: their
-buffers are cells of the routed tile netlist under ``u_tile_0`` to
-``u_tile_7``, their pins carry the simulated toggles (every pin of the design
-is annotated from the activity file), and their group draws 70.9 mW under load
-and nothing in the idle window, where each tile's root gate is closed. By unit,
-the eight tiles take 1,070 uW of the idle power as before, all but 3 uW
-leakage, and the top's own cells 1,526 uW.
+0.31 mW to the idle power, all of it in the top's free tree. With the clocks
+propagated, the tree buffers draw more at their own slews and the flip-flops'
+clock pins less, so the load hardly moves and the idle power rises by another
+63 uW. The ratio goes from 0.0142 to 0.0156.
 
-A bad input was seen to fail in each of the new checks.
+The load window counts the tiles' own trees. Their buffers are cells of the
+routed tile netlist under ``u_tile_0`` to ``u_tile_7``, their pins carry the
+simulated toggles (every pin of the design is annotated from the activity
+file), and their group draws 72.1 mW under load and nothing in the idle
+window, where each tile's root gate is closed. By unit, the eight tiles take
+1,074 uW of the idle power in ``power-9``, all but 7 uW of it leakage, and
+the top's own cells 1,585 uW.
+
+A bad input was seen to fail in each of the new checks, with ``power-8``'s
+other settings.
 
 .. list-table::
    :header-rows: 1
 
-   * - input (with ``power-8``'s other settings)
+   * - input
      - result
    * - the tile's SPEF as ``POWER_TOP_SPEF``
      - ``POWER FAIL: ... holds the parasitics of 'qdec_tile', not of qdec``,
@@ -490,9 +514,8 @@ A bad input was seen to fail in each of the new checks.
 Not checked
 ~~~~~~~~~~~
 
-The clocks are still ideal, so the internal power of every pin in the clock
-network is taken at the ideal slew and the wires enter the clock power through
-their capacitance alone. The fourth round's netlist, which is signed off, was
-not run; it needs the hour-long model build and both bench runs. The figures
-remain estimates at the typical corner, without glitch power and without the
-SRAMs.
+The fourth round's netlist, which is signed off, was not run. It needs the
+hour-long model build and both bench runs. The figures remain estimates at the
+typical corner, without glitch power and without the SRAMs. We have not traced
+the 28 uW by which the idle power of the other logic rose when the clocks were
+propagated.

@@ -1,4 +1,4 @@
-# Idle-to-load power ratio on the netlists of both levels
+# Idle-to-load power ratio on the signed-off netlists and parasitics of both levels
 
 .PHONY: power-ratio
 

@@ -20,7 +20,10 @@ set status [catch {read_spef $::env(POWER_SPEF)} error]
 set message [string trim [sta::redirect_string_end]]
 if {$status || $message ne ""} {
   set lines [split $message \n]
-  puts "parasitics: [llength $lines] messages from the SPEF reader, first: [lindex $lines 0] $error"
+  if {$status} {
+    set lines [linsert $lines 0 $error]
+  }
+  puts "parasitics: [llength $lines] messages from the SPEF reader, first: [lindex $lines 0]"
   puts "POWER FAIL parasitics not read in full"
   exit 1
 }
@@ -82,6 +85,10 @@ if {[llength $missing] > 0} {
 create_clock -name core_clk -period 1000 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports pclk]
 set_clock_groups -asynchronous -group core_clk -group apb_clk
+
+# The trees are routed and their wires read, so the clocks are propagated. Ideal clocks would
+# give every pin of the clock network the ideal slew, and its internal power with it.
+set_propagated_clock [all_clocks]
 
 # Slews
 # OpenSTA holds a pin's toggle rate to at most one per slew time. Before clock tree synthesis
