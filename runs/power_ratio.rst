@@ -493,7 +493,7 @@ window, where each tile's root gate is closed. By unit, the eight tiles take
 the top's own cells 1,585 uW.
 
 A bad input was seen to fail in each of the new checks, with ``power-8``'s
-other settings.
+other settings unless the table says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +507,19 @@ other settings.
        netlist
      - ``POWER FAIL parasitics not read in full`` after 2,002 reader
        messages, the first ``instance eco4_hold_194032:A not found``
+   * - the top's SPEF without the D_NET of ``clknet_0_u_activity/control_clk``
+     - ``POWER FAIL drivers of nets with loads without parasitics, first
+       unannotated clkbuf_0_u_activity.control_clk/Y``
    * - the joined file without the top's netlist (the first trial, read in a
        scratch session)
      - 52 names not found, as above
+   * - the joiner's cases with ``w\.x`` added to the top's names, beside
+       ``w/x``
+     - ``renaming the slashes of the parasitics makes two names equal``
+   * - ``POWER_SAIF_DIR=build/power/ratio-7`` with the joiner's case netlist
+       as the top's
+     - ``the activity files in build/power/ratio-7 were written from other
+       netlists``
 
 Not checked
 ~~~~~~~~~~~

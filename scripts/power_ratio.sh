@@ -89,7 +89,9 @@ python3 scripts/flat_spef.py "$top_spef" "$tile_spef" qdec_tile "$out/joined.spe
   || fail "the parasitics could not be joined, see $out/spef.log"
 sed 's#\\/#.#g' "$out/joined.spef" > "$out/qdec.spef" || fail "could not copy $out/joined.spef"
 rm -f "$out/joined.spef"
-spef_names=$(sed -n '/^\*NAME_MAP/,/^\*D_NET/p' "$out/qdec.spef" | awk '/^\*[0-9]+ / { print $2 }' | sort -u | wc -l)
+# A dot is the same name escaped or not, so the escapes are dropped before names are compared.
+spef_names=$(sed -n '/^\*NAME_MAP/,/^\*D_NET/p' "$out/qdec.spef" | awk '/^\*[0-9]+ / { print $2 }' \
+  | sed 's/\\\././g' | sort -u | wc -l)
 spef_entries=$(sed -n '/^\*NAME_MAP/,/^\*D_NET/p' "$out/qdec.spef" | grep -c '^\*[0-9]* ')
 [ "$spef_names" -eq "$spef_entries" ] || fail "renaming the slashes of the parasitics makes two names equal"
 spef_nets=$(grep -c '^\*D_NET' "$out/qdec.spef")
