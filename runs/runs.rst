@@ -1109,6 +1109,24 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - fails as it must: ``cfg_rsp_valid`` unknown at 17 ns
+   * - ``power-8``
+     - ed03f61
+     - idle-to-load power on ``power-7``'s activity with ``so-top-12``'s and ``so-tile-6``'s TT parasitics joined
+     -
+     -
+     -
+     -
+     -
+     - ratio 0.0152 (load 170.393 mW, idle 2.592 mW at TT), passes; every driver of a loaded net with parasitics
+   * - ``power-9``
+     - 38c742d
+     - ``power-8`` with propagated clocks
+     -
+     -
+     -
+     -
+     -
+     - ratio 0.0156 (load 170.613 mW, idle 2.655 mW at TT), passes; the tiles' clock trees 72.1 mW under load, none at idle
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -1117,7 +1135,7 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``top-place-4``), ``top_clock.rst`` (``top-cts-1`` to ``top-cts-4``),
 ``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``), ``mutants.rst``
 (``so-top-5`` to ``mut-top-2``), ``power_ratio.rst`` (``power-1`` to
-``power-7``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
+``power-9``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
 ``top-route-7``, ``top-eco-2`` to ``top-eco-9``, ``so-top-9t``, ``so-top-9l``, ``flat-9``, ``top-eco2-1``, ``top-eco2-2``, ``so-top-10``, ``top-eco3-1``, ``so-top-11``, ``so-top-12``, ``flat-11``, ``flat-12``, ``top-eco4-1``, ``top-eco4-2``, ``so-top-13``, ``flat-13``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
 ``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
