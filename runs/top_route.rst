@@ -931,3 +931,46 @@ data path is 13.5 ps faster at SS: the 107 um wire from ``place13164`` to the
 station changed in the route, which ripped up nets around the new buffers in
 the spine. Flat timing's offset on this path is 7.1 ps. A fifth round reading
 ``flat-13``'s list would take it.
+
+A margin at the boundary
+------------------------
+
+The fourth round chased flat timing's list one round late, and its own route
+moved a wire that the list did not hold. So every hold repair of the top now
+holds the endpoints across a tile's boundary (reached from a tile's output or a
+top input port, and the tiles' input pins) to 15 ps more than its margin
+(``QDEC_BOUNDARY_HOLD``, ``boundary_ends`` in ``flow/top/hold_fix.tcl``). On
+``top-eco4-2`` with ``so-top-13``'s extraction at FF, 775 such endpoints read
+under 20 ps (``boundary-1``), so the margin would still have work there.
+
+``top-trial-1`` ran the top's tree and global route again from the placement
+of ``top-route-7`` (the frozen RTL, in a scratch work folder, 6 threads) with
+the margin, to judge it before the rebuild::
+
+    [INFO FLW-0102] boundary hold: 891 endpoints under 25 ps held to 15 ps more
+    [INFO FLW-0070] hold round 1: 3138 endpoints under 10 ps (up to 25 ...), 3137 given 6655 buffers, ...
+    [INFO FLW-0102] boundary hold: 458 endpoints under 20 ps held to 15 ps more
+    [INFO FLW-0070] hold round 1: 552 endpoints under 5 ps (up to 20 ...), 546 given 768 buffers, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - after global route and its repair
+     - ``top-route-7``
+     - ``top-trial-1``
+   * - hold buffers after the tree
+     - 5,529
+     - 6,678
+   * - before repair: setup, hold, hold TNS
+     - -95.4 ps, -41.5 ps, -2,333.4 ps
+     - -82.0 ps, -19.4 ps, -128.6 ps
+   * - after repair: setup, hold, hold TNS
+     - -15.4 ps, -27.0 ps, -54.5 ps
+     - -1.9 ps, -6.8 ps, -8.8 ps
+   * - overflow
+     - 0
+     - 0
+
+The margin costs 1,149 more buffers after the tree and leaves global route in
+a better state on both checks. The trial stops at global route. Its detailed
+route, the ECO rounds and flat timing run with the rebuild.
