@@ -312,13 +312,13 @@ The tile's ports are registered at both ends and grouped by prefix. All are on
    * - ``syn_valid``, ``syn_kind[1:0]``, ``syn_row[5:0]``, ``syn_data[63:0]``
      - in
      - ring words: kind 0 and 1 detection word of type X and Z, 2 herald (``[6:0]`` qubit slot, ``[7]`` erased, ``[8]`` leaked), 3 clear erasure row
-   * - ``xrq_valid``, ``xrq_op[3:0]``, ``xrq_node[12:0]``, ``xrq_arg[15:0]``
+   * - ``xrq_valid``, ``xrq_op[2:0]``, ``xrq_node[12:0]``, ``xrq_arg[15:0]``
      - out
      - own remote request; at most four are outstanding, and their responses return in request order
    * - ``xrs_valid``, ``xrs_data[31:0]``
      - in
      - response to the own request
-   * - ``xsq_valid``, ``xsq_op[3:0]``, ``xsq_node[9:0]``, ``xsq_arg[15:0]``
+   * - ``xsq_valid``, ``xsq_op[2:0]``, ``xsq_node[9:0]``, ``xsq_arg[15:0]``
      - in
      - request served by this tile
    * - ``xss_valid``, ``xss_data[31:0]``
@@ -329,7 +329,7 @@ The tile's ports are registered at both ends and grouped by prefix. All are on
      - decode sequencer command
    * - ``seq_idle``, ``seq_full``, ``seq_ended``, ``seq_queued``, ``seq_odd[9:0]``, ``seq_classes[8:0]``
      - out
-     - tile state for the sequencer: idle, edge queue nearly full, stream at its last step, edges queued, odd roots owned other than the boundary nodes, classes held
+     - tile state for the sequencer: idle apart from the weight stream, edge queue nearly full, stream at its last step, the last offer pass kept an edge, odd roots owned other than the boundary nodes, classes held
    * - ``seq_seam_valid``, ``seq_seam_layer[2:0]``, ``seq_seam_data[31:0]``
      - out
      - active bits of this tile's first plaquette row, for the tile above

@@ -204,10 +204,21 @@ Edges inside one cluster are dropped, and the rounds repeat until the queues
 are empty. The picked edges of a round are those of the minimum spanning forest
 of the clusters, taking the edge ID as the weight, so they never form a cycle,
 every one of them joins two clusters when it is linked, and the tree edges are
-those of linking in ID order. When a queue fills, every tile stops its stream
-after the same step, the queued edges are linked, and the stream goes on. The
-queued edges then have lower IDs than every edge still to come, so the result
-is again that of linking in ID order.
+those of linking in ID order. A round may also link only some of its picked
+edges. Each linked edge is still an edge of that forest, so the edges left
+over are picked again in a later round and the result does not change.
+
+The rounds run while the stream is still running. A round works on the edges
+that were queued when it began. Every tile streams the same step in the same
+cycle and every round begins in the same cycle in all tiles, so these are all
+the taken edges up to one step of the stream, and every edge still to come has
+a higher ID than each of them. The lowest queued edge at a cluster is then its
+lowest edge of the whole sweep, and a round on these edges links only edges of
+the forest. For example, if the stream has reached step 100 when a round
+begins, the round sees the edges of steps 0 to 99 in every tile, and an edge of
+step 120 that would close a cycle with them is dropped in a later round. When
+a queue fills, every tile stops its stream after the same step, the rounds go
+on, and the stream resumes in all tiles together.
 
 Peeling
 ~~~~~~~
@@ -297,8 +308,8 @@ operations. The response is the record as it was before the operation, with bit
      - at a root, clear root and set the parent; fails at a non-root
    * - 3
      - add
-     - parity
-     - at a root, XOR the parity into odd and clear the candidate; fails at a non-root
+     - edge ID, parity (bit 15)
+     - at a root, XOR the parity into odd, and clear the candidate when it holds this edge ID; fails at a non-root
    * - 4
      - offer
      - edge ID
@@ -317,33 +328,51 @@ operations. The response is the record as it was before the operation, with bit
      - toggle the Z correction (X graph) or the X correction (Z graph) of the addressed record
 
 Operation 0 reads, and operations 1 to 7 read and write the addressed word. The
-boundary nodes take no mark and no peel.
+boundary nodes take no mark and no peel. The operation code is three bits wide
+in every port and register, because the eight operations fill it exactly.
 
-A link round runs in three passes, each ended by a barrier at which every tile
-is idle and no request is in flight.
+A link round runs in two passes, each ended by a barrier at which every tile's
+engine is idle and no request is in flight. Both passes walk the same queue
+records, those that were held when the offer pass began.
 
 * Offer: for each queued edge, find both roots; drop the edge when they are
   equal, else offer its ID to both roots.
-* Pick: for each queued edge, find both roots and read their candidates; the
-  edge is picked when it is the candidate of either root.
-* Join: for each picked edge, find both roots, link the higher root under the
-  lower, and add the parity returned by the link into the lower root; mark the
-  edge at both ends and dequeue it. A failed link or add means that the root has
-  been linked meanwhile, and the requester finds again from the parent it
-  returned.
+* Join: for each edge kept by the offer, find both roots and read their
+  candidates. The edge is picked when it is the candidate of either root it
+  found. A picked edge links the higher root under the lower, adds the parity
+  returned by the link, with its own ID, into the lower root, marks the edge at
+  both ends and leaves the queue. An edge whose roots are now equal leaves the
+  queue unlinked. Any other edge stays queued for the next round. A failed link
+  or add means that the root has been linked meanwhile, and the requester finds
+  again from the parent it returned.
 
-A join's add clears the candidate of the surviving root, and a link removes it
-with the root bit, so every candidate is gone when the round ends. Finds may
-compress paths at any time, because compression only writes parents of
-non-roots with an ancestor. The implementation compresses only the start node
-of a local find, and never during a rebuild.
+The join reads each candidate while other edges of the same pass are being
+linked. A root ``x`` that still holds candidate ``e`` when it is read received
+``e`` as the lowest edge of its cluster in the offer pass, so ``e`` is an edge
+of the forest however ``x``'s cluster has grown since, and linking it never
+closes a cycle. A candidate changes in a join pass only by a link of its root,
+which removes it with the root bit, or by an add that carries the same edge ID.
+So the candidate ``e`` of a root that stays a root is still there when the edge
+``e`` reads it, that edge is joined, and its add clears it. Every candidate is
+therefore gone when the round ends. An edge is left over only when every root
+that picked it has been linked under another before the edge read it. For
+example, take clusters rooted at ``a < d < c`` and a fourth at ``x``, where
+``a`` picks edge ``h`` to ``x``, ``d`` picks ``g`` to ``c``, and ``c`` picks
+``e`` to ``a`` (so ``h < e < g``). If the join of ``g`` comes first, it links
+``c`` under ``d`` and clears ``g`` at ``d``. The edge ``e`` then finds ``d``
+and ``a``, neither of which holds ``e``, so it stays queued and is picked in the
+next round, where it is the lowest edge of the cluster of ``d``.
 
-No root changes from the start of an offer pass to the end of the next pick
-pass, nor during a rebuild. In those passes each tile keeps the last four roots
-that its finds have read, with their parity and candidate, and a find that
-reaches one of them ends without reading it again. The candidates are only
-used in the pick pass, in which only compressions write, and they never touch
-a root or a candidate. The roots are dropped at the start of every pass.
+Finds may compress paths at any time, because compression only writes parents
+of non-roots with an ancestor. The implementation compresses the start node of
+a local find that took two hops or more, in every pass of the growth engine
+including the rebuild.
+
+No root changes during an offer pass or a rebuild. In those passes each tile
+keeps the last four roots that its finds have read, with their parity, and a
+find that reaches one of them ends without reading it again. The roots are
+dropped at the start of every pass. The join keeps none, because its roots
+change.
 
 Nothing is offered to a boundary node, so a boundary cluster never picks.
 Every other cluster still picks its lowest edge, and an edge into a boundary
@@ -354,9 +383,9 @@ Each tile keeps four edges (or, in the rebuild and the peel, four nodes) in
 flight. The node port executes one operation at a time in issue order, and
 each read-modify-write takes two consecutive port cycles, so every operation is
 atomic on its word. The edge queue holds 64 records of one stream step each
-(the step and a live and a picked bit for each lane). ``seq_full`` rises when
-more than 48 records are held, which leaves 16 records for the stop, which
-arrives within 12 cycles.
+(the step and a live bit for each lane). ``seq_full`` rises when more than 48
+records are held, which leaves 16 records for the stop, which arrives within 13
+cycles.
 
 After the last sweep each tile pushes its leaves and peels them. For a leaf
 ``x`` with its one tree edge towards ``y``, the tile clears the tree bit at
@@ -428,6 +457,73 @@ back in request order and never two in one cycle. Two requests of one source to
 one tile are therefore served in the order they were sent. The latency monitor
 stamps every request in cycle 0 and records, for each serving tile, the minimum
 and maximum of its age in cycle 7.
+
+Block sequence
+--------------
+
+The decode sequencer sends each command to all tiles in the same cycle, and
+they see it in the same cycle. After a command it waits at least six cycles and
+then for a barrier: every tile shows ``seq_idle`` and no request is in the
+crossbar. ``seq_idle`` covers the cluster engine, the window manager, the frame
+tracker and the output register, but not the weight stream, so link passes can
+run and end while the stream runs. The stream has its own status,
+``seq_ended``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - step
+     - commands and condition to go on
+   * - start
+     - ``SEQ_INIT``, and in the next cycle ``SEQ_SWEEP`` of class 0, then a
+       barrier, which waits for init
+   * - link round
+     - ``SEQ_OFFER``, barrier; when any tile shows ``seq_queued`` (its offer
+       pass kept an edge), ``SEQ_JOIN``, barrier, and the next round
+   * - end of a sweep
+     - an offer after which no tile shows ``seq_queued``, and which was sent
+       while every tile showed ``seq_ended``; then ``SEQ_REBUILD``, barrier
+   * - next sweep
+     - ``SEQ_SWEEP`` of the next class when any tile owns an odd root, and the
+       first link round follows after the barrier, without waiting for the
+       stream
+   * - end of the block
+     - ``SEQ_PEEL``, barrier, then ``SEQ_OUTPUT`` until the last correction
+       word has left ``cor_data``
+
+Init overlaps the class-0 stream because the stream reads only the weight
+table, the erasure map and the active and mirror maps, and the class-0 sweep
+ignores the two maps that init clears. Its edges wait in the queue until the
+first offer, which comes after init. An offer that keeps no edge while the
+stream still runs is followed by another offer, so the rounds keep up with the
+stream. The stream's end is taken only from status that left the tiles after
+the sweep command reached them, which the six-cycle wait covers, so an end
+left over from the sweep before is never read.
+
+The stream is stopped and resumed beside the passes. ``SEQ_STOP`` goes out in
+the first cycle after any tile shows ``seq_full``, ahead of a pass command due
+in that cycle, which follows one cycle later. While the stream is stopped and
+no tile shows ``seq_full``, ``SEQ_RESUME`` goes out just before the next
+``SEQ_OFFER``. Both reach only the weight units, so a pass in progress is not
+disturbed, and both arrive at every tile in the same cycle, so all streams
+stop after the same step and go on together. A stop that waits one cycle behind
+a pass command writes its last record at most 13 cycles after ``queue_high``
+rises, one more than before, which the 16 records above the threshold still
+cover.
+
+For example, in a class-5 sweep the stream starts in cycle 0 and ends near
+cycle 390. The first offer goes out in cycle 7 and finds the records of about
+the first layer. Its join links those edges while the stream goes on, and the
+next offer finds the records pushed meanwhile. The offer sent after the tiles
+have shown the end of the stream walks the remaining records, and when it keeps
+nothing the rebuild follows.
+
+The frame tracker reads the node words of qubit row ``g`` of the next layer as
+soon as it has sent row ``g`` of the current one, one word a cycle, and sends
+row ``g`` when its eight words have been folded in. The reads of a round thus
+run while the words of the other rows and tiles are sent, and with
+``cor_ready`` high the merge sends the 256 words of a block back to back.
 
 Clocks, resets and modes
 ------------------------
@@ -604,3 +700,69 @@ At the bench workload (2% erasure rate, 0.1% Pauli and measurement errors,
 heralds up to 8 rounds late, weights 96 to 200, so classes 0 and 4 to 7) a tile
 holds about 120 touched nodes and about 6 odd clusters after class 0. A block
 must finish within 8,000 cycles to sustain one round per 1,000 cycles.
+
+The budget below starts from the counts per block of eight rounds measured
+with the three-pass link rounds (``bench-9``), in which every command ran alone
+between barriers. A block then took about 10,600 cycles. The budget is an
+estimate for the block sequence above, and runs that measure it are recorded in
+``runs/``.
+
+.. list-table:: Cycle budget of one block at the bench workload
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - command
+     - measured
+     - budget
+     - where the cycles go
+   * - init
+     - 289
+     - 0
+     - runs beside the class-0 stream, which takes 384 cycles
+   * - sweep
+     - 1,560
+     - 500
+     - link rounds run beside the stream; what is left is the part of each
+       stream that no round covers, mostly in the class-0 sweep, whose first
+       offer waits for init
+   * - offer
+     - 2,296
+     - 2,000
+     - fewer reads per find after compression in the rebuild; extra offers on
+       partial snapshots run beside the stream
+   * - pick
+     - 1,193
+     - 0
+     - the join checks the candidates with the finds it makes anyway
+   * - join
+     - 2,354
+     - 2,400
+     - about one in six kept edges is not picked and now costs its two finds
+       here, and edges left over by the join add some rounds
+   * - rebuild
+     - 1,717
+     - 1,300
+     - the rebuild compresses its start nodes, so most nodes take one read
+       and a root held in the tile's four kept roots
+   * - peel
+     - 838
+     - 840
+     - unchanged
+   * - output
+     - 354
+     - 290
+     - reads of the next round overlap the words of the current one, so the
+       256 words leave back to back
+   * - lead, stop, resume
+     - about 40
+     - 40
+     - unchanged
+   * - block
+     - 10,600
+     - 7,370
+     - 8% below the limit
+
+The edge queue loses its picked bits (512 flip-flops), which pays for the
+frame tracker's row counters and the sequencer's stream control. The tile's
+cell count and its utilization inside the 140.832 x 133.38 um outline are
+recorded with the runs that measure them.
