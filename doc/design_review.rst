@@ -335,3 +335,124 @@ differently shows there before gate simulation.
        tag, is a comparison chain that gives slot 0.
      - mutants baseline at the tile level, with no mutant on (run
        ``mut-tile-y1``); per-module comparison with random inputs
+
+Review of the throughput rework
+-------------------------------
+
+The block sequence with link rounds beside the stream, the join that checks
+the candidates itself, and the overlapped output were read against the
+requirements before their RTL was committed. The union-find argument of the
+merged join was worked through with several cases and held. The rows below
+are the faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - ``seq_ended`` was described as the stream at its last step. Streams
+       stopped after step 382, a join empties the queue, and an offer sent
+       right after the resume ends the sweep before the record of step 383
+       is in the queue, so its edges are never linked.
+     - high
+     - ``seq_ended`` rises only after the last step has been issued and its
+       record written, and a stopped stream never shows it (*Block
+       sequence*). The weight unit already behaved so.
+     - crossbar protocol model (the stream pushes between and during passes,
+       and the sweep ends only on an offer that saw it end); ``workload``
+       and ``clusters`` runs of ``bench-15`` and ``bench-16``; no directed
+       stop at step 382
+   * - T2
+     - When a record whose edges the offer dropped is freed was not said.
+       If only a join freed it, a stopped stream whose queue holds only
+       internal edges would never resume.
+     - medium
+     - The head passes records with no live edge one a cycle, and jumps to
+       the tail when no edge is live; ``seq_full`` counts head to tail
+       (*Block sequence*).
+     - queue RTL as stated; ``workload`` run; no directed case with a full
+       queue of internal edges
+   * - T3
+     - The order argument needs all eight streams in step. A herald written
+       into one tile's erasure map could delay that tile's stream by a step,
+       and a round would then see a higher edge of step 60 in tile 4 without
+       the lower one in tile 3.
+     - medium
+     - No stream ever waits: its erasure-row reads take the map ahead of
+       ring words, APB weight accesses wait for the stream's end, and only
+       ``SEQ_STOP`` halts it (*Block sequence*).
+     - heralds arrive during sweeps in the ``workload`` and ``horizon`` runs,
+       every word compared with the model
+   * - T4
+     - The budget left the partial-snapshot offers out of both the sweep
+       and the offer rows, so stream cycles were credited twice.
+     - medium
+     - The budget is now the measured count per command of ``bench-14``,
+       in which the cycles of rounds run beside a stream are charged to
+       their passes (*Sizing*).
+     - ``bench-14`` counts
+   * - T5
+     - The join row did not cover the finds of the unpicked edges taken over
+       from the pick pass, nor a closing offer per sweep.
+     - medium
+     - Measured join and offer rows; a join that leaves no edge now ends the
+       sweep without a closing offer (*Block sequence*).
+     - ``bench-14`` counts; crossbar protocol model (sweep ended by a join)
+   * - T6
+     - The rebuild saving was put on compression, which cannot shorten the
+       rebuild that does it and adds a write per deep node.
+     - medium
+     - The rebuild row is measured. Its saving comes from the slots, which
+       retire a node and take the next in the same cycle and end a find at a
+       kept root in the cycle of the read.
+     - ``bench-14`` counts
+   * - T7
+     - The plan gave one average block, yet a block with one more sweep
+       takes about 700 cycles more and would exceed 8,000.
+     - medium
+     - The requirement is stated as the mean over the blocks of a shot, with
+       the backlog that the 64-round rings absorb (*Sizing*); the slowest
+       block is reported beside the mean.
+     - ``bench-15`` figure and ``bench-14`` per-block counts
+   * - T8
+     - The frame tracker's read rule had no end, so after the last real
+       layer it would read words past the table and fold layer 0 in again.
+     - medium
+     - Reads of layer 0 start with ``SEQ_OUTPUT`` and none follows the last
+       real layer (*Block sequence*).
+     - every run with corrections over two blocks; ``flush`` run with a short
+       last block
+   * - T9
+     - An APB frame read during the output returns a frame that may hold
+       part of the next round's corrections, and this was not said.
+     - medium
+     - ``FDATA_LO`` during a block returns the register as it stands, and
+       the frame after the last round once ``STATUS[2]`` is clear (*Block
+       sequence*).
+     - the bench's read-back of all 32 frame words against the last words
+       sent, outside blocks; no read during an output
+   * - T10
+     - The six-cycle wait contradicted the commands sent back to back, the
+       stop rule was given two ways, and the interface had no command codes.
+     - low
+     - The exceptions are listed, the stop always goes first (12 cycles to
+       its last record), and the codes are in the interface (*Sequencer
+       commands*).
+     - ``workload`` run
+   * - T11
+     - The class-5 example said the first offer sees about the first layer,
+       where it sees a few steps.
+     - low
+     - Example corrected.
+     - none needed
+   * - T12
+     - The tile's freed flip-flops were said to pay for the sequencer, which
+       sits in the top.
+     - low
+     - The top's added cells are counted against the top (*Sizing*).
+     - none needed

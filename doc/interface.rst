@@ -329,7 +329,7 @@ The tile's ports are registered at both ends and grouped by prefix. All are on
      - decode sequencer command
    * - ``seq_idle``, ``seq_full``, ``seq_ended``, ``seq_queued``, ``seq_odd[9:0]``, ``seq_classes[8:0]``
      - out
-     - tile state for the sequencer: idle apart from the weight stream, edge queue nearly full, stream at its last step, the last offer pass kept an edge, odd roots owned other than the boundary nodes, classes held
+     - tile state for the sequencer: idle apart from the weight stream, edge queue nearly full, stream at its last step, the last offer or join pass left an edge queued, odd roots owned other than the boundary nodes, classes held
    * - ``seq_seam_valid``, ``seq_seam_layer[2:0]``, ``seq_seam_data[31:0]``
      - out
      - active bits of this tile's first plaquette row, for the tile above
@@ -348,3 +348,50 @@ The tile's ports are registered at both ends and grouped by prefix. All are on
    * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - in, in, out
      - scan
+
+Sequencer commands
+~~~~~~~~~~~~~~~~~~
+
+A tile takes a command in every cycle in which ``seq_cmd_valid`` is high, in
+consecutive cycles as well. The order of the commands and the barriers between
+them are given in the specification's *Block sequence*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - code
+     - command
+     - ``seq_arg``
+   * - 1
+     - ``SEQ_INIT``
+     - ``[5:0]`` first ring row of the block, ``[9:6]`` real layers, ``[10]`` last block of a flush, ``[11]`` weight page
+   * - 2
+     - ``SEQ_SWEEP``
+     - ``[3:0]`` class, ``[4]`` set for the class-0 sweep
+   * - 3
+     - ``SEQ_STOP``
+     -
+   * - 4
+     - ``SEQ_RESUME``
+     -
+   * - 5
+     - ``SEQ_OFFER``
+     -
+   * - 7
+     - ``SEQ_JOIN``
+     -
+   * - 8
+     - ``SEQ_REBUILD``
+     -
+   * - 9
+     - ``SEQ_PEEL``
+     -
+   * - 10
+     - ``SEQ_OUTPUT``
+     -
+   * - 11
+     - ``SEQ_NEW_SHOT``
+     -
+
+Codes 0, 6 and 12 to 15 are not sent. A tile ignores them.

@@ -3,8 +3,9 @@ Protocol models
 
 The union protocol and the node-table port were model-checked with Murphi
 before their RTL was written, and the models were extended later to the four
-operations in flight per tile and to the rule that nothing is offered to a
-boundary node. Three models cover them. ``murphi/crossbar.m`` carries every
+operations in flight per tile, to the rule that nothing is offered to a
+boundary node, and to link rounds that run beside the stream with a join that
+checks the candidates itself. Three models cover them. ``murphi/crossbar.m`` carries every
 node-table operation of the linking and peeling passes as a request and a
 response through the crossbar, one message at a time. ``murphi/node_port.m``
 follows one tile's node-table port cycle by cycle, with four operations of
@@ -26,13 +27,12 @@ search is breadth-first and each trace is a shortest one. A fault run passes
 only when the verifier stops with the expected message. ``make clean`` removes
 the build folder.
 
-The figures below come from one ``make model`` run on the shared 15-core
-machine under a load of about 13. Most of the time goes to the liveness
-proof, which rumur runs after the search. The whole target took 6 min 21 s
-from a clean build folder, compilation included, and the longest model
-(``node_port``) took 109 s. The two ``peel`` rows come from a later run of
-those two targets, after the crossbar client of the peel model was given four
-requests outstanding as *Remote access* now allows.
+The figures below come from one ``make model`` run (``model-thru-1``, ``make -C
+murphi model BUILD=... THREADS=2``) on the shared 15-core machine under a load
+of about 8, after the union model was changed for the link rounds beside the
+stream. Most of the time goes to the liveness proof, which rumur runs after
+the search. The whole target took about 10 minutes from a clean build folder,
+compilation included, and the longest model (``crossbar``) took 168 s.
 
 .. list-table::
    :header-rows: 1
@@ -44,40 +44,40 @@ requests outstanding as *Remote access* now allows.
      - time
      - result
    * - ``crossbar``
-     - 1,943,376
-     - 3,446,832
-     - 51 s
-     - no error (search 10 s)
+     - 4,924,216
+     - 11,115,194
+     - 168 s
+     - no error
    * - ``node_port``
      - 2,036,905
      - 4,703,546
-     - 109 s
-     - no error (search 22 s)
+     - 131 s
+     - no error
    * - ``peel``
      - 1,405,852
      - 3,760,128
-     - 87 s
-     - no error (search 23 s)
+     - 81 s
+     - no error
    * - ``crossbar-dr8``
-     - 861,417
-     - 1,482,362
-     - 10 s
+     - 2,011,962
+     - 4,600,008
+     - 26 s
      - cluster parity differs from the XOR of its defects
    * - ``crossbar-dr2``
-     - 632,191
-     - 1,064,037
-     - 6 s
+     - 1,794,639
+     - 4,075,725
+     - 23 s
      - edge peeled twice
    * - ``crossbar-boundary-offered``
-     - 76,592
-     - 103,792
+     - 166,387
+     - 314,325
      - 1 s
      - offer at a boundary node
    * - ``crossbar-boundary-skipped``
-     - 130,656
-     - 196,016
-     - 1 s
-     - queued edges left but none picked
+     - 291,811
+     - 601,941
+     - 3 s
+     - kept edges left but none joined
    * - ``node_port-dr3``
      - 404,220
      - 578,754
@@ -86,7 +86,7 @@ requests outstanding as *Remote access* now allows.
    * - ``node_port-dr3-write-first``
      - 2,087,078
      - 4,274,007
-     - 38 s
+     - 49 s
      - served latency is not 7 cycles
    * - ``node_port-tag``
      - 51,777
@@ -96,8 +96,12 @@ requests outstanding as *Remote access* now allows.
    * - ``peel-unblocked``
      - 262,985
      - 581,969
-     - 7 s
+     - 6 s
      - edge peeled twice
+
+The ``node_port`` and ``peel`` models and their fault runs were not changed,
+and gave the state counts recorded before. The union model with the three
+passes of the earlier plan gave 1,943,376 states (51 s).
 
 Before the extension, the earlier models were run again on the same machine
 with rumur installed from its Debian package (2025.02.02). They gave the
@@ -153,18 +157,19 @@ of their edge ID, so owners alternate in ID order as they do in the stream.
      - spatial, to the boundary
      - node 0
 
-Every start state picks a set of taken edges (64 choices), the defects of
-nodes 1 to 4 (16 choices) and a queue stop (6 choices). At a queue stop the
-stream halts before the given edge index. The queued edges are then linked
-to the end, and the rest of the edges are queued after that, as when a queue
-fills. Edges 2 and 4 with edge 0 form a cycle, and edges 3 and 5 join both
+Every start state picks a set of taken edges (64 choices) and the defects of
+nodes 1 to 4 (16 choices). The stream then pushes the edges in index order,
+one step at a time, at any point between or during the passes, which also
+covers every stop and resume of a full queue. An edge pushed after a round's
+offer pass began waits for the next round, as the records behind the
+offer's snapshot do. Edges 2 and 4 with edge 0 form a cycle, and edges 3 and 5 join both
 tiles to the boundary, so dropped edges, clusters rooted at the boundary and
 joins from both tiles on one root all occur.
 
 Each node record holds the fields of *Node records*: root, parent, odd,
 defect, candidate (an edge index, or none), one tree bit per edge and a
 correction bit. Each tile has a growth engine that walks its queue in ID
-order through the offer, pick and join passes of a link round, and then scans
+order through the offer and join passes of a link round, and then scans
 its own nodes for leaves and peels them. An edge with a boundary root at one
 end is offered only to the root at its other end, so the boundary cluster
 never picks. A tile has at most one operation in flight, whether to its own
@@ -174,9 +179,9 @@ that returns the record as it was. This is where the models meet.
 ``node_port.m`` shows that the port keeps a local or served operation atomic,
 so the union and peeling models may treat it as one step. The
 decode sequencer moves to the next pass only when every tile is idle and no
-request or response is in flight. After a join pass it starts another round
-while edges are queued, then resumes a stopped stream, and then starts the
-peel.
+request or response is in flight. It ends the sweep and starts the peel after
+an offer that kept nothing or a join that left nothing, in a round whose offer
+began after the stream's last push, and otherwise starts another round.
 
 Checks
 ~~~~~~
@@ -195,10 +200,10 @@ Checks
    * - data
      - At every barrier of a link round the parity of each root equals the
        XOR of the initial defects of the nodes below it. After each join pass
-       no root has a candidate. When the queue has drained (before a resumed
-       stream and before the peel), the linked edges and the tree bits at
-       both ends equal Kruskal in edge-ID order over the edges queued so far,
-       and every node's root is the lowest node of its Kruskal component.
+       no root has a candidate. At every barrier each linked edge is an edge
+       of Kruskal's forest over all taken edges. Before the peel the linked
+       edges and the tree bits at both ends equal that forest, and every
+       node's root is the lowest node of its Kruskal component.
    * - peel
      - Each tree edge is peeled exactly once and no other edge is peeled. The
        flip of each tree edge equals the parity of the initial defects on its
@@ -217,36 +222,39 @@ Checks
    * - deadlock
      - A state with no enabled rule is an error (``--deadlock-detection
        stuck``), and the liveness property requires that the block can still
-       end from every reachable state, so every pass ends. A pick pass that
-       leaves edges queued must have picked at least one of them, so no link
+       end from every reachable state, so every pass ends. A join pass must
+       link or drop at least one of the edges that the offer kept, so no link
        round passes without progress.
 
 Because a link or add outside the join pass is rejected, no root and no
-parity changes during the offer and pick passes, and a tile may reuse a root
-that it has read earlier in the same pass.
+parity changes during the offer pass, and a tile may reuse a root that it has
+read earlier in the same pass.
 
 Cover statements show that the interesting races were reached. In the run
-above a link found its root already linked 1,568 times and an add 10,816
-times, a link went under a root that had just been linked 8,320 times, a
-path was compressed 4,448 times, a popped node had stopped being a leaf
-6,592 times and a stopped stream resumed 4,400 times. An edge into the
-boundary cluster was picked by the cluster at its other end 10,080 times and
-left for a later round 11,616 times. The link and add races are rarer than
-in the earlier model without the rule (9,652 and 20,520 hits), as the
-boundary cluster no longer picks, but both are still reached.
+above a link found its root already linked 4,224 times and an add 29,952
+times, a link went under a root that had just been linked 25,728 times, a
+path was compressed 43,240 times and a popped node had stopped being a leaf
+6,592 times. An edge into the boundary cluster was picked by the cluster at
+its other end 45,336 times. A kept edge was left for a later round 126,724
+times, a kept edge was closed by the joins of its own pass and dropped 19,896
+times, and an add met a root that had picked another edge, whose candidate it
+kept, 10,752 times. Edges arrived while a round ran 18,944 times, and a join
+ended the sweep 1,488 times.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
 The model does not cover growth across sweeps, the active map and its
-rebuild, classes and weights, the seam map or the odd-root count. The queue
-stop gives the second batch of edges clusters with trees and compressed paths,
-as a later sweep would. It has two tiles, so three requesters never compete
+rebuild, classes and weights, the seam map or the odd-root count. Edges that
+arrive during the rounds meet clusters with trees and compressed paths, as a
+later sweep would. The stream is one sequence shared by both tiles, so the
+model assumes the lock-step of the tiles' streams that the specification
+states; a tile whose stream slipped is not modelled. It has two tiles, so three requesters never compete
 for one tile, and one graph, so the X and Z correction bits are one bit. Tree
 bits are indexed by edge rather than by direction, and there is no stack
 limit. A find still reads the boundary node when it gets there, and every
 root it reaches, where the RTL knows the boundary node for a root without a
-read and answers a root that its tile has read earlier in an offer, pick or
+read and answers a root that its tile has read earlier in an offer or
 rebuild pass from its root cache. The cache only leaves out reads of records
 that cannot change in those passes (see above).
 
@@ -386,9 +394,9 @@ switches in the models and rerun by ``make model``.
 DR8, parity taken from the find (``crossbar-dr8``)
   Nodes 2, 3 and 4 are separate clusters and only node 4 is a defect. Edge 2
   (2 to 3, across the seam, tile 0) and edge 1 (3 to 4, tile 1) are queued,
-  and edge 1 has the lower ID. In the pick pass node 2 picks edge 2 and nodes
-  3 and 4 pick edge 1. In the join pass tile 0 finds roots 2 and 3 and reads
-  node 3 as even. Tile 1 then links 4 under 3 and adds its parity, so node 3
+  and edge 1 has the lower ID. In the offer pass node 2 takes edge 2 as its
+  candidate and nodes 3 and 4 take edge 1. In the join pass tile 0 finds
+  roots 2 and 3, reads node 3 as even and edge 2 as the candidate of root 2. Tile 1 then links 4 under 3 and adds its parity, so node 3
   becomes odd. Tile 0 links 3 under 2, and the compare-and-swap returns odd,
   but tile 0 adds the even parity of its find. The cluster {2, 3, 4} holds
   one defect and reads even at the barrier. The bench case is a chain of
@@ -426,9 +434,9 @@ Offer to a boundary root (``crossbar-boundary-offered``)
 
 Edge with a boundary root not offered (``crossbar-boundary-skipped``)
   Same start. Tile 1 finds roots 4 and 0 and, taking the edge for one that
-  the boundary cluster would pick, offers it to neither root. The pick pass
-  finds no candidate, the edge stays queued and the round has made no
-  progress, so the link rounds would repeat for ever. The bench case is a
+  the boundary cluster would pick, offers it to neither root. The join finds
+  no candidate, the edge stays queued and the round has made no progress, so
+  the link rounds would repeat for ever. The bench case is a
   single data error on a qubit at the patch edge.
 
 Local response named after the issue register (``node_port-tag``)
@@ -478,8 +486,9 @@ Local write without the look-ahead (a point the specification leaves open)
 Each check was also seen to fail once, on a copy of the model broken on
 purpose. These runs are not part of ``make model``. The union protocol rows
 were run on that model before the boundary rule was added, whose two checks
-fail in the fault runs above. The node-port rows were run again on the model
-with four slots, one thread each.
+fail in the fault runs above, and were not run again on the union model of
+the link rounds beside the stream. The node-port rows were run again on the
+model with four slots, one thread each.
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +598,7 @@ Union protocol:
   its correct operation.
 * A failed offer in the offer pass, a failed compression, a second mark of
   one edge or a picked edge inside one cluster would each show a broken
-  barrier or pick. The RTL may flag them as errors.
+  barrier or join. The RTL may flag them as errors.
 
 Node port:
 

@@ -379,10 +379,10 @@ Every other cluster still picks its lowest edge, and an edge into a boundary
 cluster is picked by the cluster at its other end, so every picked edge is
 still an edge of the minimum spanning forest.
 
-Each tile keeps four edges (or, in the rebuild and the peel, four nodes) in
-flight. The node port executes one operation at a time in issue order, and
-each read-modify-write takes two consecutive port cycles, so every operation is
-atomic on its word. The edge queue holds 64 records of one stream step each
+Each tile keeps six edges in flight in the link passes, six nodes in the
+rebuild and four in the peel. The node port executes one operation at a time
+in issue order, and each read-modify-write takes two consecutive port cycles,
+so every operation is atomic on its word. The edge queue holds 64 records of one stream step each
 (the step and a live bit for each lane). ``seq_full`` rises when more than 48
 records are held, which leaves 16 records for the stop, which arrives within 13
 cycles.
@@ -462,12 +462,15 @@ Block sequence
 --------------
 
 The decode sequencer sends each command to all tiles in the same cycle, and
-they see it in the same cycle. After a command it waits at least six cycles and
-then for a barrier: every tile shows ``seq_idle`` and no request is in the
-crossbar. ``seq_idle`` covers the cluster engine, the window manager, the frame
-tracker and the output register, but not the weight stream, so link passes can
-run and end while the stream runs. The stream has its own status,
-``seq_ended``.
+they see it in the same cycle. After a pass command (``SEQ_INIT``,
+``SEQ_SWEEP``, ``SEQ_OFFER``, ``SEQ_JOIN``, ``SEQ_REBUILD``, ``SEQ_PEEL``) it
+waits at least six cycles and then for a barrier: every tile shows
+``seq_idle`` and no request is in the crossbar. ``seq_idle`` covers the
+cluster engine, the window manager, the frame tracker and the output register,
+but not the weight stream, so link passes can run and end while the stream
+runs. Two kinds of command are exceptions: ``SEQ_SWEEP`` of class 0 follows
+``SEQ_INIT`` in the next cycle, and ``SEQ_STOP`` and ``SEQ_RESUME`` go out
+between the pass commands with no wait and no barrier of their own.
 
 .. list-table::
    :header-rows: 1
@@ -479,11 +482,12 @@ run and end while the stream runs. The stream has its own status,
      - ``SEQ_INIT``, and in the next cycle ``SEQ_SWEEP`` of class 0, then a
        barrier, which waits for init
    * - link round
-     - ``SEQ_OFFER``, barrier; when any tile shows ``seq_queued`` (its offer
-       pass kept an edge), ``SEQ_JOIN``, barrier, and the next round
+     - ``SEQ_OFFER``, barrier; when any tile shows ``seq_queued``,
+       ``SEQ_JOIN``, barrier, and the next round
    * - end of a sweep
-     - an offer after which no tile shows ``seq_queued``, and which was sent
-       while every tile showed ``seq_ended``; then ``SEQ_REBUILD``, barrier
+     - a round whose offer was sent while every tile showed ``seq_ended``,
+       and after whose offer or join no tile shows ``seq_queued``; then
+       ``SEQ_REBUILD``, barrier
    * - next sweep
      - ``SEQ_SWEEP`` of the next class when any tile owns an odd root, and the
        first link round follows after the barrier, without waiting for the
@@ -495,35 +499,71 @@ run and end while the stream runs. The stream has its own status,
 Init overlaps the class-0 stream because the stream reads only the weight
 table, the erasure map and the active and mirror maps, and the class-0 sweep
 ignores the two maps that init clears. Its edges wait in the queue until the
-first offer, which comes after init. An offer that keeps no edge while the
-stream still runs is followed by another offer, so the rounds keep up with the
-stream. The stream's end is taken only from status that left the tiles after
-the sweep command reached them, which the six-cycle wait covers, so an end
-left over from the sweep before is never read.
+first offer, which comes after init.
+
+``seq_queued`` shows whether the tile's last offer or join pass left an edge
+queued among the records it walked: an edge that the offer kept, or one that
+the join neither linked nor dropped. An offer that keeps no edge while the
+stream still runs is followed by another offer, so the rounds keep up with
+the stream. A join that leaves no edge, in a round whose offer saw the whole
+stream, ends the sweep without a further offer, because the queue is then
+empty.
+
+``seq_ended`` rises when the tile's stream has issued its last step and that
+step's record, if it took an edge, has been written into the queue. The
+weight unit raises its end two cycles after that write and the tile's status
+register one cycle later, so the record is in the snapshot of every offer
+that the sequencer sends after seeing it. A stopped stream has not issued its last
+step and never shows it. The stream's end is taken only from status that left
+the tiles after the sweep command reached them, which the six-cycle wait
+covers, so an end left over from the sweep before is never read. For
+example, if every stream stops after step 382 and a join then empties the
+queue, ``seq_ended`` is still low, so the next offer is sent after
+``SEQ_RESUME`` and does not end the sweep. Step 383 is issued, and only the
+offer after its record has reached the queue can end the sweep.
+
+The eight streams stay in step because none of them ever waits. A stream
+issues one step a cycle through a fixed pipeline from ``SEQ_SWEEP`` until its
+last step, and only ``SEQ_STOP`` halts it. Its erasure-row reads take the
+erasure map ahead of ring words, which wait in the window manager's queue,
+and weight-table accesses from APB wait until the stream has ended.
 
 The stream is stopped and resumed beside the passes. ``SEQ_STOP`` goes out in
-the first cycle after any tile shows ``seq_full``, ahead of a pass command due
-in that cycle, which follows one cycle later. While the stream is stopped and
-no tile shows ``seq_full``, ``SEQ_RESUME`` goes out just before the next
+the first cycle after any tile shows ``seq_full``. A pass command due in that
+cycle follows one cycle later. While the stream is stopped and no tile shows
+``seq_full``, ``SEQ_RESUME`` goes out in the cycle before the next
 ``SEQ_OFFER``. Both reach only the weight units, so a pass in progress is not
 disturbed, and both arrive at every tile in the same cycle, so all streams
-stop after the same step and go on together. A stop that waits one cycle behind
-a pass command writes its last record at most 13 cycles after ``queue_high``
-rises, one more than before, which the 16 records above the threshold still
-cover.
+stop after the same step and go on together. The last record of a stopped
+stream is written 12 cycles after ``queue_high`` rises, so at most 49 + 12 =
+61 of the 64 records are held.
+
+A record is free once the head of the queue has passed it. The head moves
+over a record with no live edge, one record a cycle, except that it stops at
+the record under a running pass's cursor, and it moves to the tail at once
+when no edge in the queue is live. ``seq_full`` counts the records from the
+head to the tail. A record whose edges the offer dropped is therefore freed
+without a join, so a stopped stream whose queue holds only internal edges
+resumes after one offer. At the end of a sweep no edge is live, so no record
+reaches the next sweep.
 
 For example, in a class-5 sweep the stream starts in cycle 0 and ends near
-cycle 390. The first offer goes out in cycle 7 and finds the records of about
-the first layer. Its join links those edges while the stream goes on, and the
-next offer finds the records pushed meanwhile. The offer sent after the tiles
-have shown the end of the stream walks the remaining records, and when it keeps
-nothing the rebuild follows.
+cycle 390. The first offer goes out after the six-cycle wait and finds the
+records of the first few steps. Its join links those edges while the stream
+goes on, and the next offer finds the records pushed meanwhile. The round
+whose offer was sent after the tiles showed the end of the stream walks the
+remaining records, and when its join leaves nothing the rebuild follows.
 
-The frame tracker reads the node words of qubit row ``g`` of the next layer as
-soon as it has sent row ``g`` of the current one, one word a cycle, and sends
-row ``g`` when its eight words have been folded in. The reads of a round thus
-run while the words of the other rows and tiles are sent, and with
-``cor_ready`` high the merge sends the 256 words of a block back to back.
+The frame tracker starts on ``SEQ_OUTPUT`` with the reads of layer 0. It
+reads the node words of qubit row ``g`` of the next real layer as soon as it
+has sent row ``g`` of the current one, one word a cycle, and sends row ``g``
+when its eight words have been folded in. No read follows the last real layer.
+The reads of a round thus run while the words of the other rows and tiles are
+sent, and with ``cor_ready`` high the merge sends the words of a block nearly
+back to back. A frame read over APB (``FDATA_LO``) during a block returns the
+frame register as it stands, which may already hold part of the next round's
+corrections; it gives the frame after the last decoded round once
+``STATUS[2]`` is clear.
 
 Clocks, resets and modes
 ------------------------
@@ -698,71 +738,79 @@ counts are in ``runs/``.
 
 At the bench workload (2% erasure rate, 0.1% Pauli and measurement errors,
 heralds up to 8 rounds late, weights 96 to 200, so classes 0 and 4 to 7) a tile
-holds about 120 touched nodes and about 6 odd clusters after class 0. A block
-must finish within 8,000 cycles to sustain one round per 1,000 cycles.
+holds about 120 touched nodes and about 6 odd clusters after class 0.
 
-The budget below starts from the counts per block of eight rounds measured
-with the three-pass link rounds (``bench-9``), in which every command ran alone
-between barriers. A block then took about 10,600 cycles. The budget is an
-estimate for the block sequence above, and runs that measure it are recorded in
-``runs/``.
+To sustain one round per 1,000 cycles, the blocks of a shot must take 8,000
+cycles each on average. A single slower block is absorbed by the rings: block
+``b`` starts with the first beat of round ``8b + 16`` at the earliest, and the
+first beat of round ``8b + 63`` is the first one held for it, so a run of
+blocks may fall behind by 47 rounds less a block's own 8, about 39,000 cycles
+of excess in all, before the input is held. A block with one
+more sweep than usual costs about 700 cycles more, so the mean must leave room
+for such blocks.
 
-.. list-table:: Cycle budget of one block at the bench workload
+The table gives the cycles per block of each command on the bench workload,
+before the block sequence above (``bench-12``, where every command ran alone
+between barriers) and with it (``bench-14``). Rounds that run beside a stream
+are charged to the offer and join rows, and the sweep row holds only the wait
+for init in class 0 and the wait before each first offer.
+
+.. list-table:: Cycles per block at the bench workload
    :header-rows: 1
-   :widths: 14 12 12 62
+   :widths: 16 12 12 60
 
    * - command
-     - measured
-     - budget
-     - where the cycles go
+     - ``bench-12``
+     - ``bench-14``
+     - where the cycles went
    * - init
-     - 289
-     - 0
-     - runs beside the class-0 stream, which takes 384 cycles
+     - 291
+     - 1
+     - runs beside the class-0 stream
    * - sweep
-     - 1,560
-     - 500
-     - link rounds run beside the stream; what is left is the part of each
-       stream that no round covers, mostly in the class-0 sweep, whose first
-       offer waits for init
+     - 1,563
+     - 313
+     - link rounds run beside the stream
+   * - stop, resume, lead
+     - 48
+     - 5
+     - stops and resumes go out beside the passes
    * - offer
-     - 2,296
-     - 2,000
-     - fewer reads per find after compression in the rebuild; extra offers on
-       partial snapshots run beside the stream
+     - 1,919
+     - 2,169
+     - more rounds, on partial snapshots, and the large rounds after a
+       stream's end
    * - pick
-     - 1,193
+     - 1,117
      - 0
-     - the join checks the candidates with the finds it makes anyway
+     - the join checks the candidates with its own finds
    * - join
-     - 2,354
-     - 2,400
-     - about one in six kept edges is not picked and now costs its two finds
-       here, and edges left over by the join add some rounds
+     - 2,188
+     - 2,840
+     - finds of every kept edge, and edges left over for a later round
    * - rebuild
-     - 1,717
-     - 1,300
-     - the rebuild compresses its start nodes, so most nodes take one read
-       and a root held in the tile's four kept roots
+     - 1,802
+     - 1,169
+     - six growth slots that retire and take in one cycle and end a find at
+       a kept root in the cycle of the read
    * - peel
-     - 838
-     - 840
+     - 793
+     - 793
      - unchanged
    * - output
      - 354
-     - 290
-     - reads of the next round overlap the words of the current one, so the
-       256 words leave back to back
-   * - lead, stop, resume
-     - about 40
-     - 40
-     - unchanged
-   * - block
-     - 10,600
-     - 7,370
-     - 8% below the limit
+     - 316
+     - reads of the next round overlap the words of the current one
+   * - block, mean
+     - 10,073
+     - 7,604
+     - 5% below 8,000
+   * - block, slowest
+     - 11,307
+     - 8,311
+     - absorbed by the rings as above
 
-The edge queue loses its picked bits (512 flip-flops), which pays for the
-frame tracker's row counters and the sequencer's stream control. The tile's
-cell count and its utilization inside the 140.832 x 133.38 um outline are
-recorded with the runs that measure them.
+The edge queue loses its picked bits (512 flip-flops), which pays for most of
+the two added growth slots. The tile's cell count and its utilization inside
+the 140.832 x 133.38 um outline are in ``runs/``. The sequencer's stream
+control is part of the top's own logic and is counted there.

@@ -67,7 +67,7 @@ EXPECT_crossbar-dr2 = edge peeled twice
 EXPECT_node_port-dr3 = read misses the last write to its word
 EXPECT_node_port-dr3-write-first = served latency is not 7 cycles
 EXPECT_crossbar-boundary-offered = offer at a boundary node
-EXPECT_crossbar-boundary-skipped = queued edges left but none picked
+EXPECT_crossbar-boundary-skipped = kept edges left but none joined
 EXPECT_node_port-tag = local response returned to another slot
 EXPECT_peel-unblocked = edge peeled twice
 

@@ -27,9 +27,10 @@ type
   Pushes: 0..2;
   Mask: 0..63;
 
-  Pass: enum { PASS_OFFER, PASS_PICK, PASS_JOIN, PASS_PEEL, PASS_DONE };
+  Pass: enum { PASS_OFFER, PASS_JOIN, PASS_PEEL, PASS_DONE };
   Op: enum { OP_READ, OP_COMPRESS, OP_LINK, OP_ADD, OP_OFFER, OP_MARK, OP_PEEL, OP_CORRECT };
-  EdgeState: enum { EDGE_ABSENT, EDGE_QUEUED, EDGE_PICKED, EDGE_LINKED, EDGE_DROPPED };
+  -- an arrived edge was pushed after the current round's offer pass began
+  EdgeState: enum { EDGE_ABSENT, EDGE_ARRIVED, EDGE_QUEUED, EDGE_LINKED, EDGE_DROPPED };
   Step: enum { STEP_IDLE, STEP_FIND, STEP_COMPRESS, STEP_OFFER_A, STEP_OFFER_B, STEP_LINK, STEP_ADD,
                STEP_MARK_A, STEP_MARK_B, STEP_SCAN, STEP_LEAF, STEP_CLEAR, STEP_PEEL, STEP_CORRECT };
   Resume: enum { RESUME_EDGE, RESUME_LINK, RESUME_ADD };
@@ -47,8 +48,8 @@ type
     correction: boolean;
   end;
 
-  -- edge carries the edge ID of an offer and the direction of a mark or peel,
-  -- bit the parity of an add and the flip of a peel
+  -- edge carries the edge ID of an offer or an add and the direction of a mark
+  -- or peel, bit the parity of an add and the flip of a peel
   Request: record
     valid: boolean;
     op: Op;
@@ -104,9 +105,11 @@ var
   response: array [Tile] of Response;
   stack: array [Node] of Pushes;
 
-  -- edges from index stop on wait in the stream until the queue has drained
-  stop: EdgeOption;
-  stopped: boolean;
+  -- the stream has pushed the edges below pushed; ended records whether it
+  -- had pushed all of them when the current round's offer pass began
+  pushed: EdgeOption;
+  ended: boolean;
+  joined: boolean;
 
   -- reference state, fixed at the start or only counted
   taken: array [Edge] of boolean;
@@ -295,6 +298,18 @@ begin
   endfor;
 end;
 
+-- Every edge linked so far is an edge of Kruskal's forest over the whole sweep
+procedure check_linked();
+var f: Forest;
+begin
+  f := kruskal(EDGES);
+  for e: Edge do
+    if queue[e] = EDGE_LINKED then
+      assert f.tree[e] "linked edge outside Kruskal's forest";
+    endif;
+  endfor;
+end;
+
 procedure check_tree(limit: EdgeOption);
 var f: Forest;
 begin
@@ -369,11 +384,7 @@ end;
 
 function wanted(e: Edge): boolean;
 begin
-  if pass = PASS_JOIN then
-    return queue[e] = EDGE_PICKED;
-  else
-    return queue[e] = EDGE_QUEUED;
-  endif;
+  return queue[e] = EDGE_QUEUED;
 end;
 
 procedure next_edge(t: Tile);
@@ -437,11 +448,13 @@ begin
   engine[t].step := STEP_ADD;
   send(t, OP_ADD, engine[t].root[1 - h]);
   request[t].bit := engine[t].parity;
+  request[t].edge := engine[t].edge;
 end;
 
 procedure finish_edge(t: Tile);
 begin
   queue[engine[t].edge] := EDGE_LINKED;
+  joined := true;
   next_edge(t);
 end;
 
@@ -489,18 +502,6 @@ begin
     else
       send_offer(t, 1);
     endif;
-  case PASS_PICK:
-    if engine[t].side = 0 then
-      begin_find(t, 1, end_b(e));
-    else
-      assert engine[t].root[0] != engine[t].root[1] "queued edge inside one cluster at pick";
-      if engine[t].root[0] = BOUNDARY | engine[t].root[1] = BOUNDARY then
-        cover "edge into the boundary cluster picked by its other end" engine[t].picked;
-        cover "edge into the boundary cluster left for a later round" !engine[t].picked;
-      endif;
-      if engine[t].picked then queue[e] := EDGE_PICKED; endif;
-      next_edge(t);
-    endif;
   case PASS_JOIN:
     if engine[t].resume = RESUME_ADD then
       send_add(t);
@@ -508,8 +509,20 @@ begin
       send_link(t);
     elsif engine[t].side = 0 then
       begin_find(t, 1, end_b(e));
-    else
+    elsif engine[t].root[0] = engine[t].root[1] then
+      assert !engine[t].picked "picked edge inside one cluster";
+      cover "kept edge closed by the joins of its own pass" true;
+      queue[e] := EDGE_DROPPED;
+      joined := true;
+      next_edge(t);
+    elsif engine[t].picked then
+      if engine[t].root[0] = BOUNDARY | engine[t].root[1] = BOUNDARY then
+        cover "edge into the boundary cluster picked by its other end" true;
+      endif;
       send_link(t);
+    else
+      cover "kept edge left for a later round" true;
+      next_edge(t);
     endif;
   else
     error "find outside the link passes";
@@ -523,9 +536,9 @@ begin
   engine[t].root[s] := r.node;
   if pass = PASS_JOIN then
     engine[t].odd[s] := r.odd;
-  endif;
-  if pass = PASS_PICK & r.candidate = engine[t].edge then
-    engine[t].picked := true;
+    if r.root & r.candidate = engine[t].edge then
+      engine[t].picked := true;
+    endif;
   endif;
 
   -- The find compresses its first node when the root is not its parent.
@@ -712,7 +725,6 @@ function expected(op: Op): boolean;
 begin
   switch pass
   case PASS_OFFER: return op = OP_READ | op = OP_COMPRESS | op = OP_OFFER;
-  case PASS_PICK: return op = OP_READ | op = OP_COMPRESS;
   case PASS_JOIN: return op = OP_READ | op = OP_COMPRESS | op = OP_LINK | op = OP_ADD | op = OP_MARK;
   case PASS_PEEL: return op = OP_READ | op = OP_PEEL | op = OP_CORRECT;
   else return false;
@@ -775,7 +787,11 @@ begin
   case OP_ADD:
     if table[n].root then
       table[n].odd := table[n].odd != q.bit;
-      table[n].candidate := EDGES;
+      if table[n].candidate = q.edge then
+        table[n].candidate := EDGES;
+      else
+        cover "add to a root that picked another edge" table[n].candidate != EDGES;
+      endif;
     else
       ok := false;
     endif;
@@ -816,13 +832,12 @@ end;
 
 -- Start: a nondeterministic set of taken edges and of defects
 
--- The stream stops before edge index limit, as when a queue fills, and
--- resumes once the queued edges are linked. A limit of EDGES never stops.
-ruleset edges: Mask; defects: 0..15; limit: 1..EDGES do
-  startstate "taken edges, defects and queue stop"
+ruleset edges: Mask; defects: 0..15 do
+  startstate "taken edges and defects"
   begin
-    stop := limit;
-    stopped := false;
+    pushed := 0;
+    ended := false;
+    joined := false;
     pass := PASS_OFFER;
     for n: Node do
       undefine table[n];
@@ -843,20 +858,10 @@ ruleset edges: Mask; defects: 0..15; limit: 1..EDGES do
     for e: Edge do
       taken[e] := bit(edges, e);
       queue[e] := EDGE_ABSENT;
-      if taken[e] then
-        if e < limit then
-          queue[e] := EDGE_QUEUED;
-        else
-          stopped := true;
-        endif;
-      endif;
       edge_links[e] := 0;
       peels[e] := 0;
       flipped[e] := false;
     endfor;
-    if !stopped then
-      undefine stop;
-    endif;
     for t: Tile do
       undefine request[t];
       request[t].valid := false;
@@ -866,6 +871,23 @@ ruleset edges: Mask; defects: 0..15; limit: 1..EDGES do
     start_pass();
   end;
 endruleset;
+
+
+-- Stream
+--
+-- The stream pushes the taken edges in ID order while the passes run, and may
+-- stall at any step, as when a queue fills. A pass sees only the edges that
+-- were queued when the round's offer pass began.
+
+rule "stream step"
+  (pass = PASS_OFFER | pass = PASS_JOIN) & pushed < EDGES
+==>
+begin
+  if taken[pushed] then
+    queue[pushed] := EDGE_ARRIVED;
+  endif;
+  pushed := pushed + 1;
+end;
 
 
 -- Crossbar and node ports
@@ -906,6 +928,21 @@ endruleset;
 
 -- Sequencer barrier
 
+-- A new round's offer takes every edge pushed so far, and notes whether the
+-- stream had ended by then.
+procedure next_round();
+begin
+  if exists e: Edge do queue[e] = EDGE_ARRIVED endexists then
+    cover "edges queued while a round ran" true;
+  endif;
+  for e: Edge do
+    if queue[e] = EDGE_ARRIVED then queue[e] := EDGE_QUEUED; endif;
+  endfor;
+  ended := pushed = EDGES;
+  pass := PASS_OFFER;
+  start_pass();
+end;
+
 rule "barrier"
   pass != PASS_DONE
   & forall t: Tile do engine[t].step = STEP_IDLE & !request[t].valid & !response[t].valid endforall
@@ -915,38 +952,30 @@ begin
   switch pass
   case PASS_OFFER:
     check_parity();
-    pass := PASS_PICK;
-    start_pass();
-  case PASS_PICK:
-    check_parity();
+    check_linked();
     if exists e: Edge do queue[e] = EDGE_QUEUED endexists then
-      assert exists e: Edge do queue[e] = EDGE_PICKED endexists "queued edges left but none picked";
-    endif;
-    pass := PASS_JOIN;
-    start_pass();
-  case PASS_JOIN:
-    check_parity();
-    check_candidates();
-    for e: Edge do
-      assert queue[e] != EDGE_PICKED "picked edge not joined";
-    endfor;
-    if exists e: Edge do queue[e] = EDGE_QUEUED endexists then
-      pass := PASS_OFFER;
+      joined := false;
+      pass := PASS_JOIN;
       start_pass();
-    elsif stopped then
-      check_tree(stop);
-      for e: Edge do
-        if taken[e] & e >= stop then queue[e] := EDGE_QUEUED; endif;
-      endfor;
-      stopped := false;
-      undefine stop;
-      cover "stream resumed after a stop" true;
-      pass := PASS_OFFER;
-      start_pass();
-    else
+    elsif ended then
       check_tree(EDGES);
       pass := PASS_PEEL;
       start_peel();
+    else
+      next_round();
+    endif;
+  case PASS_JOIN:
+    check_parity();
+    check_candidates();
+    check_linked();
+    assert joined "kept edges left but none joined";
+    if ended & !exists e: Edge do queue[e] = EDGE_QUEUED endexists then
+      cover "sweep ended by a join" true;
+      check_tree(EDGES);
+      pass := PASS_PEEL;
+      start_peel();
+    else
+      next_round();
     endif;
   case PASS_PEEL:
     check_peel();

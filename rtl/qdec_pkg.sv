@@ -11,14 +11,14 @@ package qdec_pkg;
   localparam int RSP_OK = 31;
 
   // Node operations
-  localparam logic [3:0] OP_READ = 4'd0;
-  localparam logic [3:0] OP_COMPRESS = 4'd1;
-  localparam logic [3:0] OP_LINK = 4'd2;
-  localparam logic [3:0] OP_ADD = 4'd3;
-  localparam logic [3:0] OP_OFFER = 4'd4;
-  localparam logic [3:0] OP_MARK = 4'd5;
-  localparam logic [3:0] OP_PEEL = 4'd6;
-  localparam logic [3:0] OP_CORRECT = 4'd7;
+  localparam logic [2:0] OP_READ = 3'd0;
+  localparam logic [2:0] OP_COMPRESS = 3'd1;
+  localparam logic [2:0] OP_LINK = 3'd2;
+  localparam logic [2:0] OP_ADD = 3'd3;
+  localparam logic [2:0] OP_OFFER = 3'd4;
+  localparam logic [2:0] OP_MARK = 3'd5;
+  localparam logic [2:0] OP_PEEL = 3'd6;
+  localparam logic [2:0] OP_CORRECT = 3'd7;
 
   // Sequencer commands
   localparam logic [3:0] SEQ_NOP = 4'd0;
@@ -27,7 +27,6 @@ package qdec_pkg;
   localparam logic [3:0] SEQ_STOP = 4'd3;
   localparam logic [3:0] SEQ_RESUME = 4'd4;
   localparam logic [3:0] SEQ_OFFER = 4'd5;
-  localparam logic [3:0] SEQ_PICK = 4'd6;
   localparam logic [3:0] SEQ_JOIN = 4'd7;
   localparam logic [3:0] SEQ_REBUILD = 4'd8;
   localparam logic [3:0] SEQ_PEEL = 4'd9;

@@ -304,3 +304,98 @@ taken on the earlier bench only.
 We did not keep the change. Two cycles a round do not pay for 501 cells when
 330 are left under the tile's cap, so the RTL stays at ``bench-6`` for the
 growth engine, and the next step must save cells before it spends them.
+
+Rounds beside the stream, and the join that picks
+-------------------------------------------------
+
+``bench-12`` counted the paced workload on the RTL of ``bench-11`` (a local
+build with a counter bound into the sequencer, not part of the repository). It
+gave the figure of the sign-off bench, 1,259.1 cycles per round, from two blocks
+of 8,839 and 11,307 cycles. Every command still ran alone between barriers:
+init and output in series with the decode, a whole 384-step stream before the
+first offer of each sweep, and a pick pass in every round that found every
+queued edge's roots again only to read two candidates.
+
+We changed the block sequence as *Block sequence* in the specification now
+gives it. The weight stream is left out of ``seq_idle``, so link rounds run on
+the queue's snapshot while the stream goes on, and ``SEQ_STOP`` and
+``SEQ_RESUME`` go out between the pass commands. Init runs beside the class-0
+stream. The pick pass is gone: the join reads the candidates with its own finds
+and links an edge that a root it found still holds, and an add clears only its
+own edge's candidate, so no candidate outlives the round. A join that leaves
+nothing ends the sweep without a closing offer. The frame tracker reads a row of
+the next round as soon as it has sent that row. The growth slots retire and
+take in one cycle, end a find at a kept root in the cycle of the read, compress
+in the rebuild as well, and there are six of them instead of four. Without the
+picked bits the edge queue shrank by 3,000 cells, which pays for the two slots.
+
+.. list-table:: Cycles per block at the top, paced workload
+   :header-rows: 1
+
+   * - command
+     - ``bench-12``
+     - ``bench-14``
+   * - lead
+     - 5
+     - 5
+   * - init
+     - 291
+     - 1
+   * - sweep (to the first offer)
+     - 1,563
+     - 313
+   * - stop and resume
+     - 43
+     - 0
+   * - offer
+     - 1,919
+     - 2,169
+   * - pick
+     - 1,117
+     -
+   * - join
+     - 2,188
+     - 2,840
+   * - rebuild
+     - 1,802
+     - 1,169
+   * - peel
+     - 793
+     - 793
+   * - output
+     - 354
+     - 316
+   * - block, mean
+     - 10,073
+     - 7,604
+   * - block, slowest
+     - 11,307
+     - 8,311
+   * - cycles per round
+     - 1,259.1
+     - 950.5
+
+``bench-14`` is the same counted build on the RTL before the peel's tag was
+cut to two bits, a change that moves no cycle: the sign-off bench on the
+committed RTL (``bench-15``) gives the same 950.5 cycles per round. Stops and
+resumes now go out beside the passes and take no phase of their own. The sweep row counts only the wait for init in class 0 and the six-cycle
+wait before each first offer, because the offers and joins that run beside a
+stream are charged to their passes. Those rounds see few edges: in the
+class-6 sweep of the second block the offer and join sent after the stream's
+end took 516 and 634 cycles, with tiles 1 to 3 busy and the rest idle after 8
+cycles::
+
+    PASS 4 c6 n 516 e 1 t 8 514 439 205 8 192 8 8
+    PASS 5 c6 n 634 e 1 t 8 625 632 627 195 230 224 8
+
+Intermediate builds on the same workload gave 1,066.3 cycles per round
+(``bench-13``, four slots, the sequence and join changes only), 1,019.6 with the
+slot timing changes, and 925.6 with eight growth slots, which we did not keep
+because the tile would no longer fit its outline at 52%. Six peel slots gave
+947.4, so the peel is not short of slots. The peel (793 cycles a block) and the
+join and offer passes of the large clusters after a stream ends are now the
+largest items.
+
+``bench-15`` ran the top's sign-off bench on the committed RTL and ``bench-16``
+the tile's (``signoff run signoff/qdec.toml -j 2 --only lock,design,bench --out
+build/bench-15``, the same with ``qdec_tile.toml`` and ``build/bench-16``).

@@ -2,7 +2,7 @@
 // queue, the touched, active and mirror maps, the growth engine with its passes and rebuild,
 // the peeling pass and the crossbar client. Growth and peeling never run together. Each keeps
 // several node operations in flight, each tagged with its slot: local ones through the node
-// port's issue register and at most one remote one through the crossbar client.
+// port's issue register and up to four remote ones through the crossbar client.
 module qdec_cluster_engine
   import qdec_pkg::*;
 #(
@@ -21,8 +21,8 @@ module qdec_cluster_engine
   input  logic command_valid,
   input  logic [3:0] command,
   output logic busy,
+  output logic edges_left,
   output logic [9:0] odd_count,
-  output logic queue_nonempty,
   output logic queue_high,
 
   // queue pushes
@@ -54,13 +54,13 @@ module qdec_cluster_engine
 
   // crossbar
   output logic xrq_valid,
-  output logic [3:0] xrq_op,
+  output logic [2:0] xrq_op,
   output logic [12:0] xrq_node,
   output logic [15:0] xrq_arg,
   input  logic xrs_valid,
   input  logic [31:0] xrs_data,
   input  logic xsq_valid,
-  input  logic [3:0] xsq_op,
+  input  logic [2:0] xsq_op,
   input  logic [9:0] xsq_node,
   input  logic [15:0] xsq_arg,
   output logic xss_valid,
@@ -72,10 +72,12 @@ module qdec_cluster_engine
   localparam int DEPTH = 64;
   localparam int THRESHOLD = 48;
   localparam int INDEX_WIDTH = $clog2(DEPTH);
-  localparam int GROWTH_SLOTS = 4;
+  localparam int GROWTH_SLOTS = 6;
   localparam int PEEL_SLOTS = 4;
-  localparam int TAG_WIDTH = 3;
+  localparam int TAG_WIDTH = $clog2((GROWTH_SLOTS > PEEL_SLOTS) ? GROWTH_SLOTS : PEEL_SLOTS);
+  localparam int PEEL_TAG_WIDTH = $clog2(PEEL_SLOTS);
 
+  logic queue_nonempty;
   logic init_command;
   logic growth_command;
   logic peel_command;
@@ -91,12 +93,9 @@ module qdec_cluster_engine
   logic [INDEX_WIDTH-1:0] read_index;
   logic [8:0] entry_step;
   logic [LANES-1:0] entry_live;
-  logic [LANES-1:0] entry_picked;
   logic retire_valid;
   logic [INDEX_WIDTH-1:0] retire_index;
   logic [2:0] retire_lane;
-  logic retire_kill;
-  logic retire_pick;
 
   logic growth_scan_start;
   logic growth_scan_next;
@@ -112,31 +111,31 @@ module qdec_cluster_engine
   logic seam_busy;
 
   logic growth_local_valid;
-  logic [3:0] growth_local_op;
+  logic [2:0] growth_local_op;
   logic [9:0] growth_local_node;
   logic [15:0] growth_local_arg;
   logic [TAG_WIDTH-1:0] growth_local_tag;
   logic growth_local_want;
   logic growth_remote_valid;
-  logic [3:0] growth_remote_op;
+  logic [2:0] growth_remote_op;
   logic [12:0] growth_remote_node;
   logic [15:0] growth_remote_arg;
   logic [TAG_WIDTH-1:0] growth_remote_tag;
   logic growth_remote_want;
 
   logic peel_local_valid;
-  logic [3:0] peel_local_op;
+  logic [2:0] peel_local_op;
   logic [9:0] peel_local_node;
   logic [15:0] peel_local_arg;
-  logic [TAG_WIDTH-1:0] peel_local_tag;
+  logic [PEEL_TAG_WIDTH-1:0] peel_local_tag;
   logic peel_local_want;
   logic peel_remote_valid;
-  logic [3:0] peel_remote_op;
+  logic [2:0] peel_remote_op;
   logic [12:0] peel_remote_node;
   logic [15:0] peel_remote_arg;
 
   logic local_valid;
-  logic [3:0] local_op;
+  logic [2:0] local_op;
   logic [9:0] local_node;
   logic [15:0] local_arg;
   logic [TAG_WIDTH-1:0] local_tag;
@@ -148,7 +147,7 @@ module qdec_cluster_engine
   logic local_pending;
 
   logic remote_valid;
-  logic [3:0] remote_op;
+  logic [2:0] remote_op;
   logic [12:0] remote_node;
   logic [15:0] remote_arg;
   logic [TAG_WIDTH-1:0] remote_tag;
@@ -169,7 +168,7 @@ module qdec_cluster_engine
   // Command decode
   assign init_command = command_valid && (command == SEQ_INIT);
   assign growth_command = command_valid && !peel_mode
-                        && ((command == SEQ_OFFER) || (command == SEQ_PICK) || (command == SEQ_JOIN) || (command == SEQ_REBUILD));
+                        && ((command == SEQ_OFFER) || (command == SEQ_JOIN) || (command == SEQ_REBUILD));
   assign peel_command = command_valid && (command == SEQ_PEEL) && !growth_busy;
 
   always_ff @(posedge clk) begin
@@ -195,13 +194,13 @@ module qdec_cluster_engine
     .serve_valid(xsq_valid),
     .serve_op(xsq_op),
     .serve_node(xsq_node),
-    .serve_arg(xsq_arg[14:0]),
+    .serve_arg(xsq_arg),
     .serve_response_valid(xss_valid),
     .serve_response_data(xss_data),
     .local_valid(local_valid),
     .local_op(local_op),
     .local_node(local_node),
-    .local_arg(local_arg[14:0]),
+    .local_arg(local_arg),
     .local_tag(local_tag),
     .local_want(local_want),
     .local_ready(local_ready),
@@ -241,12 +240,9 @@ module qdec_cluster_engine
     .read_index(read_index),
     .entry_step(entry_step),
     .entry_live(entry_live),
-    .entry_picked(entry_picked),
     .retire_valid(retire_valid),
     .retire_index(retire_index),
     .retire_lane(retire_lane),
-    .retire_kill(retire_kill),
-    .retire_pick(retire_pick),
     .hold_valid(pass_running),
     .hold_index(read_index)
   );
@@ -297,6 +293,7 @@ module qdec_cluster_engine
     .start(growth_command),
     .command(command),
     .busy(growth_busy),
+    .edges_left(edges_left),
     .odd_count(odd_count),
     .queue_nonempty(queue_nonempty),
     .queue_head(queue_head),
@@ -304,13 +301,10 @@ module qdec_cluster_engine
     .read_index(read_index),
     .entry_step(entry_step),
     .entry_live(entry_live),
-    .entry_picked(entry_picked),
     .pass_running(pass_running),
     .retire_valid(retire_valid),
     .retire_index(retire_index),
     .retire_lane(retire_lane),
-    .retire_kill(retire_kill),
-    .retire_pick(retire_pick),
     .scan_start(growth_scan_start),
     .scan_next(growth_scan_next),
     .scan_valid(scan_valid),
@@ -346,7 +340,7 @@ module qdec_cluster_engine
   // Peeling
   qdec_peel #(
     .SLOTS(PEEL_SLOTS),
-    .TAG_WIDTH(TAG_WIDTH)
+    .TAG_WIDTH(PEEL_TAG_WIDTH)
   ) u_peel (
     .clk(clk),
     .rst_n(rst_n),
@@ -371,7 +365,7 @@ module qdec_cluster_engine
     .local_want(peel_local_want),
     .local_ready(local_ready && peel_mode),
     .local_response_valid(local_response_valid && peel_mode),
-    .local_response_tag(local_response_tag),
+    .local_response_tag(local_response_tag[PEEL_TAG_WIDTH-1:0]),
     .local_response_data(local_response_data),
     .remote_valid(peel_remote_valid),
     .remote_op(peel_remote_op),
@@ -389,7 +383,7 @@ module qdec_cluster_engine
       local_op = peel_local_op;
       local_node = peel_local_node;
       local_arg = peel_local_arg;
-      local_tag = peel_local_tag;
+      local_tag = TAG_WIDTH'(peel_local_tag);
       local_want = peel_local_want;
       remote_valid = peel_remote_valid;
       remote_op = peel_remote_op;

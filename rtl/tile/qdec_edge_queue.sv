@@ -1,8 +1,8 @@
 // Edge queue of the growth engine. The weight unit pushes the taken edges of one stream step
 // in a cycle, so we keep one record per step that took an edge: the step (layer and word) and
-// a live and a picked bit per lane. The passes read records in place and clear live bits or set
-// picked bits, and the head moves over records without a live bit. The threshold counts records,
-// because the stream adds at most one record a cycle.
+// a live bit per lane. The passes read records in place and clear live bits while the stream
+// may still push, and the head moves over records without a live bit. The threshold counts
+// records, because the stream adds at most one record a cycle.
 module qdec_edge_queue #(
   parameter int LANES = 8,
   parameter int DEPTH = 64,
@@ -28,19 +28,15 @@ module qdec_edge_queue #(
   input  logic [INDEX_WIDTH-1:0] read_index,
   output logic [8:0] entry_step,
   output logic [LANES-1:0] entry_live,
-  output logic [LANES-1:0] entry_picked,
   input  logic retire_valid,
   input  logic [INDEX_WIDTH-1:0] retire_index,
   input  logic [LANE_WIDTH-1:0] retire_lane,
-  input  logic retire_kill,
-  input  logic retire_pick,
   input  logic hold_valid,
   input  logic [INDEX_WIDTH-1:0] hold_index
 );
 
   logic [8:0] step_store [DEPTH];
   logic [DEPTH-1:0][LANES-1:0] live_store;
-  logic [DEPTH-1:0][LANES-1:0] picked_store;
 
   logic record_valid;
   logic [8:0] record_step;
@@ -52,7 +48,6 @@ module qdec_edge_queue #(
   logic [9:0] live_count;
   logic [INDEX_WIDTH-1:0] occupancy;
   logic head_hole;
-  logic kill;
 
   // Push record
   // Every lane of one push carries the same step, so an OR over the valid lanes gives it.
@@ -88,22 +83,15 @@ module qdec_edge_queue #(
     end
   end
 
-  assign kill = retire_valid && retire_kill;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       live_store <= '0;
-      picked_store <= '0;
     end else begin
       if (record_valid) begin
         live_store[tail] <= record_mask;
-        picked_store[tail] <= '0;
       end
-      if (kill) begin
+      if (retire_valid) begin
         live_store[retire_index][retire_lane] <= 1'b0;
-      end
-      if (retire_valid && retire_pick) begin
-        picked_store[retire_index][retire_lane] <= 1'b1;
       end
     end
   end
@@ -121,7 +109,7 @@ module qdec_edge_queue #(
     if (!rst_n || clear) begin
       live_count <= '0;
     end else begin
-      live_count <= live_count + (record_valid ? 10'(record_count) : 10'd0) - {9'd0, kill};
+      live_count <= live_count + (record_valid ? 10'(record_count) : 10'd0) - {9'd0, retire_valid};
     end
   end
 
@@ -156,7 +144,6 @@ module qdec_edge_queue #(
   always_ff @(posedge clk) begin
     entry_step <= step_store[read_index];
     entry_live <= live_store[read_index];
-    entry_picked <= picked_store[read_index];
   end
 
 endmodule

@@ -1,7 +1,9 @@
 // Pauli-frame tracker of a tile. On SEQ_OUTPUT we read the 32 node words of each real layer
-// through the bulk port, fold the X and Z correction bits of every record into the frame
-// of the qubit with the same slot, and then offer the four frame words of that round, one
-// per qubit row, before the next layer is read. Column 31 holds no qubit and keeps no state.
+// through the bulk port, eight to a qubit row, fold the X and Z correction bits of every record
+// into the frame of the qubit with the same slot, and offer the frame word of a row once its
+// eight words are in. The reads of a row in the next layer start as soon as that row has been
+// sent, so reading overlaps the words of the other rows. Column 31 holds no qubit and keeps no
+// state.
 module qdec_frame
   import qdec_pkg::*;
 (
@@ -29,19 +31,14 @@ module qdec_frame
   output logic busy
 );
 
-  typedef enum logic [1:0] {
-    FRAME_IDLE,
-    FRAME_READ,
-    FRAME_SEND
-  } frame_state_t;
-
-  frame_state_t state;
-  logic [2:0] layer;
-  logic [5:0] issued;
-  logic [4:0] applied;
-  logic [1:0] send_row;
+  // Row positions count qubit rows over the layers, four to a layer
+  logic running;
+  logic [8:0] issued;
+  logic [8:0] applied;
+  logic [5:0] sent;
+  logic [5:0] rows;
   logic issue;
-  logic layer_last;
+  logic send;
 
   // Row g of the frame starts at bit 62g and holds X of column c at 2c and Z at 2c+1
   logic [247:0] frame;
@@ -50,53 +47,37 @@ module qdec_frame
   logic [3:0] response_x;
   logic [3:0] response_z;
 
-  assign issue = (state == FRAME_READ) && (issued != 6'd32) && (!bulk_valid || bulk_ready);
-  assign layer_last = ({1'b0, layer} + 4'd1) >= layers;
+  // A row of the next layer is read only once the same row of this layer has been sent,
+  // because both use the one frame row register.
+  assign rows = {layers, 2'b00};
+  assign issue = running && (issued[8:3] != rows) && (issued[8:3] < sent + 6'd4)
+               && (!bulk_valid || bulk_ready);
+  assign send = word_valid && word_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= FRAME_IDLE;
-      layer <= 3'd0;
-      issued <= 6'd0;
-      applied <= 5'd0;
-      send_row <= 2'd0;
+      running <= 1'b0;
+      issued <= 9'd0;
+      applied <= 9'd0;
+      sent <= 6'd0;
     end else if (output_start) begin
-      state <= FRAME_READ;
-      layer <= 3'd0;
-      issued <= 6'd0;
-      applied <= 5'd0;
-      send_row <= 2'd0;
+      running <= 1'b1;
+      issued <= 9'd0;
+      applied <= 9'd0;
+      sent <= 6'd0;
     end else begin
       if (issue) begin
-        issued <= issued + 6'd1;
+        issued <= issued + 9'd1;
       end
       if (response_valid) begin
-        applied <= applied + 5'd1;
+        applied <= applied + 9'd1;
       end
-      case (state)
-        FRAME_READ: begin
-          if (response_valid && (applied == 5'd31)) begin
-            state <= FRAME_SEND;
-          end
+      if (send) begin
+        sent <= sent + 6'd1;
+        if (sent + 6'd1 == rows) begin
+          running <= 1'b0;
         end
-        FRAME_SEND: begin
-          if (word_ready) begin
-            send_row <= send_row + 2'd1;
-            if (send_row == 2'd3) begin
-              issued <= 6'd0;
-              layer <= layer + 3'd1;
-              if (layer_last) begin
-                state <= FRAME_IDLE;
-              end else begin
-                state <= FRAME_READ;
-              end
-            end
-          end
-        end
-        default: begin
-          state <= FRAME_IDLE;
-        end
-      endcase
+      end
     end
   end
 
@@ -113,7 +94,7 @@ module qdec_frame
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      bulk_address <= {layer, issued[4:0]};
+      bulk_address <= issued[7:0];
     end
   end
 
@@ -122,7 +103,7 @@ module qdec_frame
     if (!rst_n) begin
       response_valid <= 1'b0;
     end else begin
-      response_valid <= bulk_read_valid && (state == FRAME_READ);
+      response_valid <= bulk_read_valid && running;
     end
   end
 
@@ -139,7 +120,7 @@ module qdec_frame
     end else if (response_valid) begin
       for (int g = 0; g < 4; g++) begin
         for (int c = 0; c < 31; c++) begin
-          if (applied == 5'(8 * g + c / 4)) begin
+          if (applied[4:0] == 5'(8 * g + c / 4)) begin
             frame[62*g + 2*c] <= frame[62*g + 2*c] ^ response_x[c % 4];
             frame[62*g + 2*c + 1] <= frame[62*g + 2*c + 1] ^ response_z[c % 4];
           end
@@ -149,8 +130,8 @@ module qdec_frame
   end
 
   // Frame words
-  assign word_valid = state == FRAME_SEND;
-  assign word_data = {2'b00, frame[62*send_row +: 62]};
+  assign word_valid = running && (sent != rows) && (applied[8:3] > sent);
+  assign word_data = {2'b00, frame[62*sent[1:0] +: 62]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,6 +143,6 @@ module qdec_frame
 
   assign cfg_read_data = {2'b00, frame[62*cfg_row +: 62]};
 
-  assign busy = state != FRAME_IDLE;
+  assign busy = running;
 
 endmodule

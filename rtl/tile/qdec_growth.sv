@@ -1,14 +1,16 @@
-// Growth engine: the offer, pick and join passes over the edge queue and the rebuild of the
-// active map. A pass walks the queue records present when it starts and hands each edge, or in
-// the rebuild each touched node, to one of several slots. A slot finds the roots of both ends
-// and does the pass's work on them, one node operation at a time, so the slots together keep
-// the node port and the crossbar client busy. A failed link or add means that the target was
-// linked meanwhile, so the slot finds again from the parent it returned and retries.
+// Growth engine: the offer and join passes over the edge queue and the rebuild of the active
+// map. An offer pass walks the queue records present when it starts, and the join after it walks
+// the same records, while the stream may push more behind them. Each edge, or in the rebuild each
+// touched node, goes to one of several slots. A slot finds the roots of both ends and does the
+// pass's work on them, one node operation at a time, so the slots together keep the node port and
+// the crossbar client busy. The join links an edge only when a root it found holds the edge as
+// its candidate. A failed link or add means that the target was linked meanwhile, so the slot
+// finds again from the parent it returned and retries.
 module qdec_growth
   import qdec_pkg::*;
 #(
   parameter int SLOTS = 4,
-  parameter int TAG_WIDTH = 3,
+  parameter int TAG_WIDTH = 2,
   parameter int DEPTH = 64,
   parameter int INDEX_WIDTH = $clog2(DEPTH),
   parameter int CACHE = 4
@@ -23,6 +25,7 @@ module qdec_growth
   input  logic start,
   input  logic [3:0] command,
   output logic busy,
+  output logic edges_left,
   output logic [9:0] odd_count,
 
   // edge queue
@@ -32,13 +35,10 @@ module qdec_growth
   output logic [INDEX_WIDTH-1:0] read_index,
   input  logic [8:0] entry_step,
   input  logic [7:0] entry_live,
-  input  logic [7:0] entry_picked,
   output logic pass_running,
   output logic retire_valid,
   output logic [INDEX_WIDTH-1:0] retire_index,
   output logic [2:0] retire_lane,
-  output logic retire_kill,
-  output logic retire_pick,
 
   // maps
   output logic scan_start,
@@ -54,7 +54,7 @@ module qdec_growth
 
   // local operations
   output logic local_valid,
-  output logic [3:0] local_op,
+  output logic [2:0] local_op,
   output logic [9:0] local_node,
   output logic [15:0] local_arg,
   output logic [TAG_WIDTH-1:0] local_tag,
@@ -66,7 +66,7 @@ module qdec_growth
 
   // remote operations
   output logic remote_valid,
-  output logic [3:0] remote_op,
+  output logic [2:0] remote_op,
   output logic [12:0] remote_node,
   output logic [15:0] remote_arg,
   output logic [TAG_WIDTH-1:0] remote_tag,
@@ -89,7 +89,6 @@ module qdec_growth
 
   typedef enum logic [1:0] {
     PASS_OFFER,
-    PASS_PICK,
     PASS_JOIN,
     PASS_REBUILD
   } pass_t;
@@ -125,6 +124,7 @@ module qdec_growth
   // Queue walk
   logic [INDEX_WIDTH-1:0] cursor;
   logic [INDEX_WIDTH-1:0] pass_end;
+  logic [INDEX_WIDTH-1:0] offer_end;
   logic [8:0] record_step;
   logic [7:0] record_mask;
   logic [2:0] record_lane;
@@ -163,7 +163,7 @@ module qdec_growth
   logic [SLOTS-1:0] parity;
   logic [SLOTS-1:0] root_odd;
 
-  logic [SLOTS-1:0][3:0] slot_op;
+  logic [SLOTS-1:0][2:0] slot_op;
   logic [SLOTS-1:0][12:0] slot_node;
   logic [SLOTS-1:0][15:0] slot_arg;
   logic [SLOTS-1:0] slot_want;
@@ -178,7 +178,8 @@ module qdec_growth
   logic [SLOTS-1:0][12:0] destination;
   logic [SLOTS-1:0] cache_hit;
   logic [SLOTS-1:0] cache_hit_odd;
-  logic [SLOTS-1:0][15:0] cache_hit_candidate;
+  logic [SLOTS-1:0] parent_hit;
+  logic [SLOTS-1:0] parent_hit_odd;
   logic [SLOTS-1:0] response_valid;
   logic [SLOTS-1:0][31:0] response_data;
   logic any_free;
@@ -190,7 +191,6 @@ module qdec_growth
   logic [CACHE-1:0] cache_valid;
   logic [CACHE-1:0][12:0] cache_node;
   logic [CACHE-1:0] cache_odd;
-  logic [CACHE-1:0][15:0] cache_candidate;
   logic [$clog2(CACHE)-1:0] cache_next;
   logic cache_insert;
   logic [12:0] cache_insert_node;
@@ -233,10 +233,16 @@ module qdec_growth
           if (start && (command == SEQ_REBUILD)) begin
             pass <= PASS_REBUILD;
             control <= CONTROL_SCAN;
-          end else if (start && ((command == SEQ_OFFER) || (command == SEQ_PICK) || (command == SEQ_JOIN))) begin
-            pass <= (command == SEQ_OFFER) ? PASS_OFFER : (command == SEQ_PICK) ? PASS_PICK : PASS_JOIN;
+          end else if (start && (command == SEQ_OFFER)) begin
+            pass <= PASS_OFFER;
             cursor <= queue_head;
             pass_end <= queue_tail;
+            offer_end <= queue_tail;
+            control <= CONTROL_LOAD;
+          end else if (start && (command == SEQ_JOIN)) begin
+            pass <= PASS_JOIN;
+            cursor <= queue_head;
+            pass_end <= offer_end;
             control <= CONTROL_LOAD;
           end
         end
@@ -251,7 +257,7 @@ module qdec_growth
 
         CONTROL_FETCH: begin
           record_step <= entry_step;
-          record_mask <= entry_live & ((pass == PASS_JOIN) ? entry_picked : 8'hFF);
+          record_mask <= entry_live;
           control <= CONTROL_LANES;
         end
 
@@ -327,14 +333,23 @@ module qdec_growth
         default: destination[i] = root_a[i];
       endcase
 
+      response_valid[i] = (local_response_valid && (local_response_tag == TAG_WIDTH'(i)))
+                        || (remote_response_valid && (remote_response_tag == TAG_WIDTH'(i)));
+      response_data[i] = (local_response_valid && (local_response_tag == TAG_WIDTH'(i))) ? local_response_data
+                       : remote_response_data;
+
       cache_hit[i] = 1'b0;
       cache_hit_odd[i] = 1'b0;
-      cache_hit_candidate[i] = 16'd0;
+      parent_hit[i] = is_boundary(response_data[i][12:0]);
+      parent_hit_odd[i] = 1'b0;
       for (int c = 0; c < CACHE; c++) begin
         if (cache_valid[c] && (cache_node[c] == find_node[i])) begin
           cache_hit[i] = cache_enable;
           cache_hit_odd[i] = cache_odd[c];
-          cache_hit_candidate[i] = cache_candidate[c];
+        end
+        if (cache_valid[c] && (cache_node[c] == response_data[i][12:0]) && cache_enable) begin
+          parent_hit[i] = 1'b1;
+          parent_hit_odd[i] = cache_odd[c];
         end
       end
 
@@ -377,7 +392,7 @@ module qdec_growth
             STEP_ADD: begin
               slot_op[i] = OP_ADD;
               slot_node[i] = high_is_a[i] ? root_b[i] : root_a[i];
-              slot_arg[i] = {15'd0, parity[i]};
+              slot_arg[i] = {parity[i], slot_edge[i][11:3], tile_id, slot_edge[i][2:0]};
               slot_want[i] = 1'b1;
             end
             STEP_MARK_A: begin
@@ -398,10 +413,6 @@ module qdec_growth
       wants_local[i] = slot_request[i] && (slot_node[i][12:10] == tile_id);
       wants_remote[i] = slot_request[i] && (slot_node[i][12:10] != tile_id);
       free_slot[i] = state[i] == SLOT_FREE;
-      response_valid[i] = (local_response_valid && (local_response_tag == TAG_WIDTH'(i)))
-                        || (remote_response_valid && (remote_response_tag == TAG_WIDTH'(i)));
-      response_data[i] = (local_response_valid && (local_response_tag == TAG_WIDTH'(i))) ? local_response_data
-                       : remote_response_data;
     end
   end
 
@@ -464,7 +475,8 @@ module qdec_growth
         active_node = find_start[i][9:0];
         active_value = root_odd[i];
       end
-      if (free_slot[i] && !free_found) begin
+      // A slot that retires in this cycle can take the next edge or node at once
+      if (((state[i] == SLOT_FREE) || retire_grant[i]) && !free_found) begin
         free_found = 1'b1;
         take_slot[i] = 1'b1;
       end
@@ -480,9 +492,25 @@ module qdec_growth
 
   // Queue and map updates
   assign retire_valid = (retire_grant != '0) && (pass != PASS_REBUILD);
-  assign retire_kill = (pass == PASS_OFFER) || (pass == PASS_JOIN);
-  assign retire_pick = pass == PASS_PICK;
   assign active_write = (retire_grant != '0) && (pass == PASS_REBUILD);
+
+  // Edges that the pass leaves queued: those offered, or those the join neither linked nor
+  // dropped. The sequencer joins after an offer that left any, and ends the sweep after a
+  // round whose offer saw the whole stream and whose join left none.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edges_left <= 1'b0;
+    end else if ((control == CONTROL_IDLE) && start && ((command == SEQ_OFFER) || (command == SEQ_JOIN))) begin
+      edges_left <= 1'b0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if ((state[i] == SLOT_FOUND) && (pass != PASS_REBUILD) && (step[i] == STEP_FIND_B) && (root_a[i] != root_b[i])
+            && !((pass == PASS_JOIN) && matched[i])) begin
+          edges_left <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -499,11 +527,9 @@ module qdec_growth
   end
 
   // Root cache
-  // Roots do not change from the start of an offer pass to the end of the pick pass, nor
-  // during the rebuild, so a root read once answers every later find that reaches it. The
-  // candidate is only used in the pick pass, which writes no root or candidate (its finds may
-  // compress a path), and the cache is emptied at the start of every pass. A remote root is kept ahead of a local one when both
-  // arrive in one cycle.
+  // Roots do not change during an offer pass or the rebuild, so a root read once answers every
+  // later find of the pass that reaches it. The cache is emptied at the start of every pass. A
+  // remote root is kept ahead of a local one when both arrive in one cycle.
   assign cache_enable = pass != PASS_JOIN;
 
   always_comb begin
@@ -527,7 +553,6 @@ module qdec_growth
       cache_valid[cache_next] <= 1'b1;
       cache_node[cache_next] <= cache_insert_node;
       cache_odd[cache_next] <= cache_insert_record[REC_ODD];
-      cache_candidate[cache_next] <= cache_insert_record[15:0];
       cache_next <= cache_next + 1'b1;
     end
   end
@@ -542,31 +567,15 @@ module qdec_growth
       for (int i = 0; i < SLOTS; i++) begin
         logic found;
         logic [31:0] found_record;
+        logic [12:0] found_node;
+        logic [1:0] found_hops;
         found = 1'b0;
         found_record = 32'd0;
+        found_node = find_node[i];
+        found_hops = find_hops[i];
 
         case (state[i])
           SLOT_FREE: begin
-            if (take_slot[i] && take_edge) begin
-              slot_edge[i] <= ends_edge;
-              slot_index[i] <= ends_index;
-              end_a[i] <= ends_a;
-              end_b[i] <= ends_b;
-              dir_a[i] <= ends_dir_a;
-              dir_b[i] <= ends_dir_b;
-              find_start[i] <= ends_a;
-              find_node[i] <= ends_a;
-              find_hops[i] <= 2'd0;
-              matched[i] <= 1'b0;
-              step[i] <= STEP_FIND_A;
-              state[i] <= SLOT_FIND;
-            end else if (take_slot[i] && take_node) begin
-              find_start[i] <= {tile_id, scan_node};
-              find_node[i] <= {tile_id, scan_node};
-              find_hops[i] <= 2'd0;
-              step[i] <= STEP_REBUILD;
-              state[i] <= SLOT_FIND;
-            end
           end
 
           // Find
@@ -576,7 +585,6 @@ module qdec_growth
             end else if (cache_hit[i]) begin
               found = 1'b1;
               found_record[REC_ODD] = cache_hit_odd[i];
-              found_record[15:0] = cache_hit_candidate[i];
             end else if (local_grant[i] || remote_grant[i]) begin
               state[i] <= SLOT_FIND_WAIT;
             end
@@ -584,9 +592,16 @@ module qdec_growth
 
           SLOT_FIND_WAIT: begin
             if (response_valid[i]) begin
+              // A parent that is a boundary node or a kept root ends the find at once
               if (response_data[i][REC_ROOT]) begin
                 found = 1'b1;
                 found_record = response_data[i];
+              end else if (parent_hit[i]) begin
+                found = 1'b1;
+                found_record[REC_ODD] = parent_hit_odd[i];
+                found_node = response_data[i][12:0];
+                found_hops = (find_hops[i] == 2'd2) ? 2'd2 : find_hops[i] + 2'd1;
+                find_node[i] <= response_data[i][12:0];
               end else begin
                 find_node[i] <= response_data[i][12:0];
                 if (find_hops[i] != 2'd2) begin
@@ -621,17 +636,17 @@ module qdec_growth
                 state[i] <= SLOT_RETIRE;
               end
               default: begin
-                if (pass == PASS_PICK) begin
-                  state[i] <= matched[i] ? SLOT_RETIRE : SLOT_FREE;
-                end else if (root_a[i] == root_b[i]) begin
+                if (root_a[i] == root_b[i]) begin
                   state[i] <= SLOT_RETIRE;
                 end else if (pass == PASS_OFFER) begin
                   step[i] <= is_boundary(root_a[i]) ? STEP_OFFER_B : STEP_OFFER_A;
                   state[i] <= SLOT_OP;
-                end else begin
+                end else if (matched[i]) begin
                   high_is_a[i] <= root_a[i] > root_b[i];
                   step[i] <= STEP_LINK;
                   state[i] <= SLOT_OP;
+                end else begin
+                  state[i] <= SLOT_FREE;
                 end
               end
             endcase
@@ -702,35 +717,67 @@ module qdec_growth
           end
         endcase
 
+        // New edge or node, in a free slot or one that retires now
+        if (take_slot[i] && take_edge) begin
+          slot_edge[i] <= ends_edge;
+          slot_index[i] <= ends_index;
+          end_a[i] <= ends_a;
+          end_b[i] <= ends_b;
+          dir_a[i] <= ends_dir_a;
+          dir_b[i] <= ends_dir_b;
+          find_start[i] <= ends_a;
+          find_node[i] <= ends_a;
+          find_hops[i] <= 2'd0;
+          matched[i] <= 1'b0;
+          step[i] <= STEP_FIND_A;
+          state[i] <= SLOT_FIND;
+        end else if (take_slot[i] && take_node) begin
+          find_start[i] <= {tile_id, scan_node};
+          find_node[i] <= {tile_id, scan_node};
+          find_hops[i] <= 2'd0;
+          step[i] <= STEP_REBUILD;
+          state[i] <= SLOT_FIND;
+        end
+
         // Root found
-        // Only a local start node is compressed, and not during the rebuild, so that a
-        // compression never holds the crossbar client.
+        // Only a local start node is compressed, so that a compression never holds the crossbar
+        // client.
         if (found) begin
           case (step[i])
-            STEP_FIND_A: root_a[i] <= find_node[i];
-            STEP_FIND_B: root_b[i] <= find_node[i];
+            STEP_FIND_A: root_a[i] <= found_node;
+            STEP_FIND_B: root_b[i] <= found_node;
             STEP_REFIND: begin
               if (high_is_a[i]) begin
-                root_a[i] <= find_node[i];
+                root_a[i] <= found_node;
               end else begin
-                root_b[i] <= find_node[i];
+                root_b[i] <= found_node;
               end
             end
             STEP_ADD_REFIND: begin
               if (high_is_a[i]) begin
-                root_b[i] <= find_node[i];
+                root_b[i] <= found_node;
               end else begin
-                root_a[i] <= find_node[i];
+                root_a[i] <= found_node;
               end
             end
-            default: root_a[i] <= find_node[i];
+            default: root_a[i] <= found_node;
           endcase
-          if ((pass == PASS_PICK) && (found_record[15:0] == {1'b1, slot_edge[i][11:3], tile_id, slot_edge[i][2:0]})) begin
+          if ((pass == PASS_JOIN) && (found_record[15:0] == {1'b1, slot_edge[i][11:3], tile_id, slot_edge[i][2:0]})) begin
             matched[i] <= 1'b1;
           end
-          root_odd[i] <= found_record[REC_ODD] && !is_boundary(find_node[i]);
-          if ((find_hops[i] == 2'd2) && (find_start[i][12:10] == tile_id) && (pass != PASS_REBUILD)) begin
+          root_odd[i] <= found_record[REC_ODD] && !is_boundary(found_node);
+          // Without a compression the first end goes straight to the second end's find, and a
+          // rebuild node straight to its retire.
+          if ((found_hops == 2'd2) && (find_start[i][12:10] == tile_id)) begin
             state[i] <= SLOT_COMPRESS;
+          end else if (step[i] == STEP_FIND_A) begin
+            find_start[i] <= end_b[i];
+            find_node[i] <= end_b[i];
+            find_hops[i] <= 2'd0;
+            step[i] <= STEP_FIND_B;
+            state[i] <= SLOT_FIND;
+          end else if (step[i] == STEP_REBUILD) begin
+            state[i] <= SLOT_RETIRE;
           end else begin
             state[i] <= SLOT_FOUND;
           end

@@ -8,7 +8,7 @@
 module qdec_node_port
   import qdec_pkg::*;
 #(
-  parameter int TAG_WIDTH = 3
+  parameter int TAG_WIDTH = 2
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -16,17 +16,17 @@ module qdec_node_port
 
   // served requests
   input  logic serve_valid,
-  input  logic [3:0] serve_op,
+  input  logic [2:0] serve_op,
   input  logic [9:0] serve_node,
-  input  logic [14:0] serve_arg,
+  input  logic [15:0] serve_arg,
   output logic serve_response_valid,
   output logic [31:0] serve_response_data,
 
   // local operations
   input  logic local_valid,
-  input  logic [3:0] local_op,
+  input  logic [2:0] local_op,
   input  logic [9:0] local_node,
-  input  logic [14:0] local_arg,
+  input  logic [15:0] local_arg,
   input  logic [TAG_WIDTH-1:0] local_tag,
   input  logic local_want,
   output logic local_ready,
@@ -53,14 +53,14 @@ module qdec_node_port
 );
 
   logic serve_stage_valid;
-  logic [3:0] serve_stage_op;
+  logic [2:0] serve_stage_op;
   logic [9:0] serve_stage_node;
-  logic [14:0] serve_stage_arg;
+  logic [15:0] serve_stage_arg;
 
   logic issue_valid;
-  logic [3:0] issue_op;
+  logic [2:0] issue_op;
   logic [9:0] issue_node;
-  logic [14:0] issue_arg;
+  logic [15:0] issue_arg;
   logic [TAG_WIDTH-1:0] issue_tag;
   logic issue_want;
 
@@ -70,9 +70,9 @@ module qdec_node_port
   logic [TAG_WIDTH-1:0] execute_tag;
   logic execute_bulk;
   logic execute_write;
-  logic [3:0] execute_op;
+  logic [2:0] execute_op;
   logic [9:0] execute_node;
-  logic [14:0] execute_arg;
+  logic [15:0] execute_arg;
 
   logic write_now;
   logic port_free;
@@ -94,8 +94,8 @@ module qdec_node_port
   logic [5:0] direction_mask;
   logic [127:0] merged_word;
 
-  function automatic logic is_writing(input logic [3:0] op);
-    is_writing = (op != OP_READ) && !op[3];
+  function automatic logic is_writing(input logic [2:0] op);
+    is_writing = op != OP_READ;
   endfunction
 
   function automatic logic single_bit(input logic [5:0] bits);
@@ -233,8 +233,10 @@ module qdec_node_port
       OP_ADD: begin
         success = old_record[REC_ROOT];
         if (success) begin
-          new_record[REC_ODD] = old_record[REC_ODD] ^ execute_arg[0];
-          new_record[15:0] = 16'd0;
+          new_record[REC_ODD] = old_record[REC_ODD] ^ execute_arg[15];
+          if (old_record[15:0] == {1'b1, execute_arg[14:0]}) begin
+            new_record[15:0] = 16'd0;
+          end
         end
       end
       OP_OFFER: begin

@@ -8,7 +8,7 @@ module qdec_peel
   import qdec_pkg::*;
 #(
   parameter int SLOTS = 4,
-  parameter int TAG_WIDTH = 3
+  parameter int TAG_WIDTH = 2
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -32,7 +32,7 @@ module qdec_peel
 
   // local operations
   output logic local_valid,
-  output logic [3:0] local_op,
+  output logic [2:0] local_op,
   output logic [9:0] local_node,
   output logic [15:0] local_arg,
   output logic [TAG_WIDTH-1:0] local_tag,
@@ -44,7 +44,7 @@ module qdec_peel
 
   // remote operations, none of which waits for its response
   output logic remote_valid,
-  output logic [3:0] remote_op,
+  output logic [2:0] remote_op,
   output logic [12:0] remote_node,
   output logic [15:0] remote_arg,
   input  logic remote_ready,
@@ -73,7 +73,7 @@ module qdec_peel
   logic [SLOTS-1:0] graph;
 
   logic [SLOTS-1:0] read_blocked;
-  logic [SLOTS-1:0][3:0] slot_op;
+  logic [SLOTS-1:0][2:0] slot_op;
   logic [SLOTS-1:0][12:0] slot_node;
   logic [SLOTS-1:0][15:0] slot_arg;
   logic [SLOTS-1:0] wants_local;

@@ -1,7 +1,7 @@
 // Crossbar client with up to four requests outstanding. Responses come back in request order,
 // so the tags of the requesters wait in a small queue until their answers arrive.
 module qdec_remote_client #(
-  parameter int TAG_WIDTH = 3,
+  parameter int TAG_WIDTH = 2,
   parameter int IN_FLIGHT = 4
 ) (
   input  logic clk,
@@ -9,7 +9,7 @@ module qdec_remote_client #(
 
   // request from the engine
   input  logic request_valid,
-  input  logic [3:0] request_op,
+  input  logic [2:0] request_op,
   input  logic [12:0] request_node,
   input  logic [15:0] request_arg,
   input  logic [TAG_WIDTH-1:0] request_tag,
@@ -22,7 +22,7 @@ module qdec_remote_client #(
 
   // crossbar
   output logic xrq_valid,
-  output logic [3:0] xrq_op,
+  output logic [2:0] xrq_op,
   output logic [12:0] xrq_node,
   output logic [15:0] xrq_arg,
   input  logic xrs_valid,
@@ -65,7 +65,7 @@ module qdec_remote_client #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      xrq_op <= 4'd0;
+      xrq_op <= 3'd0;
       xrq_node <= 13'd0;
       xrq_arg <= 16'd0;
     end else if (send) begin

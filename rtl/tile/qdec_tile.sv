@@ -18,14 +18,14 @@ module qdec_tile
   input  logic [63:0] syn_data,
 
   output logic xrq_valid,
-  output logic [3:0] xrq_op,
+  output logic [2:0] xrq_op,
   output logic [12:0] xrq_node,
   output logic [15:0] xrq_arg,
   input  logic xrs_valid,
   input  logic [31:0] xrs_data,
 
   input  logic xsq_valid,
-  input  logic [3:0] xsq_op,
+  input  logic [2:0] xsq_op,
   input  logic [9:0] xsq_node,
   input  logic [15:0] xsq_arg,
   output logic xss_valid,
@@ -94,7 +94,7 @@ module qdec_tile
   logic xrs_valid_q;
   logic [31:0] xrs_data_q;
   logic xsq_valid_q;
-  logic [3:0] xsq_op_q;
+  logic [2:0] xsq_op_q;
   logic [9:0] xsq_node_q;
   logic [15:0] xsq_arg_q;
   logic seq_cmd_valid_q;
@@ -170,7 +170,7 @@ module qdec_tile
 
   always_comb begin
     case (seq_cmd_q)
-      SEQ_INIT, SEQ_OFFER, SEQ_PICK, SEQ_JOIN, SEQ_REBUILD, SEQ_PEEL: command_engine = seq_cmd_valid_q;
+      SEQ_INIT, SEQ_OFFER, SEQ_JOIN, SEQ_REBUILD, SEQ_PEEL: command_engine = seq_cmd_valid_q;
       default: command_engine = 1'b0;
     endcase
   end
@@ -207,8 +207,8 @@ module qdec_tile
   logic [1023:0] active_map;
   logic [255:0] mirror_map;
   logic engine_busy;
+  logic edges_left;
   logic [9:0] odd_count;
-  logic queue_nonempty;
   logic queue_high;
   logic seam_valid;
   logic [2:0] seam_layer;
@@ -223,7 +223,7 @@ module qdec_tile
   logic carry_valid;
   logic [6:0] carry_slot;
   logic engine_xrq_valid;
-  logic [3:0] engine_xrq_op;
+  logic [2:0] engine_xrq_op;
   logic [12:0] engine_xrq_node;
   logic [15:0] engine_xrq_arg;
   logic engine_xss_valid;
@@ -240,7 +240,6 @@ module qdec_tile
 
   logic [8:0] classes;
   logic stream_ended;
-  logic weight_busy;
   logic weight_cfg_done;
   logic [63:0] weight_cfg_data;
 
@@ -305,7 +304,6 @@ module qdec_tile
     .push_id(push_id),
     .classes(classes),
     .ended(stream_ended),
-    .busy(weight_busy),
     .cfg_start(cfg_req_valid_q && ((cfg_req_op_q == CFG_WEIGHT_WRITE) || (cfg_req_op_q == CFG_WEIGHT_READ))),
     .cfg_write(cfg_req_op_q == CFG_WEIGHT_WRITE),
     .cfg_address(cfg_req_addr_q),
@@ -353,8 +351,8 @@ module qdec_tile
     .command_valid(command_engine),
     .command(seq_cmd_q),
     .busy(engine_busy),
+    .edges_left(edges_left),
     .odd_count(odd_count),
-    .queue_nonempty(queue_nonempty),
     .queue_high(queue_high),
     .push_valid(push_valid),
     .push_id(push_id),
@@ -390,10 +388,12 @@ module qdec_tile
   );
 
   // Output registers
+  // The weight stream is left out of seq_idle, so that link passes end while it runs. Its own
+  // end is reported by seq_ended.
   logic idle_next;
   logic spare_done;
 
-  assign idle_next = !(engine_busy || weight_busy || window_busy || frame_busy || cor_valid || seq_cmd_valid_q);
+  assign idle_next = !(engine_busy || window_busy || frame_busy || cor_valid || seq_cmd_valid_q);
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
@@ -414,7 +414,7 @@ module qdec_tile
       seq_idle <= idle_next;
       seq_full <= queue_high;
       seq_ended <= stream_ended;
-      seq_queued <= queue_nonempty;
+      seq_queued <= edges_left;
       seq_odd <= odd_count;
       seq_classes <= classes;
       seq_seam_valid <= seam_valid;

@@ -35,7 +35,6 @@ module qdec_weight
 
   output logic [8:0] classes,
   output logic ended,
-  output logic busy,
 
   input  logic cfg_start,
   input  logic cfg_write,
@@ -388,6 +387,7 @@ module qdec_weight
   // Busy covers two cycles after the last push so that the queue shows it in the status
   logic [1:0] settle;
   logic stream_complete;
+  logic busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -348,11 +348,11 @@ module qdec
 
   // Crossbar
   logic [7:0] request_valid;
-  logic [7:0][3:0] request_op;
+  logic [7:0][2:0] request_op;
   logic [7:0][12:0] request_node;
   logic [7:0][15:0] request_arg;
   logic [7:0] issue_valid;
-  logic [7:0][3:0] issue_op;
+  logic [7:0][2:0] issue_op;
   logic [7:0][9:0] issue_node;
   logic [7:0][15:0] issue_arg;
   logic [7:0][2:0] issue_tag;
@@ -393,13 +393,13 @@ module qdec
   logic [7:0][5:0] tile_syn_row;
   logic [7:0][63:0] tile_syn_data;
   logic [7:0] tile_xrq_valid;
-  logic [7:0][3:0] tile_xrq_op;
+  logic [7:0][2:0] tile_xrq_op;
   logic [7:0][12:0] tile_xrq_node;
   logic [7:0][15:0] tile_xrq_arg;
   logic [7:0] tile_xrs_valid;
   logic [7:0][31:0] tile_xrs_data;
   logic [7:0] tile_xsq_valid;
-  logic [7:0][3:0] tile_xsq_op;
+  logic [7:0][2:0] tile_xsq_op;
   logic [7:0][9:0] tile_xsq_node;
   logic [7:0][15:0] tile_xsq_arg;
   logic [7:0] tile_xss_valid;

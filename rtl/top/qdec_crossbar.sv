@@ -14,12 +14,12 @@ module qdec_crossbar
   input  logic rst_n,
 
   input  logic [7:0] request_valid,
-  input  logic [7:0][3:0] request_op,
+  input  logic [7:0][2:0] request_op,
   input  logic [7:0][12:0] request_node,
   input  logic [7:0][15:0] request_arg,
 
   output logic [7:0] issue_valid,
-  output logic [7:0][3:0] issue_op,
+  output logic [7:0][2:0] issue_op,
   output logic [7:0][9:0] issue_node,
   output logic [7:0][15:0] issue_arg,
   output logic [7:0][2:0] issue_tag,
@@ -65,13 +65,13 @@ module qdec_crossbar
   localparam int COUNT_WIDTH = $clog2(IN_FLIGHT + 1);
 
   logic [7:0] held_valid;
-  logic [7:0][3:0] held_op;
+  logic [7:0][2:0] held_op;
   logic [7:0][2:0] held_tile;
   logic [7:0][9:0] held_node;
   logic [7:0][15:0] held_arg;
   logic [7:0] granted;
 
-  logic [7:0][BACKLOG-1:0][32:0] backlog;
+  logic [7:0][BACKLOG-1:0][31:0] backlog;
   logic [7:0][POINTER_WIDTH-1:0] backlog_read;
   logic [7:0][POINTER_WIDTH-1:0] backlog_write;
   logic [7:0][COUNT_WIDTH-1:0] backlog_count;
@@ -84,8 +84,8 @@ module qdec_crossbar
     logic head_free;
     logic refill;
     logic push;
-    logic [32:0] incoming;
-    logic [32:0] waiting;
+    logic [31:0] incoming;
+    logic [31:0] waiting;
 
     assign head_free = !held_valid[s] || granted[s];
     assign refill = head_free && (backlog_count[s] != '0);
@@ -151,12 +151,12 @@ module qdec_crossbar
   end
 
   // Issue registers
-  logic [7:0][3:0] picked_op;
+  logic [7:0][2:0] picked_op;
   logic [7:0][9:0] picked_node;
   logic [7:0][15:0] picked_arg;
 
   for (genvar d = 0; d < 8; d++) begin : g_select
-    logic [3:0] op;
+    logic [2:0] op;
     logic [9:0] node;
     logic [15:0] arg;
 

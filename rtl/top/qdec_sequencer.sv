@@ -3,7 +3,9 @@
 // sequencer then runs every tile through init, the sweeps with their link rounds, peeling
 // and output, sending each command to all tiles in the same cycle. After a command the
 // barrier first waits out the command's round trip through the spine stations and then for
-// every tile idle with nothing in the crossbar.
+// every tile idle with nothing in the crossbar. The tiles' weight streams are not part of
+// that idle, so link rounds run beside a stream, and the stream is stopped and resumed by
+// commands slipped in between the pass commands.
 module qdec_sequencer
   import qdec_pkg::*;
 #(
@@ -57,11 +59,8 @@ module qdec_sequencer
     PHASE_LEAD,
     PHASE_INIT,
     PHASE_SWEEP,
-    PHASE_STOP,
     PHASE_OFFER,
-    PHASE_PICK,
     PHASE_JOIN,
-    PHASE_RESUME,
     PHASE_REBUILD,
     PHASE_PEEL,
     PHASE_OUTPUT,
@@ -129,7 +128,12 @@ module qdec_sequencer
   logic [WAIT_WIDTH-1:0] wait_count;
   logic barrier_ok;
   logic lead_to_shot;
+  logic stream_open;
   logic stopped;
+  logic offer_after_end;
+  logic stop_due;
+  logic resume_due;
+  logic issue_phase;
   logic [3:0] sweep_class;
   logic [8:0] class_mask;
   logic [12:0] block_index;
@@ -189,11 +193,8 @@ module qdec_sequencer
         phase_code = SEQ_SWEEP;
         phase_arg = {11'd0, (sweep_class == 4'd0), sweep_class};
       end
-      PHASE_STOP: phase_code = SEQ_STOP;
       PHASE_OFFER: phase_code = SEQ_OFFER;
-      PHASE_PICK: phase_code = SEQ_PICK;
       PHASE_JOIN: phase_code = SEQ_JOIN;
-      PHASE_RESUME: phase_code = SEQ_RESUME;
       PHASE_REBUILD: phase_code = SEQ_REBUILD;
       PHASE_PEEL: phase_code = SEQ_PEEL;
       PHASE_OUTPUT: phase_code = SEQ_OUTPUT;
@@ -205,6 +206,13 @@ module qdec_sequencer
     endcase
   end
 
+  // Stream control
+  // A stop goes out as soon as a queue is nearly full, ahead of a pass command, because every
+  // stream must stop within the queue's reserve. A resume goes out just before an offer.
+  assign stop_due = stream_open && !stopped && any_full;
+  assign resume_due = stopped && !any_full && (phase == PHASE_OFFER) && !sent;
+  assign issue_phase = phase_command && !sent && !stop_due && !resume_due;
+
   // Phase sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,7 +220,9 @@ module qdec_sequencer
       sent <= 1'b0;
       wait_count <= '0;
       lead_to_shot <= 1'b0;
+      stream_open <= 1'b0;
       stopped <= 1'b0;
+      offer_after_end <= 1'b0;
       sweep_class <= '0;
       class_mask <= '0;
       block_index <= '0;
@@ -242,17 +252,20 @@ module qdec_sequencer
       end
 
       // Command issue
-      if (phase_command && !sent) begin
+      if (stop_due || resume_due) begin
+        command_valid <= 1'b1;
+        stopped <= stop_due;
+      end else if (issue_phase) begin
         command_valid <= 1'b1;
         sent <= 1'b1;
         wait_count <= WAIT_WIDTH'(BARRIER_WAIT);
         case (phase)
           PHASE_SWEEP: begin
             count_sweep <= 1'b1;
+            stream_open <= 1'b1;
             stopped <= 1'b0;
           end
-          PHASE_RESUME: stopped <= 1'b0;
-          PHASE_STOP: stopped <= 1'b1;
+          PHASE_OFFER: offer_after_end <= all_ended;
           PHASE_OUTPUT: output_start <= 1'b1;
           PHASE_NEW_SHOT: new_shot <= 1'b1;
           default: ;
@@ -285,25 +298,15 @@ module qdec_sequencer
             sent <= 1'b0;
           end
         end
+        // The class-0 stream starts in the cycle after init, and the first offer waits for init
         PHASE_INIT: begin
-          if (barrier_ok) begin
+          if (issue_phase) begin
             phase <= PHASE_SWEEP;
             sent <= 1'b0;
             sweep_class <= 4'd0;
           end
         end
-        PHASE_SWEEP, PHASE_RESUME: begin
-          // A full queue is answered at once, because every tile's stream must stop within
-          // the queue's reserve after the flag left the tile.
-          if (sent && any_full) begin
-            phase <= PHASE_STOP;
-            sent <= 1'b0;
-          end else if (barrier_ok) begin
-            phase <= PHASE_OFFER;
-            sent <= 1'b0;
-          end
-        end
-        PHASE_STOP: begin
+        PHASE_SWEEP: begin
           if (barrier_ok) begin
             phase <= PHASE_OFFER;
             sent <= 1'b0;
@@ -313,27 +316,29 @@ module qdec_sequencer
           if (barrier_ok) begin
             sent <= 1'b0;
             if (any_queued) begin
-              phase <= PHASE_PICK;
-            end else if (stopped && !all_ended) begin
-              phase <= PHASE_RESUME;
-            end else begin
+              phase <= PHASE_JOIN;
+            end else if (offer_after_end) begin
               phase <= PHASE_REBUILD;
+              stream_open <= 1'b0;
               if (sweep_class == 4'd0) begin
                 class_mask <= classes_seen;
               end
             end
           end
         end
-        PHASE_PICK: begin
-          if (barrier_ok) begin
-            phase <= PHASE_JOIN;
-            sent <= 1'b0;
-          end
-        end
+        // A join that leaves no edge after an offer that saw the whole stream ends the sweep
         PHASE_JOIN: begin
           if (barrier_ok) begin
-            phase <= PHASE_OFFER;
             sent <= 1'b0;
+            if (!any_queued && offer_after_end) begin
+              phase <= PHASE_REBUILD;
+              stream_open <= 1'b0;
+              if (sweep_class == 4'd0) begin
+                class_mask <= classes_seen;
+              end
+            end else begin
+              phase <= PHASE_OFFER;
+            end
           end
         end
         PHASE_REBUILD: begin
@@ -376,7 +381,13 @@ module qdec_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (phase_command && !sent) begin
+    if (stop_due) begin
+      command <= SEQ_STOP;
+      command_arg <= '0;
+    end else if (resume_due) begin
+      command <= SEQ_RESUME;
+      command_arg <= '0;
+    end else if (issue_phase) begin
       command <= phase_code;
       command_arg <= phase_arg;
     end

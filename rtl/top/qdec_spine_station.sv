@@ -12,12 +12,12 @@ module qdec_spine_station (
 
   // requests served by the tile
   input  logic issue_valid,
-  input  logic [3:0] issue_op,
+  input  logic [2:0] issue_op,
   input  logic [9:0] issue_node,
   input  logic [15:0] issue_arg,
   input  logic [2:0] issue_tag,
   output logic xsq_valid,
-  output logic [3:0] xsq_op,
+  output logic [2:0] xsq_op,
   output logic [9:0] xsq_node,
   output logic [15:0] xsq_arg,
   input  logic xss_valid,
@@ -28,11 +28,11 @@ module qdec_spine_station (
 
   // the tile's own requests
   input  logic xrq_valid,
-  input  logic [3:0] xrq_op,
+  input  logic [2:0] xrq_op,
   input  logic [12:0] xrq_node,
   input  logic [15:0] xrq_arg,
   output logic request_valid,
-  output logic [3:0] request_op,
+  output logic [2:0] request_op,
   output logic [12:0] request_node,
   output logic [15:0] request_arg,
   input  logic return_valid,
