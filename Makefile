@@ -7,7 +7,7 @@ PYTHON ?= python3
 TILE_PLACED = build/tile/results/asap7/qdec_tile/base/3_3_place_gp.odb
 TOP_NETLIST = build/top/results/asap7/qdec/base/1_2_yosys.v
 
-.PHONY: check lock function function-tile function-top cases cases-check early floorplan-check model latency-function own-cases signoff signoff-tile signoff-top own-checks clean
+.PHONY: check lock source-dates function function-tile function-top cases cases-check early floorplan-check model latency-function own-cases signoff signoff-tile signoff-top own-checks clean
 
 # CI test command; make -j3 runs both levels' benches and mutants beside the tile flow, which
 # stops at global placement
@@ -15,6 +15,11 @@ check: lock cases-check function latency-function own-cases tile-gp floorplan-ch
 
 lock:
 	$(SIGNOFF) lock
+
+# Tracked files take the date of the commit that last changed them, so that the flow redoes a
+# stage only when its inputs' content has changed (scripts/source_dates.sh)
+source-dates:
+	scripts/source_dates.sh
 
 cases:
 	$(PYTHON) model/gen_cases.py

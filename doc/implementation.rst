@@ -960,6 +960,13 @@ Targets
 ``build/tile`` and ``build/top``, with ``FLOW_THREADS`` threads (8 unless
 given). The top reads the tile's abstract from ``build/tile``.
 
+The flow's makefiles judge a stage by file dates, and a fresh checkout dates
+every file at the time of the checkout. Before synthesis, ``make
+source-dates`` (``scripts/source_dates.sh``) gives every tracked file that is
+unchanged since the last commit the date of the last commit on the branch that
+changed it, so that ``build/`` kept from an earlier checkout is redone only
+from the first stage whose inputs' content has changed.
+
 .. list-table::
    :header-rows: 1
 

@@ -20,7 +20,7 @@ TILE_RESULTS = $(TILE_WORK)/results/asap7/qdec_tile/base
 
 .PHONY: tile-synth tile-floorplan tile-gp tile-place tile-cts tile-route tile-final tile-eco tile-eco-views tile-views tile-check-floorplan tile-abstract tile-synth-lanes16 tile-clean
 
-tile-synth:
+tile-synth: source-dates
 	$(TILE_MAKE) synth
 
 tile-floorplan: tile-synth

@@ -16,7 +16,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/qdec/base
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-route top-check-floorplan top-clean
 
-top-synth:
+top-synth: source-dates
 	$(TOP_MAKE) synth
 
 top-floorplan: top-synth
