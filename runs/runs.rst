@@ -1136,6 +1136,15 @@ tree on, clocks are propagated and hold is the worst after repair.
      - 0
      -
      - 6,678 hold buffers after the tree (5,529 in ``top-route-7``); before the repair at global route hold TNS -128.6 ps against -2,333.4 ps
+   * - ``source-dates-1``
+     - 6b6eea1
+     - ``make tile-synth`` in a fresh clone, then again in a second fresh clone with the first one's ``build/``
+     -
+     -
+     -
+     -
+     -
+     - the second run: ``Nothing to be done for 'synth'``; the merged RTL's tile synthesizes to 48,190 cells and 9,421 um2 (9,339 um2 frozen)
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
