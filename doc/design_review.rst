@@ -375,8 +375,8 @@ are the faults shown.
      - The head passes records with no live edge one a cycle, and jumps to
        the tail when no edge is live; ``seq_full`` counts head to tail
        (*Block sequence*).
-     - queue RTL as stated; ``workload`` run; no directed case with a full
-       queue of internal edges
+     - queue RTL as stated; two stops and resumes in the ``workload`` run
+       (``bench-14``); no directed case with a full queue of internal edges
    * - T3
      - The order argument needs all eight streams in step. A herald written
        into one tile's erasure map could delay that tile's stream by a step,

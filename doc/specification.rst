@@ -745,9 +745,9 @@ cycles each on average. A single slower block is absorbed by the rings: block
 ``b`` starts with the first beat of round ``8b + 16`` at the earliest, and the
 first beat of round ``8b + 63`` is the first one held for it, so a run of
 blocks may fall behind by 47 rounds less a block's own 8, about 39,000 cycles
-of excess in all, before the input is held. A block with one
-more sweep than usual costs about 700 cycles more, so the mean must leave room
-for such blocks.
+of excess in all, before the input is held. A block with one more sweep than
+usual costs about 700 cycles more, so the mean must leave room for such
+blocks.
 
 The table gives the cycles per block of each command on the bench workload,
 before the block sequence above (``bench-12``, where every command ran alone

@@ -308,13 +308,13 @@ growth engine, and the next step must save cells before it spends them.
 Rounds beside the stream, and the join that picks
 -------------------------------------------------
 
-``bench-12`` counted the paced workload on the RTL of ``bench-11`` (a local
+``bench-12`` counted the paced workload on the RTL before this rework (a local
 build with a counter bound into the sequencer, not part of the repository). It
-gave the figure of the sign-off bench, 1,259.1 cycles per round, from two blocks
-of 8,839 and 11,307 cycles. Every command still ran alone between barriers:
-init and output in series with the decode, a whole 384-step stream before the
-first offer of each sweep, and a pick pass in every round that found every
-queued edge's roots again only to read two candidates.
+gave the figure of the sign-off bench (``so-top-main``), 1,259.1 cycles per
+round, from two blocks of 8,839 and 11,307 cycles. Every command still ran
+alone between barriers, with init and output in series with the decode, a whole
+384-step stream before the first offer of each sweep, and a pick pass in every
+round that found every queued edge's roots again only to read two candidates.
 
 We changed the block sequence as *Block sequence* in the specification now
 gives it. The weight stream is left out of ``seq_idle``, so link rounds run on
@@ -327,7 +327,8 @@ nothing ends the sweep without a closing offer. The frame tracker reads a row of
 the next round as soon as it has sent that row. The growth slots retire and
 take in one cycle, end a find at a kept root in the cycle of the read, compress
 in the rebuild as well, and there are six of them instead of four. Without the
-picked bits the edge queue shrank by 3,000 cells, which pays for the two slots.
+picked bits the edge queue shrank by 3,000 cells, which pays for most of the
+two slots.
 
 .. list-table:: Cycles per block at the top, paced workload
    :header-rows: 1
@@ -375,10 +376,12 @@ picked bits the edge queue shrank by 3,000 cells, which pays for the two slots.
      - 1,259.1
      - 950.5
 
-``bench-14`` is the same counted build on the RTL before the peel's tag was
-cut to two bits, a change that moves no cycle: the sign-off bench on the
-committed RTL (``bench-15``) gives the same 950.5 cycles per round. Stops and
-resumes now go out beside the passes and take no phase of their own. The sweep row counts only the wait for init in class 0 and the six-cycle
+``bench-14`` is the same counted build on the committed RTL, with a counter of
+the commands sent. It gives the figure of the sign-off bench, 950.5 cycles per
+round. In its two blocks the sequencer sent 47 offers, 32 joins, 8 sweeps, 8
+rebuilds, and 2 stops and 2 resumes, so the stream was stopped beside the
+passes twice, and some tile showed ``seq_full`` in 1,352 cycles. Stops and
+resumes take no phase of their own. The sweep row counts only the wait for init in class 0 and the six-cycle
 wait before each first offer, because the offers and joins that run beside a
 stream are charged to their passes. Those rounds see few edges: in the
 class-6 sweep of the second block the offer and join sent after the stream's
@@ -399,3 +402,41 @@ largest items.
 ``bench-15`` ran the top's sign-off bench on the committed RTL and ``bench-16``
 the tile's (``signoff run signoff/qdec.toml -j 2 --only lock,design,bench --out
 build/bench-15``, the same with ``qdec_tile.toml`` and ``build/bench-16``).
+Both levels pass every run, every correction word equal to the model's, and
+every tile's remote latency reads 7 and 7::
+
+    PASS  bench        14 of 14 items passed, 429 s
+    figures: ... bench_cycles_per_round=950.5 bench_remote_latency_min=7 bench_remote_latency_max=7 ...
+    PASS  bench        13 of 13 items passed, 487 s
+
+The tile synthesizes to 48,190 cells and 9,421 um2 with its macros
+(``tile-synth-4``, ``make tile-synth``), against 46,962 cells and 9,339 um2 for
+the RTL before the rework synthesized the same day (``tile-synth-5``). The
+edge queue fell from 10,631 to 7,603 cells and the growth engine rose from
+6,954 to 10,793, of which the two added slots take most: with four slots the
+tile gave 44,027 cells. A trial placement in the 140.832 x 133.38 um outline
+(``tile-place-5``, ``make tile-place FLOW_THREADS=2``) placed with scan
+flip-flops at 54.6%, against 54.3% for ``tile-place-4``, and the floorplan
+check passes::
+
+    Design area 9931 um^2 55% utilization.
+    worst slack max 27.88
+    utilization 54.6% (target 52 +- 3)
+    scan chains 2, lengths 3365 3365, scan flops 6730
+    floorplan tile: PASS
+
+Eight growth slots, which gave 925.6 cycles per round, would add about 450
+um2 more and take the placed tile past 55%, so the rework stops at six. The
+clock tree, routing and sign-off of the reworked tile were not run, and the
+repairs after placement raised the earlier tile from 54.3% to 56.7%, so the
+routed utilization of this one is expected near 57% as well. The tile's
+``rtl`` check, which needs the routed tile, was not run again: with six growth
+slots every tag bit now carries a value (tags 4 and 5 use bit 2), the peel's
+tag is two bits, and operation codes are three bits at every port and
+register. The four-state run of the tile passes on the reworked RTL
+(``four-state-thru-1``, ``FOUR_STATE_LEVELS=tile scripts/four_state.sh``)::
+
+    FOUR-STATE PASS qdec_tile, 1008 cycles checked
+
+The top was not synthesized again, mutants and coverage were not run, and the
+counts per command come from the counted build only.
