@@ -416,14 +416,19 @@ edge queue fell from 10,631 to 7,603 cells and the growth engine rose from
 6,954 to 10,793, of which the two added slots take most: with four slots the
 tile gave 44,027 cells. A trial placement in the 140.832 x 133.38 um outline
 (``tile-place-5``, ``make tile-place FLOW_THREADS=2``) placed with scan
-flip-flops at 54.6%, against 54.3% for ``tile-place-4``, and the floorplan
-check passes::
+flip-flops at 54.6%, and the floorplan check passes::
 
     Design area 9931 um^2 55% utilization.
     worst slack max 27.88
     utilization 54.6% (target 52 +- 3)
+    pins checked 541, off their side 0
     scan chains 2, lengths 3365 3365, scan flops 6730
     floorplan tile: PASS
+
+The RTL before the rework, placed the same way from a copy of its commit
+(``tile-place-6``), gave 9,868 um2, 54.2%, 543 pins (the two operation-code
+bits that are gone), 7,078 scan flip-flops and a worst slack of 32.94 ps, so
+the rework costs 63 um2 and 0.4 points of utilization.
 
 Eight growth slots, which gave 925.6 cycles per round, would add about 450
 um2 more and take the placed tile past 55%, so the rework stops at six. The
