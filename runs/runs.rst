@@ -1145,10 +1145,109 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - the second run: ``Nothing to be done for 'synth'``; the merged RTL's tile synthesizes to 48,190 cells and 9,421 um2 (9,339 um2 frozen)
+   * - ``bench-12``
+     - 770aed1
+     - RTL bench, paced workload, counted per command (a local build with counters)
+     -
+     -
+     -
+     -
+     -
+     - 1,259.1 cycles per round; 10,073 cycles a block
+   * - ``bench-13``
+     - not kept
+     - first rework, four growth slots
+     -
+     -
+     -
+     -
+     -
+     - 1,066.3 cycles per round
+   * - ``bench-14``
+     - 669e1d3
+     - the rework counted per command
+     -
+     -
+     -
+     -
+     -
+     - 950.5 cycles per round; mean block 7,604 cycles, slowest 8,311
+   * - ``bench-15``
+     - 669e1d3
+     - ``signoff run signoff/qdec.toml --only lock,design,bench``
+     -
+     -
+     -
+     -
+     -
+     - all 14 items pass; 950.5 cycles per round, latency 7 on every tile
+   * - ``bench-16``
+     - 669e1d3
+     - ``signoff run signoff/qdec_tile.toml --only lock,design,bench``
+     -
+     -
+     -
+     -
+     -
+     - all 13 items pass
+   * - ``tile-synth-4``
+     - 669e1d3
+     - tile synthesis of the rework
+     -
+     -
+     -
+     -
+     -
+     - 48,190 cells, 9,421 um2
+   * - ``tile-synth-5``
+     - 770aed1
+     - tile synthesis before the rework, same settings
+     -
+     -
+     -
+     -
+     -
+     - 46,962 cells
+   * - ``tile-place-5``
+     - 669e1d3
+     - trial placement of the rework
+     - +27.9
+     -
+     -
+     -
+     -
+     - 9,931 um2, 54.6% utilization; floorplan check passes
+   * - ``tile-place-6``
+     - 770aed1
+     - the same placement before the rework
+     -
+     -
+     -
+     -
+     -
+     - 54.2% utilization
+   * - ``model-thru-1``
+     - 669e1d3
+     - ``make model`` with the union model of the stream and the merged join
+     -
+     -
+     -
+     -
+     -
+     - every model and fault run passes; crossbar 4,924,216 states in 168 s
+   * - ``four-state-thru-1``
+     - 669e1d3
+     - four-state run of the tile on the rework
+     -
+     -
+     -
+     -
+     -
+     - pass
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
-``bench-11``), ``tile_scan.rst`` (``tile-place-3``), ``tile_clock_route.rst``
+``bench-16``, ``tile-synth-4``, ``tile-synth-5``, ``tile-place-5``, ``tile-place-6``, ``four-state-thru-1``), ``protocol_models.rst`` (``model-thru-1``), ``tile_scan.rst`` (``tile-place-3``), ``tile_clock_route.rst``
 (``tile-cts-1`` to ``tile-final-3``), ``top_place.rst`` (``top-place-1`` to
 ``top-place-4``), ``top_clock.rst`` (``top-cts-1`` to ``top-cts-4``),
 ``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``), ``mutants.rst``
