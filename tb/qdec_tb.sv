@@ -36,6 +36,7 @@ module qdec_tb;
 
   // Clock edges after an assertion from which a port must be closed
   localparam int READY_CLOSED_EDGE = 4;
+  localparam int READY_HELD_EDGES = 10;
   localparam int VALID_CLOSED_EDGE = 7;
   localparam int PREADY_CLOSED_EDGE = 4;
 
@@ -235,22 +236,65 @@ module qdec_tb;
     presetn = 1'b1;
   endtask
 
-  // Both resets fall at one instant, and each rises after its own minimum length
-  task automatic pulse_both_resets();
+  // Reset combinations, each reset at its minimum length. With both, they fall together and
+  // rst_n is released first, or presetn falls first and is released first, or the two are
+  // released at one instant.
+  localparam int RESETS_CORE = 0;
+  localparam int RESETS_APB = 1;
+  localparam int RESETS_CORE_FIRST = 2;
+  localparam int RESETS_APB_FIRST = 3;
+  localparam int RESETS_TOGETHER = 4;
+
+  function automatic string resets_name(input int kind);
+    case (kind)
+      RESETS_CORE: return "core reset";
+      RESETS_APB: return "APB reset";
+      RESETS_CORE_FIRST: return "both resets, rst_n released first,";
+      RESETS_APB_FIRST: return "both resets, presetn released first,";
+      default: return "both resets, released together,";
+    endcase
+  endfunction
+
+  // Drives the resets from now and returns when presetn is released, or rst_n for the core
+  // reset alone. With presetn released first, rst_n rises one to eight clk cycles later while
+  // the caller goes on.
+  realtime core_reset_delay = 0.0;
+
+  task automatic pulse_resets(input int kind);
+    realtime apb_length;
+    if (kind == RESETS_CORE) begin
+      rst_n = 1'b0;
+      #(clk_period * CORE_RESET_CYCLES);
+      rst_n = 1'b1;
+      return;
+    end
+    apb_length = pclk_period * APB_RESET_CYCLES;
+    core_reset_delay = 0.0;
+    if (kind == RESETS_APB_FIRST) begin
+      core_reset_delay = apb_length - clk_period * (CORE_RESET_CYCLES - 1.0 - 7.0 * random_fraction());
+    end else if (kind == RESETS_TOGETHER) begin
+      core_reset_delay = apb_length - clk_period * CORE_RESET_CYCLES;
+    end
+    if (kind != RESETS_APB) begin
+      fork
+        begin
+          #(core_reset_delay);
+          rst_n = 1'b0;
+          #(clk_period * CORE_RESET_CYCLES);
+          rst_n = 1'b1;
+        end
+      join_none
+    end
+    presetn = 1'b0;
+    #(apb_length);
+    presetn = 1'b1;
+  endtask
+
+  // The same at a random phase of clk
+  task automatic start_resets(input int kind);
     @(posedge clk);
     #(clk_period * (0.1 + 0.8 * random_fraction()));
-    fork
-      begin
-        rst_n = 1'b0;
-        #(clk_period * CORE_RESET_CYCLES);
-        rst_n = 1'b1;
-      end
-      begin
-        presetn = 1'b0;
-        #(pclk_period * APB_RESET_CYCLES);
-        presetn = 1'b1;
-      end
-    join
+    pulse_resets(kind);
   endtask
 
   // Reset monitors
@@ -282,8 +326,9 @@ module qdec_tb;
     apb_rise_time = $realtime;
   end
 
-  // Ready outputs close on the fourth clk edge of rst_n and stay closed for two edges after
-  // it ends; cor_valid closes on the seventh, once the reset has reached the tiles.
+  // Ready outputs close on the fourth clk edge of rst_n and stay closed for ten edges after it
+  // ends; cor_valid closes on the seventh, once the reset has reached the tiles, and stays
+  // closed for two edges after it.
   always @(posedge clk) begin
     bit ready_closed;
     bit valid_closed;
@@ -301,7 +346,7 @@ module qdec_tb;
       core_low_edges = 0;
     end
     ready_closed = (!rst_n && core_low_edges >= READY_CLOSED_EDGE)
-                || (rst_n && core_high_edges <= 2 && core_last_low >= READY_CLOSED_EDGE);
+                || (rst_n && core_high_edges <= READY_HELD_EDGES && core_last_low >= READY_CLOSED_EDGE);
     valid_closed = (!rst_n && core_low_edges >= VALID_CLOSED_EDGE)
                 || (rst_n && core_high_edges <= 2 && core_last_low >= VALID_CLOSED_EDGE);
     if (!rst_n && core_low_edges == READY_CLOSED_EDGE) begin
@@ -362,6 +407,7 @@ module qdec_tb;
   endfunction
 
   bit apb_busy = 1'b0;
+  bit apb_start_now = 1'b0;
   int apb_gap_max = 0;
   realtime apb_end_time = -1.0;
 
@@ -369,8 +415,12 @@ module qdec_tb;
                             output logic [31:0] rdata, output int result);
     realtime setup_time;
     int waits;
+    bit start_now;
+    start_now = apb_start_now;
+    apb_start_now = 1'b0;
     while (apb_busy) begin
       @(posedge pclk);
+      start_now = 1'b0;
     end
     apb_busy = 1'b1;
     rdata = '0;
@@ -379,8 +429,10 @@ module qdec_tb;
       repeat (random_range(0, apb_gap_max)) @(posedge pclk);
     end
 
-    // Setup phase, back to back with the previous transfer when it ended in this time step
-    if (apb_gap_max > 0 || $realtime != apb_end_time || !presetn) begin
+    // Setup phase, back to back with the previous transfer when it ended in this time step, and
+    // at once for the first access after a reset, so that the first pclk edge after the
+    // release already samples it
+    if (!start_now && (apb_gap_max > 0 || $realtime != apb_end_time || !presetn)) begin
       @(posedge pclk);
       while (!presetn) begin
         @(posedge pclk);
@@ -998,6 +1050,7 @@ module qdec_tb;
   task automatic first_access_after_core_reset(input string what);
     logic [31:0] data;
     int result;
+    apb_start_now = 1'b1;
     apb_access(1'b0, REG_CTRL, '0, data, result);
     if (result == APB_OK && data !== CTRL_RESET) begin
       fail($sformatf("%s: CTRL reads 0x%08h in the first access, expected 0x%08h", what, data, CTRL_RESET));
@@ -1005,6 +1058,30 @@ module qdec_tb;
     if (result == APB_ENDED) begin
       fail($sformatf("%s: the first access after rst_n did not complete", what));
     end
+  endtask
+
+  // First access after resets, a write of WADDR in the first pclk cycle after presetn is
+  // released. It completes and takes effect, or with a core reset it may end with apb_pslverr
+  // and leave WADDR at its reset value.
+  task automatic first_write_after_resets(input string what, input bit core_hit, input logic [31:0] value);
+    logic [31:0] unused;
+    logic [31:0] data;
+    int result;
+    apb_start_now = 1'b1;
+    apb_access(1'b1, REG_WADDR, value, unused, result);
+    apb_read(REG_WADDR, data);
+    if (result == APB_ENDED) begin
+      fail($sformatf("%s: the first access after the resets did not complete", what));
+    end else if (result == APB_ERROR && !core_hit) begin
+      fail($sformatf("%s: the first access after presetn ended with apb_pslverr", what));
+    end else if (result == APB_OK && data !== value) begin
+      fail($sformatf("%s: the first write after the resets completed, but WADDR reads 0x%08h, expected 0x%08h", what,
+                     data, value));
+    end else if (result == APB_ERROR && data !== 32'h0) begin
+      fail($sformatf("%s: the first write after the resets ended with apb_pslverr, but WADDR reads 0x%08h", what,
+                     data));
+    end
+    forget_weight_registers();
   endtask
 
   // Frame words read over APB against the last words of each row received
@@ -1030,6 +1107,7 @@ module qdec_tb;
     logic [31:0] saved [4];
     logic [63:0] weight_before;
     int result;
+    int rounds_before_reset;
 
     check_reset_values("power-up with both resets at minimum length");
     load_uniform_weights(0, 8'd100);
@@ -1095,6 +1173,7 @@ module qdec_tb;
         pulse_apb_reset(APB_RESET_CYCLES);
       end
     join
+    apb_start_now = 1'b1;
     apb_expect(REG_CTRL, 32'h0000001D, "first access after presetn in mid-traffic, CTRL");
     wait_for_words(256, BLOCK_LIMIT, "zero shot across presetn");
     wait_status(STATUS_BLOCK, 1'b0, BLOCK_LIMIT, "zero shot across presetn");
@@ -1107,7 +1186,7 @@ module qdec_tb;
     wait (rounds_started >= 25);
     wait_cycles(random_range(0, 100));
     fork
-      pulse_both_resets();
+      start_resets(RESETS_CORE_FIRST);
       begin
         @(streams_cleared);
         new_shot(31, EXPECT_ZERO);
@@ -1115,12 +1194,45 @@ module qdec_tb;
       end
     join
     forget_weight_registers();
+    apb_start_now = 1'b1;
     apb_expect(REG_CTRL, CTRL_RESET, "first access after both resets, CTRL");
     wait (rounds_started >= 3);
     wait_cycles(100);
     apb_expect(REG_ROUND, 32'd2, "after both resets and three rounds, ROUND");
     apb_expect(REG_HER_ACCEPTED, 32'(heralds_accepted), "after both resets and three rounds, HER_ACCEPTED");
     apb_expect(REG_BLOCKS, 32'h0, "after both resets and three rounds, BLOCKS");
+
+    // Both resets in mid-traffic again, with presetn released first and then with the two
+    // released together. The write comes in the first pclk cycle after presetn, and the next
+    // shot offers its first beat and a herald throughout.
+    for (int kind = RESETS_APB_FIRST; kind <= RESETS_TOGETHER; kind++) begin
+      push_rounds(3, 21, 31, 1'b1);
+      cor_expect = EXPECT_NONE;
+      rounds_before_reset = random_range(8, 20);
+      wait (rounds_started >= rounds_before_reset);
+      wait_cycles(random_range(0, 100));
+      fork
+        begin
+          start_resets(kind);
+          first_write_after_resets({resets_name(kind), " in mid-traffic"}, 1'b1, 32'h0000_0613 + 32'(kind));
+        end
+        begin
+          @(streams_cleared);
+          new_shot(31, EXPECT_ZERO);
+          push_herald(0, 0, 1'b0, herald_word(0, 5, 7, 1'b1, 1'b0));
+          push_rounds(0, 3, 31, 1'b0);
+        end
+      join
+      wait (rounds_started >= 3);
+      wait_cycles(100);
+      apb_expect(REG_CTRL, CTRL_RESET, {"after ", resets_name(kind), " in mid-traffic, CTRL"});
+      apb_expect(REG_ROUND, 32'd2, {"after ", resets_name(kind), " and three rounds, ROUND"});
+      apb_expect(REG_HER_ACCEPTED, 32'(heralds_accepted), {"after ", resets_name(kind), " and three rounds, HER_ACCEPTED"});
+      apb_expect(REG_BLOCKS, 32'h0, {"after ", resets_name(kind), " and three rounds, BLOCKS"});
+      if (heralds_accepted < 1) begin
+        fail({"the herald offered during ", resets_name(kind), " was not taken after it"});
+      end
+    end
 
     // Core reset while the tiles are gated, after traffic that left a frame and carries.
     // A tile that missed the reset sends its old frame in the next shot.
@@ -1184,6 +1296,7 @@ module qdec_tb;
     apb_read(REG_BUSY_CYCLES, saved[2]);
     apb_read(REG_ROUND, saved[3]);
     pulse_apb_reset(APB_RESET_CYCLES);
+    apb_start_now = 1'b1;
     apb_expect(REG_HER_ACCEPTED, saved[0], "first access after presetn while idle, HER_ACCEPTED");
     apb_expect(REG_BLOCKS, saved[1], "after presetn while idle, BLOCKS");
     apb_expect(REG_BUSY_CYCLES, saved[2], "after presetn while idle, BUSY_CYCLES");
@@ -1192,15 +1305,14 @@ module qdec_tb;
     check_weight_word(3, 17);
   endtask
 
-  // Reset sweep over one APB transfer to the core domain: the reset falls `offset` clk cycles
-  // after the edge that raises apb_psel
-  localparam int SWEEP_CORE = 0;
-  localparam int SWEEP_APB = 1;
-  localparam int SWEEP_BOTH = 2;
-
+  // Reset sweep over one APB transfer to the core domain: the first reset falls `offset` clk
+  // cycles after the edge that raises apb_psel. A read under test is followed by a write of
+  // WADDR in the first pclk cycle after the release, and a write under test by a read.
   task automatic sweep_point(input int kind, input int offset, input bit write);
     logic [31:0] old_waddr;
     logic [31:0] new_waddr;
+    logic [31:0] first_waddr;
+    logic [31:0] base_waddr;
     logic [31:0] data;
     logic [31:0] first_data;
     logic [31:0] final_waddr;
@@ -1210,17 +1322,11 @@ module qdec_tb;
     string what;
     string alternative;
 
-    if (kind == SWEEP_CORE) begin
-      what = "core";
-    end else if (kind == SWEEP_APB) begin
-      what = "APB";
-    end else begin
-      what = "both";
-    end
-    what = $sformatf("%s reset %0d cycles into a %s", what, offset, operation_name(write));
-    core_hit = kind != SWEEP_APB;
+    what = $sformatf("%s %0d cycles into a %s", resets_name(kind), offset, operation_name(write));
+    core_hit = kind != RESETS_APB;
     old_waddr = {21'b0, 3'(offset), 1'b0, 7'(offset * 5 + (write ? 1 : 0))};
     new_waddr = old_waddr ^ 32'h0000_077F;
+    first_waddr = old_waddr ^ 32'h0000_0555;
     alternative = "";
     if (write) begin
       alternative = $sformatf(" or 0x%08h", new_waddr);
@@ -1230,7 +1336,7 @@ module qdec_tb;
     apb_write(REG_CTRL, 32'h0000001D);
     apb_write(REG_WADDR, old_waddr);
 
-    // Transfer under test, reset, and an access in the first cycle after the reset ends
+    // Transfer under test, resets, and an access in the first cycle after them
     fork
       begin
         if (write) begin
@@ -1242,37 +1348,22 @@ module qdec_tb;
       begin
         @(posedge pclk);
         #(clk_period * (offset + 0.1 + 0.8 * random_fraction()));
-        if (kind == SWEEP_CORE) begin
-          rst_n = 1'b0;
-          #(clk_period * CORE_RESET_CYCLES);
-          rst_n = 1'b1;
-        end else if (kind == SWEEP_APB) begin
-          presetn = 1'b0;
-          #(pclk_period * APB_RESET_CYCLES);
-          presetn = 1'b1;
+        pulse_resets(kind);
+        wait (!apb_busy);
+        apb_start_now = 1'b1;
+        if (write) begin
+          apb_access(1'b0, REG_WADDR, '0, first_data, first_result);
         end else begin
-          fork
-            begin
-              rst_n = 1'b0;
-              #(clk_period * CORE_RESET_CYCLES);
-              rst_n = 1'b1;
-            end
-            begin
-              presetn = 1'b0;
-              #(pclk_period * APB_RESET_CYCLES);
-              presetn = 1'b1;
-            end
-          join
+          apb_access(1'b1, REG_WADDR, first_waddr, first_data, first_result);
         end
-        apb_access(1'b0, REG_WADDR, '0, first_data, first_result);
       end
     join
 
     // Outcome of the transfer under test
-    if (result == APB_ENDED && kind == SWEEP_CORE) begin
+    if (result == APB_ENDED && kind == RESETS_CORE) begin
       fail({what, ": the transfer did not complete"});
     end
-    if (result == APB_ERROR && kind == SWEEP_APB) begin
+    if (result == APB_ERROR && kind == RESETS_APB) begin
       fail({what, ": the transfer ended with apb_pslverr"});
     end
     if (!write && result == APB_OK) begin
@@ -1281,50 +1372,56 @@ module qdec_tb;
       end
     end
 
+    // Outcome of the first access after the resets
+    if (first_result == APB_ENDED) begin
+      fail({what, ": the first access after the resets did not complete"});
+    end else if (first_result == APB_ERROR && !core_hit) begin
+      fail({what, ": the first access after presetn ended with apb_pslverr"});
+    end
+
     // State afterwards
     wait_cycles(40);
     apb_read(REG_WADDR, final_waddr);
-    if (kind == SWEEP_APB) begin
-      if (final_waddr !== old_waddr && !(write && final_waddr === new_waddr)) begin
-        fail($sformatf("%s: WADDR reads 0x%08h, expected 0x%08h%s", what, final_waddr, old_waddr,
-                       alternative));
+    base_waddr = core_hit ? 32'h0 : old_waddr;
+    if (write) begin
+      if (final_waddr !== base_waddr && final_waddr !== new_waddr) begin
+        fail($sformatf("%s: WADDR reads 0x%08h, expected 0x%08h%s", what, final_waddr, base_waddr, alternative));
       end
-      if (write && result == APB_OK && final_waddr !== new_waddr) begin
+      if (result == APB_OK && !core_hit && final_waddr !== new_waddr) begin
         fail($sformatf("%s: the write completed but WADDR reads 0x%08h", what, final_waddr));
       end
-      apb_expect(REG_CTRL, 32'h0000001D, {what, ", CTRL kept"});
-    end else begin
-      if (final_waddr !== 32'h0 && !(write && final_waddr === new_waddr)) begin
-        fail($sformatf("%s: WADDR reads 0x%08h, expected its reset value%s", what, final_waddr,
-                       alternative));
-      end
-      if (write && result == APB_ERROR && final_waddr !== 32'h0) begin
+      if (result == APB_ERROR && final_waddr !== base_waddr) begin
         fail($sformatf("%s: the write ended with apb_pslverr but took effect", what));
       end
-      apb_expect(REG_CTRL, CTRL_RESET, {what, ", CTRL"});
+      if (first_result == APB_OK && first_data !== final_waddr) begin
+        fail($sformatf("%s: the first access after the resets read WADDR as 0x%08h, then 0x%08h", what,
+                       first_data, final_waddr));
+      end
+    end else begin
+      if (first_result == APB_OK && final_waddr !== first_waddr) begin
+        fail($sformatf("%s: the first write after the resets completed but WADDR reads 0x%08h, expected 0x%08h",
+                       what, final_waddr, first_waddr));
+      end
+      if (first_result == APB_ERROR && final_waddr !== base_waddr) begin
+        fail($sformatf("%s: the first write after the resets ended with apb_pslverr, and WADDR reads 0x%08h, expected 0x%08h",
+                       what, final_waddr, base_waddr));
+      end
     end
-
-    // The first access after the reset
-    if (first_result == APB_ENDED) begin
-      fail({what, ": the first access after the reset did not complete"});
-    end else if (first_result == APB_ERROR && kind == SWEEP_APB) begin
-      fail({what, ": the first access after presetn ended with apb_pslverr"});
-    end else if (first_result == APB_OK && first_data !== final_waddr) begin
-      fail($sformatf("%s: the first access after the reset read WADDR as 0x%08h, then 0x%08h", what, first_data,
-                     final_waddr));
-    end
+    apb_expect(REG_CTRL, core_hit ? CTRL_RESET : 32'h0000001D, {what, ", CTRL"});
   endtask
 
   int sweep_cycles = 64;
 
   task automatic test_reset_sweep();
     void'($value$plusargs("sweep_cycles=%d", sweep_cycles));
-    for (int kind = SWEEP_CORE; kind <= SWEEP_BOTH; kind++) begin
+    for (int kind = RESETS_CORE; kind <= RESETS_TOGETHER; kind++) begin
       for (int offset = 0; offset < sweep_cycles; offset++) begin
         sweep_point(kind, offset, 1'b1);
         sweep_point(kind, offset, 1'b0);
       end
     end
+    start_resets(RESETS_CORE_FIRST);
+    wait_cycles(100);
     check_reset_values("the sweep");
   endtask
 
