@@ -410,12 +410,25 @@ module qdec_tb;
   bit apb_start_now = 1'b0;
   int apb_gap_max = 0;
   realtime apb_end_time = -1.0;
+  int apb_held_edges = 0;
+
+  // A transfer whose first access edge at the slave comes while rst_n is low, or up to this
+  // many clk cycles after it rises, is refused
+  localparam int REFUSED_CYCLES = 36;
+
+  function automatic bit refused_at_this_edge();
+    return !rst_n || ($realtime <= core_rise_time + REFUSED_CYCLES * clk_period);
+  endfunction
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output int result);
     realtime setup_time;
     int waits;
     bit start_now;
+    bit early_seen;
+    bit late_seen;
+    bit early_refused;
+    bit late_refused;
     start_now = apb_start_now;
     apb_start_now = 1'b0;
     while (apb_busy) begin
@@ -447,7 +460,14 @@ module qdec_tb;
     @(posedge pclk);
     setup_time = $realtime;
 
-    // Access phase with wait states
+    // Access phase with wait states. The slave takes the bus from the fourth pclk edge after
+    // presetn rises, or the fifth after a metastable first stage, so its first access edge is
+    // one of the two edges noted here.
+    early_seen = 1'b0;
+    late_seen = 1'b0;
+    early_refused = 1'b0;
+    late_refused = 1'b0;
+    apb_held_edges = 0;
     if (!presetn) begin
       result = APB_ENDED;
     end else begin
@@ -456,9 +476,18 @@ module qdec_tb;
       waits = 0;
       forever begin
         @(posedge pclk);
+        apb_held_edges = waits + 1;
         if (!presetn) begin
           result = APB_ENDED;
           break;
+        end
+        if (!early_seen && $realtime - apb_rise_time > 3.0 * pclk_period) begin
+          early_seen = 1'b1;
+          early_refused = refused_at_this_edge();
+        end
+        if (!late_seen && $realtime - apb_rise_time > 4.0 * pclk_period) begin
+          late_seen = 1'b1;
+          late_refused = refused_at_this_edge();
         end
         if (apb_pready === 1'b1) begin
           rdata = apb_prdata;
@@ -488,6 +517,10 @@ module qdec_tb;
     if (result == APB_OK && core_reset_held_since(setup_time)) begin
       fail($sformatf("%s of 0x%03h completed without apb_pslverr while the core was in reset",
                      operation_name(write), address));
+    end
+    if (result == APB_OK && early_refused && late_refused) begin
+      fail($sformatf("%s of 0x%03h completed without apb_pslverr, but its access phase began while rst_n was low or within %0d cycles after",
+                     operation_name(write), address, REFUSED_CYCLES));
     end
     apb_end_time = $realtime;
     apb_busy = 1'b0;
@@ -1234,8 +1267,9 @@ module qdec_tb;
       end
     end
 
-    // Core reset while the tiles are gated, after traffic that left a frame and carries.
-    // A tile that missed the reset sends its old frame in the next shot.
+    // Core reset while the tiles are gated, after traffic that left a frame and carries. It
+    // comes 100 cycles after the last access, once every wake and the top's own clock gate have
+    // closed. A tile that missed the reset sends its old frame in the next shot.
     pulse_core_reset(CORE_RESET_CYCLES);
     new_shot(31, EXPECT_NONE);
     forget_weight_registers();
@@ -1247,6 +1281,7 @@ module qdec_tb;
       fail("the random shot left no correction, so the gated reset is not tested");
     end
     check_frame_readback("after the random block");
+    wait_cycles(100);
     pulse_core_reset(CORE_RESET_CYCLES);
     new_shot(31, EXPECT_ZERO);
     push_rounds(0, 17, 31, 1'b0);
@@ -1318,6 +1353,7 @@ module qdec_tb;
     logic [31:0] final_waddr;
     int result;
     int first_result;
+    int held_edges;
     bit core_hit;
     string what;
     string alternative;
@@ -1344,6 +1380,7 @@ module qdec_tb;
         end else begin
           apb_access(1'b0, REG_CTRL, '0, data, result);
         end
+        held_edges = apb_held_edges;
       end
       begin
         @(posedge pclk);
@@ -1366,16 +1403,14 @@ module qdec_tb;
     if (result == APB_ERROR && kind == RESETS_APB) begin
       fail({what, ": the transfer ended with apb_pslverr"});
     end
-    if (!write && result == APB_OK) begin
-      if (data !== 32'h0000001D && !(core_hit && data === CTRL_RESET)) begin
-        fail($sformatf("%s: CTRL read 0x%08h", what, data));
-      end
+    if (!write && result == APB_OK && data !== 32'h0000001D) begin
+      fail($sformatf("%s: CTRL read 0x%08h, not the value before the reset", what, data));
     end
 
     // Outcome of the first access after the resets
     if (first_result == APB_ENDED) begin
       fail({what, ": the first access after the resets did not complete"});
-    end else if (first_result == APB_ERROR && !core_hit) begin
+    end else if (first_result == APB_ERROR && (kind == RESETS_APB || kind == RESETS_CORE_FIRST)) begin
       fail({what, ": the first access after presetn ended with apb_pslverr"});
     end
 
@@ -1392,6 +1427,9 @@ module qdec_tb;
       end
       if (result == APB_ERROR && final_waddr !== base_waddr) begin
         fail($sformatf("%s: the write ended with apb_pslverr but took effect", what));
+      end
+      if (result == APB_ENDED && held_edges <= 1 && final_waddr !== base_waddr) begin
+        fail($sformatf("%s: the write was dropped by the master at its first access edge but took effect", what));
       end
       if (first_result == APB_OK && first_data !== final_waddr) begin
         fail($sformatf("%s: the first access after the resets read WADDR as 0x%08h, then 0x%08h", what,
