@@ -4,8 +4,9 @@ Baradero-QDEC verification
 The top-level testbench, ``qdec_tb`` in ``tb/qdec_tb.sv``, drives ``qdec`` at
 its ports only and checks it against *Baradero-QDEC specification*,
 *Baradero-QDEC interface* and the expected files of the reference model
-(*Reference model and case files*). It was written from those documents
-without reading the RTL. It runs under Verilator (``--binary --timing``) from
+(*Reference model and case files*). It was written from those documents. The
+RTL was read later only to find where surviving mutants act, and every check
+still follows the documents. It runs under Verilator (``--binary --timing``) from
 the project's root, once for each ``+test=`` run below, and ends every run with
 ``BENCH PASS`` or ``BENCH FAIL`` and the number of errors. Every failure is
 printed with the simulation time and what was expected and seen.
@@ -22,8 +23,18 @@ Both resets are driven low from time zero and released after their minimum
 lengths, 16 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for
 ``presetn``. Every later reset is asserted at a random point between two edges
 of its own clock and lasts exactly its minimum length, except one long core
-reset in the ``resets`` run. "Both together" means that the two fall at one
-instant and each rises after its own minimum length.
+reset in the ``resets`` run. Both resets are applied in three ways, each at
+its minimum length:
+
+* falling at one instant, so that ``rst_n`` is released first, about 24
+  ``clk`` cycles before ``presetn``;
+* ``presetn`` first and ``rst_n`` about 24 cycles later, so that ``presetn``
+  is released first, one to eight ``clk`` cycles before ``rst_n``;
+* ``rst_n`` falling 24 cycles after ``presetn``, so that the two are released
+  at one instant.
+
+The first APB access after a reset is driven at the release itself, so that
+the first ``pclk`` edge after the release already takes its setup phase.
 
 Drivers
 -------
@@ -62,13 +73,15 @@ Checks in every run
    * - check
      - rule
    * - ready outputs in core reset
-     - ``det_ready`` and ``her_ready`` are low from the fourth ``clk`` edge after ``rst_n`` falls (two synchronizer stages and the ready flip-flop) until two edges after it rises
+     - ``det_ready`` and ``her_ready`` are low from the fourth ``clk`` edge after ``rst_n`` falls (two synchronizer stages and the ready flip-flop) until ten edges after it rises
    * - corrections in core reset
      - ``cor_valid`` is low from the seventh ``clk`` edge after ``rst_n`` falls (the synchronizer and the three stages down to the tiles) until two edges after it rises
    * - APB in APB reset
      - ``apb_pready`` is low from the fourth ``pclk`` edge after ``presetn`` falls while it stays low
    * - APB in core reset
      - a transfer whose setup phase comes three ``pclk`` and three ``clk`` cycles after ``rst_n`` fell, and which completes while ``rst_n`` is still low, completes with ``apb_pslverr``
+   * - APB after core reset
+     - a transfer whose first access edge at the slave comes while ``rst_n`` is low or up to 36 ``clk`` cycles after it rises completes with ``apb_pslverr``; after ``presetn`` the slave takes the bus from the fourth or, with a metastable first stage, the fifth ``pclk`` edge, and the rule is applied when both candidate edges fall in the window
    * - APB errors
      - every read that completes with ``apb_pslverr`` returns 0, and every transfer completes within 400 ``pclk`` cycles
    * - correction stream
@@ -133,10 +146,10 @@ Runs
      - model case: seam pairs, a cluster over all eight tiles, boundary from two sides, concurrent links on one root, all classes, cheap time-like edges, lone defects that need their active bit
      - DR1, DR2, DR7, DR8, DR11; writes of the active map, the root cache's parity, the end of the time-like edges, a frame bit of tile 2
    * - ``resets``
-     - each reset alone in mid-traffic, both together, a reset with the tiles gated, a long core reset, first accesses after each reset
+     - each reset alone in mid-traffic, both resets with either released first and released together, a reset with the tiles gated, a long core reset, first accesses after each reset
      - the reset rules of *Resets* and *APB*; DR4, R1, R2
    * - ``reset_sweep``
-     - each reset kind (core, APB, both) at every ``clk`` cycle of an APB write and read
+     - each reset alone and both in the three ways, at every ``clk`` cycle of an APB write and read, with an access in the first ``pclk`` cycle after the resets
      - the APB handshake across either reset
 
 The ``resets`` run
@@ -151,62 +164,87 @@ with on-time heralds. The steps are the following.
    flight. The read must complete. The next shot offers its first beat and a
    herald throughout the reset, so both are taken in the first cycle that the
    ready outputs allow.
-2. ``rst_n`` alone while that shot's corrections leave, with an APB access in
-   the first ``pclk`` cycle after the reset. The access may end with
-   ``apb_pslverr``, and otherwise reads the reset value of ``CTRL``. All
-   registers then read their reset values.
+2. ``rst_n`` alone while that shot's corrections leave, with an APB read of
+   ``CTRL`` in the first ``pclk`` cycle after the reset. Its access phase
+   begins within 36 cycles of the release, so it must end with
+   ``apb_pslverr``. All registers then read their reset values.
 3. ``presetn`` alone while a shot at distance 29 decodes, with an APB read in
    flight. The first access after it must read ``CTRL`` as written. The shot
    must go on undisturbed: 256 zero words, ``ROUND`` 19, one block, one sweep,
    and ``HER_ACCEPTED`` equal to the heralds that the bench saw taken.
-4. Both resets together in mid-traffic. ``CTRL`` is read in the first cycle
-   after them, and three rounds later ``ROUND``, ``HER_ACCEPTED`` and
-   ``BLOCKS`` must be those of a fresh shot.
-5. A shot with errors, decoded and idle so that the tiles are gated. Its frame
+4. Both resets falling together in mid-traffic, so ``rst_n`` is released
+   first. ``CTRL`` is read in the first cycle after ``presetn`` and must be
+   served with its reset value, and three rounds later ``ROUND``,
+   ``HER_ACCEPTED`` and ``BLOCKS`` must be those of a fresh shot.
+5. Both resets again in mid-traffic, at a random round from 8 to 20, once
+   with ``presetn`` released first and once with the two released together.
+   A write of ``WADDR`` comes in the first ``pclk`` cycle after ``presetn``.
+   It is refused or served as *APB after core reset* says, and ``WADDR`` must
+   then read either the written value (served) or 0 (refused). The next shot
+   offers a herald and its first beat throughout the resets, and three rounds
+   later ``CTRL`` reads its reset value and ``ROUND``, ``HER_ACCEPTED`` and
+   ``BLOCKS`` are those of a fresh shot in which the herald was taken.
+6. A shot with errors, decoded and idle so that the tiles are gated. Its frame
    is read back over ``FADDR`` and ``FDATA`` and compared with the last words
-   received. Then ``rst_n`` at minimum length and a shot without events, whose
+   received. 100 cycles later, when every wake and the top's own clock gate
+   have closed, ``rst_n`` at minimum length, and a shot without events, whose
    256 words must all be 0. A tile that missed the reset would send its old
    frame.
-6. A long ``rst_n`` (about 1 us) with the first beat and a herald offered
+7. A long ``rst_n`` (about 1 us) with the first beat and a herald offered
    throughout. Reads of ``ID`` and ``CTRL`` and writes of ``WADDR``,
    ``WDATA_LO``, ``WCMD``, ``FLUSH`` and ``CTRL`` must each end with
    ``apb_pslverr``. Afterwards ``CTRL`` holds its reset value, the weight word
    addressed by those writes is unchanged, and the herald and the beat are
    taken.
-7. ``presetn`` alone while idle. The first access after it and the following
+8. ``presetn`` alone while idle. The first access after it and the following
    ones must read every counter, ``ROUND`` and ``CTRL`` unchanged, and a
    weight word must read back.
 
 The ``reset_sweep`` run
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-For each reset kind and each offset from 0 to 63 ``clk`` cycles after the
-edge that raises ``apb_psel``, the run writes ``CTRL`` to distance 29 and
+For each of the five reset kinds (``rst_n`` alone, ``presetn`` alone, and the
+three ways of both) and each offset from 0 to 63 ``clk`` cycles after the edge
+that raises ``apb_psel``, the run writes ``CTRL`` to distance 29 and
 ``WADDR`` to a known value, starts either a write of a new ``WADDR`` or a read
-of ``CTRL``, and asserts the reset at that offset. The transfer takes about 60
-``clk`` cycles, so the sweep covers its setup, the request crossing, the core
-access, the acknowledge crossing and the completion. An access follows in the
-first ``pclk`` cycle after the reset ends. The outcomes allowed are these.
+of ``CTRL``, and lets the first reset fall at that offset. The transfer takes
+about 60 ``clk`` cycles, so the sweep covers its setup, the request crossing,
+the core access, the acknowledge crossing and the completion. In the first
+``pclk`` cycle after ``presetn`` is released (after ``rst_n`` for the core
+reset alone) a second access starts: a read of ``WADDR`` after a write under
+test, and a write of a third value after a read under test. After 40 more
+cycles ``WADDR`` and ``CTRL`` are read. The outcomes allowed are these.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 14 28 30 28
 
-   * - reset
+   * - resets
      - transfer under test
+     - first access after them
      - afterwards
-   * - core
-     - completes; a read returns the old or the reset value of ``CTRL``, or 0 with ``apb_pslverr``
-     - ``WADDR`` reads its reset value, or the new value after a write that completed without error; ``CTRL`` reads its reset value
-   * - APB
-     - ends at the reset or completes without error; a completed read returns the old ``CTRL``
-     - ``WADDR`` reads the old value, or the new one after a write; a write that completed must have taken effect; ``CTRL`` kept; the first access completes without error
-   * - both
+   * - ``rst_n``
+     - completes; a completed read returns the ``CTRL`` written before the reset
+     - ``apb_pslverr`` when its access phase begins within 36 cycles of the release, as it does unless the transfer under test was still running
+     - ``WADDR`` reads 0 or the value of a write that was served; a write that ended with ``apb_pslverr`` has no effect; ``CTRL`` reads its reset value
+   * - ``presetn``
+     - ends at the reset or completes; a completed read returns the old ``CTRL``
+     - completes without ``apb_pslverr``
+     - ``WADDR`` reads the old value or the new one, and the new one after a write that completed; ``CTRL`` kept
+   * - both, ``rst_n`` first
      - ends or completes as above
-     - as for the core reset
+     - completes without ``apb_pslverr``
+     - as for ``rst_n``
+   * - both, ``presetn`` first or together
+     - ends or completes as above
+     - refused or served as *APB after core reset* says
+     - as for ``rst_n``
 
-In every case the first access after the reset must read what the later read
-of ``WADDR`` shows, so a stale acknowledge cannot complete it with old data.
+A write under test that the master dropped at or before its first access edge
+must not take effect. The first access must read what the later read of
+``WADDR`` shows, so a stale acknowledge cannot complete it with old data. At
+the end both resets fall together once more and every register must read its
+reset value.
 
 Figures
 -------
@@ -294,9 +332,12 @@ has directed items for them, described with each mutant in the run record
 
 With these the tile's draw catches 27 of 30 over all modules and 16 of 20 in
 control logic (run ``mut-tile-2``), and the top's 25 of 30, one short of the bar, and 17 of 20 (run
-``mut-top-2``). The survivors that are left change no port in any run that we
-can afford. They are listed with their reasons in the run record. The same
-runs measured the tile's coverage at 99.2% of lines and 98.1% of branches.
+``mut-top-2``). The same runs measured the tile's coverage at 99.2% of lines
+and 98.1% of branches. With the extended reset runs the top's figures are
+unchanged (run ``mut-top-3``, 25 of 30 and 17 of 20, 99.3% of lines and 98.5%
+of branches). Of the five top survivors, four change no port in any state that
+a run can reach, and the fifth changes one only after 65,528 rounds in one
+shot. The run record gives the reason for each.
 
 Checking the checks
 -------------------
@@ -312,6 +353,16 @@ comparison and the clearing check failed on a model that sends zero
 corrections, and the check of the stimulus on an expected file with one
 injected error changed. The same model, given the expected words, passes the
 comparison and the clearing check on every case.
+
+Of the reset checks added last, two were seen to fail on main's register
+block, which the reset fix changes: the refusal of a transfer whose access
+phase begins within 36 cycles of the release of ``rst_n``, and the rule that a
+write dropped at its first access edge never takes effect (*Reset runs on two
+register blocks*). The ten-cycle window of the ready outputs after ``rst_n``,
+the checks of the first write after both resets, the rule that a read pending
+at a core reset returns the value from before it, and the rule that the first
+access after both resets falling together is served have not yet been seen to
+fail.
 
 Results
 -------
@@ -408,6 +459,67 @@ workload's 2% erasure costs about 2 s, a block with sparse errors about
 0.4 s, and a weight page of random words about 0.9 s to load over APB (0.4 s
 with repeated words). The tile-level total was taken while mutant runs
 shared the machine, and the same bench took 34 s at the top just before.
+
+Reset runs on two register blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset runs were last extended for both resets released in either order
+and together, and for the rule *APB after core reset*. That rule comes with the
+reset fix, whose core-reset flag keeps a quiet time of 48 cycles counted from
+the end of the core reset. Main's register block still counts 32 quiet cycles
+from the fall of the flag, and its APB slave can still raise a request from
+the registered bus after the master has dropped the transfer. The bench was
+therefore run on main's RTL and on a copy with the register block and APB
+slave of the reset fix (``qdec_regs.sv`` and ``qdec_apb_slave.sv`` of
+1bd8920). Each run was ``signoff run CONFIG -j 1 --only design,bench`` on a
+copy of the repository with the bench of 1e9fe64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 18 40
+
+   * - RTL
+     - run
+     - result
+     - what failed
+   * - main, top
+     - ``bench-b2-main``
+     - 9 of 10 pass
+     - ``reset_sweep``, 50 errors
+   * - main, tile
+     - ``bench-tile-b2-main``
+     - 9 of 10 pass
+     - ``reset_sweep``, 50 errors
+   * - reset fix, top
+     - ``bench-b2-reset``
+     - 10 of 10 pass
+     -
+   * - reset fix, tile
+     - ``bench-tile-b2-reset``
+     - 10 of 10 pass
+     -
+
+On main, with every error printed (``+error_limit=200``), 40 of the 50 are
+first accesses that began their access phase within 36 cycles of the release
+of ``rst_n`` and were served, because main's quiet time had ended when their
+request arrived. 27 of them follow ``rst_n`` alone, at offsets of about 27 to
+40 cycles as the times of the messages place them, and 13 follow both resets with ``presetn`` released first or with the
+two released together::
+
+    ERROR at 26156.921 ns in reset_sweep: read of 0x080 completed without apb_pslverr, but its access phase began while rst_n was low or within 36 cycles after
+
+The other 10 are writes under test at offsets 0 to 9 of ``presetn`` alone,
+which the master dropped at their first access edge and which still took
+effect::
+
+    ERROR at 60101.943 ns in reset_sweep: APB reset 0 cycles into a write: the write was dropped by the master at its first access edge but took effect
+
+Both are what the reset fix changes, and with it every run passes. The
+commit before the final bench (c532a30), whose reset checks allow either
+outcome of a first access after a core reset and do not check a dropped
+write, passes all ten runs on main (the bench step of ``mut-top-3``). The
+reset runs took 2.4 to 2.5 s (``resets``) and 3.5 to 3.6 s (``reset_sweep``)
+of CPU time in these runs, and the whole bench 25.9 to 26.4 s.
 
 Four-state reset run
 --------------------

@@ -79,31 +79,79 @@ the case grew by one sweep and 25 expected words.
 Survivors left
 --------------
 
-From our reading, no bench can catch these, because no port ever shows them
-within a shot that a run can afford.
+The five top survivors were taken up again with the RTL, looking for a state
+that a run can reach in which each one changes a port. For four of them there
+is none, and the fifth (top 20) needs a shot of 65,528 rounds. The table gives
+for each what the mutant does and why no port shows it. The reset runs of
+the bench were extended at the same time (*Baradero-QDEC verification*,
+*The resets run* and *The reset_sweep run*), and they also put the reset-side
+mutants (top 21 and 23) through every reset combination at minimum length.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 36 54
+   :widths: 8 26 66
 
    * - mutant
      - change
-     - reason
+     - what it does, and why no port shows it
    * - top 16
-     - ``qdec_cluster_engine.sv:172``, ``command == SEQ_PICK`` stuck at 1
-     - the growth engine then starts on every command, but while idle it acts only on its own four and a start only empties the root cache, which every pass empties anyway
+     - ``qdec_cluster_engine.sv:172`` in tile 6, ``command == SEQ_PICK`` stuck at 1
+     - The growth engine is started by every command outside peeling. For a
+       command other than offer, pick, join or rebuild an idle engine only
+       empties its root cache. The sequencer sends a command only after a
+       barrier at which every tile is idle, or a stop while the stream runs
+       and the engine is idle, and only finds inside a pass fill the cache,
+       which every pass empties at its start anyway.
    * - top 20
-     - ``qdec_pipe.sv:26``, bit 11 (round bit 3) inverted in the gate term of the west-to-centre pipeline
-     - the gate would close only when the round count changes in bit 3 alone, which needs a new shot at round 0xFFF7; otherwise the gate is only held open
+     - ``qdec_pipe.sv:26``, bit 11 (round bit 3) inverted in the gate term of
+       ``u_west_to_centre``
+     - The pipeline misses an input change in bit 11 alone. The round count
+       rises by one at each first beat, which changes bit 0, and returns to
+       0xFFFF at a reset or a new shot, so only a new shot after round 0xFFF7
+       changes bit 3 alone. That takes 65,528 rounds in one shot, at least
+       5.2 million cycles with a 384-cycle sweep and 256 correction words per
+       block of eight rounds, or about ten minutes of simulation at the 9,000
+       cycles a second that Verilator reaches while the tiles decode, against
+       a budget of 40 s for all runs. Even then
+       the new shot sets the front's clearing flag in the same edge, so the
+       front's busy bit changes with the round unless it is already high, and
+       the first row-clear wake that follows opens the gate again. The flush
+       would end a few cycles late.
    * - top 21
      - ``qdec_reset_sync.sv:33``, ``hold_count[2]`` inverted in the decrement
-     - the count runs 8, 11, 14, 9, 12, 7, 2, 5, 0, so the wake hold still lasts eight cycles
+     - The count runs 8, 11, 14, 9, 12, 7, 2, 5, 0, eight steps as from 8 to
+       0. It is loaded with 8 in every cycle in which the synchronized reset is
+       low, so every release starts it from 8, and the wake hold is the same
+       in every cycle after any reset. Only a count left by power-up differs,
+       and the power-up reset loads it.
    * - top 23
      - ``u_core_clock_gate`` enable stuck at 1
-     - the top's core logic on a free clock; its registers hold their values while the gate would be closed, and the events wait for the enable register, which is not changed
+     - The crossbar, spine stations, sequencer and spine pipelines see every
+       edge. The enable is held while a tile is awake, the front, ring,
+       merge, register block or sequencer is busy, or an event pulse waits,
+       and for seven cycles after. While it is low every input of that logic
+       is at rest and every register would load its own value, except the
+       crossbar's stamp counter, which is read only as a difference inside
+       one access. The one change left is at a core reset that falls with
+       the gate closed: the gated registers and the tiles' reset registers
+       take it one cycle earlier, and the reset then clears all of them.
+       Step 6 of the ``resets`` run resets the core in that state.
    * - top 29
      - ``qdec_sram_64x256.sv:11`` in tile 0, erasure map write stuck at 1
-     - every read also writes zeros to its row, and a herald's read is followed by its write; a class-0 sweep reads each row before any other sweep, takes every erased edge, and later sweeps drop those edges as joined
+     - Every access of the map also writes. A herald's read writes zeros, and
+       its write in the next cycle restores the row with the new flag, because
+       the read returns the old row. A row read of the weight unit clears the
+       row. Each sweep reads a layer's row once, at the layer's first step,
+       and the class-0 sweep reads every row of the block before any other
+       sweep, so the class mask and every class-0 edge are unchanged. Later
+       sweeps read zeros, so an erased edge takes its table class there, but
+       both its ends are in one cluster by then, and taking it or not changes
+       only what is queued and dropped. A row is not read after its block,
+       and it is cleared before its next round. Only the length of such a
+       block can change, which the specification does not fix. In the
+       ``workload`` run, by hand with the same mutant netlist, the mutant
+       changed not even that (``cycles_per_round`` 1,259.1 with and without
+       it).
    * - tile 4
      - ``qdec_weight.sv:183``, boundary test of end a stuck false in lane 0
      - the only lane-0 edges with a boundary end a are X edges of column 0 and Z edges of row 0, and the map bit they then read is that of an absent plaquette, which is never set
@@ -113,6 +161,14 @@ within a shot that a run can afford.
    * - tile 20
      - ``qdec_weight.sv:77``, ``sweep_open`` stuck at 1
      - a ``RESUME`` restarts only a tile whose stream has ended while another is stopped, and every tile stops after the same step
+
+Top 21 and 23 were also run by hand against the final bench (1e9fe64), whose
+gated-reset step waits until the core gate has closed, with a Verilator build
+of the mutant netlist of ``mut-top-3`` (the same ``mutated.v``, selected with
+``+signoff_mutant=N``) and the bench's own build flags. The ``resets`` run
+passes with either mutant, as with none, and ``reset_sweep`` gives the same 50
+errors as with none on main's register block (*Baradero-QDEC verification*,
+*Reset runs on two register blocks*).
 
 Results
 -------
@@ -167,3 +223,45 @@ At the top three more are caught (top 0, 1 and 3), and the five that are left
 are those of *Survivors left*, so the top stays one short of its bar over all
 modules while it passes in control logic. Its control survivors are the three
 of the trial.
+
+Third top run
+~~~~~~~~~~~~~
+
+``mut-top-3`` measured the bench with the extended reset runs (commit
+c532a30, ``signoff run signoff/qdec.toml -j 2 --only
+lock,design,bench,coverage,mutants``). The RTL is main's, as in ``mut-top-2``,
+so the draw is the same. The run shared the machine with two bench runs and
+other work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``mut-top-2``
+     - ``mut-top-3``
+   * - caught over all modules (bar 26 of 30)
+     - 25
+     - 25
+   * - caught in control logic (bar 14 of 20)
+     - 17
+     - 17
+   * - lines
+     - 99.3%
+     - 99.3% (2,274 of 2,290)
+   * - branches
+     - 98.5%
+     - 98.5% (922 of 936)
+   * - bench, ten runs (Verilator CPU seconds)
+     - 27.7
+     - 26.5
+   * - whole run (wall clock)
+     - 53 min
+     - 68 min
+
+Every run passed with no mutant on, and the survivors are the same five over
+all modules (top 16, 20, 21, 23 and 29) and the same three in control logic.
+The top therefore stays one short of its bar over all modules. The final bench
+commit (1e9fe64), which checks the reset fix's APB rules, was not put through
+the mutants, because on main's register block its ``reset_sweep`` run fails
+with no mutant on (*Baradero-QDEC verification*, *Reset runs on two register
+blocks*).
