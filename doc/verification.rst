@@ -367,9 +367,11 @@ fail.
 Results
 -------
 
-Every run passes on the RTL at both levels (``signoff run --only
+Every run passed on the RTL at both levels (``signoff run --only
 lock,design,bench``, runs ``so-top-3`` and ``so-tile-3``), with every
-correction word and counter equal to the model's. The times are Verilator CPU
+correction word and counter equal to the model's. Since the reset rules of
+the reset fix were added, ``reset_sweep`` passes only with that fix's register
+block (*Reset runs on two register blocks*). The times are Verilator CPU
 seconds on one thread, as the runs took them three at a time on a machine
 that was busy with other jobs, so they vary by about 20% from run to run.
 
