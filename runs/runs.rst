@@ -1244,6 +1244,69 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - pass
+   * - ``mut-top-3``
+     - c532a30
+     - top bench, coverage and mutants with the survivors' tests, on the RTL before the rework and the reset fix
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30 caught over all modules, a miss, and 17 of 20 in control logic; 99.3% of lines, 98.5% of branches; ten runs 26.5 s together; 68 min
+   * - ``bench-b2-main``
+     - 1e9fe64
+     - RTL bench at the top with the new reset rules, on the register block before the fix
+     -
+     -
+     -
+     -
+     -
+     - 9 of 10; ``reset_sweep`` 50 errors, the behaviours that the fix changes; 26.1 s
+   * - ``bench-b2-reset``
+     - 1e9fe64 with the ``rtl/top`` of 1bd8920
+     - RTL bench at the top
+     -
+     -
+     -
+     -
+     -
+     - all ten pass; 25.9 s
+   * - ``bench-tile-b2-main``
+     - 1e9fe64
+     - tile bench on the register block before the fix
+     -
+     -
+     -
+     -
+     -
+     - 9 of 10, as at the top; 26.4 s
+   * - ``bench-tile-b2-reset``
+     - 1e9fe64 with the ``rtl/top`` of 1bd8920
+     - tile bench
+     -
+     -
+     -
+     -
+     -
+     - all ten pass; 26.2 s
+   * - ``fn1``
+     - f881da0
+     - ``make function four-state`` on the merged RTL (rework and reset fix, bench before the new reset rules)
+     -
+     -
+     -
+     -
+     -
+     - bench and coverage pass at both levels; tile mutants pass both bars; top 25 of 30 over all modules, a miss, 17 of 20 in control; four-state passes in every order
+   * - ``fn2``
+     - 2650575
+     - ``signoff run ... --only lock,design,bench`` at both levels on the merged RTL and bench
+     -
+     -
+     -
+     -
+     -
+     - all 14 and 13 items pass; 950.5 cycles per round, latency 7 on every tile
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -1251,7 +1314,7 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 (``tile-cts-1`` to ``tile-final-3``), ``top_place.rst`` (``top-place-1`` to
 ``top-place-4``), ``top_clock.rst`` (``top-cts-1`` to ``top-cts-4``),
 ``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``), ``mutants.rst``
-(``so-top-5`` to ``mut-top-2``), ``power_ratio.rst`` (``power-1`` to
+(``so-top-5`` to ``mut-top-3``, ``fn1``), ``power_ratio.rst`` (``power-1`` to
 ``power-9``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
 ``top-route-7``, ``top-eco-2`` to ``top-eco-9``, ``so-top-9t``, ``so-top-9l``, ``flat-9``, ``top-eco2-1``, ``top-eco2-2``, ``so-top-10``, ``top-eco3-1``, ``so-top-11``, ``so-top-12``, ``flat-11``, ``flat-12``, ``top-eco4-1``, ``top-eco4-2``, ``so-top-13``, ``flat-13``, ``boundary-1``, ``top-trial-1``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
 ``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).

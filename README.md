@@ -8,32 +8,28 @@ corrections and sends the Pauli frame. It is built in ASAP7 as a top level,
 `qdec`, holding eight copies of one hardened tile, `qdec_tile`, with four SRAM
 macros each.
 
-![Placed top](runs/top_placed.png)
+![Routed top](runs/top_routed.png)
 
-The placed top (run `top-place-4`): eight tiles in two rows of four, the
-north row R0 and the south row MX, about the east-west crossbar spine, where
-the top's own logic sits. The die is 663.12 x 331.56 um (0.220 mm2). The
-routed tile is drawn in `runs/tile_routed.png`.
+The routed top of record (`top-eco4-2`, drawn from its GDS): eight tiles in
+two rows of four, the north row R0 and the south row MX, about the east-west
+crossbar spine, where the top's own logic sits. The die is 663.12 x 331.56 um
+(0.220 mm2), from four 140.832 um tiles, three 11.664 um channels, 30.24 um
+input and merge columns, two 133.38 um tile rows, a 60.48 um spine and a
+2.16 um margin (`doc/implementation.rst`, Top-level floorplan). The hatching
+is the M8 and M9 supply grid over the whole die.
 
-**Status: not signed off.** Both levels are routed from the frozen RTL. The
-tile's complete sign-off run (`so-tile-6`) reads SIGNOFF OPEN: 26 checks pass
-and `rtl` is open on a fault of the check (see Open). The top's database for
-sign-off is the result of four rounds of its scripted ECO on sign-off's
-parasitics (`make top-eco`, `runs/top_route.rst`); the fourth round
-(`top-eco4-2`) also holds flat timing's short hold endpoints and routed with 0
-markers. Its complete sign-off run (`so-top-13`) reads SIGNOFF OPEN qdec:
-26 checks pass, the deck among them, and mutants, `levels` and the throughput goal are open. Timing
-passes at every corner in both modes: setup +5.5 ps at SS, hold +2.8 ps at FF,
-slew, clock slew and port skew within their limits. Mutants are 25 of 30, the
-throughput is 1,259 cycles per round, `levels` follows the tile's open `rtl`
-check, and flat timing, an own script, reads hold 2.3 ps short at FF on one
-path (`flat-13`; 8.0 ps on 174 endpoints before the fourth round).
-
-**RTL freeze** is declared at commit b0701b5, the last change under `rtl/`.
-Both levels of `tile-final-4` and `top-route-7` were built from it. The die
-is 663.12 x 331.56 um (0.220 mm2), from four 140.832 um tiles, three 11.664 um
-channels, 30.24 um input and merge columns, two 133.38 um tile rows, a
-60.48 um spine and a 2.16 um margin (`doc/implementation.rst`, Top-level floorplan).
+**Status: not signed off, release 1.0 not made.** The routed databases of
+record, `tile-final-4` (sign-off `so-tile-6`, SIGNOFF OPEN on its `rtl`
+check) and the top after four ECO rounds, `top-eco4-2` (sign-off `so-top-13`,
+SIGNOFF OPEN qdec on mutants, `levels` and the throughput goal), were built
+from the RTL of b0701b5. The RTL has since changed for three reasons found by
+reports and tests: the register block's reset handshake (`four-state-3`), the
+tag and operation-code widths behind the tile's `rtl` check, and a
+microarchitecture that decodes a round in 950.5 cycles on average instead of
+1,259.1 (`bench-15`). The tile's port budgets were also split anew. Both levels
+must be rebuilt from that RTL with `make signoff`. The tile's rebuild was
+started (`rebuild-tile-1`); the figures below are those of the databases of
+record unless a row names a later run.
 
 ## Targets and results
 
@@ -53,10 +49,11 @@ estimates. Runs are described in `runs/`.
 | SLVT share | at most 35% | tile 9.0% routed (0.6% after the ECO stage, not in the signed-off database); whole die 9.5% of 445,584 logic cells (top's own 57,392 cells 12.6%, 13.5% before the ECO rounds) | `tile-final-4`, `tile-eco-2`; `slvt-top-13` on `top-eco4-2` |
 | routing, DRC | clean | tile: 0 router markers, sign-off drc passes; top: 0 router markers, routing, lvs and the deck pass (the deck ran on 456 of the die's 2,278 windows) | `so-tile-6`, `so-top-13` on `top-eco4-2` |
 | static IR drop | 0.6% tile, 1.4% top | tile passes at sign-off; top passes from the bump feed points (1.05% VDD, 1.17% VSS on the first round, `so-top-9l`) | `so-tile-6`, `so-top-13` |
-| cycles per round at 2% erasure | at most 1,000 | 1,259.1 (workload paced at one round every 1,000 cycles), a miss | `so-top-main`, aa8bcec |
-| remote access latency | 7 cycles, equal for all tiles | 7 minimum and 7 maximum on each of the eight tiles | `so-top-main`, aa8bcec |
-| idle to load power | at most 15% | 0.0142 on the routed netlists of `tile-final-4` and the third ECO round's top at the typical corner (load 160.666 mW, idle 2.278 mW), an estimate without wire parasitics; the fourth round's netlist not run | `power-7`, 7eb14e0 |
-| bench on RTL | every run passes, under 40 s | all ten runs pass at both levels, 33.5 s at the top | `so-top-5`, 8601a8b |
+| cycles per round at 2% erasure | at most 1,000 | 950.5 on the RTL (workload paced at one round every 1,000 cycles; mean block 7,604 cycles, slowest 8,311, which the 64-round rings absorb); 1,259.1 on the RTL of record | `bench-15`, 669e1d3; `so-top-main`, aa8bcec |
+| remote access latency | 7 cycles, equal for all tiles | 7 minimum and 7 maximum on each of the eight tiles, on the RTL of record and on the changed RTL | `so-top-main`, aa8bcec; `bench-15`, 669e1d3 |
+| idle to load power | at most 15% | 0.0156 on the routed netlists of `tile-final-4` and the third ECO round's top with both levels' extracted parasitics and propagated clocks at the typical corner (load 170.613 mW, idle 2.655 mW; the tiles' clock trees 72.1 mW under load, none at idle), an estimate; the fourth round's netlist not run | `power-9`, 38c742d |
+| bench on RTL | every run passes, under 40 s | every run passes at both levels on the changed RTL; 33.5 s at the top on the RTL of record, not timed since | `bench-15`, `bench-16`, 669e1d3; `so-top-5`, 8601a8b |
+| no control output unknown after reset | four-state run, each reset order | both levels pass with the resets together, each released first, and each alone in mid-transfer | `four-state-8`, 038afbb |
 | coverage | 90% of lines and branches | top 99.3% and 98.5%, tile 99.2% and 98.1% | `so-top-8`, `so-tile-6`; passes again in `so-top-13` |
 | mutants | 26 of 30, 14 of 20 in control | tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 17 of 20 | `so-tile-6`, `so-top-13` |
 | scan | every flop on a chain | tile 2 chains of 3,539, top 9 chains with the tiles' (67,463 scan flops); shift simulation passes on the routed netlists of both levels | `scan-tile-5`; `scan-top-13` on `so-top-13` (fourth ECO round) |
