@@ -63,6 +63,11 @@ set_output_delay {*}$outside -min 0 $tile_outputs
 set enable_inputs [get_ports {cor_ready cfg_req_valid wake}]
 set_input_delay {*}$outside -max [expr {0.55 * $core_period}] $enable_inputs
 
+# Scan enable
+# scan_en reaches every scan flip-flop and clock gate through a tree of some 7,000 loads, which
+# the flow times only to repair hold on the shift paths, so the tile keeps 65% for it.
+set_input_delay {*}$outside -max [expr {0.35 * $core_period}] [get_ports scan_en]
+
 # Tile number
 # tile_id is tied at the top and never switches, so the top's side is a tie cell and gets 20%.
 set_input_delay {*}$outside -max [expr {0.20 * $core_period}] [get_ports tile_id*]

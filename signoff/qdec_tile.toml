@@ -33,8 +33,9 @@ stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement"
 
 # Tile port budgets, derived in the implementation document (Tile ports). tile_id is tied at the
-# top, so the top's side is 20% of the period and its entry comes first. The three enables
-# without a port register keep 45% of the period at the tile, every other port 35%.
+# top, so the top's side is 20% of the period, and scan_en's buffer tree keeps 65% at the tile;
+# their entries come first. The three enables without a port register keep 45% of the period at
+# the tile, every other port 35%.
 [[timing.port]]
 name = "tile_id*"
 modes = ["func"]
@@ -46,6 +47,20 @@ load_ff = 10
 name = "tile_id*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
