@@ -472,7 +472,11 @@ Three inputs reach many registers or the root clock gate before any register.
 the enables of the request registers, and ``wake`` the enable of the root clock
 gate. The tile keeps 45% for these, so their input delay is 550 ps.
 ``tile_id`` is tied at the top and never switches, so the top's side is a tie
-cell and gets 20% (200 ps).
+cell and gets 20% (200 ps). ``scan_en`` reaches every scan flip-flop and clock
+gate through a tree of some 7,000 loads. Sign-off holds it constant in both
+modes, and the flow times it only so that the shift paths get hold repair, so
+the tile keeps 65% for it (input delay 350 ps). With 35%, the first rebuild
+(``rebuild-tile-1``) read -66.7 ps on the SE pins after the tree.
 
 The split was checked against the routed databases at the slow corner, with
 the extraction of sign-off (run ``port-budgets-1``, ``make port-budgets

@@ -438,8 +438,9 @@ keeps 35% of the period for its side and its SDC gives the outside 65% (650 ps
 in ``func``, 6,500 ps in ``shift``) as input and output delay with a minimum of
 0, counted from the mean clock arrival at the tile's registers. ``cor_ready``,
 ``cfg_req_valid`` and ``wake`` drive enables before any register, so the tile
-keeps 45% for them (input delay 550 ps), and ``tile_id``, tied at the top, gives
-the top 20%. The implementation document derives the split (*Tile ports*).
+keeps 45% for them (input delay 550 ps). ``tile_id``, tied at the top, gives
+the top 20%, and ``scan_en``, which sign-off holds constant, leaves the tile 65%
+for its buffer tree. The implementation document derives the split (*Tile ports*).
 The used figures are the worst path of each group at SS over all eight tiles
 (``port-budgets-1``, on ``tile-final-4`` with ``so-tile-6``'s extraction and
 ``top-eco4-2`` with ``so-top-13``'s). The tile's figure includes the 30 ps of
@@ -513,6 +514,13 @@ corner, in both rows (``pins-1``).
      - 620
      - 200
      - tie cell
+   * - ``scan_en``
+     - in
+     - 57.76 to 59.68
+     - 650
+     - held constant in both modes
+     - 350
+     - held constant
    * - ``seq_*`` in (``seq_cmd``, ``seq_arg``, ``seq_mirror_``)
      - in
      - 65.39 to 87.47
@@ -563,7 +571,7 @@ corner, in both rows (``pins-1``).
      - 550
      - 121
 
-``clk`` and ``scan_*`` have no budget in ``func``. The budgets meet the
+``clk``, ``scan_in`` and ``scan_out`` have no budget in ``func``. The budgets meet the
 tile's clock latency at its port registers, which the top's tree is balanced
 against:
 

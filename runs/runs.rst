@@ -1307,6 +1307,15 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - all 14 and 13 items pass; 950.5 cycles per round, latency 7 on every tile
+   * - ``rebuild-tile-1``
+     - 91abc82
+     - the tile's rebuild from the merged RTL with the new port budgets, stopped in the repair after the tree
+     - -66.7
+     -
+     -
+     -
+     -
+     - scan_en's tree to the SE pins short of the 35% it then had; the tile keeps 65% for it since (``rebuild-tile-2``)
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
