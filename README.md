@@ -28,7 +28,7 @@ tag and operation-code widths behind the tile's `rtl` check, and a
 microarchitecture that decodes a round in 950.5 cycles on average instead of
 1,259.1 (`bench-15`). The tile's port budgets were also split anew. Both levels
 must be rebuilt from that RTL with `make signoff`. The tile's rebuild was
-started (`rebuild-tile-1`); the figures below are those of the databases of
+started (`rebuild-tile-2`); the figures below are those of the databases of
 record unless a row names a later run.
 
 ## Targets and results
@@ -88,55 +88,70 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 - `doc/design_review.rst`: faults found in the plan and their fixes
 - `doc/model.rst`, `doc/verification.rst`, `doc/protocol_models.rst`: reference model, bench, own scripts and protocol models
 
+## Closed since the databases of record
+
+- Throughput: the reworked decode runs the link rounds beside the weight
+  stream and init beside the first sweep, folds the pick pass into the join,
+  overlaps the frame reads with the output and has six growth slots. The paced
+  workload reads 950.5 cycles per round against 1,000 (mean block 7,604
+  cycles, slowest 8,311), and every bench run passes at both levels
+  (`bench-15`, `bench-16`, `runs/throughput.rst`). The changed plan was
+  reviewed before its RTL (faults T1 to T12 in `doc/design_review.rst`), and
+  the Murphi models follow it (`model-thru-1`).
+- Tags and operation codes are sized to the values they carry, the cause of
+  the tile's `rtl` difference (`runs/rtl_random.rst`).
+- Resets: the register block takes no APB request for 48 cycles after the core
+  leaves reset, whatever the request level, and the APB slave raises a request
+  only while the transfer is on the bus. The four-state run passes at both
+  levels in every reset order (`four-state-8`), and the bench tests each reset
+  alone, together, each released first and in every cycle of a transfer.
+- Tile port budgets: the tile keeps 35% of the period (45% for its three
+  enables without a port register, 65% for `scan_en`), derived from measured
+  sides (`port-budgets-1`, `doc/implementation.rst`, Tile ports).
+- Idle power is measured with both levels' extracted parasitics (`power-9`,
+  0.0156).
+- Hand-off views (`make views`, `views-1`) and integration notes
+  (`doc/integration.rst`).
+- The top's hold repair holds every boundary endpoint to 15 ps more, which
+  left global route at -6.8 ps of hold where the flow of record had -27.0 ps
+  (`top-trial-1`).
+- CI runs the tile flow through global placement only (`ci-gp-1`), and a kept
+  `build/` is redone only where the inputs' content changed (`source-dates-1`).
+- The size estimates were corrected to the first synthesis, and the outline is
+  a sign-off goal (`signoff/*.limits.toml`).
+
 ## Open
 
-- The top's complete sign-off run on the fourth ECO round (`so-top-13`) reads
-  SIGNOFF OPEN qdec: open on mutants, the throughput goal and `levels` (below).
-- Flat timing of both levels on their joined SPEF (`flat-13`) passes setup
-  (+5.5 ps at SS) and port skew (every tile within 40.9 ps of its mean) and
-  fails hold at FF by 2.3 ps on one tile-to-station path,
-  `u_tile_0/xss_data[30]` to `g_spine[0].u_station/response_data[30]`, whose
-  wire the fourth round's route changed (sign-off read +14.1 ps there before
-  the round and +4.8 ps after). The fourth round took the 639 endpoints under
-  5 ps of the third round's flat list to 7; a fifth round on `flat-13`'s list
-  has not been run (`runs/top_route.rst`).
+- Both levels must be rebuilt from the changed RTL and constraints with
+  `make signoff`, which has not yet run end to end from a clean checkout. The
+  tile's rebuild is under way (`rebuild-tile-2`). Until then the sign-off runs
+  of record are `so-tile-6` (SIGNOFF OPEN on its `rtl` check) and `so-top-13`
+  (SIGNOFF OPEN qdec on mutants, `levels` and the throughput goal, all on the
+  RTL of record).
+- Flat timing of the databases of record (`flat-13`) passes setup (+5.5 ps at
+  SS) and port skew (every tile within 40.9 ps of its mean) and fails hold at
+  FF by 2.3 ps on one tile-to-station path (`runs/top_route.rst`). The
+  boundary margin is meant to take such paths in the rebuild.
+- Top mutants are 25 of 30 against 26 on the reworked RTL (`fn1`). Four
+  survivors are argued in `runs/mutants.rst` to change no port in any
+  reachable state or only after 65,528 rounds in one shot; three are new with
+  the rework and wait for tests. The tile passes both bars.
+- The tile's `rtl` check waits for the tile routed from the changed RTL.
+- The paced workload's slowest block takes 8,311 cycles, over the 8,000 of
+  one block, which the 64-round rings absorb; the aim of 900 cycles per round
+  was not reached (`runs/throughput.rst`).
+- Directed tests for the review's faults T1, T2 and T9 are not written.
+- Idle power has not been run on the fourth ECO round's netlist or on any
+  netlist of the changed RTL.
 - The ECO reads the parasitics of the nets it changes only as far as they
   still match their pins. A clock buffer added at a register hid its leaf wire
   and so 15.7 ps of hold in the second round; the third round holds such
-  registers to 25 ps more, but the reading itself is not corrected. Its own
-  slack after the route reads its own extraction, which loses 2,002 flat names
-  with slashes, so only sign-off's figures stand for the ECO'd top.
+  registers to 25 ps more, but the reading itself is not corrected. Only
+  sign-off's figures stand for the ECO'd top.
 - The flow's own final report of `top-route-7` reads its SPEF with `/` as
-  divider and misses the names that came back from the DEF trip with plain
-  slashes, so its slack figures do not stand. `top-route-7` went through DEF
-  after its tree, to take the routed tile's abstract, and `global_connect` was
-  run again on its final database. A clean build places the top with that
-  abstract from the start; it has not been run to the end since
-  (`runs/top_route.rst`).
-- `make signoff` (both levels from RTL, four ECO rounds at the top with a
-  flat timing run before the fourth, and every sign-off run) has not been run
-  end to end from a clean checkout; the rounds of record were run with the ECO
-  script of their commit (`runs/runs.rst`).
-- The tile's `rtl` check fails on a fault of the check: its flattened reading
-  turns the slot tag bits without reset into constants (row
-  `qdec_tile:rtl:random`, again under signoff 1.6d in `so-tile-rtl7`). The own
-  side-by-side check of the RTL and the routed tile from reset stands in
-  (`rtl-random-2`, `runs/rtl_random.rst`). Since the tile reads OPEN, the
-  top's `levels` check is open.
-- Throughput is 1,259 cycles per round against 1,000 (`runs/throughput.rst`).
-- Idle power is measured on the routed netlists without wire parasitics, on
-  the top of the third ECO round (`power-7`, 0.0142); the fourth round's
-  netlist, which is signed off and has 693 more hold buffers, has not been
-  run. The power script renames the slashes in the flat names for OpenSTA's
-  activity reader, which takes no slash inside a name (`runs/power_ratio.rst`).
-- The four-state run passes for the tile and fails for the top when both
-  resets are released at their minimum lengths (`runs/four_state.rst`).
-- Top mutants are one short of the all-modules bar (25 of 30); the five
-  survivors change no output in any run (`runs/mutants.rst`).
-- The ECO stage (`make tile-eco`, `runs/tile_eco.rst`) swaps SLVT cells to
-  LVT by slack; it is not in the signed-off tile.
-- The specification's size estimates (24,000 cells a tile, 16,000 of the
-  top's own, about 208,000 in all) were corrected to the first synthesis:
-  about 48,000 a tile and 44,000 of the top's own, with each locked `cells`
-  setting twice that (doc/specification.rst, Sizing). The whole die holds
-  445,584 logic cells routed.
+  divider and misses names with plain slashes, so its slack figures do not
+  stand (`runs/top_route.rst`).
+- The ECO stage of the tile (`make tile-eco`, `runs/tile_eco.rst`) swaps SLVT
+  cells to LVT by slack; it is not in the tile of record.
+- The shares of the static drop, 0.6% in the tile and 1.4% at the top, use the
+  whole of the specification's 2% per rail (`doc/integration.rst`).
