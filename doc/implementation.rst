@@ -45,7 +45,7 @@ at the core.
      - 10,316
      - 56.7%
 
-The CI check holds the placed tile to 52% within 3 points. The routed tile is
+The CI check holds the tile after global placement to 52% within 3 points. The routed tile is
 above that band, because the clock tree and hold repair add about 2.4 points
 after placement. The macros take 3,683 um2 of the core.
 
