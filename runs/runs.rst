@@ -1316,6 +1316,15 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - scan_en's tree to the SE pins short of the 35% it then had; the tile keeps 65% for it since (``rebuild-tile-2``)
+   * - ``ci10``
+     - 2955a2f
+     - CI dry run: ``.ci/run`` in a clean clone with an empty HOME, on a machine shared with a tile flow and a mutant run
+     -
+     -
+     -
+     -
+     -
+     - CI_RC=0 in 28 min 22 s; tile mutants pass both bars, top mutants open (25 of 30, pending row), both early runs and the floorplan check pass
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
