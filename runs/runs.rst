@@ -1308,7 +1308,7 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      - all 14 and 13 items pass; 950.5 cycles per round, latency 7 on every tile
    * - ``rebuild-tile-1``
-     - 91abc82
+     - f5c2a30
      - the tile's rebuild from the merged RTL with the new port budgets, stopped in the repair after the tree
      - -66.7
      -
@@ -1325,6 +1325,15 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - CI_RC=0 in 28 min 22 s; tile mutants pass both bars, top mutants open (25 of 30, pending row), both early runs and the floorplan check pass
+   * - ``rebuild-tile-2``
+     - fc3a5a6
+     - ``make tile-views FLOW_THREADS=6`` from synthesis, the changed RTL and budgets
+     - +36.7
+     - 0
+     - +0.4 ps (flow's report)
+     - 0
+     - 0
+     - 49,446 logic cells routed, 57% utilization; LEF and three Liberty views written; sign-off not run
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -1335,7 +1344,7 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 (``so-top-5`` to ``mut-top-3``, ``fn1``), ``power_ratio.rst`` (``power-1`` to
 ``power-9``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
 ``top-route-7``, ``top-eco-2`` to ``top-eco-9``, ``so-top-9t``, ``so-top-9l``, ``flat-9``, ``top-eco2-1``, ``top-eco2-2``, ``so-top-10``, ``top-eco3-1``, ``so-top-11``, ``so-top-12``, ``flat-11``, ``flat-12``, ``top-eco4-1``, ``top-eco4-2``, ``so-top-13``, ``flat-13``, ``boundary-1``, ``top-trial-1``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
-``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).
+``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``), ``rebuild.rst`` (``rebuild-tile-1``, ``rebuild-tile-2``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) 
 ``top_placed.png`` (``top-place-4``) and ``top_routed.png`` (the GDS of
