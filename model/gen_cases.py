@@ -532,6 +532,14 @@ def case_clusters():
         weights.set("X", position, 70)
     shot.pauli(11, (20, 0), PAULI_Z)
     shot.pauli(11, (6, 30), PAULI_Z)
+
+    # Block 1, tile 6: the edges of the four qubits below have the boundary as their first end,
+    # so a join's add is followed by a mark of the second end alone. One error on each in four
+    # rounds keeps more of these joins in flight than the engine has slots.
+    for position in ((24, 0), (26, 0), (25, 30), (27, 30)):
+        weights.set("X", position, 70)
+        for rnd in range(8, 12):
+            shot.pauli(rnd, position, PAULI_Z)
     centre = (4, 10)
     weights.set("X", (3, 9), 40)
     weights.set("X", (4, 10), 40)
