@@ -143,8 +143,8 @@ Runs
      - model case: distance 7, errors on its right and bottom edges, refused ``CTRL`` writes
      - DR7, slot masks
    * - ``clusters``
-     - model case: seam pairs, a cluster over all eight tiles, boundary from two sides, concurrent links on one root, all classes, cheap time-like edges, lone defects that need their active bit
-     - DR1, DR2, DR7, DR8, DR11; writes of the active map, the root cache's parity, the end of the time-like edges, a frame bit of tile 2
+     - model case: seam pairs, a cluster over all eight tiles, boundary from two sides, concurrent links on one root, all classes, cheap time-like edges, lone defects that need their active bit, tile 6's edges whose first end is the boundary
+     - DR1, DR2, DR7, DR8, DR11; writes of the active map, the root cache's parity, the end of the time-like edges, a frame bit of tile 2, joins that mark only their second end, with three growth slots busy at once
    * - ``resets``
      - each reset alone in mid-traffic, both resets with either released first and released together, a reset with the tiles gated, a long core reset, first accesses after each reset
      - the reset rules of *Resets* and *APB*; DR4, R1, R2
@@ -329,6 +329,15 @@ has directed items for them, described with each mutant in the run record
   ``SWEEPS`` differs.
 * A Z error on qubit (10, 1) gives a correction in the first column of tile
   2's third frame row.
+* In tile 6, the X edges of qubits (24, 0), (26, 0), (25, 30) and (27, 30)
+  have the boundary as their first end, so a join of one of them adds and
+  then marks only its second end. A Z error on each in rounds 8 to 11 sends
+  all sixteen to the boundary in one class-3 sweep, with enough of them in
+  flight at once that the third growth slot takes one. A slot that does not
+  go on to the mark repeats its add, the join never ends, and the run fails on
+  its ``POLL`` limit with the corrections from block 1 on missing. This item
+  was seen to fail on the mutant that does so in slot 2 of tile 6 (top 100 of
+  run ``fn1``), by hand and in run ``mut-top-4``.
 
 With these the tile's draw catches 27 of 30 over all modules and 16 of 20 in
 control logic (run ``mut-tile-2``), and the top's 25 of 30, one short of the bar, and 17 of 20 (run
@@ -338,6 +347,15 @@ unchanged (run ``mut-top-3``, 25 of 30 and 17 of 20, 99.3% of lines and 98.5%
 of branches). Of the five top survivors, four change no port in any state that
 a run can reach, and the fifth changes one only after 65,528 rounds in one
 shot. The run record gives the reason for each.
+
+The throughput rework moved the top's draw (run ``fn1``, 25 of 30 and 18 of
+20). Of its three new survivors, one is caught by the tile 6 item above (run
+``mut-top-4``, 25 of 30 and 19 of 20, 99.5% of lines and 98.7% of branches).
+The other two change no port: an early load of the sequencer's class mask that
+the end of the class-0 sweep always overwrites before it is read, and a
+stream end that tile 4 shows while its stream is stopped, which the sequencer
+reads only together with the other seven tiles, whose streams are stopped
+after the same step.
 
 Checking the checks
 -------------------

@@ -265,3 +265,127 @@ commit (1e9fe64), which checks the reset fix's APB rules, was not put through
 the mutants, because on main's register block its ``reset_sweep`` run fails
 with no mutant on (*Baradero-QDEC verification*, *Reset runs on two register
 blocks*).
+
+The reworked RTL
+----------------
+
+The throughput rework changed the sequencer, the weight unit and the growth
+engine, so the top's draw changed with it. On the merged RTL (run ``fn1``,
+f881da0) the top caught 25 of 30 over all modules and 18 of 20 in control
+logic. Seven mutants survived. Four are the old survivors of *Survivors left*
+under new numbers (top 19 is the round bit 3 of the west-to-centre gate, top
+21 the reset-sync hold count, top 23 the core clock-gate enable and top 29 the
+erasure-map write of tile 0), and the reasons given there still hold. The
+other three are new. We read each in the mutated netlist of ``fn1`` to find
+the slot or tile that it touches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - mutant
+     - change
+     - what it does, and the answer
+   * - top 100
+     - ``qdec_growth.sv:700`` in tile 6, the boundary test of end b inverted
+       for ``step``, in slot 2
+     - After a successful add of an edge whose end a is a boundary node, the
+       slot keeps ``STEP_ADD`` instead of going to ``STEP_MARK_B``, so it
+       sends the add again, forever, and the join never ends. At distance 31
+       tile 6 has four such edges a layer, the X edges of column 0 in even
+       rows and of column 30 in odd rows. Slots are taken lowest first, so
+       slot 2 gets one only while slots 0 and 1 are busy. The ``clusters``
+       case now puts a Z error on each of the four qubits, (24, 0), (26, 0),
+       (25, 30) and (27, 30), in rounds 8 to 11, with their edges at weight
+       70 (class 3). Every one goes to the boundary over its own edge in the
+       class-3 sweep of block 1, and the joins of that sweep have several of
+       them in flight at once.
+   * - top 2
+     - ``qdec_sequencer.sv:320``, ``offer_after_end`` stuck at 1 as the
+       condition of the class-mask load after an offer
+     - An offer of the class-0 sweep that leaves nothing queued before the
+       stream has ended also loads ``class_mask``, from the classes seen so
+       far. No port shows it. The mask is read only when a rebuild picks the
+       next class, and the two ways out of the class-0 sweep into its rebuild
+       (after an offer and after a join) both load the mask from
+       ``classes_seen`` in the same edge, with or without the mutant. Later
+       sweeps never load it, so every read finds the same value.
+   * - top 92
+     - ``qdec_weight.sv:100`` in tile 4, ``running && step_last`` stuck at 1
+       in the logic of ``finished``
+     - ``finished`` is set in every cycle but a sweep start, so tile 4 shows
+       ``seq_ended`` whenever its stream is idle: while it is stopped, and
+       from reset to the first sweep. No port shows it. ``seq_ended`` goes
+       only to the sequencer, which reads the AND of all eight tiles when it
+       sends an offer. Every stream issues one step a cycle from the same
+       sweep command and stops after the same step on the same ``SEQ_STOP``
+       (*Baradero-QDEC specification*, *Block sequence*), so whenever tile 4's
+       stream is stopped or not yet started the other seven show no end, and
+       when the streams have ended tile 4 shows the end with or without the
+       mutant.
+
+The check's proofs gave no verdict for top 2 and top 92 on the full top (their
+proof logs in ``fn1`` are empty), so both stay survivors.
+
+Top 100 was first checked with the mutant bench of ``fn1`` and the new case
+files (``+cases=``, ``+signoff_mutant=100``): the ``clusters`` run hangs in
+block 1, while the same bench with no mutant passes. An earlier version with
+errors on only two of the four qubits, (26, 0) and (25, 30), passed with the
+mutant, because the two joins took slots 0 and 1. Then a copy of the branch
+with the mutant written into the RTL of slot 2 of tile 6 was run by hand
+(run ``hand-100``, ``signoff run signoff/qdec.toml -j 1 --only
+design,bench``). ``clusters`` failed and every other run passed.
+
+.. code-block:: text
+
+   fail run/test=clusters: BENCH FAIL 6 errors in clusters, after: ERROR at
+   177650.253 ns in clusters: 0x00c reads 0x0000000f after 100000 cycles of
+   polling for 0x00000000 under mask 0x00000002
+
+The block summary of ``model/gen_cases.py`` shows block 1 of ``clusters``
+with the same sweeps (0 to 3) and its boundary cluster grown from 33 to 49
+nodes over five tiles, and the case grew by 16 expected words.
+
+Results
+~~~~~~~
+
+``mut-top-4`` is ``signoff run signoff/qdec.toml -j 4 --only
+lock,design,bench,coverage,mutants`` on c1d2101, the case change alone on
+main's RTL, so the draw is that of ``fn1``. It ran beside ``hand-100`` and
+the tile's bench, on a machine shared with other work. The tile's
+bench on the same commit (``bench-tile-mut2``, ``signoff run
+signoff/qdec_tile.toml -j 1 --only lock,design,bench``) passed all ten runs
+in 23.4 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fn1``
+     - ``mut-top-4``
+   * - caught over all modules (bar 26 of 30)
+     - 25
+     - 25
+   * - caught in control logic (bar 14 of 20)
+     - 18
+     - 19
+   * - lines
+     - 99.5% (2,295 of 2,307)
+     - 99.5% (2,295 of 2,307)
+   * - branches
+     - 98.7% (919 of 931)
+     - 98.7% (919 of 931)
+   * - bench, ten runs (Verilator CPU seconds)
+     -
+     - 22.6
+   * - whole run (wall clock)
+     -
+     - 39 min
+
+Every run passed with no mutant on. Top 100 is now caught, as a hang in
+``clusters``. The survivors over all modules are top 2 and the four old ones,
+and top 92 is the one survivor in control logic, so the top stays one short of
+its bar over all modules while it passes in control logic. Of the five, top 2
+and the three old ones of *Survivors left* change no port in any state that a
+run can reach, and top 19 changes one only after 65,528 rounds in one shot, so
+no test within the bench's 40 s can close the gap of one.
