@@ -1334,6 +1334,33 @@ tree on, clocks are propagated and hold is the worst after repair.
      - 0
      - 0
      - 49,446 logic cells routed, 57% utilization; LEF and three Liberty views written; sign-off not run
+   * - ``hand-100``
+     - c1d2101 with the mutant in the RTL
+     - top bench with the growth survivor written into slot 2 of tile 6
+     -
+     -
+     -
+     -
+     -
+     - ``clusters`` hangs in block 1, every other run passes
+   * - ``mut-top-4``
+     - c1d2101
+     - top bench, coverage and mutants with the longer ``clusters`` case
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30 over all modules, a miss, and 19 of 20 in control logic; 99.5% of lines, 98.7% of branches; ten runs 22.6 s; 39 min
+   * - ``bench-tile-mut2``
+     - c1d2101
+     - tile bench with the longer ``clusters`` case
+     -
+     -
+     -
+     -
+     -
+     - all runs pass, 23.4 s
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -1341,7 +1368,7 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 (``tile-cts-1`` to ``tile-final-3``), ``top_place.rst`` (``top-place-1`` to
 ``top-place-4``), ``top_clock.rst`` (``top-cts-1`` to ``top-cts-4``),
 ``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``), ``mutants.rst``
-(``so-top-5`` to ``mut-top-3``, ``fn1``), ``power_ratio.rst`` (``power-1`` to
+(``so-top-5`` to ``mut-top-3``, ``fn1``, ``hand-100``, ``mut-top-4``), ``power_ratio.rst`` (``power-1`` to
 ``power-9``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
 ``top-route-7``, ``top-eco-2`` to ``top-eco-9``, ``so-top-9t``, ``so-top-9l``, ``flat-9``, ``top-eco2-1``, ``top-eco2-2``, ``so-top-10``, ``top-eco3-1``, ``so-top-11``, ``so-top-12``, ``flat-11``, ``flat-12``, ``top-eco4-1``, ``top-eco4-2``, ``so-top-13``, ``flat-13``, ``boundary-1``, ``top-trial-1``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
 ``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``), ``rebuild.rst`` (``rebuild-tile-1``, ``rebuild-tile-2``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).

@@ -57,7 +57,7 @@ estimates. Runs are described in `runs/`.
 | bench on RTL | every run passes, under 40 s | every run passes at both levels on the changed RTL; 33.5 s at the top on the RTL of record, not timed since | `bench-15`, `bench-16`, 669e1d3; `so-top-5`, 8601a8b |
 | no control output unknown after reset | four-state run, each reset order | both levels pass with the resets together, each released first, and each alone in mid-transfer | `four-state-8`, 038afbb |
 | coverage | 90% of lines and branches | on the reworked RTL: top 99.5% and 98.7%, tile 99.5% and 98.7% | `fn1`, f881da0 |
-| mutants | 26 of 30, 14 of 20 in control | on the reworked RTL: tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 18 of 20 | `fn1`, f881da0; `ci10` |
+| mutants | 26 of 30, 14 of 20 in control | on the reworked RTL: tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 19 of 20 | `fn1`, f881da0 (tile); `mut-top-4`, c1d2101 (top) |
 | scan | every flop on a chain | tile 2 chains of 3,539, top 9 chains with the tiles' (67,463 scan flops); shift simulation passes on the routed netlists of both levels | `scan-tile-5`; `scan-top-13` on `so-top-13` (fourth ECO round) |
 
 ## Using it
@@ -134,10 +134,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   SS) and port skew (every tile within 40.9 ps of its mean) and fails hold at
   FF by 2.3 ps on one tile-to-station path (`runs/top_route.rst`). The
   boundary margin is meant to take such paths in the rebuild.
-- Top mutants are 25 of 30 against 26 on the reworked RTL (`fn1`). Four
-  survivors are argued in `runs/mutants.rst` to change no port in any
-  reachable state or only after 65,528 rounds in one shot; three are new with
-  the rework and wait for tests. The tile passes both bars.
+- Top mutants are 25 of 30 against 26 on the reworked RTL (`mut-top-4`).
+  The five survivors are argued in `runs/mutants.rst` to change no port in any
+  reachable state, or only after 65,528 rounds in one shot. The growth
+  engine's new survivor is caught by a longer `clusters` case. The tile passes
+  both bars.
 - The tile's `rtl` check waits for the tile routed from the changed RTL.
 - The paced workload's slowest block takes 8,311 cycles, over the 8,000 of
   one block, which the 64-round rings absorb; the aim of 900 cycles per round
