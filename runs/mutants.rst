@@ -324,6 +324,15 @@ the slot or tile that it touches.
        when the streams have ended tile 4 shows the end with or without the
        mutant.
 
+Top 92 was also run by hand in a copy of c1d2101 with the mutant written into
+tile 4's weight unit and a print of the sequencer's view of ``seq_ended``
+(run ``hand-92``, a Verilator build with the bench's flags). ``workload``,
+``backpressure`` and ``clusters`` pass. In each of them the sequencer saw
+tile 4 alone show the end once, between reset and the first sweep, and in
+``workload`` also twice at an offer sent just after a resume, which is
+exactly the stopped stream of the table. The other seven showed no end at
+those times, so the offer did not end the sweep.
+
 The check's proofs gave no verdict for top 2 and top 92 on the full top (their
 proof logs in ``fn1`` are empty), so both stay survivors.
 
