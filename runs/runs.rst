@@ -1361,6 +1361,15 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - all runs pass, 23.4 s
+   * - ``hand-92``
+     - c1d2101 with the mutant in tile 4's weight unit
+     - Verilator build with the bench's flags and a print of the sequencer's ``seq_ended``
+     -
+     -
+     -
+     -
+     -
+     - ``workload``, ``backpressure`` and ``clusters`` pass; tile 4 alone shows the end after reset and at two offers after a resume, never with the other seven
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -1368,7 +1377,7 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 (``tile-cts-1`` to ``tile-final-3``), ``top_place.rst`` (``top-place-1`` to
 ``top-place-4``), ``top_clock.rst`` (``top-cts-1`` to ``top-cts-4``),
 ``yosys_reading.rst`` (``bench-tile-y1`` to ``mut-top-y1``), ``mutants.rst``
-(``so-top-5`` to ``mut-top-3``, ``fn1``, ``hand-100``, ``mut-top-4``), ``power_ratio.rst`` (``power-1`` to
+(``so-top-5`` to ``mut-top-3``, ``fn1``, ``hand-100``, ``hand-92``, ``mut-top-4``, ``bench-tile-mut2``), ``power_ratio.rst`` (``power-1`` to
 ``power-9``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
 ``top-route-7``, ``top-eco-2`` to ``top-eco-9``, ``so-top-9t``, ``so-top-9l``, ``flat-9``, ``top-eco2-1``, ``top-eco2-2``, ``so-top-10``, ``top-eco3-1``, ``so-top-11``, ``so-top-12``, ``flat-11``, ``flat-12``, ``top-eco4-1``, ``top-eco4-2``, ``so-top-13``, ``flat-13``, ``boundary-1``, ``top-trial-1``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
 ``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``), ``rebuild.rst`` (``rebuild-tile-1``, ``rebuild-tile-2``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).
