@@ -59,3 +59,12 @@ extraction, and sign-off has not run on the result.
 The final report's hold reading is thin at the input ports, whose minimum
 delay is 0. Sign-off's own extraction decides it. The tile's sign-off run, its
 views for the top and the top's rebuild come next.
+
+Top
+---
+
+``rebuild-top-1`` (``make top-place FLOW_THREADS=8``) synthesized the top on
+the routed tile's abstract and placed it: the top's own logic is 44,110 cells
+at synthesis (44,219 for the RTL of record), and the core is 73% full with the
+tiles. Global placement took 16 minutes. The tree and the rest of the top's
+flow come next, then the ECO rounds and sign-off.
