@@ -1371,7 +1371,7 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      - ``workload``, ``backpressure`` and ``clusters`` pass; tile 4 alone shows the end after reset and at two offers after a resume, never with the other seven
    * - ``rebuild-top-1``
-     - 6cca906
+     - 44581e1
      - ``make top-place FLOW_THREADS=8`` on the abstract of ``rebuild-tile-2``
      -
      -
