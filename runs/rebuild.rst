@@ -66,5 +66,16 @@ Top
 ``rebuild-top-1`` (``make top-place FLOW_THREADS=8``) synthesized the top on
 the routed tile's abstract and placed it: the top's own logic is 44,110 cells
 at synthesis (44,219 for the RTL of record), and the core is 73% full with the
-tiles. Global placement took 16 minutes. The tree and the rest of the top's
-flow come next, then the ECO rounds and sign-off.
+tiles. Global placement took 16 minutes.
+
+``rebuild-top-2`` (``make top-cts``) built the tree and repaired after it,
+with the boundary hold margin::
+
+    [INFO FLW-0102] boundary hold: 924 endpoints under 25 ps held to 15 ps more
+    [INFO FLW-0070] hold round 1: 2855 endpoints under 10 ps (up to 25 ...), 2855 given 6575 buffers, ...
+    [INFO FLW-0070] hold round 3: 15 endpoints under 10 ps (up to 25 ...), 15 given 15 buffers, ...; worst hold now 10.0 ps
+
+After the tree the worst setup slack is -17.5 ps on placement's estimate, and
+the worst hold +9.8 ps, where the flow of record (``top-route-7``) left
+-15.9 ps of hold and seven endpoints without setup room. Global route, the
+detailed route, the ECO rounds and sign-off come next.

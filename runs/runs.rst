@@ -1379,6 +1379,15 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - the top's own logic 44,110 cells at synthesis (44,219 of record); placed, 73% of the core with the tiles; global placement 16 min
+   * - ``rebuild-top-2``
+     - a928145
+     - ``make top-cts FLOW_THREADS=8`` on ``rebuild-top-1``, with the boundary hold margin
+     - -17.5
+     - -17.5
+     - +9.8 ps
+     -
+     -
+     - 924 boundary endpoints held to 15 ps more; 6,718 hold buffers in three rounds, none left without setup room; 7 min 28 s
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -1389,7 +1398,7 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 (``so-top-5`` to ``mut-top-3``, ``fn1``, ``hand-100``, ``hand-92``, ``mut-top-4``, ``bench-tile-mut2``), ``power_ratio.rst`` (``power-1`` to
 ``power-9``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
 ``top-route-7``, ``top-eco-2`` to ``top-eco-9``, ``so-top-9t``, ``so-top-9l``, ``flat-9``, ``top-eco2-1``, ``top-eco2-2``, ``so-top-10``, ``top-eco3-1``, ``so-top-11``, ``so-top-12``, ``flat-11``, ``flat-12``, ``top-eco4-1``, ``top-eco4-2``, ``so-top-13``, ``flat-13``, ``boundary-1``, ``top-trial-1``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
-``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``), ``rebuild.rst`` (``rebuild-tile-1``, ``rebuild-tile-2``, ``rebuild-top-1``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).
+``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``), ``rebuild.rst`` (``rebuild-tile-1``, ``rebuild-tile-2``, ``rebuild-top-1``, ``rebuild-top-2``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) 
 ``top_placed.png`` (``top-place-4``) and ``top_routed.png`` (the GDS of
