@@ -29,8 +29,9 @@ microarchitecture that decodes a round in 950.5 cycles on average instead of
 1,259.1 (`bench-15`). The tile's port budgets were also split anew. Both levels
 must be rebuilt from that RTL with `make signoff`. The tile has been routed
 from it with 0 violations (`rebuild-tile-2`, flow's own report: setup
-+36.7 ps, hold +0.4 ps, 57% utilization; `runs/rebuild.rst`), and its sign-off
-and the top's rebuild come next. The figures below are those of the
++36.7 ps, hold +0.4 ps, 57% utilization; `runs/rebuild.rst`), and the top has
+been placed on its abstract and has its tree (`rebuild-top-2`: hold +9.8 ps
+after repair). The tile's sign-off and the rest of the top come next. The figures below are those of the
 databases of record unless a row names a later run.
 
 ## Targets and results
@@ -126,7 +127,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 
 - Both levels must be rebuilt from the changed RTL and constraints with
   `make signoff`, which has not yet run end to end from a clean checkout. The
-  tile is routed (`rebuild-tile-2`) and not yet signed off. Until then the sign-off runs
+  tile is routed (`rebuild-tile-2`) and not yet signed off, and the top has
+  its tree (`rebuild-top-2`). Until then the sign-off runs
   of record are `so-tile-6` (SIGNOFF OPEN on its `rtl` check) and `so-top-13`
   (SIGNOFF OPEN qdec on mutants, `levels` and the throughput goal, all on the
   RTL of record).
