@@ -1388,6 +1388,15 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - 924 boundary endpoints held to 15 ps more; 6,718 hold buffers in three rounds, none left without setup room; 7 min 28 s
+   * - ``ci11``
+     - 6cca906
+     - CI dry run on the last code commit, clean clone, empty HOME, beside the top's rebuild
+     -
+     -
+     -
+     -
+     -
+     - CI_RC=0 in 29 min 15 s; tile mutants pass both bars, top mutants open (25 of 30, pending row)
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
