@@ -66,9 +66,34 @@ model:
 signoff: signoff-tile signoff-top
 	$(MAKE) -k own-checks
 
+# The flows, views and own scripts, whose variables the stamps below name
+include flow/tile.mk
+include flow/top.mk
+include flow/views.mk
+include scripts/four_state.mk scripts/power.mk
+include scripts/flat_timing.mk scripts/scan_shift.mk scripts/slvt_share.mk scripts/latency.mk scripts/rtl_random.mk
+
+# Each sign-off run, ECO round and views folder leaves a stamp (a file named *.done) when it
+# ends well, and is done again only when a database or file that it reads is newer. A kept
+# build/ then goes on from the first step whose inputs changed (see source-dates). Sign-off runs
+# empty their folder, their stamp with it, before they start.
+SO = build/signoff
+TOP_VARIANTS = $(TOP_WORK)/results/asap7/qdec
+SIGNOFF_CONFIG = $(wildcard signoff/*.toml) signoff/pending
+SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) $(shell git ls-files designs constraints rtl tb tests model 2>/dev/null)
+TOP_ECO_SCRIPTS = $(wildcard flow/top/*.tcl) flow/top/config.mk flow/top/eco_reroute_pins.txt
+
 signoff-tile: tile-views
+	$(MAKE) --no-print-directory $(SO)/qdec_tile/signoff.done
+	$(MAKE) --no-print-directory $(VIEWS_TILE)/views.done
+
+$(SO)/qdec_tile/signoff.done: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/qdec_tile_views.stamp $(SIGNOFF_INPUTS)
 	$(SIGNOFF) run signoff/qdec_tile.toml
-	$(MAKE) views-tile
+	touch $@
+
+$(VIEWS_TILE)/views.done: $(SO)/qdec_tile/signoff.done
+	$(MAKE) --no-print-directory views-tile
+	touch $@
 
 # The routed top is judged for the parasitics that its first ECO round reads, and each round's
 # result for those of the next; the top after the fourth round (eco4) is the one signed off.
@@ -77,29 +102,55 @@ signoff-tile: tile-views
 # The last round's variant is the top's database of record (TOP_RECORD_VARIANT).
 signoff-top: signoff-tile
 	$(MAKE) top-final
-	$(SIGNOFF) run signoff/qdec.toml -D top=base --only parasitics,slack --out build/signoff/qdec-base
-	$(MAKE) top-eco QDEC_ECO_SPEF_DIR=$(CURDIR)/build/signoff/qdec-base/parasitics
-	$(SIGNOFF) run signoff/qdec.toml -D top=eco --only parasitics,slack --out build/signoff/qdec-eco
+	$(MAKE) --no-print-directory $(SO)/qdec/signoff.done
+	$(MAKE) --no-print-directory $(VIEWS_TOP)/views.done
+
+# The top's database of a variant, and the sign-off run that extracts it and reads its slack:
+# $(1) variant, $(2) the stamp that says the database is complete
+define top_slack_run
+$(SO)/qdec-$(1)/slack.done: $(2) $(SO)/qdec_tile/signoff.done $(SIGNOFF_CONFIG)
+	$$(SIGNOFF) run signoff/qdec.toml -D top=$(1) --only parasitics,slack --out $(SO)/qdec-$(1)
+	touch $$@
+endef
+
+$(TOP_VARIANTS)/base/6_final.done: $(TOP_VARIANTS)/base/6_final.odb
+	touch $@
+
+$(eval $(call top_slack_run,base,$(TOP_VARIANTS)/base/6_final.done))
+$(eval $(call top_slack_run,eco,$(TOP_VARIANTS)/eco/eco.done))
+$(eval $(call top_slack_run,eco2,$(TOP_VARIANTS)/eco2/eco.done))
+$(eval $(call top_slack_run,eco3,$(TOP_VARIANTS)/eco3/eco.done))
+
+$(TOP_VARIANTS)/eco/eco.done: $(SO)/qdec-base/slack.done $(TOP_ECO_SCRIPTS)
+	$(MAKE) top-eco QDEC_ECO_SPEF_DIR=$(CURDIR)/$(SO)/qdec-base/parasitics
+	touch $@
+
+$(TOP_VARIANTS)/eco2/eco.done: $(SO)/qdec-eco/slack.done $(TOP_ECO_SCRIPTS)
 	$(MAKE) top-eco TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 QDEC_ECO_ROUTE_SCAN_NETS=0 \
-	  QDEC_ECO_SPEF_DIR=$(CURDIR)/build/signoff/qdec-eco/parasitics
-	$(SIGNOFF) run signoff/qdec.toml -D top=eco2 --only parasitics,slack --out build/signoff/qdec-eco2
+	  QDEC_ECO_SPEF_DIR=$(CURDIR)/$(SO)/qdec-eco/parasitics
+	touch $@
+
+$(TOP_VARIANTS)/eco3/eco.done: $(SO)/qdec-eco2/slack.done $(TOP_ECO_SCRIPTS)
 	$(MAKE) top-eco TOP_ECO_FROM=eco2 TOP_ECO_VARIANT=eco3 QDEC_ECO_ROUTE_SCAN_NETS=0 \
-	  QDEC_ECO_SPEF_DIR=$(CURDIR)/build/signoff/qdec-eco2/parasitics
-	$(SIGNOFF) run signoff/qdec.toml -D top=eco3 --only parasitics,slack --out build/signoff/qdec-eco3
-	$(MAKE) flat-hold-list FLAT_TOP_OUT=build/signoff/qdec-eco3 FLAT_TILE_OUT=build/signoff/qdec_tile
-	$(MAKE) top-eco TOP_ECO_FROM=eco3 TOP_ECO_VARIANT=$(TOP_RECORD_VARIANT) QDEC_ECO_ROUTE_SCAN_NETS=0 \
-	  QDEC_ECO_SPEF_DIR=$(CURDIR)/build/signoff/qdec-eco3/parasitics \
+	  QDEC_ECO_SPEF_DIR=$(CURDIR)/$(SO)/qdec-eco2/parasitics
+	touch $@
+
+$(TOP_VARIANTS)/eco4/eco.done: $(SO)/qdec-eco3/slack.done $(TOP_ECO_SCRIPTS)
+	$(MAKE) flat-hold-list FLAT_TOP_OUT=$(SO)/qdec-eco3 FLAT_TILE_OUT=$(SO)/qdec_tile
+	$(MAKE) top-eco TOP_ECO_FROM=eco3 TOP_ECO_VARIANT=eco4 QDEC_ECO_ROUTE_SCAN_NETS=0 \
+	  QDEC_ECO_SPEF_DIR=$(CURDIR)/$(SO)/qdec-eco3/parasitics \
 	  QDEC_ECO_FLAT_HOLD=$(CURDIR)/build/flat/fast/hold_ends.txt
+	touch $@
+
+$(SO)/qdec/signoff.done: $(TOP_VARIANTS)/$(TOP_RECORD_VARIANT)/eco.done $(SO)/qdec_tile/signoff.done $(SIGNOFF_INPUTS)
 	$(SIGNOFF) run signoff/qdec.toml -D top=$(TOP_RECORD_VARIANT)
-	$(MAKE) views-top
+	touch $@
+
+$(VIEWS_TOP)/views.done: $(SO)/qdec/signoff.done $(VIEWS_TILE)/views.done
+	$(MAKE) --no-print-directory views-top
+	touch $@
 
 own-checks: scan-shift flat-timing four-state power-ratio slvt-share latency rtl-random rtl-random-top
-
-include flow/tile.mk
-include flow/top.mk
-include flow/views.mk
-include scripts/four_state.mk scripts/power.mk
-include scripts/flat_timing.mk scripts/scan_shift.mk scripts/slvt_share.mk scripts/latency.mk scripts/rtl_random.mk
 
 clean:
 	rm -rf build/*

@@ -18,7 +18,7 @@ TILE_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   DONT_USE_CELLS='$(TILE_DONT_USE)'
 TILE_RESULTS = $(TILE_WORK)/results/asap7/qdec_tile/base
 
-.PHONY: tile-synth tile-floorplan tile-gp tile-place tile-cts tile-route tile-final tile-eco tile-eco-views tile-views tile-check-floorplan tile-abstract tile-synth-lanes16 tile-clean
+.PHONY: tile-synth tile-floorplan tile-gp tile-place tile-cts tile-route tile-final tile-eco tile-eco-views tile-views tile-check-floorplan tile-abstract tile-abstract-write tile-synth-lanes16 tile-clean
 
 tile-synth: source-dates
 	$(TILE_MAKE) synth
@@ -77,7 +77,21 @@ TILE_VIEW_VARIANT ?= base
 # write_timing_model would count the clock port's driver into every arc. Each view is written
 # in a session with its corner alone, because with several corners loaded every view gets the
 # slow corner's clock-to-output.
+# A stamp names the stage that the views were written from; they are written again only when
+# that stage is another or its database is newer, so that a kept build/ keeps the top's stages.
+TILE_ABSTRACT_STAMP = $(TILE_RESULTS)/qdec_tile_views.stamp
+
 tile-abstract:
+	if [ -f $(TILE_ABSTRACT_STAMP) ] && [ "$$(cat $(TILE_ABSTRACT_STAMP))" = "$(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SDC)" ] \
+	  && [ $(TILE_ABSTRACT_STAMP) -nt $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb ] \
+	  && [ $(TILE_ABSTRACT_STAMP) -nt $(TILE_RESULTS)/$(TILE_ABSTRACT_SDC).sdc ] \
+	  && [ -s $(TILE_RESULTS)/qdec_tile.lef ] && [ -s $(TILE_RESULTS)/qdec_tile_fast.lib ] \
+	  && [ -s $(TILE_RESULTS)/qdec_tile_typ.lib ] && [ -s $(TILE_RESULTS)/qdec_tile_slow.lib ]; then \
+	  echo "tile views of $(TILE_ABSTRACT_SOURCE) are up to date"; exit 0; fi; \
+	rm -f $(TILE_ABSTRACT_STAMP); \
+	$(MAKE) -C $(QDEC_ROOT) --no-print-directory tile-abstract-write && echo "$(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SDC)" > $(TILE_ABSTRACT_STAMP)
+
+tile-abstract-write:
 	sed '/^set_driving_cell /d' $(TILE_RESULTS)/$(TILE_ABSTRACT_SDC).sdc > $(TILE_RESULTS)/$(TILE_VIEW_STEM).sdc
 	cp $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb $(TILE_RESULTS)/$(TILE_VIEW_STEM).odb
 	if [ -f $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).spef ]; then \
