@@ -150,7 +150,7 @@ $(VIEWS_TOP)/views.done: $(SO)/qdec/signoff.done $(VIEWS_TILE)/views.done
 	$(MAKE) --no-print-directory views-top
 	touch $@
 
-own-checks: scan-shift flat-timing four-state power-ratio slvt-share latency rtl-random rtl-random-top
+own-checks: scan-shift flat-timing four-state power-ratio latency-netlist slvt-share latency rtl-random rtl-random-top
 
 clean:
 	rm -rf build/*
