@@ -78,17 +78,33 @@ include scripts/flat_timing.mk scripts/scan_shift.mk scripts/slvt_share.mk scrip
 # build/ then goes on from the first step whose inputs changed (see source-dates). Sign-off runs
 # empty their folder, their stamp with it, before they start.
 SO = build/signoff
+SIGNOFF_RUN_JOBS ?= 8
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from the two complete runs, after a change
+# that moves their figures; the file is then committed, and later runs are held to it.
+SIGNOFF_RECORD ?=
 TOP_VARIANTS = $(TOP_WORK)/results/asap7/qdec
 SIGNOFF_CONFIG = $(wildcard signoff/*.toml) signoff/pending
 SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) $(shell git ls-files designs constraints rtl tb tests model 2>/dev/null)
 TOP_ECO_SCRIPTS = $(wildcard flow/top/*.tcl) flow/top/config.mk flow/top/eco_reroute_pins.txt
 
+# The routed tile is judged for the parasitics and slack that its ECO reads (hold and slew
+# repair on sign-off's extraction, flow/tile.mk), and the ECO'd tile, the tile of record, is
+# signed off. The top's flow uses the routed tile's views (tile-views), written before the ECO.
 signoff-tile: tile-views
 	$(MAKE) --no-print-directory $(SO)/qdec_tile/signoff.done
 	$(MAKE) --no-print-directory $(VIEWS_TILE)/views.done
 
-$(SO)/qdec_tile/signoff.done: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/qdec_tile_views.stamp $(SIGNOFF_INPUTS)
-	$(SIGNOFF) run signoff/qdec_tile.toml
+$(SO)/qdec_tile-base/slack.done: $(TILE_RESULTS)/6_final.odb $(SIGNOFF_CONFIG)
+	$(SIGNOFF) run signoff/qdec_tile.toml -j $(SIGNOFF_RUN_JOBS) -D variant=base --only parasitics,slack --out $(SO)/qdec_tile-base
+	touch $@
+
+$(TILE_ECO_RESULTS)/eco.done: $(SO)/qdec_tile-base/slack.done flow/tile/eco.tcl flow/tile/config.mk
+	$(MAKE) tile-eco QDEC_ECO_SPEF_DIR=$(CURDIR)/$(SO)/qdec_tile-base/parasitics
+	$(MAKE) tile-eco-views
+	touch $@
+
+$(SO)/qdec_tile/signoff.done: $(TILE_ECO_RESULTS)/eco.done $(SIGNOFF_INPUTS)
+	$(SIGNOFF) run signoff/qdec_tile.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RECORD)
 	touch $@
 
 $(VIEWS_TILE)/views.done: $(SO)/qdec_tile/signoff.done
@@ -109,7 +125,7 @@ signoff-top: signoff-tile
 # $(1) variant, $(2) the stamp that says the database is complete
 define top_slack_run
 $(SO)/qdec-$(1)/slack.done: $(2) $(SO)/qdec_tile/signoff.done $(SIGNOFF_CONFIG)
-	$$(SIGNOFF) run signoff/qdec.toml -D top=$(1) --only parasitics,slack --out $(SO)/qdec-$(1)
+	$$(SIGNOFF) run signoff/qdec.toml -j $$(SIGNOFF_RUN_JOBS) -D top=$(1) --only parasitics,slack --out $(SO)/qdec-$(1)
 	touch $$@
 endef
 
@@ -143,7 +159,7 @@ $(TOP_VARIANTS)/eco4/eco.done: $(SO)/qdec-eco3/slack.done $(TOP_ECO_SCRIPTS)
 	touch $@
 
 $(SO)/qdec/signoff.done: $(TOP_VARIANTS)/$(TOP_RECORD_VARIANT)/eco.done $(SO)/qdec_tile/signoff.done $(SIGNOFF_INPUTS)
-	$(SIGNOFF) run signoff/qdec.toml -D top=$(TOP_RECORD_VARIANT)
+	$(SIGNOFF) run signoff/qdec.toml -j $(SIGNOFF_RUN_JOBS) -D top=$(TOP_RECORD_VARIANT) $(SIGNOFF_RECORD)
 	touch $@
 
 $(VIEWS_TOP)/views.done: $(SO)/qdec/signoff.done $(VIEWS_TILE)/views.done

@@ -43,11 +43,19 @@ tile-route: tile-cts
 tile-final: tile-route
 	$(TILE_MAKE) finish
 
-# ECO on the routed tile, in a variant of its own (eco): Vt swap for leakage, then hold and
-# slew repair on extracted parasitics, an incremental route, fill and the final report. It
-# starts from the base variant's 6_final, so it runs after tile-final without redoing it.
+# ECO on the routed tile, in a variant of its own (eco): hold and slew repair on extracted
+# parasitics (QDEC_ECO_SPEF_DIR names a sign-off run's), an incremental route, fill and the
+# final report. It starts from the base variant's 6_final, so it runs after tile-final without
+# redoing it. The Vt swap for leakage that the stage can make first is off
+# (TILE_ECO_VT_SWAP=0): the routed tile's SLVT share is 9.3%, against 35%. The ECO'd tile is
+# the tile of record (TILE_RECORD_RESULTS): sign-off, the top's sign-off and the hand-off
+# views read it, while the top's flow uses the views of the base variant, which it was placed
+# and routed on.
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/qdec_tile/eco
-TILE_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco CORNERS='slow fast typ' QDEC_ECO_BASE=$(TILE_RESULTS)
+TILE_RECORD_RESULTS = $(TILE_ECO_RESULTS)
+TILE_ECO_VT_SWAP ?= 0
+TILE_ECO_MAKE = $(TILE_MAKE) FLOW_VARIANT=eco CORNERS='slow fast typ' QDEC_ECO_BASE=$(TILE_RESULTS) \
+  QDEC_ECO_VT_SWAP=$(TILE_ECO_VT_SWAP)
 
 tile-eco:
 	for view in 6_final.odb 6_final.sdc 6_final.spef; do test -s $(TILE_RESULTS)/$$view || exit 1; done
@@ -87,11 +95,12 @@ tile-abstract:
 	  && [ $(TILE_ABSTRACT_STAMP) -nt $(TILE_RESULTS)/$(TILE_ABSTRACT_SDC).sdc ] \
 	  && [ -s $(TILE_RESULTS)/qdec_tile.lef ] && [ -s $(TILE_RESULTS)/qdec_tile_fast.lib ] \
 	  && [ -s $(TILE_RESULTS)/qdec_tile_typ.lib ] && [ -s $(TILE_RESULTS)/qdec_tile_slow.lib ]; then \
-	  echo "tile views of $(TILE_ABSTRACT_SOURCE) are up to date"; exit 0; fi; \
-	rm -f $(TILE_ABSTRACT_STAMP); \
-	$(MAKE) -C $(QDEC_ROOT) --no-print-directory tile-abstract-write && echo "$(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SDC)" > $(TILE_ABSTRACT_STAMP)
+	  echo "tile views of $(TILE_ABSTRACT_SOURCE) are up to date"; \
+	else $(MAKE) -C $(QDEC_ROOT) --no-print-directory tile-abstract-write; fi
 
+# The stamp is written by the last line, so that make -n, which runs the line above, writes none.
 tile-abstract-write:
+	rm -f $(TILE_ABSTRACT_STAMP)
 	sed '/^set_driving_cell /d' $(TILE_RESULTS)/$(TILE_ABSTRACT_SDC).sdc > $(TILE_RESULTS)/$(TILE_VIEW_STEM).sdc
 	cp $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb $(TILE_RESULTS)/$(TILE_VIEW_STEM).odb
 	if [ -f $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).spef ]; then \
@@ -101,6 +110,7 @@ tile-abstract-write:
 	  $(TILE_MAKE) FLOW_VARIANT=$(TILE_VIEW_VARIANT) ABSTRACT_SOURCE=$(TILE_VIEW_STEM) CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
 	rm -f $(TILE_RESULTS)/$(TILE_VIEW_STEM).odb
+	echo "$(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SDC)" > $(TILE_ABSTRACT_STAMP)
 
 # Hand-off views of the routed tile for the top: LEF, Liberty at each corner, netlist, SPEF,
 # SDC and GDS, all in build/tile/results

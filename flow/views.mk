@@ -55,24 +55,24 @@ views-tile: views-cells
 	rm -rf $(VIEWS_TILE)
 	mkdir -p $(VIEWS_TILE)/work
 
-	cp $(TILE_RESULTS)/6_final.gds $(VIEWS_TILE)/qdec_tile.gds
-	VIEWS_DB=$(TILE_RESULTS)/6_final.odb VIEWS_OUT=$(VIEWS_TILE) \
+	cp $(TILE_RECORD_RESULTS)/6_final.gds $(VIEWS_TILE)/qdec_tile.gds
+	VIEWS_DB=$(TILE_RECORD_RESULTS)/6_final.odb VIEWS_OUT=$(VIEWS_TILE) \
 	  $(VIEWS_OPENROAD) flow/views/layout.tcl > $(VIEWS_TILE)/work/layout.log 2>&1
 
-	$(call views_parasitics,qdec_tile,$(VIEWS_TILE),$(TILE_RESULTS),$(VIEWS_TILE_PARASITICS))
+	$(call views_parasitics,qdec_tile,$(VIEWS_TILE),$(TILE_RECORD_RESULTS),$(VIEWS_TILE_PARASITICS))
 
 	for mode in $(VIEWS_MODES); do \
 	  SIGNOFF_MODE=$$mode VIEWS_SDC=constraints/qdec_tile.sdc VIEWS_OUT=$(VIEWS_TILE)/qdec_tile_$$mode.sdc \
 	  VIEWS_CORNER=SS VIEWS_MACRO_LIBS="$(VIEWS_SRAM_LIBS)" \
-	  VIEWS_DB=$(TILE_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_TILE)/qdec_tile_slow.spef \
+	  VIEWS_DB=$(TILE_RECORD_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_TILE)/qdec_tile_slow.spef \
 	    $(VIEWS_OPENROAD) flow/views/constraints.tcl > $(VIEWS_TILE)/work/sdc_$$mode.log 2>&1 || exit 1; \
 	done
 
-	sed '/^set_driving_cell /d' $(TILE_RESULTS)/6_final.sdc > $(VIEWS_TILE)/work/model.sdc
+	sed '/^set_driving_cell /d' $(TILE_RECORD_RESULTS)/6_final.sdc > $(VIEWS_TILE)/work/model.sdc
 	for corner in $(VIEWS_CORNERS); do \
 	  name=$${corner%:*}; \
 	  VIEWS_CORNER=$${corner#*:} VIEWS_MACRO_LIBS="$(VIEWS_SRAM_LIBS)" \
-	  VIEWS_DB=$(TILE_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_TILE)/qdec_tile_$$name.spef \
+	  VIEWS_DB=$(TILE_RECORD_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_TILE)/qdec_tile_$$name.spef \
 	  VIEWS_MODEL_SDC=$(VIEWS_TILE)/work/model.sdc VIEWS_OUT=$(VIEWS_TILE)/qdec_tile_$$name.lib \
 	    $(VIEWS_OPENROAD) flow/views/liberty.tcl > $(VIEWS_TILE)/work/lib_$$name.log 2>&1 || exit 1; \
 	done
@@ -145,7 +145,7 @@ views-cases:
 # Signal pins of both levels by edge, in runs of one bus, for the integration notes
 pin-order:
 	mkdir -p build/pins
-	PIN_ORDER_DB=$(TILE_RESULTS)/6_final.odb PIN_ORDER_OUT=build/pins/qdec_tile.txt \
+	PIN_ORDER_DB=$(TILE_RECORD_RESULTS)/6_final.odb PIN_ORDER_OUT=build/pins/qdec_tile.txt \
 	  $(VIEWS_OPENROAD) scripts/pin_order.tcl
 	PIN_ORDER_DB=$(VIEWS_TOP_RESULTS)/6_final.odb PIN_ORDER_OUT=build/pins/qdec.txt \
 	  $(VIEWS_OPENROAD) scripts/pin_order.tcl

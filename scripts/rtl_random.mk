@@ -1,6 +1,6 @@
 # The RTL and the routed tile side by side from reset on random inputs
 
-RTL_RANDOM_NETLIST ?= build/tile/results/asap7/qdec_tile/base/6_final.v
+RTL_RANDOM_NETLIST ?= build/tile/results/asap7/qdec_tile/eco/6_final.v
 RTL_RANDOM_WORK = build/rtl_random
 RTL_RANDOM_SOURCES = rtl/qdec_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 RTL_RANDOM_MODELS = $(foreach model,fakeram7_64x256 fakeram7_128x64 fakeram_256x128,--macro-model tb/macros/$(model).sv)

@@ -1,6 +1,6 @@
 # SLVT share and utilization of the placed or routed levels
 
-SLVT_TILE_ODB ?= build/tile/results/asap7/qdec_tile/base/6_final.odb
+SLVT_TILE_ODB ?= build/tile/results/asap7/qdec_tile/eco/6_final.odb
 SLVT_TOP_ODB ?= build/top/results/asap7/qdec/eco4/6_final.odb
 
 .PHONY: slvt-share slvt-share-tile slvt-share-top

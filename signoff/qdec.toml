@@ -2,11 +2,11 @@ include = "signoff/qdec.limits.toml"
 design = "designs/qdec.json"
 patience = 4
 
-# The tile's views and GDS, from the tile's own build unless given with -D tile=FOLDER, and the
+# The tile's views and GDS, from the tile's own build (the ECO'd tile of record) unless given with -D tile=FOLDER, and the
 # top's routed database after its fourth ECO round (eco4), which is the one signed off, unless
 # given with -D top=base (the flow's route) or another round (eco, eco2, eco3)
 [vars]
-tile = "build/tile/results/asap7/qdec_tile/base"
+tile = "build/tile/results/asap7/qdec_tile/eco"
 # the tile's complete sign-off run, as make signoff writes it, unless given with -D tile_report=FILE
 tile_report = "build/signoff/qdec_tile/report.json"
 top = "eco4"

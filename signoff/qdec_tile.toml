@@ -1,10 +1,15 @@
 include = "signoff/qdec_tile.limits.toml"
 design = "designs/qdec_tile.json"
 
+# The tile of record is the ECO'd routed tile (variant eco); -D variant=base judges the routed
+# tile before its ECO, whose extraction the ECO reads.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/tile/results/asap7/qdec_tile/base/1_2_yosys.v"
-odb = "build/tile/results/asap7/qdec_tile/base/6_final.odb"
-gds = "build/tile/results/asap7/qdec_tile/base/6_final.gds"
+odb = "build/tile/results/asap7/qdec_tile/$variant/6_final.odb"
+gds = "build/tile/results/asap7/qdec_tile/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -88,11 +93,11 @@ macro_mw.fakeram7_128x64 = 1.0
 
 # The tile's ports carry whole words of the specification's formats, and the tile reads only
 # the fields it uses: bits 28 to 16 of a remote response are the owner's defect, tree and
-# correction bits, which no remote find or link reads; bit 15 of a served argument and bits 15
-# to 12 of a sequencer argument are used by no tile operation or command.
+# correction bits, which no remote find or link reads; bits 15 to 12 of a sequencer argument
+# are used by no command.
 [[allow]]
 what = "unread_input"
-names = ["seq_arg[12]", "seq_arg[13]", "seq_arg[14]", "seq_arg[15]", "xsq_arg[15]",
+names = ["seq_arg[12]", "seq_arg[13]", "seq_arg[14]", "seq_arg[15]",
          "xrs_data[16]", "xrs_data[17]", "xrs_data[18]", "xrs_data[19]", "xrs_data[20]",
          "xrs_data[21]", "xrs_data[22]", "xrs_data[23]", "xrs_data[24]", "xrs_data[25]",
          "xrs_data[26]", "xrs_data[27]", "xrs_data[28]"]

@@ -7,10 +7,30 @@ set db [ord::get_db]
 set eco_start [clock seconds]
 
 # Per-corner parasitics
-# The base run's final report extracted the routed tile once, and every corner reads it
-# on its own, because a single read_spef left the fast corner's hold a few ps off.
+# With QDEC_ECO_SPEF_DIR, the ECO reads a sign-off run's extraction of each corner, and judges
+# by the figures that sign-off reads. Those files name flat cells with plain slashes and '|' as
+# divider, so the database's escaped slashes are renamed first, as in the top's ECO. Without
+# it, the base run's final report extracted the routed tile once, and every corner reads that
+# file on its own, because a single read_spef left the fast corner's hold a few ps off.
+if {[info exists ::env(QDEC_ECO_SPEF_DIR)]} {
+  set renamed 0
+  foreach one [concat [$block getInsts] [$block getNets]] {
+    if {[regsub -all {\\/} [$one getName] / plain]} {
+      $one rename $plain
+      incr renamed
+    }
+  }
+  utl::info FLW 84 "$renamed names with escaped slashes renamed"
+}
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(QDEC_ECO_BASE)/6_final.spef
+  if {[info exists ::env(QDEC_ECO_SPEF_DIR)]} {
+    set file $::env(QDEC_ECO_SPEF_DIR)/[dict get {slow SS typ TT fast FF} $corner].spef
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
+    read_spef -corner $corner $file
+    sta::set_path_divider /
+  } else {
+    read_spef -corner $corner $::env(QDEC_ECO_BASE)/6_final.spef
+  }
 }
 
 # Port budgets from the routed tree
@@ -84,9 +104,11 @@ report_eco before
 # Leakage
 # Every SLVT cell off the clock tree whose worst setup slack stays above the margin takes
 # its LVT twin, which has the same footprint and pins, so its wires stay as they are. Paths
-# that then fall below the margin get their cells back one batch at a time.
+# that then fall below the margin get their cells back one batch at a time. QDEC_ECO_VT_SWAP=0
+# leaves every cell's threshold as routed.
 set vt_margin $::env(QDEC_ECO_VT_MARGIN)
 set candidates {}
+set vt_swap [expr {![info exists ::env(QDEC_ECO_VT_SWAP)] || $::env(QDEC_ECO_VT_SWAP)}]
 foreach leaf [leaf_cells] {
   lassign $leaf sta_inst inst
   set master_name [[$inst getMaster] getName]
@@ -114,7 +136,7 @@ foreach leaf [leaf_cells] {
       set slack $pin_slack
     }
   }
-  if {$slack > $vt_margin} {
+  if {$vt_swap && $slack > $vt_margin} {
     lappend candidates [list $inst [$inst getMaster] $twin]
   }
 }

@@ -98,9 +98,12 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_repair.tcl
 export SLEW_MARGIN = 20
 
 # Final
-# The tiles' GDS is merged into the top's. Without a routed tile the top's GDS leaves the
-# tiles empty, which only a placement run may do.
-TILE_GDS = $(wildcard $(TILE_RESULTS)/6_final.gds)
+# The tiles' GDS is merged into the top's. The top is placed and routed on the routed tile's
+# views (TILE_RESULTS); the tile's ECO on sign-off's extraction comes after, and the tile of
+# record is the ECO'd one (flow/tile.mk), so its GDS is the one merged here. Without a routed
+# tile the top's GDS leaves the tiles empty, which only a placement run may do.
+TILE_GDS_RESULTS ?= $(QDEC_ROOT)/build/tile/results/asap7/qdec_tile/eco
+TILE_GDS = $(wildcard $(TILE_GDS_RESULTS)/6_final.gds)
 export ADDITIONAL_GDS = $(TILE_GDS)
 ifeq ($(TILE_GDS),)
 export GDS_ALLOW_EMPTY = fakeram.*|qdec_tile
