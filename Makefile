@@ -121,10 +121,10 @@ signoff-top: signoff-tile
 	$(MAKE) --no-print-directory $(SO)/qdec/signoff.done
 	$(MAKE) --no-print-directory $(VIEWS_TOP)/views.done
 
-# The top's database of a variant, and the sign-off run that extracts it and reads its slack:
-# $(1) variant, $(2) the stamp that says the database is complete
+# The top's database of a variant, and the sign-off run that extracts it and reads its slack on
+# the ECO'd tile's views: $(1) variant, $(2) the stamp that says the database is complete
 define top_slack_run
-$(SO)/qdec-$(1)/slack.done: $(2) $(SO)/qdec_tile/signoff.done $(SIGNOFF_CONFIG)
+$(SO)/qdec-$(1)/slack.done: $(2) $(TILE_ECO_RESULTS)/eco.done $(SIGNOFF_CONFIG)
 	$$(SIGNOFF) run signoff/qdec.toml -j $$(SIGNOFF_RUN_JOBS) -D top=$(1) --only parasitics,slack --out $(SO)/qdec-$(1)
 	touch $$@
 endef
