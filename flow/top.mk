@@ -44,7 +44,10 @@ TOP_ECO_FROM ?= base
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_SOURCE = $(TOP_WORK)/results/asap7/qdec/$(TOP_ECO_FROM)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/qdec/$(TOP_ECO_VARIANT)
-TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=$(TOP_ECO_VARIANT) QDEC_ECO_BASE=$(TOP_ECO_SOURCE) QDEC_ECO_HOLD_MARGIN=5 QDEC_ECO_SLEW_MARGIN=10
+# The rounds time the tiles on the views of the tile of record, the ECO'd tile, which sign-off
+# reads too; its LEF equals the routed tile's that the top was placed and routed on.
+TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=$(TOP_ECO_VARIANT) QDEC_ECO_BASE=$(TOP_ECO_SOURCE) QDEC_ECO_HOLD_MARGIN=5 QDEC_ECO_SLEW_MARGIN=10 \
+  TILE_RESULTS=$(TILE_RECORD_RESULTS)
 
 # The top's database of record: the last ECO round, which sign-off judges and the views are of
 TOP_RECORD_VARIANT ?= eco4
