@@ -77,5 +77,109 @@ with the boundary hold margin::
 
 After the tree the worst setup slack is -17.5 ps on placement's estimate, and
 the worst hold +9.8 ps, where the flow of record (``top-route-7``) left
--15.9 ps of hold and seven endpoints without setup room. Global route, the
-detailed route, the ECO rounds and sign-off come next.
+-15.9 ps of hold and seven endpoints without setup room.
+
+Tile sign-off and ECO
+---------------------
+
+``so-tile-7`` (``signoff run signoff/qdec_tile.toml -j 6`` on
+``rebuild-tile-2``, 50d28a8's configuration) read SIGNOFF FAIL on four
+checks. The ``rtl`` check proved every output, all 6,764 registers' next
+states, clocks and resets and the 552 macro inputs equal to the RTL, and
+failed only because the pending row for its old difference was still listed.
+So the tags and operation codes sized to their values removed the cause, and
+the row went (with the top's ``levels`` row, which only followed it). The
+``structure`` check failed on an allowance for ``xsq_arg[15]``, which the
+reworked tile now reads. ``record`` failed because the figures had moved
+(950.5 cycles per round, 48,186 cells). ``slack`` failed on hold at FF::
+
+    fail hold/func/FF: -0.00136 ns (at least 0), syn_data[0] to syn_data_q[0]$_DFF_P_/D; 3 of 14009 endpoints miss
+
+The flow's own final report had read this path at +0.4 ps. Its last hold
+repair ran on global-route parasitics, and the port register stands a few
+microns of wire from its input buffer, as on the first routed tile
+(``runs/tile_eco.rst``). Setup passed at +36.7 ps.
+
+We fixed it on the routed database rather than by routing the tile again,
+which would also have restarted the top from synthesis. ``make signoff-tile``
+now runs sign-off's extraction of the routed tile (``so-tile-base-1``,
+``--only parasitics,slack``), then the tile's ECO stage on those parasitics
+(``tile-eco-4``), then the ECO'd tile's views and sign-off. The Vt swap of
+that stage is off, since the routed tile's SLVT share is 9.3% against 35%.
+The top keeps the routed tile's views for its own flow. The ECO'd tile has the
+same LEF. Its Liberty views differ only at ``syn_data`` pins, 18 of them by
+more than 1 ps: the repaired inputs' hold constraints are up to 44 ps lower at
+FF (75 ps at SS, ``syn_data[3]``) and their setup constraints as much higher,
+while every other figure moves by under 0.9 ps. The top's side of these
+ports has 65% of the period. The top's ECO rounds, its GDS and its sign-off
+take the ECO'd tile::
+
+    [INFO FLW-0060] before: fast setup 188.80 ps, hold -1.21 ps, 0 slew misses
+    [INFO RSZ-0046] Found 12 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 12 hold buffers.
+    [INFO FLW-0066] 24 nets to route again
+    [INFO FLW-0060] after: fast setup 188.78 ps, hold 3.14 ps, 0 slew misses
+    [INFO FLW-0068] ECO took 33 minutes
+
+``so-tile-8`` (``make signoff-tile FLOW_THREADS=6 SIGNOFF_RUN_JOBS=6
+SIGNOFF_RECORD=--record``, 70e468c) ran every check on the ECO'd tile and
+read **SIGNOFF PASS qdec_tile** (27 checks pass; ``record`` was renewed by
+the run, and frozen, antenna, rebuilt, levels, goals and faults have nothing
+to judge). The hand-off views of the tile followed (``views-tile-2``: VIEWS
+PASS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``so-tile-7`` (routed)
+     - ``so-tile-8`` (ECO'd)
+   * - setup, worst over corners and modes
+     - +36.7 ps
+     - +36.7 ps
+   * - hold, worst (FF)
+     - -1.4 ps, 3 endpoints
+     - +3.3 ps (``syn_data[45]``)
+   * - ``rtl``
+     - proved equal, row still listed
+     - passes
+   * - drc, lvs, routing, ir
+     - pass
+     - pass (the deck on 42 of 210 windows)
+   * - mutants
+     - pass
+     - pass
+   * - power (sign-off's figure)
+     - 11.18 mW
+     - 11.18 mW
+   * - verdict
+     - FAIL (rtl, structure, slack, record)
+     - PASS
+
+Top route
+---------
+
+``rebuild-top-3`` (``make top-final FLOW_THREADS=8``) routed the top on the
+routed tile's views. Global route had no overflow (1,014,785 um, 31 min).
+Before its repair the global-route estimate read setup -82.2 ps and hold
+-15.7 ps. The setup miss is the enable of the front's beat clock gate
+(``det_valid`` to ``u_front/u_syndrome_dist/u_beat_gate/u_cell/ENA``), which
+the flow of record also left there (-95.4 ps at the same stage, +39.0 ps after
+its detailed route). The repair left -89.2 ps on that path and +1.0 ps of
+hold, after holding 541 boundary endpoints to 15 ps more. Detailed route took
+1 h 42 min on 8 threads and ended with 0 violations. The flow's own final
+report reads -47.0 ps of setup on the same enable and -17.8 ps of hold, but
+its SPEF divider misses names (see ``top_route.rst``), so the sign-off
+extraction below is what the ECO rounds go by.
+
+``so-top-base-1`` (``--only parasitics,slack`` on the routed top, the first
+step of ``make signoff-top``) read::
+
+    fail setup/func/SS: -0.038023 ns (at least 0), det_valid to u_front/u_syndrome_dist/u_beat_gate/u_cell/ENA; 1 of 23603 endpoints miss
+    fail output_setup/func/SS: -0.007721 ns (at least 0), u_tile_7/scan_out[1] to scan_out[7]; 1 of 111 endpoints miss
+    fail hold/func/SS: -0.017238 ns (at least 0), ...; 16 of 23598 endpoints miss
+    fail hold/func/TT: -0.015499 ns (at least 0), ...; 83 of 23598 endpoints miss
+    fail hold/func/FF: -0.018018 ns (at least 0), u_front/data_shared[19]$_DFFE_PP_/QN to g_spine[4].u_station/syn_data[19]$_DFF_P_/D; 142 of 23598 endpoints miss
+
+The enable's miss is for the round's gate rule (delay buffers at the gate's
+clock pin), and the hold misses for the round's hold repair.

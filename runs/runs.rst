@@ -1397,6 +1397,69 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - CI_RC=0 in 29 min 15 s; tile mutants pass both bars, top mutants open (25 of 30, pending row)
+   * - ``so-tile-7``
+     - 19a8cfc
+     - tile sign-off on ``rebuild-tile-2``, every check
+     - +36.7
+     -
+     - -1.4 ps at FF (``syn_data[0]``, 3 endpoints)
+     -
+     - drc, lvs pass
+     - SIGNOFF FAIL: rtl (only its stale pending row), structure (an allowance for a port now read), slack (hold), record (figures moved)
+   * - ``so-tile-base-1``
+     - 70e468c
+     - sign-off extraction of ``rebuild-tile-2`` for the tile's ECO (``--only parasitics,slack``)
+     - +36.7
+     -
+     - -1.4 ps at FF
+     -
+     -
+     - parasitics pass; slack fails on the same hold miss
+   * - ``tile-eco-4``
+     - 94b4417
+     - hold and slew ECO on ``so-tile-base-1``'s parasitics, Vt swap off
+     - +36.8
+     -
+     - +3.1 ps at FF (ECO's own extraction)
+     -
+     - 0
+     - 12 hold buffers, 24 nets routed again, 33 min
+   * - ``so-tile-8``
+     - 94b4417
+     - tile sign-off on ``tile-eco-4``, every check, ``--record``
+     - +36.7
+     -
+     - +3.3 ps
+     -
+     - drc, lvs, routing pass
+     - SIGNOFF PASS qdec_tile (27 checks); 48,186 cells at synthesis, 11.18 mW
+   * - ``views-tile-2``
+     - 94b4417
+     - the tile's hand-off views of ``tile-eco-4``
+     -
+     -
+     -
+     -
+     -
+     - VIEWS PASS
+   * - ``rebuild-top-3``
+     - 19a8cfc
+     - top global and detailed route on the routed tile's views
+     - -89.2 (global route, after repair)
+     -
+     - +1.0 ps (global route)
+     - 0
+     - 0
+     - detailed route 1 h 42 min on 8 threads; flow's final report -47.0 ps setup, -17.8 ps hold (SPEF names partly missed)
+   * - ``so-top-base-1``
+     - fcdcbdf
+     - sign-off extraction of ``rebuild-top-3`` (``--only parasitics,slack``)
+     - -38.0 (``det_valid`` to the beat gate's enable)
+     -
+     - -18.0 ps at FF (142 endpoints), -15.5 ps at TT (83), -17.2 ps at SS (16)
+     -
+     -
+     - output setup -7.7 ps (``u_tile_7/scan_out[1]`` to ``scan_out[7]``)
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -1407,7 +1470,7 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 (``so-top-5`` to ``mut-top-3``, ``fn1``, ``hand-100``, ``hand-92``, ``mut-top-4``, ``bench-tile-mut2``), ``power_ratio.rst`` (``power-1`` to
 ``power-9``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
 ``top-route-7``, ``top-eco-2`` to ``top-eco-9``, ``so-top-9t``, ``so-top-9l``, ``flat-9``, ``top-eco2-1``, ``top-eco2-2``, ``so-top-10``, ``top-eco3-1``, ``so-top-11``, ``so-top-12``, ``flat-11``, ``flat-12``, ``top-eco4-1``, ``top-eco4-2``, ``so-top-13``, ``flat-13``, ``boundary-1``, ``top-trial-1``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
-``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``), ``rebuild.rst`` (``rebuild-tile-1``, ``rebuild-tile-2``, ``rebuild-top-1``, ``rebuild-top-2``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).
+``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``), ``rebuild.rst`` (``rebuild-tile-1``, ``rebuild-tile-2``, ``rebuild-top-1``, ``rebuild-top-2``, ``so-tile-7``, ``so-tile-base-1``, ``tile-eco-4``, ``so-tile-8``, ``views-tile-2``, ``rebuild-top-3``, ``so-top-base-1``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) 
 ``top_placed.png`` (``top-place-4``) and ``top_routed.png`` (the GDS of

@@ -36,7 +36,7 @@ qdec,setup_slack_ns,0.00554
 qdec,synth_cells,44005
 qdec,timed_endpoints,47648
 qdec,wire_length_um,833190
-qdec_tile,bench_cycles_per_round,1259.1
+qdec_tile,bench_cycles_per_round,950.5
 qdec_tile,bench_idle_end_ns,5420.5
 qdec_tile,bench_idle_start_ns,419.7
 qdec_tile,bench_load_end_ns,130424
@@ -59,15 +59,15 @@ qdec_tile,bench_remote_latency_min_tile4,7
 qdec_tile,bench_remote_latency_min_tile5,7
 qdec_tile,bench_remote_latency_min_tile6,7
 qdec_tile,bench_remote_latency_min_tile7,7
-qdec_tile,cell_area_um2,6552.82
+qdec_tile,cell_area_um2,6580.17
 qdec_tile,core_area_um2,18196.5
 qdec_tile,die_area_um2,18784.2
 qdec_tile,excepted_endpoints,0
 qdec_tile,exceptions,2
-qdec_tile,hold_slack_ns,0.005465
+qdec_tile,hold_slack_ns,0.003284
 qdec_tile,period_ns,1
-qdec_tile,power_mw,12.2098
-qdec_tile,setup_slack_ns,0.029649
-qdec_tile,synth_cells,46958
-qdec_tile,timed_endpoints,29926
-qdec_tile,wire_length_um,278262
+qdec_tile,power_mw,11.1798
+qdec_tile,setup_slack_ns,0.036747
+qdec_tile,synth_cells,48186
+qdec_tile,timed_endpoints,28532
+qdec_tile,wire_length_um,289215
