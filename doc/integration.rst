@@ -9,11 +9,12 @@ Inside, eight copies of the tile ``qdec_tile`` stand in two rows about the
 east-west crossbar spine. The macro uses M1 to M7 for signals and M8 and M9 for
 power only.
 
-The figures below are from the fourth round of the top's ECO (``top-eco4-2``,
-the ``eco4`` variant), the top's database of record, and its sign-off run
-``so-top-13``, with the tile of ``tile-final-4`` and its sign-off run
-``so-tile-6``. They will be refreshed after the next complete rebuild
-(``make signoff``). Figures at the slow and fast corners rest on the SRAMs'
+The tile's figures are from the rebuilt tile of record (the ECO'd tile,
+``tile-eco-4``), signed off in ``so-tile-8``. The top's figures are from the
+fourth round of the top's ECO on the earlier build (``top-eco4-2``) and its
+sign-off run ``so-top-13``, with the tile of ``tile-final-4`` and its sign-off
+run ``so-tile-6``. The top is being rebuilt on the new tile, and its figures
+will be refreshed from that run of ``make signoff``. Figures at the slow and fast corners rest on the SRAMs'
 typical-only views and are estimates. The design is not signed off yet (see
 *Open points*).
 
@@ -580,27 +581,27 @@ against:
    :widths: 10 26 26 38
 
    * - corner
-     - mean arrival at the 803 port registers (ps)
+     - mean arrival at the 950 port registers (ps)
      - worst register off the mean (ps)
-     - tile view's clock tree path, min to max (ps)
+     - tile view's clock tree path, rising edge, min to max (ps)
    * - SS
-     - 253.1
-     - 9.3
-     - 202.3 to 251.3
+     - 256.4
+     - 13.5
+     - 199.3 to 239.4
    * - TT
-     - 184.5
-     - 7.4
-     - 151.8 to 189.7
+     - 186.4
+     - 11.0
+     - 149.9 to 180.6
    * - FF
-     - 146.0
-     - 6.8
-     - 122.8 to 154.9
+     - 147.1
+     - 9.5
+     - 121.3 to 146.8
 
-The arrivals and their spread are those of the tile's sign-off run
-(``so-tile-6``, port skew in both modes, within 50 ps). The clock tree path is
-the rising edge's range in the tile's Liberty views of ``views-1``. Those files
-are the same, byte for byte, as the ones the top's sign-off read
-(``make tile-views`` on ``tile-final-4``).
+The arrivals and their spread are those of the signed-off tile's sign-off run
+(``so-tile-8``, port skew in both modes, within 50 ps). The clock tree path is
+the rising edge's range in the tile's Liberty views of ``views-tile-2``, which
+are the same, byte for byte, as the ones the top's ECO rounds and sign-off
+read (``make tile-eco-views`` on ``tile-eco-4``).
 
 Open points
 -----------
