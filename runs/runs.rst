@@ -1460,6 +1460,33 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - output setup -7.7 ps (``u_tile_7/scan_out[1]`` to ``scan_out[7]``)
+   * - ``ci12``
+     - 90595e6
+     - CI dry run, clean clone, empty HOME, beside the top's ECO round and a bench build
+     -
+     -
+     -
+     -
+     -
+     - CI_RC=0 in 30 min 36 s
+   * - ``scan-tile-6``
+     - 90595e6
+     - ``make scan-shift-tile`` on ``so-tile-8``'s netlist
+     -
+     -
+     -
+     -
+     -
+     - 2 chains of 3,365 flops, 256 bits each compared, 0 mismatched; SCAN SHIFT PASS
+   * - ``slvt-tile-6``
+     - 90595e6
+     - ``make slvt-share-tile`` on ``tile-eco-4``
+     -
+     -
+     -
+     -
+     -
+     - 49,458 logic cells, SLVT 9.3%, utilization 56.8%; SLVT SHARE PASS
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to

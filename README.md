@@ -18,21 +18,27 @@ input and merge columns, two 133.38 um tile rows, a 60.48 um spine and a
 2.16 um margin (`doc/implementation.rst`, Top-level floorplan). The hatching
 is the M8 and M9 supply grid over the whole die.
 
-**Status: not signed off, release 1.0 not made.** The routed databases of
-record, `tile-final-4` (sign-off `so-tile-6`, SIGNOFF OPEN on its `rtl`
-check) and the top after four ECO rounds, `top-eco4-2` (sign-off `so-top-13`,
-SIGNOFF OPEN qdec on mutants, `levels` and the throughput goal), were built
-from the RTL of b0701b5. The RTL has since changed for three reasons found by
+**Status: the tile is signed off, the top is not, and release 1.0 is not
+made.** Both levels are being rebuilt from the changed RTL with `make
+signoff`, in a `build/` of its own that is kept between
+sessions (`runs/rebuild.rst`). The RTL changed for three reasons found by
 reports and tests: the register block's reset handshake (`four-state-3`), the
 tag and operation-code widths behind the tile's `rtl` check, and a
 microarchitecture that decodes a round in 950.5 cycles on average instead of
-1,259.1 (`bench-15`). The tile's port budgets were also split anew. Both levels
-must be rebuilt from that RTL with `make signoff`. The tile has been routed
-from it with 0 violations (`rebuild-tile-2`, flow's own report: setup
-+36.7 ps, hold +0.4 ps, 57% utilization; `runs/rebuild.rst`), and the top has
-been placed on its abstract and has its tree (`rebuild-top-2`: hold +9.8 ps
-after repair). The tile's sign-off and the rest of the top come next. The figures below are those of the
-databases of record unless a row names a later run.
+1,259.1 (`bench-15`). The tile's port budgets were also split anew.
+
+- Tile: routed from that RTL (`rebuild-tile-2`), given a hold ECO on sign-off's
+  extraction for three input-port paths that missed by 1.4 ps (`tile-eco-4`),
+  and signed off: **SIGNOFF PASS qdec_tile** (`so-tile-8`, 94b4417).
+- Top: routed on the rebuilt tile with 0 violations (`rebuild-top-3`). Sign-off's
+  extraction of the route reads setup -38.0 ps on one clock-gate enable and
+  hold -18.0 ps at FF on 142 endpoints (`so-top-base-1`), which the scripted
+  ECO rounds repair. The ECO rounds, the top's sign-off, flat timing and the
+  own scripts on the signed-off netlists come next.
+
+Until the top is signed off, the top's figures below are those of the earlier
+build (`top-eco4-2`, `so-top-13`, on the RTL of b0701b5) unless a row names a
+later run.
 
 ## Targets and results
 
@@ -41,25 +47,25 @@ estimates. Runs are described in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile clock | 1.0 GHz at SS | sign-off on the routed tile: setup +29.6 ps, hold +5.5 ps over all corners, slew within limits | `so-tile-6`, 38c97d0 (flow of `tile-final-4`, 516f1d5) |
+| tile clock | 1.0 GHz at SS | sign-off on the ECO'd rebuilt tile: setup +36.7 ps, hold +3.3 ps over all corners and both modes, slew within limits | `so-tile-8`, 94b4417 (flow of `rebuild-tile-2`, fc3a5a6; ECO `tile-eco-4`) |
 | top clock | 1.0 GHz at SS | sign-off on the fourth ECO round: setup +5.5 ps at SS, hold +2.8 ps at FF, +4.7 ps at SS, +8.0 ps at TT, in both modes; slew (worst 287.1 ps), clock slew and port skew pass; flat on the joined SPEF: setup +5.5 ps, hold -2.3 ps at FF on one tile-to-station path, port skew passes (worst tile 40.9 ps) | `so-top-13` on `top-eco4-2`, 5cf8f51; `flat-13` |
-| cells per tile | planned about 48,000 (first estimate 24,000); limit setting 96,000 | 46,958 at synthesis, 48,524 logic cells routed, LANES = 8 | `so-tile-6`, `tile-final-4` |
+| cells per tile | planned about 48,000 (first estimate 24,000); limit setting 96,000 | 48,186 at synthesis, 49,458 logic cells routed with the ECO's buffers, LANES = 8 | `so-tile-8`, `tile-eco-4` |
 | cells of the top's own logic | planned about 44,000 (first estimate 16,000); limit setting 88,000 | 44,219 at synthesis, 57,392 routed with the ECO rounds' buffers | `top-synth-2`, f5bc708; `slvt-top-13` |
 | cells in all | first estimate about 208,000 | 445,584 logic cells routed and 32 SRAM macros | `slvt-top-13` on `top-eco4-2` |
 | die outline | at most 220,000 um2 | 663.12 x 331.56 um, 219,864 um2 | `so-top-13` (figure `die_area_um2`) |
-| tile utilization | 52% | 56.7% routed | `tile-final-4` |
+| tile utilization | 52% | 56.8% routed | `slvt-tile-6` on `tile-eco-4` |
 | channels between tiles | at most 12 um | 11.664 um | `top-place-4` |
-| SLVT share | at most 35% | tile 9.0% routed (0.6% after the ECO stage, not in the signed-off database); whole die 9.5% of 445,584 logic cells (top's own 57,392 cells 12.6%, 13.5% before the ECO rounds) | `tile-final-4`, `tile-eco-2`; `slvt-top-13` on `top-eco4-2` |
-| routing, DRC | clean | tile: 0 router markers, sign-off drc passes; top: 0 router markers, routing, lvs and the deck pass (the deck ran on 456 of the die's 2,278 windows) | `so-tile-6`, `so-top-13` on `top-eco4-2` |
-| static IR drop | 0.6% tile, 1.4% top | tile passes at sign-off; top passes from the bump feed points (1.05% VDD, 1.17% VSS on the first round, `so-top-9l`) | `so-tile-6`, `so-top-13` |
+| SLVT share | at most 35% | tile 9.3% of 49,458 logic cells (the ECO's Vt swap is off); earlier build: whole die 9.5% of 445,584 logic cells (top's own 57,392 cells 12.6%, 13.5% before the ECO rounds) | `slvt-tile-6` on `tile-eco-4`; `slvt-top-13` on `top-eco4-2` |
+| routing, DRC | clean | tile: 0 router markers, sign-off routing, drc (the deck on 42 of the tile's 210 windows) and lvs pass; top (earlier build): 0 router markers, routing, lvs and the deck pass (the deck ran on 456 of the die's 2,278 windows) | `so-tile-8`; `so-top-13` on `top-eco4-2` |
+| static IR drop | 0.6% tile, 1.4% top | tile 0.17% VDD, 0.15% VSS at sign-off; top (earlier build) passes from the bump feed points (1.05% VDD, 1.17% VSS on the first round, `so-top-9l`) | `so-tile-8`, `so-top-13` |
 | cycles per round at 2% erasure | at most 1,000 | 950.5 on the RTL (workload paced at one round every 1,000 cycles; mean block 7,604 cycles, slowest 8,311, which the 64-round rings absorb); 1,259.1 on the RTL of record | `bench-15`, 669e1d3; `so-top-main`, aa8bcec |
 | remote access latency | 7 cycles, equal for all tiles | 7 minimum and 7 maximum on each of the eight tiles, on the RTL of record and on the changed RTL | `so-top-main`, aa8bcec; `bench-15`, 669e1d3 |
 | idle to load power | at most 15% | 0.0156 on the routed netlists of `tile-final-4` and the third ECO round's top with both levels' extracted parasitics and propagated clocks at the typical corner (load 170.613 mW, idle 2.655 mW; the tiles' clock trees 72.1 mW under load, none at idle), an estimate; the fourth round's netlist not run | `power-9`, 38c742d |
 | bench on RTL | every run passes, under 40 s | every run passes at both levels on the changed RTL; 33.5 s at the top on the RTL of record, not timed since | `bench-15`, `bench-16`, 669e1d3; `so-top-5`, 8601a8b |
 | no control output unknown after reset | four-state run, each reset order | both levels pass with the resets together, each released first, and each alone in mid-transfer | `four-state-8`, 038afbb |
-| coverage | 90% of lines and branches | on the reworked RTL: top 99.5% and 98.7%, tile 99.5% and 98.7% | `fn1`, f881da0 |
-| mutants | 26 of 30, 14 of 20 in control | on the reworked RTL: tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 19 of 20 | `fn1`, f881da0 (tile); `mut-top-4`, c1d2101 (top) |
-| scan | every flop on a chain | tile 2 chains of 3,539, top 9 chains with the tiles' (67,463 scan flops); shift simulation passes on the routed netlists of both levels | `scan-tile-5`; `scan-top-13` on `so-top-13` (fourth ECO round) |
+| coverage | 90% of lines and branches | on the reworked RTL: top 99.5% and 98.7%, tile 99.5% and 98.7% | `fn1`, f881da0; tile again in `so-tile-8` |
+| mutants | 26 of 30, 14 of 20 in control | on the reworked RTL: tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 19 of 20 | `so-tile-8`, 94b4417 (tile); `mut-top-4`, c1d2101 (top) |
+| scan | every flop on a chain | tile 2 chains of 3,365 (6,730 scan flops), shift simulation passes on the signed-off netlist; top (earlier build) 9 chains with the tiles' (67,463 scan flops), shift passes | `scan-tile-6` on `so-tile-8`; `scan-top-13` on `so-top-13` (fourth ECO round) |
 
 ## Using it
 
@@ -71,7 +77,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 |---|---|
 | `make check` | the test command: locked limits, model cases, bench, coverage and mutants on RTL at both levels, the latency script on the workload, the own scripts' small cases, the tile through global placement with its floorplan and scan check, and `signoff --early` on both levels |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own scripts (hours, outside CI) |
+| `make signoff` | both levels from RTL to GDS, the tile's ECO, the top's four ECO rounds, the sign-off command on each level, the hand-off views, then the own scripts (hours, outside CI). Each sign-off run, ECO round and views folder leaves a stamp and is redone only when what it reads is newer, so a kept `build/` goes on from the step that changed. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` after a change that moves the figures |
 | `make tile-place`, `tile-final`, `tile-views`, `top-place`, `top-final` | the flow into `build/` |
 | `make tile-eco`, `top-eco` | the scripted ECO stage on each routed level, in the flow's `eco` variant; at the top `TOP_ECO_FROM` and `TOP_ECO_VARIANT` run a later round (`eco2`, `eco3`, `eco4`), and `QDEC_ECO_FLAT_HOLD` names flat timing's hold list (`make flat-hold-list`) |
 | `make views`, `views-tile`, `views-top` | the hand-off views of both levels into `build/views` (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode), then their check |
@@ -125,13 +131,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 
 ## Open
 
-- Both levels must be rebuilt from the changed RTL and constraints with
-  `make signoff`, which has not yet run end to end from a clean checkout. The
-  tile is routed (`rebuild-tile-2`) and not yet signed off, and the top has
-  its tree (`rebuild-top-2`). Until then the sign-off runs
-  of record are `so-tile-6` (SIGNOFF OPEN on its `rtl` check) and `so-top-13`
-  (SIGNOFF OPEN qdec on mutants, `levels` and the throughput goal, all on the
-  RTL of record).
+- The top must be signed off on the rebuilt tile: its ECO rounds, sign-off,
+  views, flat timing and the own scripts on its netlist are still to run in
+  the kept `build/` (`runs/rebuild.rst`). `make signoff` has therefore not yet
+  reached its end from an empty `build/`. The top's sign-off run of record is
+  still `so-top-13` on the earlier build (SIGNOFF OPEN qdec on mutants,
+  `levels` and the throughput goal).
 - Flat timing of the databases of record (`flat-13`) passes setup (+5.5 ps at
   SS) and port skew (every tile within 40.9 ps of its mean) and fails hold at
   FF by 2.3 ps on one tile-to-station path (`runs/top_route.rst`). The
@@ -141,7 +146,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   reachable state, or only after 65,528 rounds in one shot. The growth
   engine's new survivor is caught by a longer `clusters` case. The tile passes
   both bars.
-- The tile's `rtl` check waits for the tile routed from the changed RTL.
 - The paced workload's slowest block takes 8,311 cycles, over the 8,000 of
   one block, which the 64-round rings absorb; the aim of 900 cycles per round
   was not reached (`runs/throughput.rst`).
@@ -156,7 +160,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 - The flow's own final report of `top-route-7` reads its SPEF with `/` as
   divider and misses names with plain slashes, so its slack figures do not
   stand (`runs/top_route.rst`).
-- The ECO stage of the tile (`make tile-eco`, `runs/tile_eco.rst`) swaps SLVT
-  cells to LVT by slack; it is not in the tile of record.
+- The tile's ECO stage can swap SLVT cells to LVT by slack (`runs/tile_eco.rst`);
+  in the tile of record that swap is off, and the stage repairs hold and slew
+  only.
 - The shares of the static drop, 0.6% in the tile and 1.4% at the top, use the
   whole of the specification's 2% per rail (`doc/integration.rst`).
