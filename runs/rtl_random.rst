@@ -387,3 +387,21 @@ standing in.
 The tile's check was tried once more (``so-tile-rtl7``, ``signoff run
 signoff/qdec_tile.toml --only rtl``, 330 s, still signoff 1.6d) and read the
 same 7 differences in ``carry_slot`` from cycle 0, so the row stays.
+
+The rebuilt tile
+----------------
+
+With every tag and operation code sized to the values it carries, the tile
+was rebuilt from synthesis. Its sign-off run (``so-tile-7``, on the routed
+tile) proved every output, all 6,764 registers' next states, clocks and resets
+and the 552 macro inputs equal to the RTL, and no longer found a difference in
+random runs. The pending row went, and the ECO'd tile passes the check
+(``so-tile-8``).
+
+``make rtl-random`` on the netlist of the tile of record (``rtl-random-8``,
+``tile-eco-4``, 3 jobs) agrees::
+
+    RTL RANDOM PASS: 64 of 64 runs of 20000 cycles without a difference
+
+In each run the RTL's ``xss_data`` is unknown in 5 or 6 cycles, which the
+script does not compare.

@@ -1487,6 +1487,15 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - 49,458 logic cells, SLVT 9.3%, utilization 56.8%; SLVT SHARE PASS
+   * - ``rtl-random-8``
+     - eba6036
+     - ``make rtl-random`` on ``tile-eco-4``'s netlist
+     -
+     -
+     -
+     -
+     -
+     - 64 of 64 runs of 20,000 cycles without a difference; RTL RANDOM PASS
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
