@@ -208,15 +208,23 @@ Cases
 -----
 
 The rounds, the words of each file and the notes that a bench must follow are
-below. Every case but ``idle`` and ``workload`` ends with a flush, and each
-flush waits for its horizon, so each costs at least 9,000 cycles beyond its
-last round.
+below. Every case but ``idle``, ``workload``, ``stops`` and ``frame_read``
+ends with a flush, and each flush waits for its horizon, so each costs at least
+9,000 cycles beyond its last round.
 
 The ``workload`` case sends one round every 1,000 cycles, the rate that the
 decoder must sustain, by an anchored ``WAIT`` after the items of each round.
 It has no flush, so blocks 0 and 1 are decoded while rounds are still coming
 in, and the last 16 rounds are never decoded. The model then gives correction
 words for the decoded rounds only, and the clearing check covers those.
+
+For the ``stops`` case the generator also checks, on the edges that the model
+takes in each sweep, the queue records that the case relies on. Every edge of
+block 0's class-2 sweep lies inside one cluster and tile 3 has 64 records. In
+block 1's class-0 sweep tile 1's 49th record is that of step 369, no other
+tile has more than 48, and tile 5 takes an edge in step 383. Block 1 has one
+sweep. A failed check stops the generator, and the model takes the edges
+through an observer that changes nothing in the decoding.
 
 Where the weights themselves are not under test, a page repeats one random
 word of eight weights, apart from the directed edges. The bench then writes
@@ -272,3 +280,13 @@ to load.
      - 991
      - 1,089
      - seam pairs at all seven seams, one cluster across all eight tiles, a cluster reaching the boundary from two sides, four concurrent joins on one root, errors whose time-like edges have a lower class than their own edge (one of them carried into the next block), a block with all nine classes, errors on the right and bottom edges, lone defects that grow only from their own active bit, pairs joined at class 0 in tile 7, a defect that reaches the boundary over the last time-like edge of a pair in tile 1
+   * - ``stops``
+     - 32
+     - 1,164
+     - 533
+     - weights of 255 apart from the directed edges, no flush; tile 3 erased in rounds 2 and 3 with a defect in each erased cluster, so that the class-2 sweep of block 0 takes 64 records of edges inside one cluster in tile 3; tile 1 erased in round 8 beside five time-like columns of weight 0, so that the 49th record of block 1's class-0 sweep is that of step 369; a defect that reaches the boundary at class 0 only over the edge of step 383; ``SWEEPS`` read after block 0
+   * - ``frame_read``
+     - 32
+     - 897
+     - 701
+     - distance 31, repeated weights 96 to 200, 0.4% Pauli and 0.1% measurement errors, no flush; the bench reads frame words while both blocks decode

@@ -84,6 +84,8 @@ class Case:
         self.shot = -1
         self.injected = {}
         self.probes = []
+        self.observer = None
+        self.after_run = None
 
     def add(self, kind, **fields):
         item = dict(kind=kind, **fields)
@@ -618,14 +620,128 @@ def case_clusters():
     return case
 
 
+class SweepRecords:
+    """Queue records of each sweep, per tile, as the model takes the edges: one record per stream
+    step with a taken edge, and whether every taken edge joins two nodes of one cluster."""
+
+    def __init__(self):
+        self.sweeps = []
+
+    def __call__(self, block, cls, taken, union):
+        records = [set() for _ in range(qm.TILES)]
+        internal = True
+        for _, end_a, end_b, tile, layer, index, _ in taken:
+            records[tile].add(48 * layer + (index >> 3))
+            internal = internal and union.find(end_a) == union.find(end_b)
+        self.sweeps.append((block, cls, [sorted(steps) for steps in records], internal))
+
+    def sweep(self, block, position):
+        return [entry for entry in self.sweeps if entry[0] == block][position]
+
+
+QUEUE_THRESHOLD = 48
+LAST_STEP = 383
+TRIGGER_STEP = 369
+
+
+def case_stops():
+    case = Case("stops", 1009, "stream stops over internal edges and one step before the stream's end",
+                ["Block 0 fills tile 3's queue in its class-2 sweep with edges that the offer drops.",
+                 "Block 1 fills tile 1's queue in its class-0 sweep up to a stop one step before the end, "
+                 "while the last step carries the only class-0 edge of a defect to the boundary."])
+    weights = WeightMap(255)
+
+    # Tile 5: plaquettes (23, 25) and (22, 24) have class-0 time-like edges, so each is a column of
+    # eight nodes that reaches the boundary over its last edge, in steps 383 and 379. Qubit (22, 24)
+    # joins them with a class-2 edge, which also puts class 2 in the mask.
+    target = (23, 25)
+    neighbour = (22, 24)
+    weights.set("T", target, 0)
+    weights.set("T", neighbour, 0)
+    weights.set("X", neighbour, 40)
+
+    # Tile 1: class-0 time-like edges in words 32 to 36, one record in each of those steps of
+    # every layer, the last of them in steps 368 to 372
+    for plaquette in ((4, 2), (4, 10), (4, 18), (4, 26), (5, 2)):
+        weights.set("T", plaquette, 0)
+    case.weights(0, weights)
+
+    shot = Shot(case, 32)
+
+    # Block 0: tile 3 erased in rounds 2 and 3 away from the X boundary. Measurement errors in
+    # rounds 1 and 3 make each of the four erased clusters odd, so the class-2 sweep takes their
+    # class-0 edges again, all inside one cluster, 64 records of up to eight edges.
+    for rnd in (2, 3):
+        for row in range(12, 16):
+            for column in range(2, 29):
+                shot.erase(rnd, (row, column), pauli=0)
+    for plaquette in ((13, 15), (13, 16)):
+        shot.measure[1].add(plaquette)
+    for plaquette in ((14, 16), (14, 17)):
+        shot.measure[3].add(plaquette)
+
+    # Block 1: tile 1 erased in round 8, rows 5 and 6 and columns 0 to 23, 12 records in layer 0
+    # besides the five time-like records of each layer. The first offer waits for init and
+    # keeps every edge it walks, so no record is freed before the 49th, that of step 369. The
+    # stop that it raises lets the streams issue 13 more steps, up to step 382.
+    for row in range(5, 7):
+        for column in range(24):
+            shot.erase(8, (row, column), pauli=0)
+
+    # The measurement error in round 15 leaves one defect in the top layer of the column at
+    # (23, 25), which the class-0 sweep joins to the boundary only with the edge of step 383.
+    shot.measure[15].add(target)
+
+    shot.hook_before(24, "poll", address=qm.REG_BLOCKS, value=1, mask=0xFFFFFFFF)
+    shot.hook_before(24, "poll", address=qm.REG_STATUS, value=0, mask=0x4)
+    shot.hook_before(24, "read", address=qm.REG_SWEEPS, mask=0xFFFFFFFF)
+    shot.emit()
+    case.end()
+
+    records = SweepRecords()
+    case.observer = records
+
+    def check_stops():
+        block, cls, tiles, internal = records.sweep(0, 1)
+        qm.check(cls == 2 and internal, "block 0: the class-2 sweep takes an edge between clusters")
+        qm.check(all(not steps for tile, steps in enumerate(tiles) if tile != 3), "block 0: edges outside tile 3")
+        qm.check(len(tiles[3]) == 64, "block 0: tile 3 has %d records, not 64" % len(tiles[3]))
+        block, cls, tiles, internal = records.sweep(1, 0)
+        qm.check(cls == 0, "block 1 does not start with its class-0 sweep")
+        qm.check(len(tiles[1]) > QUEUE_THRESHOLD and tiles[1][QUEUE_THRESHOLD] == TRIGGER_STEP,
+                 "block 1: tile 1's 49th record is not that of step %d" % TRIGGER_STEP)
+        qm.check(all(len(steps) <= QUEUE_THRESHOLD for tile, steps in enumerate(tiles) if tile != 1),
+                 "block 1: a tile other than tile 1 fills its queue")
+        qm.check(LAST_STEP in tiles[5], "block 1: tile 5 takes no edge in step 383")
+        qm.check(sum(1 for entry in records.sweeps if entry[0] == 1) == 1, "block 1 takes more than its class-0 sweep")
+    case.after_run = check_stops
+    return case
+
+
+def case_frame_read():
+    case = Case("frame_read", 1010, "frame words read over APB while blocks decode and send their words",
+                ["The bench reads frame words throughout, with cor_ready high in 10% of the cycles."])
+    rng = case.random
+    case.weights(0, repeated_weights(96, 200, rng))
+    shot = Shot(case, 32)
+    shot.noise(erasure=0.0, pauli=0.004, measurement=0.001)
+    shot.emit()
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_idle, case_horizon, case_flush, case_backpressure, case_pages, case_distance,
-         case_clusters]
+         case_clusters, case_stops, case_frame_read]
 
 
 # Model run and files
 
 def run_case(case):
-    model = qm.Model().run(case.items)
+    model = qm.Model()
+    model.observer = case.observer
+    model.run(case.items)
+    if case.after_run:
+        case.after_run()
     stimulus = [stimulus_word(item) for item in case.items]
     expected = []
     for shot, rnd, index, last, data in model.corrections:

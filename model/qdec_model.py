@@ -267,11 +267,12 @@ class BlockResult:
         self.link_rounds = 0
 
 
-def decode_block(distance, layers, defects, weight_words, erased, last_of_flush):
+def decode_block(distance, layers, defects, weight_words, erased, last_of_flush, observer=None):
     """Decode one block.
 
     defects: set of node IDs (carry already applied); weight_words: per tile the 64 words of the page;
-    erased: per layer the set of erased or leaked qubit numbers (128 t + slot).
+    erased: per layer the set of erased or leaked qubit numbers (128 t + slot). observer, when given,
+    is called at the start of each sweep with the class, the taken edges and the union-find state.
     """
     edges = block_edges(distance, layers)
     classes = []
@@ -303,6 +304,8 @@ def decode_block(distance, layers, defects, weight_words, erased, last_of_flush)
                     active.add(root)
             taken = [edge for edge, c in zip(edges, classes)
                      if c <= cls and (union.find(edge[1]) in active or union.find(edge[2]) in active)]
+        if observer:
+            observer(cls, taken, union)
         shadow = union.copy()
         shadow_tree, largest, rounds = boruvka(shadow, taken)
         kruskal = []
@@ -448,6 +451,7 @@ class Model:
         self.last_first_beat = None
         self.erasure = [dict() for _ in range(64)]
         self.erasure_tag = [None] * 64
+        self.observer = None
         self.new_shot()
 
     # Shot state
@@ -550,7 +554,8 @@ class Model:
             erased.append({qubit for qubit, flags in self.erasure[rnd & 63].items() if flags})
         base = WORDS_PER_PAGE * self.page
         page_words = [self.weights[tile][base:base + 48] for tile in range(TILES)]
-        result = decode_block(self.distance, layers, defects, page_words, erased, last_of_flush)
+        observer = (lambda cls, taken, union: self.observer(block, cls, taken, union)) if self.observer else None
+        result = decode_block(self.distance, layers, defects, page_words, erased, last_of_flush, observer)
         self.carry = set(result.carry)
         self.blocks += 1
         self.sweeps += result.sweeps
