@@ -51,7 +51,9 @@
       "+test=distance",
       "+test=clusters",
       "+test=resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=stops",
+      "+test=frame_read"
     ]
   },
   "spec": "doc/specification.rst",

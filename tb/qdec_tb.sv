@@ -1642,6 +1642,90 @@ module qdec_tb;
     end
   endtask
 
+  // Frame reads while blocks decode. A read returns the frame register as it stands: each qubit
+  // holds its frame after some round j or already after round j + 1, where round j is at most one
+  // round behind the last word of that row received before the read and at most the last one
+  // received after it. The rounds come from the model's words.
+  logic [63:0] frame_expected [$];
+  bit frame_reading = 1'b0;
+  bit frame_reader_busy = 1'b0;
+  int frame_reads = 0;
+  int frame_reads_in_output = 0;
+  int frame_reads_ahead = 0;
+
+  function automatic logic [63:0] frame_after_round(input int round, input int word);
+    int rounds;
+    rounds = frame_expected.size() / 32;
+    if (round < 0 || rounds == 0) begin
+      return '0;
+    end
+    if (round >= rounds) begin
+      round = rounds - 1;
+    end
+    return frame_expected[32 * round + word];
+  endfunction
+
+  // Rounds whose word `word` is among the first `count` words received
+  function automatic int rounds_received(input int count, input int word);
+    return (count + 31 - word) / 32;
+  endfunction
+
+  function automatic bit frame_word_allowed(input int word, input logic [63:0] value, input int first, input int last);
+    logic [63:0] settled;
+    logic [63:0] ahead;
+    bit allowed;
+    if (value[63:62] !== 2'b00) begin
+      return 1'b0;
+    end
+    for (int round = first; round <= last; round++) begin
+      settled = frame_after_round(round, word);
+      ahead = frame_after_round(round + 1, word);
+      allowed = 1'b1;
+      for (int column = 0; column < 31; column++) begin
+        if (value[2 * column +: 2] !== settled[2 * column +: 2] && value[2 * column +: 2] !== ahead[2 * column +: 2]) begin
+          allowed = 1'b0;
+        end
+      end
+      if (allowed) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic read_frames();
+    logic [31:0] low;
+    logic [31:0] high;
+    int word;
+    int words_before;
+    int words_after;
+    int first;
+    int last;
+    frame_reader_busy = 1'b1;
+    while (frame_reading) begin
+      word = random_range(0, 31);
+      apb_write(REG_FADDR, 32'(word));
+      words_before = cor_words;
+      apb_read(REG_FDATA_LO, low);
+      words_after = cor_words;
+      apb_read(REG_FDATA_HI, high);
+      first = rounds_received(words_before, word) - 1;
+      last = rounds_received(words_after, word);
+      frame_reads++;
+      if (words_after != words_before || words_before % 256 != 0) begin
+        frame_reads_in_output++;
+      end
+      if ({high, low} !== frame_after_round(last - 1, word)) begin
+        frame_reads_ahead++;
+      end
+      if (!frame_word_allowed(word, {high, low}, first, last)) begin
+        fail($sformatf("frame word %0d reads 0x%016h with %0d to %0d words received, which is the frame after no round from %0d to %0d, nor that frame with part of the next round's",
+                       word, {high, low}, words_before, words_after, first, last));
+      end
+    end
+    frame_reader_busy = 1'b0;
+  endtask
+
   task automatic run_case(input string name);
     logic [127:0] word;
     logic [7:0] kind;
@@ -1677,6 +1761,7 @@ module qdec_tb;
       case (word[127:120])
         KIND_COR: begin
           cor_expected.push_back(word[64:0]);
+          frame_expected.push_back(word[63:0]);
           cor_count++;
         end
         KIND_REG: ;
@@ -1697,6 +1782,18 @@ module qdec_tb;
       fail({"no end word in ", name, ".expect.hex"});
     end
     cor_expect = EXPECT_QUEUE;
+
+    // The frame reads start once block 0 can start, and back-pressure stretches every output
+    if (name == "frame_read") begin
+      cor_ready_percent = 10;
+      fork
+        begin
+          wait (rounds_started >= FIRST_BLOCK_ROUND);
+          frame_reading = 1'b1;
+          read_frames();
+        end
+      join_none
+    end
 
     // Stimulus, item by item; beats and heralds go to their drivers, the rest is done here
     ended = 1'b0;
@@ -1811,6 +1908,20 @@ module qdec_tb;
 
     if (cor_mismatches > 0) begin
       fail($sformatf("%0d of %0d correction words differ from the model", cor_mismatches, cor_count));
+    end
+
+    // Frame reads: the last one ends, then the frame after the last decoded round
+    if (name == "frame_read") begin
+      frame_reading = 1'b0;
+      wait (!frame_reader_busy);
+      wait_status(STATUS_BLOCK, 1'b0, POLL_LIMIT, "frame reads");
+      check_frame_readback("once STATUS[2] is clear");
+      $display("FIGURE frame_reads %0d", frame_reads);
+      $display("FIGURE frame_reads_in_output %0d", frame_reads_in_output);
+      $display("FIGURE frame_reads_ahead %0d", frame_reads_ahead);
+      if (frame_reads_in_output < 8) begin
+        fail($sformatf("only %0d frame reads overlapped a block's output, expected at least 8", frame_reads_in_output));
+      end
     end
 
     // Final registers
