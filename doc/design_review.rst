@@ -363,10 +363,12 @@ are the faults shown.
      - ``seq_ended`` rises only after the last step has been issued and its
        record written, and a stopped stream never shows it (*Block
        sequence*). The weight unit already behaved so.
-     - crossbar protocol model (the stream pushes between and during passes,
-       and the sweep ends only on an offer that saw it end); ``workload``
-       and ``clusters`` runs of ``bench-15`` and ``bench-16``; no directed
-       stop at step 382
+     - ``stops`` run, block 1 (``bench-t1``): every stream stops after step
+       382 and the offer right after ``SEQ_RESUME`` must not end the sweep.
+       It fails with ``seq_ended`` shown by a stream stopped there
+       (``fault-t1``), which the other runs pass. The join before the
+       resume leaves 8 edges queued, so a join that empties the queue is
+       not reached. Crossbar protocol model
    * - T2
      - When a record whose edges the offer dropped is freed was not said.
        If only a join freed it, a stopped stream whose queue holds only
@@ -375,8 +377,10 @@ are the faults shown.
      - The head passes records with no live edge one a cycle, and jumps to
        the tail when no edge is live; ``seq_full`` counts head to tail
        (*Block sequence*).
-     - queue RTL as stated; two stops and resumes in the ``workload`` run
-       (``bench-14``); no directed case with a full queue of internal edges
+     - ``stops`` run, block 0 (``bench-t1``): a class-2 sweep fills tile
+       3's queue with edges inside one cluster, and the streams resume after
+       one offer without a join. It fails when only a join frees a dropped
+       edge (``fault-t2``)
    * - T3
      - The order argument needs all eight streams in step. A herald written
        into one tile's erasure map could delay that tile's stream by a step,
@@ -434,8 +438,10 @@ are the faults shown.
      - ``FDATA_LO`` during a block returns the register as it stands, and
        the frame after the last round once ``STATUS[2]`` is clear (*Block
        sequence*).
-     - the bench's read-back of all 32 frame words against the last words
-       sent, outside blocks; no read during an output
+     - ``frame_read`` run (``bench-t1``): reads all through two blocks
+       against the frames of the rounds around the words received, and all
+       32 words once ``STATUS[2]`` is clear. It fails when a read during the
+       output returns another row (``fault-t9``)
    * - T10
      - The six-cycle wait contradicted the commands sent back to back, the
        stop rule was given two ways, and the interface had no command codes.

@@ -151,6 +151,12 @@ Runs
    * - ``reset_sweep``
      - each reset alone and both in the three ways, at every ``clk`` cycle of an APB write and read, with an access in the first ``pclk`` cycle after the resets
      - the APB handshake across either reset
+   * - ``stops``
+     - model case: 32 rounds at distance 31 without a flush; a class-2 sweep in block 0 that fills tile 3's queue with edges inside one cluster, and a class-0 sweep in block 1 whose streams stop after step 382
+     - T2, T1; the stop, resume and end rules of *Block sequence*
+   * - ``frame_read``
+     - model case: 32 rounds at distance 31 with random errors, no flush; frame words read over APB all through blocks 0 and 1, with ``cor_ready`` high in 10% of the cycles
+     - T9; ``FDATA_LO`` and ``FDATA_HI`` during a block and once ``STATUS[2]`` is clear
 
 The ``resets`` run
 ~~~~~~~~~~~~~~~~~~
@@ -245,6 +251,139 @@ must not take effect. The first access must read what the later read of
 ``WADDR`` shows, so a stale acknowledge cannot complete it with old data. At
 the end both resets fall together once more and every register must read its
 reset value.
+
+The ``stops`` run
+~~~~~~~~~~~~~~~~~
+
+Two faults of the design review, T1 and T2, need the edge queue in a state
+that the ports reach only through the data of the case. The bench cannot see
+the queue, so the case is built from the specification's counts, and the
+generator checks those counts on the edges that the model takes in each sweep
+(*Reference model and case files*, Cases). Apart from the directed edges every
+weight is 255 (class 8).
+
+Block 0 is for T2. Tile 3 is erased in rounds 2 and 3 over rows 12 to 15 and
+columns 2 to 28, clear of the X boundary, and measurement errors in rounds 1
+and 3 leave one defect in each of the four erased clusters. These clusters are
+active after the class-0 sweep, so the class-2 sweep takes their class-0 edges
+again, and each of those edges lies inside one cluster: 64 records of up to
+eight edges in tile 3, and no edge in another tile. The stream writes a record
+a cycle, much faster than the offers drop eight edges, so the queue passes 48
+records and every stream stops. The offer then keeps nothing and no join
+follows, so only the head moving over the dropped records lets the streams
+resume. A design that freed records only in a join would send offers for ever,
+and the run would end on its ``POLL`` limit with the words of block 0 missing.
+The case reads ``SWEEPS`` after block 0.
+
+Block 1 is for T1. In its class-0 sweep tile 1 takes the edges of the qubits
+erased in round 8 (rows 5 and 6, columns 0 to 23), 12 records in layer 0, and
+five time-like edges of weight 0, one record in each of steps 32 to 36 of
+every layer. The 49th record is that of step 369. The first offer waits for
+init, and every edge that it walks joins two different roots, so it keeps them
+all and frees no record while the stream runs. The stop comes 13 steps after
+the 49th record, so every stream stops with step 383 still to be issued.
+
+Step 383 holds, in tile 5, the time-like edge from the top layer of plaquette
+(23, 25) to the boundary. All time-like edges of that plaquette weigh 0, and a
+measurement error in round 15 leaves one defect in its top layer, so at class 0
+this edge is the cluster's only way to the boundary. Qubit (22, 24) joins the
+plaquette to the column of plaquette (22, 24) with an edge of class 2, and that
+column reaches the boundary in step 379. If the sweep ended before the record
+of step 383 was in the queue, the block would need another sweep, and in the
+model a class-0 sweep without that edge leaves the defect to a class-2 sweep,
+which joins it to the boundary through qubit (22, 24). Eight correction words
+(tile 5, row 2, rounds 8 to 15) and ``SWEEPS`` (5 against 4) then differ.
+
+Whether the queue reaches these states depends on the engine's speed, which
+the specification does not give, so it was measured once with a copy of the
+bench that reads the sequencer's commands and the tiles' queues and step
+counters by hierarchical reference (run ``probe-t1``, not committed, because
+the bench stays at the ports).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 54
+
+   * - block
+     - state aimed at
+     - reached in ``probe-t1``
+   * - 0
+     - a stop while the queue holds only edges inside one cluster; one offer, and ``SEQ_RESUME`` without a join
+     - ``SEQ_STOP`` of the class-2 sweep goes out with 54 records and 358 edges in tile 3, and the streams stop after step 176. The next offer walks 58 records and 391 edges and drops them all, and ``SEQ_RESUME`` goes out 1,033 cycles later before the following offer, with no join between
+   * - 1
+     - every stream stopped after step 382, a join that empties the queue, and an offer right after ``SEQ_RESUME``
+     - ``SEQ_STOP`` goes out with the streams at step 380, and they stop with step 383 next and ``seq_ended`` low. Tile 1 holds its 52 records until the first join. The join before ``SEQ_RESUME`` leaves 7 edges in tile 1 and 1 in tile 5, so the queue is not empty, and the offer sent in the cycle after ``SEQ_RESUME`` keeps those 8 edges. The record of step 383 is first seen by the offer after that round
+
+So the stop after step 382 and the offer right after the resume are reached,
+but the queue still holds 8 edges at that offer. A design that showed
+``seq_ended`` while the streams are stopped at step 383 would end the sweep
+after the join of that offer instead of after an offer that saw the record of
+step 383. The run was seen to fail on such a design and on one that frees a
+dropped edge only in a join (*Checking the new runs* below).
+
+The ``frame_read`` run
+~~~~~~~~~~~~~~~~~~~~~~
+
+The run reads frame words over ``FADDR``, ``FDATA_LO`` and ``FDATA_HI`` all
+through blocks 0 and 1 of a model case at distance 31, with 0.4% Pauli and
+0.1% measurement errors per round, 32 rounds and no flush. ``cor_ready`` is
+high in 10% of the cycles, so that each block's output lasts long enough for
+many reads. Each read goes to a random word, from the first beat of round 16
+until every word has been received and 2,000 quiet cycles have passed.
+
+A read during a block returns the frame register as it stands, so each qubit
+holds its frame after some round ``j``, or already after round ``j + 1``.
+The bench counts the words of the read row received before the ``FDATA_LO``
+transfer starts and after it ends. It allows ``j`` from one round before the
+last round of that row received at the start to the last one received at the
+end, and it takes the frames from the model's words. The frame bits of column
+31 must be 0. Once the last word is in and ``STATUS[2]`` reads 0, each of the
+32 words must equal the last word of its row received. The bench prints the
+number of reads (``FIGURE frame_reads``), of those that overlapped a block's
+output (``frame_reads_in_output``) and of those that already held part of the
+next round (``frame_reads_ahead``), and fails when fewer than 8 reads
+overlapped an output.
+
+Checking the new runs
+~~~~~~~~~~~~~~~~~~~~~
+
+Each new check was seen to fail on a copy of the RTL with one rule broken,
+built and run outside the repository with the bench as committed, except that
+the last copy also runs ``frame_read`` without back-pressure. The T1 copy
+was built with the bench before the ``frame_read`` run's ``cor_ready`` went
+from 30% to 10% of the cycles, which the ``stops`` run does not use. The
+copies are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 14 36
+
+   * - fault
+     - change in the copy
+     - run
+     - result
+   * - T1
+     - ``qdec_weight``: ``ended`` also high while the step counter stands at step 383, so a stream stopped after step 382 shows ``seq_ended``
+     - ``fault-t1``
+     - ``stops`` fails: at the end ``SWEEPS`` reads 5 against the model's 4 (``at the end, 0x024 reads 0x00000005, expected 0x00000004``). The correction words match, so the edge of step 383 was linked in a later sweep. The other eleven runs pass
+   * - T2
+     - ``qdec_growth``: an offer that finds both roots equal frees its slot without clearing the edge's live bit, so only a join frees the record
+     - ``fault-t2``
+     - ``stops`` fails: block 0 never ends (``0x020 reads 0x00000000 after 100000 cycles of polling for 0x00000001``), and all 512 correction words are missing. The other eleven runs pass
+   * - T9
+     - ``qdec_frame``: a frame read while the tracker runs returns the next row
+     - ``fault-t9``
+     - ``frame_read`` fails with 16 errors, the first ``frame word 4 reads 0x0000000000000000 with 22 to 28 words received, which is the frame after no round from 0 to 1, nor that frame with part of the next round's``. The other eleven runs pass, the ``resets`` run's read-back after a block among them
+   * - T9
+     - ``qdec_frame``: a frame read while the tracker is idle returns the row with the other lowest address bit, and the bench copy holds ``cor_ready`` high in every cycle of ``frame_read``
+     - ``fault-t9b``
+     - ``frame_read`` fails with 81 errors: 48 reads during blocks outside the output, all 32 words once ``STATUS[2]`` is clear (``once STATUS[2] is clear: frame word 0 reads 0x0010011000000300, the last word sent was 0x00b0005000000000``), and ``only 3 frame reads overlapped a block's output, expected at least 8``
+
+The generator's own checks of the ``stops`` case were seen to fail too. With
+row 7 of tile 1 also erased in round 8 the 49th record moves and it stops with
+``block 1: tile 1's 49th record is not that of step 369``, and with the
+measurement errors of round 3 replaced by a Pauli error it stops with
+``block 0: tile 3 has 48 records, not 64``.
 
 Figures
 -------
@@ -479,6 +618,34 @@ workload's 2% erasure costs about 2 s, a block with sparse errors about
 0.4 s, and a weight page of random words about 0.9 s to load over APB (0.4 s
 with repeated words). The tile-level total was taken while mutant runs
 shared the machine, and the same bench took 34 s at the top just before.
+
+The twelve runs with ``stops`` and ``frame_read`` pass at both levels, with
+every correction word and register equal to the model's: ``bench-t1`` is
+``signoff run signoff/qdec.toml -j 3 --only lock,design,bench --out
+build/bench-tests`` and ``bench-t1-tile`` the same with
+``signoff/qdec_tile.toml`` into ``build/bench-tests-tile``, both on the RTL of
+commit c378d31. The times are CPU seconds as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - run
+     - ``bench-t1``
+     - ``bench-t1-tile``
+     - figures
+   * - ``stops``
+     - 4.2
+     - 4.4
+     -
+   * - ``frame_read``
+     - 3.8
+     - 3.9
+     - 122 reads, 23 during an output, 7 that held part of the next round
+   * - all twelve
+     - 31.8
+     - 32.8
+     -
 
 Reset runs on two register blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
