@@ -1496,6 +1496,42 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - 64 of 64 runs of 20,000 cycles without a difference; RTL RANDOM PASS
+   * - ``bench-t1``
+     - 8bd9b7f
+     - ``signoff run signoff/qdec.toml --only lock,design,bench``, with the ``stops`` and ``frame_read`` runs
+     -
+     -
+     -
+     -
+     -
+     - all 16 items pass; twelve runs in 31.8 s of CPU time
+   * - ``bench-t1-tile``
+     - 8bd9b7f
+     - the same with ``signoff/qdec_tile.toml``
+     -
+     -
+     -
+     -
+     -
+     - all 15 items pass; 32.8 s
+   * - ``fault-t1`` to ``fault-t9b``
+     - 8bd9b7f
+     - RTL copies with one rule of T1, T2 or T9 broken, not committed
+     -
+     -
+     -
+     -
+     -
+     - ``stops`` fails on T1's and T2's, ``frame_read`` on T9's; the other runs pass on the first three
+   * - ``probe-t1``
+     - 8bd9b7f
+     - a bench copy that reads the design's internals during ``stops``, not committed
+     -
+     -
+     -
+     -
+     -
+     - T2's state reached in block 0; T1's stop after step 382 reached in block 1, with 8 edges left queued by the join before the resume
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to

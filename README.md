@@ -61,7 +61,7 @@ estimates. Runs are described in `runs/`.
 | cycles per round at 2% erasure | at most 1,000 | 950.5 on the RTL (workload paced at one round every 1,000 cycles; mean block 7,604 cycles, slowest 8,311, which the 64-round rings absorb); 1,259.1 on the RTL of record | `bench-15`, 669e1d3; `so-top-main`, aa8bcec |
 | remote access latency | 7 cycles, equal for all tiles | 7 minimum and 7 maximum on each of the eight tiles, on the RTL of record and on the changed RTL | `so-top-main`, aa8bcec; `bench-15`, 669e1d3 |
 | idle to load power | at most 15% | 0.0156 on the routed netlists of `tile-final-4` and the third ECO round's top with both levels' extracted parasitics and propagated clocks at the typical corner (load 170.613 mW, idle 2.655 mW; the tiles' clock trees 72.1 mW under load, none at idle), an estimate; the fourth round's netlist not run | `power-9`, 38c742d |
-| bench on RTL | every run passes, under 40 s | every run passes at both levels on the changed RTL; 33.5 s at the top on the RTL of record, not timed since | `bench-15`, `bench-16`, 669e1d3; `so-top-5`, 8601a8b |
+| bench on RTL | every run passes, under 40 s | all twelve runs pass at both levels on the changed RTL, 31.8 s (top) and 32.8 s (tile) of CPU time in all | `bench-t1`, `bench-t1-tile`, 8bd9b7f |
 | no control output unknown after reset | four-state run, each reset order | both levels pass with the resets together, each released first, and each alone in mid-transfer | `four-state-8`, 038afbb |
 | coverage | 90% of lines and branches | on the reworked RTL: top 99.5% and 98.7%, tile 99.5% and 98.7% | `fn1`, f881da0; tile again in `so-tile-8` |
 | mutants | 26 of 30, 14 of 20 in control | on the reworked RTL: tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 19 of 20 | `so-tile-8`, 94b4417 (tile); `mut-top-4`, c1d2101 (top) |
@@ -149,7 +149,14 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 - The paced workload's slowest block takes 8,311 cycles, over the 8,000 of
   one block, which the 64-round rings absorb; the aim of 900 cycles per round
   was not reached (`runs/throughput.rst`).
-- Directed tests for the review's faults T1, T2 and T9 are not written.
+- The review's faults T1, T2 and T9 have directed runs (`stops`,
+  `frame_read`; `bench-t1`, `bench-t1-tile`), each seen to fail on its fault.
+  The T1 run stops every stream after step 382, but the join before the
+  resume leaves 8 edges queued, so a join that empties the queue is not
+  reached (`probe-t1`).
+- The specification has APB weight accesses wait until the stream has ended,
+  while the weight unit serves them whenever its stream is not running, which
+  includes a stopped stream. No run tests an access during a stop.
 - Idle power has not been run on the fourth ECO round's netlist or on any
   netlist of the changed RTL.
 - The ECO reads the parasitics of the nets it changes only as far as they
