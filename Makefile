@@ -83,8 +83,8 @@ SIGNOFF_RUN_JOBS ?= 8
 # that moves their figures; the file is then committed, and later runs are held to it.
 SIGNOFF_RECORD ?=
 TOP_VARIANTS = $(TOP_WORK)/results/asap7/qdec
-SIGNOFF_CONFIG = $(wildcard signoff/*.toml) signoff/pending
-SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) $(shell git ls-files designs constraints rtl tb tests model 2>/dev/null)
+SIGNOFF_CONFIG = $(wildcard signoff/*.toml)
+SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) signoff/pending $(shell git ls-files designs constraints rtl tb tests model 2>/dev/null)
 TOP_ECO_SCRIPTS = $(wildcard flow/top/*.tcl) flow/top/config.mk flow/top/eco_reroute_pins.txt
 
 # The routed tile is judged for the parasitics and slack that its ECO reads (hold and slew
