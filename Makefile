@@ -51,12 +51,13 @@ own-cases: scan-shift-cases latency-cases four-state-bad flat-spef-cases views-c
 floorplan-check: tile-gp
 	$(MAKE) tile-check-floorplan TILE_CHECK_STAGE=3_3_place_gp
 
-# Constraints and taps of every level before routing
+# Constraints and taps of every level before routing. The top's run reads the tile's early
+# views from the base variant's results, where tile-abstract writes them.
 early: tile-gp
 	$(MAKE) tile-abstract TILE_ABSTRACT_SOURCE=3_3_place_gp TILE_ABSTRACT_SDC=2_floorplan
 	$(MAKE) top-synth
 	$(SIGNOFF) run signoff/qdec_tile.toml --early $(TILE_PLACED)
-	$(SIGNOFF) run signoff/qdec.toml --early $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/qdec.toml --early $(TOP_NETLIST) -D tile=$(TILE_RESULTS:$(CURDIR)/%=%)
 
 model:
 	$(MAKE) -C murphi
