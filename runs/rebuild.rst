@@ -183,3 +183,34 @@ step of ``make signoff-top``) read::
 
 The enable's miss is for the round's gate rule (delay buffers at the gate's
 clock pin), and the hold misses for the round's hold repair.
+
+First ECO round (``rebuild-eco1-1``, not finished)
+--------------------------------------------------
+
+The round (``make signoff-top``'s first ECO step, fcdcbdf, 8 threads) read
+``so-top-base-1``'s parasitics and made its repairs in 3 minutes. The gate
+rule gave the beat gate's clock pin three delay buffers for its 38.0 ps, and
+the setup repair took the scan output path::
+
+    [INFO FLW-0080] before: setup -38.0 ps, hold -18.0 ps, 143 hold and 2 setup endpoints missing
+    [INFO FLW-0060] round 1: core clock mean 626 ps, 106 port registers on 20 leaves more than 15 ps ahead
+    [INFO FLW-0085] u_front/u_syndrome_dist/u_beat_gate/u_cell: enable 38.0 ps short, 3 delay buffers at its clock pin
+    [INFO FLW-0102] boundary hold: 198 endpoints under 20 ps held to 15 ps more
+    [INFO FLW-0070] hold round 4: 8 endpoints under 5 ps (...), 0 given 0 buffers, 8 without setup room or on a port; worst hold now 2.9 ps
+    [INFO FLW-0080] after repair, before routing: setup 8.0 ps, hold 2.9 ps, 0 hold and 0 setup endpoints missing
+    [INFO FLW-0081] 2160 nets to route again
+    [INFO FLW-0092] 11202 nets on scan enable and scan input pins routed anew
+
+The route did not finish in this session. Its first start was killed by the
+kernel's out-of-memory handler ten minutes in (16.9 GB), beside a CI dry run
+and a bench build. It was started again from the round's global-route
+database (``make top-eco-route``), and after about 50 minutes it stopped in its
+third pass on a pin without access point::
+
+    [ERROR DRT-1231] Pin u_crossbar/backlog\[263\]$_DFFE_PP_/D does not have access point
+
+The script's retry began the route again from the first pass, and that run
+was stopped at the end of the session. The pin is now in the list of pins
+whose nets are routed anew from the first pass
+(``flow/top/eco_reroute_pins.txt``), and the round runs again from its
+repairs in the next ``make signoff``.
