@@ -32,9 +32,13 @@ microarchitecture that decodes a round in 950.5 cycles on average instead of
   and signed off: **SIGNOFF PASS qdec_tile** (`so-tile-8`, 94b4417).
 - Top: routed on the rebuilt tile with 0 violations (`rebuild-top-3`). Sign-off's
   extraction of the route reads setup -38.0 ps on one clock-gate enable and
-  hold -18.0 ps at FF on 142 endpoints (`so-top-base-1`), which the scripted
-  ECO rounds repair. The ECO rounds, the top's sign-off, flat timing and the
-  own scripts on the signed-off netlists come next.
+  hold -18.0 ps at FF on 142 endpoints (`so-top-base-1`). The first scripted
+  ECO round repaired both on that extraction (setup +8.0 ps and hold +2.9 ps
+  before routing), but its route has not finished (`rebuild-eco1-1`). The
+  ECO rounds, the top's sign-off, flat timing and the own scripts on the
+  signed-off netlists come next.
+- `so-tile-8` ran before the bench gained the `stops` and `frame_read` runs,
+  so the next `make signoff` runs the tile's sign-off again.
 
 Until the top is signed off, the top's figures below are those of the earlier
 build (`top-eco4-2`, `so-top-13`, on the RTL of b0701b5) unless a row names a
