@@ -1550,6 +1550,15 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - the top's early run found no tile Liberty in the ECO'd tile's folder and judged none of the tile's paths, which 3012281 fixes; stopped for ``ci14``
+   * - ``ci14``
+     - 3012281
+     - CI dry run on the last code commit, clean clone, empty HOME, machine otherwise idle
+     -
+     -
+     -
+     -
+     -
+     - CI_RC=0 in 29 min 45 s; the top's early run judges the tile's paths again (19 of 19, 25,970 endpoints); top mutants 25 of 30 with the twelve bench runs (pending row), 1,775 s, the longest step
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
