@@ -915,6 +915,14 @@ nets of the pins listed in ``flow/top/eco_reroute_pins.txt``, which routes
 them anew from the first pass, and it retries up to three times on any pin that
 the router still names.
 
+A round whose repairs change no cell and no net (the repair log's count of nets
+to route again is 0) and rename no name has nothing to route. ``make
+top-eco`` then copies the final views of the round it started from
+(``6_final.odb``, ``.gds``, ``.v``, ``.sdc`` and ``.spef``) instead of running
+the detailed route, which on the whole top takes about 50 minutes even for a
+few nets. The next sign-off extraction reads the same database, so every later
+round without a flat hold list would find the same nothing to repair.
+
 Hand-off views
 ~~~~~~~~~~~~~~
 

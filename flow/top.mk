@@ -61,13 +61,22 @@ export QDEC_ECO_ROUTE_SCAN_NETS
 
 # Repairs, legalisation and global route (6_0_eco_grt.odb), then the detailed route alone
 # (top-eco-route), which can run again from that database.
+# A round whose repairs change no cell and no net, and rename nothing, has nothing to route: it
+# keeps the final views of the round it started from, whose detailed route alone would take
+# about 50 minutes again (the second and third rounds of the flow of record, 20 nets each).
+TOP_ECO_LOG = $(TOP_WORK)/logs/asap7/qdec/$(TOP_ECO_VARIANT)/6_0_eco.log
 top-eco:
 	for view in 6_final.odb 6_final.sdc 6_final.spef; do test -s $(TOP_ECO_SOURCE)/$$view || exit 1; done
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_ECO_SOURCE)/6_final.odb $(TOP_ECO_RESULTS)/6_0_base.odb
 	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_base.sdc
 	$(TOP_ECO_MAKE) RUN_SCRIPT=$(QDEC_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	$(MAKE) -C $(QDEC_ROOT) --no-print-directory top-eco-route
+	if grep -q 'FLW-0081\] 0 nets to route again' $(TOP_ECO_LOG) \
+	  && ! grep -q 'FLW-0084\] [1-9][0-9]* names' $(TOP_ECO_LOG); then \
+	  echo "$(TOP_ECO_VARIANT): the repairs changed nothing, so the round keeps $(TOP_ECO_FROM)'s final views"; \
+	  for view in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do \
+	    cp $(TOP_ECO_SOURCE)/$$view $(TOP_ECO_RESULTS)/$$view || exit 1; done; \
+	else $(MAKE) -C $(QDEC_ROOT) --no-print-directory top-eco-route; fi
 
 top-eco-route:
 	for view in 6_0_eco_grt.odb 6_0_eco_grt.sdc; do test -s $(TOP_ECO_RESULTS)/$$view || exit 1; done
