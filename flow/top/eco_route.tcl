@@ -2,7 +2,14 @@
 # routed database that flow/top/eco.tcl writes
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_grt.odb 6_0_eco_grt.sdc
+# QDEC_ECO_ROUTE_RESUME=1 starts from the database that an earlier run of this route wrote with
+# its markers (6_0_eco_route_markers.odb), and goes on with the marker repair below.
+set resume [expr {[info exists ::env(QDEC_ECO_ROUTE_RESUME)] && $::env(QDEC_ECO_ROUTE_RESUME)}]
+if {$resume} {
+  load_design 6_0_eco_route_markers.odb 6_0_eco_grt.sdc
+} else {
+  load_design 6_0_eco_grt.odb 6_0_eco_grt.sdc
+}
 set block [ord::get_db_block]
 set route_start [clock seconds]
 source $::env(TOP_FLOW_DIR)/eco_report.tcl
@@ -34,7 +41,7 @@ proc route_anew {pin label} {
 # earlier runs named (QDEC_ECO_REROUTE_FILE, one a line, '#' starts a comment) have their nets
 # routed anew from the first pass.
 set handle [open $::env(QDEC_ECO_REROUTE_FILE)]
-foreach line [split [read $handle] \n] {
+foreach line [expr {$resume ? {} : [split [read $handle] \n]}] {
   set pin [string trim [regsub {#.*} $line ""]]
   if {$pin ne ""} {
     route_anew $pin "named by an earlier run"
@@ -51,7 +58,7 @@ close $handle
 # routed anew. A later round with few changes can leave them (QDEC_ECO_ROUTE_SCAN_NETS=0), since
 # its route rips up few nets.
 set scan_nets [dict create]
-foreach inst [expr {$::env(QDEC_ECO_ROUTE_SCAN_NETS) ? [$block getInsts] : {}}] {
+foreach inst [expr {$::env(QDEC_ECO_ROUTE_SCAN_NETS) && !$resume ? [$block getInsts] : {}}] {
   foreach pin_name {SE SI} {
     set iterm [$inst findITerm $pin_name]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
@@ -75,8 +82,8 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 # A pin that this route still finds without access point has its net's wires taken off, and the
 # route runs again, up to three times; the log names the pins.
 set route_log $::env(LOG_DIR)/6_0_eco_route.log
-file delete -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {!$resume} {incr attempt} {
+  file delete -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$route_args} message]} {
     break
   }
@@ -99,10 +106,54 @@ if {![design_is_routed]} {
   utl::error FLW 82 "nets left unrouted after the ECO's detailed route"
 }
 # The route's markers: top-eco4-1 ended its 64 passes with 161 and went on to its GDS. The
-# database is written for a look, and the stage fails.
-set handle [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $handle]]
-close $handle
+# database is written for a look and for a resumed run.
+proc marker_nets {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets [dict create]
+  foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set nets $name 1
+    }
+  }
+  return [list [regexp -all -line {^violation type:} $text] [dict keys $nets]]
+}
+lassign [marker_nets $::env(REPORTS_DIR)/6_0_eco_drc.rpt] markers nets
+if {$markers > 0 && !$resume} {
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route_markers.odb
+}
+# Markers that the 64 passes leave are repaired by routing their nets anew, alone, in another
+# detailed route on the routed database. rebuild-eco1-2 left two, an M6 spacing and end-of-line
+# spacing between the hold buffer net cts_hold_net_635218589 and tile 7's obstruction, at the
+# 0.463 um strip that the tile's abstract leaves free inside its west edge; the router had taken
+# that strip while it routed 13,000 nets at once, and did not leave it in 60 passes. Up to two
+# such repairs; a marker without a net, or any left after them, fails the stage.
+for {set repair 1} {$markers > 0 && $repair <= 2} {incr repair} {
+  if {[llength $nets] == 0} {
+    utl::error FLW 103 "$markers markers without a net left after the ECO's detailed route (6_0_eco_drc.rpt)"
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 104 "marker net $name not found"
+    }
+    if {[$net isSpecial]} {
+      utl::error FLW 105 "marker on the supply net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 106 "marker repair $repair: $markers markers, [llength $nets] nets routed anew: [join $nets {, }]"
+  file copy -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt $::env(REPORTS_DIR)/6_0_eco_drc_before_repair$repair.rpt
+  file delete -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$route_args
+  if {![design_is_routed]} {
+    utl::error FLW 107 "nets left unrouted after marker repair $repair"
+  }
+  lassign [marker_nets $::env(REPORTS_DIR)/6_0_eco_drc.rpt] markers nets
+}
 if {$markers > 0} {
   orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route_markers.odb
   utl::error FLW 100 "$markers markers left after the ECO's detailed route (6_0_eco_drc.rpt)"
