@@ -7,7 +7,7 @@ PYTHON ?= python3
 TILE_PLACED = build/tile/results/asap7/qdec_tile/base/3_3_place_gp.odb
 TOP_NETLIST = build/top/results/asap7/qdec/base/1_2_yosys.v
 
-.PHONY: check lock source-dates function function-tile function-top cases cases-check early floorplan-check model latency-function own-cases signoff signoff-tile signoff-top own-checks clean
+.PHONY: check lock source-dates function function-tile function-top cases cases-check early floorplan-check model latency-function own-cases signoff signoff-tile signoff-top own-checks clean tile-pin-list tile-pin-cases
 
 # CI test command; make -j3 runs both levels' benches and mutants beside the tile flow, which
 # stops at global placement
@@ -46,7 +46,21 @@ latency-function: function-top
 	$(MAKE) latency LATENCY_LOG=build/function-top/bench/run.test=workload.log
 
 # The own scan and latency scripts on their small passing and failing cases
-own-cases: scan-shift-cases latency-cases four-state-bad flat-spef-cases views-cases
+own-cases: scan-shift-cases latency-cases four-state-bad flat-spef-cases views-cases tile-pin-cases
+
+# The resistive-port finder on the joiner's hand-written tile (three outputs of 5 ohm each): all
+# three over 4 ohm, none over 10, and the same file without its port section must fail.
+tile-pin-cases:
+	mkdir -p build/tile-pin-cases
+	$(PYTHON) scripts/tile_resistive_ports.py tests/cases/flat_spef/tile.spef 4 build/tile-pin-cases/over4.txt
+	test "$$(grep -c '^[^#].* 5$$' build/tile-pin-cases/over4.txt)" = 3
+	$(PYTHON) scripts/tile_resistive_ports.py tests/cases/flat_spef/tile.spef 10 build/tile-pin-cases/over10.txt
+	! grep -q '^[^#]' build/tile-pin-cases/over10.txt
+	sed '/^\*PORTS/,/^$$/d' tests/cases/flat_spef/tile.spef > build/tile-pin-cases/no_ports.spef
+	! $(PYTHON) scripts/tile_resistive_ports.py build/tile-pin-cases/no_ports.spef 4 build/tile-pin-cases/bad.txt \
+	  2> build/tile-pin-cases/bad.log
+	grep -q 'no output ports' build/tile-pin-cases/bad.log
+	@echo "tile-pin-cases: PASS"
 
 floorplan-check: tile-gp
 	$(MAKE) tile-check-floorplan TILE_CHECK_STAGE=3_3_place_gp
@@ -157,10 +171,20 @@ $(TOP_VARIANTS)/eco2/eco.done: $(SO)/qdec-eco/slack.done $(TOP_ECO_SCRIPTS)
 	  QDEC_ECO_SPEF_DIR=$(CURDIR)/$(SO)/qdec-eco/parasitics
 	touch $@
 
-$(TOP_VARIANTS)/eco3/eco.done: $(SO)/qdec-eco2/slack.done $(TOP_ECO_SCRIPTS)
+$(TOP_VARIANTS)/eco3/eco.done: $(SO)/qdec-eco2/slack.done $(TOP_ECO_SCRIPTS) scripts/tile_resistive_ports.py
+	$(MAKE) flat-skew-report FLAT_TOP_OUT=$(SO)/qdec-eco2 FLAT_TILE_OUT=$(SO)/qdec_tile
+	$(MAKE) tile-pin-list
 	$(MAKE) top-eco TOP_ECO_FROM=eco2 TOP_ECO_VARIANT=eco3 QDEC_ECO_ROUTE_SCAN_NETS=0 \
-	  QDEC_ECO_SPEF_DIR=$(CURDIR)/$(SO)/qdec-eco2/parasitics
+	  QDEC_ECO_SPEF_DIR=$(CURDIR)/$(SO)/qdec-eco2/parasitics \
+	  QDEC_ECO_FLAT_SKEW=$(CURDIR)/build/flat/slow/port_skew.rpt \
+	  QDEC_ECO_TILE_PIN_BUFFERS=$(CURDIR)/$(TILE_PIN_LIST)
 	touch $@
+
+# Tile output ports whose net inside the tile of record has over 800 ohm of wire: the two scan
+# outputs (2,539 and 936 ohm on so-tile-9's extraction); every registered output is under 520.
+TILE_PIN_LIST = build/top/tile_pin_buffers.txt
+tile-pin-list:
+	$(PYTHON) scripts/tile_resistive_ports.py $(TILE_RECORD_RESULTS)/6_final.spef 800 $(TILE_PIN_LIST)
 
 $(TOP_VARIANTS)/eco4/eco.done: $(SO)/qdec-eco3/slack.done $(TOP_ECO_SCRIPTS)
 	$(MAKE) flat-hold-list FLAT_TOP_OUT=$(SO)/qdec-eco3 FLAT_TILE_OUT=$(SO)/qdec_tile

@@ -849,6 +849,22 @@ its slack before repair equals sign-off's. The repairs come in this order:
    the core clock's mean
 #. a tie cell beside every load more than 10 um from its tie cell, because
    ``repair_design`` leaves constant nets alone
+#. in the third round, delay buffers at the clock pin of each tile whose port
+   registers flat timing clocks more than 25 ps ahead of its spine station's
+   on average (the slow session's ``port_skew.rpt`` on the second round,
+   ``make flat-skew-report``), about 20 ps each, to within 15 ps below the
+   station's mean (``flow/top/tile_clock.tcl``). The top's tree reaches the
+   west tiles' clock pins early: on the first round tiles 0 and 1 were 63.5
+   and 61.8 ps ahead, tiles 4 and 5 36.9 ps, the others 13.5 to 18.6 ps
+   (``flat-eco1``), and the specification holds both ends of a tile port
+   within 50 ps of their mean
+#. in the third round, a BUFx6f beside every tile's output pin whose net inside
+   the tile has over 800 ohm of wire (``make tile-pin-list``, from the tile of
+   record's extraction: the scan outputs, 2,539 and 936 ohm; every registered
+   output is under 520 ohm), so that the tile's wire drives that buffer alone
+   and not the top's wire to the scan output port as well. Flat, tiles 3 and 7
+   missed setup at ``scan_out[3]`` and ``scan_out[7]`` by 61.7 and 56.1 ps there,
+   where the top on the tile's views passed (``flat-eco1``)
 #. slew and capacitance to 90% of the limits, by ``repair_design`` and then,
    since that sizes by its own wire estimate, by swapping each driver still
    over 288 ps on the extracted parasitics for the next stronger cell of the
@@ -877,7 +893,12 @@ top with the parasitics of a sign-off run on it; each later one (``eco2``,
 ``eco3``, ``eco4``) starts from the round before with the parasitics of a
 sign-off run on that, and keeps the scan nets' wires
 (``QDEC_ECO_ROUTE_SCAN_NETS=0``), since it changes only a few hundred nets.
-The fourth round also reads the hold list of flat timing's fast session on the
+The third round also reads flat timing's port-skew report on the second
+round's extraction and the tile's, and the list of resistive tile outputs
+(above). ``make tile-pin-cases``, in ``make check``, runs the finder
+(``scripts/tile_resistive_ports.py``) on the SPEF joiner's hand-written tile,
+whose three outputs have 5 ohm each: all three over 4 ohm, none over 10, and
+the same file without its port section fails. The fourth round also reads the hold list of flat timing's fast session on the
 third round's extraction and the tile's (``make flat-hold-list``: every
 endpoint under 10 ps, with its slack). Flat, with the tiles' netlists and
 parasitics in place of their timing views, hold reads less than at the top
@@ -913,7 +934,15 @@ ECO had not touched, once it began to rip up such nets in its third pass. So
 the route first takes the wires off every net on an SE or SI pin and off the
 nets of the pins listed in ``flow/top/eco_reroute_pins.txt``, which routes
 them anew from the first pass, and it retries up to three times on any pin that
-the router still names.
+the router still names. Markers that the route's passes leave are repaired by
+taking the wires off the nets that they name and running the detailed route
+again on the routed database, up to twice (the first round of the rebuild,
+``rebuild-eco1-2``, left an M6 spacing and end-of-line marker between an
+upsized hold buffer's net and tile 7's obstruction, at the 0.463 um strip that
+the tile's abstract leaves free inside its west edge). A marker without a net,
+or any marker left after the repairs, fails the stage. The route saves its
+database with the markers (``6_0_eco_route_markers.odb``), and
+``QDEC_ECO_ROUTE_RESUME=1 make top-eco-route`` starts the repair from it.
 
 A round whose repairs change no cell and no net (the repair log's count of nets
 to route again is 0) and rename no name has nothing to route. ``make

@@ -28,7 +28,7 @@ define flat_session
 	grep -q '^FLAT TIMING $(1) PASS' $(FLAT_WORK)/$(1).log
 endef
 
-.PHONY: port-budgets flat-timing flat-timing-slow flat-timing-fast flat-timing-bad flat-views flat-spef-cases flat-hold-list
+.PHONY: port-budgets flat-timing flat-timing-slow flat-timing-fast flat-timing-bad flat-views flat-spef-cases flat-hold-list flat-skew-report
 
 flat-timing: flat-timing-slow flat-timing-fast
 
@@ -54,6 +54,23 @@ flat-hold-list:
 	  grep '^FLAT TIMING fast ' $(FLAT_WORK)/fast.log
 	grep '^flat_timing fast hold endpoints under 10 ps: [0-9]' $(FLAT_WORK)/fast.log
 	test -s $(FLAT_WORK)/fast/hold_ends.txt
+
+# The slow session for its port-skew report (slow/port_skew.rpt), whose per-tile means the top's
+# third ECO round reads (flow/top/tile_clock.tcl). The session may fail; the target fails unless
+# it reached its verdict with a line for each of the eight tiles.
+flat-skew-report:
+	mkdir -p $(FLAT_WORK)/slow
+	rm -f $(FLAT_WORK)/slow/port_skew.rpt
+	$(PYTHON) scripts/flat_spef.py $(FLAT_TOP_OUT)/parasitics/SS.spef $(FLAT_TILE_OUT)/parasitics/SS.spef \
+	  qdec_tile $(FLAT_WORK)/slow.spef
+	FLAT_CORNER=slow FLAT_CHECK=setup FLAT_LIBS="$(call flat_libs,SS)" \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	  FLAT_SPEF=$(FLAT_WORK)/slow.spef \
+	  FLAT_SDC=constraints/qdec.sdc FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORTS=$(FLAT_WORK)/slow \
+	  sta -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(FLAT_WORK)/slow.log 2>&1; \
+	  grep '^FLAT TIMING slow \|^port_skew slow' $(FLAT_WORK)/slow.log
+	grep -q '^FLAT TIMING slow ' $(FLAT_WORK)/slow.log
+	test "$$(grep -c '^u_tile_[0-7]: ' $(FLAT_WORK)/slow/port_skew.rpt)" = 8
 
 # The slow session on the top's SPEF alone, without the tiles' nets: it must fail on the drivers
 # left without parasitics.

@@ -176,6 +176,20 @@ dict for {name net} $::eco_split_nets {
 }
 utl::info FLW 91 "$tie_index tie cells placed beside their loads, $ties_removed left without loads removed"
 
+# Tile clock pins and resistive tile outputs, from flat timing and the tile's parasitics
+# QDEC_ECO_FLAT_SKEW names the port-skew report of a flat slow session on the round before
+# (flow/top/tile_clock.tcl), and QDEC_ECO_TILE_PIN_BUFFERS the tile output ports whose net inside
+# the tile is resistive (scripts/tile_resistive_ports.py, flow/top/tile_pin_buffers.tcl). The
+# sign-off flow gives both to the third round.
+if {[info exists ::env(QDEC_ECO_FLAT_SKEW)] && $::env(QDEC_ECO_FLAT_SKEW) ne ""} {
+  source $::env(TOP_FLOW_DIR)/tile_clock.tcl
+  utl::info FLW 120 "tile clock pins: [tile_clock_align $::env(QDEC_ECO_FLAT_SKEW) ${::eco_tag}_tile_clock] delay buffers"
+}
+if {[info exists ::env(QDEC_ECO_TILE_PIN_BUFFERS)] && $::env(QDEC_ECO_TILE_PIN_BUFFERS) ne ""} {
+  source $::env(TOP_FLOW_DIR)/tile_pin_buffers.tcl
+  utl::info FLW 121 "tile output pins: [tile_pin_buffers $::env(QDEC_ECO_TILE_PIN_BUFFERS) ${::eco_tag}_tile_pin] buffers"
+}
+
 repair_design -slew_margin $::env(QDEC_ECO_SLEW_MARGIN) -cap_margin $::env(QDEC_ECO_SLEW_MARGIN)
 # What repair_design leaves, on the extracted parasitics (slew_upsize.tcl): 320 ps at SS, less the
 # slew margin.
