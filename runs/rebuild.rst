@@ -214,3 +214,169 @@ was stopped at the end of the session. The pin is now in the list of pins
 whose nets are routed anew from the first pass
 (``flow/top/eco_reroute_pins.txt``), and the round runs again from its
 repairs in the next ``make signoff``.
+
+Tile sign-off with the directed runs (``so-tile-9``)
+----------------------------------------------------
+
+The bench gained the ``stops`` and ``frame_read`` runs after ``so-tile-8``, so
+``make signoff`` ran the tile's sign-off again on the same ECO'd tile
+(``make build/signoff/qdec_tile/signoff.done SIGNOFF_RUN_JOBS=6
+SIGNOFF_RECORD=--record``, on 513612c, beside the top's first ECO round):
+**SIGNOFF PASS qdec_tile**, 27 checks pass, among them bench 15 of 15 with
+the twelve runs, mutants (27 of 30, 16 of 20 in control logic), coverage
+(99.5% of lines, 98.7% of branches), slack (setup +36.7 ps, hold +3.3 ps),
+drc, lvs, ir and gatesim 24 of 24, in 1 h 2 min at ``-j 6``. The figures in
+``runs/signoff.csv`` are this run's.
+
+First ECO round (``rebuild-eco1-2``, ``rebuild-eco1-3``)
+--------------------------------------------------------
+
+``rebuild-eco1-2`` (``make .../eco/eco.done FLOW_THREADS=8``, 513612c) made
+the same repairs as ``rebuild-eco1-1``, in 4 minutes, and its route, with the
+pin of DRT-1231 in the list, ran all 64 passes without stopping, in 1 h 15 min
+on 8 threads (17.3 GB at its peak). Its markers fell 18,238, 1,358, 752, 11,
+2, and the last two stayed for 60 passes::
+
+    violation type: Metal Spacing
+        srcs: inst:u_tile_7 net:cts_hold_net_635218589
+        bbox = (490.3470, 108.8000) - (490.3510, 108.8320) on Layer M6
+    violation type: Lef58SpacingEndOfLine  (the same place)
+
+The net runs from a hold buffer that the round had upsized for slew
+(``cts_hold_635218591``, BUFx2 to BUFx3, in the channel west of tile 7) to
+tile 7's pin ``seq_mirror_data[19]`` on the tile's far edge. The tile's
+abstract blocks M1 to M6 from 0.463 um inside its west edge, so a strip
+0.463 um wide inside the outline is free to the router, and its wire ended
+there 4 nm short of the obstruction. The stage failed on its markers, as it
+should, and saved its database.
+
+The route now repairs such markers itself: it takes the wires off the nets
+that they name and runs the detailed route again on the routed database, up to
+twice (f0263d1, ``doc/implementation.rst``, Top ECO). ``rebuild-eco1-3``
+(``QDEC_ECO_ROUTE_RESUME=1 make top-eco-route``, f0263d1) ran that repair from
+the saved database: one net routed anew; the second route's passes read 184,
+82, 82, 18, 18 and 0 markers, in 58 minutes, and the round then wrote its
+fill, reports and GDS. A clean ``make signoff`` does the same in one run of the
+stage.
+
+``so-top-eco1-1`` (the round's sign-off extraction, ``--only
+parasitics,slack``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``so-top-base-1`` (the route)
+     - ``so-top-eco1-1`` (first round)
+   * - setup, func SS
+     - -38.0 ps (1 endpoint)
+     - +27.3 ps
+   * - output setup, func SS
+     - -7.7 ps (``scan_out[7]``)
+     - +9.7 ps (``scan_out[7]``)
+   * - hold, FF
+     - -18.0 ps (142 endpoints)
+     - -4.8 ps (3 endpoints, TNS -6.6 ps), both modes
+   * - hold, TT
+     - -15.5 ps (83 endpoints)
+     - +6.6 ps
+   * - hold, SS
+     - -17.2 ps (16 endpoints)
+     - +8.0 ps
+
+The three hold misses are scan inputs of the front's beat-clock registers
+(``u_front/u_syndrome_dist/beat_index[3]/SI`` the worst). The round gave the
+beat gate's clock pin its three delay buffers, and then read those registers'
+clock without the wires of the nets that it had split, so the ECO saw at
+least 35 ps more hold than sign-off. Its rule for such registers (held to
+25 ps more) catches a clock path through the round's own cells; the three
+buffers are the round's, and the three hold buffers that it added were not
+enough. The second round reads the extracted nets.
+
+Flat timing on the first round (``flat-eco1``)
+----------------------------------------------
+
+``make flat-timing FLAT_WORK=build/flat-eco1
+FLAT_TOP_OUT=build/signoff/qdec-eco`` joined ``so-top-eco1-1``'s and
+``so-tile-9``'s SPEF. The slow session fails on two things that the
+views-based sign-off passes:
+
+- Setup -61.7 ps at ``scan_out[3]`` and -56.1 ps at ``scan_out[7]`` (TNS
+  -117.7 ps), where sign-off reads +9.7 ps. The path leaves the tile's last
+  scan flip-flop of its second chain through the tile's own buffer
+  ``place4909`` (BUFx5), whose net runs 2.5 kOhm of wire inside the tile to the
+  port (``so-tile-9``'s SPEF, net ``scan_out[1]``: 1,760 Ohm in one segment).
+  Flat, that resistance drives the top's wire to its first buffer as well, and
+  the stage reads 248.4 ps against 110.8 ps at the top plus 32 ps inside the
+  tile's view. Tiles 3 and 7 have the longest top wire to their scan output
+  ports, so they miss; the other tiles pass.
+- Port skew: tile 0 103.9 ps (the station's ``syn_kind[1]``), tile 4 59.2 ps,
+  tile 5 55.0 ps, against 50 ps. Tiles 0 and 1 have their port registers
+  clocked 63.5 and 61.8 ps ahead of their stations' on average (tiles 2, 3, 6
+  and 7 13.5 to 18.6 ps, tiles 4 and 5 36.9 ps), and ``syn_kind[1]`` is one of
+  the station registers that the round delayed for the top's own port skew,
+  which counts from the mean of all top registers (626 ps), not from the
+  tile's.
+
+Hold at SS reads -6.6 ps on one endpoint, the input ``det_last`` to the
+beat-clock register ``port_beat[3]``, whose clock the round delayed with its
+three buffers (674.5 ps), against an input delay that flat timing counts from
+the mean clock arrival of all registers, the tiles' included (559.5 ps, where
+the top's registers alone give 626 ps). The fast session did not run, since
+the slow one failed first. Neither class is repaired by the later rounds as they stand: the
+fourth round reads flat timing's hold list only. The causes are the tile's
+scan output driver far from its port and the tiles' clock arrivals, and the
+fixes are in the README's Open list.
+
+Second ECO round (``rebuild-eco2-1``)
+-------------------------------------
+
+The round (``make .../eco2/eco.done``, f0263d1, 8 threads) read
+``so-top-eco1-1``'s parasitics, in which the first round's nets are now
+extracted::
+
+    [INFO FLW-0080] before: setup 9.4 ps, hold -4.8 ps, 3 hold and 0 setup endpoints missing
+    [INFO FLW-0097] slew: 6 drivers swapped for stronger twins, 0 still over 288 ps
+    [INFO FLW-0102] boundary hold: 17 endpoints under 20 ps held to 15 ps more
+    [INFO FLW-0070] hold round 2: 2 endpoints under 5 ps (...), 2 given 2 buffers, 0 without setup room or on a port; worst hold now 5.0 ps
+    [INFO FLW-0080] after repair, before routing: setup 9.4 ps, hold 5.0 ps, 0 hold and 0 setup endpoints missing
+    [INFO FLW-0099] 42 new cells legalized with a site of padding on either side
+    [INFO FLW-0081] 94 nets to route again
+
+Its route ended its passes with 0 markers (723, 96, 81, 4, 4, 0) in 52 minutes
+of detailed route, 60 minutes in all with its own extraction, 18.0 GB at its
+peak. ``so-top-eco2-1`` (its sign-off extraction) passes every slack item of
+both modes at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``so-top-eco1-1``
+     - ``so-top-eco2-1``
+   * - setup, func SS (registers)
+     - +27.3 ps
+     - +18.1 ps (``det_valid`` to ``u_front/syn_wake[7]``)
+   * - output setup, func SS
+     - +9.7 ps
+     - +9.7 ps (``scan_out[7]``)
+   * - hold, FF
+     - -4.8 ps (3 endpoints)
+     - +4.9 ps
+   * - hold, TT
+     - +6.6 ps
+     - +7.5 ps
+   * - hold, SS
+     - +8.0 ps
+     - +8.5 ps
+
+The third round (eef147c) adds the tile clock-pin and scan-output buffers for
+flat timing's misses on the first round (above). A trial of its repairs on the
+first round's database, with ``flat-eco1``'s port-skew report and no route
+(``eco3-trial-1``), placed three delay buffers at the clock pins of tiles 0 and
+1, two at tiles 4 and 5, a BUFx6f beside each of the sixteen scan output pins
+and 66 hold buffers, and read setup +0.9 ps and hold +5.0 ps. Its setup worst
+is ``scan_out[7]``: the ECO keeps the extracted wire of the pin's old net on
+the net that now ends at the new buffer, so it reads the tile still driving
+the whole wire, which is pessimistic there; sign-off's extraction of the
+routed round decides.

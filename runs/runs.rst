@@ -1559,6 +1559,96 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - CI_RC=0 in 29 min 45 s; the top's early run judges the tile's paths again (19 of 19, 25,970 endpoints); top mutants 25 of 30 with the twelve bench runs (pending row), 1,775 s, the longest step
+   * - ``so-tile-9``
+     - 513612c
+     - tile sign-off on ``tile-eco-4`` with the twelve bench runs, every check, ``--record``
+     - +36.7
+     -
+     - +3.3 ps
+     -
+     - drc, lvs, routing pass
+     - SIGNOFF PASS qdec_tile (27 checks); mutants 27 of 30 and 16 of 20; 1 h 2 min at -j 6
+   * - ``rebuild-eco1-2``
+     - 513612c
+     - top ECO round 1 on ``so-top-base-1``'s parasitics, repairs and route
+     - +8.0 (before route)
+     -
+     - +2.9 ps (before route)
+     -
+     - 2 markers after 64 passes (M6 spacing at tile 7's edge)
+     - 1,466 new cells; route 1 h 15 min on 8 threads; the stage failed on its markers and saved its database
+   * - ``rebuild-eco1-3``
+     - f0263d1
+     - the round's route resumed from its marker database (``QDEC_ECO_ROUTE_RESUME=1``)
+     -
+     -
+     -
+     -
+     - 0 markers
+     - one net routed anew, second detailed route 58 min; fill, reports, GDS
+   * - ``so-top-eco1-1``
+     - f0263d1
+     - sign-off extraction of round 1, ``--only parasitics,slack``
+     - +9.7 (output), +27.3 (reg)
+     - -6.6 (hold)
+     - -4.8 ps at FF (3 endpoints)
+     -
+     -
+     - hold +6.6 ps TT, +8.0 ps SS; the misses are scan inputs behind the beat clock gate that the round delayed
+   * - ``flat-eco1``
+     - f0263d1
+     - flat timing, slow session, on ``so-top-eco1-1`` and ``so-tile-9``
+     - -61.7
+     - -117.7
+     - -6.6 ps at SS
+     -
+     -
+     - FAIL: setup at ``scan_out[3]`` and ``scan_out[7]``; port skew tiles 0 (103.9 ps), 4 (59.2), 5 (55.0); the fast session did not run
+   * - ``eco3-trial-1``
+     - eef147c
+     - the third round's repairs on round 1's database with ``flat-eco1``'s port skew, no route
+     - +0.9 (ECO's reading)
+     -
+     - +5.0 ps (ECO's reading)
+     -
+     -
+     - 10 delay buffers at the clock pins of tiles 0, 1, 4, 5; 16 scan-output pin buffers; 66 hold buffers; a trial of the code, its database is not used
+   * - ``ci15``
+     - f0263d1
+     - CI dry run beside the top's route, nice 19
+     -
+     -
+     -
+     -
+     -
+     - CI_RC=0 in 42 min 16 s
+   * - ``rebuild-eco2-1``
+     - f0263d1
+     - top ECO round 2 on ``so-top-eco1-1``'s parasitics, repairs and route
+     - +9.4 (before route)
+     -
+     - +5.0 ps (before route)
+     -
+     - 0 markers
+     - 42 new cells, 6 drivers upsized, 94 nets; detailed route 52 min on 8 threads
+   * - ``so-top-eco2-1``
+     - eef147c
+     - sign-off extraction of round 2, ``--only parasitics,slack``
+     - +9.7 (output), +18.1 (reg)
+     -
+     - +4.9 ps at FF
+     -
+     -
+     - slack 30 of 30 pass; hold +7.5 ps TT, +8.5 ps SS
+   * - ``ci16``
+     - eef147c
+     - CI dry run beside the top's route and a flat session, nice 19
+     -
+     -
+     -
+     -
+     -
+     - CI_RC=0 in 37 min 36 s; the new ``tile-pin-cases`` pass
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -1569,7 +1659,7 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 (``so-top-5`` to ``mut-top-3``, ``fn1``, ``hand-100``, ``hand-92``, ``mut-top-4``, ``bench-tile-mut2``), ``power_ratio.rst`` (``power-1`` to
 ``power-9``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
 ``top-route-7``, ``top-eco-2`` to ``top-eco-9``, ``so-top-9t``, ``so-top-9l``, ``flat-9``, ``top-eco2-1``, ``top-eco2-2``, ``so-top-10``, ``top-eco3-1``, ``so-top-11``, ``so-top-12``, ``flat-11``, ``flat-12``, ``top-eco4-1``, ``top-eco4-2``, ``so-top-13``, ``flat-13``, ``boundary-1``, ``top-trial-1``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
-``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``), ``rebuild.rst`` (``rebuild-tile-1``, ``rebuild-tile-2``, ``rebuild-top-1``, ``rebuild-top-2``, ``so-tile-7``, ``so-tile-base-1``, ``tile-eco-4``, ``so-tile-8``, ``views-tile-2``, ``rebuild-top-3``, ``so-top-base-1``, ``rebuild-eco1-1``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).
+``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``), ``rebuild.rst`` (``rebuild-tile-1``, ``rebuild-tile-2``, ``rebuild-top-1``, ``rebuild-top-2``, ``so-tile-7``, ``so-tile-base-1``, ``tile-eco-4``, ``so-tile-8``, ``views-tile-2``, ``rebuild-top-3``, ``so-top-base-1``, ``rebuild-eco1-1``, ``so-tile-9``, ``rebuild-eco1-2``, ``rebuild-eco1-3``, ``so-top-eco1-1``, ``flat-eco1``, ``rebuild-eco2-1``, ``so-top-eco2-1``, ``eco3-trial-1``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) 
 ``top_placed.png`` (``top-place-4``) and ``top_routed.png`` (the GDS of

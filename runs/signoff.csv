@@ -37,6 +37,9 @@ qdec,synth_cells,44005
 qdec,timed_endpoints,47648
 qdec,wire_length_um,833190
 qdec_tile,bench_cycles_per_round,950.5
+qdec_tile,bench_frame_reads,122
+qdec_tile,bench_frame_reads_ahead,7
+qdec_tile,bench_frame_reads_in_output,23
 qdec_tile,bench_idle_end_ns,5420.5
 qdec_tile,bench_idle_start_ns,419.7
 qdec_tile,bench_load_end_ns,130424

@@ -29,16 +29,20 @@ microarchitecture that decodes a round in 950.5 cycles on average instead of
 
 - Tile: routed from that RTL (`rebuild-tile-2`), given a hold ECO on sign-off's
   extraction for three input-port paths that missed by 1.4 ps (`tile-eco-4`),
-  and signed off: **SIGNOFF PASS qdec_tile** (`so-tile-8`, 94b4417).
-- Top: routed on the rebuilt tile with 0 violations (`rebuild-top-3`). Sign-off's
-  extraction of the route reads setup -38.0 ps on one clock-gate enable and
-  hold -18.0 ps at FF on 142 endpoints (`so-top-base-1`). The first scripted
-  ECO round repaired both on that extraction (setup +8.0 ps and hold +2.9 ps
-  before routing), but its route has not finished (`rebuild-eco1-1`). The
-  ECO rounds, the top's sign-off, flat timing and the own scripts on the
-  signed-off netlists come next.
-- `so-tile-8` ran before the bench gained the `stops` and `frame_read` runs,
-  so the next `make signoff` runs the tile's sign-off again.
+  and signed off with the bench's twelve runs: **SIGNOFF PASS qdec_tile**
+  (`so-tile-9`, 513612c; first in `so-tile-8`, 94b4417).
+- Top: routed on the rebuilt tile with 0 violations (`rebuild-top-3`). The
+  first scripted ECO round repaired the route's setup and hold misses and was
+  routed with 0 markers after a repair of two that its passes left
+  (`rebuild-eco1-2`, `rebuild-eco1-3`). Sign-off's extraction of it reads
+  setup +9.7 ps and hold -4.8 ps at FF on three scan inputs behind the beat
+  clock gate that the round had delayed (`so-top-eco1-1`), which the second
+  round repairs. Flat timing on that round (`flat-eco1`) fails setup at two
+  scan outputs and port skew at tiles 0, 4 and 5, which the top on the tile's
+  views cannot see; the third round now buffers early tiles' clock pins and
+  the tiles' resistive scan outputs for it (`runs/rebuild.rst`). The rounds,
+  the top's sign-off, flat timing and the own scripts on the signed-off
+  netlists are still to run.
 
 Until the top is signed off, the top's figures below are those of the earlier
 build (`top-eco4-2`, `so-top-13`, on the RTL of b0701b5) unless a row names a
@@ -51,24 +55,24 @@ estimates. Runs are described in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile clock | 1.0 GHz at SS | sign-off on the ECO'd rebuilt tile: setup +36.7 ps, hold +3.3 ps over all corners and both modes, slew within limits | `so-tile-8`, 94b4417 (flow of `rebuild-tile-2`, fc3a5a6; ECO `tile-eco-4`) |
+| tile clock | 1.0 GHz at SS | sign-off on the ECO'd rebuilt tile: setup +36.7 ps, hold +3.3 ps over all corners and both modes, slew within limits | `so-tile-9`, 513612c (flow of `rebuild-tile-2`, fc3a5a6; ECO `tile-eco-4`) |
 | top clock | 1.0 GHz at SS | sign-off on the fourth ECO round: setup +5.5 ps at SS, hold +2.8 ps at FF, +4.7 ps at SS, +8.0 ps at TT, in both modes; slew (worst 287.1 ps), clock slew and port skew pass; flat on the joined SPEF: setup +5.5 ps, hold -2.3 ps at FF on one tile-to-station path, port skew passes (worst tile 40.9 ps) | `so-top-13` on `top-eco4-2`, 5cf8f51; `flat-13` |
-| cells per tile | planned about 48,000 (first estimate 24,000); limit setting 96,000 | 48,186 at synthesis, 49,458 logic cells routed with the ECO's buffers, LANES = 8 | `so-tile-8`, `tile-eco-4` |
+| cells per tile | planned about 48,000 (first estimate 24,000); limit setting 96,000 | 48,186 at synthesis, 49,458 logic cells routed with the ECO's buffers, LANES = 8 | `so-tile-9`, `tile-eco-4` |
 | cells of the top's own logic | planned about 44,000 (first estimate 16,000); limit setting 88,000 | 44,219 at synthesis, 57,392 routed with the ECO rounds' buffers | `top-synth-2`, f5bc708; `slvt-top-13` |
 | cells in all | first estimate about 208,000 | 445,584 logic cells routed and 32 SRAM macros | `slvt-top-13` on `top-eco4-2` |
 | die outline | at most 220,000 um2 | 663.12 x 331.56 um, 219,864 um2 | `so-top-13` (figure `die_area_um2`) |
 | tile utilization | 52% | 56.8% routed | `slvt-tile-6` on `tile-eco-4` |
 | channels between tiles | at most 12 um | 11.664 um | `top-place-4` |
 | SLVT share | at most 35% | tile 9.3% of 49,458 logic cells (the ECO's Vt swap is off); earlier build: whole die 9.5% of 445,584 logic cells (top's own 57,392 cells 12.6%, 13.5% before the ECO rounds) | `slvt-tile-6` on `tile-eco-4`; `slvt-top-13` on `top-eco4-2` |
-| routing, DRC | clean | tile: 0 router markers, sign-off routing, drc (the deck on 42 of the tile's 210 windows) and lvs pass; top (earlier build): 0 router markers, routing, lvs and the deck pass (the deck ran on 456 of the die's 2,278 windows) | `so-tile-8`; `so-top-13` on `top-eco4-2` |
-| static IR drop | 0.6% tile, 1.4% top | tile 0.17% VDD, 0.15% VSS at sign-off; top (earlier build) passes from the bump feed points (1.05% VDD, 1.17% VSS on the first round, `so-top-9l`) | `so-tile-8`, `so-top-13` |
+| routing, DRC | clean | tile: 0 router markers, sign-off routing, drc (the deck on 42 of the tile's 210 windows) and lvs pass; top (earlier build): 0 router markers, routing, lvs and the deck pass (the deck ran on 456 of the die's 2,278 windows) | `so-tile-9`; `so-top-13` on `top-eco4-2` |
+| static IR drop | 0.6% tile, 1.4% top | tile 0.17% VDD, 0.15% VSS at sign-off; top (earlier build) passes from the bump feed points (1.05% VDD, 1.17% VSS on the first round, `so-top-9l`) | `so-tile-9`, `so-top-13` |
 | cycles per round at 2% erasure | at most 1,000 | 950.5 on the RTL (workload paced at one round every 1,000 cycles; mean block 7,604 cycles, slowest 8,311, which the 64-round rings absorb); 1,259.1 on the RTL of record | `bench-15`, 669e1d3; `so-top-main`, aa8bcec |
 | remote access latency | 7 cycles, equal for all tiles | 7 minimum and 7 maximum on each of the eight tiles, on the RTL of record and on the changed RTL | `so-top-main`, aa8bcec; `bench-15`, 669e1d3 |
 | idle to load power | at most 15% | 0.0156 on the routed netlists of `tile-final-4` and the third ECO round's top with both levels' extracted parasitics and propagated clocks at the typical corner (load 170.613 mW, idle 2.655 mW; the tiles' clock trees 72.1 mW under load, none at idle), an estimate; the fourth round's netlist not run | `power-9`, 38c742d |
 | bench on RTL | every run passes, under 40 s | all twelve runs pass at both levels on the changed RTL, 31.8 s (top) and 32.8 s (tile) of CPU time in all | `bench-t1`, `bench-t1-tile`, 8bd9b7f |
 | no control output unknown after reset | four-state run, each reset order | both levels pass with the resets together, each released first, and each alone in mid-transfer | `four-state-8`, 038afbb |
-| coverage | 90% of lines and branches | on the reworked RTL: top 99.5% and 98.7%, tile 99.5% and 98.7% | `fn1`, f881da0; tile again in `so-tile-8` |
-| mutants | 26 of 30, 14 of 20 in control | on the reworked RTL: tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 19 of 20 | `so-tile-8`, 94b4417 (tile); `mut-top-4`, c1d2101 (top) |
+| coverage | 90% of lines and branches | on the reworked RTL: top 99.5% and 98.7%, tile 99.5% and 98.7% | `fn1`, f881da0; tile again in `so-tile-8` and `so-tile-9` |
+| mutants | 26 of 30, 14 of 20 in control | on the reworked RTL: tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 19 of 20 (the same in the CI dry run `ci14` with the twelve runs) | `so-tile-9`, 513612c (tile); `mut-top-4`, c1d2101, and `ci14`, 3012281 (top) |
 | scan | every flop on a chain | tile 2 chains of 3,365 (6,730 scan flops), shift simulation passes on the signed-off netlist; top (earlier build) 9 chains with the tiles' (67,463 scan flops), shift passes | `scan-tile-6` on `so-tile-8`; `scan-top-13` on `so-top-13` (fourth ECO round) |
 
 ## Using it
@@ -135,16 +139,23 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 
 ## Open
 
-- The top must be signed off on the rebuilt tile: its ECO rounds, sign-off,
-  views, flat timing and the own scripts on its netlist are still to run in
-  the kept `build/` (`runs/rebuild.rst`). `make signoff` has therefore not yet
-  reached its end from an empty `build/`. The top's sign-off run of record is
-  still `so-top-13` on the earlier build (SIGNOFF OPEN qdec on mutants,
-  `levels` and the throughput goal).
-- Flat timing of the databases of record (`flat-13`) passes setup (+5.5 ps at
-  SS) and port skew (every tile within 40.9 ps of its mean) and fails hold at
-  FF by 2.3 ps on one tile-to-station path (`runs/top_route.rst`). The
-  boundary margin is meant to take such paths in the rebuild.
+- The top must be signed off on the rebuilt tile: its second to fourth ECO
+  rounds, sign-off, views, flat timing and the own scripts on its netlist are
+  still to run in the kept `build/` (`runs/rebuild.rst`). `make signoff` has
+  therefore not yet reached its end from an empty `build/`. The top's sign-off
+  run of record is still `so-top-13` on the earlier build (SIGNOFF OPEN qdec
+  on mutants, `levels` and the throughput goal).
+- Flat timing on the rebuild's first ECO round (`flat-eco1`) fails setup by
+  61.7 ps at `scan_out[3]` and 56.1 ps at `scan_out[7]`, through the 2.5 kOhm
+  of wire inside the tile between its scan output buffer and its port, and
+  port skew at tile 0 (103.9 ps, at the station's `syn_kind[1]`), tile 4
+  (59.2 ps) and tile 5 (55.0 ps) against 50 ps, because the top's tree clocks
+  the west tiles 37 to 64 ps ahead of their stations. The third ECO round
+  buffers both at the top (eef147c), which is not yet measured. In the tile,
+  the scan output driver sits far from its port; a buffer at the port would
+  remove the cause, at the cost of a tile rebuild. Flat hold at SS misses by
+  6.6 ps on one input-port path whose input delay flat counts from the mean
+  arrival of all registers, the tiles' included.
 - Top mutants are 25 of 30 against 26 on the reworked RTL (`mut-top-4`).
   The five survivors are argued in `runs/mutants.rst` to change no port in any
   reachable state, or only after 65,528 rounds in one shot. The growth
@@ -166,8 +177,16 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 - The ECO reads the parasitics of the nets it changes only as far as they
   still match their pins. A clock buffer added at a register hid its leaf wire
   and so 15.7 ps of hold in the second round; the third round holds such
-  registers to 25 ps more, but the reading itself is not corrected. Only
-  sign-off's figures stand for the ECO'd top.
+  registers to 25 ps more, but the reading itself is not corrected. In the
+  rebuild's first round, the three delay buffers at the beat clock gate hid
+  at least 35 ps of hold at that gate's registers, and three scan inputs
+  missed by 4.8 ps at sign-off (`so-top-eco1-1`). Only sign-off's figures
+  stand for the ECO'd top.
+- CI takes 28 to 30 minutes on an otherwise idle machine (`ci14`, 29 min
+  45 s), against the aim of 20. The top's mutants are the longest step (a
+  Verilator build of the mutated top of about 9 minutes, then 30 mutant
+  benches), beside the tile's mutants and the tile's flow through global
+  placement, which together keep the machine's 15 cores busy.
 - The flow's own final report of `top-route-7` reads its SPEF with `/` as
   divider and misses names with plain slashes, so its slack figures do not
   stand (`runs/top_route.rst`).
