@@ -380,3 +380,140 @@ is ``scan_out[7]``: the ECO keeps the extracted wire of the pin's old net on
 the net that now ends at the new buffer, so it reads the tile still driving
 the whole wire, which is pessimistic there; sign-off's extraction of the
 routed round decides.
+
+Sign-off of the second round (``so-top-eco2-full``)
+---------------------------------------------------
+
+``signoff run signoff/qdec.toml -D top=eco2 -j 6 --out
+build/signoff/qdec-full-eco2`` (eef147c, not recorded, beside the third
+round) ran every check on the second round, to find what the rounds leave
+before the third round's result is in. The ``clocks`` check fails on the
+top's port skew::
+
+    fail port_skew/func/SS/core_clk: 0.085535 ns (at most 0.05), u_front/u_syndrome_dist/beat_data[61]$_DFF_P_/CLK at 0.7143, mean 0.6287; 65 of 206 port registers over
+    fail port_skew/func/TT/core_clk: 0.062179 ns (at most 0.05), u_front/u_syndrome_dist/beat_last$_DFF_P_/CLK at 0.5349, mean 0.4727; 59 of 206 port registers over
+    fail port_skew/func/FF/core_clk: 0.052203 ns (at most 0.05), u_front/u_syndrome_dist/beat_last$_DFF_P_/CLK at 0.4371, mean 0.3849; 1 of 206 port registers over
+
+The registers over are the beat-clock registers of the front's syndrome
+distributor, which take ``det_data`` from the input ports. The first round gave
+their clock gate three delay buffers at its clock pin for the setup of its
+enable (``det_valid`` to ``u_beat_gate/u_cell/ENA``, -38.0 ps on the route),
+and every register under the gate moved with it, about 60 ps at SS. Without
+the buffers those registers sat about 21 ps after the mean; with one buffer
+the enable would still miss by about 18 ps, so no number of delay buffers
+meets both. The enable's path is long for its placement: ``det_valid`` enters
+at x = 0, its buffer ``place11881`` sits at x = 104.8 um, the NAND2 and INVx5
+that make the enable sit at x = 208.8 um beside their other loads, and the
+enable returns to the gate at x = 120.2 um, about 300 um of wire in all. The
+stages that carry those wires take 167.8 ps of the path's 217.3 ps at SS
+(``place11881`` 60.9 ps, the NAND2 83.2 ps, the enable's wire 23.6 ps;
+``so-top-base-1``). A copy of the NAND2
+and inverter beside the gate for its enable alone would remove the detour and
+let the gate keep its place in the tree; that is a change to the first
+round's gate rule, so the rounds run again from the first.
+
+The run's other checks that had ended when this was written pass: slack,
+electrical, corners, equiv, lvs, routing, ir, rtl, gatesim (24 of 24), bench
+(16 of 16), coverage, power, sdc, constrained, exceptions, macros, grid,
+placement, structure, design and crossings. ``mutants`` reads OPEN on its
+pending row (25 of 30). The deck was still running.
+
+Third ECO round (``rebuild-eco3-1``)
+------------------------------------
+
+The round (``make .../eco3/eco.done``, eef147c, 8 threads) first ran flat
+timing's slow session on ``so-top-eco2-1`` and ``so-tile-9``
+(``make flat-skew-report``, ``flat-eco2``): setup still -61.1 ps at the scan outputs, hold at
+SS now +3.7 ps, and the same port skew (tile 0 103.9 ps, tile 4 59.3 ps, tile 5
+55.0 ps). On that report and on the two scan outputs of the tile's list
+(``make tile-pin-list``: ``scan_out[1]`` 2,539 ohm, ``scan_out[0]`` 936 ohm)
+its repairs read::
+
+    [INFO FLW-0080] before: setup 8.7 ps, hold 4.9 ps, 0 hold and 0 setup endpoints missing
+    [INFO FLW-0118] u_tile_0: station leads the tile's port registers by 63.6 ps, 3 delay buffers at its clock pin
+    [INFO FLW-0118] u_tile_1: station leads the tile's port registers by 62.0 ps, 3 delay buffers at its clock pin
+    [INFO FLW-0118] u_tile_4: station leads the tile's port registers by 36.9 ps, 2 delay buffers at its clock pin
+    [INFO FLW-0118] u_tile_5: station leads the tile's port registers by 36.9 ps, 2 delay buffers at its clock pin
+    [INFO FLW-0121] tile output pins: 16 buffers
+    [INFO FLW-0070] hold round 2: 3 endpoints under 5 ps (...), 3 given 4 buffers, 0 without setup room or on a port; worst hold now 5.0 ps
+    [INFO FLW-0080] after repair, before routing: setup 0.3 ps, hold 5.0 ps, 0 hold and 0 setup endpoints missing
+    [INFO FLW-0081] 108 nets to route again
+
+Tiles 2, 3, 6 and 7 (13.2 to 18.3 ps) got none. The route ended its passes
+with 0 markers (1,070, 61, 47, 4, 3, 3, 0) in 45 minutes of detailed route,
+19.3 GB at its peak; every pin buffer stands within 2.6 um of its pin.
+``so-top-eco3-1``, its sign-off extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``so-top-eco2-1``
+     - ``so-top-eco3-1``
+   * - setup, func SS (registers)
+     - +18.1 ps
+     - +18.1 ps
+   * - output setup, func SS
+     - +9.7 ps
+     - -18.0 ps (``scan_out[7]``, 1 endpoint)
+   * - hold, FF
+     - +4.9 ps
+     - -0.6 ps (2 endpoints, tile 5's ``syn_data[12]`` input)
+   * - hold, TT
+     - +7.5 ps
+     - +7.1 ps
+   * - hold, SS
+     - +8.5 ps
+     - +8.0 ps
+
+Both misses come from the round's own reading. On the tile's views the scan
+output's arc is 12.5 ps faster into the new buffer's pin than into the whole
+wire (387.7 against 400.2 ps at SS), and the buffer adds 33.2 ps; the path
+to ``scan_out[7]``, which crosses the die through five more buffers, reads
+27.7 ps less than in the second round. The ECO read +0.3 ps there, because it keeps the extracted wire of
+the pin's old net on the net that now ends at the new buffer. Tile 5's clock
+pin buffers are new nets without wires in the ECO's reading, so it read the
+tile's clock too early. The fourth round reads both nets extracted.
+
+Flat timing on the third round (``flat-eco3``)
+----------------------------------------------
+
+``make flat-timing-slow`` and ``make flat-timing-fast`` with
+``FLAT_WORK=build/flat-eco3 FLAT_TOP_OUT=build/signoff/qdec-eco3``, side by
+side, on ``so-top-eco3-1`` and ``so-tile-9``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``flat-eco1`` (first round)
+     - ``flat-eco3`` (third round)
+   * - setup, SS
+     - -61.7 ps (``scan_out[3]``), -56.1 ps (``scan_out[7]``), TNS -117.7 ps
+     - -43.5 ps (``scan_out[7]``), TNS -43.5 ps
+   * - hold, SS
+     - -6.6 ps (one input-port path)
+     - +7.6 ps
+   * - hold, FF
+     - not run
+     - -6.0 ps on 15 endpoints, TNS -34.1 ps (573 under 10 ps)
+   * - port skew, SS, worst tile
+     - tile 0 103.9 ps; tile 4 59.2, tile 5 55.0, tile 1 48.9
+     - tile 0 63.3 ps; every other tile within 45.4 ps
+   * - port skew, FF, worst tile
+     - not run
+     - tile 0 49.1 ps; every other tile within 40.4 ps
+
+The delay buffers moved the four tiles' port registers later by 27 to 29 ps
+each at SS, not the 20 ps that the rule assumes, so tiles 0, 1, 4 and 5 now
+sit 9.5 to 25.7 ps after their stations instead of 37 to 64 ps before them.
+Tile 0's worst is still ``syn_kind[1]`` in its station, whose clock passes a
+clock-slew buffer from the flow's route repair that takes 52.5 ps at SS
+behind a long leaf wire, about 60 ps after its leaf's other registers. The
+fifteen hold misses at FF are all inputs of tile 5 from its station, whose
+margin the round's clock pin buffers took while the ECO read those buffers'
+new nets without wires; the fourth round's flat hold list names them. At
+``scan_out[7]`` the pin buffer now takes the tile's 2.5 kOhm into its own pin
+alone (79.6 ps with that wire), and the path then crosses the die through five
+buffers that take 456.6 ps, and 19.0 ps more of wire to the port, which the
+next round's setup repair reads on sign-off's extraction (-18.0 ps there).

@@ -1649,6 +1649,51 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - CI_RC=0 in 37 min 36 s; the new ``tile-pin-cases`` pass
+   * - ``flat-eco2``
+     - eef147c
+     - flat timing, slow session, on ``so-top-eco2-1`` and ``so-tile-9`` (``make flat-skew-report``, the third round's input)
+     - -61.1
+     - -116.5
+     - +3.7 ps at SS
+     -
+     -
+     - port skew tile 0 103.9 ps, tile 4 59.3, tile 5 55.0
+   * - ``rebuild-eco3-1``
+     - eef147c
+     - top ECO round 3 on ``so-top-eco2-1``'s parasitics with ``flat-eco2``'s port skew and the tile's resistive outputs
+     - +0.3 (ECO's reading)
+     -
+     - +5.0 ps (ECO's reading)
+     -
+     - 0 markers
+     - 10 clock-pin delay buffers (tiles 0, 1, 4, 5), 16 scan-output pin buffers, 32 hold buffers, 108 nets; detailed route 45 min
+   * - ``so-top-eco3-1``
+     - eef147c
+     - sign-off extraction of round 3, ``--only parasitics,slack``
+     - -18.0 (output ``scan_out[7]``), +18.1 (reg)
+     - -18.0
+     - -0.6 ps at FF (2 endpoints)
+     -
+     -
+     - hold +7.1 ps TT, +8.0 ps SS
+   * - ``flat-eco3``
+     - eef147c
+     - flat timing, both sessions, on ``so-top-eco3-1`` and ``so-tile-9``
+     - -43.5
+     - -43.5
+     - -6.0 ps at FF (15 endpoints), +7.6 ps at SS
+     -
+     -
+     - FAIL: port skew tile 0 63.3 ps at SS, every other tile within 45.4 ps; FF port skew passes
+   * - ``so-top-eco2-full``
+     - eef147c
+     - complete sign-off run on round 2, not recorded, beside the third round
+     - +9.7
+     -
+     - +4.9 ps
+     -
+     - routing, lvs, ir pass
+     - clocks FAIL (port skew 85.5 ps at the beat-clock registers); mutants open (pending row); slack, electrical, equiv, rtl, gatesim 24 of 24, bench, coverage, power pass; the deck still ran when this was written
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -1659,7 +1704,7 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 (``so-top-5`` to ``mut-top-3``, ``fn1``, ``hand-100``, ``hand-92``, ``mut-top-4``, ``bench-tile-mut2``), ``power_ratio.rst`` (``power-1`` to
 ``power-9``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
 ``top-route-7``, ``top-eco-2`` to ``top-eco-9``, ``so-top-9t``, ``so-top-9l``, ``flat-9``, ``top-eco2-1``, ``top-eco2-2``, ``so-top-10``, ``top-eco3-1``, ``so-top-11``, ``so-top-12``, ``flat-11``, ``flat-12``, ``top-eco4-1``, ``top-eco4-2``, ``so-top-13``, ``flat-13``, ``boundary-1``, ``top-trial-1``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
-``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``), ``rebuild.rst`` (``rebuild-tile-1``, ``rebuild-tile-2``, ``rebuild-top-1``, ``rebuild-top-2``, ``so-tile-7``, ``so-tile-base-1``, ``tile-eco-4``, ``so-tile-8``, ``views-tile-2``, ``rebuild-top-3``, ``so-top-base-1``, ``rebuild-eco1-1``, ``so-tile-9``, ``rebuild-eco1-2``, ``rebuild-eco1-3``, ``so-top-eco1-1``, ``flat-eco1``, ``rebuild-eco2-1``, ``so-top-eco2-1``, ``eco3-trial-1``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).
+``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``), ``rebuild.rst`` (``rebuild-tile-1``, ``rebuild-tile-2``, ``rebuild-top-1``, ``rebuild-top-2``, ``so-tile-7``, ``so-tile-base-1``, ``tile-eco-4``, ``so-tile-8``, ``views-tile-2``, ``rebuild-top-3``, ``so-top-base-1``, ``rebuild-eco1-1``, ``so-tile-9``, ``rebuild-eco1-2``, ``rebuild-eco1-3``, ``so-top-eco1-1``, ``flat-eco1``, ``rebuild-eco2-1``, ``so-top-eco2-1``, ``eco3-trial-1``, ``so-top-eco2-full``, ``flat-eco2``, ``rebuild-eco3-1``, ``so-top-eco3-1``, ``flat-eco3``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) 
 ``top_placed.png`` (``top-place-4``) and ``top_routed.png`` (the GDS of

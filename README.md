@@ -31,18 +31,21 @@ microarchitecture that decodes a round in 950.5 cycles on average instead of
   extraction for three input-port paths that missed by 1.4 ps (`tile-eco-4`),
   and signed off with the bench's twelve runs: **SIGNOFF PASS qdec_tile**
   (`so-tile-9`, 513612c; first in `so-tile-8`, 94b4417).
-- Top: routed on the rebuilt tile with 0 violations (`rebuild-top-3`). The
-  first scripted ECO round repaired the route's setup and hold misses and was
-  routed with 0 markers after a repair of two that its passes left
-  (`rebuild-eco1-2`, `rebuild-eco1-3`). Sign-off's extraction of it reads
-  setup +9.7 ps and hold -4.8 ps at FF on three scan inputs behind the beat
-  clock gate that the round had delayed (`so-top-eco1-1`), which the second
-  round repairs. Flat timing on that round (`flat-eco1`) fails setup at two
-  scan outputs and port skew at tiles 0, 4 and 5, which the top on the tile's
-  views cannot see; the third round now buffers early tiles' clock pins and
-  the tiles' resistive scan outputs for it (`runs/rebuild.rst`). The rounds,
-  the top's sign-off, flat timing and the own scripts on the signed-off
-  netlists are still to run.
+- Top: routed on the rebuilt tile with 0 violations (`rebuild-top-3`), then
+  three scripted ECO rounds, each routed with 0 markers (`rebuild-eco1-2`,
+  `rebuild-eco1-3`, `rebuild-eco2-1`, `rebuild-eco3-1`). Sign-off's extraction
+  of the second round passes every slack item (`so-top-eco2-1`: setup
+  +9.7 ps, hold +4.9 ps at FF), but its complete sign-off run fails the
+  top's port skew at the front's beat-clock registers, which the first round
+  delayed with their clock gate (`so-top-eco2-full`). The third round buffered
+  the clock pins of the tiles that flat timing found early and the tiles'
+  resistive scan outputs: flat port skew now passes at every tile but tile 0
+  (63.3 ps at one station register, from 103.9 ps), flat setup misses by
+  43.5 ps at one scan output (from 61.7 ps at two), and sign-off's extraction
+  reads -18.0 ps at that output and -0.6 ps of hold at two of tile 5's inputs
+  (`so-top-eco3-1`, `flat-eco3`). The fourth round, the enable fix for the
+  beat clock gate, the top's sign-off, views and the own scripts on the
+  signed-off netlists are still to run (`runs/rebuild.rst`).
 
 Until the top is signed off, the top's figures below are those of the earlier
 build (`top-eco4-2`, `so-top-13`, on the RTL of b0701b5) unless a row names a
@@ -139,23 +142,31 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 
 ## Open
 
-- The top must be signed off on the rebuilt tile: its second to fourth ECO
-  rounds, sign-off, views, flat timing and the own scripts on its netlist are
-  still to run in the kept `build/` (`runs/rebuild.rst`). `make signoff` has
+- The top must be signed off on the rebuilt tile: its fourth ECO round, the
+  beat gate's fix, sign-off, views, flat timing and the own scripts on its
+  netlist are still to run in the kept `build/` (`runs/rebuild.rst`). `make signoff` has
   therefore not yet reached its end from an empty `build/`. The top's sign-off
   run of record is still `so-top-13` on the earlier build (SIGNOFF OPEN qdec
   on mutants, `levels` and the throughput goal).
-- Flat timing on the rebuild's first ECO round (`flat-eco1`) fails setup by
-  61.7 ps at `scan_out[3]` and 56.1 ps at `scan_out[7]`, through the 2.5 kOhm
-  of wire inside the tile between its scan output buffer and its port, and
-  port skew at tile 0 (103.9 ps, at the station's `syn_kind[1]`), tile 4
-  (59.2 ps) and tile 5 (55.0 ps) against 50 ps, because the top's tree clocks
-  the west tiles 37 to 64 ps ahead of their stations. The third ECO round
-  buffers both at the top (eef147c), which is not yet measured. In the tile,
-  the scan output driver sits far from its port; a buffer at the port would
-  remove the cause, at the cost of a tile rebuild. Flat hold at SS misses by
-  6.6 ps on one input-port path whose input delay flat counts from the mean
-  arrival of all registers, the tiles' included.
+- Flat timing on the rebuild's third ECO round (`flat-eco3`) fails setup by
+  43.5 ps at `scan_out[7]`, hold at FF by 6.0 ps on 15 inputs of tile 5, and
+  port skew at tile 0 (63.3 ps at SS, the station's `syn_kind[1]`, whose
+  clock passes a 52.5 ps clock-slew buffer behind a long leaf wire), against
+  50 ps (the `flat_timing` pending row). On the first round it had failed
+  setup by 61.7 ps at two scan outputs and port skew at tiles 0, 4 and 5 (up
+  to 103.9 ps), because the top's tree clocked the west tiles 37 to 64 ps
+  ahead of their stations and the tile's scan outputs leave through 2.5 kOhm
+  of wire inside the tile. The third round's clock pin buffers took 27 to
+  29 ps each at SS, not the 20 ps that the rule assumes. In the tile, the
+  scan output driver sits far from its port; a buffer at the port would
+  remove that cause, at the cost of a tile rebuild.
+- The top's sign-off on the second ECO round (`so-top-eco2-full`) fails its
+  `clocks` check on port skew: the front's beat-clock registers sit up to
+  85.5 ps after the mean at SS, against 50 ps, because the first round delayed
+  their clock gate by three buffers for the setup of its enable, whose two
+  gates the placement put 90 um past the clock gate (`runs/rebuild.rst`). The fix at the
+  cause is a copy of the enable's two gates beside the clock gate in place of
+  the delay buffers, and the rounds then run again from the first.
 - Top mutants are 25 of 30 against 26 on the reworked RTL (`mut-top-4`).
   The five survivors are argued in `runs/mutants.rst` to change no port in any
   reachable state, or only after 65,528 rounds in one shot. The growth
