@@ -412,6 +412,16 @@ and inverter beside the gate for its enable alone would remove the detour and
 let the gate keep its place in the tree; that is a change to the first
 round's gate rule, so the rounds run again from the first.
 
+``gate-trial-1`` tried that change on the third round's database with
+``so-top-eco3-1``'s parasitics, in an OpenROAD session of the flow's setup
+that wrote nothing: it took the three delay buffers off the gate's clock pin
+and put a copy of the NAND2 and the INVx5 at the gate for its enable alone,
+with the same inputs. The enable's setup at SS read +57.0 ps before and
++84.0 ps after (the new nets without wires, so a little high), and the clock
+of ``beat_data[61]`` came 70.9 ps earlier, to 597.8 ps, about 31 ps before the
+mean that failed it at 85.5 ps after. The copy is not yet a rule of the
+flow.
+
 The run's other checks that had ended when this was written pass: slack,
 electrical, corners, equiv, lvs, routing, ir, rtl, gatesim (24 of 24), bench
 (16 of 16), coverage, power, sdc, constrained, exceptions, macros, grid,
