@@ -869,8 +869,17 @@ its slack before repair equals sign-off's. The repairs come in this order:
    since that sizes by its own wire estimate, by swapping each driver still
    over 288 ps on the extracted parasitics for the next stronger cell of the
    same function and threshold voltage (``flow/top/slew_upsize.tcl``)
-#. delay buffers at the clock pin of a clock gate whose enable misses setup,
-   for the miss and 5 ps more
+#. for a clock gate whose enable misses setup: when the enable's driver sits
+   more than 20 um from the gate and drives other loads as well, a copy of
+   that driver, and of the cell before it when it has one input, beside the
+   gate for the enable alone (``flow/top/gate_enable.tcl``); then, for what is
+   left, delay buffers at the gate's clock pin for the miss and 5 ps more
+   (15 ps more after a copy, whose new nets this reading times without
+   wires). Delay buffers move every register under the gate: on the rebuild
+   the beat clock gate's three put its registers 85.5 ps after the mean of
+   the top's port registers (``so-top-eco2-full``), while the copy of its
+   enable's NAND2 and inverter read +84.0 ps without them
+   (``gate-trial-1``)
 #. setup by ``repair_timing``
 #. useful skew (``flow/top/useful_skew.tcl``): a register whose D input still
    misses setup gets BUFx4 delay buffers at its clock pin, about 20 ps each,

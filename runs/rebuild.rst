@@ -419,8 +419,24 @@ and put a copy of the NAND2 and the INVx5 at the gate for its enable alone,
 with the same inputs. The enable's setup at SS read +57.0 ps before and
 +84.0 ps after (the new nets without wires, so a little high), and the clock
 of ``beat_data[61]`` came 70.9 ps earlier, to 597.8 ps, about 31 ps before the
-mean that failed it at 85.5 ps after. The copy is not yet a rule of the
-flow.
+mean that failed it at 85.5 ps after.
+
+The copy is now the gate step's first choice (``flow/top/gate_enable.tcl``).
+``gate-rule-trial-1`` ran the first round's repairs with it on the routed top
+and ``so-top-base-1``'s parasitics, in a variant of its own and without a
+route::
+
+    [INFO FLW-0080] before: setup -38.0 ps, hold -18.0 ps, 143 hold and 2 setup endpoints missing
+    [INFO FLW-0122] u_front/u_syndrome_dist/u_beat_gate/u_cell: enable copied from u_front/u_syndrome_dist/_593_ and u_front/u_syndrome_dist/_594_ beside the gate
+    [INFO FLW-0085] u_front/u_syndrome_dist/u_beat_gate/u_cell: enable slack 85.9 ps, 0 delay buffers at its clock pin
+    [INFO FLW-0080] after repair, before routing: setup 8.0 ps, hold 2.9 ps, 0 hold and 0 setup endpoints missing
+    [INFO FLW-0099] 952 new cells legalized with a site of padding on either side
+    [INFO FLW-0081] 1617 nets to route again
+
+It placed 952 new cells where the round of record placed 1,466, since the
+beat-clock registers no longer moved. The change is to the scripts that every
+round reads, so the next ``make signoff`` runs the top's rounds again from the
+first.
 
 The run's other checks that had ended when this was written pass: slack,
 electrical, corners, equiv, lvs, routing, ir, rtl, gatesim (24 of 24), bench

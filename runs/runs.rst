@@ -1703,6 +1703,15 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      -
      - the beat registers' clock 70.9 ps earlier (597.8 ps at SS), about 31 ps before the mean; a trial, not a rule of the flow
+   * - ``gate-rule-trial-1``
+     - the commit after 44ffbfd
+     - the first round's repairs with the enable copy in the gate step, on the routed top and ``so-top-base-1``'s parasitics, no route
+     - +8.0 (before route)
+     -
+     - +2.9 ps (before route)
+     -
+     -
+     - enable copied beside the beat gate, slack 85.9 ps, 0 delay buffers; 952 new cells (1,466 in the round of record), 1,617 nets
 
 Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 ``tile-place-2``), ``throughput.rst`` (``bench-workload-1``, ``bench-2`` to
@@ -1713,7 +1722,7 @@ Records: ``tile_sizing.rst`` (``tile-synth-1``, ``tile-place-1``,
 (``so-top-5`` to ``mut-top-3``, ``fn1``, ``hand-100``, ``hand-92``, ``mut-top-4``, ``bench-tile-mut2``), ``power_ratio.rst`` (``power-1`` to
 ``power-9``), ``tile_eco.rst``, ``top_route.rst`` (``top-route-1`` to
 ``top-route-7``, ``top-eco-2`` to ``top-eco-9``, ``so-top-9t``, ``so-top-9l``, ``flat-9``, ``top-eco2-1``, ``top-eco2-2``, ``so-top-10``, ``top-eco3-1``, ``so-top-11``, ``so-top-12``, ``flat-11``, ``flat-12``, ``top-eco4-1``, ``top-eco4-2``, ``so-top-13``, ``flat-13``, ``boundary-1``, ``top-trial-1``, ``cts-exp``, ``hold-fix-test``, ``so-top-6full``) and ``rtl_random.rst`` (``rtl-random-1`` to ``rtl-random-peel-1``, ``so-tile-rtl-2``,
-``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``), ``rebuild.rst`` (``rebuild-tile-1``, ``rebuild-tile-2``, ``rebuild-top-1``, ``rebuild-top-2``, ``so-tile-7``, ``so-tile-base-1``, ``tile-eco-4``, ``so-tile-8``, ``views-tile-2``, ``rebuild-top-3``, ``so-top-base-1``, ``rebuild-eco1-1``, ``so-tile-9``, ``rebuild-eco1-2``, ``rebuild-eco1-3``, ``so-top-eco1-1``, ``flat-eco1``, ``rebuild-eco2-1``, ``so-top-eco2-1``, ``eco3-trial-1``, ``so-top-eco2-full``, ``flat-eco2``, ``rebuild-eco3-1``, ``so-top-eco3-1``, ``flat-eco3``, ``gate-trial-1``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).
+``rtl-random-herald-1`` to ``rtl-random-top-bad-1``), ``views.rst`` (``views-trial-1`` to ``pins-1``), ``rebuild.rst`` (``rebuild-tile-1``, ``rebuild-tile-2``, ``rebuild-top-1``, ``rebuild-top-2``, ``so-tile-7``, ``so-tile-base-1``, ``tile-eco-4``, ``so-tile-8``, ``views-tile-2``, ``rebuild-top-3``, ``so-top-base-1``, ``rebuild-eco1-1``, ``so-tile-9``, ``rebuild-eco1-2``, ``rebuild-eco1-3``, ``so-top-eco1-1``, ``flat-eco1``, ``rebuild-eco2-1``, ``so-top-eco2-1``, ``eco3-trial-1``, ``so-top-eco2-full``, ``flat-eco2``, ``rebuild-eco3-1``, ``so-top-eco3-1``, ``flat-eco3``, ``gate-trial-1``, ``gate-rule-trial-1``). The tile budgets of ``port-budgets-1`` are in ``doc/implementation.rst`` (Tile ports).
 The pictures are ``tile_placed.png`` (``tile-place-1``), ``tile_routed.png``
 (the GDS of ``tile-final-3``, drawn by ``scripts/layout_picture.py``) 
 ``top_placed.png`` (``top-place-4``) and ``top_routed.png`` (the GDS of

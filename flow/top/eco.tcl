@@ -200,8 +200,13 @@ slew_upsize [expr {320.0 * (100 - $::env(QDEC_ECO_SLEW_MARGIN)) / 100.0}]
 # A gate sits above its own registers in the tree, so its clock pin comes early: on top-route-7 the
 # activity monitor's gate is clocked 222 ps ahead of the spine stations whose valid flags its
 # enable ORs across the die, and missed setup by 25.8 ps (so-top-7), which repair_timing could not
-# mend (top-eco-3, first start: -23.7 ps left). Each such gate's clock pin gets delay buffers for
-# the miss and 5 ps more; its registers move with it, and the repairs below see the new skew.
+# mend (top-eco-3, first start: -23.7 ps left). A gate whose enable comes from a cell more than
+# 20 um away first gets a copy of that cell, and of the one before it, beside it
+# (flow/top/gate_enable.tcl), since delay buffers move its registers too. The copy's new nets
+# have no wires in this reading, so a gate still under 15 ps after its copy, or one without,
+# gets delay buffers at its clock pin for the miss and 5 ps more (15 ps more after a copy); its
+# registers move with it, and the repairs below see the new skew.
+source $::env(TOP_FLOW_DIR)/gate_enable.tcl
 set gate_index 0
 set ends {}
 foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
@@ -219,14 +224,19 @@ foreach {pin slack} $ends {
   set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $gate]]]
   set location [$inst getLocation]
   set location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
-  set count [expr {int(ceil((5.0 - $slack) / 20.0))}]
+  set target 5.0
+  if {[copy_enable $inst ${::eco_tag}_enable_[incr gate_index]]} {
+    set slack [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+    set target 20.0
+  }
+  set count [expr {$slack >= $target - 5.0 ? 0 : int(ceil(($target - $slack) / 20.0))}]
   for {set i 0} {$i < $count} {incr i} {
     incr gate_index
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin -location $location \
       -buffer_name ${::eco_tag}_gate_skew_$gate_index -net_name ${::eco_tag}_gate_skew_net_$gate_index
   }
-  utl::info FLW 85 [format "%s: enable %.1f ps short, %d delay buffers at its clock pin" \
-    [get_full_name $gate] [expr {-$slack}] $count]
+  utl::info FLW 85 [format "%s: enable slack %.1f ps, %d delay buffers at its clock pin" \
+    [get_full_name $gate] $slack $count]
 }
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   repair_timing -setup -skip_pin_swap -max_iterations 200

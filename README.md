@@ -167,8 +167,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   gates the placement put 90 um past the clock gate (`runs/rebuild.rst`). The fix at the
   cause is a copy of the enable's two gates beside the clock gate in place of
   the delay buffers: a trial on the third round's database read the enable at
-  +84.0 ps and those registers 31 ps before the mean (`gate-trial-1`). It is
-  not yet a rule of the flow, and the rounds then run again from the first.
+  +84.0 ps and those registers 31 ps before the mean (`gate-trial-1`). The
+  gate step now copies the enable first (`gate-rule-trial-1`: +85.9 ps, no
+  delay buffers), and the rounds run again from the first in the next `make
+  signoff`.
 - Top mutants are 25 of 30 against 26 on the reworked RTL (`mut-top-4`).
   The five survivors are argued in `runs/mutants.rst` to change no port in any
   reachable state, or only after 65,528 rounds in one shot. The growth
