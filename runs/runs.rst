@@ -1704,7 +1704,7 @@ tree on, clocks are propagated and hold is the worst after repair.
      -
      - the beat registers' clock 70.9 ps earlier (597.8 ps at SS), about 31 ps before the mean; a trial, not a rule of the flow
    * - ``gate-rule-trial-1``
-     - the commit after 44ffbfd
+     - 798198b
      - the first round's repairs with the enable copy in the gate step, on the routed top and ``so-top-base-1``'s parasitics, no route
      - +8.0 (before route)
      -
