@@ -438,11 +438,17 @@ beat-clock registers no longer moved. The change is to the scripts that every
 round reads, so the next ``make signoff`` runs the top's rounds again from the
 first.
 
-The run's other checks that had ended when this was written pass: slack,
+The run ended in 2 h 12 min: **SIGNOFF FAIL qdec**, 27 checks pass, failed
+``clocks`` (above) and ``record``, open ``mutants`` (25 of 30, its pending
+row). The deck passes on 456 of the die's 2,278 windows, and so do slack,
 electrical, corners, equiv, lvs, routing, ir, rtl, gatesim (24 of 24), bench
 (16 of 16), coverage, power, sdc, constrained, exceptions, macros, grid,
-placement, structure, design and crossings. ``mutants`` reads OPEN on its
-pending row (25 of 30). The deck was still running.
+placement, structure, design, crossings, ``levels`` on the tile's run and the
+goals, among them 950.5 cycles per round and the outline. ``record`` fails
+because ``runs/signoff.csv`` still holds the earlier build's top figures
+(1,259.1 cycles per round, 113.01 mW, 833,190 um of wire, against 950.5,
+103.78 mW and 918,380 um here) and not the bench's three new ``frame_reads``
+figures; the run was not recorded, since it is not the top of record.
 
 Third ECO round (``rebuild-eco3-1``)
 ------------------------------------

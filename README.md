@@ -160,8 +160,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   29 ps each at SS, not the 20 ps that the rule assumes. In the tile, the
   scan output driver sits far from its port; a buffer at the port would
   remove that cause, at the cost of a tile rebuild.
-- The top's sign-off on the second ECO round (`so-top-eco2-full`) fails its
-  `clocks` check on port skew: the front's beat-clock registers sit up to
+- The top's complete sign-off run on the second ECO round (`so-top-eco2-full`)
+  reads SIGNOFF FAIL qdec: 27 checks pass, the deck, `levels` and the goals
+  (950.5 cycles per round) among them, `mutants` is open on its row, `record`
+  fails only because `runs/signoff.csv` holds the earlier build's top
+  figures, and the `clocks` check fails on port skew: the front's beat-clock registers sit up to
   85.5 ps after the mean at SS, against 50 ps, because the first round delayed
   their clock gate by three buffers for the setup of its enable, whose two
   gates the placement put 90 um past the clock gate (`runs/rebuild.rst`). The fix at the
