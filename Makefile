@@ -101,6 +101,10 @@ TOP_VARIANTS = $(TOP_WORK)/results/asap7/qdec
 SIGNOFF_CONFIG = $(wildcard signoff/*.toml)
 SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) signoff/pending $(shell git ls-files designs constraints rtl tb tests model 2>/dev/null)
 TOP_ECO_SCRIPTS = $(wildcard flow/top/*.tcl) flow/top/config.mk flow/top/eco_reroute_pins.txt
+# The first two rounds source neither the tile clock-pin step nor the tile pin buffers (only
+# the third round sets QDEC_ECO_FLAT_SKEW and QDEC_ECO_TILE_PIN_BUFFERS), so a change to those
+# two scripts redoes the rounds from the third.
+TOP_ECO_SCRIPTS_EARLY = $(filter-out flow/top/tile_clock.tcl flow/top/tile_pin_buffers.tcl,$(TOP_ECO_SCRIPTS))
 
 # The routed tile is judged for the parasitics and slack that its ECO reads (hold and slew
 # repair on sign-off's extraction, flow/tile.mk), and the ECO'd tile, the tile of record, is
@@ -162,11 +166,11 @@ $(eval $(call top_slack_run,eco,$(TOP_VARIANTS)/eco/eco.done))
 $(eval $(call top_slack_run,eco2,$(TOP_VARIANTS)/eco2/eco.done))
 $(eval $(call top_slack_run,eco3,$(TOP_VARIANTS)/eco3/eco.done))
 
-$(TOP_VARIANTS)/eco/eco.done: $(SO)/qdec-base/slack.done $(TOP_ECO_SCRIPTS)
+$(TOP_VARIANTS)/eco/eco.done: $(SO)/qdec-base/slack.done $(TOP_ECO_SCRIPTS_EARLY)
 	$(MAKE) top-eco QDEC_ECO_SPEF_DIR=$(CURDIR)/$(SO)/qdec-base/parasitics
 	touch $@
 
-$(TOP_VARIANTS)/eco2/eco.done: $(SO)/qdec-eco/slack.done $(TOP_ECO_SCRIPTS)
+$(TOP_VARIANTS)/eco2/eco.done: $(SO)/qdec-eco/slack.done $(TOP_ECO_SCRIPTS_EARLY)
 	$(MAKE) top-eco TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 QDEC_ECO_ROUTE_SCAN_NETS=0 \
 	  QDEC_ECO_SPEF_DIR=$(CURDIR)/$(SO)/qdec-eco/parasitics
 	touch $@
