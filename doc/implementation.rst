@@ -849,11 +849,21 @@ its slack before repair equals sign-off's. The repairs come in this order:
    the core clock's mean
 #. a tie cell beside every load more than 10 um from its tie cell, because
    ``repair_design`` leaves constant nets alone
+#. in the third round, each register that the flow's clock-slew repair left
+   behind a BUFx4 of its own more than 40 um from its leaf buffer moves to the
+   nearest leaf net of the same clock (same clock gates, same count of
+   inverters) within 25 um, and the slew buffer goes (``clock_retap`` in
+   ``flow/top/tile_clock.tcl``). On the base route these are four spine
+   station registers, among them ``syn_kind[1]`` of tile 0's station, which
+   sat 52.5 ps behind its slew buffer and about 60 ps after its leaf's other
+   registers in ``flat-eco3``, the worst of tile 0's port skew
 #. in the third round, delay buffers at the clock pin of each tile whose port
    registers flat timing clocks more than 25 ps ahead of its spine station's
    on average (the slow session's ``port_skew.rpt`` on the second round,
-   ``make flat-skew-report``), about 20 ps each, to within 15 ps below the
-   station's mean (``flow/top/tile_clock.tcl``). The top's tree reaches the
+   ``make flat-skew-report``), 28 ps each, to within 15 ps below the
+   station's mean (``flow/top/tile_clock.tcl``). The rule first assumed 20 ps
+   a buffer; ``flat-eco3`` measured 27 to 29 ps at SS, and tiles 0 and 1 then
+   sat up to 25.7 ps after their stations. The top's tree reaches the
    west tiles' clock pins early: on the first round tiles 0 and 1 were 63.5
    and 61.8 ps ahead, tiles 4 and 5 36.9 ps, the others 13.5 to 18.6 ps
    (``flat-eco1``), and the specification holds both ends of a tile port
