@@ -101,10 +101,11 @@ TOP_VARIANTS = $(TOP_WORK)/results/asap7/qdec
 SIGNOFF_CONFIG = $(wildcard signoff/*.toml)
 SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) signoff/pending $(shell git ls-files designs constraints rtl tb tests model 2>/dev/null)
 TOP_ECO_SCRIPTS = $(wildcard flow/top/*.tcl) flow/top/config.mk flow/top/eco_reroute_pins.txt
-# The first two rounds source neither the tile clock-pin step nor the tile pin buffers (only
-# the third round sets QDEC_ECO_FLAT_SKEW and QDEC_ECO_TILE_PIN_BUFFERS), so a change to those
-# two scripts redoes the rounds from the third.
-TOP_ECO_SCRIPTS_EARLY = $(filter-out flow/top/tile_clock.tcl flow/top/tile_pin_buffers.tcl,$(TOP_ECO_SCRIPTS))
+# The first two rounds source neither the tile clock-pin step nor the tile pin buffers nor the
+# flat setup list's step (only the third and fourth rounds set QDEC_ECO_FLAT_SKEW,
+# QDEC_ECO_TILE_PIN_BUFFERS and QDEC_ECO_FLAT_SETUP), so a change to those scripts redoes the
+# rounds from the third.
+TOP_ECO_SCRIPTS_EARLY = $(filter-out flow/top/tile_clock.tcl flow/top/tile_pin_buffers.tcl flow/top/flat_setup.tcl,$(TOP_ECO_SCRIPTS))
 
 # The routed tile is judged for the parasitics and slack that its ECO reads (hold and slew
 # repair on sign-off's extraction, flow/tile.mk), and the ECO'd tile, the tile of record, is
@@ -142,8 +143,10 @@ $(VIEWS_TILE)/views.done: $(SO)/qdec_tile/signoff.done
 
 # The routed top is judged for the parasitics that its first ECO round reads, and each round's
 # result for those of the next; the top after the fourth round (eco4) is the one signed off.
-# Later rounds make few changes, so they keep the scan nets' wires. The fourth round also reads
-# flat timing's hold list on the third round's extraction and the tile's (flat-hold-list).
+# Later rounds make few changes, so they keep the scan nets' wires. The third round reads flat
+# timing's port-skew report and setup list on the second round's extraction and the tile's
+# (flat-setup-list), the fourth its hold and setup lists on the third's (flat-hold-list,
+# flat-setup-list).
 # The last round's variant is the top's database of record (TOP_RECORD_VARIANT).
 signoff-top: signoff-tile
 	$(MAKE) top-final
@@ -176,12 +179,13 @@ $(TOP_VARIANTS)/eco2/eco.done: $(SO)/qdec-eco/slack.done $(TOP_ECO_SCRIPTS_EARLY
 	touch $@
 
 $(TOP_VARIANTS)/eco3/eco.done: $(SO)/qdec-eco2/slack.done $(TOP_ECO_SCRIPTS) scripts/tile_resistive_ports.py
-	$(MAKE) flat-skew-report FLAT_TOP_OUT=$(SO)/qdec-eco2 FLAT_TILE_OUT=$(SO)/qdec_tile
+	$(MAKE) flat-setup-list FLAT_TOP_OUT=$(SO)/qdec-eco2 FLAT_TILE_OUT=$(SO)/qdec_tile
 	$(MAKE) tile-pin-list
 	$(MAKE) top-eco TOP_ECO_FROM=eco2 TOP_ECO_VARIANT=eco3 QDEC_ECO_ROUTE_SCAN_NETS=0 \
 	  QDEC_ECO_SPEF_DIR=$(CURDIR)/$(SO)/qdec-eco2/parasitics \
 	  QDEC_ECO_FLAT_SKEW=$(CURDIR)/build/flat/slow/port_skew.rpt \
-	  QDEC_ECO_TILE_PIN_BUFFERS=$(CURDIR)/$(TILE_PIN_LIST)
+	  QDEC_ECO_TILE_PIN_BUFFERS=$(CURDIR)/$(TILE_PIN_LIST) \
+	  QDEC_ECO_FLAT_SETUP=$(CURDIR)/build/flat/slow/setup_ends.txt
 	touch $@
 
 # Tile output ports whose net inside the tile of record has over 800 ohm of wire: the two scan
@@ -191,10 +195,11 @@ tile-pin-list:
 	$(PYTHON) scripts/tile_resistive_ports.py $(TILE_RECORD_RESULTS)/6_final.spef 800 $(TILE_PIN_LIST)
 
 $(TOP_VARIANTS)/eco4/eco.done: $(SO)/qdec-eco3/slack.done $(TOP_ECO_SCRIPTS)
-	$(MAKE) flat-hold-list FLAT_TOP_OUT=$(SO)/qdec-eco3 FLAT_TILE_OUT=$(SO)/qdec_tile
+	$(MAKE) -j2 flat-hold-list flat-setup-list FLAT_TOP_OUT=$(SO)/qdec-eco3 FLAT_TILE_OUT=$(SO)/qdec_tile
 	$(MAKE) top-eco TOP_ECO_FROM=eco3 TOP_ECO_VARIANT=eco4 QDEC_ECO_ROUTE_SCAN_NETS=0 \
 	  QDEC_ECO_SPEF_DIR=$(CURDIR)/$(SO)/qdec-eco3/parasitics \
-	  QDEC_ECO_FLAT_HOLD=$(CURDIR)/build/flat/fast/hold_ends.txt
+	  QDEC_ECO_FLAT_HOLD=$(CURDIR)/build/flat/fast/hold_ends.txt \
+	  QDEC_ECO_FLAT_SETUP=$(CURDIR)/build/flat/slow/setup_ends.txt
 	touch $@
 
 $(SO)/qdec/signoff.done: $(TOP_VARIANTS)/$(TOP_RECORD_VARIANT)/eco.done $(SO)/qdec_tile/signoff.done $(SIGNOFF_INPUTS)

@@ -624,7 +624,10 @@ left without parasitics and the skew of every tile to ``build/flat/CORNER/``,
 and in the fast session the list of every endpoint under 10 ps of hold with
 its slack (``fast/hold_ends.txt``), which the top's fourth ECO round reads.
 ``make flat-hold-list`` runs that session for the list alone: it fails only
-when the session ends without a verdict or without the whole list.
+when the session ends without a verdict or without the whole list. The slow
+session writes every endpoint under 10 ps of setup in the same form
+(``slow/setup_ends.txt``); ``make flat-setup-list`` runs it for that list and
+the port-skew report, and fails when the session wrote no list.
 
 Flat, the SDC's port budgets meet the mean clock arrival of every register
 loaded, the tiles' own among them, which arrive earlier than the top's; so
@@ -863,7 +866,12 @@ its slack before repair equals sign-off's. The repairs come in this order:
    ``make flat-skew-report``), 28 ps each, to within 15 ps below the
    station's mean (``flow/top/tile_clock.tcl``). The rule first assumed 20 ps
    a buffer; ``flat-eco3`` measured 27 to 29 ps at SS, and tiles 0 and 1 then
-   sat up to 25.7 ps after their stations. The top's tree reaches the
+   sat up to 25.7 ps after their stations. Every input pin of a tile that gets
+   buffers is held to 25 ps more in the round's hold repair, as a register
+   whose clock pin the round buffered is, because the buffers' new nets have
+   no wires in the round's reading: after the third round of the rebuild two
+   inputs of tile 5 read -0.6 ps of hold at FF at sign-off, and 15 read
+   -6.0 ps flat (``so-top-eco3-1``, ``flat-eco3``) The top's tree reaches the
    west tiles' clock pins early: on the first round tiles 0 and 1 were 63.5
    and 61.8 ps ahead, tiles 4 and 5 36.9 ps, the others 13.5 to 18.6 ps
    (``flat-eco1``), and the specification holds both ends of a tile port
@@ -924,7 +932,17 @@ parasitics in place of their timing views, hold reads less than at the top
 on 1,248 of the 1,496 listed endpoints, by up to 17.8 ps (``top-eco4-1``):
 mostly the spine stations' registers (1,331 of the list), and input-port paths, whose
 SDC budgets are set from the mean clock arrival of every register loaded,
-which flat includes the tiles' own. ``eco4`` is the top that is signed off.
+which flat includes the tiles' own. The third and fourth rounds read the setup
+list of the slow session too (``make flat-setup-list``, ``flow/top/flat_setup.tcl``):
+each listed output port that this level reads with more slack than flat gets
+that offset and 5 ps more on its output delay for the setup repair alone, and
+the delay is set back before the hold repair and before the round's SDC is
+written. On the third round the list held ``scan_out[7]`` alone, at -43.5 ps
+flat against -18.0 ps at this level (``flat-eco3``, ``so-top-eco3-1``): tile
+7's scan output has 2.5 kOhm of wire inside the tile, which the tile's view
+folds into one arc. A listed register, inside a tile or at the top, is named
+in the round's log and left to the flat check. ``eco4`` is the top that is
+signed off.
 
 Lists of single endpoints chase the flat offset one round late, and the
 fourth round's own route moved one of those wires again (``flat-13``). So

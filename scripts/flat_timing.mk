@@ -28,7 +28,7 @@ define flat_session
 	grep -q '^FLAT TIMING $(1) PASS' $(FLAT_WORK)/$(1).log
 endef
 
-.PHONY: port-budgets flat-timing flat-timing-slow flat-timing-fast flat-timing-bad flat-views flat-spef-cases flat-hold-list flat-skew-report
+.PHONY: port-budgets flat-timing flat-timing-slow flat-timing-fast flat-timing-bad flat-views flat-spef-cases flat-hold-list flat-skew-report flat-setup-list
 
 flat-timing: flat-timing-slow flat-timing-fast
 
@@ -82,6 +82,13 @@ flat-timing-bad:
 	  FLAT_SDC=constraints/qdec.sdc FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORTS=$(FLAT_WORK)/bad \
 	  sta -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(FLAT_WORK)/bad.log 2>&1
 	grep 'drivers of nets with loads without parasitics' $(FLAT_WORK)/bad.log
+
+# The slow session for its list of setup endpoints under 10 ps (slow/setup_ends.txt), which the
+# top's fourth ECO round reads at its output ports (flow/top/flat_setup.tcl). The list may hold
+# only its header; the target fails unless the session wrote it.
+flat-setup-list: flat-skew-report
+	grep '^flat_timing slow setup endpoints under 10 ps: [0-9]' $(FLAT_WORK)/slow.log
+	test -s $(FLAT_WORK)/slow/setup_ends.txt
 
 # Views of a placed level for a trial before sign-off has run: FLAT_VIEW_ODB names the database
 # and FLAT_VIEW_OUT the folder. The placement estimate has one wire RC, so both corners share it.

@@ -134,6 +134,20 @@ if {$::env(FLAT_CHECK) eq "hold"} {
   puts "flat_timing $corner hold endpoints under 10 ps: $listed (hold_ends.txt)"
 }
 
+# Every endpoint under 10 ps of setup in the session that binds setup, one 'pin slack' line each
+# (ps), for the top's fourth ECO round (flow/top/flat_setup.tcl).
+if {$::env(FLAT_CHECK) eq "setup"} {
+  set handle [open $report_dir/setup_ends.txt w]
+  puts $handle "# flat timing $corner: setup endpoints under 10 ps, pin and slack in ps (scripts/flat_timing.tcl)"
+  set listed 0
+  foreach path [find_timing_paths -path_delay max -slack_max 10 -group_path_count 1000000 -endpoint_path_count 1] {
+    puts $handle [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    incr listed
+  }
+  close $handle
+  puts "flat_timing $corner setup endpoints under 10 ps: $listed (setup_ends.txt)"
+}
+
 # Setup binds at the slow corner and hold at the fast one
 if {$::env(FLAT_CHECK) eq "setup" && $setup_wns < 0} {
   lappend failures [format "setup WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]

@@ -96,6 +96,15 @@ if {[info exists ::env(QDEC_ECO_FLAT_HOLD)] && $::env(QDEC_ECO_FLAT_HOLD) ne ""}
   }
 }
 
+# Flat timing's setup endpoints (flow/top/flat_setup.tcl): output ports that flat timing reads
+# worse than this level get their offset and 5 ps more on their output delay for the setup
+# repair alone. The sign-off flow gives the list to the third and fourth rounds.
+set flat_setup_ports [dict create]
+if {[info exists ::env(QDEC_ECO_FLAT_SETUP)] && $::env(QDEC_ECO_FLAT_SETUP) ne ""} {
+  source $::env(TOP_FLOW_DIR)/flat_setup.tcl
+  set flat_setup_ports [flat_setup_read $::env(QDEC_ECO_FLAT_SETUP) $::env(RESULTS_DIR)/6_0_eco_flat_setup.sdc]
+}
+
 # Repairs
 # The extracted parasitics stay loaded, so the repairs estimate none: a new net at a load pin is
 # short, and the rest keep their extracted values.
@@ -238,6 +247,9 @@ foreach {pin slack} $ends {
   utl::info FLW 85 [format "%s: enable slack %.1f ps, %d delay buffers at its clock pin" \
     [get_full_name $gate] $slack $count]
 }
+if {[dict size $flat_setup_ports]} {
+  flat_setup_apply $flat_setup_ports 1
+}
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   repair_timing -setup -skip_pin_swap -max_iterations 200
 }
@@ -249,6 +261,10 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
     repair_timing -setup -skip_pin_swap -max_iterations 200
   }
+}
+if {[dict size $flat_setup_ports]} {
+  flat_setup_apply $flat_setup_ports 0
+  report_checks -to [get_ports [dict keys $flat_setup_ports]] -path_delay max -corner slow -digits 1
 }
 # Hold buffers keep 10 ps of setup slack at SS: here the readings before repair equal sign-off's
 # (top-eco-9: setup -12.2 ps, hold -29.5 ps in both), and with 30 ps the front end's syn_wake[5]

@@ -207,6 +207,26 @@ proc tile_clock_align {report prefix} {
     }
     utl::info FLW 118 [format "%s: station leads the tile's port registers by %.1f ps, %d delay buffers at its clock pin" \
       $tile $lead $buffers]
+    # The buffers' new nets have no wires in this reading, so the tile's clock reads early and
+    # the hold of its inputs reads high: on the third round of the rebuild, two inputs of tile 5
+    # read -0.6 ps at FF at sign-off after this step, and 15 read -6.0 ps flat (so-top-eco3-1,
+    # flat-eco3). Each input pin of a buffered tile is held to 25 ps more in the hold repair, as
+    # a register whose clock pin the round buffered is (flow/top/eco.tcl).
+    if {$buffers > 0} {
+      set held 0
+      foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || $name eq "clk" || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set key "$tile/$name"
+        if {![dict exists $::flat_extra $key] || [dict get $::flat_extra $key] < 25.0} {
+          dict set ::flat_extra $key 25.0
+        }
+        incr held
+      }
+      utl::info FLW 134 "$tile: $held input pins held to 25 ps more hold"
+    }
   }
   if {$seen != 8} {
     utl::error FLW 119 "$report names $seen tiles, not 8"
