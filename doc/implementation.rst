@@ -973,13 +973,19 @@ nets of the pins listed in ``flow/top/eco_reroute_pins.txt``, which routes
 them anew from the first pass, and it retries up to three times on any pin that
 the router still names. Markers that the route's passes leave are repaired by
 taking the wires off the nets that they name and running the detailed route
-again on the routed database, up to twice (the first round of the rebuild,
-``rebuild-eco1-2``, left an M6 spacing and end-of-line marker between an
-upsized hold buffer's net and tile 7's obstruction, at the 0.463 um strip that
-the tile's abstract leaves free inside its west edge). A marker without a net,
-or any marker left after the repairs, fails the stage. The route saves its
-database with the markers (``6_0_eco_route_markers.odb``), and
-``QDEC_ECO_ROUTE_RESUME=1 make top-eco-route`` starts the repair from it.
+again on the routed database, in a new session (the first round of the
+rebuild, ``rebuild-eco1-2``, left an M6 spacing and end-of-line marker between
+an upsized hold buffer's net and tile 7's obstruction, at the 0.463 um strip
+that the tile's abstract leaves free inside its west edge). A second detailed
+route in the same session does not serve: in ``rebuild-eco1-4`` two such
+repairs each ended with the same two markers at the same place, where the
+repair in a new session on the saved database (``rebuild-eco1-3``) had ended
+with none. So a route that ends with markers writes its database with them
+(``6_0_eco_route_markers.odb``) and fails (FLW-0108), and ``make
+top-eco-route`` then runs ``make top-eco-route-resume``, which starts a new
+session on that database with ``QDEC_ECO_ROUTE_RESUME=1`` and routes the
+marker nets anew, up to twice. A marker without a net, or any marker left
+after the second repair, fails the stage.
 
 A round whose repairs change no cell and no net (the repair log's count of nets
 to route again is 0) and rename no name has nothing to route. ``make

@@ -14,7 +14,7 @@ TOP_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_RESULTS = $(TOP_WORK)/results/asap7/qdec/base
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-route top-check-floorplan top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-route top-eco-route-resume top-check-floorplan top-clean
 
 top-synth: source-dates
 	$(TOP_MAKE) synth
@@ -80,10 +80,22 @@ top-eco:
 
 top-eco-route:
 	for view in 6_0_eco_grt.odb 6_0_eco_grt.sdc; do test -s $(TOP_ECO_RESULTS)/$$view || exit 1; done
-	$(TOP_ECO_MAKE) RUN_SCRIPT=$(QDEC_ROOT)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
+	$(TOP_ECO_MAKE) RUN_SCRIPT=$(QDEC_ROOT)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run \
+	  || $(MAKE) -C $(QDEC_ROOT) --no-print-directory top-eco-route-resume RESUME_AFTER=6_0_eco_route RESUME_SESSION=1 \
+	  || $(MAKE) -C $(QDEC_ROOT) --no-print-directory top-eco-route-resume RESUME_AFTER=6_0_eco_route_resume1 RESUME_SESSION=2
 	$(TOP_ECO_MAKE) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	for view in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do test -s $(TOP_ECO_RESULTS)/$$view || exit 1; done
+
+# A route that ends with markers writes its database with them (6_0_eco_route_markers.odb) and
+# fails on FLW-0108, or on FLW-0100 after a repair; a new session then routes the nets of the
+# markers anew on that database (flow/top/eco_route.tcl), up to twice. Any other failure stops.
+TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/qdec/$(TOP_ECO_VARIANT)
+top-eco-route-resume:
+	grep -q 'FLW-01\(00\|08\)\]' $(TOP_ECO_LOGS)/$(RESUME_AFTER).log
+	test $(TOP_ECO_RESULTS)/6_0_eco_route_markers.odb -nt $(TOP_ECO_RESULTS)/6_0_eco_grt.odb
+	QDEC_ECO_ROUTE_RESUME=1 $(TOP_ECO_MAKE) RUN_SCRIPT=$(QDEC_ROOT)/flow/top/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_route_resume$(RESUME_SESSION) run
 
 # The placed top by default; TOP_CHECK_STAGE=2_floorplan checks the floorplan alone.
 TOP_CHECK_STAGE ?= 3_place

@@ -3,7 +3,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # QDEC_ECO_ROUTE_RESUME=1 starts from the database that an earlier run of this route wrote with
-# its markers (6_0_eco_route_markers.odb), and goes on with the marker repair below.
+# its markers (6_0_eco_route_markers.odb) and that run's marker report, and goes on with the
+# marker repair below.
 set resume [expr {[info exists ::env(QDEC_ECO_ROUTE_RESUME)] && $::env(QDEC_ECO_ROUTE_RESUME)}]
 if {$resume} {
   load_design 6_0_eco_route_markers.odb 6_0_eco_grt.sdc
@@ -120,16 +121,23 @@ proc marker_nets {report} {
   return [list [regexp -all -line {^violation type:} $text] [dict keys $nets]]
 }
 lassign [marker_nets $::env(REPORTS_DIR)/6_0_eco_drc.rpt] markers nets
+# Markers that the 64 passes leave are repaired by routing their nets anew, alone, in another
+# detailed route on the routed database, in a new session (QDEC_ECO_ROUTE_RESUME=1, which
+# make top-eco-route runs up to twice after a route that ends with markers). rebuild-eco1-2 left
+# two, an M6 spacing and end-of-line spacing between the hold buffer net cts_hold_net_635218589
+# and tile 7's obstruction, at the 0.463 um strip that the tile's abstract leaves free inside
+# its west edge; the router had taken that strip while it routed 13,000 nets at once, and did
+# not leave it in 60 passes. A second detailed_route in the same session does not serve: in
+# rebuild-eco1-4 two such repairs after the route, with the net's wires destroyed, each ended
+# with the same two markers at the same place, while the repair in a new session on the saved
+# database (rebuild-eco1-3) ended with none. A route that ends with markers writes its database
+# with them and fails (FLW-0108); a marker without a net, or any left after a repair, fails the
+# stage too.
 if {$markers > 0 && !$resume} {
   orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route_markers.odb
+  utl::error FLW 108 "$markers markers after the ECO's detailed route (6_0_eco_drc.rpt); a new session routes their nets anew"
 }
-# Markers that the 64 passes leave are repaired by routing their nets anew, alone, in another
-# detailed route on the routed database. rebuild-eco1-2 left two, an M6 spacing and end-of-line
-# spacing between the hold buffer net cts_hold_net_635218589 and tile 7's obstruction, at the
-# 0.463 um strip that the tile's abstract leaves free inside its west edge; the router had taken
-# that strip while it routed 13,000 nets at once, and did not leave it in 60 passes. Up to two
-# such repairs; a marker without a net, or any left after them, fails the stage.
-for {set repair 1} {$markers > 0 && $repair <= 2} {incr repair} {
+if {$markers > 0} {
   if {[llength $nets] == 0} {
     utl::error FLW 103 "$markers markers without a net left after the ECO's detailed route (6_0_eco_drc.rpt)"
   }
@@ -145,18 +153,19 @@ for {set repair 1} {$markers > 0 && $repair <= 2} {incr repair} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 106 "marker repair $repair: $markers markers, [llength $nets] nets routed anew: [join $nets {, }]"
-  file copy -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt $::env(REPORTS_DIR)/6_0_eco_drc_before_repair$repair.rpt
+  set tag [clock seconds]
+  utl::info FLW 106 "marker repair: $markers markers, [llength $nets] nets routed anew: [join $nets {, }]"
+  file copy -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt $::env(REPORTS_DIR)/6_0_eco_drc_before_repair_$tag.rpt
   file delete -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$route_args
   if {![design_is_routed]} {
-    utl::error FLW 107 "nets left unrouted after marker repair $repair"
+    utl::error FLW 107 "nets left unrouted after the marker repair"
   }
   lassign [marker_nets $::env(REPORTS_DIR)/6_0_eco_drc.rpt] markers nets
 }
 if {$markers > 0} {
   orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route_markers.odb
-  utl::error FLW 100 "$markers markers left after the ECO's detailed route (6_0_eco_drc.rpt)"
+  utl::error FLW 100 "$markers markers left after the ECO's marker repair (6_0_eco_drc.rpt)"
 }
 utl::info FLW 101 "no markers left after the ECO's detailed route"
 
