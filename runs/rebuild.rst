@@ -549,3 +549,93 @@ new nets without wires; the fourth round's flat hold list names them. At
 alone (79.6 ps with that wire), and the path then crosses the die through five
 buffers that take 456.6 ps, and 19.0 ps more of wire to the port, which the
 next round's setup repair reads on sign-off's extraction (-18.0 ps there).
+
+Rounds again from the first, with the gate step's enable copy
+--------------------------------------------------------------
+
+The gate step's change (798198b) reaches every round, so ``make
+.../eco4/eco.done`` ran the rounds again from the first on the kept
+``build/``, at 8 threads. Before it, the third and fourth rounds got their
+changes, in files that the first two rounds do not source (the Makefile's
+``TOP_ECO_SCRIPTS_EARLY``, a242bd5):
+
+- ``clock_retap`` (2c5d861, ``flow/top/tile_clock.tcl``): a register that the
+  base flow's clock-slew repair left behind a BUFx4 of its own more than 40 um
+  from its leaf buffer moves to the nearest leaf net of its clock within 25 um,
+  through the same clock gates and inverters, and the slew buffer goes. On the
+  base route these are four station registers: ``g_spine[0]``'s
+  ``cfg_distance[4]`` (66.3 um from its leaf) and ``syn_kind[1]`` (92.7 um),
+  the worst of tile 0's port skew in ``flat-eco3``, and ``g_spine[3]``'s
+  ``cfg_req_wdata[16]`` and ``[23]`` (74 and 75 um), the worst of tile 3's
+  (43.9 ps). Each finds a leaf within 3.9 to 15.4 um.
+- The tile clock-pin rule counts 28 ps a BUFx4, as ``flat-eco3`` measured (27
+  to 29 ps), where it assumed 20; and each input pin of a tile that gets
+  buffers is held to 25 ps more in the round's hold repair (e10e8a4), for the
+  buffers' nets that the round reads without wires.
+- ``make flat-setup-list`` and ``flow/top/flat_setup.tcl`` (e10e8a4): the slow
+  flat session writes every endpoint under 10 ps of setup, and the third and
+  fourth rounds raise the output delay of each listed output port by its flat
+  offset and 5 ps for the setup repair alone. ``flat-eco3-setup`` (the slow
+  session again on ``so-top-eco3-1``) listed ``scan_out[7]`` alone at
+  -43.5 ps.
+
+Two trials ran the third round's repairs with these files on the earlier
+second round's database and parasitics (``eco2`` of 798198b's parent), without
+a route. ``round3-trial-1``, with ``flat-eco3-setup``'s report and list::
+
+    [INFO FLW-0131] scan_out[7]: flat -43.5 ps, here 8.7 ps, output delay 57.2 ps more for the setup repair
+    [INFO FLW-0124] g_spine\[0\].u_station/syn_kind\[1\]$_DFF_P_: from clock_slew_218959 (92.7 um from its leaf clkbuf_leaf_33_core_clk) to clkbuf_leaf_31_core_clk, 12.7 um away
+    [INFO FLW-0125] 4 registers moved off clock-slew buffers to a nearer leaf
+    [INFO FLW-0120] tile clock pins: 0 delay buffers
+    [INFO FLW-0121] tile output pins: 16 buffers
+    [INFO FLW-0080] after repair, before routing: setup 19.1 ps, hold 5.0 ps, 0 hold and 0 setup endpoints missing
+
+The setup repair took ``scan_out[7]`` from -60.2 ps on the raised delay to
++3.6 ps by 17 resizes, which is +60.8 ps once the delay is set back. That
+report is of the third round, whose clock-pin buffers had already brought the
+tiles into line, so no tile got a buffer; ``round3-trial-2`` changed tile 5's
+line to a 40 ps lead, and tile 5 got one buffer and its 281 input pins 25 ps
+more hold target.
+
+First round (``rebuild-eco1-4``, ``rebuild-eco1-5``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repairs read as in ``gate-rule-trial-1``::
+
+    [INFO FLW-0080] before: setup -38.0 ps, hold -18.0 ps, 143 hold and 2 setup endpoints missing
+    [INFO FLW-0097] slew: 62 drivers swapped for stronger twins, 0 still over 288 ps
+    [INFO FLW-0122] u_front/u_syndrome_dist/u_beat_gate/u_cell: enable copied from u_front/u_syndrome_dist/_593_ and u_front/u_syndrome_dist/_594_ beside the gate
+    [INFO FLW-0085] u_front/u_syndrome_dist/u_beat_gate/u_cell: enable slack 85.9 ps, 0 delay buffers at its clock pin
+    [INFO FLW-0070] hold round 2: 83 endpoints under 5 ps (...), 76 given 99 buffers, 7 without setup room or on a port; worst hold now 2.9 ps
+    [INFO FLW-0080] after repair, before routing: setup 8.0 ps, hold 2.9 ps, 0 hold and 0 setup endpoints missing
+    [INFO FLW-0081] 1617 nets to route again
+
+The route's passes read 18,050, 1,337, 758, 12, 6 and then 2 markers, the
+same M6 spacing and end-of-line pair as in ``rebuild-eco1-2``, between
+``cts_hold_net_635218589`` and tile 7's obstruction in the strip inside its
+west edge (now at y = 105.4 um). The hold buffer on that net was upsized
+again for slew (BUFx2 to BUFx3), so its wires were routed anew. The route's
+own two marker repairs in the same session, each a detailed route of about
+40 minutes with that net's wires taken off, ended with the same two markers
+at the same place, and the stage failed on them (FLW-0100) after 2 h 40 min.
+The repair in a new session on the saved database had cleared the same pair
+in ``rebuild-eco1-3``, so the route now makes its marker repairs that way
+(6f8abb4, ``make top-eco-route-resume``, up to twice). ``rebuild-eco1-5`` ran
+that repair on the saved database, then the round's final report and GDS;
+the round's stamp was then set by hand, since the stage's own recipe had
+stopped on the failure, and the rounds went on from the first round's
+sign-off extraction.
+
+``so-top-eco1-2``, the round's sign-off extraction, read setup +8.3 ps at SS,
+hold +9.1 ps at SS and +7.8 ps at TT, and hold -0.06 ps at FF on one endpoint
+(``u_front/syn_wake[3]``), which the second round reads. ``rebuild-eco1-1``'s
+first round had read -4.8 ps at FF on three scan inputs behind the beat gate's
+delay buffers (``so-top-eco1-1``).
+
+Sign-off's ``clocks`` check alone on the first round (``so-top-eco1-clocks``,
+``--only parasitics,clocks`` with its own ``--out``) passes all 16 items: the
+core clock's port skew is 45.2 ps at SS against 50 ps, at
+``u_front/u_herald_ingest/queue_word[2][6]``, 32.6 ps at TT and 25.9 ps at FF,
+and the worst clock slew is 52.6 ps at TT against 60 ps. In
+``so-top-eco2-full`` the same check failed at 85.5 ps on the beat-clock
+registers behind the gate's delay buffers; the enable copy leaves them none.

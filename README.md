@@ -30,22 +30,26 @@ microarchitecture that decodes a round in 950.5 cycles on average instead of
 - Tile: routed from that RTL (`rebuild-tile-2`), given a hold ECO on sign-off's
   extraction for three input-port paths that missed by 1.4 ps (`tile-eco-4`),
   and signed off with the bench's twelve runs: **SIGNOFF PASS qdec_tile**
-  (`so-tile-9`, 513612c; first in `so-tile-8`, 94b4417).
-- Top: routed on the rebuilt tile with 0 violations (`rebuild-top-3`), then
-  three scripted ECO rounds, each routed with 0 markers (`rebuild-eco1-2`,
-  `rebuild-eco1-3`, `rebuild-eco2-1`, `rebuild-eco3-1`). Sign-off's extraction
-  of the second round passes every slack item (`so-top-eco2-1`: setup
-  +9.7 ps, hold +4.9 ps at FF), but its complete sign-off run fails the
+  (`so-tile-10`, a242bd5, with the same figures as `so-tile-9`, 513612c).
+- Top: routed on the rebuilt tile with 0 violations (`rebuild-top-3`). Its
+  scripted ECO rounds ran once on the kept `build/` (`rebuild-eco1-2` to
+  `rebuild-eco3-1`); the complete sign-off run on the second round failed the
   top's port skew at the front's beat-clock registers, which the first round
-  delayed with their clock gate (`so-top-eco2-full`). The third round buffered
-  the clock pins of the tiles that flat timing found early and the tiles'
-  resistive scan outputs: flat port skew now passes at every tile but tile 0
-  (63.3 ps at one station register, from 103.9 ps), flat setup misses by
-  43.5 ps at one scan output (from 61.7 ps at two), and sign-off's extraction
-  reads -18.0 ps at that output and -0.6 ps of hold at two of tile 5's inputs
-  (`so-top-eco3-1`, `flat-eco3`). The fourth round, the enable fix for the
-  beat clock gate, the top's sign-off, views and the own scripts on the
-  signed-off netlists are still to run (`runs/rebuild.rst`).
+  had delayed with their clock gate (`so-top-eco2-full`), and flat timing on
+  the third round failed setup at one scan output, hold at 15 inputs of tile 5
+  and port skew at tile 0 (`flat-eco3`). The rounds now run again from the
+  first with each of those causes addressed: the gate step copies the enable's
+  gates beside the clock gate; the third round moves station registers off
+  far clock-slew buffers, counts the measured 28 ps a tile clock-pin buffer,
+  holds a buffered tile's inputs to more hold, and, with the fourth, raises
+  the output delay of a port that flat timing reads worse for the setup
+  repair; and a route's markers are repaired in a new session. The first
+  round is done (`rebuild-eco1-4`, `rebuild-eco1-5`, 0 markers): sign-off's
+  extraction reads setup +8.3 ps and hold -0.06 ps at FF on one endpoint
+  (`so-top-eco1-2`), and sign-off's `clocks` check passes, port skew
+  45.2 ps against 50 (`so-top-eco1-clocks`). Rounds two to four, the top's
+  sign-off, views and the own scripts on the signed-off netlists are still to
+  run (`runs/rebuild.rst`).
 
 Until the top is signed off, the top's figures below are those of the earlier
 build (`top-eco4-2`, `so-top-13`, on the RTL of b0701b5) unless a row names a
@@ -142,38 +146,36 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 
 ## Open
 
-- The top must be signed off on the rebuilt tile: its fourth ECO round, the
-  beat gate's fix, sign-off, views, flat timing and the own scripts on its
-  netlist are still to run in the kept `build/` (`runs/rebuild.rst`). `make signoff` has
-  therefore not yet reached its end from an empty `build/`. The top's sign-off
-  run of record is still `so-top-13` on the earlier build (SIGNOFF OPEN qdec
-  on mutants, `levels` and the throughput goal).
-- Flat timing on the rebuild's third ECO round (`flat-eco3`) fails setup by
+- The top must be signed off on the rebuilt tile: its ECO rounds two to four
+  (run again from the first, whose result is in), sign-off, views, flat
+  timing and the own scripts on its netlist are still to run in the kept
+  `build/` (`runs/rebuild.rst`). `make signoff` has therefore not yet reached
+  its end from an empty `build/`. The top's sign-off run of record is still
+  `so-top-13` on the earlier build (SIGNOFF OPEN qdec on mutants, `levels`
+  and the throughput goal).
+- Flat timing on the first run's third ECO round (`flat-eco3`) failed setup by
   43.5 ps at `scan_out[7]`, hold at FF by 6.0 ps on 15 inputs of tile 5, and
   port skew at tile 0 (63.3 ps at SS, the station's `syn_kind[1]`, whose
-  clock passes a 52.5 ps clock-slew buffer behind a long leaf wire), against
-  50 ps (the `flat_timing` pending row). On the first round it had failed
-  setup by 61.7 ps at two scan outputs and port skew at tiles 0, 4 and 5 (up
-  to 103.9 ps), because the top's tree clocked the west tiles 37 to 64 ps
-  ahead of their stations and the tile's scan outputs leave through 2.5 kOhm
-  of wire inside the tile. The third round's clock pin buffers took 27 to
-  29 ps each at SS, not the 20 ps that the rule assumes. In the tile, the
-  scan output driver sits far from its port; a buffer at the port would
-  remove that cause, at the cost of a tile rebuild.
-- The top's complete sign-off run on the second ECO round (`so-top-eco2-full`)
-  reads SIGNOFF FAIL qdec: 27 checks pass, the deck, `levels` and the goals
-  (950.5 cycles per round) among them, `mutants` is open on its row, `record`
-  fails only because `runs/signoff.csv` holds the earlier build's top
-  figures, and the `clocks` check fails on port skew: the front's beat-clock registers sit up to
-  85.5 ps after the mean at SS, against 50 ps, because the first round delayed
-  their clock gate by three buffers for the setup of its enable, whose two
-  gates the placement put 90 um past the clock gate (`runs/rebuild.rst`). The fix at the
-  cause is a copy of the enable's two gates beside the clock gate in place of
-  the delay buffers: a trial on the third round's database read the enable at
-  +84.0 ps and those registers 31 ps before the mean (`gate-trial-1`). The
-  gate step now copies the enable first (`gate-rule-trial-1`: +85.9 ps, no
-  delay buffers), and the rounds run again from the first in the next `make
-  signoff`.
+  clock passed a 52.5 ps clock-slew buffer behind a long leaf wire), against
+  50 ps (the `flat_timing` pending row). The tile's scan outputs leave through
+  2.5 kOhm of wire inside the tile; a buffer at the port inside the tile
+  would remove that cause, at the cost of a tile rebuild. The rounds now
+  running read flat timing's setup list at the output ports, move such
+  registers to a nearer leaf, and hold a buffered tile's inputs to more hold
+  (`round3-trial-1`, `round3-trial-2`); flat timing has not yet run on them.
+- The complete sign-off run on the first run's second round
+  (`so-top-eco2-full`) read SIGNOFF FAIL qdec: 27 checks passed, `mutants` was
+  open on its row, `record` failed only because `runs/signoff.csv` holds the
+  earlier build's top figures, and `clocks` failed on port skew at the beat-
+  clock registers (85.5 ps against 50). With the gate step's enable copy, the
+  rerun's first round passes `clocks` at 45.2 ps (`so-top-eco1-clocks`); the
+  margin there is 4.8 ps.
+- The ECO's first route in each run of the first round left two M6 markers
+  between a hold buffer's net and tile 7's obstruction in the 0.463 um strip
+  that the tile's abstract leaves free inside its west edge; a repair in a
+  new session clears them (`rebuild-eco1-3`, `rebuild-eco1-5`). A blockage
+  over the strips in the top's floorplan would remove the cause, at the cost
+  of the top's route.
 - Top mutants are 25 of 30 against 26 on the reworked RTL (`mut-top-4`).
   The five survivors are argued in `runs/mutants.rst` to change no port in any
   reachable state, or only after 65,528 rounds in one shot. The growth
