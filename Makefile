@@ -7,7 +7,7 @@ PYTHON ?= python3
 TILE_PLACED = build/tile/results/asap7/qdec_tile/base/3_3_place_gp.odb
 TOP_NETLIST = build/top/results/asap7/qdec/base/1_2_yosys.v
 
-.PHONY: check lock source-dates function function-tile function-top cases cases-check early floorplan-check model latency-function own-cases signoff signoff-tile signoff-top own-checks clean tile-pin-list tile-pin-cases
+.PHONY: check lock source-dates function function-tile function-top cases cases-check early floorplan-check model latency-function own-cases signoff signoff-tile signoff-top signoff-top-rounds top-routed tile-eco-done own-checks clean tile-pin-list tile-pin-cases
 
 # CI test command; make -j3 runs both levels' benches and mutants beside the tile flow, which
 # stops at global placement
@@ -78,6 +78,8 @@ model:
 
 # Every level from RTL to GDS, the sign-off command on each, then the own scripts. This takes
 # hours and runs outside CI. The own scripts all run, and make fails after them if any failed.
+# With make -j2 the top's flow runs beside the tile's ECO, and its first two ECO rounds beside the
+# tile's sign-off.
 signoff: signoff-tile signoff-top
 	$(MAKE) -k own-checks
 
@@ -110,7 +112,11 @@ TOP_ECO_SCRIPTS_EARLY = $(filter-out flow/top/tile_clock.tcl flow/top/tile_pin_b
 # The routed tile is judged for the parasitics and slack that its ECO reads (hold and slew
 # repair on sign-off's extraction, flow/tile.mk), and the ECO'd tile, the tile of record, is
 # signed off. The top's flow uses the routed tile's views (tile-views), written before the ECO.
-signoff-tile: tile-views
+# The top's flow waits for the ECO'd tile (tile-eco-done), whose GDS its final stage merges.
+tile-eco-done: tile-views
+	$(MAKE) --no-print-directory $(TILE_ECO_RESULTS)/eco.done
+
+signoff-tile: tile-eco-done
 	$(MAKE) --no-print-directory $(SO)/qdec_tile/signoff.done
 	$(MAKE) --no-print-directory $(VIEWS_TILE)/views.done
 
@@ -148,8 +154,19 @@ $(VIEWS_TILE)/views.done: $(SO)/qdec_tile/signoff.done
 # (flat-setup-list), the fourth its hold and setup lists on the third's (flat-hold-list,
 # flat-setup-list).
 # The last round's variant is the top's database of record (TOP_RECORD_VARIANT).
-signoff-top: signoff-tile
+# The top's flow up to its route reads the routed tile's views alone, so it runs beside the
+# tile's ECO (top-routed). Its final stage merges the ECO'd tile's GDS, and its first two rounds
+# read the ECO'd tile's views, not the tile's sign-off, so they run beside that
+# (signoff-top-rounds). The third round reads the tile's sign-off extraction (flat-setup-list),
+# so it comes after signoff-tile.
+top-routed: tile-views
+	$(MAKE) top-route
+
+signoff-top-rounds: top-routed tile-eco-done
 	$(MAKE) top-final
+	$(MAKE) --no-print-directory $(TOP_VARIANTS)/eco2/eco.done
+
+signoff-top: signoff-tile signoff-top-rounds
 	$(MAKE) --no-print-directory $(SO)/qdec/signoff.done
 	$(MAKE) --no-print-directory $(VIEWS_TOP)/views.done
 
