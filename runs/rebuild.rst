@@ -639,3 +639,65 @@ core clock's port skew is 45.2 ps at SS against 50 ps, at
 and the worst clock slew is 52.6 ps at TT against 60 ps. In
 ``so-top-eco2-full`` the same check failed at 85.5 ps on the beat-clock
 registers behind the gate's delay buffers; the enable copy leaves them none.
+
+The rounds after the first did not run in that ``build/``: the folder that it
+links to was empty when the work went on, so every result of the
+rebuild above had to be made again.
+
+Clean run from an empty ``build/`` (``clean-1``)
+------------------------------------------------
+
+``clean-1`` is ``make -j2 signoff FLOW_THREADS=8 SIGNOFF_RUN_JOBS=6
+SIGNOFF_RECORD=--record`` on 584ce6d, from an empty ``build/``, with the
+tile's flow to its views made first by ``make tile-views FLOW_THREADS=6``
+(07ddb9e, whose flow inputs 584ce6d leaves unchanged; it changes only the
+Makefile's order of the sign-off targets). With ``-j2`` the top's flow runs
+beside the tile's ECO (``top-routed``), and its final stage and first two ECO
+rounds beside the tile's sign-off (``signoff-top-rounds``, after
+``tile-eco-done``, whose GDS the final stage merges). The third round waits
+for the tile's sign-off, whose extraction ``flat-setup-list`` reads.
+
+At pinned thread counts the flow repeats the earlier runs exactly, so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - earlier run
+     - ``clean-1``
+   * - tile flow to its views, 6 threads
+     - ``rebuild-tile-2``: 2,282 hold buffers after the tree, 0 route violations
+     - the same figures, 0 violations after 5_2_route's passes; 1 h 25 min in all (detailed route 51 min), beside a CI dry run
+   * - tile extraction (``qdec_tile-base``)
+     - ``so-tile-7``: hold -1.36 ps at FF, 3 endpoints
+     - the same, in 141 s
+   * - tile ECO, 8 threads
+     - ``tile-eco-4``: 12 hold buffers, fast hold -1.21 to +3.14 ps
+     - the same, 23 min
+   * - tile sign-off, ``-j 6``
+     - ``so-tile-10``: SIGNOFF PASS qdec_tile
+     - **SIGNOFF PASS qdec_tile**, 27 checks pass, setup +36.7 ps, hold +3.3 ps (FF), mutants 27 of 30; ``runs/signoff.csv`` unchanged by ``--record``; 50 min beside the top's global route
+   * - tile views (``views-tile``)
+     - ``views-tile-2``: VIEWS PASS
+     - written (``build/views/tile/views.done``)
+   * - top's tree and repair, 8 threads
+     - ``rebuild-top-2``: 924 boundary endpoints held to 15 ps more, 6,575 + 128 + 15 hold buffers, worst hold +9.8 ps
+     - the same
+   * - top's global route and its repair
+     - ``rebuild-top-3``: no overflow, 1,014,785 um; 541 boundary endpoints held
+     - the same: no overflow, 1,014,785 um, 541 endpoints, 886 + 9 hold buffers
+   * - top's detailed route and final stage
+     - ``rebuild-top-3``: 0 violations in 1 h 42 min; final report -47.0 ps of setup
+     - 0 violations in 84 min; final report -47.0 ps; the top's flow took 2 h 41 min in all (global placement 17 min, global route with its repair 35 min)
+   * - top extraction (``qdec-base``)
+     - ``so-top-base-1``
+     - the same five misses: setup -38.0 ps at the beat gate's enable, ``scan_out[7]`` -7.7 ps, hold -17.2 ps (SS), -15.5 ps (TT) and -18.0 ps (FF, 142 endpoints); 160 s
+   * - first ECO round's repairs
+     - ``rebuild-eco1-4``: setup +8.0 ps, hold +2.9 ps before route, 1,617 nets
+     - the same
+
+The first round's route was the step running when this record was written.
+Its stamp is not written until the round ends, so the run goes on from the
+first round's repairs. If its first route leaves the same two M6 markers as
+``rebuild-eco1-4``, the round repairs them in a new session
+(``top-eco-route-resume``), as ``rebuild-eco1-5`` did by hand.

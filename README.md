@@ -19,37 +19,44 @@ input and merge columns, two 133.38 um tile rows, a 60.48 um spine and a
 is the M8 and M9 supply grid over the whole die.
 
 **Status: the tile is signed off, the top is not, and release 1.0 is not
-made.** Both levels are being rebuilt from the changed RTL with `make
-signoff`, in a `build/` of its own that is kept between
-sessions (`runs/rebuild.rst`). The RTL changed for three reasons found by
-reports and tests: the register block's reset handshake (`four-state-3`), the
-tag and operation-code widths behind the tile's `rtl` check, and a
-microarchitecture that decodes a round in 950.5 cycles on average instead of
-1,259.1 (`bench-15`). The tile's port budgets were also split anew.
+made.** Both levels are built from the changed RTL by one `make -j2 signoff`
+from an empty `build/` (`clean-1`, 584ce6d; `runs/rebuild.rst`, Clean run),
+since the kept `build/` of the earlier rebuild was lost before its second
+ECO round. The RTL changed for three reasons found by reports and tests: the
+register block's reset handshake (`four-state-3`), the tag and
+operation-code widths behind the tile's `rtl` check, and a microarchitecture
+that decodes a round in 950.5 cycles on average instead of 1,259.1
+(`bench-15`). The tile's port budgets were also split anew.
 
-- Tile: routed from that RTL (`rebuild-tile-2`), given a hold ECO on sign-off's
-  extraction for three input-port paths that missed by 1.4 ps (`tile-eco-4`),
-  and signed off with the bench's twelve runs: **SIGNOFF PASS qdec_tile**
-  (`so-tile-10`, a242bd5, with the same figures as `so-tile-9`, 513612c).
-- Top: routed on the rebuilt tile with 0 violations (`rebuild-top-3`). Its
-  scripted ECO rounds ran once on the kept `build/` (`rebuild-eco1-2` to
-  `rebuild-eco3-1`); the complete sign-off run on the second round failed the
-  top's port skew at the front's beat-clock registers, which the first round
-  had delayed with their clock gate (`so-top-eco2-full`), and flat timing on
-  the third round failed setup at one scan output, hold at 15 inputs of tile 5
-  and port skew at tile 0 (`flat-eco3`). The rounds now run again from the
-  first with each of those causes addressed: the gate step copies the enable's
-  gates beside the clock gate; the third round moves station registers off
-  far clock-slew buffers, counts the measured 28 ps a tile clock-pin buffer,
-  holds a buffered tile's inputs to more hold, and, with the fourth, raises
-  the output delay of a port that flat timing reads worse for the setup
-  repair; and a route's markers are repaired in a new session. The first
-  round is done (`rebuild-eco1-4`, `rebuild-eco1-5`, 0 markers): sign-off's
-  extraction reads setup +8.3 ps and hold -0.06 ps at FF on one endpoint
-  (`so-top-eco1-2`), and sign-off's `clocks` check passes, port skew
-  45.2 ps against 50 (`so-top-eco1-clocks`). Rounds two to four, the top's
-  sign-off, views and the own scripts on the signed-off netlists are still to
-  run (`runs/rebuild.rst`).
+- Tile: routed from that RTL, given a hold ECO on sign-off's extraction for
+  three input-port paths that missed by 1.4 ps, and signed off with the
+  bench's twelve runs: **SIGNOFF PASS qdec_tile** in the clean run
+  (`clean-1`), with the same figures as `so-tile-10` (a242bd5) and
+  `so-tile-9` (513612c); the flow repeated `rebuild-tile-2` and `tile-eco-4`
+  exactly at the same thread counts.
+- Top: routed on the rebuilt tile with 0 violations in `clean-1`, which
+  repeated `rebuild-top-3` exactly (no global-route overflow, 1,014,785 um;
+  detailed route in 84 min), and sign-off's extraction of it repeats
+  `so-top-base-1` (setup -38.0 ps at the beat gate's enable, hold -18.0 ps
+  at FF on 142 endpoints), which the first ECO round repairs.
+  Its scripted ECO rounds ran once in the earlier `build/`
+  (`rebuild-eco1-2` to `rebuild-eco3-1`); the complete sign-off run on the
+  second round failed the top's port skew at the front's beat-clock
+  registers, which the first round had delayed with their clock gate
+  (`so-top-eco2-full`), and flat timing on the third round failed setup at
+  one scan output, hold at 15 inputs of tile 5 and port skew at tile 0
+  (`flat-eco3`). The rounds now address each of those causes: the gate step
+  copies the enable's gates beside the clock gate; the third round moves
+  station registers off far clock-slew buffers, counts the measured 28 ps a
+  tile clock-pin buffer, holds a buffered tile's inputs to more hold, and,
+  with the fourth, raises the output delay of a port that flat timing reads
+  worse for the setup repair; and a route's markers are repaired in a new
+  session. In the earlier `build/` the first round with these changes read
+  setup +8.3 ps and hold -0.06 ps at FF on one endpoint at sign-off's
+  extraction (`so-top-eco1-2`), and sign-off's `clocks` check passed, port
+  skew 45.2 ps against 50 (`so-top-eco1-clocks`). The four rounds, the top's
+  sign-off, views and the own scripts on the signed-off netlists are still
+  to run in `clean-1`'s `build/`.
 
 Until the top is signed off, the top's figures below are those of the earlier
 build (`top-eco4-2`, `so-top-13`, on the RTL of b0701b5) unless a row names a
@@ -62,7 +69,7 @@ estimates. Runs are described in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile clock | 1.0 GHz at SS | sign-off on the ECO'd rebuilt tile: setup +36.7 ps, hold +3.3 ps over all corners and both modes, slew within limits | `so-tile-9`, 513612c (flow of `rebuild-tile-2`, fc3a5a6; ECO `tile-eco-4`) |
+| tile clock | 1.0 GHz at SS | sign-off on the ECO'd rebuilt tile: setup +36.7 ps, hold +3.3 ps over all corners and both modes, slew within limits | `clean-1`, 584ce6d, from an empty `build/`; the same as `so-tile-9`, 513612c (flow of `rebuild-tile-2`, fc3a5a6; ECO `tile-eco-4`) |
 | top clock | 1.0 GHz at SS | sign-off on the fourth ECO round: setup +5.5 ps at SS, hold +2.8 ps at FF, +4.7 ps at SS, +8.0 ps at TT, in both modes; slew (worst 287.1 ps), clock slew and port skew pass; flat on the joined SPEF: setup +5.5 ps, hold -2.3 ps at FF on one tile-to-station path, port skew passes (worst tile 40.9 ps) | `so-top-13` on `top-eco4-2`, 5cf8f51; `flat-13` |
 | cells per tile | planned about 48,000 (first estimate 24,000); limit setting 96,000 | 48,186 at synthesis, 49,458 logic cells routed with the ECO's buffers, LANES = 8 | `so-tile-9`, `tile-eco-4` |
 | cells of the top's own logic | planned about 44,000 (first estimate 16,000); limit setting 88,000 | 44,219 at synthesis, 57,392 routed with the ECO rounds' buffers | `top-synth-2`, f5bc708; `slvt-top-13` |
@@ -92,7 +99,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 |---|---|
 | `make check` | the test command: locked limits, model cases, bench, coverage and mutants on RTL at both levels, the latency script on the workload, the own scripts' small cases, the tile through global placement with its floorplan and scan check, and `signoff --early` on both levels |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
-| `make signoff` | both levels from RTL to GDS, the tile's ECO, the top's four ECO rounds, the sign-off command on each level, the hand-off views, then the own scripts (hours, outside CI). Each sign-off run, ECO round and views folder leaves a stamp and is redone only when what it reads is newer, so a kept `build/` goes on from the step that changed. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` after a change that moves the figures |
+| `make signoff` | both levels from RTL to GDS, the tile's ECO, the top's four ECO rounds, the sign-off command on each level, the hand-off views, then the own scripts (hours, outside CI). With `-j2` the top's flow and first two ECO rounds run beside the tile's ECO and sign-off. Each sign-off run, ECO round and views folder leaves a stamp and is redone only when what it reads is newer, so a kept `build/` goes on from the step that changed. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` after a change that moves the figures |
 | `make tile-place`, `tile-final`, `tile-views`, `top-place`, `top-final` | the flow into `build/` |
 | `make tile-eco`, `top-eco` | the scripted ECO stage on each routed level, in the flow's `eco` variant; at the top `TOP_ECO_FROM` and `TOP_ECO_VARIANT` run a later round (`eco2`, `eco3`, `eco4`), and `QDEC_ECO_FLAT_HOLD` names flat timing's hold list (`make flat-hold-list`) |
 | `make views`, `views-tile`, `views-top` | the hand-off views of both levels into `build/views` (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode), then their check |
@@ -146,11 +153,14 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 
 ## Open
 
-- The top must be signed off on the rebuilt tile: its ECO rounds two to four
-  (run again from the first, whose result is in), sign-off, views, flat
-  timing and the own scripts on its netlist are still to run in the kept
-  `build/` (`runs/rebuild.rst`). `make signoff` has therefore not yet reached
-  its end from an empty `build/`. The top's sign-off run of record is still
+- The top must be signed off on the rebuilt tile. The clean run `clean-1`
+  (`make -j2 signoff` from an empty `build/`) has signed off the tile and
+  routed the top (2 h 41 min for the top's flow, beside the tile's ECO and
+  sign-off); the top's four ECO rounds, its sign-off, views, flat timing
+  and the own scripts on its netlist are still to run, and `make signoff`
+  has not yet reached its end. The top's ECO rounds take about 1 h 15 min
+  each and its complete sign-off about 2 h 15 min, so the run goes on from
+  its stamps in the kept `build/`. The top's sign-off run of record is still
   `so-top-13` on the earlier build (SIGNOFF OPEN qdec on mutants, `levels`
   and the throughput goal).
 - Flat timing on the first run's third ECO round (`flat-eco3`) failed setup by
@@ -203,7 +213,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   missed by 4.8 ps at sign-off (`so-top-eco1-1`). Only sign-off's figures
   stand for the ECO'd top.
 - CI takes 28 to 30 minutes on an otherwise idle machine (`ci14`, 29 min
-  45 s), against the aim of 20. The top's mutants are the longest step (a
+  45 s), and 31 min beside the tile's flow at 6 threads (`ci20`), against the
+  aim of 20. The top's mutants are the longest step (a
   Verilator build of the mutated top of about 9 minutes, then 30 mutant
   benches), beside the tile's mutants and the tile's flow through global
   placement, which together keep the machine's 15 cores busy.
