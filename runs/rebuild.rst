@@ -696,8 +696,11 @@ At pinned thread counts the flow repeats the earlier runs exactly, so far:
      - ``rebuild-eco1-4``: setup +8.0 ps, hold +2.9 ps before route, 1,617 nets
      - the same
 
-The first round's route was the step running when this record was written.
-Its stamp is not written until the round ends, so the run goes on from the
-first round's repairs. If its first route leaves the same two M6 markers as
-``rebuild-eco1-4``, the round repairs them in a new session
-(``top-eco-route-resume``), as ``rebuild-eco1-5`` did by hand.
+The first round's route repeated ``rebuild-eco1-4``'s passes (18,050,
+1,337, 758, 12, 6, then 2 markers) and ended in 57 minutes with the same two
+M6 markers at tile 7's west strip, on ``cts_hold_net_635218589``. It wrote
+``6_0_eco_route_markers.odb`` and stopped on FLW-0108, and the recipe went on
+at once to the repair in a new session (``top-eco-route-resume``, FLW-0106:
+1 net routed anew), which ``rebuild-eco1-5`` had run by hand. That repair was
+the step running when this record was written. The round's stamp is written
+only when the round ends, so the run goes on from the first round's repairs.

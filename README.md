@@ -38,7 +38,9 @@ that decodes a round in 950.5 cycles on average instead of 1,259.1
   repeated `rebuild-top-3` exactly (no global-route overflow, 1,014,785 um;
   detailed route in 84 min), and sign-off's extraction of it repeats
   `so-top-base-1` (setup -38.0 ps at the beat gate's enable, hold -18.0 ps
-  at FF on 142 endpoints), which the first ECO round repairs.
+  at FF on 142 endpoints), which the first ECO round repairs. That round's
+  route left the same two M6 markers as `rebuild-eco1-4` and went on to its
+  repair in a new session.
   Its scripted ECO rounds ran once in the earlier `build/`
   (`rebuild-eco1-2` to `rebuild-eco3-1`); the complete sign-off run on the
   second round failed the top's port skew at the front's beat-clock
