@@ -46,10 +46,11 @@ latency-function: function-top
 	$(MAKE) latency LATENCY_LOG=build/function-top/bench/run.test=workload.log
 
 # The own scan and latency scripts on their small passing and failing cases
-own-cases: scan-shift-cases latency-cases four-state-bad flat-spef-cases views-cases tile-pin-cases
+own-cases: scan-shift-cases latency-cases four-state-bad flat-spef-cases views-cases
 
 # The resistive-port finder on the joiner's hand-written tile (three outputs of 5 ohm each): all
-# three over 4 ohm, none over 10, and the same file without its port section must fail.
+# three over 4 ohm, none over 10, and the same file without its port section must fail. The
+# finder is no longer part of the sign-off flow (tile-pin-list), so neither are these cases.
 tile-pin-cases:
 	mkdir -p build/tile-pin-cases
 	$(PYTHON) scripts/tile_resistive_ports.py tests/cases/flat_spef/tile.spef 4 build/tile-pin-cases/over4.txt
@@ -195,18 +196,18 @@ $(TOP_VARIANTS)/eco2/eco.done: $(SO)/qdec-eco/slack.done $(TOP_ECO_SCRIPTS_EARLY
 	  QDEC_ECO_SPEF_DIR=$(CURDIR)/$(SO)/qdec-eco/parasitics
 	touch $@
 
-$(TOP_VARIANTS)/eco3/eco.done: $(SO)/qdec-eco2/slack.done $(TOP_ECO_SCRIPTS) scripts/tile_resistive_ports.py
+$(TOP_VARIANTS)/eco3/eco.done: $(SO)/qdec-eco2/slack.done $(TOP_ECO_SCRIPTS)
 	$(MAKE) flat-setup-list FLAT_TOP_OUT=$(SO)/qdec-eco2 FLAT_TILE_OUT=$(SO)/qdec_tile
-	$(MAKE) tile-pin-list
 	$(MAKE) top-eco TOP_ECO_FROM=eco2 TOP_ECO_VARIANT=eco3 QDEC_ECO_ROUTE_SCAN_NETS=0 \
 	  QDEC_ECO_SPEF_DIR=$(CURDIR)/$(SO)/qdec-eco2/parasitics \
 	  QDEC_ECO_FLAT_SKEW=$(CURDIR)/build/flat/slow/port_skew.rpt \
-	  QDEC_ECO_TILE_PIN_BUFFERS=$(CURDIR)/$(TILE_PIN_LIST) \
 	  QDEC_ECO_FLAT_SETUP=$(CURDIR)/build/flat/slow/setup_ends.txt
 	touch $@
 
-# Tile output ports whose net inside the tile of record has over 800 ohm of wire: the two scan
-# outputs (2,539 and 936 ohm on so-tile-9's extraction); every registered output is under 520.
+# Tile output ports whose net inside the tile of record has over 800 ohm of wire, for the
+# buffers of flow/top/tile_pin_buffers.tcl (QDEC_ECO_TILE_PIN_BUFFERS). They were the two scan
+# outputs, whose paths to the scan output ports carry no setup check in func, so the sign-off
+# flow no longer calls this.
 TILE_PIN_LIST = build/top/tile_pin_buffers.txt
 tile-pin-list:
 	$(PYTHON) scripts/tile_resistive_ports.py $(TILE_RECORD_RESULTS)/6_final.spef 800 $(TILE_PIN_LIST)
@@ -215,7 +216,7 @@ $(TOP_VARIANTS)/eco4/eco.done: $(SO)/qdec-eco3/slack.done $(TOP_ECO_SCRIPTS)
 	$(MAKE) -j2 flat-hold-list flat-setup-list FLAT_TOP_OUT=$(SO)/qdec-eco3 FLAT_TILE_OUT=$(SO)/qdec_tile
 	$(MAKE) top-eco TOP_ECO_FROM=eco3 TOP_ECO_VARIANT=eco4 QDEC_ECO_ROUTE_SCAN_NETS=0 \
 	  QDEC_ECO_SPEF_DIR=$(CURDIR)/$(SO)/qdec-eco3/parasitics \
-	  QDEC_ECO_FLAT_HOLD=$(CURDIR)/build/flat/fast/hold_ends.txt \
+	  QDEC_ECO_FLAT_HOLD="$(CURDIR)/build/flat/fast/hold_ends.txt $(CURDIR)/build/flat/slow/hold_ends.txt" \
 	  QDEC_ECO_FLAT_SETUP=$(CURDIR)/build/flat/slow/setup_ends.txt
 	touch $@
 

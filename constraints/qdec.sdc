@@ -87,19 +87,31 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports
-# Chains 0 to 7 run on clk and chain 8 on pclk. Each end gets 35% of its clock's period, as at
-# the tile's ports.
-set scan_budget [expr {0.35 * $core_period}]
+# Chains 0 to 7 run on clk and chain 8 on pclk. Each end, and scan_en, gets 35% of the 10 ns
+# shift period in every mode.
+set scan_budget 3500
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$apb_outside -max 3500 [get_ports {scan_in[8]}]
+set_input_delay {*}$apb_outside -max $scan_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$apb_outside -max 3500 [get_ports {scan_out[8]}]
+set_output_delay {*}$apb_outside -max $scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
+
+if {$mode ne "shift"} {
+  # The tester samples scan_out only while scan_en is high, at the shift clock, and in func
+  # scan_en is 0 by case analysis. We drop the setup check of chains 0 to 7 against the core
+  # period and keep their hold check.
+  set_false_path -setup -to $core_scan_out
+}
+if {$mode eq "flow"} {
+  # The flow leaves scan_en free, so scan_in reaches the first flip-flop of each chain. In func
+  # it reaches no register, and in shift it is timed at the shift period.
+  set_false_path -setup -from $core_scan_in
+}
 
 set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]

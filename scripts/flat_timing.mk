@@ -13,14 +13,14 @@ flat_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach flavour,L SL R,\
   $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)VT_$(1)_nldm_*.lib*))) \
   $(foreach sram,$(FLAT_SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib)
 
-# One corner a session: $(1) is the corner, $(2) its Liberty corner and $(3) the check that binds
+# One corner a session: $(1) is the corner and $(2) its Liberty corner
 # The two levels' SPEF are joined into one flat file first (scripts/flat_spef.py), so that each
 # net across a tile's boundary is one net with its driver and all its loads.
 define flat_session
 	mkdir -p $(FLAT_WORK)/$(1)
 	$(PYTHON) scripts/flat_spef.py $(FLAT_TOP_OUT)/parasitics/$(2).spef $(FLAT_TILE_OUT)/parasitics/$(2).spef \
 	  qdec_tile $(FLAT_WORK)/$(1).spef
-	set -o pipefail; FLAT_CORNER=$(1) FLAT_CHECK=$(3) FLAT_LIBS="$(call flat_libs,$(2))" \
+	set -o pipefail; FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(2))" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  FLAT_SPEF=$(FLAT_WORK)/$(1).spef \
 	  FLAT_SDC=constraints/qdec.sdc FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORTS=$(FLAT_WORK)/$(1) \
@@ -28,42 +28,47 @@ define flat_session
 	grep -q '^FLAT TIMING $(1) PASS' $(FLAT_WORK)/$(1).log
 endef
 
-.PHONY: port-budgets flat-timing flat-timing-slow flat-timing-fast flat-timing-bad flat-views flat-spef-cases flat-hold-list flat-skew-report flat-setup-list
+.PHONY: port-budgets flat-timing flat-timing-slow flat-timing-fast flat-timing-bad flat-views flat-spef-cases flat-hold-list flat-fast-lists flat-skew-report flat-setup-list
 
 flat-timing: flat-timing-slow flat-timing-fast
 
 flat-timing-slow:
-	$(call flat_session,slow,SS,setup)
+	$(call flat_session,slow,SS)
 
 flat-timing-fast:
-	$(call flat_session,fast,FF,hold)
+	$(call flat_session,fast,FF)
 
-# The fast session for its list of hold endpoints under 10 ps (fast/hold_ends.txt), which the
-# top's next ECO round reads (flow/top/eco.tcl). The session may fail on hold, which is what the
-# list is for; the target fails unless the session wrote the whole list.
-flat-hold-list:
+# Both sessions for their lists of hold endpoints under 10 ps (fast/hold_ends.txt and
+# slow/hold_ends.txt), which the top's next ECO round reads (flow/top/eco.tcl). The sessions may
+# fail on hold, which is what the lists are for; the target fails unless each session wrote its
+# whole list.
+flat-hold-list: flat-fast-lists flat-skew-report
+	grep '^flat_timing slow hold endpoints under 10 ps: [0-9]' $(FLAT_WORK)/slow.log
+	test -s $(FLAT_WORK)/slow/hold_ends.txt
+	grep '^flat_timing fast hold endpoints under 10 ps: [0-9]' $(FLAT_WORK)/fast.log
+	test -s $(FLAT_WORK)/fast/hold_ends.txt
+
+flat-fast-lists:
 	mkdir -p $(FLAT_WORK)/fast
-	rm -f $(FLAT_WORK)/fast/hold_ends.txt
+	rm -f $(FLAT_WORK)/fast/hold_ends.txt $(FLAT_WORK)/fast/setup_ends.txt
 	$(PYTHON) scripts/flat_spef.py $(FLAT_TOP_OUT)/parasitics/FF.spef $(FLAT_TILE_OUT)/parasitics/FF.spef \
 	  qdec_tile $(FLAT_WORK)/fast.spef
-	FLAT_CORNER=fast FLAT_CHECK=hold FLAT_LIBS="$(call flat_libs,FF)" \
+	FLAT_CORNER=fast FLAT_LIBS="$(call flat_libs,FF)" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  FLAT_SPEF=$(FLAT_WORK)/fast.spef \
 	  FLAT_SDC=constraints/qdec.sdc FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORTS=$(FLAT_WORK)/fast \
 	  sta -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(FLAT_WORK)/fast.log 2>&1; \
 	  grep '^FLAT TIMING fast ' $(FLAT_WORK)/fast.log
-	grep '^flat_timing fast hold endpoints under 10 ps: [0-9]' $(FLAT_WORK)/fast.log
-	test -s $(FLAT_WORK)/fast/hold_ends.txt
 
 # The slow session for its port-skew report (slow/port_skew.rpt), whose per-tile means the top's
 # third ECO round reads (flow/top/tile_clock.tcl). The session may fail; the target fails unless
 # it reached its verdict with a line for each of the eight tiles.
 flat-skew-report:
 	mkdir -p $(FLAT_WORK)/slow
-	rm -f $(FLAT_WORK)/slow/port_skew.rpt
+	rm -f $(FLAT_WORK)/slow/port_skew.rpt $(FLAT_WORK)/slow/hold_ends.txt $(FLAT_WORK)/slow/setup_ends.txt
 	$(PYTHON) scripts/flat_spef.py $(FLAT_TOP_OUT)/parasitics/SS.spef $(FLAT_TILE_OUT)/parasitics/SS.spef \
 	  qdec_tile $(FLAT_WORK)/slow.spef
-	FLAT_CORNER=slow FLAT_CHECK=setup FLAT_LIBS="$(call flat_libs,SS)" \
+	FLAT_CORNER=slow FLAT_LIBS="$(call flat_libs,SS)" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  FLAT_SPEF=$(FLAT_WORK)/slow.spef \
 	  FLAT_SDC=constraints/qdec.sdc FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORTS=$(FLAT_WORK)/slow \
@@ -76,7 +81,7 @@ flat-skew-report:
 # left without parasitics.
 flat-timing-bad:
 	mkdir -p $(FLAT_WORK)/bad
-	! FLAT_CORNER=bad FLAT_CHECK=setup FLAT_LIBS="$(call flat_libs,SS)" \
+	! FLAT_CORNER=bad FLAT_LIBS="$(call flat_libs,SS)" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  FLAT_SPEF=$(FLAT_TOP_OUT)/parasitics/SS.spef \
 	  FLAT_SDC=constraints/qdec.sdc FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORTS=$(FLAT_WORK)/bad \

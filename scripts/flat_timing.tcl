@@ -7,7 +7,7 @@ set failures {}
 
 # Inputs
 set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST) $::env(FLAT_SPEF) \
-  $::env(FLAT_SDC) {*}$::env(FLAT_LIBS)]
+  $::env(FLAT_SDC) $::env(FLAT_REFERENCE_SDC) {*}$::env(FLAT_LIBS)]
 foreach path $inputs {
   if {![file isfile $path]} {
     puts "FAIL missing input $path"
@@ -42,6 +42,48 @@ if {[llength $tiles] != 8} {
 # the spine stations unannotated and 3,120 partly annotated.
 read_spef $::env(FLAT_SPEF)
 
+# Port reference
+# The SDC counts its port budgets from the register nearest the mean clock arrival. Flat, that
+# mean would take in the tiles' 54,000 registers as well, so the budgets count instead from the
+# register that the top's sign-off chose at this corner, as its resolved constraints name it.
+set reference_pins [dict create]
+set handle [open $::env(FLAT_REFERENCE_SDC)]
+while {[gets $handle line] >= 0} {
+  if {![string match "set_input_delay *" $line] && ![string match "set_output_delay *" $line]} continue
+  if {![regexp -- {-reference_pin} $line]} continue
+  if {![regexp -- {-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock_name]
+      || ![regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin_name]} {
+    lappend failures "unparsed reference in $::env(FLAT_REFERENCE_SDC): $line"
+    continue
+  }
+  if {[dict exists $reference_pins $clock_name] && [dict get $reference_pins $clock_name] ne $pin_name} {
+    lappend failures "$::env(FLAT_REFERENCE_SDC) names two references for $clock_name"
+  }
+  dict set reference_pins $clock_name $pin_name
+}
+close $handle
+foreach clock_name {core_clk apb_clk} {
+  if {![dict exists $reference_pins $clock_name]} {
+    puts "FAIL no reference register for $clock_name in $::env(FLAT_REFERENCE_SDC)"
+    puts "FLAT TIMING $corner FAIL"
+    exit 1
+  }
+  puts "flat_timing $corner port reference of $clock_name: [dict get $reference_pins $clock_name]"
+}
+
+# The SDC sources the sign-off's own at_mean_arrival, so ours replaces it once that file is read
+proc flat_reference {command code result operation} {
+  if {[file tail [lindex $command 1]] ne "sdc.tcl"} return
+  proc ::at_mean_arrival {clock} {
+    set pin [get_pins -quiet [dict get $::reference_pins $clock]]
+    if {$pin eq ""} {
+      error "reference register [dict get $::reference_pins $clock] of $clock is not in the flat netlist"
+    }
+    dict set ::reference_used $clock 1
+    return [list -clock $clock -reference_pin $pin]
+  }
+}
+
 # Constraints
 # The top's SDC alone is read, in func mode. The tile's SDC only budgets its ports, which are
 # inner pins here, and the tile's clock comes from the top's clk through the tile's tree.
@@ -49,7 +91,15 @@ set ::env(SIGNOFF_MODE) func
 if {$::env(FLAT_PROPAGATED) eq "1"} {
   set ::clock_tree_built 1
 }
+set reference_used [dict create]
+trace add execution source leave flat_reference
 source $::env(FLAT_SDC)
+trace remove execution source leave flat_reference
+foreach clock_name {core_clk apb_clk} {
+  if {![dict exists $reference_used $clock_name]} {
+    lappend failures "the SDC's budgets of $clock_name did not count from the sign-off reference"
+  }
+}
 if {$::env(FLAT_PROPAGATED) eq "1"} {
   set_propagated_clock [all_clocks]
 }
@@ -119,40 +169,27 @@ report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -di
 report_checks -path_delay max -through [get_pins u_tile_*/*] -group_path_count 20 -digits 1 \
   > $report_dir/tile_ports.rpt
 
-# Every endpoint under 10 ps of hold in the session that binds hold, one 'pin slack' line each
-# (ps). The top's ECO reads this list to hold these endpoints to its margin in flat timing,
-# which its own reading, with the tiles' timing views, does not show (flow/top/eco.tcl).
-if {$::env(FLAT_CHECK) eq "hold"} {
-  set handle [open $report_dir/hold_ends.txt w]
-  puts $handle "# flat timing $corner: hold endpoints under 10 ps, pin and slack in ps (scripts/flat_timing.tcl)"
+# Every endpoint under 10 ps of hold and of setup, one 'pin slack' line each (ps). The top's ECO
+# reads the hold lists of both corners to hold these endpoints to its margin in flat timing,
+# which its own reading, with the tiles' timing views, does not show (flow/top/eco.tcl), and the
+# slow setup list at its output ports (flow/top/flat_setup.tcl).
+foreach {check delay} {hold min setup max} {
+  set handle [open $report_dir/${check}_ends.txt w]
+  puts $handle "# flat timing $corner: $check endpoints under 10 ps, pin and slack in ps (scripts/flat_timing.tcl)"
   set listed 0
-  foreach path [find_timing_paths -path_delay min -slack_max 10 -group_path_count 1000000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay $delay -slack_max 10 -group_path_count 1000000 -endpoint_path_count 1] {
     puts $handle [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
     incr listed
   }
   close $handle
-  puts "flat_timing $corner hold endpoints under 10 ps: $listed (hold_ends.txt)"
+  puts "flat_timing $corner $check endpoints under 10 ps: $listed (${check}_ends.txt)"
 }
 
-# Every endpoint under 10 ps of setup in the session that binds setup, one 'pin slack' line each
-# (ps), for the top's fourth ECO round (flow/top/flat_setup.tcl).
-if {$::env(FLAT_CHECK) eq "setup"} {
-  set handle [open $report_dir/setup_ends.txt w]
-  puts $handle "# flat timing $corner: setup endpoints under 10 ps, pin and slack in ps (scripts/flat_timing.tcl)"
-  set listed 0
-  foreach path [find_timing_paths -path_delay max -slack_max 10 -group_path_count 1000000 -endpoint_path_count 1] {
-    puts $handle [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-    incr listed
-  }
-  close $handle
-  puts "flat_timing $corner setup endpoints under 10 ps: $listed (setup_ends.txt)"
-}
-
-# Setup binds at the slow corner and hold at the fast one
-if {$::env(FLAT_CHECK) eq "setup" && $setup_wns < 0} {
+# Setup and hold bind at both corners
+if {$setup_wns < 0} {
   lappend failures [format "setup WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
 }
-if {$::env(FLAT_CHECK) eq "hold" && $hold_wns < 0} {
+if {$hold_wns < 0} {
   lappend failures [format "hold WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
 }
 

@@ -120,11 +120,12 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# Scan ports take 35% of the period of their chain's clock
+# Scan ports take 35% of the 10 ns shift period in every mode. In func the outputs of chains 0 to
+# 7 keep only their hold check (constraints/qdec.sdc).
 [[timing.port]]
 name = "scan_*"
-input_pct = [0, 35]
-output_pct = [0, 35]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 

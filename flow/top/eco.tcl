@@ -47,8 +47,9 @@ source $::env(TOP_FLOW_DIR)/eco_report.tcl
 report_eco before
 
 # Flat timing's hold endpoints
-# QDEC_ECO_FLAT_HOLD names the hold list of a flat timing run on this round's database and the
-# same extraction (scripts/flat_timing.tcl, fast session: 'pin slack' in ps). Flat, with the
+# QDEC_ECO_FLAT_HOLD names the hold lists of a flat timing run on this round's database and the
+# same extraction, one for each corner (scripts/flat_timing.tcl: 'pin slack' in ps); an
+# endpoint in both keeps its lower flat slack. Flat, with the
 # tiles' netlists and parasitics in place of their timing views, the tiles' port registers
 # launch earlier and the SDC's port budgets meet a lower mean clock arrival, so hold reads less
 # there: on the third round, -8.0 ps at FF where sign-off read +3.2 ps (flat-11, so-top-12).
@@ -58,18 +59,23 @@ report_eco before
 set flat_extra [dict create]
 if {[info exists ::env(QDEC_ECO_FLAT_HOLD)] && $::env(QDEC_ECO_FLAT_HOLD) ne ""} {
   set listed [dict create]
-  set handle [open $::env(QDEC_ECO_FLAT_HOLD)]
-  while {[gets $handle line] >= 0} {
-    if {[string match "#*" $line] || [string trim $line] eq ""} {
-      continue
+  foreach list_file $::env(QDEC_ECO_FLAT_HOLD) {
+    set handle [open $list_file]
+    while {[gets $handle line] >= 0} {
+      if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+(-?[0-9]+\.?[0-9]*)$} $line -> name flat_slack]} {
+        close $handle
+        error "unparsed line in $list_file: $line"
+      }
+      set name [string map {\\ ""} $name]
+      if {![dict exists $listed $name] || $flat_slack < [dict get $listed $name]} {
+        dict set listed $name $flat_slack
+      }
     }
-    if {![regexp {^(\S+)\s+(-?[0-9]+\.?[0-9]*)$} $line -> name flat_slack]} {
-      close $handle
-      error "unparsed line in $::env(QDEC_ECO_FLAT_HOLD): $line"
-    }
-    dict set listed [string map {\\ ""} $name] $flat_slack
+    close $handle
   }
-  close $handle
   set read_slack [dict create]
   foreach path [find_timing_paths -path_delay min -slack_max 100 -group_path_count 1000000 -endpoint_path_count 1] {
     dict set read_slack [string map {\\ ""} [get_full_name [get_property $path endpoint]]] [get_property $path slack]

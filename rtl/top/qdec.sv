@@ -103,6 +103,7 @@ module qdec
   logic front_new_shot;
   logic round_start;
   logic [15:0] cur_round;
+  logic round_valid;
   logic [3:0] front_counts;
   logic [7:0] ring_valid;
   logic [7:0][1:0] ring_kind;
@@ -128,6 +129,7 @@ module qdec
     .new_shot(front_new_shot),
     .round_start(round_start),
     .cur_round(cur_round),
+    .round_valid(round_valid),
     .count_accepted(front_counts[0]),
     .count_late(front_counts[1]),
     .count_early(front_counts[2]),
@@ -142,12 +144,13 @@ module qdec
 
   // West end to centre
   logic flushing;
-  logic [16:0] ring_limit;
+  logic [15:0] ring_limit;
   logic new_shot;
   logic west_flushing;
-  logic [16:0] west_ring_limit;
+  logic [15:0] west_ring_limit;
   logic round_change;
   logic [15:0] centre_round;
+  logic centre_round_valid;
   logic centre_front_busy;
   logic centre_ring_busy;
   logic horizon_passed;
@@ -159,6 +162,7 @@ module qdec
     .scan_en(scan_en),
     .round_start(round_start),
     .cur_round(cur_round),
+    .round_valid(round_valid),
     .flushing(west_flushing),
     .ring_limit(west_ring_limit),
     .hold_first_beat(front_hold),
@@ -166,8 +170,8 @@ module qdec
   );
 
   qdec_pipe #(
-    .WIDTH(19),
-    .RESET_VALUE({1'b0, 17'd62, 1'b0}),
+    .WIDTH(18),
+    .RESET_VALUE({1'b0, 16'd62, 1'b0}),
     .GATED(1'b1)
   ) u_centre_to_west (
     .clk(clk),
@@ -178,15 +182,16 @@ module qdec
   );
 
   qdec_pipe #(
-    .WIDTH(24),
-    .RESET_VALUE({16'hFFFF, 8'h00}),
+    .WIDTH(25),
+    .RESET_VALUE({16'hFFFF, 9'h000}),
     .GATED(1'b1)
   ) u_west_to_centre (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .d({cur_round, round_start, front_busy, (ring_wake != '0), front_horizon, front_counts}),
-    .q({centre_round, round_change, centre_front_busy, centre_ring_busy, horizon_passed, centre_counts})
+    .d({cur_round, round_valid, round_start, front_busy, (ring_wake != '0), front_horizon, front_counts}),
+    .q({centre_round, centre_round_valid, round_change, centre_front_busy, centre_ring_busy, horizon_passed,
+        centre_counts})
   );
 
   // Registers
@@ -667,6 +672,7 @@ module qdec
     .flush_event(flush_event),
     .block_done_event(block_done_event),
     .cur_round(centre_round),
+    .round_valid(centre_round_valid),
     .horizon_passed(horizon_passed),
     .station_idle(station_idle),
     .station_full(station_full),

@@ -11,8 +11,9 @@ module qdec_round_guard #(
 
   input  logic round_start,
   input  logic [15:0] cur_round,
+  input  logic round_valid,
   input  logic flushing,
-  input  logic [16:0] ring_limit,
+  input  logic [15:0] ring_limit,
 
   output logic hold_first_beat,
   output logic horizon_passed
@@ -25,10 +26,15 @@ module qdec_round_guard #(
 
   // Ring check
   // Round r = cur + 1 may start only when the block holding round r - 63 has finished,
-  // that is while cur < 8b + 62 for the next block b to finish.
+  // that is while cur < 8b + 62 for the next block b to finish. The difference is taken
+  // modulo 2^16 and read as signed, so the check holds across the wrap of the round count.
+  // A new shot's first round is never held here, although the last shot's limit takes a few
+  // cycles to return to 62.
+  logic [15:0] ring_difference;
   logic ring_full;
 
-  assign ring_full = (cur_round != 16'hFFFF) && ({1'b0, cur_round} >= ring_limit);
+  assign ring_difference = cur_round - ring_limit;
+  assign ring_full = round_valid && !ring_difference[15];
   assign hold_first_beat = flushing || ring_full;
 
   // Flush horizon

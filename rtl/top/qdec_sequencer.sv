@@ -19,6 +19,7 @@ module qdec_sequencer
   input  logic flush_event,
   input  logic block_done_event,
   input  logic [15:0] cur_round,
+  input  logic round_valid,
   input  logic horizon_passed,
 
   input  logic [7:0] station_idle,
@@ -34,7 +35,7 @@ module qdec_sequencer
   output logic [15:0] command_arg,
 
   output logic flushing,
-  output logic [16:0] ring_limit,
+  output logic [15:0] ring_limit,
   output logic new_shot,
   output logic output_start,
   output logic [3:0] output_layers,
@@ -146,20 +147,25 @@ module qdec_sequencer
 
   // Block start
   // The start flags are computed only in a cycle that is already idle, so that a block
-  // just finished is never started again from its own old index.
+  // just finished is never started again from its own old index. Rounds are compared as
+  // differences modulo 2^16 read as signed, so that the starts hold across the wrap of the
+  // round count. Before the first round cur is 0xFFFF and the block index 0, so both
+  // differences are negative.
   logic cur_valid;
   logic normal_start;
   logic tail_start;
   logic [15:0] rounds_left;
+  logic [15:0] start_difference;
   logic start_ready;
   logic start_final;
   logic [3:0] start_layers;
   logic shot_end_ready;
 
-  assign cur_valid = (cur_round != 16'hFFFF);
-  assign normal_start = cur_valid && ({1'b0, cur_round} >= ({1'b0, block_first} + 17'd16));
-  assign tail_start = flushing && horizon_passed && cur_valid && (cur_round >= block_first);
+  assign cur_valid = round_valid;
   assign rounds_left = cur_round - block_first;
+  assign start_difference = rounds_left - 16'd16;
+  assign normal_start = !start_difference[15];
+  assign tail_start = flushing && horizon_passed && !rounds_left[15];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,7 +176,7 @@ module qdec_sequencer
     end else begin
       start_ready <= (phase == PHASE_IDLE) && (normal_start || tail_start);
       shot_end_ready <= (phase == PHASE_IDLE) && flushing
-                      && (!cur_valid || (horizon_passed && (cur_round < block_first)));
+                      && (!cur_valid || (horizon_passed && rounds_left[15]));
       start_final <= !normal_start && (rounds_left[15:3] == '0);
       start_layers <= (!normal_start && (rounds_left[15:3] == '0)) ? ({1'b0, rounds_left[2:0]} + 4'd1) : 4'd8;
     end
@@ -396,10 +402,10 @@ module qdec_sequencer
   // Outputs to the front, the merge and the registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ring_limit <= 17'd62;
+      ring_limit <= 16'd62;
       shot_active <= 1'b0;
     end else begin
-      ring_limit <= {1'b0, block_first} + 17'd62;
+      ring_limit <= block_first + 16'd62;
       shot_active <= cur_valid || flushing;
     end
   end

@@ -23,6 +23,7 @@ module qdec_syndrome_dist (
 
   output logic round_start,
   output logic [15:0] cur_round,
+  output logic round_valid,
   output logic round_changing,
   output logic count_framing,
 
@@ -122,14 +123,17 @@ module qdec_syndrome_dist (
   );
 
   // Round count
+  // 0xFFFF is also round 65,535 of a long shot, so a flag says whether the shot has a round.
   assign beat_first = (beat_index == 4'd0);
   assign round_next = cur_round + 16'd1;
 
   always_ff @(posedge word_clk) begin
     if (!rst_n || new_shot) begin
       cur_round <= 16'hFFFF;
+      round_valid <= 1'b0;
     end else if (beat_valid && beat_first) begin
       cur_round <= round_next;
+      round_valid <= 1'b1;
     end
   end
 
