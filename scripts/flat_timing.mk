@@ -13,6 +13,10 @@ flat_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach flavour,L SL R,\
   $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)VT_$(1)_nldm_*.lib*))) \
   $(foreach sram,$(FLAT_SRAMS),$(ASAP7_LIB_DIR)/$(sram).lib)
 
+# The constraints that the top's sign-off resolved in func at a Liberty corner (SS, FF), whose
+# port reference registers the flat session counts from
+flat_reference = $(FLAT_TOP_OUT)/timing/func/$(1)/effective.sdc
+
 # One corner a session: $(1) is the corner and $(2) its Liberty corner
 # The two levels' SPEF are joined into one flat file first (scripts/flat_spef.py), so that each
 # net across a tile's boundary is one net with its driver and all its loads.
@@ -20,7 +24,7 @@ define flat_session
 	mkdir -p $(FLAT_WORK)/$(1)
 	$(PYTHON) scripts/flat_spef.py $(FLAT_TOP_OUT)/parasitics/$(2).spef $(FLAT_TILE_OUT)/parasitics/$(2).spef \
 	  qdec_tile $(FLAT_WORK)/$(1).spef
-	set -o pipefail; FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(2))" \
+	set -o pipefail; FLAT_CORNER=$(1) FLAT_REFERENCE_SDC=$(call flat_reference,$(2)) FLAT_LIBS="$(call flat_libs,$(2))" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  FLAT_SPEF=$(FLAT_WORK)/$(1).spef \
 	  FLAT_SDC=constraints/qdec.sdc FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORTS=$(FLAT_WORK)/$(1) \
@@ -28,7 +32,7 @@ define flat_session
 	grep -q '^FLAT TIMING $(1) PASS' $(FLAT_WORK)/$(1).log
 endef
 
-.PHONY: port-budgets flat-timing flat-timing-slow flat-timing-fast flat-timing-bad flat-views flat-spef-cases flat-hold-list flat-fast-lists flat-skew-report flat-setup-list
+.PHONY: port-budgets flat-timing flat-timing-slow flat-timing-fast flat-timing-bad flat-views flat-spef-cases flat-reference-cases flat-hold-list flat-fast-lists flat-skew-report flat-setup-list
 
 flat-timing: flat-timing-slow flat-timing-fast
 
@@ -53,7 +57,7 @@ flat-fast-lists:
 	rm -f $(FLAT_WORK)/fast/hold_ends.txt $(FLAT_WORK)/fast/setup_ends.txt
 	$(PYTHON) scripts/flat_spef.py $(FLAT_TOP_OUT)/parasitics/FF.spef $(FLAT_TILE_OUT)/parasitics/FF.spef \
 	  qdec_tile $(FLAT_WORK)/fast.spef
-	FLAT_CORNER=fast FLAT_LIBS="$(call flat_libs,FF)" \
+	FLAT_CORNER=fast FLAT_REFERENCE_SDC=$(call flat_reference,FF) FLAT_LIBS="$(call flat_libs,FF)" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  FLAT_SPEF=$(FLAT_WORK)/fast.spef \
 	  FLAT_SDC=constraints/qdec.sdc FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORTS=$(FLAT_WORK)/fast \
@@ -68,7 +72,7 @@ flat-skew-report:
 	rm -f $(FLAT_WORK)/slow/port_skew.rpt $(FLAT_WORK)/slow/hold_ends.txt $(FLAT_WORK)/slow/setup_ends.txt
 	$(PYTHON) scripts/flat_spef.py $(FLAT_TOP_OUT)/parasitics/SS.spef $(FLAT_TILE_OUT)/parasitics/SS.spef \
 	  qdec_tile $(FLAT_WORK)/slow.spef
-	FLAT_CORNER=slow FLAT_LIBS="$(call flat_libs,SS)" \
+	FLAT_CORNER=slow FLAT_REFERENCE_SDC=$(call flat_reference,SS) FLAT_LIBS="$(call flat_libs,SS)" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  FLAT_SPEF=$(FLAT_WORK)/slow.spef \
 	  FLAT_SDC=constraints/qdec.sdc FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORTS=$(FLAT_WORK)/slow \
@@ -81,7 +85,7 @@ flat-skew-report:
 # left without parasitics.
 flat-timing-bad:
 	mkdir -p $(FLAT_WORK)/bad
-	! FLAT_CORNER=bad FLAT_LIBS="$(call flat_libs,SS)" \
+	! FLAT_CORNER=bad FLAT_REFERENCE_SDC=$(call flat_reference,SS) FLAT_LIBS="$(call flat_libs,SS)" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  FLAT_SPEF=$(FLAT_TOP_OUT)/parasitics/SS.spef \
 	  FLAT_SDC=constraints/qdec.sdc FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORTS=$(FLAT_WORK)/bad \
@@ -148,3 +152,19 @@ port-budgets:
 	PORT_BUDGET_LEVEL=top PORT_BUDGET_RUN=$(FLAT_TOP_OUT) PORT_BUDGET_SDC=constraints/qdec.sdc \
 	  openroad -no_init -exit scripts/port_budgets.tcl > $(PORT_BUDGET_WORK)/top.log 2>&1
 	$(PYTHON) scripts/port_budgets.py $(PORT_BUDGET_WORK)/top.log
+
+# The port reference on a hand-written resolved SDC (tests/cases/flat_reference) that names the
+# core clock's reference register and gives the APB inputs none: the session must name the one it
+# found and fail on the other before it reads any netlist.
+flat-reference-cases:
+	mkdir -p build/flat-reference-cases
+	! FLAT_CORNER=reference FLAT_REFERENCE_SDC=tests/cases/flat_reference/core_only.sdc \
+	  FLAT_LIBS="$(firstword $(call flat_libs,FF))" \
+	  FLAT_TOP_NETLIST=$(FLAT_SPEF_CASES)/top.v FLAT_TILE_NETLIST=$(FLAT_SPEF_CASES)/top.v \
+	  FLAT_SPEF=$(FLAT_SPEF_CASES)/top.spef FLAT_SDC=constraints/qdec.sdc FLAT_PROPAGATED=1 \
+	  FLAT_REPORTS=build/flat-reference-cases/reports \
+	  sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > build/flat-reference-cases/run.log 2>&1
+	grep -q '^flat_timing reference port reference of core_clk: u_front/u_herald_ingest/queue_row\[1\]\[1\]\$$_DFFE_PP_/CLK$$' \
+	  build/flat-reference-cases/run.log
+	grep -q '^FAIL no reference register for apb_clk ' build/flat-reference-cases/run.log
+	@echo "flat-reference-cases: PASS"

@@ -16,6 +16,37 @@ foreach path $inputs {
   }
 }
 
+# Port reference
+# The SDC counts its port budgets from the register nearest the mean clock arrival. Flat, that
+# mean would take in the tiles' 54,000 registers as well, so the budgets count instead from the
+# register that the top's sign-off chose at this corner, as its resolved constraints name it.
+set reference_pins [dict create]
+set handle [open $::env(FLAT_REFERENCE_SDC)]
+while {[gets $handle line] >= 0} {
+  if {![string match "set_input_delay *" $line] && ![string match "set_output_delay *" $line]} continue
+  if {![regexp -- {-reference_pin} $line]} continue
+  if {![regexp -- {-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock_name]
+      || ![regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin_name]} {
+    lappend failures "unparsed reference in $::env(FLAT_REFERENCE_SDC): $line"
+    continue
+  }
+  if {[dict exists $reference_pins $clock_name] && [dict get $reference_pins $clock_name] ne $pin_name} {
+    lappend failures "$::env(FLAT_REFERENCE_SDC) names two references for $clock_name"
+  }
+  dict set reference_pins $clock_name $pin_name
+}
+close $handle
+dict for {clock_name pin_name} $reference_pins {
+  puts "flat_timing $corner port reference of $clock_name: $pin_name"
+}
+foreach clock_name {core_clk apb_clk} {
+  if {![dict exists $reference_pins $clock_name]} {
+    puts "FAIL no reference register for $clock_name in $::env(FLAT_REFERENCE_SDC)"
+    puts "FLAT TIMING $corner FAIL"
+    exit 1
+  }
+}
+
 # Libraries and netlists
 # The tile's Liberty view is not read, so every u_tile_N links to the tile's own netlist.
 foreach path $::env(FLAT_LIBS) {
@@ -41,35 +72,6 @@ if {[llength $tiles] != 8} {
 # tile's boundary stay apart in OpenSTA, and on so-top-7 and so-tile-5 that left 2,105 drivers in
 # the spine stations unannotated and 3,120 partly annotated.
 read_spef $::env(FLAT_SPEF)
-
-# Port reference
-# The SDC counts its port budgets from the register nearest the mean clock arrival. Flat, that
-# mean would take in the tiles' 54,000 registers as well, so the budgets count instead from the
-# register that the top's sign-off chose at this corner, as its resolved constraints name it.
-set reference_pins [dict create]
-set handle [open $::env(FLAT_REFERENCE_SDC)]
-while {[gets $handle line] >= 0} {
-  if {![string match "set_input_delay *" $line] && ![string match "set_output_delay *" $line]} continue
-  if {![regexp -- {-reference_pin} $line]} continue
-  if {![regexp -- {-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock_name]
-      || ![regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin_name]} {
-    lappend failures "unparsed reference in $::env(FLAT_REFERENCE_SDC): $line"
-    continue
-  }
-  if {[dict exists $reference_pins $clock_name] && [dict get $reference_pins $clock_name] ne $pin_name} {
-    lappend failures "$::env(FLAT_REFERENCE_SDC) names two references for $clock_name"
-  }
-  dict set reference_pins $clock_name $pin_name
-}
-close $handle
-foreach clock_name {core_clk apb_clk} {
-  if {![dict exists $reference_pins $clock_name]} {
-    puts "FAIL no reference register for $clock_name in $::env(FLAT_REFERENCE_SDC)"
-    puts "FLAT TIMING $corner FAIL"
-    exit 1
-  }
-  puts "flat_timing $corner port reference of $clock_name: [dict get $reference_pins $clock_name]"
-}
 
 # The SDC sources the sign-off's own at_mean_arrival, so ours replaces it once that file is read
 proc flat_reference {command code result operation} {
