@@ -108,8 +108,9 @@ plaquette ``p`` it requires ``D(r, p) = S(F(r) xor F(r-1), p) xor T(r, p) xor
 T(r-1, p)``, with the events ``D`` as sent, the frames ``F`` as received and
 the time-like flips ``T`` from the ``TIMEFLIP`` words (*Clearing check* in the
 model document). It also checks the stimulus against the injected errors,
-``D(r, p) = S(E(r), p) xor M(r, p) xor M(r-1, p)``. Shots are counted from the
-first beats of round 0, as the model counts them.
+``D(r, p) = S(E(r), p) xor M(r, p) xor M(r-1, p)``. A shot starts with the
+first beat of the run or the first after a ``FLUSH`` write, as the model counts
+shots, and its rounds are counted on past 0xFFFF.
 
 Runs
 ----
@@ -157,6 +158,9 @@ Runs
    * - ``frame_read``
      - model case: 32 rounds at distance 31 with random errors, no flush; frame words read over APB all through blocks 0 and 1, with ``cor_ready`` high in 10% of the cycles
      - T9; ``FDATA_LO`` and ``FDATA_HI`` during a block and once ``STATUS[2]`` is clear
+   * - ``wrap``
+     - model case: distance 3, one shot of 65,736 rounds at the full input rate, random events and one erasure herald a round in rounds 65,417 to 65,685, a flush at the end
+     - the ring hold and the block start across the wrap of the round count, with the ring hold checked at every first beat; run by ``make wrap-run`` outside sign-off's list and CI (see below)
 
 The ``resets`` run
 ~~~~~~~~~~~~~~~~~~
@@ -344,6 +348,56 @@ output (``frame_reads_in_output``) and of those that already held part of the
 next round (``frame_reads_ahead``), and fails when fewer than 8 reads
 overlapped an output.
 
+The ``wrap`` run
+~~~~~~~~~~~~~~~~
+
+The round count ``cur`` is 16 bits wide and the specification compares rounds
+modulo 2^16, so a shot longer than 65,536 rounds must decode and hold its
+first beats as a short one does. The ``wrap`` case sends one shot of 65,736
+rounds at distance 3, with page 0 at 0x60 for every spatial edge and 0xF0 for
+every time-like edge and ``cor_ready`` high throughout. Each round is 16 beats
+back to back, one round in 16 cycles, while a block takes about 770 cycles, so
+after the first blocks the ring is full and the ring hold decides when each
+block's rounds can come in. Rounds 65,417 to 65,685, which span the wrap at
+round 65,536, carry random events (30% of the present plaquettes, and random
+bits in the absent ones) and one herald each, erasing a random qubit of the
+patch and sent one to eight rounds later. Every other round is empty. The case
+records the events as the measurement errors that give them, for the clearing
+check. A flush ends the shot, and the model gives 8,217 blocks and 269
+accepted heralds.
+
+In this run alone the bench also checks the ring hold at every first beat,
+from the ports. The first beat of round ``r`` (``r`` at least 63) must not be
+accepted before block ``(r - 63) / 8`` has sent its last correction word,
+counting the words of the shot and taking a word that leaves at the edge of the
+beat as sent before it. The run prints the number of first beats checked
+(``FIGURE ring_hold_beats``), those accepted within 16 cycles of the last word
+that they waited for (``ring_hold_released``), the shortest such wait
+(``ring_hold_wait_min``) and the run's length in cycles (``run_cycles``). Its
+watchdog is 10 ms instead of 2 ms.
+
+The case is kept small by three forms that the other cases do not use. An
+``EMPTY`` stimulus word (kind 0x03, ``[87:72]`` the round field of the first
+round, ``[63:32]`` the number of rounds) stands for that many rounds of 16
+zero beats, each first beat waiting for ``her_wait`` heralds. A ``REPEAT``
+expected word (kind 0x06, ``[31:0]`` a number of rounds) repeats the 32 words
+of the round before for that many rounds. Bits 87:80 of an expected word hold
+bits 23:16 of its round. The ``det_wait`` of an item other than ``DET`` and
+``EMPTY`` holds the count modulo 2^16, and the bench takes the largest count
+with that residue up to the number of beats in the file before the item. The
+stimulus has 5,045 words and the expected file 8,458, so the bench's case
+arrays and the generator's limit hold 16,384 words.
+
+The run takes about 6.4 million cycles, 21 minutes under Verilator, which is
+far beyond the 40 s that sign-off allows the bench's runs together, and the
+list already holds the twelve runs that it allows. ``make wrap-run``
+(``scripts/wrap_run.mk``) therefore builds the bench on the RTL as sign-off
+builds it and runs ``+test=wrap``. It runs in ``make signoff`` and not in CI,
+and it passes only when the last line before Verilator's report is ``BENCH
+PASS`` and no line reports a failure. The run record *Wrap of the round
+count* gives its result on the RTL before and after the fix of the round
+comparisons.
+
 Checking the new runs
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -425,7 +479,7 @@ Options
 
 ``+seed=N`` changes the random choices of the reset runs, ``+cases=DIR`` reads
 the case files from another folder, ``+watchdog_ns=T`` changes the watchdog
-(2 ms by default), ``+error_limit=N`` prints up to N errors (40 by default)
+(2 ms by default, 10 ms in ``wrap``), ``+error_limit=N`` prints up to N errors (40 by default)
 and ``+trace`` prints every detection and herald handshake
 with its cycle.
 

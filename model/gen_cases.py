@@ -14,17 +14,18 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import qdec_model as qm
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-MAX_WORDS = 8192
+MAX_WORDS = 16384
 ROUND_CYCLES = 1000
 FIRST_BLOCK_ROUND = 16
 
-KIND_STIM = {"det": 0x01, "her": 0x02, "write": 0x10, "read": 0x11, "poll": 0x12,
+KIND_STIM = {"det": 0x01, "her": 0x02, "empty": 0x03, "write": 0x10, "read": 0x11, "poll": 0x12,
              "wait": 0x20, "hold": 0x21, "weight": 0x30, "end": 0xFF}
 KIND_COR = 0x01
 KIND_REG = 0x02
 KIND_DATAERR = 0x03
 KIND_MEASERR = 0x04
 KIND_TIMEFLIP = 0x05
+KIND_REPEAT = 0x06
 KIND_END = 0xFF
 
 PAULI_X = 1
@@ -35,15 +36,23 @@ LEAKED = 2
 
 # Word encoding
 
-def stimulus_word(item):
+def stimulus_word(item, beats_before):
     kind = item["kind"]
     word = KIND_STIM[kind] << 120
-    check_count(item["det_wait"])
+
+    # Beats are never held for a beat count, and other items keep it modulo 2^16, which the bench
+    # restores from the beats of the file before the item
+    if kind in ("det", "empty"):
+        qm.check(item["det_wait"] == 0, "a beat waits for beats")
+    elif not 0 <= beats_before - item["det_wait"] < 0x10000:
+        raise qm.ModelError("wait count %d is too far behind %d beats" % (item["det_wait"], beats_before))
     check_count(item["her_wait"])
-    word |= item["det_wait"] << 104 | item["her_wait"] << 88
+    word |= (item["det_wait"] & 0xFFFF) << 104 | item["her_wait"] << 88
     if kind == "det":
         word |= item["round"] << 72 | item["beat"] << 68 | int(item.get("together", False)) << 65
         word |= int(item["last"]) << 64 | item["data"]
+    elif kind == "empty":
+        word |= item["round"] << 72 | item["count"] << 32
     elif kind == "her":
         word |= (item["data"] & 0xFFFF) << 72 | item["outcome"] << 68
         word |= int(item.get("together", False)) << 65 | item["data"]
@@ -68,7 +77,12 @@ def check_count(value):
 
 
 def expected_word(kind, shot=0, rnd=0, index=0, payload=0):
-    return kind << 120 | shot << 112 | rnd << 96 | index << 88 | payload
+    # Bits 23:16 of the round go to bits 87:80, which no payload uses
+    return kind << 120 | shot << 112 | (rnd & 0xFFFF) << 96 | index << 88 | (rnd >> 16) << 80 | payload
+
+
+def expected_round(word):
+    return ((word >> 80) & 0xFF) << 16 | (word >> 96) & 0xFFFF
 
 
 # Cases
@@ -86,6 +100,7 @@ class Case:
         self.probes = []
         self.observer = None
         self.after_run = None
+        self.compact = False
 
     def add(self, kind, **fields):
         item = dict(kind=kind, **fields)
@@ -730,8 +745,64 @@ def case_frame_read():
     return case
 
 
+WRAP_ROUNDS = 65736
+WRAP_EVENTS = range(65417, 65686)
+
+
+def case_wrap():
+    case = Case("wrap", 1011, "one shot of 65,736 rounds at full input rate across the wrap of the round count",
+                ["Runs of rounds without events are EMPTY items, and runs of rounds with the same words are REPEAT "
+                 "words, so the case stays small.",
+                 "The bench checks the ring hold at every first beat. Once the ring is full, the hold sets the pace "
+                 "of the input."])
+    case.compact = True
+    rng = case.random
+    distance = 3
+    present = qm.present_mask(distance)
+    case.weights(0, lambda tile, index: 0x60 if index < 256 else 0xF0)
+    case.write(qm.REG_CTRL, distance)
+    case.read(qm.REG_CTRL)
+
+    # Random events, recorded as the measurement errors that give them, one erasure herald a round
+    # presented one to eight first beats later, and random bits in absent plaquettes
+    events = {}
+    released = {}
+    for rnd in WRAP_EVENTS:
+        beats = []
+        for beat in range(16):
+            data = rng.getrandbits(64) & ~present[beat]
+            for bit in range(64):
+                if present[beat] >> bit & 1 and rng.random() < 0.3:
+                    data |= 1 << bit
+            beats.append(data)
+        events[rnd] = beats
+        qubit = (rng.randrange(distance), rng.randrange(distance))
+        released.setdefault(rnd + rng.randint(1, 8), []).append(herald_data(rnd, qubit, ERASED))
+    case.shot += 1
+    measured = [0] * 16
+    for rnd in range(WRAP_EVENTS[0], WRAP_ROUNDS):
+        measured = [m ^ (d & p) for m, d, p in zip(measured, events.get(rnd, [0] * 16), present)]
+        case.injected[(case.shot, rnd)] = ([0] * 32, measured)
+
+    first_empty = 0
+    for rnd in range(WRAP_ROUNDS):
+        if rnd not in events and rnd not in released:
+            continue
+        if rnd > first_empty:
+            case.add("empty", round=first_empty & 0xFFFF, count=rnd - first_empty)
+        for beat in range(16):
+            case.add("det", round=rnd & 0xFFFF, beat=beat, last=beat == 15, data=events.get(rnd, [0] * 16)[beat])
+        for data in released.get(rnd, []):
+            case.add("her", data=data)
+        first_empty = rnd + 1
+    case.add("empty", round=first_empty & 0xFFFF, count=WRAP_ROUNDS - first_empty)
+    case.flush_and_finish()
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_idle, case_horizon, case_flush, case_backpressure, case_pages, case_distance,
-         case_clusters, case_stops, case_frame_read]
+         case_clusters, case_stops, case_frame_read, case_wrap]
 
 
 # Model run and files
@@ -742,10 +813,17 @@ def run_case(case):
     model.run(case.items)
     if case.after_run:
         case.after_run()
-    stimulus = [stimulus_word(item) for item in case.items]
+    stimulus = []
+    beats = 0
+    for item in case.items:
+        stimulus.append(stimulus_word(item, beats))
+        beats += {"det": 1, "empty": 16 * item.get("count", 0)}.get(item["kind"], 0)
     expected = []
-    for shot, rnd, index, last, data in model.corrections:
-        expected.append(expected_word(KIND_COR, shot, rnd, index, int(last) << 64 | data))
+    if case.compact:
+        expected += compact_corrections(model.corrections)
+    else:
+        for shot, rnd, index, last, data in model.corrections:
+            expected.append(expected_word(KIND_COR, shot, rnd, index, int(last) << 64 | data))
     for (shot, rnd), (words, beats) in sorted(case.injected.items()):
         for index, data in enumerate(words):
             if data:
@@ -765,30 +843,75 @@ def run_case(case):
     return model, stimulus, expected
 
 
+def compact_corrections(corrections):
+    """COR words, with each run of rounds that repeat the words of the round before as one REPEAT word."""
+    words = []
+    previous = None
+    repeat_from, repeats = 0, 0
+    for start in range(0, len(corrections), 32):
+        shot, rnd = corrections[start][:2]
+        data = [entry[4] for entry in corrections[start:start + 32]]
+        if previous == (shot, rnd - 1, data):
+            if not repeats:
+                repeat_from = rnd
+            repeats += 1
+        else:
+            if repeats:
+                words.append(expected_word(KIND_REPEAT, previous[0], repeat_from, 0, repeats))
+                repeats = 0
+            for index, value in enumerate(data):
+                words.append(expected_word(KIND_COR, shot, rnd, index, int(index == 31) << 64 | value))
+        previous = (shot, rnd, data)
+    if repeats:
+        words.append(expected_word(KIND_REPEAT, previous[0], repeat_from, 0, repeats))
+    return words
+
+
 def verify_words(stimulus, expected):
     """Check the encoded files the way the bench does: events against corrections and flips, and against errors."""
     distance = 31
     shot = -1
+    rnd = None
+    flushed = True
     events = {}
     distances = {}
+    no_events = [0] * 16
     for word in stimulus:
         kind = word >> 120
         if kind == KIND_STIM["write"] and (word >> 64) & 0xFFF == qm.REG_CTRL and not (word >> 76) & 1:
             distance = (word >> 32) & 31
-        if kind == KIND_STIM["det"]:
-            rnd, beat = (word >> 72) & 0xFFFF, (word >> 68) & 15
-            if rnd == 0 and beat == 0:
+        if kind == KIND_STIM["write"] and (word >> 64) & 0xFFF == qm.REG_FLUSH:
+            flushed = True
+
+        # A shot starts at the first beat after a flush, and its rounds count on past 0xFFFF
+        if kind in (KIND_STIM["det"], KIND_STIM["empty"]) and (kind == KIND_STIM["empty"] or (word >> 68) & 15 == 0):
+            if flushed:
                 shot += 1
+                rnd = -1
                 distances[shot] = distance
-            events.setdefault((shot, rnd), [0] * 16)[beat] = word & (1 << 64) - 1
+                flushed = False
+            count = (word >> 32) & 0xFFFFFFFF if kind == KIND_STIM["empty"] else 1
+            qm.check((word >> 72) & 0xFFFF == (rnd + 1) & 0xFFFF, "round field out of sequence")
+            for _ in range(count):
+                rnd += 1
+                events[(shot, rnd)] = no_events
+        if kind == KIND_STIM["det"]:
+            beat = (word >> 68) & 15
+            if beat == 0:
+                events[(shot, rnd)] = [0] * 16
+            events[(shot, rnd)][beat] = word & (1 << 64) - 1
     frames, flips, data_errors, measurement_errors = {}, {}, {}, {}
     tables = {KIND_COR: frames, KIND_TIMEFLIP: flips, KIND_DATAERR: data_errors, KIND_MEASERR: measurement_errors}
     for word in expected:
         kind = word >> 120
+        key = ((word >> 112) & 0xFF, expected_round(word))
         if kind in tables:
-            key = ((word >> 112) & 0xFF, (word >> 96) & 0xFFFF)
             size = 32 if kind in (KIND_COR, KIND_DATAERR) else 16
             tables[kind].setdefault(key, [0] * size)[(word >> 88) & 0xFF] = word & (1 << 64) - 1
+        if kind == KIND_REPEAT:
+            shot, first = key
+            for rnd in range(first, first + (word & 0xFFFFFFFF)):
+                frames[(shot, rnd)] = frames[(shot, first - 1)]
     # Rounds of an unflushed shot that no block has reached yet have no correction words
     qm.check(set(frames) <= set(events), "correction words for rounds that were not sent")
     pending = set(events) - set(frames)
@@ -796,20 +919,26 @@ def verify_words(stimulus, expected):
     first_pending = min((rnd for _, rnd in pending), default=None)
     qm.check(first_pending is None or all(rnd < first_pending for shot, rnd in frames if shot == max(distances)),
              "an undecoded round comes before a decoded one")
+    no_change = [0] * 32
+    presents = {shot: qm.present_mask(distance) for shot, distance in distances.items()}
     for (shot, rnd), beats in events.items():
         if (shot, rnd) in pending:
             continue
-        present = qm.present_mask(distances[shot])
-        change = [a ^ b for a, b in zip(frames[(shot, rnd)], frames.get((shot, rnd - 1), [0] * 32))]
-        error = data_errors.get((shot, rnd), [0] * 32)
+        present = presents[shot]
+        frame, before = frames[(shot, rnd)], frames.get((shot, rnd - 1), no_change)
+        change = no_change if frame == before else [a ^ b for a, b in zip(frame, before)]
+        error = data_errors.get((shot, rnd), no_change)
+        if (beats is no_events and change is no_change and error is no_change
+                and not any(key in table for table in (flips, measurement_errors) for key in ((shot, rnd), (shot, rnd - 1)))):
+            continue
         for words, now, before in ((change, flips.get((shot, rnd)), flips.get((shot, rnd - 1))),
                                    (error, measurement_errors.get((shot, rnd)),
                                     measurement_errors.get((shot, rnd - 1)))):
-            seen = qm.syndrome(words, distances[shot])
-            now, before = now or [0] * 16, before or [0] * 16
+            seen = qm.syndrome(words, distances[shot]) if any(words) else no_events
+            now, before = now or no_events, before or no_events
             for beat in range(16):
-                qm.check((beats[beat] ^ seen[beat] ^ now[beat] ^ before[beat]) & present[beat] == 0,
-                         "shot %d round %d beat %d is not cleared" % (shot, rnd, beat))
+                if (beats[beat] ^ seen[beat] ^ now[beat] ^ before[beat]) & present[beat]:
+                    qm.check(False, "shot %d round %d beat %d is not cleared" % (shot, rnd, beat))
 
 
 def header(case, what):
@@ -870,11 +999,16 @@ def summary(case, model, stimulus, expected):
     names = {qm.ACCEPTED: "accepted", qm.HELD_ACCEPTED: "held-accepted", qm.EARLY: "early", qm.LATE: "late",
              qm.HELD_LATE: "held-late"}
     rounds = sum(1 for item in case.items if item["kind"] == "det" and item["beat"] == 0)
+    rounds += sum(item["count"] for item in case.items if item["kind"] == "empty")
     print("%-13s %4d rounds %5d stimulus words %5d expected words %3d blocks %4d sweeps" %
           (case.name, rounds, len(stimulus), len(expected), model.blocks, model.sweeps))
     if outcomes:
         print("    heralds: " + ", ".join("%s %d" % (names[k], v) for k, v in sorted(outcomes.items())))
+    quiet = 0
     for shot, block, layers, page, result in model.block_log:
+        if not result.clusters and case.compact:
+            quiet += 1
+            continue
         sizes = sorted((size for size, _, _ in result.clusters), reverse=True)
         widest = max((tiles for _, tiles, _ in result.clusters), default=0)
         boundary = sum(1 for _, _, on_boundary in result.clusters if on_boundary)
@@ -882,6 +1016,8 @@ def summary(case, model, stimulus, expected):
               "widest %d tiles, %d on the boundary, up to %d joins on one root, %d link rounds" %
               (shot, block, layers, page, "".join("%d" % c for c in result.sweep_classes), len(sizes),
                sizes[:3], widest, boundary, result.largest_join, result.link_rounds))
+    if quiet:
+        print("    %d blocks without a cluster" % quiet)
     for label, variant in case.probes:
         print("    probe %s: %s" % (label, "changes the corrections" if probe(case, model, variant)
                                      else "no effect on the corrections"))

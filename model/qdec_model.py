@@ -1,6 +1,7 @@
 """Reference model of the Baradero-QDEC decoder, as defined by its specification."""
 
 from collections import deque
+from itertools import repeat
 
 TILES = 8
 LAYERS = 8
@@ -14,6 +15,7 @@ ROUND_MASK = 0xFFFF
 NO_ROUND = 0xFFFF
 HORIZON_CYCLES = 9000
 HORIZON_MARGIN = 20
+LAST_WORD = (False,) * 31 + (True,)
 
 # Register offsets
 REG_ID = 0x000
@@ -153,14 +155,19 @@ def syndrome(frame_words, distance):
     return beats
 
 
+_present_cache = {}
+
+
 def present_mask(distance):
-    beats = [0] * 16
-    for beat in range(16):
-        for bit in range(64):
-            i, j = beat_position(beat, bit)
-            if plaquette_present(i, j, distance):
-                beats[beat] |= 1 << bit
-    return beats
+    if distance not in _present_cache:
+        beats = [0] * 16
+        for beat in range(16):
+            for bit in range(64):
+                i, j = beat_position(beat, bit)
+                if plaquette_present(i, j, distance):
+                    beats[beat] |= 1 << bit
+        _present_cache[distance] = beats
+    return list(_present_cache[distance])
 
 
 _edge_cache = {}
@@ -180,6 +187,9 @@ def block_edges(distance, layers):
         edges.sort()
         _edge_cache[key] = edges
     return _edge_cache[key]
+
+
+_class_cache = {}
 
 
 def edge_class(weight):
@@ -275,17 +285,32 @@ def decode_block(distance, layers, defects, weight_words, erased, last_of_flush,
     is called at the start of each sweep with the class, the taken edges and the union-find state.
     """
     edges = block_edges(distance, layers)
-    classes = []
-    for edge in edges:
-        _, _, _, tile, layer, index, time_like = edge
-        if not time_like and (tile * SLOTS + (index & 127)) in erased[layer]:
-            weight = 0
-        else:
-            word = weight_words[tile][index >> 3]
-            check(word is not None, "weight word %d of tile %d is not loaded" % (index >> 3, tile))
-            weight = (word >> (8 * (index & 7))) & 0xFF
-        classes.append(edge_class(weight))
+    key = (distance, layers, tuple(tuple(words) for words in weight_words))
+    if not any(erased) and key in _class_cache:
+        classes = _class_cache[key]
+    else:
+        classes = []
+        for edge in edges:
+            _, _, _, tile, layer, index, time_like = edge
+            if not time_like and (tile * SLOTS + (index & 127)) in erased[layer]:
+                weight = 0
+            else:
+                word = weight_words[tile][index >> 3]
+                check(word is not None, "weight word %d of tile %d is not loaded" % (index >> 3, tile))
+                weight = (word >> (8 * (index & 7))) & 0xFF
+            classes.append(edge_class(weight))
+        if not any(erased):
+            _class_cache[key] = classes
     class_mask = set(classes)
+
+    # Without defects and class-0 edges only the class-0 sweep runs, and it takes nothing
+    if not defects and 0 not in class_mask and observer is None:
+        result = BlockResult()
+        result.sweeps = 1
+        result.sweep_classes = [0]
+        result.corrections = [[0] * 32 for _ in range(layers)]
+        result.time_flips = [[0] * 16 for _ in range(layers)]
+        return result
 
     union = UnionFind(defects)
     taken_all = set()
@@ -458,6 +483,7 @@ class Model:
 
     def new_shot(self):
         self.cur = NO_ROUND
+        self.round = None
         self.beat = 0
         self.history = {}
         self.next_block = 0
@@ -467,7 +493,7 @@ class Model:
         self.clear_row(0, 0)
 
     def shot_in_progress(self):
-        return self.cur != NO_ROUND or self.flushing
+        return self.round is not None or self.flushing
 
     def clear_row(self, row, tag):
         self.erasure[row] = {}
@@ -504,7 +530,7 @@ class Model:
         if not qubit_in_patch(row, column, self.distance) or not herald.flags:
             return
         ring_row = herald.round & 63
-        check(self.erasure_tag[ring_row] == herald.round,
+        check(self.erasure_tag[ring_row] & ROUND_MASK == herald.round,
               "herald for round %d lands in a row of round %s" % (herald.round, self.erasure_tag[ring_row]))
         self.erasure[ring_row][herald.qubit] = self.erasure[ring_row].get(herald.qubit, 0) | herald.flags
 
@@ -512,23 +538,37 @@ class Model:
 
     def detection_beat(self, round_field, beat_field, last, data):
         check(not self.flushing, "detection beat during a flush")
+
+        # Rounds count on past 0xFFFF inside the model. Only cur, the registers and the fields
+        # of beats and heralds wrap at 16 bits.
         if self.beat == 0:
-            self.cur = (self.cur + 1) & ROUND_MASK
-            if self.cur == 0:
+            if self.round is None:
+                self.round = 0
                 self.shot += 1
+            else:
+                self.round += 1
+            self.cur = self.round & ROUND_MASK
         check(round_field == self.cur and beat_field == self.beat, "beat fields disagree with the count")
         check(last == (self.beat == 15), "misplaced det_last")
-        self.history.setdefault(self.cur, [0] * 16)[self.beat] = data
+        self.history.setdefault(self.round, [0] * 16)[self.beat] = data
         if self.beat == 0:
             self.last_first_beat = self.dets_done
-            if self.cur >= 63:
-                check(self.next_block * 8 > self.cur - 63, "ring overwrite of an undecoded round")
-            self.clear_row((self.cur + 1) & 63, (self.cur + 1) & ROUND_MASK)
-            if self.cur == 8 * self.next_block + 16:
+            if self.round >= 63:
+                check(self.next_block * 8 > self.round - 63, "ring overwrite of an undecoded round")
+            self.clear_row((self.round + 1) & 63, self.round + 1)
+            if self.round == 8 * self.next_block + 16:
                 self.decode(self.next_block, LAYERS, last_of_flush=False)
             self.resolve()
         self.beat = (self.beat + 1) & 15
         self.dets_done += 1
+
+    def empty_rounds(self, first_field, count):
+        """Rounds of 16 beats without events, as an EMPTY item gives them. Beats 1 to 15 of a round
+        only write zeros into its history, which the first beat has already made."""
+        for number in range(count):
+            self.detection_beat((first_field + number) & ROUND_MASK, 0, False, 0)
+            self.beat = 0
+            self.dets_done += 15
 
     # Blocks
 
@@ -538,6 +578,8 @@ class Model:
         present = present_mask(self.distance)
         for layer, rnd in enumerate(rounds):
             beats = self.history[rnd]
+            if not any(beats):
+                continue
             for beat in range(16):
                 word = beats[beat] & present[beat]
                 while word:
@@ -550,7 +592,8 @@ class Model:
         self.carry = set()
         erased = []
         for rnd in rounds:
-            check(self.erasure_tag[rnd & 63] == rnd, "erasure row of round %d was reused" % rnd)
+            if self.erasure_tag[rnd & 63] != rnd:
+                check(False, "erasure row of round %d was reused" % rnd)
             erased.append({qubit for qubit, flags in self.erasure[rnd & 63].items() if flags})
         base = WORDS_PER_PAGE * self.page
         page_words = [self.weights[tile][base:base + 48] for tile in range(TILES)]
@@ -563,11 +606,11 @@ class Model:
         for layer, rnd in enumerate(rounds):
             if any(result.time_flips[layer]):
                 self.time_flips[(self.shot, rnd)] = result.time_flips[layer]
-            for index in range(32):
-                self.frame[index] ^= result.corrections[layer][index]
+            if any(result.corrections[layer]):
+                for index in range(32):
+                    self.frame[index] ^= result.corrections[layer][index]
             self.frame_after[rnd] = list(self.frame)
-            for index in range(32):
-                self.corrections.append((self.shot, rnd, index, index == 31, self.frame[index]))
+            self.corrections.extend(zip(repeat(self.shot), repeat(rnd), range(32), LAST_WORD, self.frame))
         self.check_clearing(rounds)
         self.next_block = block + 1
         for rnd in rounds:
@@ -578,21 +621,25 @@ class Model:
         present = present_mask(self.distance)
         for rnd in rounds:
             before = self.frame_after.get(rnd - 1, [0] * 32)
-            change = [a ^ b for a, b in zip(self.frame_after[rnd], before)]
-            expected = syndrome(change, self.distance)
+            if self.frame_after[rnd] == before:
+                expected = [0] * 16
+            else:
+                expected = syndrome([a ^ b for a, b in zip(self.frame_after[rnd], before)], self.distance)
             now = self.time_flips.get((self.shot, rnd), [0] * 16)
             previous = self.time_flips.get((self.shot, rnd - 1), [0] * 16)
+            if not any(self.history[rnd]) and not any(expected) and not any(now) and not any(previous):
+                continue
             for beat in range(16):
                 seen = self.history[rnd][beat] & present[beat]
-                check(seen == (expected[beat] ^ now[beat] ^ previous[beat]) & present[beat],
-                      "corrections leave detection events in round %d beat %d" % (rnd, beat))
+                if seen != (expected[beat] ^ now[beat] ^ previous[beat]) & present[beat]:
+                    check(False, "corrections leave detection events in round %d beat %d" % (rnd, beat))
 
     # Flush
 
     def start_flush(self):
         if self.flushing:
             return
-        if self.cur == NO_ROUND:
+        if self.round is None:
             return
         check(self.beat == 0, "flush in the middle of a round")
         self.flushing = True
@@ -603,7 +650,7 @@ class Model:
             return
         self.horizon_passed = True
         self.resolve()
-        rounds = self.cur + 1
+        rounds = self.round + 1
         last_block = (rounds - 1) // 8
         for block in range(self.next_block, last_block + 1):
             layers = min(LAYERS, rounds - 8 * block)
@@ -714,6 +761,12 @@ class Model:
                     item["her_wait"] = together_wait if item.get("together") else settled
                 together_wait = None
                 self.detection_beat(item["round"], item["beat"], item["last"], item["data"])
+            elif kind == "empty":
+                check(self.beat == 0 and together_wait is None, "empty rounds in the middle of a round")
+                # One herald count serves every first beat of the item, so no herald may be held
+                check(not self.queue, "empty rounds behind a held herald")
+                item["her_wait"] = settled
+                self.empty_rounds(item["round"], item["count"])
             elif kind == "her":
                 item["det_wait"] = self.dets_done
                 if item.get("together"):

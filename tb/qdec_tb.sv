@@ -146,10 +146,15 @@ module qdec_tb;
     $finish;
   endtask
 
-  // Watchdog
+  // Watchdog. The wrap run decodes 8,217 blocks of about 770 cycles each, so it gets 10 ms.
   real watchdog_ns = 2.0e6;
+  localparam real WRAP_WATCHDOG_NS = 1.0e7;
 
   initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "wrap") begin
+      watchdog_ns = WRAP_WATCHDOG_NS;
+    end
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
@@ -1464,9 +1469,10 @@ module qdec_tb;
   endtask
 
   // Model-driven runs
-  localparam int CASE_WORDS = 8192;
+  localparam int CASE_WORDS = 16384;
   localparam logic [7:0] KIND_DET = 8'h01;
   localparam logic [7:0] KIND_HER = 8'h02;
+  localparam logic [7:0] KIND_EMPTY = 8'h03;
   localparam logic [7:0] KIND_WRITE = 8'h10;
   localparam logic [7:0] KIND_READ = 8'h11;
   localparam logic [7:0] KIND_POLL = 8'h12;
@@ -1479,6 +1485,7 @@ module qdec_tb;
   localparam logic [7:0] KIND_DATAERR = 8'h03;
   localparam logic [7:0] KIND_MEASERR = 8'h04;
   localparam logic [7:0] KIND_TIMEFLIP = 8'h05;
+  localparam logic [7:0] KIND_REPEAT = 8'h06;
 
   localparam int POLL_LIMIT = 100000;
   localparam int DRAIN_LIMIT = 100000;
@@ -1488,16 +1495,21 @@ module qdec_tb;
   string case_folder = "tests/cases";
 
   // What each shot sent and what the model says about it, for the clearing check
-  logic [63:0] sent_beats [int];
-  logic [63:0] time_flips [int];
-  logic [63:0] data_errors [int];
-  logic [63:0] measurement_errors [int];
+  logic [63:0] sent_beats [longint];
+  logic [63:0] time_flips [longint];
+  logic [63:0] data_errors [longint];
+  logic [63:0] measurement_errors [longint];
   int shot_rounds [int];
   int shot_distance [int];
   int case_distance = 31;
 
-  function automatic int round_key(input int shot, input int round, input int index);
-    return (shot * 65536 + round) * 32 + index;
+  // Rounds count on past 0xFFFF within a shot, so a key leaves them 24 bits
+  function automatic longint round_key(input int shot, input int round, input int index);
+    return ((longint'(shot) << 24) + longint'(round)) * 32 + longint'(index);
+  endfunction
+
+  function automatic int expected_round(input logic [127:0] word);
+    return int'({word[87:80], word[111:96]});
   endfunction
 
   task automatic wait_to_start(input int det_wait, input int her_wait);
@@ -1523,7 +1535,7 @@ module qdec_tb;
     return parity;
   endfunction
 
-  function automatic logic [63:0] lookup(const ref logic [63:0] table_words [int], input int key);
+  function automatic logic [63:0] lookup(const ref logic [63:0] table_words [longint], input longint key);
     return table_words.exists(key) ? table_words[key] : 64'h0;
   endfunction
 
@@ -1539,8 +1551,8 @@ module qdec_tb;
     int column;
     int distance;
     int key;
-    int beat_key;
-    int previous_key;
+    longint beat_key;
+    longint previous_key;
     int misses;
     int stimulus_misses;
     int rounds;
@@ -1726,6 +1738,89 @@ module qdec_tb;
     frame_reader_busy = 1'b0;
   endtask
 
+  // Ring hold, from the ports: the first beat of round r (r at least 63) is accepted only once
+  // every block with a round up to r - 63 has sent its last correction word. Rounds and words
+  // count from the first beat of the shot, and a word that leaves at the edge of the beat counts
+  // as sent before it. A beat accepted within 16 cycles of that word counts as released by the
+  // hold, since the input takes 16 cycles a round.
+  bit hold_check = 1'b0;
+  bit hold_new_shot = 1'b1;
+  int hold_beat = 0;
+  int hold_round = -1;
+  longint hold_words = 0;
+  longint hold_block_end [longint];
+  int hold_beats_checked = 0;
+  int hold_beats_released = 0;
+  longint hold_wait_min = -1;
+
+  always @(posedge clk) begin
+    longint words;
+    longint block;
+    longint waited;
+    words = hold_words;
+    if (cor_valid === 1'b1 && cor_ready && rst_n) begin
+      words++;
+      if (words % 256 == 0) begin
+        hold_block_end[words / 256 - 1] = cycle;
+      end
+    end
+    if (!rst_n) begin
+      hold_new_shot = 1'b1;
+      hold_beat = 0;
+    end else if (det_valid && det_ready === 1'b1) begin
+      if (hold_beat == 0) begin
+        if (hold_new_shot) begin
+          hold_new_shot = 1'b0;
+          hold_round = 0;
+          words = 0;
+          hold_block_end.delete();
+        end else begin
+          hold_round++;
+        end
+        if (hold_check && hold_round >= 63) begin
+          block = longint'(hold_round - 63) / 8;
+          hold_beats_checked++;
+          if (words < 256 * (block + 1)) begin
+            fail($sformatf("first beat of round %0d (cur 0x%04h) accepted while block %0d (rounds %0d to %0d) has not finished: %0d of its 256 words sent",
+                           hold_round, 16'(hold_round), block, 8 * block, 8 * block + 7,
+                           words > 256 * block ? words - 256 * block : 0));
+          end else begin
+            waited = cycle - hold_block_end[block];
+            if (hold_wait_min < 0 || waited < hold_wait_min) begin
+              hold_wait_min = waited;
+            end
+            if (waited <= 16) begin
+              hold_beats_released++;
+            end
+          end
+        end
+      end
+      hold_beat = det_last ? 0 : (hold_beat + 1) % 16;
+    end
+    hold_words = words;
+  end
+
+  // Shots and rounds of the stimulus. A shot starts at the first beat after a flush, and its
+  // rounds count on past 0xFFFF while the round field of a beat wraps.
+  int case_shot = -1;
+  int case_round = -1;
+  bit case_flushed = 1'b1;
+
+  function automatic void next_case_round(input int field);
+    if (case_flushed) begin
+      case_shot++;
+      case_round = -1;
+      shot_distance[case_shot] = case_distance;
+      case_flushed = 1'b0;
+    end
+    case_round++;
+    shot_rounds[case_shot] = case_round + 1;
+    if (16'(case_round) != 16'(field)) begin
+      fail($sformatf("stimulus round field 0x%04h where round %0d of shot %0d comes", 16'(field), case_round,
+                     case_shot));
+    end
+  endfunction
+
   task automatic run_case(input string name);
     logic [127:0] word;
     logic [7:0] kind;
@@ -1733,12 +1828,13 @@ module qdec_tb;
     logic [31:0] busy;
     int det_wait;
     int her_wait;
-    int round;
     int beat;
     int result;
     int cor_count;
-    int shot;
     int words_before;
+    int beats_read;
+    int count;
+    logic [64:0] round_words [32];
     longint start;
     realtime wait_end_time;
     bit ended;
@@ -1762,12 +1858,25 @@ module qdec_tb;
         KIND_COR: begin
           cor_expected.push_back(word[64:0]);
           frame_expected.push_back(word[63:0]);
+          round_words[cor_count % 32] = word[64:0];
           cor_count++;
         end
         KIND_REG: ;
-        KIND_DATAERR: data_errors[round_key(word[119:112], word[111:96], word[95:88])] = word[63:0];
-        KIND_MEASERR: measurement_errors[round_key(word[119:112], word[111:96], word[95:88])] = word[63:0];
-        KIND_TIMEFLIP: time_flips[round_key(word[119:112], word[111:96], word[95:88])] = word[63:0];
+        KIND_REPEAT: begin
+          if (cor_count == 0 || cor_count % 32 != 0) begin
+            fail($sformatf("%s.expect.hex word %0d repeats a round that is not complete", name, k));
+          end
+          for (int number = 0; number < int'(word[31:0]); number++) begin
+            for (int index = 0; index < 32; index++) begin
+              cor_expected.push_back(round_words[index]);
+              frame_expected.push_back(round_words[index][63:0]);
+              cor_count++;
+            end
+          end
+        end
+        KIND_DATAERR: data_errors[round_key(word[119:112], expected_round(word), word[95:88])] = word[63:0];
+        KIND_MEASERR: measurement_errors[round_key(word[119:112], expected_round(word), word[95:88])] = word[63:0];
+        KIND_TIMEFLIP: time_flips[round_key(word[119:112], expected_round(word), word[95:88])] = word[63:0];
         KIND_END: begin
           ended = 1'b1;
           if (word[31:0] != 32'(cor_count)) begin
@@ -1795,25 +1904,38 @@ module qdec_tb;
       join_none
     end
 
-    // Stimulus, item by item; beats and heralds go to their drivers, the rest is done here
+    // Stimulus, item by item; beats and heralds go to their drivers, the rest is done here. An
+    // item other than a beat holds its beat count modulo 2^16, and the count is the largest one
+    // with that residue that the beats read so far allow.
     ended = 1'b0;
-    shot = -1;
+    beats_read = 0;
     for (int k = 0; k < CASE_WORDS && !ended; k++) begin
       word = stimulus[k];
       kind = word[127:120];
       det_wait = int'(word[119:104]);
+      if (kind != KIND_DET && kind != KIND_EMPTY) begin
+        det_wait = beats_read - ((beats_read - det_wait) & 32'hFFFF);
+      end
       her_wait = int'(word[103:88]);
       case (kind)
         KIND_DET: begin
-          round = int'(word[87:72]);
           beat = int'(word[71:68]);
-          if (round == 0 && beat == 0) begin
-            shot++;
-            shot_distance[shot] = case_distance;
+          if (beat == 0) begin
+            next_case_round(int'(word[87:72]));
           end
-          shot_rounds[shot] = round + 1;
-          sent_beats[round_key(shot, round, beat)] = word[63:0];
+          sent_beats[round_key(case_shot, case_round, beat)] = word[63:0];
           push_beat(det_wait, her_wait, word[65], word[64], word[63:0]);
+          beats_read++;
+        end
+        KIND_EMPTY: begin
+          count = int'(word[63:32]);
+          for (int number = 0; number < count; number++) begin
+            next_case_round(int'(word[87:72]) + number);
+            for (beat = 0; beat < 16; beat++) begin
+              push_beat(0, beat == 0 ? her_wait : 0, 1'b0, beat == 15, '0);
+            end
+          end
+          beats_read += 16 * count;
         end
         KIND_HER: push_herald(det_wait, her_wait, word[65], word[31:0]);
         KIND_WRITE: begin
@@ -1827,6 +1949,10 @@ module qdec_tb;
           if (word[75:64] == REG_CTRL && result == APB_OK) begin
             case_distance = int'(word[36:32]);
             cor_distance = case_distance;
+          end
+          if (word[75:64] == REG_FLUSH) begin
+            case_flushed = 1'b1;
+            hold_new_shot = 1'b1;
           end
           forget_weight_registers();
         end
@@ -1979,12 +2105,22 @@ module qdec_tb;
       weight_known[k] = 1'b0;
       weight_shadow[k] = '0;
     end
+    hold_check = test_name == "wrap";
     power_up();
     case (test_name)
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
       default: run_case(test_name);
     endcase
+    if (hold_check) begin
+      if (hold_beats_checked == 0) begin
+        fail("no first beat came late enough in its shot for the ring hold to apply");
+      end
+      $display("FIGURE ring_hold_beats %0d", hold_beats_checked);
+      $display("FIGURE ring_hold_released %0d", hold_beats_released);
+      $display("FIGURE ring_hold_wait_min %0d", hold_wait_min);
+      $display("FIGURE run_cycles %0d", cycle);
+    end
     finish_run();
   end
 
