@@ -63,7 +63,7 @@ Review of the plan
    * - DR6
      - ``LANES = 4`` misses the block budget in a nine-class block.
      - medium
-     - ``LANES`` is 8 or 16 (*Sizing*).
+     - ``LANES`` is 8 (*Sizing*).
      - first synthesis count in ``runs/``
    * - DR7
      - Unused qubit slots and absent plaquettes gave edges that the code does

@@ -596,8 +596,8 @@ Flat timing
 Sign-off times each level alone, and the top sees each tile only through the
 tile's Liberty view, so no path is timed across the boundary with both clock
 trees as built. ``scripts/flat_timing.tcl`` times the two levels flat in
-OpenSTA, one corner a session, setup at the slow corner (SS) and hold at the
-fast corner (FF). ``make flat-timing`` reads the netlists and the parasitics
+OpenSTA, one corner a session, setup and hold at the slow corner (SS) and at
+the fast corner (FF). ``make flat-timing`` reads the netlists and the parasitics
 that sign-off writes for each level (``layout/final.v`` and
 ``parasitics/CORNER.spef`` under ``build/signoff/qdec`` and
 ``build/signoff/qdec_tile``). The eight ``u_tile_N`` instances link to the
@@ -616,24 +616,28 @@ register-to-register paths. Each register's clock arrival, midway between the
 early and the late one, must lie within 50 ps of the mean over that tile's set.
 This is the specification's port-skew bar for ASAP7, the larger of 5% of the
 period and 30 ps. The script fails on a missing input, on a driver of a net with
-loads that has no parasitics or only some, on negative setup slack
-at the slow corner or hold slack at the fast corner, on a register outside the
-bar, and with ideal clocks, where skew cannot be measured. It writes the worst
-paths, the paths through the tiles' pins, the annotation summary, the drivers
-left without parasitics and the skew of every tile to ``build/flat/CORNER/``,
-and in the fast session the list of every endpoint under 10 ps of hold with
-its slack (``fast/hold_ends.txt``), which the top's fourth ECO round reads.
-``make flat-hold-list`` runs that session for the list alone: it fails only
-when the session ends without a verdict or without the whole list. The slow
-session writes every endpoint under 10 ps of setup in the same form
-(``slow/setup_ends.txt``); ``make flat-setup-list`` runs it for that list and
-the port-skew report, and fails when the session wrote no list.
+loads that has no parasitics or only some, on negative setup or hold slack in
+either session, on a register outside the bar, and with ideal clocks, where
+skew cannot be measured. It writes the worst paths, the paths through the
+tiles' pins, the annotation summary, the drivers left without parasitics and
+the skew of every tile to ``build/flat/CORNER/``, and the lists of every
+endpoint under 10 ps of hold and of setup with its slack
+(``CORNER/hold_ends.txt``, ``CORNER/setup_ends.txt``). The top's fourth ECO
+round reads both hold lists and the slow setup list. ``make flat-hold-list``
+runs both sessions for their hold lists: it fails only when a session ends
+without a verdict or without its whole list. ``make flat-setup-list`` runs the
+slow session for its setup list and the port-skew report, and fails when the
+session wrote no list.
 
-Flat, the SDC's port budgets meet the mean clock arrival of every register
-loaded, the tiles' own among them, which arrive earlier than the top's; so
-the top's input-port paths read less hold slack flat than at sign-off (on
-the third round, ``her_valid`` and ``scan_in[4]`` read -8.0 and -7.5 ps
-flat, where sign-off passes them).
+The SDC counts its port budgets from the register nearest the mean clock
+arrival. Flat, that mean would take in the tiles' registers as well, which the
+top's tree reaches earlier, so the session counts from the registers that the
+top's sign-off chose at the same corner instead. It reads them from the
+constraints that sign-off resolved (``timing/func/SS/effective.sdc`` and
+``FF`` under the top's run), replaces the SDC's ``at_mean_arrival`` with them,
+and fails when the file names no reference for ``core_clk`` or ``apb_clk``,
+before it reads a netlist (``make flat-reference-cases``, in ``make check``,
+on a hand-written file without the APB reference).
 
 Each level's SPEF holds only its own side of a net that crosses a tile's
 boundary, and read one after the other OpenSTA keeps the two sides apart: on
@@ -876,13 +880,14 @@ its slack before repair equals sign-off's. The repairs come in this order:
    and 61.8 ps ahead, tiles 4 and 5 36.9 ps, the others 13.5 to 18.6 ps
    (``flat-eco1``), and the specification holds both ends of a tile port
    within 50 ps of their mean
-#. in the third round, a BUFx6f beside every tile's output pin whose net inside
-   the tile has over 800 ohm of wire (``make tile-pin-list``, from the tile of
-   record's extraction: the scan outputs, 2,539 and 936 ohm; every registered
-   output is under 520 ohm), so that the tile's wire drives that buffer alone
-   and not the top's wire to the scan output port as well. Flat, tiles 3 and 7
-   missed setup at ``scan_out[3]`` and ``scan_out[7]`` by 61.7 and 56.1 ps there,
-   where the top on the tile's views passed (``flat-eco1``)
+#. with ``QDEC_ECO_TILE_PIN_BUFFERS``, a BUFx6f beside every tile's output pin
+   whose net inside the tile has over 800 ohm of wire (``make tile-pin-list``,
+   from the tile of record's extraction: the scan outputs, 2,539 and 936 ohm;
+   every registered output is under 520 ohm). Flat, tiles 3 and 7 missed setup
+   at ``scan_out[3]`` and ``scan_out[7]`` by 61.7 and 56.1 ps there
+   (``flat-eco1``). The scan outputs now have no setup check in ``func``, so
+   the sign-off flow no longer sets the variable. The step ran in the third
+   round of the rebuild (``rebuild-eco3-1``, eef147c)
 #. slew and capacitance to 90% of the limits, by ``repair_design`` and then,
    since that sizes by its own wire estimate, by swapping each driver still
    over 288 ps on the extracted parasitics for the next stronger cell of the
@@ -921,13 +926,13 @@ top with the parasitics of a sign-off run on it; each later one (``eco2``,
 sign-off run on that, and keeps the scan nets' wires
 (``QDEC_ECO_ROUTE_SCAN_NETS=0``), since it changes only a few hundred nets.
 The third round also reads flat timing's port-skew report on the second
-round's extraction and the tile's, and the list of resistive tile outputs
-(above). ``make tile-pin-cases``, in ``make check``, runs the finder
-(``scripts/tile_resistive_ports.py``) on the SPEF joiner's hand-written tile,
-whose three outputs have 5 ohm each: all three over 4 ohm, none over 10, and
-the same file without its port section fails. The fourth round also reads the hold list of flat timing's fast session on the
-third round's extraction and the tile's (``make flat-hold-list``: every
-endpoint under 10 ps, with its slack). Flat, with the tiles' netlists and
+round's extraction and the tile's. ``make tile-pin-cases``, outside
+``make check`` with the finder, runs ``scripts/tile_resistive_ports.py`` on
+the SPEF joiner's hand-written tile, whose three outputs have 5 ohm each: all
+three over 4 ohm, none over 10, and the same file without its port section
+fails. The fourth round also reads the hold lists of flat timing's two
+sessions on the third round's extraction and the tile's (``make
+flat-hold-list``: every endpoint under 10 ps, with its slack). Flat, with the tiles' netlists and
 parasitics in place of their timing views, hold reads less than at the top
 on 1,248 of the 1,496 listed endpoints, by up to 17.8 ps (``top-eco4-1``):
 mostly the spine stations' registers (1,331 of the list), and input-port paths, whose

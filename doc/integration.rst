@@ -350,7 +350,10 @@ outside needs from the pin to its own capture register, setup included. Every
 minimum is 0, so the outside must hold an input until the reference edge and
 may ask for no hold time on an output beyond it. Every input is assumed to be
 driven by a BUFx2_ASAP7_75t_L and every output to carry 10 fF. The same
-budgets apply in ``shift``, against ``shift_clk``.
+budgets apply in ``shift``, against ``shift_clk``. The scan ports get 35% of
+the 10 ns shift period in both modes. The tester must sample ``scan_out`` only
+while ``scan_en`` is high, so in ``func`` the outputs of chains 0 to 7 keep
+their hold check and have no setup check against the core period.
 
 .. list-table::
    :header-rows: 1
@@ -404,12 +407,12 @@ budgets apply in ``shift``, against ``shift_clk``.
    * - ``scan_in[7:0]``, ``scan_en``
      - in
      - ``clk``
-     - 35% of the period (350 in ``func``, 3,500 in ``shift``)
+     - 3,500
      - tester
    * - ``scan_out[7:0]``
      - out
      - ``clk``
-     - 35% of the period
+     - 3,500, hold only in ``func``
      - tester
    * - ``scan_in[8]``, ``scan_out[8]``
      - in, out

@@ -113,7 +113,10 @@ The first beat of a round is held (``det_ready`` low) while any of these holds:
   ``r - 63`` has finished, including its correction output;
 * a flush is in progress;
 * the erasure rows of the new shot are being cleared (two cycles after reset
-  or flush).
+  or flush);
+* the erasure-row clear of the round before is still going out to the tiles,
+  which ends in time for a first beat six cycles after the previous one, so
+  rounds of one beat have their first beats six cycles apart.
 
 The other 15 beats of a round are never held, except by reset.
 
@@ -168,8 +171,14 @@ order. ``cor_valid`` stays high with stable data while ``cor_ready`` is low.
 APB
 ~~~
 
-Transfers follow AMBA APB with wait states. A register write that completes in
-the cycle in which a block starts applies to that block. Every transfer to the core domain
+Transfers follow AMBA APB with wait states. Block ``b`` starts at the fourth
+``clk`` edge after the one at which the first beat of round ``8b + 16`` is
+accepted, or at the fifth after the one at which the last correction word of
+block ``b - 1`` is taken, whichever is later. A register write takes effect at
+a ``clk`` edge 31 to 41 cycles before the ``pclk`` edge at which
+``apb_pready`` completes it, with ``pclk`` at 10 ns (51 when the first stage
+of the acknowledge synchronizer goes metastable). A ``CTRL`` page that takes
+effect before the edge at which a block starts applies to that block. Every transfer to the core domain
 waits for a handshake across the clocks, so ``apb_pready`` is low for at least
 four ``pclk`` cycles. A transfer to an address that is not in the table
 completes with ``apb_pslverr`` and reads 0. Counted from the first ``pclk`` edge
@@ -204,7 +213,7 @@ domain. ``presetn`` changes no register.
    * - 0x004
      - ``CTRL``
      - RW
-     - ``[4:0]`` distance, reset 31; ``[8]`` weight page for the next block, reset 0
+     - ``[4:0]`` distance, reset 31; ``[8]`` weight page for the next block, reset 0; other bits are ignored and read 0
    * - 0x008
      - ``FLUSH``
      - WO
@@ -252,27 +261,27 @@ domain. ``presetn`` changes no register.
    * - 0x040 + 4t
      - ``LAT[t]``
      - RO
-     - remote accesses served by tile ``t``: ``[7:0]`` minimum, ``[15:8]`` maximum, ``[16]`` at least one seen; the minimum reads 0xFF before the first
+     - remote accesses served by tile ``t``: ``[7:0]`` minimum, ``[15:8]`` maximum, ``[16]`` set once the tile has served a crossbar request; the minimum reads 0xFF and the maximum 0 before the first. Which requests a block makes, beyond the finds of edges that reach the tile from another tile, is free
    * - 0x080
      - ``WADDR``
      - RW
-     - ``[6:0]`` word, ``[10:8]`` tile
+     - ``[6:0]`` word, ``[10:8]`` tile, reset 0
    * - 0x084
      - ``WDATA_LO``
      - RW
-     - weight word ``[31:0]``
+     - weight word ``[31:0]``, reset 0
    * - 0x088
      - ``WDATA_HI``
      - RW
-     - weight word ``[63:32]``
+     - weight word ``[63:32]``, reset 0
    * - 0x08C
      - ``WCMD``
      - WO
-     - ``[0]`` write ``WDATA`` to the addressed word; ``[1]`` read the addressed word into ``WDATA``
+     - ``[0]`` write ``WDATA`` to the addressed word; ``[1]`` read the addressed word into ``WDATA``. With neither bit set a write does nothing. With both set it completes with ``apb_pslverr`` and changes neither the word nor ``WDATA``
    * - 0x090
      - ``FADDR``
      - RW
-     - ``[1:0]`` qubit-row offset, ``[4:2]`` tile
+     - ``[1:0]`` qubit-row offset, ``[4:2]`` tile, reset 0
    * - 0x094
      - ``FDATA_LO``
      - RO
@@ -280,7 +289,11 @@ domain. ``presetn`` changes no register.
    * - 0x098
      - ``FDATA_HI``
      - RO
-     - ``[63:32]`` of the word fetched by the last ``FDATA_LO`` read
+     - ``[63:32]`` of the word fetched by the last ``FDATA_LO`` read; reads 0 until the first ``FDATA_LO`` read after reset
+
+A write to a read-only register completes without ``apb_pslverr`` and changes
+nothing. A read of a write-only register (``FLUSH``, ``LAT_CLEAR``, ``WCMD``)
+returns 0 without ``apb_pslverr``.
 
 A shot is in progress from its first accepted beat until its flush has
 finished. ``CTRL.distance`` accepts the odd values 3 to 31. A write of another
@@ -328,7 +341,7 @@ The tile's ports are registered at both ends and grouped by prefix. All are on
      - response to the own request
    * - ``xsq_valid``, ``xsq_op[2:0]``, ``xsq_node[9:0]``, ``xsq_arg[15:0]``
      - in
-     - request served by this tile
+     - request served by this tile; bits outside an operation's argument fields are 0
    * - ``xss_valid``, ``xss_data[31:0]``
      - out
      - response of the served request, four cycles after ``xsq_valid`` at the tile's pins (cycle 1 to cycle 5 of *Remote access*)
@@ -340,16 +353,16 @@ The tile's ports are registered at both ends and grouped by prefix. All are on
      - tile state for the sequencer: idle apart from the weight stream, edge queue nearly full, stream at its last step, the last offer or join pass left an edge queued, odd roots owned other than the boundary nodes, classes held
    * - ``seq_seam_valid``, ``seq_seam_layer[2:0]``, ``seq_seam_data[31:0]``
      - out
-     - active bits of this tile's first plaquette row, for the tile above
+     - active bits of this tile's first plaquette row, for the tile above, eight words (layers 0 to 7) one a cycle at the end of every ``SEQ_REBUILD`` pass; a tile with no present plaquettes sends eight words of 0
    * - ``seq_mirror_valid``, ``seq_mirror_layer[2:0]``, ``seq_mirror_data[31:0]``
      - in
-     - active bits of the first plaquette row of the tile below
+     - the seam words of the tile below, two cycles after they leave its pins (three for tile 3, whose path crosses the spine centre, and none for tile 7); they must have arrived before the next ``SEQ_SWEEP`` reaches the tile, which the barrier after the rebuild ensures, because a tile shows ``seq_idle`` only after its last seam word
    * - ``cor_valid``, ``cor_data[63:0]``, ``cor_ready``
      - out, out, in
      - frame words of this tile; ``cor_ready`` comes from a top register and drives the load enable of the tile's output register directly, the one input that is not registered at the tile
    * - ``cfg_distance[4:0]``, ``cfg_req_valid``, ``cfg_req_op[1:0]``, ``cfg_req_addr[6:0]``, ``cfg_req_wdata[63:0]``
      - in
-     - distance; weight write, weight read and frame read requests
+     - distance; requests, with ``cfg_req_op`` 0 weight write, 1 weight read, 2 frame read, and 3 completing without effect
    * - ``cfg_rsp_valid``, ``cfg_rsp_data[63:0]``
      - out
      - read data, and completion of every request
@@ -402,4 +415,5 @@ them are given in the specification's *Block sequence*.
      - ``SEQ_NEW_SHOT``
      -
 
-Codes 0, 6 and 12 to 15 are not sent. A tile ignores them.
+``SEQ_NEW_SHOT`` clears the tile's frame and carry. Codes 0, 6 and 12 to 15 are
+not sent. A tile ignores them.

@@ -15,7 +15,9 @@ What the model computes
 
 The model follows the stimulus item by item in file order, under the driving
 discipline below, so it needs no notion of cycles. It keeps the current round
-``cur``, the herald queue, the 64-row erasure ring, the detection history, the
+``cur`` (counted on past 0xFFFF within a shot, with a flag for the shot's
+first round, and taken modulo 2^16 wherever the specification compares
+rounds), the herald queue, the 64-row erasure ring, the detection history, the
 weight table with both pages, ``CTRL``, the carry and the frame.
 
 * A detection beat is written into the history. The first beat of round ``r``
@@ -56,8 +58,8 @@ with ``$readmemh`` into arrays of ``logic [127:0]``. A few comment lines
 (``//``) at the top name the case and the generator. Bits 127:120 hold the
 kind of every word, and bits that a kind does not use are 0. The stimulus of
 case ``NAME`` is ``NAME.stim.hex`` and its expected output ``NAME.expect.hex``.
-Each ends with an ``END`` word, and neither holds more than 8,192 words, so
-arrays of 8,192 words hold every case (Icarus warns that the file is shorter
+Each ends with an ``END`` word, and neither holds more than 16,384 words, so
+arrays of 16,384 words hold every case (Icarus warns that the file is shorter
 than the array, which is harmless).
 
 Stimulus
@@ -66,6 +68,9 @@ Stimulus
 Every stimulus word carries two counts. ``det_wait`` (bits 119:104) is the
 number of detection beats and ``her_wait`` (bits 103:88) the number of heralds
 of the run whose handshakes must have completed before the item may start.
+``DET`` and ``EMPTY`` items never wait for beats. Any other item holds its
+``det_wait`` modulo 2^16, and the bench takes the largest count with that
+residue up to the number of beats in the file before the item.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +85,9 @@ of the run whose handshakes must have completed before the item may start.
    * - 0x02
      - ``HER``
      - herald: ``[87:72]`` its round, ``[71:68]`` outcome (below), ``[65]`` together, ``[31:0]`` ``her_data``
+   * - 0x03
+     - ``EMPTY``
+     - ``[63:32]`` rounds of 16 zero beats from round ``[87:72]`` on, each first beat waiting for ``her_wait`` heralds
    * - 0x10
      - ``WRITE``
      - APB write: ``[76]`` expected ``apb_pslverr``, ``[75:64]`` address, ``[63:32]`` data
@@ -144,9 +152,10 @@ first, as the interface requires when a herald waits.
 Expected output
 ~~~~~~~~~~~~~~~
 
-Expected words carry the shot in bits 119:112, the round in bits 111:96 and an
-index in bits 95:88. Shots are counted from 0 at each ``DET`` item of round 0
-and beat 0, so an empty flush starts no shot.
+Expected words carry the shot in bits 119:112, the round in bits 111:96 (bits
+23:16 of the round in bits 87:80) and an index in bits 95:88. Shots are
+counted from 0, and a new shot starts with the first beat after a ``FLUSH``
+write, so an empty flush starts no shot.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +179,9 @@ and beat 0, so an empty flush starts no shot.
    * - 0x05
      - ``TIMEFLIP``
      - time-like edges that the decoder flips from the round to the next, index = beat, ``[63:0]`` in the layout of a detection beat
+   * - 0x06
+     - ``REPEAT``
+     - the 32 ``COR`` words of the round before, again for each of ``[31:0]`` rounds from the word's round on
    * - 0xFF
      - ``END``
      - ``[31:0]`` number of ``COR`` words
@@ -244,7 +256,7 @@ to load.
      - 32
      - 1,592
      - 987
-     - distance 31, page 0 with random weights 96 to 200, 2% erasure by heralds up to 8 rounds late, 0.1% Pauli and measurement errors, one round every 1,000 cycles, no flush
+     - distance 31, page 0 with random weights 96 to 200; per qubit and round an erasure with probability 2% (a random Pauli, I, X, Y or Z alike, heralded 0 to 8 rounds later) and a Pauli error with probability 0.1% (X, Y or Z alike); per present plaquette and round a measurement error with probability 0.1%; one round every 1,000 cycles, no flush
    * - ``idle``
      - 0
      - 12
@@ -290,3 +302,8 @@ to load.
      - 897
      - 701
      - distance 31, repeated weights 96 to 200, 0.4% Pauli and 0.1% measurement errors, no flush; the bench reads frame words while both blocks decode
+   * - ``wrap``
+     - 65,736
+     - 5,045
+     - 8,458
+     - distance 3, one shot across the wrap of the round count at full input rate (16 cycles a round), random events and one herald a round in rounds 65,417 to 65,685, flush at the end; the bench checks the ring hold at every first beat (``make wrap-run``, outside the bench's twelve runs)

@@ -101,8 +101,9 @@ step in the same cycle. With ``LANES = 8`` step ``s = 48 l + e / 8`` takes word
 ``e / 8`` of layer ``l``, and the ID is the concatenation
 ``{l[2:0], e[8:3], t[2:0], e[2:0]}``. With ``LANES = 16`` a step takes the same
 word in two layers at once, and the ID is ``{l[2:1], e[8:3], t[2:0], l[0], e[2:0]}``.
-Either way the IDs rise in stream order across the whole decoder. The
-implementation uses ``LANES = 8`` (see *Sizing*).
+Either way the IDs rise in stream order across the whole decoder. Only
+``LANES = 8`` is implemented. The RTL's ``LANES`` parameter at 16 serves the
+sizing synthesis alone and does not decode.
 
 Rounds and blocks
 -----------------
@@ -122,9 +123,11 @@ word has left ``cor_data``. Blocks are decoded one at a time, in order.
 At the start of round ``r`` each tile clears erasure row ``(r + 1) mod 64``,
 so that heralds for round ``r + 1`` land in a clean row. Row 0 is cleared when a
 shot starts. The first beat of round ``r`` is held until every block with a
-round up to ``r - 63`` has finished, because that row is then cleared. The
+round up to ``r - 63`` has finished, because that row is then cleared. This
 comparison is made between the new round and the oldest round not yet decoded,
-modulo 2^16, so it holds across the wrap of the round count.
+and so are those of the block start and of the flush's last blocks, each
+modulo 2^16, so that they hold across the wrap of the round count and a shot
+may run for any number of rounds.
 
 Flush
 ~~~~~
@@ -514,7 +517,8 @@ step's record, if it took an edge, has been written into the queue. The
 weight unit raises its end two cycles after that write and the tile's status
 register one cycle later, so the record is in the snapshot of every offer
 that the sequencer sends after seeing it. A stopped stream has not issued its last
-step and never shows it. The stream's end is taken only from status that left
+step and never shows it. A ``SEQ_STOP`` that arrives with the last step leaves
+the stream ended, and ``seq_ended`` rises as usual. The stream's end is taken only from status that left
 the tiles after the sweep command reached them, which the six-cycle wait
 covers, so an end left over from the sweep before is never read. For
 example, if every stream stops after step 382 and a join then empties the
@@ -526,7 +530,8 @@ The eight streams stay in step because none of them ever waits. A stream
 issues one step a cycle through a fixed pipeline from ``SEQ_SWEEP`` until its
 last step, and only ``SEQ_STOP`` halts it. Its erasure-row reads take the
 erasure map ahead of ring words, which wait in the window manager's queue,
-and weight-table accesses from APB wait until the stream has ended.
+and weight-table accesses from APB wait while the stream runs, and are served
+while it is stopped or has ended.
 
 The stream is stopped and resumed beside the passes. ``SEQ_STOP`` goes out in
 the first cycle after any tile shows ``seq_full``. A pass command due in that
@@ -630,9 +635,11 @@ low and dropped any acknowledge of the transfer that the reset ended, and the
 slave's acknowledge synchronizer shows it low again before the slave can raise
 its next request.
 
-During ``rst_n`` and for ten cycles after it rises, ``det_ready`` and
-``her_ready`` are low, because erasure row 0 is cleared in every tile once the
-tiles' reset stages have released. During ``rst_n`` ``cor_valid`` is low.
+``det_ready`` and ``her_ready`` are low from the third ``clk`` edge after
+``rst_n`` falls (the fourth when the first synchronizer stage is metastable)
+until ten cycles after it rises, because erasure row 0 is cleared in every tile
+once the tiles' reset stages have released. ``cor_valid`` is low from the
+fourth edge (the fifth) while ``rst_n`` is low.
 ``apb_pready`` is low from the third ``pclk`` edge after ``presetn`` falls for
 as long as it stays low. A reset of the APB domain alone ends the APB transfer
 in progress. A write whose request had already crossed to the core domain may
@@ -668,7 +675,8 @@ core reset and falls once the core has seen the request level low. For 48
 ``clk`` cycles after the core leaves reset (the quiet time) the core serves no
 request, and a request that arrives then raises the flag again until it has
 been dropped. Counted from the first edge at which the slave takes
-``apb_psel`` and ``apb_penable`` high, transfers are handled as follows. After
+``apb_psel`` and ``apb_penable`` high, transfers are handled as follows, with
+``pclk`` at 10 ns. After
 an APB reset the slave takes the bus from the fourth ``pclk`` edge after
 ``presetn`` rises, or the fifth after a metastable first stage.
 
@@ -827,8 +835,11 @@ specification's estimate of about 208,000. The outline does not grow with the
 counts. The die stays at 663.12 x 331.56 um, which is a sign-off goal, so a
 change that adds cells must still fit the tile at 52% utilization.
 
-At the bench workload (2% erasure rate, 0.1% Pauli and measurement errors,
-heralds up to 8 rounds late, weights 96 to 200, so classes 0 and 4 to 7) a tile
+The bench workload draws, per qubit and round, an erasure with probability 2%,
+which applies a random Pauli (I, X, Y or Z alike) and is heralded 0 to 8 rounds
+later, and a Pauli error with probability 0.1%, X, Y or Z alike. Per present
+plaquette and round it draws a measurement error with probability 0.1%. Its
+weights are 96 to 200, so classes 0 and 4 to 7 occur. At this workload a tile
 holds about 120 touched nodes and about 6 odd clusters after class 0.
 
 To sustain one round per 1,000 cycles, the blocks of a shot must take 8,000

@@ -376,17 +376,10 @@ that they waited for (``ring_hold_released``), the shortest such wait
 (``ring_hold_wait_min``) and the run's length in cycles (``run_cycles``). Its
 watchdog is 10 ms instead of 2 ms.
 
-The case is kept small by three forms that the other cases do not use. An
-``EMPTY`` stimulus word (kind 0x03, ``[87:72]`` the round field of the first
-round, ``[63:32]`` the number of rounds) stands for that many rounds of 16
-zero beats, each first beat waiting for ``her_wait`` heralds. A ``REPEAT``
-expected word (kind 0x06, ``[31:0]`` a number of rounds) repeats the 32 words
-of the round before for that many rounds. Bits 87:80 of an expected word hold
-bits 23:16 of its round. The ``det_wait`` of an item other than ``DET`` and
-``EMPTY`` holds the count modulo 2^16, and the bench takes the largest count
-with that residue up to the number of beats in the file before the item. The
-stimulus has 5,045 words and the expected file 8,458, so the bench's case
-arrays and the generator's limit hold 16,384 words.
+The case is kept small by the ``EMPTY`` stimulus word for a run of empty
+rounds and the ``REPEAT`` expected word for rounds whose words equal the round
+before (model document, *File format*): the stimulus has 5,045 words and the
+expected file 8,458.
 
 The run takes about 6.4 million cycles, 21 minutes under Verilator, which is
 far beyond the 40 s that sign-off allows the bench's runs together, and the

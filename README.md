@@ -201,9 +201,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   The T1 run stops every stream after step 382, but the join before the
   resume leaves 8 edges queued, so a join that empties the queue is not
   reached (`probe-t1`).
-- The specification has APB weight accesses wait until the stream has ended,
-  while the weight unit serves them whenever its stream is not running, which
-  includes a stopped stream. No run tests an access during a stop.
 - Idle power has not been run on the fourth ECO round's netlist or on any
   netlist of the changed RTL.
 - The ECO reads the parasitics of the nets it changes only as far as they
