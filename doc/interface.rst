@@ -188,7 +188,8 @@ starts while
 ``rst_n`` is low, or up to 36 ``clk`` cycles after it rises, completes with
 ``apb_pslverr``, reads 0 and writes nothing. One that starts 64 cycles or more
 after ``rst_n`` rises is served, and so is one that starts 44 cycles or more
-after it if no transfer was in progress while ``rst_n`` was low. A transfer in progress when
+after it if no transfer was in progress while ``rst_n`` was low (cycle counts
+for ``pclk`` at 10 ns). A transfer in progress when
 ``presetn`` falls is ended, and the first transfer after the APB reset is
 served as usual.
 

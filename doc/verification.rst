@@ -543,6 +543,12 @@ stream end that tile 4 shows while its stream is stopped, which the sequencer
 reads only together with the other seven tiles, whose streams are stopped
 after the same step.
 
+The round mend widened the west-to-centre pipe by the round-valid flag, so
+the survivor that showed only after 65,528 rounds now falls on another field,
+which a proof shows changes no output, and its replacement is caught. On the
+mended RTL the top's draw catches 26 of 30 and 19 of 20 (run ``ci21``), and
+both bars pass.
+
 Checking the checks
 -------------------
 

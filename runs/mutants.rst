@@ -398,3 +398,28 @@ its bar over all modules while it passes in control logic. Of the five, top 2
 and the three old ones of *Survivors left* change no port in any state that a
 run can reach, and top 19 changes one only after 65,528 rounds in one shot, so
 no test within the bench's 40 s can close the gap of one.
+
+Mutants on the round mend (``ci21``)
+------------------------------------
+
+The CI dry run ``ci21`` on 6f3e574 drew the top's mutants on the mended RTL
+(838873a, every round comparison a signed 16-bit difference and a flag for a
+shot's first round) with the bench of 328cb49. It caught 26 of 30 over all
+modules and 19 of 20 in control logic, so both bars pass::
+
+    FAIL  mutants      2 of 3 items passed, 2471 s
+            fail pending/*: nothing fails under the pending row qdec:mutants: remove the row
+            note: survivor 2 (all): rtl/top/qdec_sequencer.sv:326: u_sequencer.offer_after_end stuck at 1 ...
+            note: survivor 21 (all): rtl/top/qdec_reset_sync.sv:33: u_core_reset.hold_count[2] inverted ...
+            note: survivor 23 (all): rtl/lib/qdec_clock_gate.sv:9: u_activity.core_enable stuck at 1 ...
+            note: survivor 29 (all): rtl/lib/qdec_sram_64x256.sv:11: u_tile_0.u_window.u_erasure.write stuck at 1 ...
+            note: survivor 92 (control): rtl/tile/qdec_weight.sv:100: 'running && step_last' stuck at 1 ...
+
+Top 19 draws the same operator as before, bit 11 of the west-to-centre gate's
+compare, but the mend widened that pipe by the round-valid flag, so bit 11 is
+now another field, and a proof showed that inverting it changes no output
+(``equivalent`` in ``mutants.csv``); the mutant was replaced by one the bench
+catches. The four survivors
+over all modules and the one in control logic are those argued above. The
+check failed only because the pending row for the top's mutants no longer
+had a miss under it, and the row was removed.

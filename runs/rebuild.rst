@@ -704,3 +704,56 @@ at once to the repair in a new session (``top-eco-route-resume``, FLW-0106:
 1 net routed anew), which ``rebuild-eco1-5`` had run by hand. That repair was
 the step running when this record was written. The round's stamp is written
 only when the round ends, so the run goes on from the first round's repairs.
+
+Rebuild on the round mend (``clean-2``)
+---------------------------------------
+
+``clean-2`` builds both levels again from an empty ``build/`` on the round
+mend (838873a: every round comparison modulo 2^16, the scan ports at the shift
+budget, flat timing's reference and both checks) with the bench's ``wrap``
+run (328cb49). The tile's RTL, constraints and flow are unchanged, so its flow
+ran first from 73c8a9d's sources (``make tile-views FLOW_THREADS=6``), then
+the tile's extraction and ECO (``make tile-eco-done FLOW_THREADS=8
+SIGNOFF_RUN_JOBS=6``) beside the top's flow (``make top-routed
+FLOW_THREADS=8``), and the tile's sign-off once the bench was committed
+(``make signoff-tile SIGNOFF_RUN_JOBS=6 SIGNOFF_RECORD=--record``), since the
+tile's bench runs the top's RTL and bench around it. The steps are those of
+``make -j2 signoff``, started one by one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``clean-1``
+     - ``clean-2``
+   * - tile flow to its views, 6 threads
+     - 2,282 hold buffers after the tree, 0 route violations, 1 h 25 min
+     - the same figures; 1 h 56 min beside a Verilator build and two benches
+   * - tile extraction (``qdec_tile-base``)
+     - hold -1.36 ps at FF, 3 endpoints
+     - the same
+   * - tile ECO, 8 threads
+     - 12 hold buffers, fast hold -1.21 to +3.14 ps
+     - the same; 50 min with the extraction and the views, beside the top's placement
+   * - tile sign-off, ``-j 6``
+     - **SIGNOFF PASS qdec_tile**, 27 checks
+     - **SIGNOFF PASS qdec_tile**, 27 checks, setup +36.7 ps, hold +3.3 ps,
+       mutants 27 of 30 and 16 of 20, with the mended top RTL and the new
+       bench; ``runs/signoff.csv`` unchanged by ``--record``; 60 min
+   * - top's tree and repair
+     - 924 boundary endpoints held to 15 ps more
+     - 1,033 boundary endpoints
+   * - top's global route and its repair
+     - no overflow, 1,014,785 um; setup -82.2 ps before the repair and -89.2 ps after it, at the beat clock gate's enable; hold +1.0 ps
+     - no overflow, 912,753 um (M4 23.6%, M6 23.0% of their resources); 970
+       boundary endpoints held; 1,878 + 52 hold buffers, worst hold +4.83 ps;
+       setup -102.8 ps before the repair and -65.7 ps after it, at one
+       endpoint, the beat clock gate's enable
+       (``u_front/u_syndrome_dist/u_beat_gate/u_cell/ENA``)
+
+The beat gate's enable is ``det_valid`` and ``det_ready`` through one AND
+gate, so its path starts at the input port's budget (500 ps after the
+reference register's clock) and ends at the clock gate, whose clock arrives
+ahead of the registers' mean. It was the worst path of the first rebuild at
+the same stage as well, and -38.0 ps at sign-off's extraction of its route
+(``so-top-base-1``), and the first ECO round's gate step addresses it.

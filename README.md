@@ -19,46 +19,24 @@ input and merge columns, two 133.38 um tile rows, a 60.48 um spine and a
 is the M8 and M9 supply grid over the whole die.
 
 **Status: the tile is signed off, the top is not, and release 1.0 is not
-made.** Both levels are built from the changed RTL by one `make -j2 signoff`
-from an empty `build/` (`clean-1`, 584ce6d; `runs/rebuild.rst`, Clean run),
-since the kept `build/` of the earlier rebuild was lost before its second
-ECO round. The RTL changed for three reasons found by reports and tests: the
-register block's reset handshake (`four-state-3`), the tag and
-operation-code widths behind the tile's `rtl` check, and a microarchitecture
-that decodes a round in 950.5 cycles on average instead of 1,259.1
-(`bench-15`). The tile's port budgets were also split anew.
+made.** The top's RTL now compares every round modulo 2^16 (838873a), so a
+shot of any length decodes (`wrap-2`; the RTL before fails, `wrap-1`). The
+scan ports of chains 0 to 7 take 35% of the 10 ns shift period in every mode,
+with no setup check to `scan_out` in `func`, and flat timing counts its port
+budgets from the register that the top's sign-off resolved and checks setup
+and hold at both corners. Both levels are built again from these sources,
+from an empty `build/` (`clean-2`, `runs/rebuild.rst`, Rebuild on the round
+mend).
 
-- Tile: routed from that RTL, given a hold ECO on sign-off's extraction for
-  three input-port paths that missed by 1.4 ps, and signed off with the
-  bench's twelve runs: **SIGNOFF PASS qdec_tile** in the clean run
-  (`clean-1`), with the same figures as `so-tile-10` (a242bd5) and
-  `so-tile-9` (513612c); the flow repeated `rebuild-tile-2` and `tile-eco-4`
-  exactly at the same thread counts.
-- Top: routed on the rebuilt tile with 0 violations in `clean-1`, which
-  repeated `rebuild-top-3` exactly (no global-route overflow, 1,014,785 um;
-  detailed route in 84 min), and sign-off's extraction of it repeats
-  `so-top-base-1` (setup -38.0 ps at the beat gate's enable, hold -18.0 ps
-  at FF on 142 endpoints), which the first ECO round repairs. That round's
-  route left the same two M6 markers as `rebuild-eco1-4` and went on to its
-  repair in a new session.
-  Its scripted ECO rounds ran once in the earlier `build/`
-  (`rebuild-eco1-2` to `rebuild-eco3-1`); the complete sign-off run on the
-  second round failed the top's port skew at the front's beat-clock
-  registers, which the first round had delayed with their clock gate
-  (`so-top-eco2-full`), and flat timing on the third round failed setup at
-  one scan output, hold at 15 inputs of tile 5 and port skew at tile 0
-  (`flat-eco3`). The rounds now address each of those causes: the gate step
-  copies the enable's gates beside the clock gate; the third round moves
-  station registers off far clock-slew buffers, counts the measured 28 ps a
-  tile clock-pin buffer, holds a buffered tile's inputs to more hold, and,
-  with the fourth, raises the output delay of a port that flat timing reads
-  worse for the setup repair; and a route's markers are repaired in a new
-  session. In the earlier `build/` the first round with these changes read
-  setup +8.3 ps and hold -0.06 ps at FF on one endpoint at sign-off's
-  extraction (`so-top-eco1-2`), and sign-off's `clocks` check passed, port
-  skew 45.2 ps against 50 (`so-top-eco1-clocks`). The four rounds, the top's
-  sign-off, views and the own scripts on the signed-off netlists are still
-  to run in `clean-1`'s `build/`.
+- Tile: its RTL, constraints and flow are unchanged, and its flow, ECO and
+  sign-off repeat `clean-1` exactly: **SIGNOFF PASS qdec_tile** with the
+  changed top RTL and bench (`clean-2`, 328cb49; setup +36.7 ps, hold
+  +3.3 ps, mutants 27 of 30 and 16 of 20).
+- Top: rebuilt on the mended RTL and new constraints (`clean-2`). Global
+  route has no overflow (912,753 um) and, after its repair, one setup miss
+  of -65.7 ps at the beat clock gate's enable, which the first ECO round's
+  gate step addresses, and hold +4.8 ps. Its detailed route, ECO rounds,
+  sign-off, flat timing and views are still to run (see Open).
 
 Until the top is signed off, the top's figures below are those of the earlier
 build (`top-eco4-2`, `so-top-13`, on the RTL of b0701b5) unless a row names a
@@ -71,7 +49,7 @@ estimates. Runs are described in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile clock | 1.0 GHz at SS | sign-off on the ECO'd rebuilt tile: setup +36.7 ps, hold +3.3 ps over all corners and both modes, slew within limits | `clean-1`, 584ce6d, from an empty `build/`; the same as `so-tile-9`, 513612c (flow of `rebuild-tile-2`, fc3a5a6; ECO `tile-eco-4`) |
+| tile clock | 1.0 GHz at SS | sign-off on the ECO'd rebuilt tile: setup +36.7 ps, hold +3.3 ps over all corners and both modes, slew within limits | `clean-2`, 328cb49, from an empty `build/`; the same as `clean-1`, 584ce6d, and `so-tile-9`, 513612c (flow of `rebuild-tile-2`, fc3a5a6; ECO `tile-eco-4`) |
 | top clock | 1.0 GHz at SS | sign-off on the fourth ECO round: setup +5.5 ps at SS, hold +2.8 ps at FF, +4.7 ps at SS, +8.0 ps at TT, in both modes; slew (worst 287.1 ps), clock slew and port skew pass; flat on the joined SPEF: setup +5.5 ps, hold -2.3 ps at FF on one tile-to-station path, port skew passes (worst tile 40.9 ps) | `so-top-13` on `top-eco4-2`, 5cf8f51; `flat-13` |
 | cells per tile | planned about 48,000 (first estimate 24,000); limit setting 96,000 | 48,186 at synthesis, 49,458 logic cells routed with the ECO's buffers, LANES = 8 | `so-tile-9`, `tile-eco-4` |
 | cells of the top's own logic | planned about 44,000 (first estimate 16,000); limit setting 88,000 | 44,219 at synthesis, 57,392 routed with the ECO rounds' buffers | `top-synth-2`, f5bc708; `slvt-top-13` |
@@ -85,10 +63,11 @@ estimates. Runs are described in `runs/`.
 | cycles per round at 2% erasure | at most 1,000 | 950.5 on the RTL (workload paced at one round every 1,000 cycles; mean block 7,604 cycles, slowest 8,311, which the 64-round rings absorb); 1,259.1 on the RTL of record | `bench-15`, 669e1d3; `so-top-main`, aa8bcec |
 | remote access latency | 7 cycles, equal for all tiles | 7 minimum and 7 maximum on each of the eight tiles, on the RTL of record and on the changed RTL | `so-top-main`, aa8bcec; `bench-15`, 669e1d3 |
 | idle to load power | at most 15% | 0.0156 on the routed netlists of `tile-final-4` and the third ECO round's top with both levels' extracted parasitics and propagated clocks at the typical corner (load 170.613 mW, idle 2.655 mW; the tiles' clock trees 72.1 mW under load, none at idle), an estimate; the fourth round's netlist not run | `power-9`, 38c742d |
-| bench on RTL | every run passes, under 40 s | all twelve runs pass at both levels on the changed RTL, 31.8 s (top) and 32.8 s (tile) of CPU time in all | `bench-t1`, `bench-t1-tile`, 8bd9b7f |
+| bench on RTL | every run passes, under 40 s | all twelve runs pass at both levels on the mended RTL with the wrap bench; 47 s and 49 s of wall time beside the flows (54.5 s of CPU time one after the other, 54.2 s with the bench before; 31.8 s on an idle machine in `bench-t1`), so sign-off notes the time | `bench-wrap`, `clean-2` (tile sign-off), 328cb49 |
+| shots past the wrap of the round count | every round comparison modulo 2^16 | the `wrap` run (65,736 rounds at full input rate, events and heralds around round 65,536) passes: every correction word as the model's, the ring hold kept at all 65,673 first beats checked; on the RTL before the mend it fails (196 errors) | `wrap-2`, 838873a; `wrap-1`, 73c8a9d |
 | no control output unknown after reset | four-state run, each reset order | both levels pass with the resets together, each released first, and each alone in mid-transfer | `four-state-8`, 038afbb |
 | coverage | 90% of lines and branches | on the reworked RTL: top 99.5% and 98.7%, tile 99.5% and 98.7% | `fn1`, f881da0; tile again in `so-tile-8` and `so-tile-9` |
-| mutants | 26 of 30, 14 of 20 in control | on the reworked RTL: tile 27 of 30 and 16 of 20; top 25 of 30, a miss, and 19 of 20 (the same in the CI dry run `ci14` with the twelve runs) | `so-tile-9`, 513612c (tile); `mut-top-4`, c1d2101, and `ci14`, 3012281 (top) |
+| mutants | 26 of 30, 14 of 20 in control | on the mended RTL: tile 27 of 30 and 16 of 20; top 26 of 30 and 19 of 20 (25 of 30, a miss, on the reworked RTL before the mend) | `clean-2`, 328cb49 (tile); CI dry run `ci21`, 6f3e574 (top); `mut-top-4`, c1d2101 |
 | scan | every flop on a chain | tile 2 chains of 3,365 (6,730 scan flops), shift simulation passes on the signed-off netlist; top (earlier build) 9 chains with the tiles' (67,463 scan flops), shift passes | `scan-tile-6` on `so-tile-8`; `scan-top-13` on `so-top-13` (fourth ECO round) |
 
 ## Using it
@@ -103,10 +82,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make signoff` | both levels from RTL to GDS, the tile's ECO, the top's four ECO rounds, the sign-off command on each level, the hand-off views, then the own scripts (hours, outside CI). With `-j2` the top's flow and first two ECO rounds run beside the tile's ECO and sign-off. Each sign-off run, ECO round and views folder leaves a stamp and is redone only when what it reads is newer, so a kept `build/` goes on from the step that changed. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` after a change that moves the figures |
 | `make tile-place`, `tile-final`, `tile-views`, `top-place`, `top-final` | the flow into `build/` |
-| `make tile-eco`, `top-eco` | the scripted ECO stage on each routed level, in the flow's `eco` variant; at the top `TOP_ECO_FROM` and `TOP_ECO_VARIANT` run a later round (`eco2`, `eco3`, `eco4`), and `QDEC_ECO_FLAT_HOLD` names flat timing's hold list (`make flat-hold-list`) |
+| `make tile-eco`, `top-eco` | the scripted ECO stage on each routed level, in the flow's `eco` variant; at the top `TOP_ECO_FROM` and `TOP_ECO_VARIANT` run a later round (`eco2`, `eco3`, `eco4`), and `QDEC_ECO_FLAT_HOLD` names flat timing's hold lists (`make flat-hold-list`) |
 | `make views`, `views-tile`, `views-top` | the hand-off views of both levels into `build/views` (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode), then their check |
 | `make pin-order`, `port-budgets` | the routed levels' pins by edge, and each tile port group's side of the period at SS |
-| `make scan-shift`, `flat-timing`, `four-state`, `power-ratio`, `slvt-share`, `latency`, `rtl-random`, `rtl-random-top`, `rtl-random-herald` | the own scripts |
+| `make scan-shift`, `flat-timing`, `four-state`, `power-ratio`, `slvt-share`, `latency`, `rtl-random`, `rtl-random-top`, `rtl-random-herald`, `wrap-run` | the own scripts; `wrap-run` is the bench's run across the wrap of the round count (about 6.4 million cycles, 21 min) |
 | `make cases`, `make cases-check` | regenerate the model's cases, or compare them with the committed ones |
 | `make model` | the three Murphi models and their fault runs (outside CI) |
 
@@ -155,26 +134,43 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 
 ## Open
 
-- The top must be signed off on the rebuilt tile. The clean run `clean-1`
-  (`make -j2 signoff` from an empty `build/`) has signed off the tile and
-  routed the top (2 h 41 min for the top's flow, beside the tile's ECO and
-  sign-off); the top's four ECO rounds, its sign-off, views, flat timing
-  and the own scripts on its netlist are still to run, and `make signoff`
-  has not yet reached its end. The top's ECO rounds take about 1 h 15 min
-  each and its complete sign-off about 2 h 15 min, so the run goes on from
-  its stamps in the kept `build/`. The top's sign-off run of record is still
-  `so-top-13` on the earlier build (SIGNOFF OPEN qdec on mutants, `levels`
-  and the throughput goal).
-- Flat timing on the first run's third ECO round (`flat-eco3`) failed setup by
-  43.5 ps at `scan_out[7]`, hold at FF by 6.0 ps on 15 inputs of tile 5, and
-  port skew at tile 0 (63.3 ps at SS, the station's `syn_kind[1]`, whose
-  clock passed a 52.5 ps clock-slew buffer behind a long leaf wire), against
-  50 ps (the `flat_timing` pending row). The tile's scan outputs leave through
-  2.5 kOhm of wire inside the tile; a buffer at the port inside the tile
-  would remove that cause, at the cost of a tile rebuild. The rounds now
-  running read flat timing's setup list at the output ports, move such
-  registers to a nearer leaf, and hold a buffered tile's inputs to more hold
-  (`round3-trial-1`, `round3-trial-2`); flat timing has not yet run on them.
+- The top must be signed off on the mended RTL. The rebuild `clean-2` has
+  signed off the tile and is routing the top; the top's four ECO rounds, its
+  complete sign-off, flat timing with both checks, views and the own scripts
+  on its netlist (the `wrap` run among them) are still to run, and
+  `make signoff` has not yet reached its end. The top's ECO rounds take
+  about 1 h 15 min each and its complete sign-off about 2 h 15 min, so the
+  run goes on from its stamps in a kept `build/`. The top's sign-off run of
+  record is still `so-top-13` on the earlier build (SIGNOFF OPEN qdec on
+  mutants, `levels` and the throughput goal), on RTL that does not decode
+  past the wrap of the round count.
+- Flat timing has not run with the sign-off reference register and the hold
+  check at SS. On the first rebuild's third ECO round (`flat-eco3`, with the
+  mean over all registers as reference and hold judged at FF alone) it failed
+  setup by 43.5 ps at `scan_out[7]`, which `func` no longer times for setup,
+  hold at FF by 6.0 ps on 15 inputs of tile 5, and port skew at tile 0
+  (63.3 ps at SS against 50 ps, the station's `syn_kind[1]` behind a 52.5 ps
+  clock-slew buffer). The rounds move such registers to a nearer leaf and
+  hold a buffered tile's inputs to more hold (`round3-trial-1`,
+  `round3-trial-2`), and the fourth round now reads the hold lists of both
+  corners.
+- The third round's buffers at resistive tile outputs
+  (`flow/top/tile_pin_buffers.tcl`, `make tile-pin-list`,
+  `scripts/tile_resistive_ports.py` and its cases, `make tile-pin-cases`)
+  served only the tiles' scan outputs and are outside the sign-off flow and
+  CI. They ran in the first rebuild's third round (`rebuild-eco3-1`,
+  eef147c).
+- Global route on the mended top reads -65.7 ps of setup at the beat clock
+  gate's enable (`det_valid` through the gate's enable at the input column)
+  after its repair, where the first rebuild read -89.2 ps at the same stage
+  and -38.0 ps at sign-off's extraction of its route (`rebuild-top-3`,
+  `so-top-base-1`); the first ECO round's gate step copies the enable's
+  gates beside the gate and then adds delay buffers at its clock pin, which
+  move the beat registers against the port-skew bar (85.5 ps in
+  `so-top-eco2-full`, 45.2 ps with the copy in `so-top-eco1-clocks`).
+- The `wrap` run has run on RTL only, with one seed, and the mutants do not
+  run it. The block start and seam-word timing in the interface rest on
+  `probe-1`, a copy of the RTL with printed events that is not kept.
 - The complete sign-off run on the first run's second round
   (`so-top-eco2-full`) read SIGNOFF FAIL qdec: 27 checks passed, `mutants` was
   open on its row, `record` failed only because `runs/signoff.csv` holds the
@@ -188,11 +184,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   new session clears them (`rebuild-eco1-3`, `rebuild-eco1-5`). A blockage
   over the strips in the top's floorplan would remove the cause, at the cost
   of the top's route.
-- Top mutants are 25 of 30 against 26 on the reworked RTL (`mut-top-4`).
-  The five survivors are argued in `runs/mutants.rst` to change no port in any
-  reachable state, or only after 65,528 rounds in one shot. The growth
-  engine's new survivor is caught by a longer `clusters` case. The tile passes
-  both bars.
+- The top's mutants pass both bars only on the CI dry run's draw (`ci21`, 26
+  of 30 and 19 of 20); the top's complete sign-off has not yet drawn them on
+  the mended RTL. The four survivors over all modules are argued in
+  `runs/mutants.rst` to change no port in any reachable state.
 - The paced workload's slowest block takes 8,311 cycles, over the 8,000 of
   one block, which the 64-round rings absorb; the aim of 900 cycles per round
   was not reached (`runs/throughput.rst`).
@@ -202,7 +197,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   resume leaves 8 edges queued, so a join that empties the queue is not
   reached (`probe-t1`).
 - Idle power has not been run on the fourth ECO round's netlist or on any
-  netlist of the changed RTL.
+  netlist of the changed or mended RTL.
 - The ECO reads the parasitics of the nets it changes only as far as they
   still match their pins. A clock buffer added at a register hid its leaf wire
   and so 15.7 ps of hold in the second round; the third round holds such
