@@ -757,3 +757,12 @@ reference register's clock) and ends at the clock gate, whose clock arrives
 ahead of the registers' mean. It was the worst path of the first rebuild at
 the same stage as well, and -38.0 ps at sign-off's extraction of its route
 (``so-top-base-1``), and the first ECO round's gate step addresses it.
+
+Two CI dry runs ran beside the top's detailed route at nice 19: ``ci21``
+(6f3e574) failed only on the pending row of the top's mutants, which then
+passed both bars (``runs/mutants.rst``), and ``ci22`` (2ef8112, the row
+removed) passed in 36 min 11 s. With them and the tile's views the detailed
+route's first pass took about 45 minutes and left 25,247 markers, the second
+4,467 and the third 3,390. The route was in its fourth pass, 2 h after it
+started, when this record was written; the session's stop ends it, so a
+later run starts the route stage again.

@@ -35,8 +35,10 @@ mend).
 - Top: rebuilt on the mended RTL and new constraints (`clean-2`). Global
   route has no overflow (912,753 um) and, after its repair, one setup miss
   of -65.7 ps at the beat clock gate's enable, which the first ECO round's
-  gate step addresses, and hold +4.8 ps. Its detailed route, ECO rounds,
-  sign-off, flat timing and views are still to run (see Open).
+  gate step addresses, and hold +4.8 ps. Its detailed route was in its
+  fourth pass when this was written (25,247, 4,467 and 3,390 markers after
+  the first three, beside two CI dry runs), and its ECO rounds, sign-off,
+  flat timing and views are still to run (see Open).
 
 Until the top is signed off, the top's figures below are those of the earlier
 build (`top-eco4-2`, `so-top-13`, on the RTL of b0701b5) unless a row names a
@@ -135,7 +137,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 ## Open
 
 - The top must be signed off on the mended RTL. The rebuild `clean-2` has
-  signed off the tile and is routing the top; the top's four ECO rounds, its
+  signed off the tile and was in the top's detailed route; the top's four ECO rounds, its
   complete sign-off, flat timing with both checks, views and the own scripts
   on its netlist (the `wrap` run among them) are still to run, and
   `make signoff` has not yet reached its end. The top's ECO rounds take
@@ -207,8 +209,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   missed by 4.8 ps at sign-off (`so-top-eco1-1`). Only sign-off's figures
   stand for the ECO'd top.
 - CI takes 28 to 30 minutes on an otherwise idle machine (`ci14`, 29 min
-  45 s), and 31 min beside the tile's flow at 6 threads (`ci20`), against the
-  aim of 20. The top's mutants are the longest step (a
+  45 s), 31 min beside the tile's flow at 6 threads (`ci20`) and 36 min beside
+  the top's detailed route (`ci22`), against the aim of 20. The top's mutants are the longest step (a
   Verilator build of the mutated top of about 9 minutes, then 30 mutant
   benches), beside the tile's mutants and the tile's flow through global
   placement, which together keep the machine's 15 cores busy.
