@@ -763,6 +763,7 @@ Two CI dry runs ran beside the top's detailed route at nice 19: ``ci21``
 passed both bars (``runs/mutants.rst``), and ``ci22`` (2ef8112, the row
 removed) passed in 36 min 11 s. With them and the tile's views the detailed
 route's first pass took about 45 minutes and left 25,247 markers, the second
-4,467 and the third 3,390. The route was in its fourth pass, 2 h after it
-started, when this record was written; the session's stop ends it, so a
-later run starts the route stage again.
+4,467 and the third 3,390, and the route then went to 195, 16, 2 and 0
+markers. It ended with 0 violations and 817,345 um of wire in 2 h 11 min
+(``make top-routed``, RC 0). The final stage, the extraction and the ECO
+rounds are still to run.

@@ -35,10 +35,10 @@ mend).
 - Top: rebuilt on the mended RTL and new constraints (`clean-2`). Global
   route has no overflow (912,753 um) and, after its repair, one setup miss
   of -65.7 ps at the beat clock gate's enable, which the first ECO round's
-  gate step addresses, and hold +4.8 ps. Its detailed route was in its
-  fourth pass when this was written (25,247, 4,467 and 3,390 markers after
-  the first three, beside two CI dry runs), and its ECO rounds, sign-off,
-  flat timing and views are still to run (see Open).
+  gate step addresses, and hold +4.8 ps. Its detailed route ended with 0
+  violations (817,345 um; 25,247, 4,467, 3,390, 195, 16, 2 and 0 markers
+  after its passes, 2 h 11 min beside two CI dry runs). Its final stage, ECO
+  rounds, sign-off, flat timing and views are still to run (see Open).
 
 Until the top is signed off, the top's figures below are those of the earlier
 build (`top-eco4-2`, `so-top-13`, on the RTL of b0701b5) unless a row names a
@@ -137,7 +137,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 ## Open
 
 - The top must be signed off on the mended RTL. The rebuild `clean-2` has
-  signed off the tile and was in the top's detailed route; the top's four ECO rounds, its
+  signed off the tile and routed the top with 0 violations; the top's four ECO rounds, its
   complete sign-off, flat timing with both checks, views and the own scripts
   on its netlist (the `wrap` run among them) are still to run, and
   `make signoff` has not yet reached its end. The top's ECO rounds take
