@@ -46,7 +46,7 @@ latency-function: function-top
 	$(MAKE) latency LATENCY_LOG=build/function-top/bench/run.test=workload.log
 
 # The own scan and latency scripts on their small passing and failing cases
-own-cases: scan-shift-cases latency-cases four-state-bad flat-spef-cases flat-reference-cases views-cases
+own-cases: scan-shift-cases scan-paths-cases latency-cases four-state-bad flat-spef-cases flat-reference-cases views-cases
 
 # The resistive-port finder on the joiner's hand-written tile (three outputs of 5 ohm each): all
 # three over 4 ohm, none over 10, and the same file without its port section must fail. The
@@ -228,7 +228,7 @@ $(VIEWS_TOP)/views.done: $(SO)/qdec/signoff.done $(VIEWS_TILE)/views.done
 	$(MAKE) --no-print-directory views-top
 	touch $@
 
-own-checks: scan-shift flat-timing four-state power-ratio latency-netlist slvt-share latency rtl-random rtl-random-top wrap-run
+own-checks: scan-shift scan-paths flat-timing four-state power-ratio latency-netlist slvt-share latency rtl-random rtl-random-top wrap-run
 
 clean:
 	rm -rf build/*

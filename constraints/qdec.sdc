@@ -102,15 +102,16 @@ set_output_delay {*}$apb_outside -max $scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
 
 if {$mode ne "shift"} {
-  # The tester samples scan_out only while scan_en is high, at the shift clock, and in func
-  # scan_en is 0 by case analysis. We drop the setup check of chains 0 to 7 against the core
-  # period and keep their hold check.
-  set_false_path -setup -to $core_scan_out
-}
-if {$mode eq "flow"} {
-  # The flow leaves scan_en free, so scan_in reaches the first flip-flop of each chain. In func
-  # it reaches no register, and in shift it is timed at the shift period.
+  # Chains 0 to 7 shift only in shift mode, where these ports are timed at the shift period.
+  # In func scan_en is 0 by case analysis, so every flip-flop that scan_in reaches takes its D
+  # input and none captures scan_in: scripts/scan_paths.py shows on the routed netlists that
+  # each of these inputs reaches only scan inputs of scan flip-flops whose scan enable is
+  # scan_en through buffers. The tester samples scan_out only while scan_en is high, at the
+  # shift clock. We drop both ends' setup checks against the core period and keep their hold
+  # checks. The flow, which leaves scan_en free, takes the same exceptions, since shift is
+  # timed at its own period.
   set_false_path -setup -from $core_scan_in
+  set_false_path -setup -to $core_scan_out
 }
 
 set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]

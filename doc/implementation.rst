@@ -590,6 +590,17 @@ period in both directions, and hold is dropped there. No clock groups are used,
 so every crossing keeps a bound. When the tiles are timed flat, the same 10%
 derate is put on their SRAMs.
 
+Outside ``shift``, the setup checks from ``scan_in[0]`` to ``scan_in[7]`` and to
+``scan_out[0]`` to ``scan_out[7]`` are dropped and their hold checks kept.
+Those chains shift only in ``shift``, where the ports are timed at the 10 ns
+shift period. In ``func`` ``scan_en`` is 0 by case analysis, so every flip-flop
+that a scan input reaches takes its ``D`` input; ``make scan-paths`` shows on
+the routed netlists that each of those inputs reaches only ``SI`` pins of scan
+flip-flops whose ``SE`` is ``scan_en`` through buffers (the verification notes,
+*Scan paths outside shift*). The tester samples ``scan_out`` only while
+``scan_en`` is high (the integration notes, *Port budgets*). The flow, which
+leaves ``scan_en`` free, takes the same two exceptions.
+
 Flat timing
 -----------
 

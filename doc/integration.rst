@@ -352,8 +352,9 @@ may ask for no hold time on an output beyond it. Every input is assumed to be
 driven by a BUFx2_ASAP7_75t_L and every output to carry 10 fF. The same
 budgets apply in ``shift``, against ``shift_clk``. The scan ports get 35% of
 the 10 ns shift period in both modes. The tester must sample ``scan_out`` only
-while ``scan_en`` is high, so in ``func`` the outputs of chains 0 to 7 keep
-their hold check and have no setup check against the core period.
+while ``scan_en`` is high, and in ``func`` ``scan_en`` is low, so no register
+takes ``scan_in``. In ``func`` the inputs and outputs of chains 0 to 7 therefore
+keep their hold check and have no setup check against the core period.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +405,12 @@ their hold check and have no setup check against the core period.
      - ``pclk``
      - 4,000
      - APB master
-   * - ``scan_in[7:0]``, ``scan_en``
+   * - ``scan_in[7:0]``
+     - in
+     - ``clk``
+     - 3,500, hold only in ``func``
+     - tester
+   * - ``scan_en``
      - in
      - ``clk``
      - 3,500

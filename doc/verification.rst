@@ -979,6 +979,41 @@ The tile took about 2 minutes and the top about 14, mostly in Verilator's
 translation. Sign-off has not written routed netlists yet, so ``make
 scan-shift`` has not run on them.
 
+Scan paths outside shift
+------------------------
+
+The top's SDC drops the setup check from ``scan_in[0]`` to ``scan_in[7]``
+outside ``shift`` (*Exceptions at the top* in the implementation notes). That
+exception is true when no register can capture those inputs while ``scan_en``
+is 0, as case analysis holds it in ``func``. ``scripts/scan_paths.py`` shows it
+on the stitched netlists: from each of the eight inputs it follows every load
+through buffers, inverters and module ports, and fails unless each load is the
+``SI`` pin of a scan flip-flop, whose ``SE`` pin it then walks back through
+buffers, inverters and module ports to the ``scan_en`` port with an even
+number of inverters. Any other load (a gate, a ``D`` pin, an output port), an
+``SE`` pin driven otherwise, and an input that reaches no scan flip-flop fail.
+``make scan-paths`` runs it on sign-off's netlists of both levels, in ``make
+signoff``'s own checks. ``make scan-paths-cases``, in ``make check``, runs it on
+the intact shift case, which passes, and on three hand-written copies of it,
+each of which fails: ``scan_in[1]`` also reaching a ``D`` pin through an AND
+gate (``scan_paths_capture.v``), ``scan_in[0]`` entering a block whose first
+flip-flop takes ``SE`` from another input (``scan_paths_select.v``), and an
+``SE`` pin behind an inverter (``scan_paths_inverted.v``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - run
+     - netlist
+     - result
+   * - ``scan-paths-1``
+     - the routed top before its ECO rounds (``qdec-base`` extraction's ``layout/final.v``) with the signed-off tile
+     - pass: each input reaches one scan input, of a top flip-flop, selected by ``scan_en``; 32 s
+   * - ``scan-paths-cases-1``
+     - the four cases
+     - pass, then the three failures, as intended
+
 RTL against the routed tile
 ---------------------------
 

@@ -27,3 +27,24 @@ scan-shift-cases:
 	$(SCAN_CASE) --netlist tests/cases/scan_shift_pass.v --work $(SCAN_WORK)/case_pass
 	! $(SCAN_CASE) --netlist tests/cases/scan_shift_cut.v --work $(SCAN_WORK)/case_cut
 	! $(SCAN_CASE) --netlist tests/cases/scan_shift_gate.v --work $(SCAN_WORK)/case_gate
+
+# The scan inputs whose setup check the top's SDC drops outside shift mode reach only scan
+# inputs selected by scan_en (scripts/scan_paths.py), on the stitched netlists
+SCAN_PATHS = $(PYTHON) scripts/scan_paths.py --port scan_in --enable scan_en
+
+.PHONY: scan-paths scan-paths-cases
+
+scan-paths:
+	$(SCAN_PATHS) --top qdec --bits 0-7 --netlist $(SCAN_TILE_NETLIST) --netlist $(SCAN_TOP_NETLIST) \
+	  --work $(SCAN_WORK)/paths
+
+# The shift case's netlist must pass; a scan input that also reaches a D pin, a scan enable
+# taken from another input and one taken through an inverter must each fail
+scan-paths-cases:
+	$(SCAN_PATHS) --top scan_case --bits 0-1 --netlist tests/cases/scan_shift_pass.v --work $(SCAN_WORK)/paths_pass
+	for bad in capture select inverted; do \
+	  ! $(SCAN_PATHS) --top scan_case --bits 0-1 --netlist tests/cases/scan_paths_$$bad.v \
+	    --work $(SCAN_WORK)/paths_$$bad > $(SCAN_WORK)/paths_$$bad.log 2>&1 || exit 1; \
+	  cat $(SCAN_WORK)/paths_$$bad.log; \
+	  grep -q '^SCAN PATHS FAIL' $(SCAN_WORK)/paths_$$bad.log || exit 1; \
+	done
