@@ -765,5 +765,97 @@ removed) passed in 36 min 11 s. With them and the tile's views the detailed
 route's first pass took about 45 minutes and left 25,247 markers, the second
 4,467 and the third 3,390, and the route then went to 195, 16, 2 and 0
 markers. It ended with 0 violations and 817,345 um of wire in 2 h 11 min
-(``make top-routed``, RC 0). The final stage, the extraction and the ECO
-rounds are still to run.
+(``make top-routed``, RC 0).
+
+The top's rounds on the round mend (``clean-2``, continued)
+-----------------------------------------------------------
+
+The same ``build/`` went on with ``make -j2 signoff FLOW_THREADS=8
+SIGNOFF_RUN_JOBS=6 SIGNOFF_RECORD=--record`` (faa41fe, then 8b3bb4e for the
+constraint below): the top's final stage, the routed top's extraction, and
+the ECO rounds. The tile's sign-off stamp was older than the commit that
+removed the top's mutants row from ``signoff/pending``, which holds no row of
+the tile, so the stamp was renewed by hand before the start and the tile's
+sign-off was not repeated then.
+
+``so-top-base-2`` (``--only parasitics,slack`` on the routed top) read setup
+-3.004 ns at SS in ``func`` from ``scan_in[3]`` to
+``u_merge/slot_data[419]$_DFFE_PP_/SI``, 9 endpoints, the first flip-flop of
+each chain behind ``scan_in[0]`` to ``scan_in[7]``. Those ports took the
+3,500 ps shift budget against the 1 ns core period, and only the flow's mode
+dropped their setup check. 8b3bb4e drops it outside ``shift``, as for
+``scan_out``, with the netlist proof of ``make scan-paths``
+(``doc/verification.rst``, Scan paths outside shift; ``scan-paths-1`` on this
+extraction's netlist: each of the eight inputs reaches one ``SI`` pin, whose
+``SE`` is ``scan_en`` through buffers). The flow's mode has the same two
+exceptions as before, so the rounds are unchanged by it. On the new
+constraints the ``sdc``, ``constrained`` and ``exceptions`` checks pass on the
+routed top (``so-top-sdc-1``, 16 min). Apart from the scan inputs the
+extraction read hold -15.5 ps at FF (199 endpoints) and -5.7 ps at TT (16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - repairs (the round's own log)
+     - route
+     - sign-off extraction after it
+   * - first (``clean2-eco1``)
+     - before: setup -13.8 ps, hold -15.5 ps; the beat gate's enable copied
+       beside the gate (enable slack 84.9 ps, no delay buffer at its clock
+       pin); 673 boundary endpoints held to 15 ps more; 1,458, 345, 10 and 1
+       hold buffers in four passes; 27 drivers upsized for slew; after:
+       setup +19.0 ps, hold +5.0 ps; 1,883 new cells
+     - 3,122 nets and 11,121 scan nets anew; 13,103, 775, 482, 5 and 0
+       markers, 97 min
+     - ``so-top-eco1-3``: setup +4.9 ps (``det_valid`` to
+       ``u_front/syn_wake[5]``), hold -6.2 ps at FF on 4 endpoints
+       (``port_beat[0]`` to ``beat_index[0]`` in the front's distributor)
+   * - second (``clean2-eco2``)
+     - 18 boundary endpoints; 35 and 9 hold buffers; 2 drivers upsized;
+       after: setup +4.8 ps, hold +5.1 ps; 44 new cells
+     - 84 nets; 347, 99, 98, 7, 7 and 0 markers, 77 min beside two sign-off
+       runs
+     - ``so-top-eco2-2``: every slack item passes, setup +4.4 ps, hold
+       +4.8 ps
+   * - third (``clean2-eco3``)
+     - flat setup list of 3 endpoints (none an output port); 3 registers moved
+       off clock-slew buffers to a nearer leaf; delay buffers at the tiles'
+       clock pins for the flat port skew below (2, 3, 1, 1, 2, 2, 0 and 1 for
+       tiles 0 to 7), with each such tile's 281 input pins held to 25 ps more
+       hold; 398 boundary endpoints; 905, 468 and 14 hold buffers; after:
+       setup +4.4 ps, hold +5.0 ps; 1,399 new cells
+     - 1,887 nets
+     -
+
+The complete sign-off run of the first round (``so-top-eco1-full``,
+``signoff run signoff/qdec.toml -D top=eco -j 6 --out
+build/signoff/qdec-full-eco``, 8b3bb4e, not recorded, beside the second
+round) passes clocks (the port skew that failed the first rebuild's second
+round), lvs, routing, ir, gatesim (24 of 24), bench (16 of 16), coverage, rtl,
+mutants (26 of 30, 19 of 20 in control logic), power, sdc, constrained, exceptions, macros, grid, placement,
+structure, design, crossings, equiv and corners. It fails slack on that
+round's four hold misses, and electrical on one slew at SS,
+``g_spine[4].u_station/_1058_/Y`` at 381.3 ps against 320, an INVx1 into
+tile 4's ``seq_mirror_data[3]`` (29.6 fF, 1.19 kOhm in one segment). The
+second round made that driver an INVx2 (its database, read in a probe). A
+probe session read the same 381.3 ps with one corner loaded and with the
+round's two.
+
+Flat timing on the second round (``flat-clean2-eco2``, the third round's
+``make flat-setup-list`` on ``so-top-eco2-2`` and the tile's sign-off,
+8b3bb4e) counted its port budgets from the top's sign-off reference register
+at SS and passed setup (+4.4 ps, the same three ``syn_wake`` endpoints as
+sign-off) and hold at SS (+15.5 ps). It failed port skew at three tiles: tile
+0 126.4 ps (the station's ``syn_valid``, which sat on a clock-slew buffer
+96.6 um from its leaf), tile 4 85.3 ps and tile 1 64.6 ps, against 50 ps.
+The tiles' port registers are clocked 15 to 97 ps ahead of their stations'
+(mean 588.5 to 669.9 ps against 683.2 to 686.1 ps), which the third round's
+clock-pin buffers take up.
+
+Committing 8b3bb4e made the tile's sign-off stamp older than its inputs
+again (the top's SDC and the new test cases are among them), so the same
+``make`` ran the tile's sign-off again beside the third round
+(``so-tile-11``): **SIGNOFF PASS qdec_tile**, 27 checks, setup +36.7 ps,
+hold +3.3 ps, mutants 27 of 30 and 16 of 20, the figures of ``clean-2``;
+``runs/signoff.csv`` is unchanged by ``--record``.

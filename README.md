@@ -22,7 +22,7 @@ is the M8 and M9 supply grid over the whole die.
 made.** The top's RTL now compares every round modulo 2^16 (838873a), so a
 shot of any length decodes (`wrap-2`; the RTL before fails, `wrap-1`). The
 scan ports of chains 0 to 7 take 35% of the 10 ns shift period in every mode,
-with no setup check to `scan_out` in `func`, and flat timing counts its port
+with no setup check to `scan_out` or from `scan_in` in `func`, and flat timing counts its port
 budgets from the register that the top's sign-off resolved and checks setup
 and hold at both corners. Both levels are built again from these sources,
 from an empty `build/` (`clean-2`, `runs/rebuild.rst`, Rebuild on the round
@@ -32,13 +32,24 @@ mend).
   sign-off repeat `clean-1` exactly: **SIGNOFF PASS qdec_tile** with the
   changed top RTL and bench (`clean-2`, 328cb49; setup +36.7 ps, hold
   +3.3 ps, mutants 27 of 30 and 16 of 20).
-- Top: rebuilt on the mended RTL and new constraints (`clean-2`). Global
-  route has no overflow (912,753 um) and, after its repair, one setup miss
-  of -65.7 ps at the beat clock gate's enable, which the first ECO round's
-  gate step addresses, and hold +4.8 ps. Its detailed route ended with 0
-  violations (817,345 um; 25,247, 4,467, 3,390, 195, 16, 2 and 0 markers
-  after its passes, 2 h 11 min beside two CI dry runs). Its final stage, ECO
-  rounds, sign-off, flat timing and views are still to run (see Open).
+- Top: rebuilt on the mended RTL and new constraints (`clean-2`). Its route
+  ended with 0 violations (817,345 um). Sign-off's extraction of it failed
+  setup by 3.0 ns from `scan_in[0..7]`, which took the shift budget against
+  the core period in `func`; outside shift those inputs now keep only their
+  hold check too (8b3bb4e), with a netlist proof (`make scan-paths`,
+  `scan-paths-1`). After the second ECO round every slack item passes at
+  sign-off's extraction (setup +4.4 ps, hold +4.8 ps, `so-top-eco2-2`), and a
+  complete sign-off run of the first round passes every check but slack
+  (four hold endpoints, -6.2 ps, which the second round mends) and
+  electrical (one slew, 381.3 ps against 320, a driver that the second round
+  upsized), with drc not yet at its end (`so-top-eco1-full`). Flat timing on
+  the second round passes setup and hold at SS and fails port skew at tiles
+  0, 1 and 4 (126.4, 64.6 and 85.3 ps against 50), which the third round's
+  tile clock-pin buffers address (`flat-clean2-eco2`). The third and fourth
+  rounds, the top's complete sign-off, flat timing's fast session, the views
+  and the own scripts on its netlist are still to run (see Open;
+  `runs/rebuild.rst`, The top's rounds on the round mend). The tile's
+  sign-off ran again on 8b3bb4e with the same figures (`so-tile-11`).
 
 Until the top is signed off, the top's figures below are those of the earlier
 build (`top-eco4-2`, `so-top-13`, on the RTL of b0701b5) unless a row names a
@@ -51,7 +62,7 @@ estimates. Runs are described in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile clock | 1.0 GHz at SS | sign-off on the ECO'd rebuilt tile: setup +36.7 ps, hold +3.3 ps over all corners and both modes, slew within limits | `clean-2`, 328cb49, from an empty `build/`; the same as `clean-1`, 584ce6d, and `so-tile-9`, 513612c (flow of `rebuild-tile-2`, fc3a5a6; ECO `tile-eco-4`) |
+| tile clock | 1.0 GHz at SS | sign-off on the ECO'd rebuilt tile: setup +36.7 ps, hold +3.3 ps over all corners and both modes, slew within limits | `so-tile-11`, 8b3bb4e, and `clean-2`, 328cb49, from an empty `build/`; the same as `clean-1`, 584ce6d, and `so-tile-9`, 513612c (flow of `rebuild-tile-2`, fc3a5a6; ECO `tile-eco-4`) |
 | top clock | 1.0 GHz at SS | sign-off on the fourth ECO round: setup +5.5 ps at SS, hold +2.8 ps at FF, +4.7 ps at SS, +8.0 ps at TT, in both modes; slew (worst 287.1 ps), clock slew and port skew pass; flat on the joined SPEF: setup +5.5 ps, hold -2.3 ps at FF on one tile-to-station path, port skew passes (worst tile 40.9 ps) | `so-top-13` on `top-eco4-2`, 5cf8f51; `flat-13` |
 | cells per tile | planned about 48,000 (first estimate 24,000); limit setting 96,000 | 48,186 at synthesis, 49,458 logic cells routed with the ECO's buffers, LANES = 8 | `so-tile-9`, `tile-eco-4` |
 | cells of the top's own logic | planned about 44,000 (first estimate 16,000); limit setting 88,000 | 44,219 at synthesis, 57,392 routed with the ECO rounds' buffers | `top-synth-2`, f5bc708; `slvt-top-13` |
@@ -69,7 +80,7 @@ estimates. Runs are described in `runs/`.
 | shots past the wrap of the round count | every round comparison modulo 2^16 | the `wrap` run (65,736 rounds at full input rate, events and heralds around round 65,536) passes: every correction word as the model's, the ring hold kept at all 65,673 first beats checked; on the RTL before the mend it fails (196 errors) | `wrap-2`, 838873a; `wrap-1`, 73c8a9d |
 | no control output unknown after reset | four-state run, each reset order | both levels pass with the resets together, each released first, and each alone in mid-transfer | `four-state-8`, 038afbb |
 | coverage | 90% of lines and branches | on the reworked RTL: top 99.5% and 98.7%, tile 99.5% and 98.7% | `fn1`, f881da0; tile again in `so-tile-8` and `so-tile-9` |
-| mutants | 26 of 30, 14 of 20 in control | on the mended RTL: tile 27 of 30 and 16 of 20; top 26 of 30 and 19 of 20 (25 of 30, a miss, on the reworked RTL before the mend) | `clean-2`, 328cb49 (tile); CI dry run `ci21`, 6f3e574 (top); `mut-top-4`, c1d2101 |
+| mutants | 26 of 30, 14 of 20 in control | on the mended RTL: tile 27 of 30 and 16 of 20; top 26 of 30 and 19 of 20 (25 of 30, a miss, on the reworked RTL before the mend) | `clean-2`, 328cb49, and `so-tile-11`, 8b3bb4e (tile); CI dry run `ci21`, 6f3e574, and `so-top-eco1-full`, 8b3bb4e (top); `mut-top-4`, c1d2101 |
 | scan | every flop on a chain | tile 2 chains of 3,365 (6,730 scan flops), shift simulation passes on the signed-off netlist; top (earlier build) 9 chains with the tiles' (67,463 scan flops), shift passes | `scan-tile-6` on `so-tile-8`; `scan-top-13` on `so-top-13` (fourth ECO round) |
 
 ## Using it
@@ -87,7 +98,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 | `make tile-eco`, `top-eco` | the scripted ECO stage on each routed level, in the flow's `eco` variant; at the top `TOP_ECO_FROM` and `TOP_ECO_VARIANT` run a later round (`eco2`, `eco3`, `eco4`), and `QDEC_ECO_FLAT_HOLD` names flat timing's hold lists (`make flat-hold-list`) |
 | `make views`, `views-tile`, `views-top` | the hand-off views of both levels into `build/views` (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode), then their check |
 | `make pin-order`, `port-budgets` | the routed levels' pins by edge, and each tile port group's side of the period at SS |
-| `make scan-shift`, `flat-timing`, `four-state`, `power-ratio`, `slvt-share`, `latency`, `rtl-random`, `rtl-random-top`, `rtl-random-herald`, `wrap-run` | the own scripts; `wrap-run` is the bench's run across the wrap of the round count (about 6.4 million cycles, 21 min) |
+| `make scan-shift`, `scan-paths`, `flat-timing`, `four-state`, `power-ratio`, `slvt-share`, `latency`, `rtl-random`, `rtl-random-top`, `rtl-random-herald`, `wrap-run` | the own scripts; `wrap-run` is the bench's run across the wrap of the round count (about 6.4 million cycles, 21 min) |
 | `make cases`, `make cases-check` | regenerate the model's cases, or compare them with the committed ones |
 | `make model` | the three Murphi models and their fault runs (outside CI) |
 
@@ -137,58 +148,51 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 ## Open
 
 - The top must be signed off on the mended RTL. The rebuild `clean-2` has
-  signed off the tile and routed the top with 0 violations; the top's four ECO rounds, its
-  complete sign-off, flat timing with both checks, views and the own scripts
-  on its netlist (the `wrap` run among them) are still to run, and
-  `make signoff` has not yet reached its end. The top's ECO rounds take
-  about 1 h 15 min each and its complete sign-off about 2 h 15 min, so the
-  run goes on from its stamps in a kept `build/`. The top's sign-off run of
+  signed off the tile and run the top's first two ECO rounds; the third and
+  fourth rounds, the top's complete sign-off, flat timing with both checks
+  on the fourth round, views and the own scripts on its netlist (the `wrap`
+  run among them) are still to run, and `make signoff` has not yet reached
+  its end. The top's ECO rounds take 1 h 15 min to 1 h 45 min each with their
+  extraction and its complete sign-off about 2 h 15 min, so the run goes on
+  from its stamps in a kept `build/`. The top's sign-off run of
   record is still `so-top-13` on the earlier build (SIGNOFF OPEN qdec on
   mutants, `levels` and the throughput goal), on RTL that does not decode
   past the wrap of the round count.
-- Flat timing has not run with the sign-off reference register and the hold
-  check at SS. On the first rebuild's third ECO round (`flat-eco3`, with the
-  mean over all registers as reference and hold judged at FF alone) it failed
-  setup by 43.5 ps at `scan_out[7]`, which `func` no longer times for setup,
-  hold at FF by 6.0 ps on 15 inputs of tile 5, and port skew at tile 0
-  (63.3 ps at SS against 50 ps, the station's `syn_kind[1]` behind a 52.5 ps
-  clock-slew buffer). The rounds move such registers to a nearer leaf and
-  hold a buffered tile's inputs to more hold (`round3-trial-1`,
-  `round3-trial-2`), and the fourth round now reads the hold lists of both
-  corners.
+- Flat timing has run with the sign-off reference register and the hold
+  check at SS only on the second round, and its slow session only
+  (`flat-clean2-eco2`): setup +4.4 ps, hold at SS +15.5 ps, and port skew
+  fails at tile 0 (126.4 ps, the station's `syn_valid` on a clock-slew buffer
+  96.6 um from its leaf), tile 4 (85.3 ps) and tile 1 (64.6 ps), against
+  50 ps. The tiles' port registers are clocked 15 to 97 ps ahead of their
+  stations'. The third round moves three registers off clock-slew buffers,
+  puts 12 delay buffers at seven tiles' clock pins and holds those tiles'
+  inputs to 25 ps more hold; its result is not yet measured. The fast
+  session has not run on this rebuild.
 - The third round's buffers at resistive tile outputs
   (`flow/top/tile_pin_buffers.tcl`, `make tile-pin-list`,
   `scripts/tile_resistive_ports.py` and its cases, `make tile-pin-cases`)
   served only the tiles' scan outputs and are outside the sign-off flow and
   CI. They ran in the first rebuild's third round (`rebuild-eco3-1`,
   eef147c).
-- Global route on the mended top reads -65.7 ps of setup at the beat clock
+- Global route on the mended top read -65.7 ps of setup at the beat clock
   gate's enable (`det_valid` through the gate's enable at the input column)
-  after its repair, where the first rebuild read -89.2 ps at the same stage
-  and -38.0 ps at sign-off's extraction of its route (`rebuild-top-3`,
-  `so-top-base-1`); the first ECO round's gate step copies the enable's
-  gates beside the gate and then adds delay buffers at its clock pin, which
-  move the beat registers against the port-skew bar (85.5 ps in
-  `so-top-eco2-full`, 45.2 ps with the copy in `so-top-eco1-clocks`).
+  after its repair. The first ECO round's gate step copied the enable's gates
+  beside the gate (enable slack 84.9 ps, no delay buffer at its clock pin),
+  and the complete run of that round passes `clocks` (`so-top-eco1-full`).
+  The worst setup at sign-off is now +4.4 ps, `det_valid` to the front's
+  `syn_wake` registers (`so-top-eco2-2`).
 - The `wrap` run has run on RTL only, with one seed, and the mutants do not
   run it. The block start and seam-word timing in the interface rest on
   `probe-1`, a copy of the RTL with printed events that is not kept.
-- The complete sign-off run on the first run's second round
-  (`so-top-eco2-full`) read SIGNOFF FAIL qdec: 27 checks passed, `mutants` was
-  open on its row, `record` failed only because `runs/signoff.csv` holds the
-  earlier build's top figures, and `clocks` failed on port skew at the beat-
-  clock registers (85.5 ps against 50). With the gate step's enable copy, the
-  rerun's first round passes `clocks` at 45.2 ps (`so-top-eco1-clocks`); the
-  margin there is 4.8 ps.
 - The ECO's first route in each run of the first round left two M6 markers
   between a hold buffer's net and tile 7's obstruction in the 0.463 um strip
   that the tile's abstract leaves free inside its west edge; a repair in a
   new session clears them (`rebuild-eco1-3`, `rebuild-eco1-5`). A blockage
   over the strips in the top's floorplan would remove the cause, at the cost
   of the top's route.
-- The top's mutants pass both bars only on the CI dry run's draw (`ci21`, 26
-  of 30 and 19 of 20); the top's complete sign-off has not yet drawn them on
-  the mended RTL. The four survivors over all modules are argued in
+- The top's mutants pass both bars on the mended RTL in the CI dry runs
+  (`ci21`, 26 of 30 and 19 of 20) and in the complete run of the first round
+  (`so-top-eco1-full`, the same counts); the top's sign-off of record has not yet drawn them. The four survivors over all modules are argued in
   `runs/mutants.rst` to change no port in any reachable state.
 - The paced workload's slowest block takes 8,311 cycles, over the 8,000 of
   one block, which the 64-round rings absorb; the aim of 900 cycles per round
