@@ -834,13 +834,20 @@ build/signoff/qdec-full-eco``, 8b3bb4e, not recorded, beside the second
 round) passes clocks (the port skew that failed the first rebuild's second
 round), lvs, routing, ir, gatesim (24 of 24), bench (16 of 16), coverage, rtl,
 mutants (26 of 30, 19 of 20 in control logic), power, sdc, constrained, exceptions, macros, grid, placement,
-structure, design, crossings, equiv and corners. It fails slack on that
+structure, design, crossings, equiv, corners, drc (the deck on 456 of the
+die's 2,278 windows), levels and goals. It ended in 2 h 49 min with
+**SIGNOFF FAIL qdec**, 27 checks passed: it fails ``record``, since
+``runs/signoff.csv`` still holds the earlier build's top figures (1,259.1
+cycles per round and 113.01 mW against 950.5 and 103.93 mW here, 8 exceptions
+against 10, and no ``frame_reads`` figures), slack on that
 round's four hold misses, and electrical on one slew at SS,
 ``g_spine[4].u_station/_1058_/Y`` at 381.3 ps against 320, an INVx1 into
 tile 4's ``seq_mirror_data[3]`` (29.6 fF, 1.19 kOhm in one segment). The
-second round made that driver an INVx2 (its database, read in a probe). A
-probe session read the same 381.3 ps with one corner loaded and with the
-round's two.
+second round's repair_design resized it to an INVx2 (``RSZ-0039``, one
+instance, ahead of the round's own slew step, which swapped two more
+drivers); a probe session read the driver's master in that round's database,
+and read the same 381.3 ps on the first round's parasitics with one corner
+loaded, as sign-off does, and with the round's two.
 
 Flat timing on the second round (``flat-clean2-eco2``, the third round's
 ``make flat-setup-list`` on ``so-top-eco2-2`` and the tile's sign-off,

@@ -42,7 +42,9 @@ mend).
   complete sign-off run of the first round passes every check but slack
   (four hold endpoints, -6.2 ps, which the second round mends) and
   electrical (one slew, 381.3 ps against 320, a driver that the second round
-  upsized), with drc not yet at its end (`so-top-eco1-full`). Flat timing on
+  upsized), and `record`, since `runs/signoff.csv` holds the earlier build's
+  top figures (`so-top-eco1-full`: SIGNOFF FAIL qdec, 27 checks pass, drc
+  among them). Flat timing on
   the second round passes setup and hold at SS and fails port skew at tiles
   0, 1 and 4 (126.4, 64.6 and 85.3 ps against 50), which the third round's
   tile clock-pin buffers address (`flat-clean2-eco2`). The third and fourth
@@ -152,8 +154,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   fourth rounds, the top's complete sign-off, flat timing with both checks
   on the fourth round, views and the own scripts on its netlist (the `wrap`
   run among them) are still to run, and `make signoff` has not yet reached
-  its end. The top's ECO rounds take 1 h 15 min to 1 h 45 min each with their
-  extraction and its complete sign-off about 2 h 15 min, so the run goes on
+  its end. The top's ECO rounds take 1 h 45 min to 2 h each with their
+  extraction and its complete sign-off 2 h 15 min to 2 h 50 min, so the run goes on
   from its stamps in a kept `build/`. The top's sign-off run of
   record is still `so-top-13` on the earlier build (SIGNOFF OPEN qdec on
   mutants, `levels` and the throughput goal), on RTL that does not decode
