@@ -825,8 +825,9 @@ extraction read hold -15.5 ps at FF (199 endpoints) and -5.7 ps at TT (16).
        tiles 0 to 7), with each such tile's 281 input pins held to 25 ps more
        hold; 398 boundary endpoints; 905, 468 and 14 hold buffers; after:
        setup +4.4 ps, hold +5.0 ps; 1,399 new cells
-     - 1,887 nets
-     -
+     - 1,887 nets; 5,040, 423, 358, 15 and 0 markers, 83 min beside the
+       tile's sign-off, a sign-off run of the top and a CI dry run
+     - not yet run
 
 The complete sign-off run of the first round (``so-top-eco1-full``,
 ``signoff run signoff/qdec.toml -D top=eco -j 6 --out
