@@ -827,7 +827,9 @@ extraction read hold -15.5 ps at FF (199 endpoints) and -5.7 ps at TT (16).
        setup +4.4 ps, hold +5.0 ps; 1,399 new cells
      - 1,887 nets; 5,040, 423, 358, 15 and 0 markers, 83 min beside the
        tile's sign-off, a sign-off run of the top and a CI dry run
-     - not yet run
+     - ``so-top-eco3-2``: setup +4.9 ps, hold -2.2 ps at FF on one endpoint
+       (``u_east_to_centre/q[1]`` to ``g_spine[3].u_station/request_arg[8]/SI``,
+       a scan path), both modes; the fourth round reads it
 
 The complete sign-off run of the first round (``so-top-eco1-full``,
 ``signoff run signoff/qdec.toml -D top=eco -j 6 --out

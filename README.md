@@ -151,7 +151,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 
 - The top must be signed off on the mended RTL. The rebuild `clean-2` has
   signed off the tile, run the top's first two ECO rounds and routed the
-  third with 0 violations; the third round's extraction, the fourth round, the top's complete sign-off, flat timing with both checks
+  third with 0 violations (its extraction: setup +4.9 ps, hold -2.2 ps at FF
+  on one scan path, `so-top-eco3-2`); the fourth round, the top's complete sign-off, flat timing with both checks
   on the fourth round, views and the own scripts on its netlist (the `wrap`
   run among them) are still to run, and `make signoff` has not yet reached
   its end. The top's ECO rounds take 1 h 45 min to 2 h each with their
