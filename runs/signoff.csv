@@ -1,5 +1,8 @@
 name,figure,value
-qdec,bench_cycles_per_round,1259.1
+qdec,bench_cycles_per_round,950.5
+qdec,bench_frame_reads,122
+qdec,bench_frame_reads_ahead,7
+qdec,bench_frame_reads_in_output,23
 qdec,bench_idle_end_ns,5420.5
 qdec,bench_idle_start_ns,419.7
 qdec,bench_load_end_ns,130424
@@ -22,20 +25,20 @@ qdec,bench_remote_latency_min_tile4,7
 qdec,bench_remote_latency_min_tile5,7
 qdec,bench_remote_latency_min_tile6,7
 qdec,bench_remote_latency_min_tile7,7
-qdec,cell_area_um2,8121.48
+qdec,cell_area_um2,8212.04
 qdec,core_area_um2,215586
 qdec,die_area_um2,219864
-qdec,excepted_endpoints,324
-qdec,exceptions,8
-qdec,hold_slack_ns,0.002834
+qdec,excepted_endpoints,340
+qdec,exceptions,10
+qdec,hold_slack_ns,0.005416
 qdec,max_delays_ns,1
 qdec,period_ns,1
-qdec,power_mw,113.011
+qdec,power_mw,103.95
 qdec,remote_latency_spread,0
-qdec,setup_slack_ns,0.00554
-qdec,synth_cells,44005
-qdec,timed_endpoints,47648
-qdec,wire_length_um,833190
+qdec,setup_slack_ns,0.005701
+qdec,synth_cells,44008
+qdec,timed_endpoints,47412
+qdec,wire_length_um,820460
 qdec_tile,bench_cycles_per_round,950.5
 qdec_tile,bench_frame_reads,122
 qdec_tile,bench_frame_reads_ahead,7

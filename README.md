@@ -10,7 +10,7 @@ macros each.
 
 ![Routed top](runs/top_routed.png)
 
-The routed top of record (`top-eco4-2`, drawn from its GDS): eight tiles in
+The routed top of record (`clean2-eco4`, drawn from its GDS): eight tiles in
 two rows of four, the north row R0 and the south row MX, about the east-west
 crossbar spine, where the top's own logic sits. The die is 663.12 x 331.56 um
 (0.220 mm2), from four 140.832 um tiles, three 11.664 um channels, 30.24 um
@@ -18,44 +18,37 @@ input and merge columns, two 133.38 um tile rows, a 60.48 um spine and a
 2.16 um margin (`doc/implementation.rst`, Top-level floorplan). The hatching
 is the M8 and M9 supply grid over the whole die.
 
-**Status: the tile is signed off, the top is not, and release 1.0 is not
-made.** The top's RTL now compares every round modulo 2^16 (838873a), so a
-shot of any length decodes (`wrap-2`; the RTL before fails, `wrap-1`). The
-scan ports of chains 0 to 7 take 35% of the 10 ns shift period in every mode,
-with no setup check to `scan_out` or from `scan_in` in `func`, and flat timing counts its port
-budgets from the register that the top's sign-off resolved and checks setup
-and hold at both corners. Both levels are built again from these sources,
-from an empty `build/` (`clean-2`, `runs/rebuild.rst`, Rebuild on the round
-mend).
+**Status: both levels are signed off on the mended RTL; release 1.0 is not
+made.** The top's RTL compares every round modulo 2^16 (838873a), so a shot
+of any length decodes (`wrap-2`, and `wrap-3` in the own checks; the RTL
+before fails, `wrap-1`). The scan ports of chains 0 to 7 take 35% of the
+10 ns shift period in every mode, with no setup check to `scan_out` or from
+`scan_in` outside shift (8b3bb4e, netlist proof `make scan-paths`), and flat
+timing counts its port budgets from the register that the top's sign-off
+resolved and checks setup and hold at both corners. Both levels were built
+again from these sources from an empty `build/` (`clean-2`,
+`runs/rebuild.rst`).
 
-- Tile: its RTL, constraints and flow are unchanged, and its flow, ECO and
-  sign-off repeat `clean-1` exactly: **SIGNOFF PASS qdec_tile** with the
-  changed top RTL and bench (`clean-2`, 328cb49; setup +36.7 ps, hold
-  +3.3 ps, mutants 27 of 30 and 16 of 20).
-- Top: rebuilt on the mended RTL and new constraints (`clean-2`). Its route
-  ended with 0 violations (817,345 um). Sign-off's extraction of it failed
-  setup by 3.0 ns from `scan_in[0..7]`, which took the shift budget against
-  the core period in `func`; outside shift those inputs now keep only their
-  hold check too (8b3bb4e), with a netlist proof (`make scan-paths`,
-  `scan-paths-1`). After the second ECO round every slack item passes at
-  sign-off's extraction (setup +4.4 ps, hold +4.8 ps, `so-top-eco2-2`), and a
-  complete sign-off run of the first round passes every check but slack
-  (four hold endpoints, -6.2 ps, which the second round mends) and
-  electrical (one slew, 381.3 ps against 320, a driver that the second round
-  upsized), and `record`, since `runs/signoff.csv` holds the earlier build's
-  top figures (`so-top-eco1-full`: SIGNOFF FAIL qdec, 27 checks pass, drc
-  among them). Flat timing on
-  the second round passes setup and hold at SS and fails port skew at tiles
-  0, 1 and 4 (126.4, 64.6 and 85.3 ps against 50), which the third round's
-  tile clock-pin buffers address (`flat-clean2-eco2`). The third and fourth
-  rounds, the top's complete sign-off, flat timing's fast session, the views
-  and the own scripts on its netlist are still to run (see Open;
-  `runs/rebuild.rst`, The top's rounds on the round mend). The tile's
-  sign-off ran again on 8b3bb4e with the same figures (`so-tile-11`).
+- Tile: **SIGNOFF PASS qdec_tile** (`so-tile-11`, 8b3bb4e; setup +36.7 ps,
+  hold +3.3 ps, mutants 27 of 30 and 16 of 20), the figures of `clean-1`.
+- Top: after four scripted ECO rounds (the fourth, `clean2-eco4`, routed to
+  0 markers), **SIGNOFF PASS qdec** (`so-top-14`, the sources of 8b3bb4e,
+  run on 0b36a21, 29 checks, `runs/signoff.csv` renewed): setup +5.7 ps at
+  SS, hold +5.4 ps at FF, clocks, electrical, drc, lvs, ir, gatesim, bench
+  and mutants (26 of 30, 19 of 20) pass. The hand-off views are written from
+  it.
+- Flat timing across both levels on those databases (`flat-14`): the fast
+  session passes; the slow session passes setup (+5.7 ps) and hold
+  (+15.0 ps) and **fails port skew at tile 4, 57.3 ps against 50 ps**, on
+  one station register behind an ECO round's clock-slew buffer (see Open).
+- Own scripts on the signed-off netlists: `scan-paths`, `scan-shift`,
+  `slvt-share` and `rtl-random-top` pass (`own-14`); `power-ratio` could not
+  run, a Verilator internal error on the bench with the netlists
+  (`power-10`), so idle power is still the earlier build's estimate.
 
-Until the top is signed off, the top's figures below are those of the earlier
-build (`top-eco4-2`, `so-top-13`, on the RTL of b0701b5) unless a row names a
-later run.
+Rows below that name `so-top-13` or `top-eco4-2` give the earlier build's
+figures (RTL of b0701b5), where the signed-off build has not measured them
+again.
 
 ## Targets and results
 
@@ -65,7 +58,7 @@ estimates. Runs are described in `runs/`.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | tile clock | 1.0 GHz at SS | sign-off on the ECO'd rebuilt tile: setup +36.7 ps, hold +3.3 ps over all corners and both modes, slew within limits | `so-tile-11`, 8b3bb4e, and `clean-2`, 328cb49, from an empty `build/`; the same as `clean-1`, 584ce6d, and `so-tile-9`, 513612c (flow of `rebuild-tile-2`, fc3a5a6; ECO `tile-eco-4`) |
-| top clock | 1.0 GHz at SS | sign-off on the fourth ECO round: setup +5.5 ps at SS, hold +2.8 ps at FF, +4.7 ps at SS, +8.0 ps at TT, in both modes; slew (worst 287.1 ps), clock slew and port skew pass; flat on the joined SPEF: setup +5.5 ps, hold -2.3 ps at FF on one tile-to-station path, port skew passes (worst tile 40.9 ps) | `so-top-13` on `top-eco4-2`, 5cf8f51; `flat-13` |
+| top clock | 1.0 GHz at SS | sign-off on the fourth ECO round: setup +5.7 ps at SS, hold +5.4 ps at FF, +15.0 ps at SS, +8.7 ps at TT, in both modes; slew, clock slew and port skew (37.4 ps at SS) pass; flat on the joined SPEF: setup +5.7 ps, hold +5.4 ps at FF and +15.0 ps at SS; port skew fails at tile 4 (57.3 ps against 50 ps, a miss), every other tile under 38 ps | `so-top-14` on `clean2-eco4`, 8b3bb4e; `flat-14` |
 | cells per tile | planned about 48,000 (first estimate 24,000); limit setting 96,000 | 48,186 at synthesis, 49,458 logic cells routed with the ECO's buffers, LANES = 8 | `so-tile-9`, `tile-eco-4` |
 | cells of the top's own logic | planned about 44,000 (first estimate 16,000); limit setting 88,000 | 44,219 at synthesis, 57,392 routed with the ECO rounds' buffers | `top-synth-2`, f5bc708; `slvt-top-13` |
 | cells in all | first estimate about 208,000 | 445,584 logic cells routed and 32 SRAM macros | `slvt-top-13` on `top-eco4-2` |
@@ -73,17 +66,17 @@ estimates. Runs are described in `runs/`.
 | tile utilization | 52% | 56.8% routed | `slvt-tile-6` on `tile-eco-4` |
 | channels between tiles | at most 12 um | 11.664 um | `top-place-4` |
 | SLVT share | at most 35% | tile 9.3% of 49,458 logic cells (the ECO's Vt swap is off); earlier build: whole die 9.5% of 445,584 logic cells (top's own 57,392 cells 12.6%, 13.5% before the ECO rounds) | `slvt-tile-6` on `tile-eco-4`; `slvt-top-13` on `top-eco4-2` |
-| routing, DRC | clean | tile: 0 router markers, sign-off routing, drc (the deck on 42 of the tile's 210 windows) and lvs pass; top (earlier build): 0 router markers, routing, lvs and the deck pass (the deck ran on 456 of the die's 2,278 windows) | `so-tile-9`; `so-top-13` on `top-eco4-2` |
+| routing, DRC | clean | tile: 0 router markers, sign-off routing, drc (the deck on 42 of the tile's 210 windows) and lvs pass; top: 0 router markers after the fourth ECO round, routing, lvs and drc pass | `so-tile-9`; `so-top-14` on `clean2-eco4` |
 | static IR drop | 0.6% tile, 1.4% top | tile 0.17% VDD, 0.15% VSS at sign-off; top (earlier build) passes from the bump feed points (1.05% VDD, 1.17% VSS on the first round, `so-top-9l`) | `so-tile-9`, `so-top-13` |
-| cycles per round at 2% erasure | at most 1,000 | 950.5 on the RTL (workload paced at one round every 1,000 cycles; mean block 7,604 cycles, slowest 8,311, which the 64-round rings absorb); 1,259.1 on the RTL of record | `bench-15`, 669e1d3; `so-top-main`, aa8bcec |
+| cycles per round at 2% erasure | at most 1,000 | 950.5 on the RTL of record (workload paced at one round every 1,000 cycles; mean block 7,604 cycles, slowest 8,311, which the 64-round rings absorb) | `so-top-14`, 8b3bb4e; `bench-15`, 669e1d3 |
 | remote access latency | 7 cycles, equal for all tiles | 7 minimum and 7 maximum on each of the eight tiles, on the RTL of record and on the changed RTL | `so-top-main`, aa8bcec; `bench-15`, 669e1d3 |
 | idle to load power | at most 15% | 0.0156 on the routed netlists of `tile-final-4` and the third ECO round's top with both levels' extracted parasitics and propagated clocks at the typical corner (load 170.613 mW, idle 2.655 mW; the tiles' clock trees 72.1 mW under load, none at idle), an estimate; the fourth round's netlist not run | `power-9`, 38c742d |
 | bench on RTL | every run passes, under 40 s | all twelve runs pass at both levels on the mended RTL with the wrap bench; 47 s and 49 s of wall time beside the flows (54.5 s of CPU time one after the other, 54.2 s with the bench before; 31.8 s on an idle machine in `bench-t1`), so sign-off notes the time | `bench-wrap`, `clean-2` (tile sign-off), 328cb49 |
 | shots past the wrap of the round count | every round comparison modulo 2^16 | the `wrap` run (65,736 rounds at full input rate, events and heralds around round 65,536) passes: every correction word as the model's, the ring hold kept at all 65,673 first beats checked; on the RTL before the mend it fails (196 errors) | `wrap-2`, 838873a; `wrap-1`, 73c8a9d |
 | no control output unknown after reset | four-state run, each reset order | both levels pass with the resets together, each released first, and each alone in mid-transfer | `four-state-8`, 038afbb |
 | coverage | 90% of lines and branches | on the reworked RTL: top 99.5% and 98.7%, tile 99.5% and 98.7% | `fn1`, f881da0; tile again in `so-tile-8` and `so-tile-9` |
-| mutants | 26 of 30, 14 of 20 in control | on the mended RTL: tile 27 of 30 and 16 of 20; top 26 of 30 and 19 of 20 (25 of 30, a miss, on the reworked RTL before the mend) | `clean-2`, 328cb49, and `so-tile-11`, 8b3bb4e (tile); CI dry run `ci21`, 6f3e574, and `so-top-eco1-full`, 8b3bb4e (top); `mut-top-4`, c1d2101 |
-| scan | every flop on a chain | tile 2 chains of 3,365 (6,730 scan flops), shift simulation passes on the signed-off netlist; top (earlier build) 9 chains with the tiles' (67,463 scan flops), shift passes | `scan-tile-6` on `so-tile-8`; `scan-top-13` on `so-top-13` (fourth ECO round) |
+| mutants | 26 of 30, 14 of 20 in control | on the mended RTL: tile 27 of 30 and 16 of 20; top 26 of 30 and 19 of 20 (25 of 30, a miss, on the reworked RTL before the mend) | `clean-2`, 328cb49, and `so-tile-11`, 8b3bb4e (tile); `so-top-14`, 8b3bb4e (top); `mut-top-4`, c1d2101 |
+| scan | every flop on a chain | tile 2 chains of 3,365 (6,730 scan flops), shift simulation passes on the signed-off netlist; top 9 chains with the tiles', shift passes on the signed-off netlists, and `scan_in[0..7]` reach only scan inputs selected by `scan_en` | `scan-tile-6` on `so-tile-8`; `own-14` on `so-top-14` and `so-tile-11` |
 
 ## Using it
 
@@ -149,28 +142,24 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 
 ## Open
 
-- The top must be signed off on the mended RTL. The rebuild `clean-2` has
-  signed off the tile, run the top's first two ECO rounds and routed the
-  third with 0 violations (its extraction: setup +4.9 ps, hold -2.2 ps at FF
-  on one scan path, `so-top-eco3-2`); the fourth round, the top's complete sign-off, flat timing with both checks
-  on the fourth round, views and the own scripts on its netlist (the `wrap`
-  run among them) are still to run, and `make signoff` has not yet reached
-  its end. The top's ECO rounds take 1 h 45 min to 2 h each with their
-  extraction and its complete sign-off 2 h 15 min to 2 h 50 min, so the run goes on
-  from its stamps in a kept `build/`. The top's sign-off run of
-  record is still `so-top-13` on the earlier build (SIGNOFF OPEN qdec on
-  mutants, `levels` and the throughput goal), on RTL that does not decode
-  past the wrap of the round count.
-- Flat timing has run with the sign-off reference register and the hold
-  check at SS only on the second round, and its slow session only
-  (`flat-clean2-eco2`): setup +4.4 ps, hold at SS +15.5 ps, and port skew
-  fails at tile 0 (126.4 ps, the station's `syn_valid` on a clock-slew buffer
-  96.6 um from its leaf), tile 4 (85.3 ps) and tile 1 (64.6 ps), against
-  50 ps. The tiles' port registers are clocked 15 to 97 ps ahead of their
-  stations'. The third round moves three registers off clock-slew buffers,
-  puts 12 delay buffers at seven tiles' clock pins and holds those tiles'
-  inputs to 25 ps more hold; its result is not yet measured. The fast
-  session has not run on this rebuild.
+- Flat port skew at tile 4 misses by 7.3 ps (`flat-14`, slow session:
+  57.3 ps against 50 ps, `g_spine[4].u_station/syn_data[19]`). That register
+  is clocked about 54 ps after its neighbours, behind a leaf 57.7 um away and
+  the BUFx4 that the first ECO round's clock-slew step put at its clock pin.
+  The third round's retap (`flow/top/tile_clock.tcl`) takes only the base
+  flow's `clock_slew_*` buffers, not the rounds' own `<round>_clock_slew_*`;
+  two leaves of the same clock lie within its 25 um (`runs/rebuild.rst`, The
+  fourth round and the top's sign-off). Taking the rounds' buffers too means
+  running the third and fourth rounds and the top's sign-off again (about
+  7 h).
+- `power-ratio` cannot run on the signed-off netlists: Verilator 5.046 stops
+  with an internal error (`V3Localize.cpp:210`) on the bench with both
+  netlists (`power-10`), and `latency-netlist` reads that run's log, so it
+  fails too. Idle power rests on the earlier build (`power-9`), an estimate.
+- The top's route, rounds and sign-off take about 12 h, more than one
+  working session, so `make signoff` goes on from its stamps in a kept
+  `build/`; `so-top-14` ran in a `build/` whose file dates were renewed in
+  their existing order once the checkout was laid anew (`runs/rebuild.rst`).
 - The third round's buffers at resistive tile outputs
   (`flow/top/tile_pin_buffers.tcl`, `make tile-pin-list`,
   `scripts/tile_resistive_ports.py` and its cases, `make tile-pin-cases`)
@@ -182,8 +171,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   after its repair. The first ECO round's gate step copied the enable's gates
   beside the gate (enable slack 84.9 ps, no delay buffer at its clock pin),
   and the complete run of that round passes `clocks` (`so-top-eco1-full`).
-  The worst setup at sign-off is now +4.4 ps, `det_valid` to the front's
-  `syn_wake` registers (`so-top-eco2-2`).
+  The worst setup at sign-off is +5.7 ps, `det_valid` to the front's
+  `syn_wake` registers (`so-top-14`).
 - The `wrap` run has run on RTL only, with one seed, and the mutants do not
   run it. The block start and seam-word timing in the interface rest on
   `probe-1`, a copy of the RTL with printed events that is not kept.
@@ -193,9 +182,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   new session clears them (`rebuild-eco1-3`, `rebuild-eco1-5`). A blockage
   over the strips in the top's floorplan would remove the cause, at the cost
   of the top's route.
-- The top's mutants pass both bars on the mended RTL in the CI dry runs
-  (`ci21`, 26 of 30 and 19 of 20) and in the complete run of the first round
-  (`so-top-eco1-full`, the same counts); the top's sign-off of record has not yet drawn them. The four survivors over all modules are argued in
+- The top's mutants pass both bars in its sign-off of record (`so-top-14`,
+  26 of 30 and 19 of 20). The four survivors over all modules are argued in
   `runs/mutants.rst` to change no port in any reachable state.
 - The paced workload's slowest block takes 8,311 cycles, over the 8,000 of
   one block, which the 64-round rings absorb; the aim of 900 cycles per round
@@ -205,8 +193,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   The T1 run stops every stream after step 382, but the join before the
   resume leaves 8 edges queued, so a join that empties the queue is not
   reached (`probe-t1`).
-- Idle power has not been run on the fourth ECO round's netlist or on any
-  netlist of the changed or mended RTL.
 - The ECO reads the parasitics of the nets it changes only as far as they
   still match their pins. A clock buffer added at a register hid its leaf wire
   and so 15.7 ps of hold in the second round; the third round holds such
