@@ -89,7 +89,8 @@ include flow/tile.mk
 include flow/top.mk
 include flow/views.mk
 include scripts/four_state.mk scripts/power.mk
-include scripts/flat_timing.mk scripts/scan_shift.mk scripts/slvt_share.mk scripts/latency.mk scripts/rtl_random.mk scripts/wrap_run.mk
+include scripts/flat_timing.mk scripts/scan_shift.mk scripts/slvt_share.mk scripts/latency.mk scripts/rtl_random.mk scripts/wrap_run.mk \
+  scripts/throughput_fault.mk
 
 # Each sign-off run, ECO round and views folder leaves a stamp (a file named *.done) when it
 # ends well, and is done again only when a database or file that it reads is newer. A kept

@@ -124,7 +124,7 @@ Runs
      - what it covers
    * - ``workload``
      - model case: distance 31, 2% erasure, 32 rounds at one round every 1,000 cycles, no flush
-     - decoding at the sustained rate, with blocks 0 and 1 decoded while rounds keep coming, and its figures; seam and boundary traffic on every tile (every ``LAT[t]`` must have seen an access); DR3, DR5
+     - decoding at the sustained rate, with blocks 0 and 1 decoded while rounds keep coming, and its figures; the throughput, which fails the run when ``BUSY_CYCLES`` exceeds 1,000 cycles per decoded round (*Sizing* in the specification); seam and boundary traffic on every tile (every ``LAT[t]`` must have seen an access); DR3, DR5
    * - ``idle``
      - model case: register reads around 5,000 quiet cycles
      - reset values of the counters, an unmapped address, the idle power window
@@ -444,7 +444,7 @@ Figures
      - meaning
    * - ``cycles_per_round``
      - ``workload``
-     - ``BUSY_CYCLES`` read over APB after the workload, divided by the rounds whose corrections were received
+     - ``BUSY_CYCLES`` read over APB after the workload, divided by the rounds whose corrections were received; over 1,000 the run fails
    * - ``remote_latency_min``
      - ``workload``
      - lowest minimum over the ``LAT[t]`` registers that saw an access
@@ -466,6 +466,16 @@ rounds at the rate that the decoder must sustain, with blocks 0 and 1 decoded
 inside it. While the decoder is slower than that rate it is busy through the
 whole window, and once it is faster the window holds the idle gaps of steady
 operation too.
+
+The workload run also holds ``cycles_per_round`` to the 1,000 cycles that the
+decoder must sustain at its 2% erasure (*Sizing* in the specification): when
+``BUSY_CYCLES`` exceeds 1,000 times the decoded rounds, or no round was
+decoded, the run fails. Sign-off's goal on the same figure needs the whole
+run, whose die area comes only from a layout, so without this check no run
+of the bench outside a complete sign-off judges the throughput. The RTL of
+record reads 950.5, so a fault that costs the workload fewer than 49.5 cycles
+per round passes this check; one whose only effect is a few more reads of the
+node port, such as a root cache that answers fewer finds, can stay under it.
 
 Options
 -------
@@ -573,6 +583,15 @@ the checks of the first write after both resets, the rule that a read pending
 at a core reset returns the value from before it, and the rule that the first
 access after both resets falling together is served have not yet been seen to
 fail.
+
+The throughput check of the workload run is seen to fail by ``make
+throughput-fault``: a copy of the project with the planted fault of
+``tests/cases/root_cache_no_write.patch``, where the root cache's node
+entries are never written and so no find is answered from the cache, runs the
+top's bench through the sign-off command. The workload run must fail on its
+cycles per round and every other run must pass. With that fault every
+correction word of every run matches the model's (``thru-mut-1``), so no
+other check of the bench sees it.
 
 Results
 -------

@@ -42,6 +42,9 @@ module qdec_tb;
 
   localparam int APB_TIMEOUT_CYCLES = 400;
 
+  // Core cycles per round that the decoder must sustain at the workload's 2% erasure
+  localparam int ROUND_CYCLES_LIMIT = 1000;
+
   // Inputs driven from tasks change this long after the clock edge, because Verilator turns a
   // non-blocking assignment in an initial block into a blocking one, which races the edge.
   localparam real APB_DRIVE_DELAY = 1.0;
@@ -2074,6 +2077,15 @@ module qdec_tb;
       $display("FIGURE load_start_ns %0.1f", first_block_time);
       $display("FIGURE load_end_ns %0.1f", wait_end_time);
       $display("FIGURE cycles_per_round %0.1f", real'(busy) / (real'(cor_words) / 32.0));
+      // The decoder must sustain one round per 1,000 cycles at 2% erasure (specification, Sizing),
+      // which is this case's erasure rate and input rate: the busy cycles per decoded round must
+      // not exceed the input's period.
+      if (cor_words == 0) begin
+        fail("the workload decoded no round, so its cycles per round cannot be judged");
+      end else if (64'(busy) * 32 > 64'(ROUND_CYCLES_LIMIT) * 64'(cor_words)) begin
+        fail($sformatf("BUSY_CYCLES reads %0d for %0d rounds, %0.1f cycles per round, over the %0d the decoder must sustain",
+                       busy, cor_words / 32, real'(busy) / (real'(cor_words) / 32.0), ROUND_CYCLES_LIMIT));
+      end
       $display("FIGURE remote_latency_min %0d", latency_min);
       $display("FIGURE remote_latency_max %0d", latency_max);
       for (int tile = 0; tile < 8; tile++) begin
