@@ -445,3 +445,54 @@ register. The four-state run of the tile passes on the reworked RTL
 
 The top was not synthesized again, mutants and coverage were not run, and the
 counts per command come from the counted build only.
+
+The throughput check in the bench
+---------------------------------
+
+The workload run fails when ``BUSY_CYCLES`` exceeds 1,000 cycles per
+decoded round (``doc/verification.rst``, Figures). All runs below are the
+top's bench through ``signoff run signoff/qdec.toml --only design,bench`` on
+the RTL of record (the sources of 8b3bb4e), at 12 or 7 cores, on 2026-12-29; ``throughput-fault-1`` ran the make target with 12 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and bench
+     - result
+   * - ``cache-fault-1``
+     - the root cache's node write removed (``tests/cases/root_cache_no_write.patch``), the bench before the check
+     - every run passes (16 of 16 items); ``cycles_per_round`` 1,002.3, ``frame_reads`` 129
+   * - ``bench-clean-1``
+     - RTL of record, the bench before the check
+     - every run passes; ``cycles_per_round`` 950.5, ``frame_reads`` 122
+   * - ``cache-fault-goals-1``
+     - as ``cache-fault-1``, with sign-off's goals (``--only design,bench,goals``)
+     - goals fails: ``bench_cycles_per_round: 1002.3 (at most 1000)``, and ``die_area_um2`` cannot be judged without a layout
+   * - ``thru-1``
+     - RTL of record, the bench with the check
+     - every run passes (16 of 16 items); ``cycles_per_round`` 950.5, as in ``so-top-14``
+   * - ``thru-mut-1``
+     - the root cache's node write removed, the bench with the check
+     - the workload run fails, every other run passes (15 of 16 items)
+   * - ``throughput-fault-1``
+     - ``make throughput-fault``, which plants the same fault in a copy of the project
+     - passes: the workload run alone fails, on the line below; 5 min 36 s
+
+The failing line of ``thru-mut-1``::
+
+    ERROR at 134574.291 ns in workload: BUSY_CYCLES reads 16037 for 16 rounds,
+    1002.3 cycles per round, over the 1000 the decoder must sustain
+
+With the cache's node entries never written, every entry keeps its initial
+value, so a find is never answered from the cache and each root is read from
+the node port again. Every correction word of every run still matches the
+model's, and the bench had no check on cycles, so that fault passed every run.
+Sign-off's goal on ``bench_cycles_per_round`` catches it in a complete
+sign-off (``cache-fault-goals-1``), but CI's function checks leave goals out,
+because the top's die area needs a layout.
+
+The check catches this fault by 2.3 cycles per round. A fault that costs the
+workload fewer than 49.5 cycles per round (950.5 on the RTL of record) passes
+it. The tile's bench is the same bench, and its mutants are drawn in tile 0
+only, whose share of a slower cache was not measured.

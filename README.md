@@ -27,7 +27,8 @@ before fails, `wrap-1`). The scan ports of chains 0 to 7 take 35% of the
 timing counts its port budgets from the register that the top's sign-off
 resolved and checks setup and hold at both corners. Both levels were built
 again from these sources from an empty `build/` (`clean-2`,
-`runs/rebuild.rst`).
+`runs/rebuild.rst`). The sign-offs below ran the bench before its workload
+run held cycles per round to 1,000 (b1f95d0, see Open).
 
 - Tile: **SIGNOFF PASS qdec_tile** (`so-tile-11`, 8b3bb4e; setup +36.7 ps,
   hold +3.3 ps, mutants 27 of 30 and 16 of 20), the figures of `clean-1`.
@@ -68,7 +69,7 @@ estimates. Runs are described in `runs/`.
 | SLVT share | at most 35% | tile 9.3% of 49,458 logic cells (the ECO's Vt swap is off); earlier build: whole die 9.5% of 445,584 logic cells (top's own 57,392 cells 12.6%, 13.5% before the ECO rounds) | `slvt-tile-6` on `tile-eco-4`; `slvt-top-13` on `top-eco4-2` |
 | routing, DRC | clean | tile: 0 router markers, sign-off routing, drc (the deck on 42 of the tile's 210 windows) and lvs pass; top: 0 router markers after the fourth ECO round, routing, lvs and drc pass | `so-tile-9`; `so-top-14` on `clean2-eco4` |
 | static IR drop | 0.6% tile, 1.4% top | tile 0.17% VDD, 0.15% VSS at sign-off; top (earlier build) passes from the bump feed points (1.05% VDD, 1.17% VSS on the first round, `so-top-9l`) | `so-tile-9`, `so-top-13` |
-| cycles per round at 2% erasure | at most 1,000 | 950.5 on the RTL of record (workload paced at one round every 1,000 cycles; mean block 7,604 cycles, slowest 8,311, which the 64-round rings absorb) | `so-top-14`, 8b3bb4e; `bench-15`, 669e1d3 |
+| cycles per round at 2% erasure | at most 1,000 | 950.5 on the RTL of record (workload paced at one round every 1,000 cycles; mean block 7,604 cycles, slowest 8,311, which the 64-round rings absorb); the bench's workload run fails over 1,000, so CI's bench holds it too (950.5 passes in `thru-1`), and it fails on a planted fault that leaves the root cache unwritten, 1,002.3 (`thru-mut-1`, `throughput-fault-1`) | `so-top-14`, 8b3bb4e; `bench-15`, 669e1d3; `thru-1`, b1f95d0 |
 | remote access latency | 7 cycles, equal for all tiles | 7 minimum and 7 maximum on each of the eight tiles, on the RTL of record and on the changed RTL | `so-top-main`, aa8bcec; `bench-15`, 669e1d3 |
 | idle to load power | at most 15% | 0.0156 on the routed netlists of `tile-final-4` and the third ECO round's top with both levels' extracted parasitics and propagated clocks at the typical corner (load 170.613 mW, idle 2.655 mW; the tiles' clock trees 72.1 mW under load, none at idle), an estimate; the fourth round's netlist not run | `power-9`, 38c742d |
 | bench on RTL | every run passes, under 40 s | all twelve runs pass at both levels on the mended RTL with the wrap bench; 47 s and 49 s of wall time beside the flows (54.5 s of CPU time one after the other, 54.2 s with the bench before; 31.8 s on an idle machine in `bench-t1`), so sign-off notes the time | `bench-wrap`, `clean-2` (tile sign-off), 328cb49 |
@@ -93,7 +94,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
 | `make tile-eco`, `top-eco` | the scripted ECO stage on each routed level, in the flow's `eco` variant; at the top `TOP_ECO_FROM` and `TOP_ECO_VARIANT` run a later round (`eco2`, `eco3`, `eco4`), and `QDEC_ECO_FLAT_HOLD` names flat timing's hold lists (`make flat-hold-list`) |
 | `make views`, `views-tile`, `views-top` | the hand-off views of both levels into `build/views` (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode), then their check |
 | `make pin-order`, `port-budgets` | the routed levels' pins by edge, and each tile port group's side of the period at SS |
-| `make scan-shift`, `scan-paths`, `flat-timing`, `four-state`, `power-ratio`, `slvt-share`, `latency`, `rtl-random`, `rtl-random-top`, `rtl-random-herald`, `wrap-run` | the own scripts; `wrap-run` is the bench's run across the wrap of the round count (about 6.4 million cycles, 21 min) |
+| `make scan-shift`, `scan-paths`, `flat-timing`, `four-state`, `power-ratio`, `slvt-share`, `latency`, `rtl-random`, `rtl-random-top`, `rtl-random-herald`, `wrap-run`, `throughput-fault` | the own scripts; `wrap-run` is the bench's run across the wrap of the round count (about 6.4 million cycles, 21 min); `throughput-fault` runs the top's bench on a copy with a planted root-cache fault and passes only if the workload run alone fails, on its cycles per round (about 6 min, outside CI and `make signoff`) |
 | `make cases`, `make cases-check` | regenerate the model's cases, or compare them with the committed ones |
 | `make model` | the three Murphi models and their fault runs (outside CI) |
 
@@ -156,6 +157,16 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and `rumur` for `make model`.
   with an internal error (`V3Localize.cpp:210`) on the bench with both
   netlists (`power-10`), and `latency-netlist` reads that run's log, so it
   fails too. Idle power rests on the earlier build (`power-9`), an estimate.
+- The sign-offs of record (`so-top-14`, `so-tile-11`) ran the bench before
+  its throughput check (b1f95d0). With the check, the bench passes on the RTL
+  of record at the top (`thru-1`), and both levels' benches (950.5 cycles
+  per round), coverage and mutants (tile 27 of 30 and 16 of 20, top 26 of 30
+  and 19 of 20) pass in CI (`ci26`, 23 min 52 s). Gatesim and the complete sign-offs have not
+  run with it: their layouts are not in this `build/`, and rebuilding them
+  takes longer than one working session.
+- The throughput check catches the root-cache fault by 2.3 cycles per round;
+  a fault that costs the workload fewer than 49.5 cycles per round passes
+  it (`runs/throughput.rst`, The throughput check in the bench).
 - The top's route, rounds and sign-off take about 12 h, more than one
   working session, so `make signoff` goes on from its stamps in a kept
   `build/`; `so-top-14` ran in a `build/` whose file dates were renewed in
